@@ -475,13 +475,13 @@ Stall-free proof
 ~~~~~~~~~~~~~~~~
 
 Issue takes half a line a cycle. We show that every slot is written before the
-pointer reaches it, for ``PREFETCH_LINES`` = 13 and any legal program, with
+pointer reaches it, for ``PREFETCH_LINES`` = 12 and any legal program, with
 every request delayed by up to three cycles of conflict (F6 at most nine
 cycles after F0).
 
-*Streaming.* With the ring full, at most 5 of the 13 slots are in flight
+*Streaming.* With the ring full, at most 5 of the 12 slots are in flight
 (requests go out at the issue rate of half a line a cycle, over nine
-cycles), so at least 7 written lines (14 cycles of issue) lie ahead of the
+cycles), so at least 6 written lines (12 cycles of issue) lie ahead of the
 pointer, against a refill delay of at most nine cycles.
 
 *Start.* Requests go out one a cycle from the cycle after START. Sites that
@@ -492,14 +492,14 @@ cycle while issue takes one line every two cycles, so the distance grows
 until the ring is full.
 
 *Match loop exit.* The worst case is a match loop of 6 lines whose last vector
-is vector 0 of its line, so 6 slots are held for the body. The 7 slots after
-it hold the rest of the last body line and 6 more lines, which were fetched
+is vector 0 of its line, so 6 slots are held for the body. The 6 slots after
+it hold the rest of the last body line and 5 more lines, which were fetched
 during the first pass. The loop lasts at least L+3 cycles, so they have
 arrived. An exit moves the pointer at edge 3 of the exit count; the head
 passes the body at the same edge, and the first refill request is in the
 request register at edge 4 and written at edge 10, or edge 13 with three
-cycles of conflict. The 13 resident post-loop vectors last until edge 16,
-and with 12 slots the 11 of them until edge 14, still in time.
+cycles of conflict. The 11 resident post-loop vectors last until edge 14,
+still in time (with 13 slots, 13 vectors would last until edge 16).
 
 *Resident counted loops.* They are the same as a match loop without the data
 dependence, and the exit is known in advance, so the ring is full at the exit.
@@ -630,9 +630,9 @@ found no stall at 12, 13 or 14 lines in any multi-pass program (LOOP_LONG of
 7 to 20 lines after a match exit, 2,366 nested layouts, 504 nested layouts
 after a match exit), with the specified latency and with one cycle more. Only
 one-pass LOOP_LONG loops stalled, which the proof allows: up to 4 cycles at
-12 lines and 2 at 13 right after a match exit. By the sizing rule 12 lines
-would now be chosen; the RTL still has 13 because that change has not yet
-been run through the top bench and the flow. The final RTL places
-at 16,215 cells with its chains stitched and its scan ports buffered, so the
-site's planned size is corrected to about 16,000 cells (runs/ records the
-counts).
+12 lines and 2 at 13 right after a match exit. By the sizing rule the depth
+is therefore 12, the stall-free depth nearest the planned cell count; the
+top bench passes at 12 with ``stall_cycles`` = 0. At 13 lines the RTL
+placed at 16,215 cells with its chains stitched and its scan ports buffered
+(site-place-2), so the site's planned size is corrected to about 16,000
+cells; runs/ records the count at 12.

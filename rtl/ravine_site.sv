@@ -1,5 +1,5 @@
 module ravine_site #(
-  parameter int PREFETCH_LINES = 13
+  parameter int PREFETCH_LINES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -6,7 +6,7 @@
 // straight after the end line, and roll the tail back only when that guess
 // was already overtaken or the end line says the loop runs once.
 module ravine_site_prefetch #(
-  parameter int LINES = 13
+  parameter int LINES = 12
 ) (
   input  logic               clk,
   input  logic               reset_n,

@@ -5,7 +5,7 @@
 // matching pass). The match decision register feeds the pointer directly,
 // which makes the pointer edge 3 of the loop exit count.
 module ravine_site_sequencer #(
-  parameter int LINES = 13
+  parameter int LINES = 12
 ) (
   input  logic               clk,
   input  logic               reset_n,
