@@ -19,8 +19,11 @@ early: early-site early-top
 early-site: site-place
 	signoff run signoff/ravine_site.toml --early build/ravine_site/3_place.odb --out build/signoff/ravine_site.early
 
-early-top: top-synth
-	signoff run signoff/ravine_mlr.toml --early build/ravine_mlr/synth.v --out build/signoff/ravine_mlr.early
+# The top starts from the placed site's views here, so that CI needs no routed site
+early-top:
+	$(MAKE) top-synth TOP_SITE_VIEWS=$(CURDIR)/build/ravine_site TOP_SITE_TARGET=site-abstract
+	signoff run signoff/ravine_mlr.toml --early build/ravine_mlr/synth.v -D site_views=build/ravine_site \
+	  --out build/signoff/ravine_mlr.early
 
 # Murphi models of the line fetch, outside CI
 model:

@@ -4,21 +4,22 @@ SITE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SITE_FLOW := $(SITE_ROOT)/flow/ravine_site
 FLOW_COMMON := $(SITE_ROOT)/flow/common
 SITE_BUILD := $(SITE_ROOT)/build/ravine_site
-SITE_THREADS ?= 5
+# Results repeat exactly only at one thread count, so it is pinned
+override SITE_THREADS := 8
 include $(SITE_FLOW)/sources.mk
 
 # A stage reruns only when the content of its inputs, the tools or its command change
 SITE_STAGE = python3 $(FLOW_COMMON)/stage.py --dir $(SITE_BUILD) \
   --setting "yosys=$$(yosys -V)" --setting "openroad=$$(openroad -version)" \
   --setting "flow=$(FLOW_HOME) $(PDK_ROOT)"
-SITE_ENV = FLOW_COMMON=$(FLOW_COMMON) SITE_SETTINGS=$(SITE_FLOW)/settings.tcl \
+SITE_ENV = LEVEL_SETTINGS=$(SITE_FLOW)/settings.tcl LEVEL_BUILD=$(SITE_BUILD) FLOW_COMMON=$(FLOW_COMMON) SITE_SETTINGS=$(SITE_FLOW)/settings.tcl \
   VIEWS=$(SITE_BUILD)/views.tcl SITE_BUILD=$(SITE_BUILD) THREADS=$(SITE_THREADS) \
   QT_QPA_PLATFORM=offscreen
 SITE_OPENROAD = openroad -no_init -exit -threads $(SITE_THREADS)
 SITE_TCL = $(SITE_FLOW)/settings.tcl $(FLOW_COMMON)/flow.tcl $(SITE_BUILD)/views.tcl
 SITE_CORNERS = slow typ fast
 
-.PHONY: site-synth site-floorplan site-place site-cts site-global-route site-route site-gds site-report site-check-routed site-final site-modes site-abstract site-check site-ci
+.PHONY: site-synth site-floorplan site-place site-cts site-global-route site-route site-gds site-report site-check-routed site-final site-modes site-abstract site-views site-check site-ci
 
 site-synth:
 	@mkdir -p $(SITE_BUILD)
@@ -39,10 +40,10 @@ site-floorplan: site-synth
 
 site-place: site-floorplan
 	@$(SITE_STAGE) --name place \
-	  --inputs $(SITE_BUILD)/2_floorplan.odb $(SITE_FLOW)/place.tcl $(SITE_FLOW)/scan.tcl \
+	  --inputs $(SITE_BUILD)/2_floorplan.odb $(FLOW_COMMON)/place.tcl $(FLOW_COMMON)/scan.tcl \
 	    $(SITE_FLOW)/func.sdc $(SITE_TCL) \
 	  --outputs $(SITE_BUILD)/3_place.odb $(SITE_BUILD)/placed.odb $(SITE_BUILD)/3_2_scan.odb \
-	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(SITE_FLOW)/place.tcl
+	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/place.tcl
 
 site-cts: site-place
 	@$(SITE_STAGE) --name cts \
@@ -52,16 +53,16 @@ site-cts: site-place
 
 site-global-route: site-cts
 	@$(SITE_STAGE) --name global_route \
-	  --inputs $(SITE_BUILD)/4_cts.odb $(SITE_FLOW)/global_route.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
+	  --inputs $(SITE_BUILD)/4_cts.odb $(FLOW_COMMON)/global_route.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
 	  --outputs $(SITE_BUILD)/5_1_grt.odb \
-	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(SITE_FLOW)/global_route.tcl
+	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/global_route.tcl
 
 # Detailed routing starts only from a global route without overflow
 site-route: site-global-route
 	@$(SITE_STAGE) --name route \
-	  --inputs $(SITE_BUILD)/5_1_grt.odb $(SITE_FLOW)/route.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
+	  --inputs $(SITE_BUILD)/5_1_grt.odb $(FLOW_COMMON)/route.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
 	  --outputs $(SITE_BUILD)/final.odb $(SITE_BUILD)/final.def \
-	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(SITE_FLOW)/route.tcl
+	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/route.tcl
 
 # GDS with the kit's layer map and the cells' and macros' own layout
 site-gds: site-route
@@ -75,9 +76,9 @@ site-gds: site-route
 site-report: site-route
 	@$(SITE_STAGE) --name report \
 	  --inputs $(SITE_BUILD)/final.odb $(SITE_BUILD)/5_1_grt.rpt $(SITE_BUILD)/5_2_route.rpt \
-	    $(SITE_FLOW)/report.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
+	    $(FLOW_COMMON)/report.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
 	  --outputs $(SITE_BUILD)/6_final.rpt $(SITE_BUILD)/final.spef $(SITE_BUILD)/routed.png \
-	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(SITE_FLOW)/report.tcl
+	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/report.tcl
 
 site-check-routed: site-route
 	@$(SITE_ENV) DB=$(SITE_BUILD)/final.odb $(SITE_OPENROAD) $(SITE_ROOT)/scripts/check_floorplan.tcl
@@ -91,17 +92,45 @@ site-modes: site-place
 	  -- env $(SITE_ENV) DB=$(SITE_BUILD)/placed.odb SDC=$(SITE_FLOW)/shift.sdc CORNERS="slow fast" \
 	    MAY_FLOAT="" $(SITE_OPENROAD) $(FLOW_COMMON)/check_mode.tcl
 
-# LEF abstract and one Liberty view a corner, each in a session of its own
+# Early views from the placed site, for the top's first stages: the LEF
+# abstract and one Liberty view a corner, each in a session of its own
 site-abstract: site-place
 	@for view in lef $(SITE_CORNERS); do \
 	  output=$(SITE_BUILD)/ravine_site_$$view.lib; \
 	  [ $$view = lef ] && output=$(SITE_BUILD)/ravine_site.lef; \
 	  $(SITE_STAGE) --name abstract_$$view \
-	    --inputs $(SITE_BUILD)/placed.odb $(SITE_FLOW)/abstract.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
+	    --inputs $(SITE_BUILD)/placed.odb $(FLOW_COMMON)/views.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
 	    --outputs $$output \
 	    -- env $(SITE_ENV) DB=$(SITE_BUILD)/placed.odb SDC=$(SITE_FLOW)/func.sdc VIEW=$$view \
-	      $(SITE_OPENROAD) $(SITE_FLOW)/abstract.tcl || exit 1; \
+	      VIEWS_OUT=$(SITE_BUILD) $(SITE_OPENROAD) $(FLOW_COMMON)/views.tcl || exit 1; \
 	done
+
+# Views of the routed site for the top and for hand-off: LEF, Liberty a
+# corner on extracted parasitics, the registers' clock latency, netlist,
+# parasitics, constraints and GDS
+SITE_VIEWS_DIR := $(SITE_BUILD)/views
+site-views: site-report site-gds
+	@mkdir -p $(SITE_VIEWS_DIR)
+	@for view in lef $(SITE_CORNERS) clock; do \
+	  output=$(SITE_VIEWS_DIR)/ravine_site_$$view.lib; \
+	  [ $$view = lef ] && output=$(SITE_VIEWS_DIR)/ravine_site.lef; \
+	  [ $$view = clock ] && output=$(SITE_VIEWS_DIR)/ravine_site_clock.tcl; \
+	  $(SITE_STAGE) --name views_$$view \
+	    --inputs $(SITE_BUILD)/final.odb $(SITE_BUILD)/final.spef $(FLOW_COMMON)/views.tcl \
+	      $(SITE_FLOW)/func.sdc $(SITE_TCL) \
+	    --outputs $$output \
+	    -- env $(SITE_ENV) DB=$(SITE_BUILD)/final.odb SPEF=$(SITE_BUILD)/final.spef SDC=$(SITE_FLOW)/func.sdc \
+	      VIEW=$$view VIEWS_OUT=$(SITE_VIEWS_DIR) $(SITE_OPENROAD) $(FLOW_COMMON)/views.tcl || exit 1; \
+	done
+	@$(SITE_STAGE) --name views_netlist \
+	  --inputs $(SITE_BUILD)/final.odb $(FLOW_COMMON)/netlist.tcl $(SITE_TCL) \
+	  --outputs $(SITE_VIEWS_DIR)/ravine_site.v \
+	  -- env $(SITE_ENV) DB=$(SITE_BUILD)/final.odb NETLIST=$(SITE_VIEWS_DIR)/ravine_site.v \
+	    $(SITE_OPENROAD) $(FLOW_COMMON)/netlist.tcl
+	@cp $(SITE_BUILD)/final.spef $(SITE_VIEWS_DIR)/ravine_site.spef
+	@cp $(SITE_BUILD)/final.gds $(SITE_VIEWS_DIR)/ravine_site.gds
+	@cp $(SITE_FLOW)/func.sdc $(SITE_VIEWS_DIR)/ravine_site.func.sdc
+	@cp $(SITE_FLOW)/shift.sdc $(SITE_VIEWS_DIR)/ravine_site.shift.sdc
 
 site-check: site-place
 	@$(SITE_ENV) DB=$(SITE_BUILD)/placed.odb $(SITE_OPENROAD) $(SITE_ROOT)/scripts/check_floorplan.tcl

@@ -6,25 +6,28 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_FLOW := $(TOP_ROOT)/flow/ravine_mlr
 TOP_COMMON := $(TOP_ROOT)/flow/common
 TOP_BUILD := $(TOP_ROOT)/build/ravine_mlr
-TOP_THREADS ?= 4
+# Results repeat exactly only at one thread count, so it is pinned
+override TOP_THREADS := 4
 include $(TOP_FLOW)/sources.mk
 
-# Site views: the site flow's abstract, which TOP_SITE_TARGET builds
-TOP_SITE_VIEWS ?= $(TOP_ROOT)/build/ravine_site
-TOP_SITE_TARGET ?= site-abstract
+# Site views: those of the routed site, which TOP_SITE_TARGET builds. CI
+# starts the top from the placed site's early views instead.
+TOP_SITE_VIEWS ?= $(TOP_ROOT)/build/ravine_site/views
+TOP_SITE_TARGET ?= site-views
 TOP_SITE_LEF = $(TOP_SITE_VIEWS)/ravine_site.lef
 TOP_SITE_LIBS = $(foreach corner,slow typ fast,$(TOP_SITE_VIEWS)/ravine_site_$(corner).lib)
+TOP_SITE_CLOCK = $(TOP_SITE_VIEWS)/ravine_site_clock.tcl
 
 TOP_STAGE = python3 $(TOP_COMMON)/stage.py --dir $(TOP_BUILD) \
   --setting "yosys=$$(yosys -V)" --setting "openroad=$$(openroad -version)" \
   --setting "flow=$(FLOW_HOME) $(PDK_ROOT)"
-TOP_ENV = FLOW_COMMON=$(TOP_COMMON) TOP_SETTINGS=$(TOP_FLOW)/settings.tcl \
+TOP_ENV = LEVEL_SETTINGS=$(TOP_FLOW)/settings.tcl LEVEL_BUILD=$(TOP_BUILD) FLOW_COMMON=$(TOP_COMMON) TOP_SETTINGS=$(TOP_FLOW)/settings.tcl \
   VIEWS=$(TOP_BUILD)/views.tcl TOP_BUILD=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
   QT_QPA_PLATFORM=offscreen
 TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_THREADS)
 TOP_TCL = $(TOP_FLOW)/settings.tcl $(TOP_COMMON)/flow.tcl
 
-.PHONY: top-synth top-floorplan top-place top-check
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-global-route top-route top-gds top-report top-final top-views
 
 top-synth: $(TOP_SITE_TARGET)
 	@mkdir -p $(TOP_BUILD)
@@ -46,10 +49,78 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	@$(TOP_STAGE) --name place \
-	  --inputs $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/views.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/func.sdc \
-	    $(TOP_TCL) $(TOP_SITE_LIBS) \
-	  --outputs $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/placed.odb \
-	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl
+	  --inputs $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/place.tcl $(TOP_COMMON)/scan.tcl \
+	    $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
+	  --outputs $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/placed.odb $(TOP_BUILD)/3_2_scan.odb \
+	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc $(TOP_OPENROAD) $(TOP_COMMON)/place.tcl
 
 top-check: top-place
 	@$(TOP_ENV) DB=$(TOP_BUILD)/placed.odb $(TOP_OPENROAD) $(TOP_FLOW)/check.tcl
+
+top-cts: top-place
+	@$(TOP_STAGE) --name cts \
+	  --inputs $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/views.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/func.sdc \
+	    $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_CLOCK) \
+	  --outputs $(TOP_BUILD)/4_cts.odb \
+	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc SITE_CLOCK=$(TOP_SITE_CLOCK) \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
+
+top-global-route: top-cts
+	@$(TOP_STAGE) --name global_route \
+	  --inputs $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/global_route.tcl $(TOP_FLOW)/func.sdc \
+	    $(TOP_TCL) $(TOP_SITE_LIBS) \
+	  --outputs $(TOP_BUILD)/5_1_grt.odb \
+	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc $(TOP_OPENROAD) $(TOP_COMMON)/global_route.tcl
+
+# Detailed routing starts only from a global route without overflow
+top-route: top-global-route
+	@$(TOP_STAGE) --name route \
+	  --inputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/route.tcl $(TOP_FLOW)/func.sdc \
+	    $(TOP_TCL) $(TOP_SITE_LIBS) \
+	  --outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def \
+	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc \
+	    $(TOP_OPENROAD) $(TOP_COMMON)/route.tcl
+
+# GDS with the cells', the banks' and the routed sites' own layout
+top-gds: top-route
+	@$(TOP_STAGE) --name gds \
+	  --inputs $(TOP_BUILD)/final.def $(TOP_BUILD)/views.tcl $(TOP_COMMON)/gds.py $(TOP_SITE_VIEWS)/ravine_site.gds \
+	  --outputs $(TOP_BUILD)/final.gds \
+	  -- $(PYTHON_EXE) $(TOP_COMMON)/gds.py $(TOP_BUILD)/views.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+
+top-report: top-route
+	@$(TOP_STAGE) --name report \
+	  --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/5_1_grt.rpt $(TOP_BUILD)/5_2_route.rpt $(TOP_BUILD)/views.tcl \
+	    $(TOP_COMMON)/report.tcl $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
+	  --outputs $(TOP_BUILD)/6_final.rpt $(TOP_BUILD)/final.spef $(TOP_BUILD)/routed.png \
+	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc \
+	    $(TOP_OPENROAD) $(TOP_COMMON)/report.tcl
+
+top-final: top-gds top-report
+
+# Views of the routed top for hand-off: LEF, Liberty a corner, netlist,
+# parasitics, constraints and GDS
+TOP_VIEWS_DIR := $(TOP_BUILD)/views
+top-views: top-report top-gds
+	@mkdir -p $(TOP_VIEWS_DIR)
+	@for view in lef slow typ fast; do \
+	  output=$(TOP_VIEWS_DIR)/ravine_mlr_$$view.lib; \
+	  [ $$view = lef ] && output=$(TOP_VIEWS_DIR)/ravine_mlr.lef; \
+	  $(TOP_STAGE) --name views_$$view \
+	    --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_COMMON)/views.tcl \
+	      $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
+	    --outputs $$output \
+	    -- env $(TOP_ENV) DB=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.spef SDC=$(TOP_FLOW)/func.sdc \
+	      VIEW=$$view VIEWS_OUT=$(TOP_VIEWS_DIR) \
+	      $(TOP_OPENROAD) $(TOP_COMMON)/views.tcl || exit 1; \
+	done
+	@$(TOP_STAGE) --name views_netlist \
+	  --inputs $(TOP_BUILD)/final.odb $(TOP_COMMON)/netlist.tcl $(TOP_TCL) \
+	  --outputs $(TOP_VIEWS_DIR)/ravine_mlr.v \
+	  -- env $(TOP_ENV) DB=$(TOP_BUILD)/final.odb \
+	    NETLIST=$(TOP_VIEWS_DIR)/ravine_mlr.v $(TOP_OPENROAD) $(TOP_COMMON)/netlist.tcl
+	@cp $(TOP_BUILD)/final.spef $(TOP_VIEWS_DIR)/ravine_mlr.spef
+	@cp $(TOP_BUILD)/final.gds $(TOP_VIEWS_DIR)/ravine_mlr.gds
+	@cp $(TOP_FLOW)/func.sdc $(TOP_VIEWS_DIR)/ravine_mlr.func.sdc
+	@cp $(TOP_FLOW)/shift.sdc $(TOP_VIEWS_DIR)/ravine_mlr.shift.sdc

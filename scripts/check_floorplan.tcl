@@ -350,7 +350,7 @@ proc reached_pins {port through_gates} {
 }
 if {$stitched} {
   set enabled [reached_pins scan_enable 0]
-  set clocked [reached_pins $scan_clock 1]
+  set clocked [reached_pins [lindex $scan_clocks 0] 1]
   set no_enable {}
   set no_clock {}
   foreach inst $flops {
@@ -362,7 +362,7 @@ if {$stitched} {
     }
   }
   result [expr {[llength $no_enable] == 0}] "$scan_enable_pin of every scan flip-flop on scan_enable[expr {[llength $no_enable] ? ": not [llength $no_enable], such as [lrange $no_enable 0 2]" : ""}]"
-  result [expr {[llength $no_clock] == 0}] "every scan flip-flop clocked from $scan_clock[expr {[llength $no_clock] ? ": not [llength $no_clock], such as [lrange $no_clock 0 2]" : ""}]"
+  result [expr {[llength $no_clock] == 0}] "every scan flip-flop clocked from [lindex $scan_clocks 0][expr {[llength $no_clock] ? ": not [llength $no_clock], such as [lrange $no_clock 0 2]" : ""}]"
 
   # No chain ends on a flip-flop that samples an asynchronous input
   set first_stages {}

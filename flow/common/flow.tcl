@@ -251,3 +251,56 @@ proc check_macros {} {
   }
   puts "macros: [llength $macros] placed legally"
 }
+
+# Double width and spacing on the trunk layers for the given clock nets
+proc assign_trunk_rule {nets} {
+  global clock_trunk_layers
+  set tech [ord::get_db_tech]
+  set widths {}
+  set spacings {}
+  foreach name $clock_trunk_layers {
+    set layer [$tech findLayer $name]
+    lappend widths $name [expr {2 * [$layer getWidth] / 1e3}]
+    lappend spacings $name [expr {2 * [$layer getSpacing] / 1e3}]
+  }
+  create_ndr -name clock_trunk -width $widths -spacing $spacings
+  foreach net $nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  return "$widths, spacing $spacings"
+}
+
+# Timing repair once the tree is built. The port budgets count from the
+# registers' mean clock arrival, which only exists now, so the constraints
+# are read again.
+proc repair_built_tree {build} {
+  global design slow_corner fast_corner supply_nets macro_hold_uncertainty
+  global setup_margin hold_margin hold_buffer_percent
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  estimate_parasitics -placement
+  guard_macro_hold $macro_hold_uncertainty
+  write_stage_report $build/4_1_cts.rpt "$design clock tree, before repair" $slow_corner $fast_corner
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+  write_db $build/4_cts.odb
+  check_supplies $supply_nets
+}
+
+# Skew, worst paths, electrical misses and the stage report after the tree
+proc write_tree_reports {build} {
+  global design slow_corner fast_corner
+  report_clock_skew -setup > $build/4_cts_skew.rpt
+  report_clock_skew -hold >> $build/4_cts_skew.rpt
+  report_checks -path_delay max -corner $slow_corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/4_cts_setup.rpt
+  report_checks -path_delay min -corner $fast_corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/4_cts_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_cts_electrical.rpt
+  write_stage_report $build/4_cts.rpt "$design clock tree" $slow_corner $fast_corner
+}

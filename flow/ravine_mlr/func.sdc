@@ -80,12 +80,17 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay 0.0 {*}$core $scan_inputs
 set_max_delay 8.0 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
+set_output_delay 0.0 {*}$core $scan_outputs
 set_max_delay 8.0 -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -to $scan_outputs
 
 # Scan enable, when the flow leaves it free
+# Only the flow's sessions see this. The enable changes between shift and
+# capture at the 40 ns test clock, which the shift constraints time, so its
+# own paths get a 30 ns bound here and keep their hold check.
 if {[info exists ::flow_scan_enable_free] && $::flow_scan_enable_free} {
   set_input_delay 0.0 {*}$core [get_ports scan_enable]
+  set_max_delay 30.0 -from [get_ports scan_enable]
 }
 
 # Resets

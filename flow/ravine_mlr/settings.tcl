@@ -68,12 +68,15 @@ set east_of_clock [concat rst_n s_axi_aresetn $scan_pins]
 set formatter_functions {drive enable compare_high compare_low}
 
 # Scan
+# Eight chains, split between the two clocks by their flip-flop counts, and
+# stitched after global placement. No chain may end on a flop that samples
+# an asynchronous input.
 set scan_chains 8
-# Scan inputs that stay unconnected until the chains are stitched
-set unstitched_scan_pins {SCD SCE}
-# The sites' scan outputs are constant until their chains are stitched, so
-# their views have no arc to these ports yet
-set unstitched_scan_ports [list {scan_out\[*}]
+set scan_clocks {clk axi_clk}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_port_buffer sg13g2_buf_1
+set asynchronous_inputs {rst_n s_axi_aresetn}
 
 # Power grid
 # Peak power is 0.25 to 0.3 W, so a tap carries 50 to 60 mA at 1.25 times.
@@ -104,9 +107,48 @@ set bank_metal5_width 6.0
 set bank_metal5_pitch 40.0
 set bank_metal5_offset 10.0
 
-# Routing
-set min_routing_layer Metal2
-set max_routing_layer TopMetal1
-
 # Placement
 set place_density 0.60
+set global_placement_options {-routability_driven}
+set placed_image_resolution 3
+
+# Clock tree
+# The site trunk runs east and west at 120 um, in the south band under the
+# sites' clock pins, with a buf_8 every 800 um at most. A 2x wide Metal5 wire
+# of that length is about 210 ohm and 100 fF. The logic tap sits two rows
+# above the trunk root. Delay cells bring the top's registers to the
+# sites' register latency, which the site flow writes with its views.
+set trunk_buffer sg13g2_buf_8
+set trunk_y 120.0
+set trunk_repeater_distance 800.0
+set tap_offset 7.56
+set clock_delay_cell sg13g2_dlygate4sd3_1
+set clock_delay_limit 12
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_cluster_size 8
+set clock_cluster_diameter 15
+set clock_buffer_distance 100
+set clock_trunk_layers {Metal4 Metal5}
+
+# Timing repair
+# As in the site: 30 ps of hold margin for the routed parasitics, and the
+# bank macros' clock pins get more hold uncertainty during repair only.
+set setup_margin 0.0
+set hold_margin 0.03
+set hold_buffer_percent 30
+set macro_hold_uncertainty 0.22
+
+# Routing
+# The south band and the bank channel carry the buses on Metal3 and Metal5,
+# and Metal2 loses tracks to pin access, so both lower layers are derated.
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set detailed_bottom_layer Metal1
+set detailed_top_layer TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 20
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

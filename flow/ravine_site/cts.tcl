@@ -45,7 +45,7 @@ proc output_nets {inst} {
 set block [ord::get_db_block]
 set trunk {}
 set leaves {}
-set pending [list [[$block findBTerm $scan_clock] getNet]]
+set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
   set pending [lassign $pending net]
   set sinks 0
@@ -71,47 +71,14 @@ while {[llength $pending]} {
 # Trunk rule
 # Double width and spacing on the trunk layers, and the trunk nets kept on
 # them. The leaf nets use the default rule and every signal layer.
-set tech [ord::get_db_tech]
-set widths {}
-set spacings {}
-foreach name $clock_trunk_layers {
-  set layer [$tech findLayer $name]
-  lappend widths $name [expr {2 * [$layer getWidth] / 1e3}]
-  lappend spacings $name [expr {2 * [$layer getSpacing] / 1e3}]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
-foreach net $trunk {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-puts "clock: [llength $trunk] trunk nets under rule clock_trunk ($widths, spacing $spacings), [llength $leaves] leaf nets"
+set rule [assign_trunk_rule $trunk]
+puts "clock: [llength $trunk] trunk nets under rule clock_trunk ($rule), [llength $leaves] leaf nets"
 
 # Timing repair on the built tree
-# The port budgets count from the registers' mean clock arrival, which only
-# exists now, so the constraints are read again.
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-estimate_parasitics -placement
-guard_macro_hold $macro_hold_uncertainty
-write_stage_report $build/4_1_cts.rpt "ravine_site clock tree, before repair" $slow_corner $fast_corner
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-write_db $build/4_cts.odb
-check_supplies $supply_nets
+repair_built_tree $build
 
 # Reports
 estimate_parasitics -placement
 check_constrained
 report_cts -out_file $build/4_cts_tree.rpt
-report_clock_skew -setup > $build/4_cts_skew.rpt
-report_clock_skew -hold >> $build/4_cts_skew.rpt
-report_checks -path_delay max -corner $slow_corner -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $build/4_cts_setup.rpt
-report_checks -path_delay min -corner $fast_corner -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $build/4_cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_cts_electrical.rpt
-write_stage_report $build/4_cts.rpt "ravine_site clock tree" $slow_corner $fast_corner
+write_tree_reports $build

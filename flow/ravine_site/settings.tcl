@@ -62,7 +62,7 @@ set east_pin_groups [list \
 # Chains are stitched after global placement, on the site's one clock. No
 # chain may end on a flop that samples an asynchronous input.
 set scan_chains 8
-set scan_clock clk
+set scan_clocks {clk}
 set scan_data_pin SCD
 set scan_enable_pin SCE
 set scan_port_buffer sg13g2_buf_1
@@ -132,3 +132,5 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Placement
 set place_density 0.60
+set global_placement_options {}
+set placed_image_resolution 1.5

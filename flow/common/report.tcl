@@ -1,9 +1,9 @@
-# ravine_site timing on extracted parasitics of the routed database, at both corners
+# Timing of either level on the extracted parasitics of its routed database, at both corners
 
 source $::env(FLOW_COMMON)/flow.tcl
-source $::env(SITE_SETTINGS)
+source $::env(LEVEL_SETTINGS)
 read_views $::env(VIEWS)
-set build $::env(SITE_BUILD)
+set build $::env(LEVEL_BUILD)
 set_thread_count $::env(THREADS)
 
 open_stage $build/final.odb $corners
@@ -30,7 +30,7 @@ report_clock_skew -setup > $build/6_final_skew.rpt
 report_clock_skew -hold >> $build/6_final_skew.rpt
 
 # Summary with the router's figures
-write_stage_report $build/6_final.rpt "ravine_site routed, extracted, [file tail $::env(SDC)]" $slow_corner $fast_corner
+write_stage_report $build/6_final.rpt "$design routed, extracted, [file tail $::env(SDC)]" $slow_corner $fast_corner
 set out [open $build/6_final.rpt a]
 foreach file [list $build/5_1_grt.rpt $build/5_2_route.rpt] {
   foreach line [split [exec cat $file] "\n"] {

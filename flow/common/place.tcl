@@ -1,9 +1,9 @@
-# ravine_mlr placement: port buffers, global placement, repair and legal placement
+# Placement of either level: port buffers, global placement, scan chains, repair and legal placement
 
 source $::env(FLOW_COMMON)/flow.tcl
-source $::env(TOP_SETTINGS)
+source $::env(LEVEL_SETTINGS)
 read_views $::env(VIEWS)
-set build $::env(TOP_BUILD)
+set build $::env(LEVEL_BUILD)
 set_thread_count $::env(THREADS)
 
 open_stage $build/2_floorplan.odb $corners
@@ -18,9 +18,13 @@ insert_buffer -buffer_cell sg13g2_buf_2 -net [$scan_mode_net getName] -buffer_na
 
 # Global placement
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven {*}$global_placement_options -density $place_density
 estimate_parasitics -placement
-write_stage_report $build/3_1_global_place.rpt "ravine_mlr global placement" $slow_corner $fast_corner
+write_stage_report $build/3_1_global_place.rpt "$design global placement" $slow_corner $fast_corner
+
+# Scan chains
+source $::env(FLOW_COMMON)/scan.tcl
+write_db $build/3_2_scan.odb
 
 # Repair and legal placement
 repair_design -verbose
@@ -35,7 +39,7 @@ write_db $build/3_place.odb
 file copy -force $build/3_place.odb $build/placed.odb
 check_supplies $supply_nets
 
-# Timing at both corners, with the sites' views and derates in place
+# Timing at both corners, with scan flip-flops and derates in place
 estimate_parasitics -placement
 report_checks -path_delay max -corner $slow_corner -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $build/3_place_setup.rpt
@@ -44,10 +48,10 @@ report_checks -path_delay min -corner $fast_corner -group_path_count 10 -format 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/3_place_electrical.rpt
 
 # Report and picture
-write_stage_report $build/3_place.rpt "ravine_mlr placement" $slow_corner $fast_corner
-save_image -resolution 3 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+write_stage_report $build/3_place.rpt "$design placement" $slow_corner $fast_corner
+save_image -resolution $placed_image_resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Shape\ Types/Routing/* false} $build/placed.png
 
 # Every endpoint timed. This runs last so that the reports above are there
 # to read when it fails.
-check_constrained $unstitched_scan_pins $unstitched_scan_ports
+check_constrained

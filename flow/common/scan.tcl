@@ -1,36 +1,40 @@
-# ravine_site scan chains, stitched by location after global placement
+# Scan chains of either level, stitched by location after global placement
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# Scan flip-flops
+# Scan flip-flops by clock
+# Chains never mix clk and axi_clk. Every scan flip-flop must be a
+# rising-edge register of exactly one of them.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  if {[$inst findITerm $scan_data_pin] ne "NULL"} {
+  if {![[$inst getMaster] isBlock] && [$inst findITerm $scan_data_pin] ne "NULL"} {
     lappend flops $inst
   }
 }
-
-# Chains never mix clocks or edges, so every scan flip-flop must be a rising-edge register of clk
-set rising {}
-foreach register [all_registers -cells -rise_clock $scan_clock] {
-  dict set rising [[sta::sta_to_db_inst $register] getName] 1
-}
-set foreign {}
-foreach inst $flops {
-  if {![dict exists $rising [$inst getName]]} {
-    lappend foreign [$inst getName]
+set domain_of {}
+foreach clock $scan_clocks {
+  foreach register [all_registers -cells -rise_clock $clock] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[dict exists $domain_of $inst]} {
+      error "[$inst getName] is clocked by both [dict get $domain_of $inst] and $clock"
+    }
+    dict set domain_of $inst $clock
   }
 }
-if {[llength $foreign]} {
-  error "[llength $foreign] scan flip-flops are not clocked on the rising edge of $scan_clock, such as [lrange $foreign 0 4]"
+set members {}
+foreach inst $flops {
+  if {![dict exists $domain_of $inst]} {
+    error "scan flip-flop [$inst getName] is not a rising-edge register of $scan_clocks"
+  }
+  dict lappend members [dict get $domain_of $inst] $inst
 }
 
 # Synchronizer first stages
 # A flip-flop whose D comes from an asynchronous input, through port
 # buffers at most, holds a value that is not yet synchronized. No chain may
-# end on one, or that value would leave the site at scan_out.
+# end on one.
 proc is_buffer {inst} {
   set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
   return [expr {$cell ne "" && [get_property $cell is_buffer]}]
@@ -61,32 +65,53 @@ foreach inst $flops {
     dict set first_stages $inst 1
   }
 }
-puts "scan: [llength $flops] flip-flops, [dict size $first_stages] synchronizer first stage(s)"
+
+# Chains a clock
+# Each clock gets chains in proportion to its flip-flops, at least one.
+# The core's chains come first, so that the AXI chains take the highest
+# scan_in bits.
+set total [llength $flops]
+set assigned 0
+set chain_counts {}
+foreach clock [lrange $scan_clocks 1 end] {
+  set count [expr {max(1, round(double($scan_chains) * [llength [dict get $members $clock]] / $total))}]
+  dict set chain_counts $clock $count
+  incr assigned $count
+}
+dict set chain_counts [lindex $scan_clocks 0] [expr {$scan_chains - $assigned}]
+foreach clock $scan_clocks {
+  puts "scan: [llength [dict get $members $clock]] flip-flops on $clock in [dict get $chain_counts $clock] chain(s)"
+}
+puts "scan: [dict size $first_stages] synchronizer first stage(s)"
 
 # Order by location
-# The flops are cut into as many columns of equal count as there are chains,
-# from west to east. Each chain climbs the west half of its column and comes
-# back down the east half, so both its ends are near the south edge and the
-# scan pins.
+# A clock's flops are cut into columns of equal count, west to east. Each
+# chain climbs the west half of its column and comes back down the east
+# half, so both its ends are near the south edge and the scan pins.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set located [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
-set count [llength $located]
 set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $count / $scan_chains}]
-  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set column [lrange $located $first $last]
-  set half [expr {[llength $column] / 2}]
-  set up [lsort -integer -index 2 [lrange $column 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $column $half end]]
-  set order [lmap entry [concat $up $down] {lindex $entry 0}]
-  if {[dict exists $first_stages [lindex $order end]]} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+set chain_clocks {}
+foreach clock $scan_clocks {
+  set located [lsort -integer -index 1 [lmap inst [dict get $members $clock] {list $inst {*}[centre $inst]}]]
+  set count [llength $located]
+  set columns [dict get $chain_counts $clock]
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * $count / $columns}]
+    set last [expr {($column + 1) * $count / $columns - 1}]
+    set entries [lrange $located $first $last]
+    set half [expr {[llength $entries] / 2}]
+    set up [lsort -integer -index 2 [lrange $entries 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $entries $half end]]
+    set order [lmap entry [concat $up $down] {lindex $entry 0}]
+    if {[dict exists $first_stages [lindex $order end]]} {
+      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+    lappend chains $order
+    lappend chain_clocks $clock
   }
-  lappend chains $order
 }
 
 # Scan enable
@@ -128,7 +153,7 @@ proc output_net {inst} {
   }
   return $net
 }
-set lengths {}
+set summary {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [lindex $chains $chain]
   set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -154,8 +179,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     odb::dbInst_destroy $driver
   }
   port_buffer scan_out_buffer_$chain [output_net [lindex $order end]] $out_net [port_x $out_port]
-  lappend lengths [llength $order]
+  lappend summary "$chain [lindex $chain_clocks $chain] [llength $order]"
 }
 global_connect
 estimate_parasitics -placement
-puts "scan: $scan_chains chains of [join $lengths {, }] flip-flops on $scan_clock"
+foreach line $summary {
+  lassign $line chain clock length
+  puts "scan: chain $chain on $clock, $length flip-flops"
+}

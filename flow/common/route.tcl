@@ -1,9 +1,9 @@
-# ravine_site fill, detailed routing and the final database
+# Fill, detailed routing and the final database of either level
 
 source $::env(FLOW_COMMON)/flow.tcl
-source $::env(SITE_SETTINGS)
+source $::env(LEVEL_SETTINGS)
 read_views $::env(VIEWS)
-set build $::env(SITE_BUILD)
+set build $::env(LEVEL_BUILD)
 set_thread_count $::env(THREADS)
 
 open_stage $build/5_1_grt.odb $corners
@@ -46,7 +46,7 @@ set markers 0
 if {[file exists $build/5_2_route_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [exec cat $build/5_2_route_drc.rpt]]
 }
-write_stage_report $build/5_2_route.rpt "ravine_site detailed route" $slow_corner $fast_corner 0
+write_stage_report $build/5_2_route.rpt "$design detailed route" $slow_corner $fast_corner 0
 set out [open $build/5_2_route.rpt a]
 puts $out [format "%-28s %d" "router DRC markers" $markers]
 close $out

@@ -1,9 +1,9 @@
-# ravine_site global routing, repair on its parasitics, and antenna diodes
+# Global routing of either level, repair on its parasitics, and antenna diodes
 
 source $::env(FLOW_COMMON)/flow.tcl
-source $::env(SITE_SETTINGS)
+source $::env(LEVEL_SETTINGS)
 read_views $::env(VIEWS)
-set build $::env(SITE_BUILD)
+set build $::env(LEVEL_BUILD)
 set_thread_count $::env(THREADS)
 
 open_stage $build/4_cts.odb $corners
@@ -11,6 +11,49 @@ set ::flow_scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 guard_macro_hold $macro_hold_uncertainty
+
+# Diodes at the sites' pins
+# The sites' abstracts carry no antenna areas, so the repair below can't
+# see the gates inside a site behind an input pin, nor count a site's
+# output as a driver. Every site input gets a diode beside its pin, and
+# every gate that a site drives gets one beside it.
+set diodes 0
+if {[info exists site_master]} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set diode_master [$db findMaster $antenna_cell]
+  proc add_diode {net x y} {
+    global block diode_master diodes
+    set inst [odb::dbInst_create $block $diode_master "site_diode_$diodes"]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr diodes
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $site_master} continue
+    set below [expr {[[$inst getBBox] yMin] - ($site_keep_out_rows + 1) * $row_height}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} {
+        add_diode $net [[$iterm getBBox] xCenter] $below
+        continue
+      }
+      foreach sink [$net getITerms] {
+        set gate [$sink getInst]
+        if {![$sink isInputSignal] || [[$gate getMaster] isBlock]} continue
+        lassign [$gate getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  puts "antennas: $diodes diodes at the sites' pins"
+}
 
 # Layers and capacity
 # Metal2 and Metal3 lose most of their tracks to pin access and the macros'
@@ -36,7 +79,7 @@ if {![regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+) /\s*(\d+) /\s*(\
 
 # Repair on global route parasitics
 estimate_parasitics -global_routing
-write_stage_report $build/5_1_grt_before_repair.rpt "ravine_site global route, before repair" $slow_corner $fast_corner
+write_stage_report $build/5_1_grt_before_repair.rpt "$design global route, before repair" $slow_corner $fast_corner
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -62,8 +105,11 @@ report_checks -path_delay max -corner $slow_corner -group_path_count 10 -format 
 report_checks -path_delay min -corner $fast_corner -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $build/5_1_grt_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_1_grt_electrical.rpt
-write_stage_report $build/5_1_grt.rpt "ravine_site global route" $slow_corner $fast_corner
+write_stage_report $build/5_1_grt.rpt "$design global route" $slow_corner $fast_corner
 set out [open $build/5_1_grt.rpt a]
 puts $out [format "%-28s %s %%, overflow %d (%d horizontal, %d vertical)" "first global route usage" \
   $usage $overflow $horizontal_overflow $vertical_overflow]
+if {[info exists site_master]} {
+  puts $out [format "%-28s %d" "diodes at the sites' pins" $diodes]
+}
 close $out

@@ -1,0 +1,262 @@
+# ravine_mlr clock trunks and trees, latency alignment with the sites, and repair
+
+source $::env(FLOW_COMMON)/flow.tcl
+source $::env(TOP_SETTINGS)
+read_views $::env(VIEWS)
+source $::env(SITE_CLOCK)
+set build $::env(TOP_BUILD)
+set_thread_count $::env(THREADS)
+
+open_stage $build/3_place.odb $corners
+set ::flow_scan_enable_free 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc dbu {microns} {
+  return [expr {round($microns * 1e3)}]
+}
+proc pin_x {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2e3}]
+}
+
+# Buffer at a location, driving a new net of its own name
+proc clock_buffer {name master x y input_net} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Site trunk
+# The sites' clock pins leave the clk net for a trunk of our own. From a
+# root at the clk pin, each half runs west or east at trunk height, with
+# repeaters evenly spaced, to a branch point midway between its two sites.
+# A last buffer below each site drives its pin. Both halves have the same
+# stages and nearly the same wire, so the four pins see the same delay.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set root_x [pin_x $clock_port]
+set site_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $site_master} {
+    regexp {(\d+)\D*$} [$inst getName] -> number
+    set iterm [$inst findITerm clk]
+    dict set site_pins $number $iterm
+  }
+}
+if {[lsort [dict keys $site_pins]] ne {0 1 2 3}} {
+  error "expected the clock pins of sites 0 to 3, found [dict keys $site_pins]"
+}
+dict for {number iterm} $site_pins {
+  $iterm disconnect
+}
+set root_net [clock_buffer clock_trunk_root $trunk_buffer $root_x $trunk_y $clock_net]
+foreach {side pair} {west {0 1} east {2 3}} {
+  set pins_x {}
+  foreach number $pair {
+    lappend pins_x [expr {[[[dict get $site_pins $number] getBBox] xCenter] / 1e3}]
+  }
+  set branch_x [expr {([lindex $pins_x 0] + [lindex $pins_x 1]) / 2}]
+  set stages [expr {int(ceil(abs($branch_x - $root_x) / $trunk_repeater_distance))}]
+  set net $root_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$root_x + ($branch_x - $root_x) * $stage / $stages}]
+    set net [clock_buffer clock_trunk_${side}_$stage $trunk_buffer $x $trunk_y $net]
+  }
+  foreach number $pair pin_x $pins_x {
+    set site_net [clock_buffer clock_trunk_site$number $trunk_buffer $pin_x $trunk_y $net]
+    [dict get $site_pins $number] connect $site_net
+  }
+  puts "clock: $side trunk of $stages repeater(s) to the branch at x = [format %.1f $branch_x] um"
+}
+
+# Logic tap
+# Every other sink of clk moves behind one root buffer, whose net gets a tree
+# of its own.
+set logic_net [clock_buffer clock_logic_root $trunk_buffer $root_x [expr {$trunk_y + $tap_offset}] $clock_net]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [$inst getName] ni {clock_trunk_root clock_logic_root}} {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
+}
+
+# Trees below the taps
+# The tree builder only builds below the nets it is given, so that the
+# trunk stays as placed. Nets behind clock gates are listed too, or they
+# would get no tree.
+proc gated_nets {net} {
+  global clock_gate_cells
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $clock_gate_cells} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend found [$output getName] {*}[gated_nets $output]
+      }
+    }
+  }
+  return $found
+}
+set axi_net [[$block findBTerm s_axi_aclk] getNet]
+set tree_nets [list [$logic_net getName] [$axi_net getName]]
+lappend tree_nets {*}[gated_nets $logic_net] {*}[gated_nets $axi_net]
+puts "clock: trees below [llength $tree_nets] nets"
+repair_clock_inverters
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# Latency alignment
+# The sites' registers are clocked their own latency after their pins. The
+# earlier of the two groups, the sites' registers or the top's, is brought
+# to the other's time by delay cells ahead of its trunk or tree, and the AXI
+# registers to the core's, so that the paths between them see no skew.
+# Times are slow-corner late arrivals.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc register_clock_pins {clock} {
+  global clock_gate_cells
+  set pins {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {![$master isBlock] && [$master getName] ni $clock_gate_cells} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc site_clock_pins {} {
+  global site_pins
+  set pins {}
+  dict for {number iterm} $site_pins {
+    lappend pins [get_pins [[$iterm getInst] getName]/clk]
+  }
+  return $pins
+}
+# One delay cell more ahead of some loads of a net, placed at the first load
+proc delay_loads {loads name} {
+  global block db clock_delay_cell
+  set net [[lindex $loads 0] getNet]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set inst [odb::dbInst_create $block [$db findMaster $clock_delay_cell] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+proc align {loads prefix pins target} {
+  global clock_delay_limit
+  set gap [expr {$target - [mean_arrival $pins]}]
+  set step 0.0
+  set count 0
+  while {$gap > $step / 2 && $count < $clock_delay_limit} {
+    set before [mean_arrival $pins]
+    delay_loads $loads ${prefix}_$count
+    incr count
+    detailed_placement
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival $pins] - $before}]
+    set gap [expr {$target - [mean_arrival $pins]}]
+  }
+  puts [format "clock: %d delay cell(s) ahead of %s, %.3f ns from the target" $count $prefix $gap]
+}
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+set site_pin_arrivals [lmap pin [site_clock_pins] {get_property $pin arrival_max_rise}]
+set site_registers [expr {[mean_arrival [site_clock_pins]] + $site_clock_latency}]
+puts [format "clock: site pins at %s ns, their registers at %.3f ns" [join [lmap value $site_pin_arrivals {format %.3f $value}] {, }] $site_registers]
+set top_registers [mean_arrival [register_clock_pins clk]]
+if {$top_registers > $site_registers} {
+  align [list [[$block findInst clock_trunk_root] findITerm A]] clock_trunk_delay [site_clock_pins] \
+    [expr {$top_registers - $site_clock_latency}]
+} else {
+  align [list [[$block findInst clock_logic_root] findITerm A]] clock_logic_delay [register_clock_pins clk] $site_registers
+}
+align [input_loads $axi_net] clock_axi_delay [register_clock_pins axi_clk] [mean_arrival [register_clock_pins clk]]
+puts [format "clock: top registers at %.3f ns, AXI registers at %.3f ns" \
+  [mean_arrival [register_clock_pins clk]] [mean_arrival [register_clock_pins axi_clk]]]
+
+# Trunk nets
+# Walked from the clk port through buffers, inverters and clock gates. A net
+# that drives a register, macro or clock gate of the top is a leaf. Every
+# other net, including those into the sites' clock pins, is trunk.
+proc is_repeater {inst} {
+  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+set trunk {}
+set leaves {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_repeater $inst] || $master eq $clock_delay_cell} {
+      lappend pending [[$inst findITerm X] getNet]
+      continue
+    }
+    if {$master ne $site_master} {
+      incr sinks
+    }
+    if {$master in $clock_gate_cells} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    }
+  }
+  if {$sinks} {
+    lappend leaves $net
+  } else {
+    lappend trunk $net
+  }
+}
+set rule [assign_trunk_rule $trunk]
+puts "clock: [llength $trunk] trunk nets under rule clock_trunk ($rule), [llength $leaves] leaf nets"
+
+# Timing repair on the built trees
+repair_built_tree $build
+
+# Reports
+estimate_parasitics -placement
+check_constrained
+set out [open $build/4_cts_trunk.rpt w]
+puts $out "site clock pin arrivals (slow, late)"
+foreach pin [site_clock_pins] {
+  puts $out [format "  %-12s %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+puts $out [format "site registers (pin + %.3f ns)  %.3f ns" $site_clock_latency \
+  [expr {[mean_arrival [site_clock_pins]] + $site_clock_latency}]]
+puts $out [format "top registers, mean           %.3f ns" [mean_arrival [register_clock_pins clk]]]
+puts $out [format "AXI registers, mean           %.3f ns" [mean_arrival [register_clock_pins axi_clk]]]
+puts $out "trunk nets                    [llength $trunk]"
+close $out
+puts [exec cat $build/4_cts_trunk.rpt]
+write_tree_reports $build
