@@ -12,7 +12,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/ravine_mlr_model_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/ravine_site/config.mk", "sdc": ["flow/ravine_site/func.sdc"]},
   "goal": {"figure": "cells", "claimed": null},

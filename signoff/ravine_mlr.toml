@@ -1,6 +1,11 @@
 include = "signoff/ravine_mlr.limits.toml"
 design = "designs/ravine_mlr.json"
 
+# The routed site's views. CI's early check of the top reads the placed
+# site's views instead (-D site_views=build/ravine_site).
+[vars]
+site_views = "build/ravine_site/views"
+
 # axi_clk is clk divided by two outside the block and aligned to it, so the
 # bridge passes registered levels between them without synchronizers
 related_clocks = [["clk", "axi_clk"]]
@@ -43,8 +48,16 @@ from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "each reset pin is sampled by the two-stage synchronizer of its own domain"
 
-# The hardened site partition, from the site flow's abstract
+# The hardened site partition, from the site flow's views
 [[macro]]
 name = "ravine_site"
-lef = "build/ravine_site/ravine_site.lef"
-lib = { slow = "build/ravine_site/ravine_site_slow.lib", typical = "build/ravine_site/ravine_site_typ.lib", fast = "build/ravine_site/ravine_site_fast.lib" }
+lef = "$site_views/ravine_site.lef"
+gds = "$site_views/ravine_site.gds"
+lib = { slow = "$site_views/ravine_site_slow.lib", typical = "$site_views/ravine_site_typ.lib", fast = "$site_views/ravine_site_fast.lib" }
+
+# Scan chains
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched by location after global placement"

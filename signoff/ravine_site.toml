@@ -76,3 +76,10 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the top's synchronized core reset, re-timed by the site's own synchronizer"
+
+# Scan chains
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement"
