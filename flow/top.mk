@@ -7,7 +7,7 @@ TOP_FLOW := $(TOP_ROOT)/flow/ravine_mlr
 TOP_COMMON := $(TOP_ROOT)/flow/common
 TOP_BUILD := $(TOP_ROOT)/build/ravine_mlr
 # Results repeat exactly only at one thread count, so it is pinned
-override TOP_THREADS := 4
+override TOP_THREADS := 8
 include $(TOP_FLOW)/sources.mk
 
 # Site views: those of the routed site, which TOP_SITE_TARGET builds. CI

@@ -17,8 +17,19 @@ set scan_mode_net [[[ord::get_db_block] findBTerm scan_mode] getNet]
 insert_buffer -buffer_cell sg13g2_buf_2 -net [$scan_mode_net getName] -buffer_name scan_mode_buffer
 
 # Global placement
+# Nets named in rebuffer_exempt_nets are kept from the placer's timing-driven
+# rebuffering and buffered by repair_design afterwards.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+if {![info exists rebuffer_exempt_nets]} {
+  set rebuffer_exempt_nets {}
+}
+foreach name $rebuffer_exempt_nets {
+  set_dont_touch [get_nets $name]
+}
 global_placement -timing_driven {*}$global_placement_options -density $place_density
+foreach name $rebuffer_exempt_nets {
+  unset_dont_touch [get_nets $name]
+}
 estimate_parasitics -placement
 write_stage_report $build/3_1_global_place.rpt "$design global placement" $slow_corner $fast_corner
 

@@ -131,6 +131,25 @@ foreach number {0 1 2 3} {
     [expr {$site_x($number) + $site_width}] $south]
 }
 
+# Memory channel units
+# The arbiters' input queues (F1), the arbiters and the crossbar are held in
+# the channel between the bank rows, where the fetch pipeline has them. Left
+# free, the placer pulls the queues down beside the sites. Cells that repair
+# adds later join no group and go where they are needed.
+set channel_region [odb::dbRegion_create $block memory_channel]
+$channel_region setRegionType INCLUSIVE
+odb::dbBox_create $channel_region [expr {round($column_x(0) * 1e3)}] \
+  [expr {round(($south + $bank_height + $macro_halo_y) * 1e3)}] \
+  [expr {round($bank_east * 1e3)}] [expr {round(($upper_y - $macro_halo_y) * 1e3)}]
+set channel_group [odb::dbGroup_create $channel_region memory_channel]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {[regexp $channel_units [$inst getName]]} {
+    $channel_group addInst $inst
+  }
+}
+puts "floorplan: [llength [$channel_group getInsts]] cells held in the memory channel"
+
 # Formatter pins, each right below the site pin that it connects to
 foreach number {0 1 2 3} {
   foreach iterm [[dict get $sites $number] getITerms] {

@@ -107,9 +107,16 @@ set bank_metal5_width 6.0
 set bank_metal5_pitch 40.0
 set bank_metal5_offset 10.0
 
+# Units held in the memory channel, by instance name
+set channel_units {^(u_line_crossbar|u_line_arbiter|g_queue\\?\[\d\\?\])\.}
+
 # Placement
 set place_density 0.60
-set global_placement_options {-routability_driven}
+# Routability mode inflated the channel's cells by 150% and diverged (GPL-0307)
+set global_placement_options {}
+# The timing-driven rebuffering of global placement stops on the core reset
+# (RSZ-2008, wire step options empty) once the memory channel region exists
+set rebuffer_exempt_nets {core_reset_n}
 set placed_image_resolution 3
 
 # Clock tree
