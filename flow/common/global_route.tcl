@@ -81,7 +81,9 @@ if {![regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+) /\s*(\d+) /\s*(\
 estimate_parasitics -global_routing
 write_stage_report $build/5_1_grt_before_repair.rpt "$design global route, before repair" $slow_corner $fast_corner
 global_route -start_incremental
-repair_design
+# Extracted wires came out a few percent over the estimate here: a skew
+# macro's read data pin reached 66 fF against its 64 fF limit.
+repair_design -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

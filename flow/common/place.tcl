@@ -20,9 +20,6 @@ insert_buffer -buffer_cell sg13g2_buf_2 -net [$scan_mode_net getName] -buffer_na
 # Nets named in rebuffer_exempt_nets are kept from the placer's timing-driven
 # rebuffering and buffered by repair_design afterwards.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-if {![info exists rebuffer_exempt_nets]} {
-  set rebuffer_exempt_nets {}
-}
 foreach name $rebuffer_exempt_nets {
   set_dont_touch [get_nets $name]
 }

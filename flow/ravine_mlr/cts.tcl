@@ -127,6 +127,10 @@ estimate_parasitics -placement
 # to the other's time by delay cells ahead of its trunk or tree, and the AXI
 # registers to the core's, so that the paths between them see no skew.
 # Times are slow-corner late arrivals.
+proc is_repeater {inst} {
+  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -153,11 +157,13 @@ proc site_clock_pins {} {
   }
   return $pins
 }
-# One delay cell more ahead of some loads of a net, placed at the first load
+# One delay cell more ahead of some loads of a net, placed at the first load's pin
 proc delay_loads {loads name} {
   global block db clock_delay_cell
   set net [[lindex $loads 0] getNet]
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set pin_box [[lindex $loads 0] getBBox]
+  set x [$pin_box xCenter]
+  set y [$pin_box yCenter]
   set inst [odb::dbInst_create $block [$db findMaster $clock_delay_cell] $name]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
@@ -200,17 +206,28 @@ if {$top_registers > $site_registers} {
   align [list [[$block findInst clock_logic_root] findITerm A]] clock_logic_delay [register_clock_pins clk] $site_registers
 }
 align [input_loads $axi_net] clock_axi_delay [register_clock_pins axi_clk] [mean_arrival [register_clock_pins clk]]
-puts [format "clock: top registers at %.3f ns, AXI registers at %.3f ns" \
-  [mean_arrival [register_clock_pins clk]] [mean_arrival [register_clock_pins axi_clk]]]
+
+# Bank macros
+# The tree builder gives the macros a tree of their own below the logic
+# tap, about 2 ns shorter than the registers' tree, which takes that much
+# from every address and write path. Each macro's clock pin gets delay
+# cells of its own, up to bank_clock_advance ahead of the registers' mean.
+set register_time [expr {[mean_arrival [register_clock_pins clk]] - $bank_clock_advance}]
+set bank_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} continue
+  set pin [get_pins [$inst getName]/$bank_clock_pin]
+  lappend bank_pins $pin
+  regexp {g_bank\\?\[(\d)\\?\]\.u_vector(\d)} [$inst getName] -> bank vector
+  align [list [$inst findITerm $bank_clock_pin]] clock_bank${bank}_vector${vector}_delay [list $pin] $register_time
+}
+puts [format "clock: top registers at %.3f ns, AXI registers at %.3f ns, bank macros at %.3f ns" \
+  [mean_arrival [register_clock_pins clk]] [mean_arrival [register_clock_pins axi_clk]] [mean_arrival $bank_pins]]
 
 # Trunk nets
 # Walked from the clk port through buffers, inverters and clock gates. A net
 # that drives a register, macro or clock gate of the top is a leaf. Every
 # other net, including those into the sites' clock pins, is trunk.
-proc is_repeater {inst} {
-  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
-}
 set trunk {}
 set leaves {}
 set pending [list $clock_net]
@@ -243,6 +260,49 @@ puts "clock: [llength $trunk] trunk nets under rule clock_trunk ($rule), [llengt
 
 # Timing repair on the built trees
 repair_built_tree $build
+
+# Rebuffer chains
+# Setup repair strung dozens of buf_1 cells in series on arbitration nets,
+# over 4 ns on one path to a bank macro. Runs of more than three of its
+# buffers are taken out again, and hold is repaired once more.
+proc rebuffer_chain_members {shortest} {
+  set next {}
+  set has_previous {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next $inst [lindex $loads 0]
+      dict set has_previous [lindex $loads 0] 1
+    }
+  }
+  set members {}
+  dict for {first following} $next {
+    if {[dict exists $has_previous $first]} continue
+    set chain [list $first]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $shortest} {
+      lappend members {*}[lmap inst $chain {$inst getName}]
+    }
+  }
+  return $members
+}
+set chained [rebuffer_chain_members 4]
+puts "repair: [llength $chained] buffers in rebuffer chains of four or more"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  write_db $build/4_cts.odb
+  check_supplies $supply_nets
+}
 
 # Reports
 estimate_parasitics -placement

@@ -98,10 +98,12 @@ if {[info exists ::flow_scan_enable_free] && $::flow_scan_enable_free} {
 # edges have no relation to either clock. The zero input delay gives the
 # path a start, and the bound, which replaces the cycle, keeps the
 # synchronizer close to its pin. Hold is false because the synchronizer, not
-# the timer, deals with an edge that lands next to the clock.
-set_input_delay 0.0 {*}$core [get_ports rst_n]
+# the timer, deals with an edge that lands next to the clock. The input
+# delays name the clock alone, without a reference pin, because the bound
+# counts from the pin and a reference pin would add the tree's latency.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay 0.0 {*}$axi [get_ports s_axi_aresetn]
+set_input_delay 0.0 -clock axi_clk [get_ports s_axi_aresetn]
 set_max_delay 2.0 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]

@@ -7,6 +7,7 @@ set fast_corner fast
 set supply_nets {VDD VSS}
 set site_master ravine_site
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_clock_pin A_CLK
 
 # Floorplan
 # x stays on the 0.48 um grid of the vertical layers and y on the 3.78 um rows.
@@ -138,6 +139,10 @@ set clock_cluster_size 8
 set clock_cluster_diameter 15
 set clock_buffer_distance 100
 set clock_trunk_layers {Metal4 Metal5}
+# The bank macros are clocked this much ahead of the registers' mean. With
+# no offset, after the tree, the read paths missed by 0.24 ns while the paths
+# into the macros had 1.21 ns of setup and 0.19 ns of hold to spare.
+set bank_clock_advance 0.6
 
 # Timing repair
 # As in the site: 30 ps of hold margin for the routed parasitics, and the

@@ -133,4 +133,5 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Placement
 set place_density 0.60
 set global_placement_options {}
+set rebuffer_exempt_nets {}
 set placed_image_resolution 1.5

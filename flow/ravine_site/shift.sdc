@@ -40,9 +40,10 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # Reset
 # rst_n is asynchronous and reaches every reset pin through the bypass in
-# this mode. The bound covers its buffer tree across the site (about 3 ns),
+# this mode. The bound covers its buffer tree across the site (3.9 ns),
 # and the removal check is left to test, which holds rst_n steady while the
-# clock runs. The zero input delay only gives the bound its start.
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# clock runs. The zero input delay only gives the bound its start, so it
+# names the clock alone: a reference pin would add the tree's latency.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
