@@ -142,13 +142,35 @@ odb::dbBox_create $channel_region [expr {round($column_x(0) * 1e3)}] \
   [expr {round(($south + $bank_height + $macro_halo_y) * 1e3)}] \
   [expr {round($bank_east * 1e3)}] [expr {round(($upper_y - $macro_halo_y) * 1e3)}]
 set channel_group [odb::dbGroup_create $channel_region memory_channel]
+set pending {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   if {[regexp $channel_units [$inst getName]]} {
     $channel_group addInst $inst
+    lappend pending $inst
   }
 }
-puts "floorplan: [llength [$channel_group getInsts]] cells held in the memory channel"
+set registers [llength $pending]
+
+# Synthesis names only the registers. The gates that feed them and the bank
+# macros, which carry names such as _01234_, join the group through those
+# input cones, or the placer would push them out of the channel into the
+# gaps between the macros.
+lappend pending {*}[instances_of $bank_master]
+while {[llength $pending]} {
+  set pending [lassign $pending inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      set gate [$driver getInst]
+      if {![$driver isOutputSignal] || ![string match _* [$gate getName]] || [$gate getGroup] ne "NULL"} continue
+      $channel_group addInst $gate
+      lappend pending $gate
+    }
+  }
+}
+puts "floorplan: $registers registers and [expr {[llength [$channel_group getInsts]] - $registers}] gates held in the memory channel"
 
 # Formatter pins, each right below the site pin that it connects to
 foreach number {0 1 2 3} {

@@ -109,7 +109,7 @@ set bank_metal5_pitch 40.0
 set bank_metal5_offset 10.0
 
 # Units held in the memory channel, by instance name
-set channel_units {^(u_line_crossbar|u_line_arbiter|g_queue\\?\[\d\\?\])\.}
+set channel_units {^(u_line_crossbar|u_line_arbiter|u_pattern_memory|g_queue\\?\[\d\\?\])\.}
 
 # Placement
 set place_density 0.60
