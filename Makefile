@@ -2,7 +2,8 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
-.PHONY: all ci bench early early-site early-top model signoff lint clean-signoff
+.PHONY: all ci bench early early-site early-top model signoff signoff-site signoff-top handoff \
+  checks check-scan check-reset check-trunks check-targets check-em flat-timing lint clean-signoff
 
 all: site-place top-place
 
@@ -30,4 +31,55 @@ model:
 	$(MAKE) -C model
 
 # What CI runs on every landing
-ci: bench site-ci site-check early
+ci: bench site-ci site-check early check-reset
+
+# Hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF, SDC
+handoff: site-views top-views
+
+# Sign-off of both levels from a clean checkout, then the project's own checks.
+# Every part runs even when an earlier one fails, and the target fails if any did.
+signoff: handoff
+	@status=0; \
+	$(MAKE) signoff-site || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+signoff-site: site-views
+	signoff run signoff/ravine_site.toml -j $(JOBS) --out build/signoff/ravine_site
+
+signoff-top: top-views
+	signoff run signoff/ravine_mlr.toml -j $(JOBS) --out build/signoff/ravine_mlr
+
+# Checks that the sign-off command does not make
+SITE_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_site/views.tcl DB=$(CURDIR)/build/ravine_site/final.odb
+TOP_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_mlr/views.tcl DB=$(CURDIR)/build/ravine_mlr/final.odb
+CHECK_OPENROAD = openroad -no_init -exit -threads 1
+
+checks: check-scan check-reset check-trunks check-targets check-em flat-timing
+
+check-scan: handoff
+	scripts/scan_flush/run.sh -o build/checks/scan_site build/ravine_site/views/ravine_site.v ravine_site
+	scripts/scan_flush/run.sh -o build/checks/scan_top build/ravine_mlr/views/ravine_mlr.v ravine_mlr \
+	  build/ravine_site/views/ravine_site.v
+
+check-reset:
+	scripts/reset_xcheck/run.sh -o build/checks/reset_xcheck
+
+check-trunks: site-final top-final
+	env $(SITE_CHECK_ENV) $(CHECK_OPENROAD) scripts/check_trunks.tcl
+	env $(TOP_CHECK_ENV) $(CHECK_OPENROAD) scripts/check_trunks.tcl
+
+check-targets: site-final top-final
+	env $(SITE_CHECK_ENV) SITE_SETTINGS=$(CURDIR)/flow/ravine_site/settings.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl
+	env $(TOP_CHECK_ENV) TOP_SETTINGS=$(CURDIR)/flow/ravine_mlr/settings.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl
+
+# Supply current density at 1.25 times the workload's peak power, from the
+# current files that the sign-off runs of both levels wrote
+check-em:
+	python3 scripts/check_em.py --odb build/ravine_site/final.odb --run build/signoff/ravine_site
+	python3 scripts/check_em.py --odb build/ravine_mlr/final.odb --run build/signoff/ravine_mlr
+
+# Reads the netlists and parasitics that the sign-off runs of both levels wrote
+flat-timing:
+	REPORTS=$(CURDIR)/build/checks/flat_timing scripts/flat_timing.sh

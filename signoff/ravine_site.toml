@@ -77,9 +77,76 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the top's synchronized core reset, re-timed by the site's own synchronizer"
 
+# Redirection at a LOOP_LONG's first line
+[[coverage.exclude]]
+module = "ravine_site_prefetch"
+text = ["!push_redirect ? write_slot_next", "end_wrap ? 4'(end_sum - 5'(LINES))", "!push_redirect ? write_lap_next",
+  "redirect_line = push_redirect", "push_redirect ? 2'd0"]
+reason = "push_redirect needs at least 6 requests made beyond a LOOP_LONG's first line when that line is written (a smaller operand is refused before the push), but the site's request register, the top's two-entry queue with its registered ready and the six-cycle fetch allow at most 5, the figure seen in every bench run"
+
 # Scan chains
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement"
+
+# Supply
+# The site is fed where the top's TopMetal2 straps cross its TopMetal1 pins,
+# through a TopVia2 array at each crossing, and not along the whole pins. The
+# straps run every 100 um, VSS from 26.46 um and VDD from 50.46 um above the
+# site's south edge.
+[power]
+workload = "test=workload"
+# Power is taken while all four sites run and log fails, from cycle 291
+# of the run until the first fail log is full at cycle 547. A full log
+# takes no more writes, so the rest of the run is below peak.
+from_ns = 2475.9
+to_ns = 4654.5
+sources.VDD = [
+  ["TopMetal1", 66.3, 50.46], ["TopMetal1", 141.9, 50.46], ["TopMetal1", 217.5, 50.46], ["TopMetal1", 293.1, 50.46], ["TopMetal1", 368.7, 50.46], ["TopMetal1", 444.3, 50.46],
+  ["TopMetal1", 519.9, 50.46], ["TopMetal1", 595.5, 50.46], ["TopMetal1", 671.1, 50.46], ["TopMetal1", 746.7, 50.46], ["TopMetal1", 822.3, 50.46], ["TopMetal1", 897.9, 50.46],
+  ["TopMetal1", 973.5, 50.46], ["TopMetal1", 1049.1, 50.46], ["TopMetal1", 1124.7, 50.46], ["TopMetal1", 1200.3, 50.46], ["TopMetal1", 1275.9, 50.46], ["TopMetal1", 1351.5, 50.46],
+  ["TopMetal1", 66.3, 150.46], ["TopMetal1", 141.9, 150.46], ["TopMetal1", 217.5, 150.46], ["TopMetal1", 293.1, 150.46], ["TopMetal1", 368.7, 150.46], ["TopMetal1", 444.3, 150.46],
+  ["TopMetal1", 519.9, 150.46], ["TopMetal1", 595.5, 150.46], ["TopMetal1", 671.1, 150.46], ["TopMetal1", 746.7, 150.46], ["TopMetal1", 822.3, 150.46], ["TopMetal1", 897.9, 150.46],
+  ["TopMetal1", 973.5, 150.46], ["TopMetal1", 1049.1, 150.46], ["TopMetal1", 1124.7, 150.46], ["TopMetal1", 1200.3, 150.46], ["TopMetal1", 1275.9, 150.46], ["TopMetal1", 1351.5, 150.46],
+  ["TopMetal1", 66.3, 250.46], ["TopMetal1", 141.9, 250.46], ["TopMetal1", 217.5, 250.46], ["TopMetal1", 293.1, 250.46], ["TopMetal1", 368.7, 250.46], ["TopMetal1", 444.3, 250.46],
+  ["TopMetal1", 519.9, 250.46], ["TopMetal1", 595.5, 250.46], ["TopMetal1", 671.1, 250.46], ["TopMetal1", 746.7, 250.46], ["TopMetal1", 822.3, 250.46], ["TopMetal1", 897.9, 250.46],
+  ["TopMetal1", 973.5, 250.46], ["TopMetal1", 1049.1, 250.46], ["TopMetal1", 1124.7, 250.46], ["TopMetal1", 1200.3, 250.46], ["TopMetal1", 1275.9, 250.46], ["TopMetal1", 1351.5, 250.46],
+  ["TopMetal1", 66.3, 350.46], ["TopMetal1", 141.9, 350.46], ["TopMetal1", 217.5, 350.46], ["TopMetal1", 293.1, 350.46], ["TopMetal1", 368.7, 350.46], ["TopMetal1", 444.3, 350.46],
+  ["TopMetal1", 519.9, 350.46], ["TopMetal1", 595.5, 350.46], ["TopMetal1", 671.1, 350.46], ["TopMetal1", 746.7, 350.46], ["TopMetal1", 822.3, 350.46], ["TopMetal1", 897.9, 350.46],
+  ["TopMetal1", 973.5, 350.46], ["TopMetal1", 1049.1, 350.46], ["TopMetal1", 1124.7, 350.46], ["TopMetal1", 1200.3, 350.46], ["TopMetal1", 1275.9, 350.46], ["TopMetal1", 1351.5, 350.46],
+  ["TopMetal1", 66.3, 450.46], ["TopMetal1", 141.9, 450.46], ["TopMetal1", 217.5, 450.46], ["TopMetal1", 293.1, 450.46], ["TopMetal1", 368.7, 450.46], ["TopMetal1", 444.3, 450.46],
+  ["TopMetal1", 519.9, 450.46], ["TopMetal1", 595.5, 450.46], ["TopMetal1", 671.1, 450.46], ["TopMetal1", 746.7, 450.46], ["TopMetal1", 822.3, 450.46], ["TopMetal1", 897.9, 450.46],
+  ["TopMetal1", 973.5, 450.46], ["TopMetal1", 1049.1, 450.46], ["TopMetal1", 1124.7, 450.46], ["TopMetal1", 1200.3, 450.46], ["TopMetal1", 1275.9, 450.46], ["TopMetal1", 1351.5, 450.46],
+  ["TopMetal1", 66.3, 550.46], ["TopMetal1", 141.9, 550.46], ["TopMetal1", 217.5, 550.46], ["TopMetal1", 293.1, 550.46], ["TopMetal1", 368.7, 550.46], ["TopMetal1", 444.3, 550.46],
+  ["TopMetal1", 519.9, 550.46], ["TopMetal1", 595.5, 550.46], ["TopMetal1", 671.1, 550.46], ["TopMetal1", 746.7, 550.46], ["TopMetal1", 822.3, 550.46], ["TopMetal1", 897.9, 550.46],
+  ["TopMetal1", 973.5, 550.46], ["TopMetal1", 1049.1, 550.46], ["TopMetal1", 1124.7, 550.46], ["TopMetal1", 1200.3, 550.46], ["TopMetal1", 1275.9, 550.46], ["TopMetal1", 1351.5, 550.46],
+  ["TopMetal1", 66.3, 650.46], ["TopMetal1", 141.9, 650.46], ["TopMetal1", 217.5, 650.46], ["TopMetal1", 293.1, 650.46], ["TopMetal1", 368.7, 650.46], ["TopMetal1", 444.3, 650.46],
+  ["TopMetal1", 519.9, 650.46], ["TopMetal1", 595.5, 650.46], ["TopMetal1", 671.1, 650.46], ["TopMetal1", 746.7, 650.46], ["TopMetal1", 822.3, 650.46], ["TopMetal1", 897.9, 650.46],
+  ["TopMetal1", 973.5, 650.46], ["TopMetal1", 1049.1, 650.46], ["TopMetal1", 1124.7, 650.46], ["TopMetal1", 1200.3, 650.46], ["TopMetal1", 1275.9, 650.46], ["TopMetal1", 1351.5, 650.46],
+]
+sources.VSS = [
+  ["TopMetal1", 28.5, 26.46], ["TopMetal1", 104.1, 26.46], ["TopMetal1", 179.7, 26.46], ["TopMetal1", 255.3, 26.46], ["TopMetal1", 330.9, 26.46], ["TopMetal1", 406.5, 26.46],
+  ["TopMetal1", 482.1, 26.46], ["TopMetal1", 557.7, 26.46], ["TopMetal1", 633.3, 26.46], ["TopMetal1", 708.9, 26.46], ["TopMetal1", 784.5, 26.46], ["TopMetal1", 860.1, 26.46],
+  ["TopMetal1", 935.7, 26.46], ["TopMetal1", 1011.3, 26.46], ["TopMetal1", 1086.9, 26.46], ["TopMetal1", 1162.5, 26.46], ["TopMetal1", 1238.1, 26.46], ["TopMetal1", 1313.7, 26.46],
+  ["TopMetal1", 28.5, 126.46], ["TopMetal1", 104.1, 126.46], ["TopMetal1", 179.7, 126.46], ["TopMetal1", 255.3, 126.46], ["TopMetal1", 330.9, 126.46], ["TopMetal1", 406.5, 126.46],
+  ["TopMetal1", 482.1, 126.46], ["TopMetal1", 557.7, 126.46], ["TopMetal1", 633.3, 126.46], ["TopMetal1", 708.9, 126.46], ["TopMetal1", 784.5, 126.46], ["TopMetal1", 860.1, 126.46],
+  ["TopMetal1", 935.7, 126.46], ["TopMetal1", 1011.3, 126.46], ["TopMetal1", 1086.9, 126.46], ["TopMetal1", 1162.5, 126.46], ["TopMetal1", 1238.1, 126.46], ["TopMetal1", 1313.7, 126.46],
+  ["TopMetal1", 28.5, 226.46], ["TopMetal1", 104.1, 226.46], ["TopMetal1", 179.7, 226.46], ["TopMetal1", 255.3, 226.46], ["TopMetal1", 330.9, 226.46], ["TopMetal1", 406.5, 226.46],
+  ["TopMetal1", 482.1, 226.46], ["TopMetal1", 557.7, 226.46], ["TopMetal1", 633.3, 226.46], ["TopMetal1", 708.9, 226.46], ["TopMetal1", 784.5, 226.46], ["TopMetal1", 860.1, 226.46],
+  ["TopMetal1", 935.7, 226.46], ["TopMetal1", 1011.3, 226.46], ["TopMetal1", 1086.9, 226.46], ["TopMetal1", 1162.5, 226.46], ["TopMetal1", 1238.1, 226.46], ["TopMetal1", 1313.7, 226.46],
+  ["TopMetal1", 28.5, 326.46], ["TopMetal1", 104.1, 326.46], ["TopMetal1", 179.7, 326.46], ["TopMetal1", 255.3, 326.46], ["TopMetal1", 330.9, 326.46], ["TopMetal1", 406.5, 326.46],
+  ["TopMetal1", 482.1, 326.46], ["TopMetal1", 557.7, 326.46], ["TopMetal1", 633.3, 326.46], ["TopMetal1", 708.9, 326.46], ["TopMetal1", 784.5, 326.46], ["TopMetal1", 860.1, 326.46],
+  ["TopMetal1", 935.7, 326.46], ["TopMetal1", 1011.3, 326.46], ["TopMetal1", 1086.9, 326.46], ["TopMetal1", 1162.5, 326.46], ["TopMetal1", 1238.1, 326.46], ["TopMetal1", 1313.7, 326.46],
+  ["TopMetal1", 28.5, 426.46], ["TopMetal1", 104.1, 426.46], ["TopMetal1", 179.7, 426.46], ["TopMetal1", 255.3, 426.46], ["TopMetal1", 330.9, 426.46], ["TopMetal1", 406.5, 426.46],
+  ["TopMetal1", 482.1, 426.46], ["TopMetal1", 557.7, 426.46], ["TopMetal1", 633.3, 426.46], ["TopMetal1", 708.9, 426.46], ["TopMetal1", 784.5, 426.46], ["TopMetal1", 860.1, 426.46],
+  ["TopMetal1", 935.7, 426.46], ["TopMetal1", 1011.3, 426.46], ["TopMetal1", 1086.9, 426.46], ["TopMetal1", 1162.5, 426.46], ["TopMetal1", 1238.1, 426.46], ["TopMetal1", 1313.7, 426.46],
+  ["TopMetal1", 28.5, 526.46], ["TopMetal1", 104.1, 526.46], ["TopMetal1", 179.7, 526.46], ["TopMetal1", 255.3, 526.46], ["TopMetal1", 330.9, 526.46], ["TopMetal1", 406.5, 526.46],
+  ["TopMetal1", 482.1, 526.46], ["TopMetal1", 557.7, 526.46], ["TopMetal1", 633.3, 526.46], ["TopMetal1", 708.9, 526.46], ["TopMetal1", 784.5, 526.46], ["TopMetal1", 860.1, 526.46],
+  ["TopMetal1", 935.7, 526.46], ["TopMetal1", 1011.3, 526.46], ["TopMetal1", 1086.9, 526.46], ["TopMetal1", 1162.5, 526.46], ["TopMetal1", 1238.1, 526.46], ["TopMetal1", 1313.7, 526.46],
+  ["TopMetal1", 28.5, 626.46], ["TopMetal1", 104.1, 626.46], ["TopMetal1", 179.7, 626.46], ["TopMetal1", 255.3, 626.46], ["TopMetal1", 330.9, 626.46], ["TopMetal1", 406.5, 626.46],
+  ["TopMetal1", 482.1, 626.46], ["TopMetal1", 557.7, 626.46], ["TopMetal1", 633.3, 626.46], ["TopMetal1", 708.9, 626.46], ["TopMetal1", 733.34, 626.46], ["TopMetal1", 784.5, 626.46],
+  ["TopMetal1", 860.1, 626.46], ["TopMetal1", 935.7, 626.46], ["TopMetal1", 1011.3, 626.46], ["TopMetal1", 1086.9, 626.46], ["TopMetal1", 1162.5, 626.46], ["TopMetal1", 1238.1, 626.46],
+  ["TopMetal1", 1313.7, 626.46],
+]
