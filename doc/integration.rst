@@ -50,15 +50,23 @@ Test
 ``scan_enable`` and ``scan_mode`` are both 0 in functional operation and both
 1 for scan shift at 25 MHz. The block has 40 chains: ``scan_in[7:0]`` and
 ``scan_out[7:0]`` are the top's own, and bits 8k+15 to 8k+8 belong to site k.
-Chains do not mix clocks.
+Chains do not mix clocks. Of the top's chains, 0 to 6 shift on ``clk`` and
+chain 7 on ``s_axi_aclk``, so a tester that shifts one clock at a time must
+pulse both. Chain lengths follow from placement (248 flip-flops on
+``clk`` and 128 on ``s_axi_aclk`` at the top, 386 or 387 in a site) and are
+given with each hand-off netlist, whose chains the scan flush simulation
+checks.
 
 Hand-off views
 --------------
 
-The hand-off is the block's GDS, LEF abstract, Liberty for the slow, typical
-and fast corners, the final netlist, SPEF per corner and the SDC of each mode.
-The Makefile does not build them yet, because neither level is routed. The
-site partition's LEF and Liberty views, which the top uses today, are written
-from its placed database, each corner in an OpenROAD session of its own and
-from constraints without ``set_driving_cell``, so that a view does not count a
-port driver into its arcs.
+``make handoff`` builds the views of both levels from a clean checkout: the
+GDS, LEF abstract, Liberty for the slow, typical and fast corners, the final
+netlist, SPEF and the SDC of each mode. They land in
+``build/ravine_site/views`` and ``build/ravine_mlr/views``. Each Liberty view
+is written from the routed database and its extracted parasitics in an
+OpenROAD session of its own, from constraints without ``set_driving_cell``,
+so that a view neither mixes corners nor counts a port driver into its arcs.
+The site's views also carry its registers' mean clock latency behind the
+clock pin (1.65 ns at the slow corner), which the top's clock tree balances
+against.

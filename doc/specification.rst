@@ -636,3 +636,69 @@ top bench passes at 12 with ``stall_cycles`` = 0. At 13 lines the RTL
 placed at 16,215 cells with its chains stitched and its scan ports buffered
 (site-place-2), so the site's planned size is corrected to about 16,000
 cells; runs/ records the count at 12.
+
+Physical design
+---------------
+
+Floorplan
+~~~~~~~~~
+
+The site is a 2:1 rectangle of 1383.48 x 691.74 um. Its two macros sit side
+by side against the north edge in R0, the skew delay in the west corner and
+the fail log in the east, with their pins facing the logic. Every signal pin
+is on the south edge, with ``clk`` in the middle on Metal4. Rails are on
+Metal1, Metal5 straps cross the macros' Metal4 supply pins, and the TopMetal1
+straps are the site's supply pins.
+
+The top is 9270.24 x 1001.70 um: site 0, site 1, the bank block, site 2 and
+site 3 from west to east, their south edges 219.24 um above the die's, with
+59.4 um channels inside each pair and about 160 um beside the bank block.
+The eight bank macros stand in four columns, the lower row mirrored so that
+both rows face the 320 um channel between them. The request queues, the
+arbiters, the crossbar and the bank read registers are held in that channel
+by a placement region, together with every gate in the input cones of those
+registers and of the bank macros. Synthesis names only the registers, so the
+gates are found by walking back from them. Without the region the placer
+pulled each request queue down beside its site, and the path from a queue's
+head through the arbiters back to the queue crossed the die twice.
+
+Clock trees
+~~~~~~~~~~~
+
+Inside a site, the tree builder runs from the ``clk`` pin. Every clock net
+that drives only buffers, inverters or clock gates is trunk and gets a rule of
+twice the default width and spacing on Metal4 and Metal5. The site's
+registers are clocked 1.65 ns after its pin (slow corner, mean of all
+registers), a figure that the site's views carry to the top.
+
+At the top, the sites' clock pins leave the ``clk`` net for a trunk of our
+own. A root buffer at the ``clk`` pin drives two halves that run west and
+east at 120 um above the die's south edge, below the sites, each through five
+``sg13g2_buf_8`` repeaters no more than 800 um apart to a branch point midway
+between the pins of its two sites. One more buffer under each site drives
+its pin. Both halves have the same stages and nearly the same wire, so the
+four pins are reached within 15 ps of each other (2.386 to 2.400 ns at the
+slow corner). The rest of ``clk`` moves behind a second root buffer two rows
+above the first, and the tree builder builds the top's trees below it and
+below ``s_axi_aclk``, with every gated net named so that each gets a tree.
+All trunk nets carry the double-width rule on Metal4 and Metal5.
+
+The registers of the top and of the sites must be clocked at one time, or
+every path between them carries the difference as skew. Delay cells
+(``sg13g2_dlygate4sd3_1``) go ahead of whichever group is earlier, the site
+trunk or the top's tree, until the means agree to within half a cell, and
+ahead of the AXI tree until its registers match the core's. The bank macros
+get delay cells of their own: the tree builder clocks them on a separate,
+much shorter tree, which took 2 ns from every address path. They are brought
+to 0.6 ns ahead of the registers' mean, which the read paths (6.4 ns access)
+need more than the address paths.
+
+Scan chains
+~~~~~~~~~~~
+
+Chains are stitched by location after global placement, one clock a chain.
+A clock's flip-flops are cut into columns of equal count from west to east,
+and each chain climbs one half of its column and comes back down the other,
+so that both ends lie near the scan pins on the south edge. A chain never
+ends on a synchronizer's first stage. The top's eight chains split by count:
+seven on ``clk`` and one on ``axi_clk``.

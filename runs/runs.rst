@@ -53,6 +53,28 @@ hold is not repaired. Utilization is as the specification defines it.
      - 0 (router)
      - 18,009
      - 54.9%
+   * - site-route-2
+     - 2843ead (RTL of f0b5037)
+     - ravine_site
+     - detailed route, GDS, views, sign-off
+     - +0.506
+     - 0
+     - +0.050
+     - 0
+     - 0 (router), 0 (sign-off drc)
+     - 17,184
+     - 55.2%
+   * - site-route-3
+     - 6d9bd8d
+     - ravine_site
+     - detailed route, GDS, views, sign-off
+     - +0.537
+     - 0
+     - +0.047
+     - 0
+     - 0 (router), 0 (sign-off drc)
+     - 17,181
+     - 55.2%
    * - top-place-1
      - 6a5d073
      - ravine_mlr
@@ -77,5 +99,7 @@ Records
 * :doc:`site_route_1`: first scan stitching, clock tree and route of the site
 * :doc:`top_place_1`: first placement of the top and the memory channel's
   global route
+* :doc:`site_route_2`: the site on the final RTL with PREFETCH_LINES = 12
+  (site-route-2 and site-route-3) and its first two sign-off runs
 * :doc:`bench_loop_long_stall`: the stall that moved the LOOP_LONG span into
   its micro-op

@@ -22,12 +22,13 @@ proc pin_x {bterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2e3}]
 }
 
-# Buffer at a location, driving a new net of its own name
+# Buffer at a location, driving a new net named after it. A net and an
+# instance of one name are one identifier too many in a Verilog module.
 proc clock_buffer {name master x y input_net} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   $inst setLocation [dbu $x] [dbu $y]
@@ -165,7 +166,7 @@ proc delay_loads {loads name} {
   set x [$pin_box xCenter]
   set y [$pin_box yCenter]
   set inst [odb::dbInst_create $block [$db findMaster $clock_delay_cell] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -177,9 +178,9 @@ proc delay_loads {loads name} {
   $inst setPlacementStatus PLACED
 }
 proc align {loads prefix pins target} {
-  global clock_delay_limit
+  global clock_delay_limit clock_delay_step
   set gap [expr {$target - [mean_arrival $pins]}]
-  set step 0.0
+  set step $clock_delay_step
   set count 0
   while {$gap > $step / 2 && $count < $clock_delay_limit} {
     set before [mean_arrival $pins]
