@@ -10,9 +10,10 @@ all: site-place top-place
 include flow/site.mk
 include flow/top.mk
 
-# Bench, lock and design under the sign-off command
+# Bench, coverage and mutants under the sign-off command. The top bench runs
+# every module of both levels, so its coverage covers the site RTL as well.
 bench:
-	signoff run signoff/ravine_mlr.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci_bench
+	signoff run signoff/ravine_mlr.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci_bench
 
 # Constraints and taps before routing
 early: early-site early-top

@@ -74,11 +74,12 @@ reason = "the top's own chains are stitched by location after global placement"
 # VSS tap's run down to its strap counts in the drop.
 [power]
 workload = "test=workload"
-# Power is taken while all four sites run and log fails, from cycle 291
-# of the run until the first fail log is full at cycle 547. A full log
-# takes no more writes, so the rest of the run is below peak.
-from_ns = 2475.9
-to_ns = 4654.5
+# Power is taken while all four sites run and log fails, from the cycle
+# every site has logged a fail until the first fail log is full. A full log
+# takes no more writes, so the rest of the run is below peak. The bench
+# prints both times.
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 sources.VDD = [["TopMetal2", 914.88, 993.7], ["TopMetal2", 2769.12, 993.7], ["TopMetal2", 4623.36, 993.7],
   ["TopMetal2", 6477.12, 993.7], ["TopMetal2", 8331.36, 993.7]]
 sources.VSS = [["TopMetal2", 938.88, 993.7], ["TopMetal2", 2793.12, 993.7], ["TopMetal2", 4647.36, 993.7],

@@ -98,11 +98,12 @@ reason = "the chains are stitched by location after global placement"
 # site's south edge.
 [power]
 workload = "test=workload"
-# Power is taken while all four sites run and log fails, from cycle 291
-# of the run until the first fail log is full at cycle 547. A full log
-# takes no more writes, so the rest of the run is below peak.
-from_ns = 2475.9
-to_ns = 4654.5
+# Power is taken while all four sites run and log fails, from the cycle
+# every site has logged a fail until the first fail log is full. A full log
+# takes no more writes, so the rest of the run is below peak. The bench
+# prints both times.
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 sources.VDD = [
   ["TopMetal1", 66.3, 50.46], ["TopMetal1", 141.9, 50.46], ["TopMetal1", 217.5, 50.46], ["TopMetal1", 293.1, 50.46], ["TopMetal1", 368.7, 50.46], ["TopMetal1", 444.3, 50.46],
   ["TopMetal1", 519.9, 50.46], ["TopMetal1", 595.5, 50.46], ["TopMetal1", 671.1, 50.46], ["TopMetal1", 746.7, 50.46], ["TopMetal1", 822.3, 50.46], ["TopMetal1", 897.9, 50.46],

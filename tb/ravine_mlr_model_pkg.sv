@@ -321,6 +321,8 @@ package ravine_mlr_model_pkg;
     int exit_measured [$];
     int exit_cycles_max;
     int stalls_seen;
+    int stalls_allowed;
+    bit stall_allowed_at [int];
     int mismatches;
     int release_seen_group;
     bit release_seen;
@@ -346,6 +348,7 @@ package ravine_mlr_model_pkg;
         s_cycle[i] = -1;
       exit_cycles_max = -1;
       stalls_seen = 0;
+      stalls_allowed = 0;
       mismatches = 0;
       halt_count = 0;
       core_reset();
@@ -946,9 +949,14 @@ package ravine_mlr_model_pkg;
         if (vector_op(vector_at(pc)) <= OP_HALT && seen_drive == before_drive && seen_enable == before_enable &&
             (drive != before_drive || enable != before_enable) && g > run_start) begin
           stall_count++;
-          stalls_seen++;
           cycles++;
           record(g, 1'b0, '0, 1'b0, 0, 0, 1'b0, pc);
+          if (stall_allowed_at.exists(pc)) begin
+            stalls_allowed++;
+            note($sformatf("site %0d: allowed stall in cycle %0d at vector address %0d", index, g, pc));
+            return;
+          end
+          stalls_seen++;
           if (stalls_seen <= 4)
             fail($sformatf("site %0d: stall in cycle %0d at vector address %0d", index, g, pc));
           return;
@@ -1156,14 +1164,15 @@ package ravine_mlr_model_pkg;
       end
     endfunction
 
-    // Core reset pin falling and rising, in the cycle the pin changed
-    function void core_reset_assert(int g);
+    // Core reset pin falling and rising, in the cycle the pin changed. With the
+    // synchronizers bypassed (scan_mode), the sites stop in that same cycle.
+    function void core_reset_assert(int g, bit direct = 0);
       note("core reset asserted");
       core_reset_on = 1'b1;
       core_reset_fall = g;
       core_reset_rise = 1000000000;
       for (int k = 0; k < 4; k++)
-        site[k].request_reset(g + 1, g + 6);
+        site[k].request_reset(direct ? g : g + 1, direct ? g : g + 6);
       irq_quiet_until = 1000000000;
     endfunction
 

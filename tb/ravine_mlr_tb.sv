@@ -865,6 +865,16 @@ module ravine_mlr_tb;
       op(mix(seed + i));
   endfunction
 
+  // About a third of the pins masked, with both mask codes
+  function automatic logic [47:0] masked(int seed);
+    logic [47:0] pins;
+    pins = mix(seed);
+    for (int n = 0; n < 16; n++)
+      if ((seed + n) % 3 == 0)
+        pins = set_pin(pins, n, PIN_X + (seed / 3 + n) % 2);
+    return pins;
+  endfunction
+
   // Lines of code from first_line on, plus two lines of halts behind it
   task automatic load_code(input int first_line);
     int lines;
@@ -1002,6 +1012,19 @@ module ravine_mlr_tb;
   // ------------------------------------------------------------------
   // Peak load (test=workload)
 
+  // Peak window for power: from the cycle every site is logging until the
+  // first fail log is full, since a full log takes no more writes
+  task automatic watch_peak_window();
+    real from_ns;
+    while (!(m.site[0].log_count > 0 && m.site[1].log_count > 0 && m.site[2].log_count > 0 && m.site[3].log_count > 0))
+      @(sample_point);
+    from_ns = $realtime;
+    while (m.site[0].log_count < 256 && m.site[1].log_count < 256 && m.site[2].log_count < 256 && m.site[3].log_count < 256)
+      @(sample_point);
+    $display("FIGURE peak_from_ns %0.1f", from_ns);
+    $display("FIGURE peak_to_ns %0.1f", $realtime);
+  endtask
+
   task automatic test_workload();
     localparam int ITERATIONS = 14;
     int latency [4];
@@ -1053,6 +1076,9 @@ module ravine_mlr_tb;
     fill_stream_count = 1024;
     fill_stream_step = 1;
     fill_stream_on = 1'b1;
+    fork
+      watch_peak_window();
+    join_none
     start_sites('hF);
     wait_stopped('hF);
     fill_stream_on = 1'b0;
@@ -1566,6 +1592,33 @@ module ravine_mlr_tb;
     wait_stopped('hF);
     for (int k = 0; k < 4; k++)
       check_site(k);
+
+    // With the synchronizers bypassed (scan_mode), the pin stops the running sites and
+    // the fill port before the next clock edge. The release goes through the synchronizers.
+    start_sites('hF);
+    wait_cycles(150);
+    @(drive_point);
+    scan_mode = 1'b1;
+    @(sample_point);
+    if (fmt_enable[0] == 0 || fill_ready !== 1'b1)
+      fail($sformatf("before the scan_mode reset: site 0 enable %04h, fill_ready %b", fmt_enable[0], fill_ready));
+    @(drive_point);
+    rst_n = 1'b0;
+    m.core_reset_assert(cycle, 1'b1);
+    @(sample_point);
+    for (int k = 0; k < 4; k++)
+      if (fmt_drive[k] !== '0 || fmt_enable[k] !== '0)
+        fail($sformatf("site %0d still drives in the cycle of the scan_mode reset", k));
+    if (fill_ready !== 1'b0)
+      fail("fill_ready still high in the cycle of the scan_mode reset");
+    wait_cycles(4);
+    @(drive_point);
+    scan_mode = 1'b0;
+    wait_cycles(4);
+    core_reset_pin(1'b1);
+    wait_cycles(12);
+    for (int k = 0; k < 4; k++)
+      check_site(k);
   endtask
 
   // ------------------------------------------------------------------
@@ -1977,6 +2030,12 @@ module ravine_mlr_tb;
         op(mix(seed + 39), OP_MATCH, 3);
         straight(14, seed + 40);
       end
+      13: begin
+        // REPEAT at vector 1 of the line that opens the match loop
+        op(mix(seed + 11));
+        op(mix(seed + 41), OP_MATCH, 3);
+        op(mix(seed + 42), OP_REPEAT, 3);
+      end
       default: ;
     endcase
     straight(4, seed + 50);
@@ -2009,7 +2068,7 @@ module ravine_mlr_tb;
       for (int k = 0; k < 4; k++) begin
         int which;
         which = 4 * round + k;
-        if (which < 13) begin
+        if (which < 14) begin
           error_program(which, 1800 + 100 * which);
           load_code(32 + 16 * which);
           configure_site(k, 2 * (32 + 16 * which), 3);
@@ -2096,6 +2155,124 @@ module ravine_mlr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Short streaming loops fetched at full rate, a one-pass streaming loop after an exit,
+  // zero-pass waits and masked pins (test=short_loops)
+
+  // A two-pass seven-line loop (sites 0 and 1), or a nine-line one around it (sites 2 and 3)
+  function automatic void short_streaming_loops(int k, int seed);
+    if (k >= 2) begin
+      op(mix(seed + k), OP_LOOP_LONG);
+      op(mix(seed + 10 + k));
+    end
+    op(mix(seed + 20 + k), OP_LOOP_LONG);
+    straight(12, seed + 30 + 20 * k);
+    op(mix(seed + 120 + k), OP_LOOP_END, 1);
+    if (k >= 2) begin
+      op(mix(seed + 130 + k));
+      op(mix(seed + 140 + k), OP_LOOP_END, 1);
+    end
+  endfunction
+
+  // Returns the code index of the vector after the one-pass loop, the only vector at
+  // which a stall is accepted
+  function automatic int short_loop_program(int k);
+    int after_one_pass;
+
+    // seven-line streaming loop at the start, asked for at one line a cycle
+    op(mix(3000 + k), OP_LOOP_LONG);
+    straight(12, 3010 + 20 * k);
+    op(mix(3004 + k), OP_LOOP_END, 2);
+    straight(2, 3100);
+
+    // six-line match loop ending at vector 0, then a one-pass seven-line loop whose end
+    // line is the first line asked for after the exit
+    op(mix(3110 + k), OP_REJOIN);
+    op(mix(3120 + k));
+    op(mix(3130 + k), OP_MATCH, 15);
+    straight(9, 3140);
+    op(mix(3150 + k), OP_MATCH_END);
+    op(mix(3160 + k));
+    op(mix(3170 + k), OP_LOOP_LONG);
+    straight(12, 3180 + 20 * k);
+    op(mix(3260 + k), OP_LOOP_END, 0);
+    after_one_pass = code.size();
+
+    // the line after it is asked for again at full rate and starts short loops
+    short_streaming_loops(k, 3600);
+
+    // the same match loop in lockstep, then short loops from the first line asked for
+    // after the exit, which all four sites ask of one bank in the same cycle
+    op(mix(3270 + k), OP_REJOIN);
+    op(mix(3275 + k));
+    op(mix(3280 + k), OP_MATCH, 15);
+    straight(9, 3290);
+    op(mix(3300 + k), OP_MATCH_END);
+    straight(13, 3310);
+    short_streaming_loops(k, 3800);
+
+    // Two zero-pass waits back to back (four events in flight), then two that are each
+    // followed at once by a loop that matches, whose begin event falls due with their end
+    straight(20, 3430);
+    op(mix(3460 + k), OP_MATCH_WAIT, 0);
+    op(mix(3470 + k), OP_MATCH_WAIT, 0);
+    for (int i = 0; i < 12; i++)
+      op(masked(3480 + 7 * k + i));
+    op(all_pins(PIN_X));
+    op(all_pins(PIN_X + 1));
+    op(mix(3500 + k), OP_MATCH_WAIT, 0);
+    op(mix(3505 + k), OP_MATCH_WAIT, 20);
+    for (int i = 0; i < 12; i++)
+      op(masked(3510 + 7 * k + i));
+    op(mix(3530 + k), OP_MATCH_WAIT, 0);
+    op(mix(3535 + k), OP_MATCH, 20);
+    op(mix(3540 + k));
+    op(mix(3545 + k), OP_MATCH_END);
+    straight(12, 3550);
+    op(mix(3570 + k), OP_HALT);
+    return after_one_pass;
+  endfunction
+
+  task automatic test_short_loops();
+    int allowed;
+
+    // Four sites 128 lines apart, so that the requests after each exit conflict
+    for (int k = 0; k < 4; k++) begin
+      allowed = short_loop_program(k);
+      load_code(128 * k);
+      m.site[k].stall_allowed_at[256 * k + allowed] = 1'b1;
+      configure_site(k, 256 * k, 2);
+      fail_every[k] = 1'b1;
+      match_plan[k] = '{1, 2, 1000, 1000, 1000, 3, 1000, 2};
+    end
+    start_sites('hF);
+    wait_stopped('hF);
+    for (int k = 0; k < 4; k++) begin
+      check_site(k, 1);
+      check_log(k, 0, 3);
+      if (m.site[k].match_count != 4 || m.site[k].timeout_count != 4)
+        fail($sformatf("site %0d: %0d matches and %0d timeouts, expected 4 and 4",
+                       k, m.site[k].match_count, m.site[k].timeout_count));
+      if (m.site[k].exit_measured.size() != 4)
+        fail($sformatf("site %0d: %0d loop exits measured, expected 4", k, m.site[k].exit_measured.size()));
+      foreach (m.site[k].exit_measured[i])
+        if (m.site[k].exit_measured[i] != EXIT_DELAY)
+          fail($sformatf("site %0d: loop exit count %0d", k, m.site[k].exit_measured[i]));
+      $display("site %0d: %0d stall cycles after the one-pass loop", k, m.site[k].stalls_allowed);
+    end
+
+    // The next START clears the stall counter with the others
+    script_clear();
+    straight(30, 3900);
+    load_code(1536);
+    for (int k = 0; k < 4; k++)
+      configure_site(k, 3072, 3);
+    start_sites('hF);
+    wait_stopped('hF);
+    for (int k = 0; k < 4; k++)
+      check_site(k);
+  endtask
+
+  // ------------------------------------------------------------------
   // Test selection
 
   initial begin : tests
@@ -2115,6 +2292,7 @@ module ravine_mlr_tb;
       "faillog":    test_faillog();
       "errors":     test_errors();
       "fill":       test_fill();
+      "short_loops": test_short_loops();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
