@@ -56,7 +56,9 @@ Tests
        case 5
    * - ``test=reset_core``
      - R6 (AW taken, core reset, then W), core reset alone in mid-traffic, an
-       access in the first cycle after the reset, second review case 4
+       access in the first cycle after the reset, second review case 4, and
+       with ``scan_mode`` set a reset that stops the sites and ``fill_ready``
+       within its cycle
    * - ``test=reset_axi``
      - AXI reset alone in mid-traffic with a write to a running site pending,
        an access in the first cycle after it
@@ -67,25 +69,90 @@ Tests
      - latency 40, halt with a fail on a late vector (second review, case 3),
        log reads refused until stopped, no false fail from stale skew words
    * - ``test=errors``
-     - program errors, match timeouts, REPEAT
+     - program errors (one per site and round, including REPEAT at vector 1
+       of a match loop's first line), match timeouts, REPEAT
    * - ``test=fill``
      - fill ordering, the fill port and a site on one line
+   * - ``test=short_loops``
+     - seven-line LOOP_LONG loops fetched at full rate (at the start, straight
+       after a redirection, and as the first line fetched after a match exit
+       with four sites on one bank), nine-line loops around them, a one-pass
+       LOOP_LONG whose end line is the first line fetched after an exit,
+       zero-pass MATCH_WAIT loops back to back and in front of loops that
+       match, masked pins (codes 6 and 7), STALL_COUNT cleared by the next
+       START
 
 Results
 -------
 
-The eleven runs pass on the RTL of commit e6bf4a4 in about 2 seconds of
-simulation together. The workload prints ``FIGURE stall_cycles 0`` (the sum of
-the sites' STALL_COUNT registers, which equals the stalls the scoreboard
-saw), ``FIGURE loop_exit_cycles 6`` (the largest of 112 exits measured at the
-top's pins) and ``FIGURE rejoin_spread_cycles 0`` (15 releases). Mutants
-caught 27 of 30 (90%) and 15 of 20 in control logic (75%).
+The twelve runs pass on the RTL of commit f0b5037 with the bench of commit
+4361c2e in about 2 seconds of simulation together. The workload prints
+``FIGURE stall_cycles 0`` (the sum of the sites' STALL_COUNT registers, which
+equals the stalls the scoreboard saw), ``FIGURE loop_exit_cycles 6`` (the
+largest of the exits measured at the top's pins), ``FIGURE
+rejoin_spread_cycles 0``, and the power window ``FIGURE peak_from_ns
+2475.9`` and ``FIGURE peak_to_ns 4654.5``. The bench also passes on the
+site's synthesized and routed netlists (``gatesim`` in the site's sign-off
+run of site-route-3).
 
-The surviving mutants were a fail-count saturation compare, the ``scan_mode``
-reset bypass, a clock-gate pin, a prefetch room term at run start, the REPEAT
-zero decode, a prefetch loop-stack push, and two lost resets
-(``match_first_pass``, ``pointer_vector``). Further tests of loop corners and
-a reset inside a match loop did not catch them.
+The top's surviving mutants are a fail-count saturation compare, a clock-gate
+pin, a prefetch room term at run start, the REPEAT zero decode, a prefetch
+loop-stack push, and three lost resets (``match_count``,
+``match_first_pass``, ``pointer_vector``). The site's survivors include two
+in the prefetch buffer's redirection at a LOOP_LONG's first line, which no
+program reaches (see Coverage), and a skew queue index bit that is always
+even.
+
+Coverage
+--------
+
+Line and branch coverage is measured by the ``coverage`` check of
+``signoff`` over all runs of the bench, with the instances of a module counted
+once. The site is measured where it stands, inside the top. Each level must
+reach 90% of its lines and of its branches (both arms of every ``if`` and
+``?:``, and every case item).
+
+One piece of the prefetch buffer is excluded at both levels: the redirection
+at the first line of a LOOP_LONG loop (``push_redirect`` and the four
+assignments that use it, 10 coverage points). It would fire if 6 or more
+requests beyond that line had been made when the line is written, since a
+LOOP_LONG operand below 6 is refused before it reaches the loop stack. The
+site's request register, the two-entry request queue with its registered
+ready and the six-cycle fetch let at most 5 requests run ahead of a line,
+with or without bank conflicts, so no program reaches it. A probe bound to
+the prefetch buffer in a build of our own, outside the repository, saw 5 as
+the largest figure in every run, including the seven-line loops of
+``test=short_loops`` that are fetched at full rate.
+
+The figures below come from ``signoff run signoff/ravine_mlr.toml --only
+lock,design,bench,coverage,mutants`` (the CI target) and ``signoff run
+signoff/ravine_site.toml --only bench,coverage,mutants,power,ir``, run on the
+working tree of commit 4361c2e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Runs
+     - Lines
+     - Branches
+     - Excluded points
+     - Mutants caught (all, control)
+   * - ``ravine_mlr``
+     - 12
+     - 100% (1130 of 1130)
+     - 100% (443 of 443)
+     - 10 of 558
+     - 27 of 30, 15 of 20
+   * - ``ravine_site``
+     - 12
+     - 100% (874 of 874)
+     - 100% (350 of 350)
+     - 10 of 430
+     - 26 of 30, 18 of 20
+
+The top's bench runs every module of both levels, so the top's figures cover
+the site's RTL too, and CI runs them on every landing.
 
 Our own checks
 --------------
@@ -111,6 +178,373 @@ input and failed there.
    * - Murphi models (``make -C model broken``)
      - the generation bit not flipped on reallocation, and the generation-only
        write rule
+   * - scan flush (``scripts/scan_flush``)
+     - the routed site netlist with one SCD pin tied low: chain 5 reported
+       broken (its ``scan_out`` stayed at 0), 2,707 of 3,094 flip-flops on
+       passing chains
+   * - four-state reset (``scripts/reset_xcheck``)
+     - the site's ``running`` register without its reset: 16 problems
+   * - trunk check (``scripts/check_trunks.tcl``)
+     - the routed site itself: 833 shapes on Metal2 and Metal3 (width and
+       spacing have not been seen to fail)
+   * - floorplan targets (``scripts/check_targets.tcl``)
+     - the routed site and the top after its tree themselves (4 and 7 misses)
+   * - electromigration (``scripts/check_em.py``)
+     - the site's current files with every current tripled: 73 segments over
+       the limit, worst ratio 1.54
+   * - flat timing (``scripts/flat_timing.sh``)
+     - the clock period cut to 7 ns in func and 14 ns in shift; the site's
+       SPEF folder missing
+
+Scan shift
+----------
+
+``scripts/scan_flush/run.sh`` simulates a routed netlist with Verilator,
+using cell models that Yosys writes from the typical Liberty, our own model
+of ``sg13g2_slgcp_1`` (the Liberty leaves its function out) and the kit's
+SRAM models. With ``scan_enable`` and ``scan_mode`` at 1 it shifts a random
+pattern through every chain, one clock at a time, so that a chain which
+mixed ``clk`` and ``axi_clk`` would pass in neither pass. Each chain must
+return its own pattern after exactly its length, and the chains that pass
+must hold every flip-flop of the netlist. The top is simulated with the
+site's netlist inside its four sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chains
+     - Flip-flops on passing chains
+     - Result
+   * - site, routed (site-route-3)
+     - 8 on ``clk``, 386 or 387 long
+     - 3,094 of 3,094
+     - pass (64 s to build)
+   * - top, after the tree (top-cts-1), with the routed site
+     - 7 of 248 on ``clk`` and 1 of 128 on ``s_axi_aclk`` at the top, 32 in the sites
+     - 14,240 of 14,240
+     - pass (172 s to build)
+
+The top's netlist of top-cts-1 had 29 delay cells and trunk buffers whose
+instance and output net shared a name, which Verilator refuses. The flush ran
+on a copy with those instances renamed, and the trunk script now names the
+nets apart.
+
+Four-state reset
+----------------
+
+``scripts/reset_xcheck/run.sh`` runs the RTL in Icarus with the kit's SRAM
+models. Every input is held at a known level, both resets are held low for
+six core cycles and released, and in every cycle from the fifth to the
+492nd none of the 37 control outputs of the top and of the sites (valids,
+readies, enables, ``irq``, the rejoin flags) may be X or Z. Data outputs are
+checked while their valid is high. It passes on the RTL and runs in CI in
+about a second.
+
+Clock trunks
+------------
+
+``scripts/check_trunks.tcl`` walks the routed clock tree from the ``clk``
+port through buffers, inverters and clock gates. A net that drives no
+register, macro or clock gate of its level is trunk, and at the top so is
+every net that leads to a site's clock pin. Each trunk shape must be on
+Metal4 or above, at twice the default width, and twice the default spacing
+from every other shape on its layer. A shape that lies wholly within 2 um of
+one of the net's own pins is pin access and is not held to the rule. On
+site-route-3 it finds 833 layer violations on 592 trunk nets and no width or
+spacing violation: the router climbs from buffer pins and joins buffers that
+the tree placed side by side on Metal2 and Metal3 (645 um and 1,843 um of
+trunk wire, against 21.3 mm on Metal4 and 32.0 mm on Metal5). The top has
+no routed database yet.
+
+Floorplan targets
+-----------------
+
+``scripts/check_targets.tcl`` holds a database to the targets that neither
+``signoff`` nor the flow's checks measure: the settings against the plan
+(54% utilization, 2:1, clock pin on Metal4, trunk layers, supply pins on
+TopMetal1), the top's outline and the order and channels of sites and bank
+block, the units' positions by the median of their cells, the supply taps
+spread over the north edge, and that each SRAM's read data pins drive
+flip-flops directly, within 50 um. On site-route-3, 8 of 12 pass. The
+sequencer's median lies 391 um up the core, not in the south band. The skew
+macro drives 12 of its read data pins through buffers, and 5 of its and 14
+of the fail log's read data flip-flops lie more than 50 um from their pins
+(up to 294 and 158 um). On the top after its tree, 31 of 38 pass:
+the bank macros' read data flip-flops lie up to 184 um from their pins (six
+macros), and the reset synchronizers were drawn into the channel.
+
+Power and supply
+----------------
+
+Power and static IR drop come from the power and ir checks of ``signoff``,
+and current density from ``scripts/check_em.py``, which reads the solver's
+current in every supply segment of the same run, scales it by 1.25 and holds
+each wire, via and supply pin to 35% of the technology LEF's
+DCCURRENTDENSITY. Power is taken at the typical corner (1.20 V, 25 C).
+
+Peak power is measured on the workload run (``test=workload``) between
+2475.9 ns and 4654.5 ns, that is from cycle 291, when all four sites are
+running and logging fails, until cycle 547, when the first fail log holds its
+256 entries. A full log takes no more writes, so the rest of the run is below
+peak. Over the whole run the site draws 11.47 mW, less than half of the
+window's 23.59 mW, mostly because its two macros are idle. Even the window
+falls short of the peak load as the requirements define it. Within it a site
+logs a fail in two thirds of the cycles, because failing passes of a match
+loop are not logged, the four sites fetch from four different addresses in
+about half of the cycles, 86 of the 128 formatter outputs toggle in an average
+cycle, and the fill port writes in 56% of the cycles (two in three at most).
+
+The site is fed where the top's TopMetal2 straps cross its TopMetal1 pins,
+through a TopVia2 array of 10 cuts at each of 126 VDD and 127 VSS crossings.
+The top is fed at the north end of each of its five VDD and five VSS taps.
+Each level's drop is judged at 1.0 times peak power against its share of the
+2% (1.2% at the top and 0.4% in a site). Static drop is linear in the current,
+so at 1.25 times peak power each drop is 1.25 times the figure below, and the
+shares together give exactly the 2% of the requirements there.
+
+.. list-table:: Power and static drop, at 1.0 times peak power
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - VDD drop
+     - VSS drop
+     - Share
+     - Worst drop at 1.25 times
+   * - site
+     - 23.59 mW
+     - 0.089% (1.06 mV)
+     - 0.065% (0.79 mV)
+     - 0.4%
+     - 0.111%
+   * - top
+     - not analysed
+     -
+     -
+     - 1.2%
+     -
+
+In the site the worst VDD drop is at an output buffer on the south edge,
+below the lowest VDD strap of the top (50.46 um above the site's edge), and the
+worst VSS drop is at a leaf clock buffer between the two macros.
+
+.. list-table:: Current density in the site at 1.25 times peak power, worst ratio to the allowed density
+   :header-rows: 1
+
+   * - Layer
+     - Allowed
+     - VDD
+     - VSS
+   * - Metal1 rail
+     - 0.35 mA/um
+     - 0.426
+     - 0.382
+   * - Metal1 supply pin of a cell
+     - 0.35 mA/um
+     - 0.513
+     - 0.482
+   * - Via1 to Via4
+     - 0.14 mA a cut
+     - 0.095
+     - 0.076
+   * - Metal4 supply pin of a macro
+     - 0.70 mA/um
+     - 0.048
+     - 0.058
+   * - Metal5 strap
+     - 0.70 mA/um
+     - 0.090
+     - 0.072
+   * - TopVia1
+     - 0.49 mA a cut
+     - 0.170
+     - 0.127
+   * - TopMetal1 strap
+     - 5.25 mA/um
+     - 0.022
+     - 0.025
+
+The worst rail segment carries 0.066 mA (at 1.25 times) beside the via stack
+under a TopMetal1 strap. The solver also passes part of a rail's current
+through the supply pins of the cells on it, and such a segment is judged at
+the width of the pin's narrowest finger (0.26 um), which overstates its density.
+TopVia2, TopMetal2 and the taps belong to the top.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Figures
+     - Command
+     - Inputs
+   * - site power and drop
+     - ``signoff run signoff/ravine_site.toml --only power,ir -j 4 --out build/power/site``
+     - commit 6d9bd8d with the ``[power]`` table of the site, site database
+       ``build/ravine_site/final.odb`` (SHA-256 d47e3a38)
+   * - site current density
+     - ``scripts/check_em.py --odb build/ravine_site/final.odb --run build/power/site``
+     - the run above
+   * - whole-run power of the site (11.47 mW, 0.075% VDD drop)
+     - the same run, with ``from_ns`` and ``to_ns`` left out of the configuration
+     - the same database
+
+``scripts/check_em.py`` fails on its own bad input: with every current of the
+site run tripled it reports 73 segments over the limit (worst ratio 1.54) and
+exits with 1. Its usage gives the recipe.
+
+Flat timing
+-----------
+
+Sign-off times each level on its own, and the top sees the four sites only
+through the site's Liberty view. We therefore also time the whole design flat
+in OpenSTA, with ``u_site0`` to ``u_site3`` as the routed site netlist, so that
+paths inside the sites and across their edges are timed with the real clock
+arrival from the top's trunks.
+
+``scripts/flat_timing.sh`` runs one ``sta`` session for each mode (func,
+shift) and corner (slow, fast), four sessions of one thread each, in about
+two and a half minutes. Each session reads:
+
+* the top's and the site's routed netlists (``layout/final.v`` of each level's
+  sign-off run), linked as ``ravine_mlr``;
+* the standard-cell and SRAM Liberty of the corner, as listed in each level's
+  views, with the site's own timing view left out;
+* each level's extracted SPEF of the corner, the site's once for every copy
+  with ``read_spef -path``;
+* the top's SDC of the mode, with propagated clocks, the SDC's 5% derates,
+  on-chip variation, and recovery, removal and clock-gating checks.
+
+The top's SDC counts its port delays from the register nearest the mean clock
+arrival. Flat, that mean would include the sites' registers, so the script
+keeps it to the top's registers, as in the top's sign-off, and logs the
+register it chose for ``clk`` and ``axi_clk``.
+
+Each session prints one line that begins with ``flat_timing`` and keeps its
+reports in ``build/flat_timing/MODE_CORNER``. The line holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``setup_wns``, ``setup_tns``, ``hold_wns``, ``hold_tns``
+     - worst and total negative slack over all paths (ns)
+   * - ``setup_misses``, ``hold_misses``
+     - failing endpoints in the top and in the sites
+   * - ``inside_site``
+     - worst slack from a site register or macro to another in the sites
+   * - ``into_site``, ``out_of_site``
+     - worst slack from a top register or macro through a site input to a
+       site register, and back through a site output
+   * - ``port_to_site``, ``site_to_port``
+     - worst slack between the top's ports and the sites
+   * - ``unconstrained``
+     - endpoints that ``check_setup`` finds unconstrained
+   * - ``max_slew``, ``max_cap``, ``max_fanout``
+     - limit violations, counted only, since each level's sign-off judges them
+   * - ``unannotated``, ``partial``
+     - nets without parasitics, or with some loads missing
+
+A case passes when every setup and hold slack is at least 0, every one of
+the five path classes has a timed path, no endpoint is unconstrained, each
+SPEF covers at least 90% of its level's nets with every name found, no net is
+left unannotated, and the port delays count from a top register. A case that
+runs without the top's SPEF ends INCOMPLETE and does not pass. The script
+exits with 1 unless all four lines say PASS, and a case that stops early, or
+whose line lacks a field, is reported as ERROR.
+
+What it found
+~~~~~~~~~~~~~
+
+The top's routed database was not ready, so the run below used the top's
+post-CTS database (``4_cts.odb``, written out as a netlist) with no top
+parasitics (``TOP_PARASITICS=none``), against the site's sign-off run, on
+commit bad1393. The top's nets are ideal wires in this run, so its figures
+show how the check works, not how the top will time. All four cases fail on
+hold, and without the top's SPEF none of them could have passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ns)
+     - Hold WNS, TNS (ns)
+     - Hold misses, top and sites
+     - Inside site, setup and hold
+     - Into site, setup and hold
+     - Out of site, setup and hold
+     - Ports, setup and hold
+   * - func, slow
+     - 0.310
+     - -0.801, -39.6
+     - 138, 0
+     - 0.310, 0.222
+     - 2.481, 0.602
+     - 4.605, 0.666
+     - 2.544, 0.603
+   * - func, fast
+     - 1.419
+     - -0.613, -21.4
+     - 213, 0
+     - 5.135, 0.045
+     - 5.857, 0.206
+     - 6.715, 0.234
+     - 3.929, 0.202
+   * - shift, slow
+     - 24.780
+     - -1.017, -41.8
+     - 147, 0
+     - 31.800, 0.222
+     - 33.971, 0.602
+     - 36.095, 0.666
+     - 24.780, 0.281
+   * - shift, fast
+     - 27.834
+     - -0.703, -34.6
+     - 285, 0
+     - 36.625, 0.045
+     - 37.347, 0.206
+     - 38.205, 0.234
+     - 27.834, 0.083
+
+No endpoint was unconstrained in any case. Every hold miss is the top's own,
+and none ends in a site or crosses a site's edge. Of the 213 in func at the
+fast corner, 127 end at the bank macros' inputs (from the request and fill
+queues), 42 at the AXI slave's registers, 34 at the AXI output ports and 10
+in the line crossbar. The worst is a clk to axi_clk path from
+``u_register_bridge`` to ``u_axi_slave``, whose capture clock arrives 1.3 ns
+after the launch clock at the slow corner. Inside the sites, flat timing agrees with the site's own
+sign-off: 0.310 ns against 0.311 ns for setup at the slow corner, and
+0.045 ns against 0.040 ns for hold at the fast corner. The only limit
+violations in the sites are the four copies of the skew macro's
+``B_DOUT[12]`` load (66 fF against 64 fF), which the site's sign-off already
+lists.
+
+We also ran the script once with the top's nets estimated from placement
+(OpenROAD's ``estimate_parasitics -placement``, written as SPEF). Every top net
+was then annotated and joined the site's parasitics at the site pins. The
+check failed on 29 clock nets, whose internal nodes the estimate names after
+a buffer of the same name, so OpenSTA could not place them.
+
+Bad inputs
+~~~~~~~~~~
+
+The usage text (``scripts/flat_timing.sh -h``) keeps both recipes.
+
+* With the clock period cut to 7 ns in func and 14 ns in shift, setup failed
+  at the slow corner in both modes (func -3.566 ns with 1,840 failing
+  endpoints, shift -1.220 ns with 2,600) and at the fast corner in func
+  (-1.873 ns), and the script exited with 1.
+* With the site's SPEF folder missing, every session stopped with
+  ``cannot read .../slow_1p08V_125C.spef`` (or the fast file), every line
+  read ERROR, and the script exited with 1.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The typical corner is not run, and crosstalk is not analysed. The four sites
+share one SPEF, since they are copies of one layout. Slew, capacitance and
+fanout are only counted here.
 
 Known weaknesses
 ----------------
@@ -120,8 +554,10 @@ Known weaknesses
   the bit is set, the exact ``fill_ready`` timing while sites are busy, and a
   fill and a site read of one line landing in either order (only the case
   where the site keeps its old copy is tested).
-* A one-pass LOOP_LONG is run only with the prefetch ring full, since the
-  specification allows it to stall otherwise.
+* A one-pass LOOP_LONG right after a match exit stalls for 1 to 4 cycles in
+  ``test=short_loops``. The bench accepts a stall only at the vector after
+  that loop and checks STALL_COUNT against the stalls it saw, but it sets no
+  bound on their number, because the specification gives none.
 * Lockstep start through a first REJOIN vector holds only if the START writes
   are less than 24 cycles apart; the bench writes them 16 apart.
 * Simulation has no delays, so the 0 to 0.4 ns lag of ``s_axi_aclk`` is not
@@ -129,5 +565,12 @@ Known weaknesses
 * The bridge has no timeout if a site never answers on its register bus.
 * The stall-free proof for LOOP_LONG rests partly on simulation (see the
   specification's Stall-free proof).
-* Gate-level simulation, coverage, the scan-shift simulation and the
-  four-state reset simulation have not been run on this commit.
+* The specification's Line fetch section describes a redirection at a
+  LOOP_LONG's first line for a short body fetched at full rate. The RTL never
+  takes it, since at most 5 requests run ahead of a line and the redirection
+  needs 6, so its logic is excluded from coverage and two site mutants in it
+  cannot be caught. Either the text or the logic is still to be changed.
+* The power window is the workload's busiest stretch, but it falls short of
+  the peak load as the requirements define it (see Power and supply).
+* Gate-level simulation of the top has not been run, since the top is not
+  routed. The site's netlists pass the bench in the site's sign-off run.

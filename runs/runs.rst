@@ -86,6 +86,17 @@ hold is not repaired. Utilization is as the specification defines it.
      - not run
      - 12,612
      - 58.0%
+   * - top-cts-1
+     - bad1393, site views of site-route-3
+     - ravine_mlr
+     - clock tree; global route stopped unconverged
+     - -2.193
+     - -24.111
+     - +0.014
+     - 33,405 before rip-up
+     - not run
+     - 15,460
+     - 58.0%
 
 Records
 -------
@@ -101,5 +112,7 @@ Records
   global route
 * :doc:`site_route_2`: the site on the final RTL with PREFETCH_LINES = 12
   (site-route-2 and site-route-3) and its first two sign-off runs
+* :doc:`top_cts_1`: the top's memory channel region, its clock trunk and
+  latency alignment, and the global route that did not converge
 * :doc:`bench_loop_long_stall`: the stall that moved the LOOP_LONG span into
   its micro-op

@@ -9,13 +9,15 @@ brings the sites back into lockstep. The top (`ravine_mlr`) holds the pattern
 memory, bank arbiters, line crossbar, rejoin controller and AXI4-Lite slave;
 the site partition (`ravine_site`) is hardened once and placed four times.
 
-![Placed top: site 0, site 1, the pattern memory, site 2, site 3](runs/ravine_mlr_placed.png)
+![Placed top: site 0, site 1, the pattern memory with its channel, site 2, site 3](runs/ravine_mlr_placed.png)
 
-**Status: trial netlist, placed at both levels and routed at the site; not
-signed off.** The bench, mutant and site placement figures come from a clean
-checkout of commit cc28946 (RTL of e6bf4a4), the top's placement from commit
-6a5d073, and the site's first route from the flow of commit dac5345 on an
-intermediate netlist; the runs are in [runs/runs.rst](runs/runs.rst).
+**Status: the site is routed and has been through a full `signoff` run; the
+top is placed with its scan chains and clock trees, and its global route has
+not converged. Nothing is signed off, and the RTL is not frozen.** Site
+figures come from site-route-3 (flow of commit 6d9bd8d, RTL of f0b5037) and
+its sign-off run; top figures from top-cts-1 (commit bad1393 with that site's
+views). The runs are in [runs/runs.rst](runs/runs.rst), open items in
+[signoff/pending](signoff/pending).
 
 ## Targets
 
@@ -24,47 +26,67 @@ intermediate netlist; the runs are in [runs/runs.rst](runs/runs.rst).
 | Stall cycles, peak workload | 0 | 0 | `test=workload`, `FIGURE stall_cycles` |
 | Loop exit, comparator port to drive port | at most 6 cycles | 6 | `test=workload`, `FIGURE loop_exit_cycles` |
 | Rejoin spread between sites | 0 cycles | 0 | `test=workload`, `FIGURE rejoin_spread_cycles` |
-| Setup at 8.51 ns, slow corner, site | within 5% of the period at placement | WNS +0.092 ns, TNS 0 (final RTL, chains stitched) | site-place-2 |
-| Setup at 8.51 ns, slow corner, top | within 5% of the period at placement | WNS +0.107 ns, TNS 0 | top-place-1 |
-| Setup, site routed and extracted | met | WNS +0.698 ns, TNS 0 | site-route-1 |
-| Hold, fast corner | met | site routed +0.042 ns; top -0.30 ns before its tree | site-route-1, top-place-1 |
-| Site utilization | 54% on the routed database | 54.9% | site-route-1 |
-| Router DRC markers, site | 0 | 0 | site-route-1 |
-| Channels between sites | at most 80 um | 59.6 um | top-place-1 |
-| Global-route overflow, top | 0 | 0 (trial route) | top-place-1 |
-| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site) | not measured | open |
-| Supply current density | 35% of DCCURRENTDENSITY | not measured | open |
-| Clock trunks | double width and spacing, Metal4 or above | site trunk built with that rule, not yet checked by our own script; top not built | site-route-1, open |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | `make bench` |
+| Setup, 8.51 ns, slow corner, both modes | met | site +0.311 ns (sign-off); top -2.193 ns after its tree, not routed | site-route-3 sign-off, top-cts-1 |
+| Hold, fast corner, both modes | met | site +0.040 ns (sign-off); top +0.014 ns after its tree | site-route-3 sign-off, top-cts-1 |
+| Site utilization | 54%, 2:1 | 55.2% on the routed database, 1383.48 x 691.74 um | site-route-3 |
+| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um, 58.0% after the tree | top-cts-1 |
+| Channels between sites | at most 80 um | 59.4 um | top-cts-1 |
+| Global-route overflow | 0 | site 0; top not converged (33,405 before rip-up) | site-route-3, top-cts-1 |
+| DRC and LVS | clean | site: sign-off drc clean, lvs 11 of 11, 0 router markers; top not routed | site-route-3 sign-off |
+| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site VDD 0.089%, VSS 0.065%; top not analysed | site-route-3 sign-off |
+| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.513 of the limit (Metal1 cell pin); top not analysed | `scripts/check_em.py` on site-route-3 |
+| Peak power | reported | site 23.6 mW in the workload's peak window; top not analysed | site-route-3 sign-off |
+| Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | site pins within 1 ps (2.363 to 2.364 ns); site trunk 833 shapes on Metal2 and Metal3 at pin access, no width or spacing miss; top not routed | top-cts-1, `scripts/check_trunks.tcl` on site-route-3 |
+| Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 flush on the post-tree netlist | `scripts/scan_flush` |
+| Coverage | 90% of lines and branches | 100% of lines (1130) and branches (443) over all RTL, 10 points excluded with a reason | `make bench` at 4361c2e |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, 15 of 20; site 26 of 30, 18 of 20 | `make bench`, site `--only bench,coverage,mutants` at 4361c2e |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the design review table, the
-Murphi models of the line fetch (`make model`), the full RTL of both levels,
-the self-checking top bench with its reference model (eleven runs, all
-passing, with mutants), constraints by mode for both levels, synthesis and our
-own floorplan and placement stages for both levels, the floorplan checks, and
-at the site scan stitching, the clock tree, routing and GDS.
+Closed: the specification, interface and integration notes (doc/), the
+design review table, the Murphi models of the line fetch (`make model`), the
+RTL of both levels, the self-checking top bench with its reference model,
+constraints by mode for both levels, and the site through routing, GDS and
+hand-off views with a full `signoff` run in both modes: 26 checks pass,
+among them slack, drc, lvs, ir, power, gatesim, equiv, crossings and
+coverage, and mutants passes since the bench's `test=short_loops` (26 of 30).
+Coverage runs in CI: 100% of lines and branches. Our own scan flush (both levels), four-state reset simulation,
+electromigration (site) and flat timing scripts run, and each was seen to
+fail on a damaged input.
 
-Open: the top's scan chains, clock tree, routing and GDS; the site's run on
-the final netlist (its first route used an intermediate one), the hand-off
-views, power and IR analysis, electromigration, flat timing, the scan-shift
-and four-state simulations, coverage, and a full `signoff` run at either
-level. The list of weaknesses is in [doc/verification.rst](doc/verification.rst).
+Open, each with its figure in signoff/pending or the run records:
+
+* the top's global route, which did not converge, and everything after it at
+  the top: detailed route, GDS, views, its `signoff` run, IR and
+  electromigration, flat timing on routed parasitics;
+* top setup after the tree (-2.193 ns), on the request queues' clock-gate
+  enables, which wait for all four bank arbiters across the 3.3 mm channel;
+  the fix is expected to need an RTL change, so the RTL is not frozen;
+* the site's `electrical` miss (one skew macro read pin at 66.4 fF against
+  64 fF);
+* our trunk check on the site (Metal2 and Metal3 at pin access) and four
+  floorplan targets (the sequencer's position, read data flip-flops within
+  50 um of the SRAM pins);
+* the power window covers the workload's busiest stretch, which still falls
+  short of the peak load as defined (see doc/verification.rst).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants under `signoff`; site flow through placement with its checks; the floorplan check; `signoff --early` on both levels |
-| `make bench` | bench and mutants only |
-| `make site-place`, `make top-place` | the flow of a level through placement |
+| `make ci` | the test command: lock, design, bench, mutants and coverage under `signoff`; site flow through placement with its checks; the floorplan check; `signoff --early` on both levels; the four-state reset simulation |
+| `make bench` | bench, mutants and coverage only |
+| `make site-views`, `make top-views` | the flow of a level through routing, GDS and hand-off views |
+| `make handoff` | the hand-off views of both levels |
+| `make signoff` | every level from a clean checkout to GDS, `signoff` on both, then our own checks (hours) |
+| `make checks` | our own checks on the built levels: scan flush, reset simulation, trunks, floorplan targets, electromigration, flat timing |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 
 Tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS
 counts as signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with its built-in `read_slang`, Verilator, KLayout, the IHP SG13G2 PDK
-at `$PDK_ROOT`, and Debian's `rumur` for the models. `build/` holds every
+Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, OpenSTA
+(`sta`), KLayout, the IHP SG13G2 PDK at `$PDK_ROOT`, and Debian's `rumur` for
+the models. `build/` holds every
 result and is rebuilt by `make` from the committed files.
 
 ## Repository
@@ -75,6 +97,7 @@ result and is rebuilt by `make` from the committed files.
 | `tb/` | top bench and reference model |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `model/` | Murphi models of the line fetch |
-| `flow/` | synthesis settings, constraints by mode and our Tcl stages for each level |
+| `flow/` | synthesis settings, constraints by mode and our Tcl stages for each level (`flow/common` for the stages both share) |
+| `scripts/` | our own checks: floorplan, targets, trunks, scan flush, reset simulation, electromigration, flat timing |
 | `designs/`, `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table, run records and layout pictures |
