@@ -78,12 +78,16 @@ four bank arbiters across the 3.3 mm channel. Setup repair also strung 41
 stage (4.3 ns on one path); such runs are now taken out after repair, and
 none formed in this pass.
 
-Two faults of our own trunk script were found after the run. The buffers and
-delay cells that it adds drive nets of their own name, which Verilog does not
-allow (the scan flush ran on a copy with the 29 instances renamed), and the
-first delay cell of an alignment was added even for a gap smaller than its
-delay (the macros ended 0.4 to 0.56 ns early). Both are fixed in the script
-for the next run.
+The buffers and delay cells that our trunk script adds drove nets of their
+own name, which Verilog does not allow (the scan flush ran on a copy with
+the 29 instances renamed). The script now names the nets apart; a rerun of
+the tree stage on commit ea3874d gave the same figures and no such name. The
+macros' alignment overshoots: one ``sg13g2_dlygate4sd3_1`` on a macro's
+clock pin adds about 1 ns, so six of the eight macros end 0.41 to 0.56 ns
+ahead of their target and two within 0.07 ns. The guard added in ea3874d
+(no cell for a gap under half of 0.6 ns) changed nothing in that rerun. A
+shorter delay cell for the last step would align them closer; that is not
+done.
 
 Global route
 ------------
