@@ -164,7 +164,7 @@ if {[read_parasitics $spef_files] > 0} {
 # Port delays
 # The SDC counts its port delays from the register nearest the mean clock
 # arrival, which the top's own sign-off takes over the top's registers. Flat,
-# the helper that the SDC sources would average over the sites' registers as
+# the procedure that the SDC sources would average over the sites' registers as
 # well, so each time it is sourced its register list is cut back to the top's.
 proc top_latencies {{skip {}}} {
   set found {}
