@@ -54,7 +54,7 @@ signoff-top: top-views
 
 # Checks that the sign-off command does not make
 SITE_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_site/views.tcl DB=$(CURDIR)/build/ravine_site/final.odb
-TOP_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_mlr/views.tcl DB=$(CURDIR)/build/ravine_mlr/final.odb
+TOP_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_mlr/views.tcl DB=$(CURDIR)/build/ravine_mlr/final.odb TREE_ROOTS=clock_logic_root
 CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
 checks: check-scan check-reset check-trunks check-targets check-em flat-timing

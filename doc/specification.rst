@@ -654,13 +654,34 @@ The top is 9270.24 x 1001.70 um: site 0, site 1, the bank block, site 2 and
 site 3 from west to east, their south edges 219.24 um above the die's, with
 59.4 um channels inside each pair and about 160 um beside the bank block.
 The eight bank macros stand in four columns, the lower row mirrored so that
-both rows face the 320 um channel between them. The request queues, the
-arbiters, the crossbar and the bank read registers are held in that channel
-by a placement region, together with every gate in the input cones of those
-registers and of the bank macros. Synthesis names only the registers, so the
-gates are found by walking back from them. Without the region the placer
-pulled each request queue down beside its site, and the path from a queue's
-head through the arbiters back to the queue crossed the die twice.
+both rows face the 320 um channel between them.
+
+Rows are cut in three places: four rows below each site, kept free for its
+pins' routes; everything above the blocks, where the supply taps are; and
+the gaps beside the bank columns, which carry the line and fill buses down
+from the channel. Over a bank macro only TopMetal1 runs north and south, so
+a cell above the blocks or in a gap, repair and clock buffers included, cost
+a crossing of a bank row that the global router could not find room for.
+
+Placement regions guide global placement:
+
+* the request queues and the arbiters, in a 240 um box in the middle of the
+  channel, so that a queue's pop, which waits for every bank's grant, stays
+  local;
+* the crossbar's output registers and multiplexers of sites 0 and 1, in a
+  200 um box at the channel's west end, and those of sites 2 and 3 at its
+  east end, where their line buses leave for the gaps;
+* the bank read registers and the rest of the crossbar, in the channel
+  between them.
+
+A region also takes every gate in the input cones of its registers, and the
+channel those of the bank macros. Synthesis names only the registers, so the
+gates are found by walking back from them. The regions are removed once
+global placement is done, because the legalizer keeps every cell that is
+not a member out of a region, and the repair and clock buffers of the
+channel's units would then be pushed over the bank rows. Without the regions
+the placer pulled each request queue down beside its site, spread the
+arbiters along the channel and took the line buses over the lower bank row.
 
 Clock trees
 ~~~~~~~~~~~
@@ -681,7 +702,10 @@ four pins are reached within 1 ps of each other (2.363 to 2.364 ns at the
 slow corner in top-cts-1, 15 ps apart before repair). The rest of ``clk`` moves behind a second root buffer two rows
 above the first, and the tree builder builds the top's trees below it and
 below ``s_axi_aclk``, with every gated net named so that each gets a tree.
-All trunk nets carry the double-width rule on Metal4 and Metal5.
+The trunk, from ``clk`` to the site pins and to that root buffer, carries
+the double-width rule on Metal4 and Metal5. The trees below the root buffer
+route like signals: with the trunk's rule and layers, a tree net that
+crosses a bank row finds no Metal4 over the macro.
 
 The registers of the top and of the sites must be clocked at one time, or
 every path between them carries the difference as skew. Delay cells

@@ -247,7 +247,9 @@ Clock trunks
 ``scripts/check_trunks.tcl`` walks the routed clock tree from the ``clk``
 port through buffers, inverters and clock gates. A net that drives no
 register, macro or clock gate of its level is trunk, and at the top so is
-every net that leads to a site's clock pin. Each trunk shape must be on
+every net that leads to a site's clock pin. At the top the walk stops at the
+logic tap's root buffer (``TREE_ROOTS=clock_logic_root``), below which the
+tree builder's trees route like signals. Each trunk shape must be on
 Metal4 or above, at twice the default width, and twice the default spacing
 from every other shape on its layer. A shape that lies wholly within 2 um of
 one of the net's own pins is pin access and is not held to the rule. On

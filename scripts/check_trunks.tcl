@@ -11,6 +11,8 @@ foreach file $views(SLOW_LIB_FILES) {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set clock_port [expr {[info exists ::env(CLOCK_PORT)] ? $::env(CLOCK_PORT) : "clk"}]
+# At the top the trunk ends at the logic tap, whose tree routes like signals
+set tree_roots [expr {[info exists ::env(TREE_ROOTS)] ? $::env(TREE_ROOTS) : {}}]
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set site_master ravine_site
 set lowest_layer Metal4
@@ -69,6 +71,7 @@ while {[llength $pending]} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    if {[$inst getName] in $tree_roots} continue
     set master [$inst getMaster]
     set follow [is_repeater $master]
     if {!$follow} {

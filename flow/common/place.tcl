@@ -30,6 +30,18 @@ foreach name $rebuffer_exempt_nets {
 estimate_parasitics -placement
 write_stage_report $build/3_1_global_place.rpt "$design global placement" $slow_corner $fast_corner
 
+# Regions guide global placement only
+# The legalizer keeps every cell that is not a member out of a region, so
+# that repair buffers and clock cells for the units in a region would be
+# pushed out of it. The regions go once their members are placed.
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Scan chains
 source $::env(FLOW_COMMON)/scan.tcl
 write_db $build/3_2_scan.odb

@@ -226,38 +226,27 @@ puts [format "clock: top registers at %.3f ns, AXI registers at %.3f ns, bank ma
   [mean_arrival [register_clock_pins clk]] [mean_arrival [register_clock_pins axi_clk]] [mean_arrival $bank_pins]]
 
 # Trunk nets
-# Walked from the clk port through buffers, inverters and clock gates. A net
-# that drives a register, macro or clock gate of the top is a leaf. Every
-# other net, including those into the sites' clock pins, is trunk.
+# Walked from the clk port through buffers, inverters and delay cells, up to
+# the logic tap. Every net on the way, including those into the sites' clock
+# pins, is trunk. The trees below the tap route like signals: with the
+# trunk's rule, and the trunk's layers, a tree net that crosses a bank row
+# finds no Metal4 over the macro.
 set trunk {}
-set leaves {}
 set pending [list $clock_net]
 while {[llength $pending]} {
   set pending [lassign $pending net]
-  set sinks 0
+  lappend trunk $net
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[is_repeater $inst] || $master eq $clock_delay_cell} {
+    if {[$inst getName] ne "clock_logic_root" && ([is_repeater $inst] || $master eq $clock_delay_cell)} {
       lappend pending [[$inst findITerm X] getNet]
-      continue
     }
-    if {$master ne $site_master} {
-      incr sinks
-    }
-    if {$master in $clock_gate_cells} {
-      lappend pending [[$inst findITerm GCLK] getNet]
-    }
-  }
-  if {$sinks} {
-    lappend leaves $net
-  } else {
-    lappend trunk $net
   }
 }
 set rule [assign_trunk_rule $trunk]
-puts "clock: [llength $trunk] trunk nets under rule clock_trunk ($rule), [llength $leaves] leaf nets"
+puts "clock: [llength $trunk] trunk nets under rule clock_trunk ($rule)"
 
 # Timing repair on the built trees
 repair_built_tree $build

@@ -126,51 +126,149 @@ check_macros
 
 # Rows and keep-outs
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $min_row_width
-foreach number {0 1 2 3} {
-  create_blockage -region [list $site_x($number) [expr {$south - $site_keep_out_rows * $row_height}] \
-    [expr {$site_x($number) + $site_width}] $south]
-}
 
-# Memory channel units
-# The arbiters' input queues (F1), the arbiters and the crossbar are held in
-# the channel between the bank rows, where the fetch pipeline has them. Left
-# free, the placer pulls the queues down beside the sites. Cells that repair
-# adds later join no group and go where they are needed.
-set channel_region [odb::dbRegion_create $block memory_channel]
-$channel_region setRegionType INCLUSIVE
-odb::dbBox_create $channel_region [expr {round($column_x(0) * 1e3)}] \
-  [expr {round(($south + $bank_height + $macro_halo_y) * 1e3)}] \
-  [expr {round($bank_east * 1e3)}] [expr {round(($upper_y - $macro_halo_y) * 1e3)}]
-set channel_group [odb::dbGroup_create $channel_region memory_channel]
-set pending {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  if {[regexp $channel_units [$inst getName]]} {
-    $channel_group addInst $inst
-    lappend pending $inst
-  }
-}
-set registers [llength $pending]
+# Rows cleared
+# Rows kept free below each site for its pins' routes. No cell goes above
+# the blocks, where the supply taps are, nor into the gaps beside the bank
+# columns, which carry the line and fill buses down from the channel. Above
+# a bank macro only TopMetal1 runs north and south, so a cell up there costs
+# a crossing of the macro row that the global router can't find room for.
+# The rows are cut rather than blocked, since the global placer counts every
+# placement blockage against each region.
+proc clear_rows {boxes} {
+  global min_row_width
+  set block [ord::get_db_block]
+  set cleared 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    lassign [$row getOrigin] origin y
+    set site_width [[$row getSite] getWidth]
+    set spans [list [list [$row_box xMin] [$row_box xMax]]]
+    foreach box $boxes {
+      lassign [lmap value $box {expr {round($value * 1e3)}}] west south east north
+      if {[$row_box yMin] >= $north || [$row_box yMax] <= $south} continue
+      set kept {}
+      foreach span $spans {
+        lassign $span from to
+        if {$east <= $from || $west >= $to} {
+          lappend kept $span
+          continue
+        }
+        if {$west > $from} {
+          lappend kept [list $from $west]
+        }
+        if {$east < $to} {
+          lappend kept [list $east $to]
+        }
+      }
+      set spans $kept
+    }
+    if {[llength $spans] == 1 && [lindex $spans 0] eq [list [$row_box xMin] [$row_box xMax]]} continue
 
-# Synthesis names only the registers. The gates that feed them and the bank
-# macros, which carry names such as _01234_, join the group through those
-# input cones, or the placer would push them out of the channel into the
-# gaps between the macros.
-lappend pending {*}[instances_of $bank_master]
-while {[llength $pending]} {
-  set pending [lassign $pending inst]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} continue
-    foreach driver [$net getITerms] {
-      set gate [$driver getInst]
-      if {![$driver isOutputSignal] || ![string match _* [$gate getName]] || [$gate getGroup] ne "NULL"} continue
-      $channel_group addInst $gate
-      lappend pending $gate
+    # The row is replaced by its pieces on the same site grid
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    incr cleared
+    set part 0
+    foreach span $spans {
+      lassign $span from to
+      set first [expr {$origin + int(ceil(double($from - $origin) / $site_width)) * $site_width}]
+      set count [expr {($to - $first) / $site_width}]
+      if {$count * $site_width < round($min_row_width * 1e3)} continue
+      odb::dbRow_create $block ${name}_$part $site $first $y $orient HORIZONTAL $count $site_width
+      incr part
     }
   }
+  return $cleared
 }
-puts "floorplan: $registers registers and [expr {[llength [$channel_group getInsts]] - $registers}] gates held in the memory channel"
+set channel_south [expr {$south + $bank_height + $macro_halo_y}]
+set channel_north [expr {$upper_y - $macro_halo_y}]
+set upper_north [expr {$upper_y + $bank_height}]
+set cleared {}
+foreach number {0 1 2 3} {
+  lappend cleared [list $site_x($number) [expr {$south - $site_keep_out_rows * $row_height}] \
+    [expr {$site_x($number) + $site_width}] $south]
+}
+lappend cleared [list 0 [expr {$south + $site_height}] $die_width $die_height]
+foreach {west east} [list [expr {$site_x(1) + $site_width}] $column_x(0) \
+  [expr {$column_x(1) + $bank_width}] $column_x(2) $bank_east $site_x(2)] {
+  lappend cleared [list $west $south $east $channel_south] [list $west $channel_north $east $upper_north]
+}
+puts "floorplan: [clear_rows $cleared] rows cut below the sites, above the blocks and in the gaps"
+
+# Units held in place
+# The request queues (F1) and the arbiters sit in the middle of the channel,
+# where a queue's pop, which waits for every bank's grant, stays local. The
+# crossbar's output registers (F4) of sites 0 and 1 sit at the channel's
+# west end and those of sites 2 and 3 at its east end, where their line
+# buses leave for the gaps beside the bank rows. The bank data registers and
+# the rest of the crossbar fill the channel between them. Left free, the
+# placer pulls the queues down beside the sites, spreads the arbiters along
+# the 3.3 mm channel and takes the line buses over the lower bank row.
+proc hold_units {name pattern boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box west south east north
+    odb::dbBox_create $region [expr {round($west * 1e3)}] [expr {round($south * 1e3)}] \
+      [expr {round($east * 1e3)}] [expr {round($north * 1e3)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL" && [regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  return $group
+}
+
+# Synthesis names only the registers. The gates that feed a group's
+# registers, which carry names such as _01234_, join that group through
+# their input cones, or the placer would push them out of the channel into
+# the gaps between the macros. The bank macros' cones join the channel.
+proc hold_cones {group seeds} {
+  set pending $seeds
+  set added 0
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        set gate [$driver getInst]
+        if {![$driver isOutputSignal] || ![string match _* [$gate getName]] || [$gate getGroup] ne "NULL"} continue
+        $group addInst $gate
+        lappend pending $gate
+        incr added
+      }
+    }
+  }
+  return $added
+}
+# The placer takes no region inside another, so the channel's region leaves
+# out the middle and the ends.
+set middle_x [expr {($column_x(1) + $bank_width + $column_x(2)) / 2}]
+set arbitration_west [snap [expr {$middle_x - $arbitration_width / 2}] $track_pitch]
+set arbitration_east [snap [expr {$middle_x + $arbitration_width / 2}] $track_pitch]
+set west_end [snap [expr {$column_x(0) + $crossbar_end_width}] $track_pitch]
+set east_end [snap [expr {$bank_east - $crossbar_end_width}] $track_pitch]
+set groups [list \
+  [hold_units arbitration $arbitration_units \
+    [list [list $arbitration_west $channel_south $arbitration_east $channel_north]]] \
+  [hold_units crossbar_west $crossbar_west_units [list [list $column_x(0) $channel_south $west_end $channel_north]]] \
+  [hold_units crossbar_east $crossbar_east_units [list [list $east_end $channel_south $bank_east $channel_north]]] \
+  [hold_units memory_channel $channel_units [list \
+    [list $west_end $channel_south $arbitration_west $channel_north] \
+    [list $arbitration_east $channel_south $east_end $channel_north]]]]
+foreach group $groups {
+  set registers [llength [$group getInsts]]
+  set seeds [expr {[[$group getRegion] getName] eq "memory_channel" ? [instances_of $bank_master] : {}}]
+  set gates [hold_cones $group [concat [$group getInsts] $seeds]]
+  puts "floorplan: $registers registers and $gates gates held in region [[$group getRegion] getName]"
+}
 
 # Formatter pins, each right below the site pin that it connects to
 foreach number {0 1 2 3} {

@@ -108,16 +108,25 @@ set bank_metal5_width 6.0
 set bank_metal5_pitch 40.0
 set bank_metal5_offset 10.0
 
-# Units held in the memory channel, by instance name
-set channel_units {^(u_line_crossbar|u_line_arbiter|u_pattern_memory|g_queue\\?\[\d\\?\])\.}
+# Units held in the memory channel, by instance name. The queues and the
+# arbiters get a region of their own in the middle, and the crossbar's
+# output registers and multiplexers for each pair of sites one at the end
+# of the channel next to them.
+set arbitration_units {^(u_line_arbiter|g_queue\\?\[\d\\?\])\.}
+set arbitration_width 240.0
+set crossbar_west_units {^u_line_crossbar\.g_site\\?\[[01]\\?\]\.}
+set crossbar_east_units {^u_line_crossbar\.g_site\\?\[[23]\\?\]\.}
+set crossbar_end_width 200.0
+set channel_units {^(u_line_crossbar|u_pattern_memory)\.}
 
 # Placement
 set place_density 0.60
 # Routability mode inflated the channel's cells by 150% and diverged (GPL-0307)
 set global_placement_options {}
-# The timing-driven rebuffering of global placement stops on the core reset
-# (RSZ-2008, wire step options empty) once the memory channel region exists
-set rebuffer_exempt_nets {core_reset_n}
+# The timing-driven rebuffering of global placement stops (RSZ-2008, wire
+# step options empty) on the core reset once the memory channel region
+# exists, and on the queues' second_valid once the arbitration region does
+set rebuffer_exempt_nets {core_reset_n g_queue*.u_request_queue.second_valid}
 set placed_image_resolution 3
 
 # Clock tree
@@ -157,13 +166,17 @@ set hold_buffer_percent 30
 set macro_hold_uncertainty 0.22
 
 # Routing
-# The south band and the bank channel carry the buses on Metal3 and Metal5,
-# and Metal2 loses tracks to pin access, so both lower layers are derated.
+# The south band and the bank channel carry the buses on Metal3 and Metal5.
+# Outside the channel the top has few cells and little pin access, so the
+# layers are derated less than in the site. With the site's derating, 2,580
+# overflows were left after 20 rip-up iterations, at the channel's ends, and
+# with 0.3 on Metal3 and 0.1 on Metal5, 32 after 50, each one horizontal
+# track short in the crossbar's end regions.
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set detailed_bottom_layer Metal1
 set detailed_top_layer TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.1 Metal5 0.05 TopMetal1 0.1}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 20
