@@ -1,5 +1,8 @@
 include = "signoff/ravine_mlr.limits.toml"
 design = "designs/ravine_mlr.json"
+# The top's GDS holds the four sites and eight banks on 9.3 mm2, so its
+# decks and its gate-level runs get three times the usual time-outs
+patience = 3
 
 # The routed site's views. CI's early check of the top reads the placed
 # site's views instead (-D site_views=build/ravine_site).

@@ -86,7 +86,10 @@ global_route -start_incremental
 repair_design -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
+# A repeater on a wire that crosses a site or a bank macro lands on the
+# block, up to 350 um from the nearest row, beyond the legalizer's default
+# reach of 500 sites and 100 rows.
+detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
 
 # Antennas
