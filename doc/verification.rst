@@ -224,6 +224,10 @@ site's netlist inside its four sites.
      - 7 of 248 on ``clk`` and 1 of 128 on ``s_axi_aclk`` at the top, 32 in the sites
      - 14,240 of 14,240
      - pass (172 s to build)
+   * - top, after global-route repair (top-route-1), with the routed site
+     - 7 of 248 on ``clk`` and 1 of 128 on ``s_axi_aclk`` at the top, 32 in the sites
+     - 14,240 of 14,240
+     - pass (192 s to build)
 
 The top's netlist of top-cts-1 had 29 delay cells and trunk buffers whose
 instance and output net shared a name, which Verilator refuses. The flush ran

@@ -97,6 +97,17 @@ hold is not repaired. Utilization is as the specification defines it.
      - not run
      - 15,460
      - 58.0%
+   * - top-route-1
+     - 0b8766a and e880502, site views of site-route-3
+     - ravine_mlr
+     - global route and its repair; detailed route started
+     - +0.012
+     - 0
+     - -0.685
+     - 0 (28 rip-up iterations)
+     - see the record
+     - 17,934
+     - 58.3%
 
 Records
 -------
@@ -114,5 +125,8 @@ Records
   (site-route-2 and site-route-3) and its first two sign-off runs
 * :doc:`top_cts_1`: the top's memory channel region, its clock trunk and
   latency alignment, and the global route that did not converge
+* :doc:`top_route_1`: rows cut above the blocks and in the gaps, regions
+  for the arbiters and the crossbar's ends, and the top's first converged
+  global route
 * :doc:`bench_loop_long_stall`: the stall that moved the LOOP_LONG span into
   its micro-op

@@ -89,6 +89,18 @@ four sites and the reset multiplexers' selects also keep slews of 4 to
 5.4 ns against 2.51 ns, and one bank read register drives 12 loads against
 a fanout limit of 8. These were left for an ECO on the routed database.
 
+Checks on the global-routed database
+------------------------------------
+
+The scan flush on its netlist passed: 40 chains (seven of 248 flip-flops on
+``clk`` and one of 128 on ``s_axi_aclk`` at the top, and the sites' 32),
+14,240 of 14,240 flip-flops. The floorplan targets passed 34 of 38 (31 in
+top-cts-1): the reset synchronizers are now below the bank block, but 15 to
+17 read data flip-flops of each bank 0 and bank 3 macro lie up to 242.8 um
+from their pins. The crossbar's end regions take the channel next to those
+macros, and the bank read registers' region leaves them out. The bank read
+registers of banks 0 and 3 belong in the end regions.
+
 Detailed route
 --------------
 

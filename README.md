@@ -12,12 +12,14 @@ the site partition (`ravine_site`) is hardened once and placed four times.
 ![Placed top: site 0, site 1, the pattern memory with its channel, site 2, site 3](runs/ravine_mlr_placed.png)
 
 **Status: the site is routed and has been through a full `signoff` run; the
-top is placed with its scan chains and clock trees, and its global route has
-not converged. Nothing is signed off, and the RTL is not frozen.** Site
-figures come from site-route-3 (flow of commit 6d9bd8d, RTL of f0b5037) and
-its sign-off run; top figures from top-cts-1 (commit bad1393 with that site's
-views). The runs are in [runs/runs.rst](runs/runs.rst), open items in
-[signoff/pending](signoff/pending).
+top has a global route without overflow, and its detailed route had not
+finished when this page was written. Nothing is signed off.** RTL freeze:
+commit f0b5037. The runs since then called for no RTL change, and a later
+one needs a reason from a report, a review or a failing test. Site figures
+come from site-route-3 (flow of commit 6d9bd8d, RTL of f0b5037) and its
+sign-off run; top figures from top-route-1 (commits 0b8766a and e880502 with
+that site's views). The runs are in [runs/runs.rst](runs/runs.rst), open
+items in [signoff/pending](signoff/pending).
 
 ## Targets
 
@@ -26,18 +28,18 @@ views). The runs are in [runs/runs.rst](runs/runs.rst), open items in
 | Stall cycles, peak workload | 0 | 0 | `test=workload`, `FIGURE stall_cycles` |
 | Loop exit, comparator port to drive port | at most 6 cycles | 6 | `test=workload`, `FIGURE loop_exit_cycles` |
 | Rejoin spread between sites | 0 cycles | 0 | `test=workload`, `FIGURE rejoin_spread_cycles` |
-| Setup, 8.51 ns, slow corner, both modes | met | site +0.311 ns (sign-off); top -2.193 ns after its tree, not routed | site-route-3 sign-off, top-cts-1 |
-| Hold, fast corner, both modes | met | site +0.040 ns (sign-off); top +0.014 ns after its tree | site-route-3 sign-off, top-cts-1 |
+| Setup, 8.51 ns, slow corner, both modes | met | site +0.311 ns (sign-off); top +0.012 ns after global-route repair, not extracted | site-route-3 sign-off, top-route-1 |
+| Hold, fast corner, both modes | met | site +0.040 ns (sign-off); top -0.685 ns after global-route repair (a bank macro's clock slew) | site-route-3 sign-off, top-route-1 |
 | Site utilization | 54%, 2:1 | 55.2% on the routed database, 1383.48 x 691.74 um | site-route-3 |
-| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um, 58.0% after the tree | top-cts-1 |
-| Channels between sites | at most 80 um | 59.4 um | top-cts-1 |
-| Global-route overflow | 0 | site 0; top not converged (33,405 before rip-up) | site-route-3, top-cts-1 |
-| DRC and LVS | clean | site: sign-off drc clean, lvs 11 of 11, 0 router markers; top not routed | site-route-3 sign-off |
+| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um, 58.3% after global-route repair | top-route-1 |
+| Channels between sites | at most 80 um | 59.4 um | top-route-1 |
+| Global-route overflow | 0 | site 0; top 0 after 28 rip-up iterations | site-route-3, top-route-1 |
+| DRC and LVS | clean | site: sign-off drc clean, lvs 11 of 11, 0 router markers; top: detailed route not finished | site-route-3 sign-off, top-route-1 |
 | Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site VDD 0.089%, VSS 0.065%; top not analysed | site-route-3 sign-off |
 | Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.513 of the limit (Metal1 cell pin); top not analysed | `scripts/check_em.py` on site-route-3 |
 | Peak power | reported | site 23.6 mW in the workload's peak window; top not analysed | site-route-3 sign-off |
-| Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | site pins within 1 ps (2.363 to 2.364 ns); site trunk 833 shapes on Metal2 and Metal3 at pin access, no width or spacing miss; top not routed | top-cts-1, `scripts/check_trunks.tcl` on site-route-3 |
-| Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 flush on the post-tree netlist | `scripts/scan_flush` |
+| Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | site pins within 14 ps (2.400 to 2.414 ns); site trunk 833 shapes on Metal2 and Metal3 at pin access, no width or spacing miss; top not routed | top-route-1, `scripts/check_trunks.tcl` on site-route-3 |
+| Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 flush (14,240 flip-flops) on the top's netlist after global-route repair | `scripts/scan_flush` on top-route-1 |
 | Coverage | 90% of lines and branches | 100% of lines (1130) and branches (443) over all RTL, 10 points excluded with a reason | `make bench` at 4361c2e |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, 15 of 20; site 26 of 30, 18 of 20 | `make bench`, site `--only bench,coverage,mutants` at 4361c2e |
 
@@ -56,17 +58,19 @@ fail on a damaged input.
 
 Open, each with its figure in signoff/pending or the run records:
 
-* the top's global route, which did not converge, and everything after it at
-  the top: detailed route, GDS, views, its `signoff` run, IR and
-  electromigration, flat timing on routed parasitics;
-* top setup after the tree (-2.193 ns), on the request queues' clock-gate
-  enables, which wait for all four bank arbiters across the 3.3 mm channel;
-  the fix is expected to need an RTL change, so the RTL is not frozen;
+* the top's detailed route, and everything after it at the top: GDS, views,
+  its `signoff` run, IR and electromigration, flat timing on routed
+  parasitics, the trunk check;
+* top hold and electrical misses after global-route repair (a bank macro's
+  clock pin slew, the scan mode net, eleven bank macro pins), left for an
+  ECO on the routed database;
 * the site's `electrical` miss (one skew macro read pin at 66.4 fF against
-  64 fF);
-* our trunk check on the site (Metal2 and Metal3 at pin access) and four
+  64 fF); an ECO script that buffers it passed sign-off's electrical check
+  on a copy of the routed site but is not yet a stage of the flow;
+* our trunk check on the site (Metal2 and Metal3 at pin access), four site
   floorplan targets (the sequencer's position, read data flip-flops within
-  50 um of the SRAM pins);
+  50 um of the SRAM pins) and four at the top (read data flip-flops of banks
+  0 and 3);
 * the power window covers the workload's busiest stretch, which still falls
   short of the peak load as defined (see doc/verification.rst).
 
