@@ -84,7 +84,13 @@ hold, and 1,268 diodes went beside the sites' pins.
 The hold miss after repair (-0.685 ns, fast corner) is on a bank macro's
 address: the clock pin of ``g_bank[3].u_vector0`` has a slew of 0.89 ns
 against the macro's 0.38 ns, which raises its hold time to 0.99 ns. Its
-clock net is not repaired by ``repair_design``. The scan mode net to the
+clock net is not repaired by ``repair_design``. The tree builder hangs the
+macros' clock pins on leaf buffers shared with other sinks, far from the
+pins: ``g_bank[3].u_vector0``'s leaf buffer stands at (4981, 212) um, 885 um
+west of and 200 um below its pin, with four more loads. Only
+``g_bank[2].u_vector0`` has a delay cell of its own at its pin. Each macro's
+clock pin needs a driver next to it, for instance by taking the pins off the
+tree before it is built and hanging each on a buffer of its own after. The scan mode net to the
 four sites and the reset multiplexers' selects also keep slews of 4 to
 5.4 ns against 2.51 ns, and one bank read register drives 12 loads against
 a fanout limit of 8. These were left for an ECO on the routed database.
@@ -104,4 +110,28 @@ registers of banks 0 and 3 belong in the end regions.
 Detailed route
 --------------
 
-Not finished when this record was written.
+Detailed routing started from the global route at 08:07 and had not
+finished when this record was written at 09:35, in its sixth iteration. Its
+markers after each iteration:
+
+::
+
+    iteration   markers   wall time   CPU time
+    0           25,806    13 min      55 min
+    1            6,444    12 min      45 min
+    2            5,886     9 min      36 min
+    3            1,132    19 min      34 min
+    4              754    14 min      16 min
+
+    iteration 4 by kind   Metal2  Metal3  Metal4  Via4  Metal5  TopMetal1
+    short                    218      95     108     0     129          0
+    metal spacing            141      26      22     0       9          4
+    cut spacing                0       0       0     2       0          0
+
+From the third iteration on the router ran on little more than one of its
+eight threads, so the markers that are left sit in few places. Where they
+are was not read: the marker report is written at the end of the stage. The
+crossbar's end regions, where the global route was one track short before
+Metal3 and Metal5 were derated less, are the first place to look. The
+database of the global route (``5_1_grt.odb``) is kept, and the next run
+starts from it.
