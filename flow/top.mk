@@ -75,7 +75,7 @@ top-global-route: top-cts
 # Detailed routing starts only from a global route without overflow
 top-route: top-global-route
 	@$(TOP_STAGE) --name route \
-	  --inputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/route.tcl $(TOP_FLOW)/func.sdc \
+	  --inputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/route.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc \
 	    $(TOP_TCL) $(TOP_SITE_LIBS) \
 	  --outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def \
 	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc \

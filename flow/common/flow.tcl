@@ -109,6 +109,22 @@ proc guard_macro_hold {uncertainty} {
   puts "hold uncertainty of $uncertainty ns on $count macro clock pins"
 }
 
+# Electrical repair with the test controls free
+# repair_design leaves a net under case analysis alone, which left the scan
+# mode net across the top with slews of 4 to 5 ns. The ports' case analysis
+# is lifted for the repair and set again after it. A level may also bound
+# the wire between repeaters.
+proc repair_design_all {held_ports args} {
+  global max_wire_length
+  if {[info exists max_wire_length]} {
+    lappend args -max_wire_length $max_wire_length
+  }
+  set ports [get_ports $held_ports]
+  unset_case_analysis $ports
+  repair_design {*}$args
+  set_case_analysis 0 $ports
+}
+
 # Every supply pin on a net of its kind, and each supply net's shapes joined together
 proc check_supplies {nets args} {
   set loose {}
@@ -281,7 +297,7 @@ proc repair_built_tree {build} {
   estimate_parasitics -placement
   guard_macro_hold $macro_hold_uncertainty
   write_stage_report $build/4_1_cts.rpt "$design clock tree, before repair" $slow_corner $fast_corner
-  repair_design
+  repair_design_all scan_mode
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
@@ -303,4 +319,57 @@ proc write_tree_reports {build} {
     -fields {slew cap fanout} -digits 3 > $build/4_cts_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_cts_electrical.rpt
   write_stage_report $build/4_cts.rpt "$design clock tree" $slow_corner $fast_corner
+}
+
+# Instances of a master
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Units held in an inclusive region, by instance name
+proc hold_units {name pattern boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box west south east north
+    odb::dbBox_create $region [expr {round($west * 1e3)}] [expr {round($south * 1e3)}] \
+      [expr {round($east * 1e3)}] [expr {round($north * 1e3)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL" && [regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  return $group
+}
+
+# Synthesis names only the registers. The gates that feed a group's
+# registers, which carry names such as _01234_, join that group through
+# their input cones, or the placer would push them out of their region.
+proc hold_cones {group seeds} {
+  set pending $seeds
+  set added 0
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        set gate [$driver getInst]
+        if {![$driver isOutputSignal] || ![string match _* [$gate getName]] || [$gate getGroup] ne "NULL"} continue
+        $group addInst $gate
+        lappend pending $gate
+        incr added
+      }
+    }
+  }
+  return $added
 }

@@ -83,7 +83,7 @@ write_stage_report $build/5_1_grt_before_repair.rpt "$design global route, befor
 global_route -start_incremental
 # Extracted wires came out a few percent over the estimate here: a skew
 # macro's read data pin reached 66 fF against its 64 fF limit.
-repair_design -cap_margin 10
+repair_design_all scan_mode -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 # A repeater on a wire that crosses a site or a bank macro lands on the

@@ -47,7 +47,7 @@ source $::env(FLOW_COMMON)/scan.tcl
 write_db $build/3_2_scan.odb
 
 # Repair and legal placement
-repair_design -verbose
+repair_design_all scan_mode -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -209,14 +209,28 @@ if {$top_registers > $site_registers} {
 align [input_loads $axi_net] clock_axi_delay [register_clock_pins axi_clk] [mean_arrival [register_clock_pins clk]]
 
 # Bank macros
+# The tree builder hangs the macros four to a leaf buffer, up to 1 mm from a
+# clock pin, which then sees a 0.6 to 0.9 ns slew against its 0.38 ns limit.
+# A buffer of our own beside each pin restores the edge.
+foreach inst [instances_of $bank_master] {
+  set iterm [$inst findITerm $bank_clock_pin]
+  set box [$iterm getBBox]
+  set net [$iterm getNet]
+  regexp {g_bank\\?\[(\d)\\?\]\.u_vector(\d)} [$inst getName] -> bank vector
+  $iterm disconnect
+  $iterm connect [clock_buffer clock_bank${bank}_vector${vector}_buffer $bank_clock_buffer \
+    [expr {[$box xCenter] / 1e3}] [expr {[$box yCenter] / 1e3}] $net]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # The tree builder gives the macros a tree of their own below the logic
 # tap, about 2 ns shorter than the registers' tree, which takes that much
 # from every address and write path. Each macro's clock pin gets delay
 # cells of its own, up to bank_clock_advance ahead of the registers' mean.
 set register_time [expr {[mean_arrival [register_clock_pins clk]] - $bank_clock_advance}]
 set bank_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $bank_master} continue
+foreach inst [instances_of $bank_master] {
   set pin [get_pins [$inst getName]/$bank_clock_pin]
   lappend bank_pins $pin
   regexp {g_bank\\?\[(\d)\\?\]\.u_vector(\d)} [$inst getName] -> bank vector

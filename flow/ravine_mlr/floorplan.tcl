@@ -33,15 +33,6 @@ set scanned [cell_summary]
 # Blocks, found by master
 set db [ord::get_db]
 set block [ord::get_db_block]
-proc instances_of {master} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
 set sites {}
 foreach inst [instances_of $site_master] {
   regexp {(\d+)\D*$} [$inst getName] -> number
@@ -207,47 +198,6 @@ puts "floorplan: [clear_rows $cleared] rows cut below the sites, above the block
 # the rest of the crossbar fill the channel between them. Left free, the
 # placer pulls the queues down beside the sites, spreads the arbiters along
 # the 3.3 mm channel and takes the line buses over the lower bank row.
-proc hold_units {name pattern boxes} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    lassign $box west south east north
-    odb::dbBox_create $region [expr {round($west * 1e3)}] [expr {round($south * 1e3)}] \
-      [expr {round($east * 1e3)}] [expr {round($north * 1e3)}]
-  }
-  set group [odb::dbGroup_create $region $name]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL" && [regexp $pattern [$inst getName]]} {
-      $group addInst $inst
-    }
-  }
-  return $group
-}
-
-# Synthesis names only the registers. The gates that feed a group's
-# registers, which carry names such as _01234_, join that group through
-# their input cones, or the placer would push them out of the channel into
-# the gaps between the macros. The bank macros' cones join the channel.
-proc hold_cones {group seeds} {
-  set pending $seeds
-  set added 0
-  while {[llength $pending]} {
-    set pending [lassign $pending inst]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL"} continue
-      foreach driver [$net getITerms] {
-        set gate [$driver getInst]
-        if {![$driver isOutputSignal] || ![string match _* [$gate getName]] || [$gate getGroup] ne "NULL"} continue
-        $group addInst $gate
-        lappend pending $gate
-        incr added
-      }
-    }
-  }
-  return $added
-}
 # The placer takes no region inside another, so the channel's region leaves
 # out the middle and the ends.
 set middle_x [expr {($column_x(1) + $bank_width + $column_x(2)) / 2}]
@@ -259,10 +209,36 @@ set groups [list \
   [hold_units arbitration $arbitration_units \
     [list [list $arbitration_west $channel_south $arbitration_east $channel_north]]] \
   [hold_units crossbar_west $crossbar_west_units [list [list $column_x(0) $channel_south $west_end $channel_north]]] \
-  [hold_units crossbar_east $crossbar_east_units [list [list $east_end $channel_south $bank_east $channel_north]]] \
-  [hold_units memory_channel $channel_units [list \
+  [hold_units crossbar_east $crossbar_east_units [list [list $east_end $channel_south $bank_east $channel_north]]]]
+
+# A bank's read registers go with the region above their macro pins. Left in
+# the channel's region, those of banks 0 and 3 stood up to 243 um from pins
+# under the end regions.
+proc read_registers {west east} {
+  global bank_master
+  set found {}
+  foreach macro [instances_of $bank_master] {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      set x [expr {[[$iterm getBBox] xCenter] / 1e3}]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || $x < $west || $x > $east} continue
+      foreach sink [$net getITerms] {
+        if {[[$sink getMTerm] getName] eq "D" && [[$sink getInst] getGroup] eq "NULL"} {
+          lappend found [$sink getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+foreach group [lrange $groups 1 2] west [list $column_x(0) $east_end] east [list $west_end $bank_east] {
+  foreach inst [read_registers $west $east] {
+    $group addInst $inst
+  }
+}
+lappend groups [hold_units memory_channel $channel_units [list \
     [list $west_end $channel_south $arbitration_west $channel_north] \
-    [list $arbitration_east $channel_south $east_end $channel_north]]]]
+    [list $arbitration_east $channel_south $east_end $channel_north]]]
 foreach group $groups {
   set registers [llength [$group getInsts]]
   set seeds [expr {[[$group getRegion] getName] eq "memory_channel" ? [instances_of $bank_master] : {}}]

@@ -128,6 +128,10 @@ set global_placement_options {}
 # exists, and on the queues' second_valid once the arbitration region does
 set rebuffer_exempt_nets {core_reset_n g_queue*.u_request_queue.second_valid}
 set placed_image_resolution 3
+# Repair keeps a repeater every 600 um. Without a bound, 800 um wires from
+# one buffer to two banks' write data pins kept 0.5 ns slews against the
+# macros' 0.38 ns, whatever slew margin repair was given.
+set max_wire_length 600
 
 # Clock tree
 # The site trunk runs east and west at 120 um, in the south band under the
@@ -152,6 +156,7 @@ set clock_cluster_size 8
 set clock_cluster_diameter 15
 set clock_buffer_distance 100
 set clock_trunk_layers {Metal4 Metal5}
+set bank_clock_buffer sg13g2_buf_4
 # The bank macros are clocked this much ahead of the registers' mean. With
 # no offset, after the tree, the read paths missed by 0.24 ns while the paths
 # into the macros had 1.21 ns of setup and 0.19 ns of hold to spare.
