@@ -129,6 +129,61 @@ foreach row [$block getRows] {
 }
 puts "blocked $blocked short rows"
 
+# Read data registers
+# Each SRAM's read data flip-flops are fixed in the two rows below its halo,
+# each with its D pin under its read pin, alternating between the rows so
+# that neighbours clear each other. Left to the placer, they followed their
+# loads up to 294 um away, and a bare read data wire of that length loads
+# the pin beyond the macro's 64 fF limit.
+proc row_at {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == round($y * 1e3)} {
+      return $row
+    }
+  }
+  error "no row at $y um"
+}
+foreach inst $macros {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      lappend pins [list [expr {[[$iterm getBBox] xCenter] / 1e3}] $iterm]
+    }
+  }
+  set first_row [expr {[on_grid [expr {[[$inst getBBox] yMin] / 1e3 - $macro_halo_y}] $core_bottom $row_height] - $row_height}]
+  set fixed 0
+  foreach pin [lsort -real -index 0 $pins] {
+    lassign $pin pin_x iterm
+    set y [expr {$first_row - ($fixed % 2) * $row_height}]
+    set orientation [[row_at $y] getOrient]
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set flop [$load getInst]
+      set flop_width [expr {[[$flop getMaster] getWidth] / 1e3}]
+      set pin_offset [expr {[[[$load getMTerm] getBBox] xCenter] / 1e3}]
+      set x [on_grid [expr {$pin_x - $pin_offset}] $core_left $site_width]
+      set x [expr {min(max($x, $core_left), $core_right - $flop_width)}]
+      place_inst -name [$flop getName] -location [list $x $y] -orientation $orientation -status FIRM
+    }
+    incr fixed
+  }
+  puts "floorplan: $fixed read data registers of [$inst getName] fixed below its pins"
+}
+
+# Sequencer
+# Held with its registers' input cones in a box at the top of the south
+# band's middle, the nearest it may come to the compare and drive logic that
+# it feeds. Unheld, that logic pulled it 391 um up the core.
+set macro_bottom [tcl::mathfunc::min {*}[lmap inst $macros {expr {[[$inst getBBox] yMin] / 1e3}}]]
+set band_top [on_grid [expr {($core_bottom + $macro_bottom) / 2}] $core_bottom $row_height]
+set box_west [on_grid [expr {$width / 2 - $sequencer_box_width / 2}] $core_left $site_width]
+set box_south [on_grid [expr {$band_top - $sequencer_box_height}] $core_bottom $row_height]
+set group [hold_units sequencer {^u_sequencer\.} \
+  [list [list $box_west $box_south [expr {$box_west + $sequencer_box_width}] $band_top]]]
+set registers [llength [$group getInsts]]
+set gates [hold_cones $group [$group getInsts]]
+puts "floorplan: $registers registers and $gates gates held in region sequencer"
+
 # Pins
 # Every signal pin is on the south edge, in the order of the settings. The
 # groups run outwards from the clock pin in the middle, with alternate pins

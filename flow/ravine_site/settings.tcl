@@ -26,6 +26,10 @@ set macro_halo_x 10.08
 set macro_halo_y 11.34
 # Rows narrower than this beside or between the macros are blocked
 set min_row_width 100.0
+# The sequencer's region at the top of the south band, over the clock pin.
+# Its registers and their cones take 23,900 um2, 57% of the box.
+set sequencer_box_width 280.0
+set sequencer_box_height 151.2
 
 # Pins
 # The formatter and line fetch groups meet at the clock pin in the middle of
