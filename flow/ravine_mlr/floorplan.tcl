@@ -124,6 +124,9 @@ cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width 
 # columns, which carry the line and fill buses down from the channel. Above
 # a bank macro only TopMetal1 runs north and south, so a cell up there costs
 # a crossing of the macro row that the global router can't find room for.
+# The rows at both mouths of a gap are kept free as well: with repeaters
+# there, the buses turning into the gap beside site 1 overflowed by one or
+# two tracks along its south mouth after 50 rip-up iterations.
 # The rows are cut rather than blocked, since the global placer counts every
 # placement blockage against each region.
 proc clear_rows {boxes} {
@@ -177,15 +180,16 @@ proc clear_rows {boxes} {
 set channel_south [expr {$south + $bank_height + $macro_halo_y}]
 set channel_north [expr {$upper_y - $macro_halo_y}]
 set upper_north [expr {$upper_y + $bank_height}]
+set keep_out [expr {$site_keep_out_rows * $row_height}]
 set cleared {}
 foreach number {0 1 2 3} {
-  lappend cleared [list $site_x($number) [expr {$south - $site_keep_out_rows * $row_height}] \
-    [expr {$site_x($number) + $site_width}] $south]
+  lappend cleared [list $site_x($number) [expr {$south - $keep_out}] [expr {$site_x($number) + $site_width}] $south]
 }
 lappend cleared [list 0 [expr {$south + $site_height}] $die_width $die_height]
 foreach {west east} [list [expr {$site_x(1) + $site_width}] $column_x(0) \
   [expr {$column_x(1) + $bank_width}] $column_x(2) $bank_east $site_x(2)] {
-  lappend cleared [list $west $south $east $channel_south] [list $west $channel_north $east $upper_north]
+  lappend cleared [list $west [expr {$south - $keep_out}] $east [expr {$channel_south + $keep_out}]] \
+    [list $west [expr {$channel_north - $keep_out}] $east $upper_north]
 }
 puts "floorplan: [clear_rows $cleared] rows cut below the sites, above the blocks and in the gaps"
 
