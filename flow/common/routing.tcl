@@ -3,6 +3,7 @@
 # The fill makes way for any further diodes and comes back after them
 proc route_with_antennas {drc_report antenna_report} {
   global detailed_bottom_layer detailed_top_layer antenna_iterations antenna_cell fill_cells
+  file delete $drc_report
   set_routing_layers -signal $detailed_bottom_layer-$detailed_top_layer
   set options [list -output_drc $drc_report -verbose 1]
   detailed_route {*}$options
@@ -17,9 +18,17 @@ proc route_with_antennas {drc_report antenna_report} {
   if {![design_is_routed]} {
     error "nets are left unrouted"
   }
-  set markers 0
-  if {[file exists $drc_report]} {
-    set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+
+  # Markers left by the last pass
+  if {![file exists $drc_report]} {
+    error "the detailed router wrote no $drc_report"
+  }
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  if {!$markers && [string trim $text] ne ""} {
+    error "$drc_report holds no marker that could be read"
   }
   return $markers
 }
