@@ -53,8 +53,8 @@ signoff-top: top-views
 	signoff run signoff/ravine_mlr.toml -j $(JOBS) --out build/signoff/ravine_mlr
 
 # Checks that the sign-off command does not make
-SITE_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_site/views.tcl DB=$(CURDIR)/build/ravine_site/final.odb
-TOP_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_mlr/views.tcl DB=$(CURDIR)/build/ravine_mlr/final.odb TREE_ROOTS=clock_logic_root
+SITE_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_site/views.tcl DB=$(CURDIR)/build/ravine_site/eco.odb
+TOP_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_mlr/views.tcl DB=$(CURDIR)/build/ravine_mlr/eco.odb TREE_ROOTS=clock_logic_root
 CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
 checks: check-scan check-reset check-trunks check-targets check-em flat-timing
@@ -78,8 +78,8 @@ check-targets: site-final top-final
 # Supply current density at 1.25 times the workload's peak power, from the
 # current files that the sign-off runs of both levels wrote
 check-em:
-	python3 scripts/check_em.py --odb build/ravine_site/final.odb --run build/signoff/ravine_site
-	python3 scripts/check_em.py --odb build/ravine_mlr/final.odb --run build/signoff/ravine_mlr
+	python3 scripts/check_em.py --odb build/ravine_site/eco.odb --run build/signoff/ravine_site
+	python3 scripts/check_em.py --odb build/ravine_mlr/eco.odb --run build/signoff/ravine_mlr
 
 # Reads the netlists and parasitics that the sign-off runs of both levels wrote
 flat-timing:

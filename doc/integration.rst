@@ -64,9 +64,12 @@ Hand-off views
 GDS, LEF abstract, Liberty for the slow, typical and fast corners, the final
 netlist, SPEF and the SDC of each mode. They land in
 ``build/ravine_site/views`` and ``build/ravine_mlr/views``. Each Liberty view
-is written from the routed database and its extracted parasitics in an
-OpenROAD session of its own, from constraints without ``set_driving_cell``,
-so that a view neither mixes corners nor counts a port driver into its arcs.
+is written from the database after the ECO stage in an OpenROAD session of
+its own, from constraints without ``set_driving_cell``, so that a view
+neither mixes corners nor counts a port driver into its arcs. Its parasitics
+are the extraction of its own corner, with the wire capacitance scaled as
+sign-off scales it (1.12 at the slow corner, 0.88 at the fast one, nominal
+for the typical view and the hand-off SPEF).
 The site's views also carry its registers' mean clock latency behind the
 clock pin (1.65 ns at the slow corner), which the top's clock tree balances
 against.

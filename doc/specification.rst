@@ -650,6 +650,13 @@ is on the south edge, with ``clk`` in the middle on Metal4. Rails are on
 Metal1, Metal5 straps cross the macros' Metal4 supply pins, and the TopMetal1
 straps are the site's supply pins.
 
+Each SRAM's read data flip-flops are fixed in the two rows below its halo,
+each with its D pin under the read pin that drives it, neighbours alternating
+between the rows. Left to the placer they followed their loads up to 294 um
+away, and a bare read data wire of that length loads the pin beyond the
+macro's 64 fF. The sequencer's registers and their input cones are held in a
+280 x 151 um region at the top of the south band, over the clock pin.
+
 The top is 9270.24 x 1001.70 um: site 0, site 1, the bank block, site 2 and
 site 3 from west to east, their south edges 219.24 um above the die's, with
 59.4 um channels inside each pair and about 160 um beside the bank block.
@@ -659,9 +666,12 @@ both rows face the 320 um channel between them.
 Rows are cut in three places: four rows below each site, kept free for its
 pins' routes; everything above the blocks, where the supply taps are; and
 the gaps beside the bank columns, which carry the line and fill buses down
-from the channel. Over a bank macro only TopMetal1 runs north and south, so
-a cell above the blocks or in a gap, repair and clock buffers included, cost
-a crossing of a bank row that the global router could not find room for.
+from the channel, with four rows more at each of a gap's mouths. Over a bank
+macro only TopMetal1 runs north and south, so a cell above the blocks or in
+a gap, repair and clock buffers included, cost a crossing of a bank row that
+the global router could not find room for. With repeaters at a gap's south
+mouth, where the sites' buses turn north, the global route overflowed there
+by one or two tracks.
 
 Placement regions guide global placement:
 
@@ -672,7 +682,8 @@ Placement regions guide global placement:
   200 um box at the channel's west end, and those of sites 2 and 3 at its
   east end, where their line buses leave for the gaps;
 * the bank read registers and the rest of the crossbar, in the channel
-  between them.
+  between them, except the read registers of bank 0 and bank 3 whose macro
+  pins lie under an end region, which join that region.
 
 A region also takes every gate in the input cones of its registers, and the
 channel those of the bank macros. Synthesis names only the registers, so the
@@ -682,6 +693,12 @@ not a member out of a region, and the repair and clock buffers of the
 channel's units would then be pushed over the bank rows. Without the regions
 the placer pulled each request queue down beside its site, spread the
 arbiters along the channel and took the line buses over the lower bank row.
+
+Repair puts a repeater on the top's wires every 600 um at most. Without that
+bound, one buffer drove the write data pins of two banks 800 um apart and
+left them with 0.5 ns slews against the macros' 0.38 ns. Repair also runs
+with ``scan_mode`` free of its case analysis, since it leaves a constant net
+alone, and the scan mode net across the die had slews of 4 to 5 ns.
 
 Clock trees
 ~~~~~~~~~~~
@@ -716,7 +733,25 @@ ahead of the AXI tree until its registers match the core's. The bank macros
 get delay cells of their own: the tree builder clocks them on a separate,
 much shorter tree, which took 2 ns from every address path. They are brought
 to 0.6 ns ahead of the registers' mean, which the read paths (6.4 ns access)
-need more than the address paths.
+need more than the address paths. That tree hangs the macros four to a leaf
+buffer, up to 1 mm from a clock pin, whose slew then reached 0.89 ns against
+the macro's 0.38 ns, so each bank clock pin gets an ``sg13g2_buf_4`` of its
+own beside it, ahead of any delay cells.
+
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+Detailed routing starts only from a global route without overflow, and
+repairs antennas in up to five rounds. The routed database then goes through
+an ECO stage, judged on an extraction of its own at each corner with the
+wire capacitance scaled as sign-off scales it (1.12 slow, 0.88 fast). Every
+pin within 10% of a capacitance or slew limit gets an ``sg13g2_buf_2`` beside
+its net's driver, setup and hold are repaired only where they miss, and only
+new and resized cells move. The changed nets and every net of the clock
+trunk are routed again. Read back from the routed database, a trunk showed
+spacing markers that the router cleared by leaving trunk nets open. With
+nothing to change, the routed database passes through. The stage stops if it
+adds a router marker, an open load, a limit miss or a timing miss.
 
 Scan chains
 ~~~~~~~~~~~

@@ -18,8 +18,11 @@ SITE_ENV = LEVEL_SETTINGS=$(SITE_FLOW)/settings.tcl LEVEL_BUILD=$(SITE_BUILD) FL
 SITE_OPENROAD = openroad -no_init -exit -threads $(SITE_THREADS)
 SITE_TCL = $(SITE_FLOW)/settings.tcl $(FLOW_COMMON)/flow.tcl $(SITE_BUILD)/views.tcl
 SITE_CORNERS = slow typ fast
+SITE_SPEFS = $(foreach corner,$(SITE_CORNERS),$(SITE_BUILD)/final_$(corner).spef)
+SITE_SPEF_ENV = SPEF_SLOW=$(SITE_BUILD)/final_slow.spef SPEF_TYP=$(SITE_BUILD)/final_typ.spef \
+  SPEF_FAST=$(SITE_BUILD)/final_fast.spef
 
-.PHONY: site-synth site-floorplan site-place site-cts site-global-route site-route site-gds site-report site-check-routed site-final site-modes site-abstract site-views site-check site-ci
+.PHONY: site-synth site-floorplan site-place site-cts site-global-route site-route site-eco site-gds site-report site-check-routed site-final site-modes site-abstract site-views site-check site-ci
 
 site-synth:
 	@mkdir -p $(SITE_BUILD)
@@ -61,27 +64,36 @@ site-global-route: site-cts
 site-route: site-global-route
 	@$(SITE_STAGE) --name route \
 	  --inputs $(SITE_BUILD)/5_1_grt.odb $(FLOW_COMMON)/route.tcl $(FLOW_COMMON)/routing.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
-	  --outputs $(SITE_BUILD)/final.odb $(SITE_BUILD)/final.def \
+	  --outputs $(SITE_BUILD)/final.odb $(SITE_BUILD)/final.def $(SITE_BUILD)/5_2_route.rpt \
 	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/route.tcl
 
+# Electrical ECO of the routed database, judged on its own extraction at
+# each corner. With nothing to change, the routed database passes through.
+site-eco: site-route
+	@$(SITE_STAGE) --name eco \
+	  --inputs $(SITE_BUILD)/final.odb $(SITE_BUILD)/final.def $(SITE_BUILD)/5_2_route.rpt \
+	    $(FLOW_COMMON)/eco.tcl $(FLOW_COMMON)/routing.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
+	  --outputs $(SITE_BUILD)/eco.odb $(SITE_BUILD)/eco.def $(SITE_BUILD)/5_3_eco.rpt \
+	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/eco.tcl
+
 # GDS with the kit's layer map and the cells' and macros' own layout
-site-gds: site-route
+site-gds: site-eco
 	@$(SITE_STAGE) --name gds \
-	  --inputs $(SITE_BUILD)/final.def $(SITE_BUILD)/views.tcl $(FLOW_COMMON)/gds.py \
+	  --inputs $(SITE_BUILD)/eco.def $(SITE_BUILD)/views.tcl $(FLOW_COMMON)/gds.py \
 	  --outputs $(SITE_BUILD)/final.gds \
 	  -- $(PYTHON_EXE) $(FLOW_COMMON)/gds.py $(SITE_BUILD)/views.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map $(SITE_BUILD)/final.def $(SITE_BUILD)/final.gds
+	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map $(SITE_BUILD)/eco.def $(SITE_BUILD)/final.gds
 
-# Timing of the routed database on extracted parasitics, with the router's figures
-site-report: site-route
+# Timing of the ECO's database on a SPEF a corner, with the figures of routing and the ECO
+site-report: site-eco
 	@$(SITE_STAGE) --name report \
-	  --inputs $(SITE_BUILD)/final.odb $(SITE_BUILD)/5_1_grt.rpt $(SITE_BUILD)/5_2_route.rpt \
+	  --inputs $(SITE_BUILD)/eco.odb $(SITE_BUILD)/5_1_grt.rpt $(SITE_BUILD)/5_2_route.rpt $(SITE_BUILD)/5_3_eco.rpt \
 	    $(FLOW_COMMON)/report.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
-	  --outputs $(SITE_BUILD)/6_final.rpt $(SITE_BUILD)/final.spef $(SITE_BUILD)/routed.png \
+	  --outputs $(SITE_BUILD)/6_final.rpt $(SITE_SPEFS) $(SITE_BUILD)/routed.png \
 	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/report.tcl
 
-site-check-routed: site-route
-	@$(SITE_ENV) DB=$(SITE_BUILD)/final.odb $(SITE_OPENROAD) $(SITE_ROOT)/scripts/check_floorplan.tcl
+site-check-routed: site-eco
+	@$(SITE_ENV) DB=$(SITE_BUILD)/eco.odb $(SITE_OPENROAD) $(SITE_ROOT)/scripts/check_floorplan.tcl
 
 site-final: site-gds site-report site-check-routed
 
@@ -116,18 +128,18 @@ site-views: site-report site-gds
 	  [ $$view = lef ] && output=$(SITE_VIEWS_DIR)/ravine_site.lef; \
 	  [ $$view = clock ] && output=$(SITE_VIEWS_DIR)/ravine_site_clock.tcl; \
 	  $(SITE_STAGE) --name views_$$view \
-	    --inputs $(SITE_BUILD)/final.odb $(SITE_BUILD)/final.spef $(FLOW_COMMON)/views.tcl \
+	    --inputs $(SITE_BUILD)/eco.odb $(SITE_SPEFS) $(FLOW_COMMON)/views.tcl \
 	      $(SITE_FLOW)/func.sdc $(SITE_TCL) \
 	    --outputs $$output \
-	    -- env $(SITE_ENV) DB=$(SITE_BUILD)/final.odb SPEF=$(SITE_BUILD)/final.spef SDC=$(SITE_FLOW)/func.sdc \
+	    -- env $(SITE_ENV) $(SITE_SPEF_ENV) DB=$(SITE_BUILD)/eco.odb SDC=$(SITE_FLOW)/func.sdc \
 	      VIEW=$$view VIEWS_OUT=$(SITE_VIEWS_DIR) $(SITE_OPENROAD) $(FLOW_COMMON)/views.tcl || exit 1; \
 	done
 	@$(SITE_STAGE) --name views_netlist \
-	  --inputs $(SITE_BUILD)/final.odb $(FLOW_COMMON)/netlist.tcl $(SITE_TCL) \
+	  --inputs $(SITE_BUILD)/eco.odb $(FLOW_COMMON)/netlist.tcl $(SITE_TCL) \
 	  --outputs $(SITE_VIEWS_DIR)/ravine_site.v \
-	  -- env $(SITE_ENV) DB=$(SITE_BUILD)/final.odb NETLIST=$(SITE_VIEWS_DIR)/ravine_site.v \
+	  -- env $(SITE_ENV) DB=$(SITE_BUILD)/eco.odb NETLIST=$(SITE_VIEWS_DIR)/ravine_site.v \
 	    $(SITE_OPENROAD) $(FLOW_COMMON)/netlist.tcl
-	@cp $(SITE_BUILD)/final.spef $(SITE_VIEWS_DIR)/ravine_site.spef
+	@cp $(SITE_BUILD)/final_typ.spef $(SITE_VIEWS_DIR)/ravine_site.spef
 	@cp $(SITE_BUILD)/final.gds $(SITE_VIEWS_DIR)/ravine_site.gds
 	@cp $(SITE_FLOW)/func.sdc $(SITE_VIEWS_DIR)/ravine_site.func.sdc
 	@cp $(SITE_FLOW)/shift.sdc $(SITE_VIEWS_DIR)/ravine_site.shift.sdc

@@ -26,8 +26,11 @@ TOP_ENV = LEVEL_SETTINGS=$(TOP_FLOW)/settings.tcl LEVEL_BUILD=$(TOP_BUILD) FLOW_
   QT_QPA_PLATFORM=offscreen
 TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_THREADS)
 TOP_TCL = $(TOP_FLOW)/settings.tcl $(TOP_COMMON)/flow.tcl
+TOP_SPEFS = $(foreach corner,slow typ fast,$(TOP_BUILD)/final_$(corner).spef)
+TOP_SPEF_ENV = SPEF_SLOW=$(TOP_BUILD)/final_slow.spef SPEF_TYP=$(TOP_BUILD)/final_typ.spef \
+  SPEF_FAST=$(TOP_BUILD)/final_fast.spef
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-global-route top-route top-gds top-report top-final top-views
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-global-route top-route top-eco top-gds top-report top-final top-views
 
 top-synth: $(TOP_SITE_TARGET)
 	@mkdir -p $(TOP_BUILD)
@@ -77,23 +80,32 @@ top-route: top-global-route
 	@$(TOP_STAGE) --name route \
 	  --inputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/route.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc \
 	    $(TOP_TCL) $(TOP_SITE_LIBS) \
-	  --outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def \
+	  --outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/5_2_route.rpt \
 	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc \
 	    $(TOP_OPENROAD) $(TOP_COMMON)/route.tcl
 
+# Electrical ECO of the routed database, as in the site
+top-eco: top-route
+	@$(TOP_STAGE) --name eco \
+	  --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/5_2_route.rpt $(TOP_BUILD)/views.tcl \
+	    $(TOP_COMMON)/eco.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
+	  --outputs $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/5_3_eco.rpt \
+	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc \
+	    $(TOP_OPENROAD) $(TOP_COMMON)/eco.tcl
+
 # GDS with the cells', the banks' and the routed sites' own layout
-top-gds: top-route
+top-gds: top-eco
 	@$(TOP_STAGE) --name gds \
-	  --inputs $(TOP_BUILD)/final.def $(TOP_BUILD)/views.tcl $(TOP_COMMON)/gds.py $(TOP_SITE_VIEWS)/ravine_site.gds \
+	  --inputs $(TOP_BUILD)/eco.def $(TOP_BUILD)/views.tcl $(TOP_COMMON)/gds.py $(TOP_SITE_VIEWS)/ravine_site.gds \
 	  --outputs $(TOP_BUILD)/final.gds \
 	  -- $(PYTHON_EXE) $(TOP_COMMON)/gds.py $(TOP_BUILD)/views.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map $(TOP_BUILD)/eco.def $(TOP_BUILD)/final.gds
 
-top-report: top-route
+top-report: top-eco
 	@$(TOP_STAGE) --name report \
-	  --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/5_1_grt.rpt $(TOP_BUILD)/5_2_route.rpt $(TOP_BUILD)/views.tcl \
-	    $(TOP_COMMON)/report.tcl $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
-	  --outputs $(TOP_BUILD)/6_final.rpt $(TOP_BUILD)/final.spef $(TOP_BUILD)/routed.png \
+	  --inputs $(TOP_BUILD)/eco.odb $(TOP_BUILD)/5_1_grt.rpt $(TOP_BUILD)/5_2_route.rpt $(TOP_BUILD)/5_3_eco.rpt \
+	    $(TOP_BUILD)/views.tcl $(TOP_COMMON)/report.tcl $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
+	  --outputs $(TOP_BUILD)/6_final.rpt $(TOP_SPEFS) $(TOP_BUILD)/routed.png \
 	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc \
 	    $(TOP_OPENROAD) $(TOP_COMMON)/report.tcl
 
@@ -108,19 +120,19 @@ top-views: top-report top-gds
 	  output=$(TOP_VIEWS_DIR)/ravine_mlr_$$view.lib; \
 	  [ $$view = lef ] && output=$(TOP_VIEWS_DIR)/ravine_mlr.lef; \
 	  $(TOP_STAGE) --name views_$$view \
-	    --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_COMMON)/views.tcl \
+	    --inputs $(TOP_BUILD)/eco.odb $(TOP_SPEFS) $(TOP_COMMON)/views.tcl \
 	      $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
 	    --outputs $$output \
-	    -- env $(TOP_ENV) DB=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.spef SDC=$(TOP_FLOW)/func.sdc \
+	    -- env $(TOP_ENV) $(TOP_SPEF_ENV) DB=$(TOP_BUILD)/eco.odb SDC=$(TOP_FLOW)/func.sdc \
 	      VIEW=$$view VIEWS_OUT=$(TOP_VIEWS_DIR) \
 	      $(TOP_OPENROAD) $(TOP_COMMON)/views.tcl || exit 1; \
 	done
 	@$(TOP_STAGE) --name views_netlist \
-	  --inputs $(TOP_BUILD)/final.odb $(TOP_COMMON)/netlist.tcl $(TOP_TCL) \
+	  --inputs $(TOP_BUILD)/eco.odb $(TOP_COMMON)/netlist.tcl $(TOP_TCL) \
 	  --outputs $(TOP_VIEWS_DIR)/ravine_mlr.v \
-	  -- env $(TOP_ENV) DB=$(TOP_BUILD)/final.odb \
+	  -- env $(TOP_ENV) DB=$(TOP_BUILD)/eco.odb \
 	    NETLIST=$(TOP_VIEWS_DIR)/ravine_mlr.v $(TOP_OPENROAD) $(TOP_COMMON)/netlist.tcl
-	@cp $(TOP_BUILD)/final.spef $(TOP_VIEWS_DIR)/ravine_mlr.spef
+	@cp $(TOP_BUILD)/final_typ.spef $(TOP_VIEWS_DIR)/ravine_mlr.spef
 	@cp $(TOP_BUILD)/final.gds $(TOP_VIEWS_DIR)/ravine_mlr.gds
 	@cp $(TOP_FLOW)/func.sdc $(TOP_VIEWS_DIR)/ravine_mlr.func.sdc
 	@cp $(TOP_FLOW)/shift.sdc $(TOP_VIEWS_DIR)/ravine_mlr.shift.sdc

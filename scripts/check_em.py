@@ -309,13 +309,13 @@ The run folder is the --out folder of a signoff run that did the ir check on
 this database, for example:
 
   signoff run signoff/ravine_site.toml --only power,ir -j 4 --out build/power/site
-  scripts/check_em.py --odb build/ravine_site/final.odb --run build/power/site
+  scripts/check_em.py --odb build/ravine_site/eco.odb --run build/power/site
 
 It must fail on currents three times over:
 
   cp -r build/power/site /tmp/em_bad
   for net in VDD VSS; do awk -F, -v OFS=, 'NR > 1 { $7 *= 3 } 1' build/power/site/ir/$net.current.csv > /tmp/em_bad/ir/$net.current.csv; done
-  scripts/check_em.py --odb build/ravine_site/final.odb --run /tmp/em_bad
+  scripts/check_em.py --odb build/ravine_site/eco.odb --run /tmp/em_bad
 """
 
 

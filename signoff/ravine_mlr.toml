@@ -15,7 +15,7 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/ravine_mlr/synth.v"
-odb = "build/ravine_mlr/final.odb"
+odb = "build/ravine_mlr/eco.odb"
 gds = "build/ravine_mlr/final.gds"
 
 [[mode]]

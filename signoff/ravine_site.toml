@@ -3,7 +3,7 @@ design = "designs/ravine_site.json"
 
 [files]
 synth = "build/ravine_site/synth.v"
-odb = "build/ravine_site/final.odb"
+odb = "build/ravine_site/eco.odb"
 gds = "build/ravine_site/final.gds"
 
 [[mode]]

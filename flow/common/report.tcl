@@ -1,4 +1,4 @@
-# Timing of either level on the extracted parasitics of its routed database, at both corners
+# Timing of either level on the extracted parasitics of its final database, at both corners
 
 source $::env(FLOW_COMMON)/flow.tcl
 source $::env(LEVEL_SETTINGS)
@@ -6,15 +6,22 @@ read_views $::env(VIEWS)
 set build $::env(LEVEL_BUILD)
 set_thread_count $::env(THREADS)
 
-open_stage $build/final.odb $corners
+open_stage $build/eco.odb $corners
 
 # Parasitics
-# One extraction with the platform's rules serves both corners. The SDC is
-# read after them, because the port budgets count from the propagated clock.
+# One extraction gives a SPEF a corner. Sign-off scales the wire capacitance
+# by 1.12 at the slow corner and by 0.88 at the fast one, and the typical
+# SPEF, which the views and the hand-off take, is the nominal extraction.
+# The SDC is read after them, because the port budgets count from the
+# propagated clock.
+set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 extract_parasitics -ext_model_file $views(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/final.spef
+dict for {corner scale} $wire_cap_scale {
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $build/final_$corner.spef
+}
 foreach corner $corners {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/final_$corner.spef
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -29,14 +36,21 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_
 report_clock_skew -setup > $build/6_final_skew.rpt
 report_clock_skew -hold >> $build/6_final_skew.rpt
 
-# Summary with the router's figures
+# Summary with the figures of routing and the ECO
 write_stage_report $build/6_final.rpt "$design routed, extracted, [file tail $::env(SDC)]" $slow_corner $fast_corner
 set out [open $build/6_final.rpt a]
-foreach file [list $build/5_1_grt.rpt $build/5_2_route.rpt] {
+puts $out [format "%-28s %s" "wire capacitance scale" $wire_cap_scale]
+foreach {file pattern} [list $build/5_1_grt.rpt {^first global route usage} $build/5_2_route.rpt {^router DRC markers} \
+    $build/5_3_eco.rpt {^ECO }] {
+  set found 0
   foreach line [split [exec cat $file] "\n"] {
-    if {[regexp {^(first global route usage|router DRC markers)} $line]} {
+    if {[regexp $pattern $line]} {
       puts $out $line
+      incr found
     }
+  }
+  if {!$found} {
+    error "$file has no line that matches '$pattern'"
   }
 }
 close $out

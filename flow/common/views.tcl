@@ -24,11 +24,16 @@ foreach file $views([string toupper $corner]_LIB_FILES) {
 source $views(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics
-# A routed level is read with its extracted parasitics and its built tree,
-# a placed one with estimates and ideal clocks.
-set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+# A routed level is read with the extracted parasitics of the view's own
+# corner (SPEF_SLOW, SPEF_TYP or SPEF_FAST) and its built tree, a placed
+# one with estimates and ideal clocks.
+set spef_variable SPEF_[string toupper $corner]
+set routed [llength [array names ::env SPEF_*]]
 if {$routed} {
-  read_spef $::env(SPEF)
+  if {![info exists ::env($spef_variable)]} {
+    error "no $spef_variable among the parasitics given ([array names ::env SPEF_*])"
+  }
+  read_spef $::env($spef_variable)
   set ::clock_tree_built 1
 }
 
