@@ -75,6 +75,17 @@ hold is not repaired. Utilization is as the specification defines it.
      - 0 (router), 0 (sign-off drc)
      - 17,181
      - 55.2%
+   * - site-route-4
+     - d2eec24 (RTL of f0b5037)
+     - ravine_site
+     - detailed route, GDS, views, sign-off (SIGNOFF PASS)
+     - +0.465
+     - 0
+     - +0.021
+     - 0
+     - 0 (router), 0 (sign-off drc)
+     - 17,185
+     - 55.0%
    * - top-place-1
      - 6a5d073
      - ravine_mlr
@@ -123,6 +134,8 @@ Records
   global route
 * :doc:`site_route_2`: the site on the final RTL with PREFETCH_LINES = 12
   (site-route-2 and site-route-3) and its first two sign-off runs
+* :doc:`site_route_4`: read data registers under the SRAM pins, the
+  sequencer's region, and the site's first passing sign-off
 * :doc:`top_cts_1`: the top's memory channel region, its clock trunk and
   latency alignment, and the global route that did not converge
 * :doc:`top_route_1`: rows cut above the blocks and in the gaps, regions

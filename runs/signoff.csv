@@ -1,17 +1,19 @@
 name,figure,value
 ravine_site,bench_loop_exit_cycles,6
+ravine_site,bench_peak_from_ns,2475.9
+ravine_site,bench_peak_to_ns,4654.5
 ravine_site,bench_rejoin_spread_cycles,0
 ravine_site,bench_stall_cycles,0
-ravine_site,cell_area_um2,336375
+ravine_site,cell_area_um2,334882
 ravine_site,core_area_um2,912705
 ravine_site,die_area_um2,957008
-ravine_site,excepted_endpoints,2222
+ravine_site,excepted_endpoints,2226
 ravine_site,exceptions,8
-ravine_site,hold_slack_ns,0.039701
+ravine_site,hold_slack_ns,0.021669
 ravine_site,max_delays_ns,5
 ravine_site,period_ns,8.51
-ravine_site,power_mw,23.5931
-ravine_site,setup_slack_ns,0.31116
+ravine_site,power_mw,23.6553
+ravine_site,setup_slack_ns,0.202782
 ravine_site,synth_cells,11858
-ravine_site,timed_endpoints,15087
-ravine_site,wire_length_um,927425
+ravine_site,timed_endpoints,15089
+ravine_site,wire_length_um,978319
