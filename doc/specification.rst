@@ -694,11 +694,11 @@ channel's units would then be pushed over the bank rows. Without the regions
 the placer pulled each request queue down beside its site, spread the
 arbiters along the channel and took the line buses over the lower bank row.
 
-Repair puts a repeater on the top's wires every 600 um at most. Without that
-bound, one buffer drove the write data pins of two banks 800 um apart and
-left them with 0.5 ns slews against the macros' 0.38 ns. Repair also runs
-with ``scan_mode`` free of its case analysis, since it leaves a constant net
-alone, and the scan mode net across the die had slews of 4 to 5 ns.
+Repair runs with ``scan_mode`` free of its case analysis, since it leaves a
+constant net alone, and the scan mode net across the die had slews of 4 to
+5 ns. Repair sets no bound on the wire between repeaters. With one of
+600 um, placement added 6,900 repeaters, the channel's cells spilled into the
+south band, and the bank address nets went round through it.
 
 Clock trees
 ~~~~~~~~~~~

@@ -112,13 +112,8 @@ proc guard_macro_hold {uncertainty} {
 # Electrical repair with the test controls free
 # repair_design leaves a net under case analysis alone, which left the scan
 # mode net across the top with slews of 4 to 5 ns. The ports' case analysis
-# is lifted for the repair and set again after it. A level may also bound
-# the wire between repeaters.
+# is lifted for the repair and set again after it.
 proc repair_design_all {held_ports args} {
-  global max_wire_length
-  if {[info exists max_wire_length]} {
-    lappend args -max_wire_length $max_wire_length
-  }
   set ports [get_ports $held_ports]
   unset_case_analysis $ports
   repair_design {*}$args

@@ -82,10 +82,7 @@ estimate_parasitics -global_routing
 write_stage_report $build/5_1_grt_before_repair.rpt "$design global route, before repair" $slow_corner $fast_corner
 global_route -start_incremental
 # Extracted wires came out a few percent over the estimate here: a skew
-# macro's read data pin reached 66 fF against its 64 fF limit. The bound on
-# wires between repeaters is for placement only. Here each repeater reroutes
-# its net, and the bound kept the top's repair going for over 40 minutes.
-unset -nocomplain max_wire_length
+# macro's read data pin reached 66 fF against its 64 fF limit.
 repair_design_all scan_mode -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

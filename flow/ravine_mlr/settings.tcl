@@ -128,10 +128,9 @@ set global_placement_options {}
 # exists, and on the queues' second_valid once the arbitration region does
 set rebuffer_exempt_nets {core_reset_n g_queue*.u_request_queue.second_valid}
 set placed_image_resolution 3
-# Repair keeps a repeater every 600 um. Without a bound, 800 um wires from
-# one buffer to two banks' write data pins kept 0.5 ns slews against the
-# macros' 0.38 ns, whatever slew margin repair was given.
-set max_wire_length 600
+# No bound on wires between repeaters: at 600 um, placement added 6,900
+# repeaters, the channel overflowed into the south band, and the bank
+# address nets went round through it (-8.3 ns at global route).
 
 # Clock tree
 # The site trunk runs east and west at 120 um, in the south band under the
