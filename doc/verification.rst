@@ -188,13 +188,20 @@ input and failed there.
      - the routed site itself: 833 shapes on Metal2 and Metal3 (width and
        spacing have not been seen to fail)
    * - floorplan targets (``scripts/check_targets.tcl``)
-     - the routed site and the top after its tree themselves (4 and 7 misses)
+     - the routed site of site-route-3 and the top after its tree themselves
+       (4 and 7 misses)
    * - electromigration (``scripts/check_em.py``)
      - the site's current files with every current tripled: 73 segments over
        the limit, worst ratio 1.54
    * - flat timing (``scripts/flat_timing.sh``)
      - the clock period cut to 7 ns in func and 14 ns in shift; the site's
        SPEF folder missing
+   * - ECO stage (``flow/common/eco.tcl``)
+     - on copies of site-route-3's routed database: a cell destroyed after
+       repair (the removed-cell guard), an unparsable line in the limit
+       report, a route report without its marker count (repeated on
+       site-route-4's); a view given only the slow corner's SPEF; a router
+       marker report with no readable marker
 
 Scan shift
 ----------
