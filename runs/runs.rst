@@ -119,6 +119,28 @@ hold is not repaired. Utilization is as the specification defines it.
      - see the record
      - 17,934
      - 58.3%
+   * - top-route-2
+     - cc4b718 to 094083c, site views of site-route-3
+     - ravine_mlr
+     - global route and its repair (600 um bound at placement only); detailed route stopped at its start
+     - -8.267
+     - -71.379
+     - -0.665
+     - 53 (50 iterations), then 0 (32)
+     - not run
+     - 24,255 after the tree
+     - 59.7% after the tree
+   * - top-route-3
+     - 5b2702d, site views of site-route-3
+     - ravine_mlr
+     - global route and its repair; detailed route started
+     - +0.229
+     - 0
+     - -0.012
+     - 0 (23 rip-up iterations)
+     - see the record
+     - 17,980
+     - 58.3%
 
 Records
 -------
@@ -141,5 +163,8 @@ Records
 * :doc:`top_route_1`: rows cut above the blocks and in the gaps, regions
   for the arbiters and the crossbar's ends, and the top's first converged
   global route
+* :doc:`top_route_2`: the bank clock pins' own buffers, a repeater bound
+  tried and dropped (top-route-2), and top-route-3's global route with
+  timing nearly met
 * :doc:`bench_loop_long_stall`: the stall that moved the LOOP_LONG span into
   its micro-op

@@ -11,15 +11,16 @@ the site partition (`ravine_site`) is hardened once and placed four times.
 
 ![Placed top: site 0, site 1, the pattern memory with its channel, site 2, site 3](runs/ravine_mlr_placed.png)
 
-**Status: the site is routed and has been through a full `signoff` run; the
-top has a global route without overflow, and its detailed route had not
-finished when this page was written. Nothing is signed off.** RTL freeze:
-commit f0b5037. The runs since then called for no RTL change, and a later
-one needs a reason from a report, a review or a failing test. Site figures
-come from site-route-3 (flow of commit 6d9bd8d, RTL of f0b5037) and its
-sign-off run; top figures from top-route-1 (commits 0b8766a and e880502 with
-that site's views). The runs are in [runs/runs.rst](runs/runs.rst), open
-items in [signoff/pending](signoff/pending).
+**Status: the site is signed off: `signoff` on site-route-4 ended in SIGNOFF
+PASS in both modes. The top has a global route without overflow and with
+timing nearly met (top-route-3); its detailed route, GDS and sign-off are
+open. The top is not signed off.** RTL freeze: commit f0b5037. The runs
+since then called for no RTL change, and a later one needs a reason from a
+report, a review or a failing test. Site figures come from site-route-4
+(flow of commit d2eec24, RTL of f0b5037) and its sign-off run; top figures
+from top-route-3 (flow of commit 5b2702d with site-route-3's views, whose
+abstract is identical to site-route-4's). The runs are in
+[runs/runs.rst](runs/runs.rst), open items in [signoff/pending](signoff/pending).
 
 ## Targets
 
@@ -28,49 +29,51 @@ items in [signoff/pending](signoff/pending).
 | Stall cycles, peak workload | 0 | 0 | `test=workload`, `FIGURE stall_cycles` |
 | Loop exit, comparator port to drive port | at most 6 cycles | 6 | `test=workload`, `FIGURE loop_exit_cycles` |
 | Rejoin spread between sites | 0 cycles | 0 | `test=workload`, `FIGURE rejoin_spread_cycles` |
-| Setup, 8.51 ns, slow corner, both modes | met | site +0.311 ns (sign-off); top +0.012 ns after global-route repair, not extracted | site-route-3 sign-off, top-route-1 |
-| Hold, fast corner, both modes | met | site +0.040 ns (sign-off); top -0.685 ns after global-route repair (a bank macro's clock slew) | site-route-3 sign-off, top-route-1 |
-| Site utilization | 54%, 2:1 | 55.2% on the routed database, 1383.48 x 691.74 um | site-route-3 |
-| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um, 58.3% after global-route repair | top-route-1 |
-| Channels between sites | at most 80 um | 59.4 um | top-route-1 |
-| Global-route overflow | 0 | site 0; top 0 after 28 rip-up iterations | site-route-3, top-route-1 |
-| DRC and LVS | clean | site: sign-off drc clean, lvs 11 of 11, 0 router markers; top: detailed route not finished | site-route-3 sign-off, top-route-1 |
-| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site VDD 0.089%, VSS 0.065%; top not analysed | site-route-3 sign-off |
-| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.513 of the limit (Metal1 cell pin); top not analysed | `scripts/check_em.py` on site-route-3 |
-| Peak power | reported | site 23.6 mW in the workload's peak window; top not analysed | site-route-3 sign-off |
-| Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | site pins within 14 ps (2.400 to 2.414 ns); site trunk 833 shapes on Metal2 and Metal3 at pin access, no width or spacing miss; top not routed | top-route-1, `scripts/check_trunks.tcl` on site-route-3 |
+| Setup, 8.51 ns, slow corner, both modes | met | site func +0.203 ns, shift +3.762 ns (sign-off); top +0.229 ns after global-route repair, not extracted | site-route-4 sign-off, top-route-3 |
+| Hold, fast corner, both modes | met | site +0.022 ns in both modes (sign-off); top -0.012 ns after global-route repair (one bank address pin) | site-route-4 sign-off, top-route-3 |
+| Site utilization | 54%, 2:1 | 55.0% on the routed database, 1383.48 x 691.74 um | site-route-4 |
+| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um, 58.3% after global-route repair | top-route-3 |
+| Channels between sites | at most 80 um | 59.4 um | top-route-3 |
+| Global-route overflow | 0 | site 0; top 0 after 23 rip-up iterations | site-route-4, top-route-3 |
+| DRC and LVS | clean | site: sign-off drc clean (862 rules), lvs 11 of 11, 0 router markers; top: detailed route not finished | site-route-4 sign-off, top-route-3 |
+| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site VDD 0.082%, VSS 0.067%; top not analysed | site-route-4 sign-off |
+| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.530 of the limit (VSS, Metal1 cell pin); top not analysed | `scripts/check_em.py` on site-route-4 |
+| Peak power | reported | site 23.66 mW in the workload's peak window; top not analysed | site-route-4 sign-off |
+| Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | site pins within 2 ps (2.393 to 2.395 ns) after the tree; site trunk 872 shapes on Metal2 and Metal3 at pin access, no width or spacing miss; top not routed | top-route-3, `scripts/check_trunks.tcl` on site-route-4 |
 | Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 flush (14,240 flip-flops) on the top's netlist after global-route repair | `scripts/scan_flush` on top-route-1 |
-| Coverage | 90% of lines and branches | 100% of lines (1130) and branches (443) over all RTL, 10 points excluded with a reason | `make bench` at 4361c2e |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, 15 of 20; site 26 of 30, 18 of 20 | `make bench`, site `--only bench,coverage,mutants` at 4361c2e |
+| Coverage | 90% of lines and branches | 100% of lines (1130) and branches (443) over all RTL, 10 points excluded with a reason; site's own run 874 of 874 lines, 350 of 350 branches | `make bench` at 4361c2e; site-route-4 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, 15 of 20; site 26 of 30, 18 of 20 | `make bench` at 4361c2e; site-route-4 sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the
 design review table, the Murphi models of the line fetch (`make model`), the
 RTL of both levels, the self-checking top bench with its reference model,
-constraints by mode for both levels, and the site through routing, GDS and
-hand-off views with a full `signoff` run in both modes: 26 checks pass,
-among them slack, drc, lvs, ir, power, gatesim, equiv, crossings and
-coverage, and mutants passes since the bench's `test=short_loops` (26 of 30).
-Coverage runs in CI: 100% of lines and branches. Our own scan flush (both levels), four-state reset simulation,
-electromigration (site) and flat timing scripts run, and each was seen to
-fail on a damaged input.
+constraints by mode for both levels, and the site: routed, with GDS and
+hand-off views, and signed off (`signoff` SIGNOFF PASS in both modes on
+site-route-4, 28 checks passed, among them slack, electrical, drc, lvs, ir,
+power, gatesim, equiv, crossings, coverage and mutants). All twelve site
+floorplan targets are met. Coverage runs in CI: 100% of lines and branches.
+Our own scan flush (both levels), four-state reset simulation,
+electromigration (site), floorplan targets and flat timing scripts run, and
+each was seen to fail on a damaged input. The routed database of each level
+goes through an ECO stage that extracts each corner as sign-off does.
 
 Open, each with its figure in signoff/pending or the run records:
 
-* the top's detailed route, and everything after it at the top: GDS, views,
-  its `signoff` run, IR and electromigration, flat timing on routed
-  parasitics, the trunk check;
-* top hold and electrical misses after global-route repair (a bank macro's
-  clock pin slew, the scan mode net, eleven bank macro pins), left for an
-  ECO on the routed database;
-* the site's `electrical` miss (one skew macro read pin at 66.4 fF against
-  64 fF); an ECO script that buffers it passed sign-off's electrical check
-  on a copy of the routed site but is not yet a stage of the flow;
-* our trunk check on the site (Metal2 and Metal3 at pin access), four site
-  floorplan targets (the sequencer's position, read data flip-flops within
-  50 um of the SRAM pins) and four at the top (read data flip-flops of banks
-  0 and 3);
+* the top's detailed route, and everything after it at the top: the ECO
+  stage, GDS, views, its `signoff` run in both modes, IR and
+  electromigration, flat timing on routed parasitics, the trunk check;
+* after the top's global-route repair: one hold miss (-0.012 ns at a bank
+  address pin) and six bank macro input pins over their slew limit (worst
+  0.83 ns against 0.38 ns), the far loads of long wires that repair does not
+  split;
+* four of the top's floorplan targets: read data flip-flops of banks 0 and 3
+  up to 162 um from their pins, inside the crossbar's end regions;
+* our trunk check on the site (872 Metal2 and Metal3 shapes at pin access);
+* the top was built on site-route-3's views; site-route-4 has the same
+  abstract but its own timing views and GDS, and the top's `levels` check
+  needs the passing site run on the GDS that the top uses;
 * the power window covers the workload's busiest stretch, which still falls
   short of the peak load as defined (see doc/verification.rst).
 
