@@ -4,16 +4,16 @@ ravine_site,bench_peak_from_ns,2475.9
 ravine_site,bench_peak_to_ns,4654.5
 ravine_site,bench_rejoin_spread_cycles,0
 ravine_site,bench_stall_cycles,0
-ravine_site,cell_area_um2,334882
+ravine_site,cell_area_um2,334889
 ravine_site,core_area_um2,912705
 ravine_site,die_area_um2,957008
 ravine_site,excepted_endpoints,2226
 ravine_site,exceptions,8
-ravine_site,hold_slack_ns,0.021669
+ravine_site,hold_slack_ns,0.022367
 ravine_site,max_delays_ns,5
 ravine_site,period_ns,8.51
-ravine_site,power_mw,23.6553
-ravine_site,setup_slack_ns,0.202782
+ravine_site,power_mw,23.6539
+ravine_site,setup_slack_ns,0.199955
 ravine_site,synth_cells,11858
 ravine_site,timed_endpoints,15089
-ravine_site,wire_length_um,978319
+ravine_site,wire_length_um,978854

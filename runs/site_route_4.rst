@@ -2,7 +2,9 @@ site-route-4: read data registers under the SRAM pins, and the site's first pass
 ===========================================================================================
 
 site-route-4 took the site from synthesis to GDS and hand-off views with the
-flow of commit d2eec24 (RTL of f0b5037) on 8 threads. The site's read data
+flow of commit d2eec24 (RTL of f0b5037) on 8 threads. The flow of commit
+5b2702d, run again from synthesis, routed the same database bit for bit and
+then passed it through its new ECO stage (see below). The site's read data
 flip-flops are fixed under their SRAM pins and the sequencer is held at the
 top of the south band. Its outline, pins and macro placement are those of
 site-route-3: an abstract written from the new database is byte-identical to
@@ -62,7 +64,7 @@ loads 4.0 fF at the slow corner.
 Sign-off
 --------
 
-``signoff run signoff/ravine_site.toml -j 6 --record`` on this database
+``signoff run signoff/ravine_site.toml -j 6 --record`` on the routed database
 ended in SIGNOFF PASS: 28 checks passed, and frozen, rebuilt, levels, goals
 and faults do not apply. The run before it, without ``--record``, failed only
 record (new figures against site-route-3's), which this run wrote to
@@ -74,7 +76,7 @@ runs/signoff.csv.
    * - Check
      - Result
    * - Setup, slow corner
-     - func +0.203 ns (``u_skew.queue_head[1]`` to ``u_registers.csr_read_data[5]``), shift +3.762 ns
+     - func +0.203 ns (``u_skew.queue_head[1]`` to ``u_registers.csr_read_data[5]``)
    * - Hold, fast corner
      - func +0.022 ns, shift +0.022 ns (``u_drive.vector_wait`` to ``u_skew.g_entry[2].stored_end``, scan data)
    * - Electrical
@@ -98,3 +100,25 @@ nets, Metal2 and Metal3 pieces at buffer pins (833 in site-route-3).
 The flow's own report lists one fanout miss, the reset multiplexer
 ``_14203_/X`` at 9 against 8, where two of the nine loads are antenna diodes;
 sign-off counts 7 and passes it.
+
+ECO stage
+---------
+
+The flow of commit 5b2702d adds the ECO stage, which read the routed
+database on its own extraction of each corner (wire capacitance 1.12 and
+0.88 times nominal). It found one miss, the reset multiplexer's fanout of 9
+against 8 with two antenna diodes among the loads, and added one
+``sg13g2_buf_1``. It rerouted the two changed nets and all 473 trunk nets,
+with no router marker and no open load. After it, setup is +0.200 ns and
+hold +0.022 ns on the flow's report, which now reads the scaled extraction
+of each corner (sign-off: +0.200 ns and +0.022 ns).
+
+``signoff run signoff/ravine_site.toml -j 6 --record`` on the ECO's database
+ended in SIGNOFF PASS again: 28 checks passed, setup +0.200 ns (func) and
++0.311 ns (shift), hold +0.022 ns in both modes, no electrical miss, drc
+clean, lvs 11 of 11 (52,411 instances, 17,480 nets, 319 ports), IR VDD
+0.082% and VSS 0.067%, 23.65 mW. ``scripts/check_em.py``: worst ratio 0.529,
+the same VSS cell pin. Rerouting the trunk raised ``scripts/check_trunks.tcl``
+to 1,109 layer violations on 473 trunk nets, all on Metal2 and Metal3 at
+pin access.
+

@@ -17,7 +17,9 @@ timing nearly met (top-route-3); its detailed route, GDS and sign-off are
 open. The top is not signed off.** RTL freeze: commit f0b5037. The runs
 since then called for no RTL change, and a later one needs a reason from a
 report, a review or a failing test. Site figures come from site-route-4
-(flow of commit d2eec24, RTL of f0b5037) and its sign-off run; top figures
+(routed by the flow of d2eec24 and again, identically, by that of 5b2702d,
+which adds the ECO stage; RTL of f0b5037) and its sign-off run on the ECO's
+database; top figures
 from top-route-3 (flow of commit 5b2702d with site-route-3's views, whose
 abstract is identical to site-route-4's). The runs are in
 [runs/runs.rst](runs/runs.rst), open items in [signoff/pending](signoff/pending).
@@ -29,7 +31,7 @@ abstract is identical to site-route-4's). The runs are in
 | Stall cycles, peak workload | 0 | 0 | `test=workload`, `FIGURE stall_cycles` |
 | Loop exit, comparator port to drive port | at most 6 cycles | 6 | `test=workload`, `FIGURE loop_exit_cycles` |
 | Rejoin spread between sites | 0 cycles | 0 | `test=workload`, `FIGURE rejoin_spread_cycles` |
-| Setup, 8.51 ns, slow corner, both modes | met | site func +0.203 ns, shift +3.762 ns (sign-off); top +0.229 ns after global-route repair, not extracted | site-route-4 sign-off, top-route-3 |
+| Setup, 8.51 ns, slow corner, both modes | met | site func +0.200 ns, shift +0.311 ns (sign-off); top +0.229 ns after global-route repair, not extracted | site-route-4 sign-off, top-route-3 |
 | Hold, fast corner, both modes | met | site +0.022 ns in both modes (sign-off); top -0.012 ns after global-route repair (one bank address pin) | site-route-4 sign-off, top-route-3 |
 | Site utilization | 54%, 2:1 | 55.0% on the routed database, 1383.48 x 691.74 um | site-route-4 |
 | Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um, 58.3% after global-route repair | top-route-3 |
@@ -37,9 +39,9 @@ abstract is identical to site-route-4's). The runs are in
 | Global-route overflow | 0 | site 0; top 0 after 23 rip-up iterations | site-route-4, top-route-3 |
 | DRC and LVS | clean | site: sign-off drc clean (862 rules), lvs 11 of 11, 0 router markers; top: detailed route not finished | site-route-4 sign-off, top-route-3 |
 | Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site VDD 0.082%, VSS 0.067%; top not analysed | site-route-4 sign-off |
-| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.530 of the limit (VSS, Metal1 cell pin); top not analysed | `scripts/check_em.py` on site-route-4 |
-| Peak power | reported | site 23.66 mW in the workload's peak window; top not analysed | site-route-4 sign-off |
-| Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | site pins within 2 ps (2.393 to 2.395 ns) after the tree; site trunk 872 shapes on Metal2 and Metal3 at pin access, no width or spacing miss; top not routed | top-route-3, `scripts/check_trunks.tcl` on site-route-4 |
+| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.529 of the limit (VSS, Metal1 cell pin); top not analysed | `scripts/check_em.py` on site-route-4 |
+| Peak power | reported | site 23.65 mW in the workload's peak window; top not analysed | site-route-4 sign-off |
+| Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | site pins within 2 ps (2.393 to 2.395 ns) after the tree; site trunk 1,109 shapes on Metal2 and Metal3 at pin access after the ECO stage, no width or spacing miss; top not routed | top-route-3, `scripts/check_trunks.tcl` on site-route-4 |
 | Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 flush (14,240 flip-flops) on the top's netlist after global-route repair | `scripts/scan_flush` on top-route-1 |
 | Coverage | 90% of lines and branches | 100% of lines (1130) and branches (443) over all RTL, 10 points excluded with a reason; site's own run 874 of 874 lines, 350 of 350 branches | `make bench` at 4361c2e; site-route-4 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, 15 of 20; site 26 of 30, 18 of 20 | `make bench` at 4361c2e; site-route-4 sign-off |
@@ -51,7 +53,7 @@ design review table, the Murphi models of the line fetch (`make model`), the
 RTL of both levels, the self-checking top bench with its reference model,
 constraints by mode for both levels, and the site: routed, with GDS and
 hand-off views, and signed off (`signoff` SIGNOFF PASS in both modes on
-site-route-4, 28 checks passed, among them slack, electrical, drc, lvs, ir,
+site-route-4 after its ECO stage, 28 checks passed, among them slack, electrical, drc, lvs, ir,
 power, gatesim, equiv, crossings, coverage and mutants). All twelve site
 floorplan targets are met. Coverage runs in CI: 100% of lines and branches.
 Our own scan flush (both levels), four-state reset simulation,
@@ -70,7 +72,8 @@ Open, each with its figure in signoff/pending or the run records:
   split;
 * four of the top's floorplan targets: read data flip-flops of banks 0 and 3
   up to 162 um from their pins, inside the crossbar's end regions;
-* our trunk check on the site (872 Metal2 and Metal3 shapes at pin access);
+* our trunk check on the site (1,109 Metal2 and Metal3 shapes at pin access,
+  872 before the ECO stage rerouted the trunk);
 * the top was built on site-route-3's views; site-route-4 has the same
   abstract but its own timing views and GDS, and the top's `levels` check
   needs the passing site run on the GDS that the top uses;
