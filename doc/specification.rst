@@ -681,9 +681,12 @@ Placement regions guide global placement:
 * the crossbar's output registers and multiplexers of sites 0 and 1, in a
   200 um box at the channel's west end, and those of sites 2 and 3 at its
   east end, where their line buses leave for the gaps;
-* the bank read registers and the rest of the crossbar, in the channel
-  between them, except the read registers of bank 0 and bank 3 whose macro
-  pins lie under an end region, which join that region.
+* the rest of the crossbar, in the channel between them.
+
+Each bank's read data flip-flops are fixed in the two rows beside its pin
+edge, with the D pin at the read pin that drives it, neighbours alternating
+between the rows. Held in the channel's regions instead, those of banks 0
+and 3 stood up to 162 um from their pins.
 
 A region also takes every gate in the input cones of its registers, and the
 channel those of the bank macros. Synthesis names only the registers, so the

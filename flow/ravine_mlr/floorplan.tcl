@@ -213,36 +213,97 @@ set groups [list \
   [hold_units arbitration $arbitration_units \
     [list [list $arbitration_west $channel_south $arbitration_east $channel_north]]] \
   [hold_units crossbar_west $crossbar_west_units [list [list $column_x(0) $channel_south $west_end $channel_north]]] \
-  [hold_units crossbar_east $crossbar_east_units [list [list $east_end $channel_south $bank_east $channel_north]]]]
+  [hold_units crossbar_east $crossbar_east_units [list [list $east_end $channel_south $bank_east $channel_north]]] \
+  [hold_units memory_channel $channel_units [list \
+    [list $west_end $channel_south $arbitration_west $channel_north] \
+    [list $arbitration_east $channel_south $east_end $channel_north]]]]
 
-# A bank's read registers go with the region above their macro pins. Left in
-# the channel's region, those of banks 0 and 3 stood up to 243 um from pins
-# under the end regions.
-proc read_registers {west east} {
-  global bank_master
+# Read data registers
+# Each bank's read data flip-flops are fixed in the two rows beside its pin
+# edge, each with its D pin over or under the read pin that drives it,
+# neighbours alternating between the rows. In the channel's regions, those
+# of banks 0 and 3 stood up to 162 um from their pins.
+proc rows_beside {macro pin_y} {
+  set box [$macro getBBox]
+  set above [expr {2 * $pin_y > [$box yMin] + [$box yMax]}]
   set found {}
-  foreach macro [instances_of $bank_master] {
-    foreach iterm [$macro getITerms] {
-      set net [$iterm getNet]
-      set x [expr {[[$iterm getBBox] xCenter] / 1e3}]
-      if {![$iterm isOutputSignal] || $net eq "NULL" || $x < $west || $x > $east} continue
-      foreach sink [$net getITerms] {
-        if {[[$sink getMTerm] getName] eq "D" && [[$sink getInst] getGroup] eq "NULL"} {
-          lappend found [$sink getInst]
-        }
-      }
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+    if {$above && [$row_box yMin] >= [$box yMax]} {
+      dict lappend found [$row_box yMin] $row
+    } elseif {!$above && [$row_box yMax] <= [$box yMin]} {
+      dict lappend found [$row_box yMin] $row
     }
   }
-  return $found
+  set heights [lsort -integer [dict keys $found]]
+  set nearest [expr {$above ? [lrange $heights 0 1] : [lreverse [lrange $heights end-1 end]]}]
+  return [lmap y $nearest {dict get $found $y}]
 }
-foreach group [lrange $groups 1 2] west [list $column_x(0) $east_end] east [list $west_end $bank_east] {
-  foreach inst [read_registers $west $east] {
-    $group addInst $inst
+
+# The piece of a cut row nearest to x
+proc row_piece {pieces x} {
+  set best {}
+  foreach row $pieces {
+    set row_box [$row getBBox]
+    set distance [expr {max([$row_box xMin] - $x, $x - [$row_box xMax], 0)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  return [lindex $best 1]
+}
+# The pins are taken from east to west, so that flip-flops at the end of a
+# cut row move west just far enough to fit. Repair may upsize a fixed
+# flip-flop, so each keeps some room. One that finds none is left to the
+# placer.
+set resize_room 4.8
+set fixed 0
+set left 0
+foreach macro [instances_of $bank_master] {
+  set row_starts {}
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      lappend pins [list [expr {[[$iterm getBBox] xCenter] / 1e3}] $iterm]
+    }
+  }
+  set rows [rows_beside $macro [expr {[[[lindex $pins 0 1] getBBox] yCenter]}]]
+  set count 0
+  foreach pin [lsort -real -decreasing -index 0 $pins] {
+    lassign $pin pin_x iterm
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set flop [$load getInst]
+      if {[$flop getGroup] ne "NULL"} {
+        [$flop getGroup] removeInst $flop
+      }
+      set pin_box [[$load getMTerm] getBBox]
+      set offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2e3}]
+      set flop_width [expr {[[$flop getMaster] getWidth] / 1e3}]
+      set row [row_piece [lindex $rows [expr {$count % 2}]] [expr {round($pin_x * 1e3)}]]
+      set row_box [$row getBBox]
+      set pitch [expr {[[$row getSite] getWidth] / 1e3}]
+      set row_west [expr {[$row_box xMin] / 1e3}]
+      set x [expr {$row_west + floor(($pin_x - $offset - $row_west) / $pitch + 1e-9) * $pitch}]
+      set east [expr {[dict exists $row_starts $row] ? [dict get $row_starts $row] : [$row_box xMax] / 1e3}]
+      set room [expr {$east - $flop_width - $resize_room - $row_west}]
+      set x [expr {min($x, $row_west + floor($room / $pitch + 1e-9) * $pitch)}]
+      if {$x < $row_west} {
+        incr left
+        continue
+      }
+      place_inst -name [$flop getName] -location [list $x [expr {[$row_box yMin] / 1e3}]] \
+        -orientation [$row getOrient] -status FIRM
+      dict set row_starts $row $x
+      incr fixed
+    }
+    incr count
   }
 }
-lappend groups [hold_units memory_channel $channel_units [list \
-    [list $west_end $channel_south $arbitration_west $channel_north] \
-    [list $arbitration_east $channel_south $east_end $channel_north]]]
+puts "floorplan: $fixed read data registers fixed beside their bank pins, $left left to the placer"
+
 foreach group $groups {
   set registers [llength [$group getInsts]]
   set seeds [expr {[[$group getRegion] getName] eq "memory_channel" ? [instances_of $bank_master] : {}}]
