@@ -63,15 +63,19 @@ goes through an ECO stage that extracts each corner as sign-off does.
 
 Open, each with its figure in signoff/pending or the run records:
 
-* the top's detailed route, and everything after it at the top: the ECO
-  stage, GDS, views, its `signoff` run in both modes, IR and
-  electromigration, flat timing on routed parasitics, the trunk check;
+* the top's detailed route (top-route-3 had 1,118 router markers after four
+  iterations, about 75 minutes, and was still running when this page was
+  written), and everything after it at the top: the ECO stage, GDS, views,
+  its `signoff` run in both modes, IR and electromigration, flat timing on
+  routed parasitics, the trunk check;
 * after the top's global-route repair: one hold miss (-0.012 ns at a bank
   address pin) and six bank macro input pins over their slew limit (worst
   0.83 ns against 0.38 ns), the far loads of long wires that repair does not
   split;
-* four of the top's floorplan targets: read data flip-flops of banks 0 and 3
-  up to 162 um from their pins, inside the crossbar's end regions;
+* four of the top's floorplan targets in top-route-3: read data flip-flops
+  of banks 0 and 3 up to 162 um from their pins. The floorplan of commit
+  8e46674 fixes each bank's read data flip-flops beside its pins, and a
+  trial placement of it met all 38 targets; it has not been routed;
 * our trunk check on the site (1,109 Metal2 and Metal3 shapes at pin access,
   872 before the ECO stage rerouted the trunk);
 * the top was built on site-route-3's views; site-route-4 has the same
