@@ -79,3 +79,29 @@ After global-route repair six macro input pins are over their slew limit:
 write data pins of banks 1, 2 and 3 (``g_bank[1].u_vector0`` ``A_DIN[34]``
 0.83 ns against 0.38 ns, the worst) and one address pin of bank 3. Each is
 the far load of a long wire from one buffer; repair does not split it.
+
+Detailed route
+--------------
+
+top-route-3's detailed route started from that global route at 13:26 on 8
+threads. The router's marker counts after its first iterations::
+
+    iteration     0        1       2       3
+    markers       27,636   7,033   6,239   1,118
+    top-route-1   25,806   6,444   5,886   1,132
+
+It was still running when this record was written; its later iterations,
+the ECO stage and everything after it were not reached in this run.
+
+Read data flip-flops beside their pins
+--------------------------------------
+
+On top-route-3's global route the read data flip-flops of banks 0 and 3
+stood up to 162.2 um from their pins (17, 5, 18 and 7 beyond 50 um), so 4 of
+the 38 floorplan targets failed. Commit 8e46674 fixes each bank's 64 read
+data flip-flops in the two rows beside its pin edge. A trial of that
+floorplan and placement in a scratch build (4 threads, same netlist and site
+views) fixed all 512, and ``scripts/check_targets.tcl`` on the placed
+database passed all 38 targets, the farthest read flip-flop 15.7 um from its
+pin. Placement setup there read -0.152 ns with ideal clocks (top-route-3:
+-0.325 ns). That floorplan has not been taken further.
