@@ -80,6 +80,10 @@ write data pins of banks 1, 2 and 3 (``g_bank[1].u_vector0`` ``A_DIN[34]``
 0.83 ns against 0.38 ns, the worst) and one address pin of bank 3. Each is
 the far load of a long wire from one buffer; repair does not split it.
 
+``scripts/scan_flush`` on a netlist written from the global-route database,
+with site-route-3's site netlist: 40 chains (39 on ``clk``, 1 on
+``s_axi_aclk``), all 14,240 flip-flops on passing chains.
+
 Detailed route
 --------------
 

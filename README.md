@@ -42,7 +42,7 @@ abstract is identical to site-route-4's). The runs are in
 | Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.529 of the limit (VSS, Metal1 cell pin); top not analysed | `scripts/check_em.py` on site-route-4 |
 | Peak power | reported | site 23.65 mW in the workload's peak window; top not analysed | site-route-4 sign-off |
 | Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | site pins within 2 ps (2.393 to 2.395 ns) after the tree; site trunk 1,109 shapes on Metal2 and Metal3 at pin access after the ECO stage, no width or spacing miss; top not routed | top-route-3, `scripts/check_trunks.tcl` on site-route-4 |
-| Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 flush (14,240 flip-flops) on the top's netlist after global-route repair | `scripts/scan_flush` on top-route-1 |
+| Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 flush (14,240 flip-flops) on the top's netlist after global-route repair | `scripts/scan_flush` on top-route-3 |
 | Coverage | 90% of lines and branches | 100% of lines (1130) and branches (443) over all RTL, 10 points excluded with a reason; site's own run 874 of 874 lines, 350 of 350 branches | `make bench` at 4361c2e; site-route-4 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, 15 of 20; site 26 of 30, 18 of 20 | `make bench` at 4361c2e; site-route-4 sign-off |
 
