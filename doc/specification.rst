@@ -718,8 +718,8 @@ east at 120 um above the die's south edge, below the sites, each through five
 ``sg13g2_buf_8`` repeaters no more than 800 um apart to a branch point midway
 between the pins of its two sites. One more buffer under each site drives
 its pin. Both halves have the same stages and nearly the same wire, so the
-four pins are reached within 14 ps of each other (2.400 to 2.414 ns at the
-slow corner after the tree in top-route-1). The rest of ``clk`` moves
+four pins are reached within 2 ps of each other (2.393 to 2.395 ns at the
+slow corner after the tree in top-route-3). The rest of ``clk`` moves
 behind a second root buffer two rows
 above the first, and the tree builder builds the top's trees below it and
 below ``s_axi_aclk``, with every gated net named so that each gets a tree.

@@ -235,6 +235,10 @@ site's netlist inside its four sites.
      - 7 of 248 on ``clk`` and 1 of 128 on ``s_axi_aclk`` at the top, 32 in the sites
      - 14,240 of 14,240
      - pass (192 s to build)
+   * - top, after global-route repair (top-route-3), with the routed site
+     - 7 on ``clk`` and 1 on ``s_axi_aclk`` at the top, 32 in the sites
+     - 14,240 of 14,240
+     - pass (212 s to build)
 
 The top's netlist of top-cts-1 had 29 delay cells and trunk buffers whose
 instance and output net shared a name, which Verilator refuses. The flush ran
@@ -267,8 +271,9 @@ one of the net's own pins is pin access and is not held to the rule. On
 site-route-3 it finds 833 layer violations on 592 trunk nets and no width or
 spacing violation: the router climbs from buffer pins and joins buffers that
 the tree placed side by side on Metal2 and Metal3 (645 um and 1,843 um of
-trunk wire, against 21.3 mm on Metal4 and 32.0 mm on Metal5). The top has
-no routed database yet.
+trunk wire, against 21.3 mm on Metal4 and 32.0 mm on Metal5). On
+site-route-4 it finds 872 on 473 trunk nets, and 1,109 after the ECO stage,
+which routes every trunk net again. The top has no routed database yet.
 
 Floorplan targets
 -----------------
@@ -285,7 +290,13 @@ macro drives 12 of its read data pins through buffers, and 5 of its and 14
 of the fail log's read data flip-flops lie more than 50 um from their pins
 (up to 294 and 158 um). On the top after its tree, 31 of 38 pass:
 the bank macros' read data flip-flops lie up to 184 um from their pins (six
-macros), and the reset synchronizers were drawn into the channel.
+macros), and the reset synchronizers were drawn into the channel. With the
+site's read data flip-flops fixed under their pins and the sequencer's
+region, all 12 pass on site-route-4 (farthest read flip-flop 20.9 um). On
+top-route-3's global route 34 of 38 pass, the misses being the read data
+flip-flops of banks 0 and 3 (up to 162 um). A trial placement of the
+floorplan that fixes every bank's read data flip-flops beside its pins
+passed all 38 (farthest 15.7 um).
 
 Power and supply
 ----------------
