@@ -58,8 +58,9 @@ power, gatesim, equiv, crossings, coverage and mutants). All twelve site
 floorplan targets are met. Coverage runs in CI: 100% of lines and branches.
 Our own scan flush (both levels), four-state reset simulation,
 electromigration (site), floorplan targets and flat timing scripts run, and
-each was seen to fail on a damaged input. The routed database of each level
-goes through an ECO stage that extracts each corner as sign-off does.
+each was seen to fail on a damaged input. The flow takes each level's routed
+database through an ECO stage that extracts each corner as sign-off does;
+it has run on the site only.
 
 Open, each with its figure in signoff/pending or the run records:
 
