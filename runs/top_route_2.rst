@@ -90,12 +90,15 @@ Detailed route
 top-route-3's detailed route started from that global route at 13:26 on 8
 threads. The router's marker counts after its first iterations::
 
-    iteration     0        1       2       3
-    markers       27,636   7,033   6,239   1,118
-    top-route-1   25,806   6,444   5,886   1,132
+    iteration     0        1       2       3       4     5     6     7
+    markers       27,636   7,033   6,239   1,118   806   428   421   407
+    top-route-1   25,806   6,444   5,886   1,132   754   672
 
-It was still running when this record was written; its later iterations,
-the ECO stage and everything after it were not reached in this run.
+After iteration 7 (about 2 h 5 min in) the markers were 313 on Metal2
+(115 spacing, 198 short), 42 on Metal3, 30 on Metal4 and 22 on Metal5, and
+each iteration took 10 to 12 minutes on little more than one thread. The
+run was still in iteration 8 when it was stopped; its later iterations,
+the ECO stage and everything after it were not reached.
 
 Read data flip-flops beside their pins
 --------------------------------------

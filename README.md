@@ -64,9 +64,9 @@ it has run on the site only.
 
 Open, each with its figure in signoff/pending or the run records:
 
-* the top's detailed route (top-route-3 had 1,118 router markers after four
-  iterations, about 75 minutes, and was still running when this page was
-  written), and everything after it at the top: the ECO stage, GDS, views,
+* the top's detailed route (top-route-3 had 407 router markers, 313 of them
+  on Metal2, after eight iterations in about 2 h 5 min, and was stopped in
+  its ninth), and everything after it at the top: the ECO stage, GDS, views,
   its `signoff` run in both modes, IR and electromigration, flat timing on
   routed parasitics, the trunk check;
 * after the top's global-route repair: one hold miss (-0.012 ns at a bank
