@@ -92,6 +92,27 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
 
+# Second pass, where the level's settings ask for it
+# The first pass ends with no slew miss, but setup repair then removes
+# buffers and the legalizer moves repeaters up to 400 um from where repair
+# put them: top-route-3 kept six bank macro input pins over their 0.38 ns
+# slew limit (worst 0.83 ns at the far end of a 1 mm wire). The nets are
+# repaired once more on their new routes; setup repair, if needed, may then
+# no longer remove buffers.
+if {[info exists global_route_second_pass] && $global_route_second_pass} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design_all scan_mode -cap_margin 10
+  if {min([slack_ns $slow_corner max], [slack_ns $fast_corner max]) < 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  }
+  if {min([slack_ns $slow_corner min], [slack_ns $fast_corner min]) < 0} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  }
+  detailed_placement -max_displacement {1000 400}
+  global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair2.rpt
+}
+
 # Antennas
 # Diodes go in now, while the rows still have room, and the fill follows
 # them in the detailed routing stage.

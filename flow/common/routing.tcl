@@ -2,10 +2,15 @@
 
 # The fill makes way for any further diodes and comes back after them
 proc route_with_antennas {drc_report antenna_report} {
-  global detailed_bottom_layer detailed_top_layer antenna_iterations antenna_cell fill_cells
-  file delete $drc_report
+  global detailed_bottom_layer detailed_top_layer antenna_iterations antenna_cell fill_cells detailed_route_iterations
+  file delete $drc_report {*}[glob -nocomplain $drc_report-*.rpt]
   set_routing_layers -signal $detailed_bottom_layer-$detailed_top_layer
-  set options [list -output_drc $drc_report -verbose 1]
+  # A marker report after every iteration, named after drc_report, shows
+  # where the markers of a long run gather while it goes on
+  set options [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
+  if {[info exists detailed_route_iterations]} {
+    lappend options -droute_end_iter $detailed_route_iterations
+  }
   detailed_route {*}$options
   for {set round 1} {[check_antennas] && $round <= $antenna_iterations} {incr round} {
     remove_fillers
