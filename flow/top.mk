@@ -84,13 +84,16 @@ top-route: top-global-route
 	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc \
 	    $(TOP_OPENROAD) $(TOP_COMMON)/route.tcl
 
-# Electrical ECO of the routed database, as in the site
+# Electrical ECO of the routed database, as in the site. Its repair is left
+# out while the detailed route still has markers: every ECO reroute then
+# reopens them all, at 10 to 20 minutes a router iteration.
+TOP_ECO_REPAIR ?= 0
 top-eco: top-route
 	@$(TOP_STAGE) --name eco \
 	  --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/5_2_route.rpt $(TOP_BUILD)/views.tcl \
 	    $(TOP_COMMON)/eco.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
 	  --outputs $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/5_3_eco.rpt \
-	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc \
+	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc ECO_REPAIR=$(TOP_ECO_REPAIR) \
 	    $(TOP_OPENROAD) $(TOP_COMMON)/eco.tcl
 
 # GDS with the cells', the banks' and the routed sites' own layout

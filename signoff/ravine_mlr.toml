@@ -18,6 +18,12 @@ synth = "build/ravine_mlr/synth.v"
 odb = "build/ravine_mlr/eco.odb"
 gds = "build/ravine_mlr/final.gds"
 
+# The top has over 10,000 cells, so its drc leaves out the kit's extra
+# rules as a release does (the run prints so). With them, a die of this
+# area takes over an hour of the run.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/ravine_mlr/func.sdc"]

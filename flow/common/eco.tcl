@@ -158,6 +158,20 @@ foreach corner [list $slow_corner $fast_corner] {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_3_eco_electrical_before.rpt
 
+# A run may leave the repair out (ECO_REPAIR=0). The routed database then
+# passes through with its misses, which the report lists for sign-off.
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  set lines [list [list "limit misses" [llength $misses_before]]]
+  foreach pin [lrange $misses_before 0 9] {
+    lappend lines [list "over a limit" $pin]
+  }
+  lappend lines [list "ECO changes" "none, the repair was left out (ECO_REPAIR=0) and the routed database passed through"]
+  write_report "repair left out, wire capacitance scaled by $wire_cap_scale" $lines
+  file copy -force $build/final.odb $build/eco.odb
+  file copy -force $build/final.def $build/eco.def
+  exit
+}
+
 # Buffers next to drivers
 # Each pin within limit_margin percent of a capacitance or slew limit gets
 # a buffer beside its net's driver, which then drives only a short stub. The
