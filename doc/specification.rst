@@ -744,8 +744,20 @@ own beside it, ahead of any delay cells.
 Routing and ECO
 ~~~~~~~~~~~~~~~
 
+Repair on the global route's parasitics runs in two passes at the top. The
+first ends with no slew miss, but setup repair then removes buffers and the
+legalizer moves repeaters up to 400 um from where repair put them, so the
+changed nets are repaired once more; setup repair in that pass may only size
+and add. Antenna repair follows, and its jumpers and diodes can put a far
+load back over its limit, which the ECO stage then sees.
+
 Detailed routing starts only from a global route without overflow, and
-repairs antennas in up to five rounds. The routed database then goes through
+repairs antennas in up to five rounds. The router writes its markers after
+every iteration. At the top each call of the router stops after its
+iteration 4 (five iterations) for now, markers or not: from its fifth iteration on it ran 10 to 12 minutes an iteration on
+about one thread with 400 to 800 markers left, gathered at the arbitration
+region's south end and the crossbar's ends, and that pass through the flow
+is taken with the markers open. The routed database then goes through
 an ECO stage, judged on an extraction of its own at each corner with the
 wire capacitance scaled as sign-off scales it (1.12 slow, 0.88 fast). Every
 pin within 10% of a capacitance or slew limit gets an ``sg13g2_buf_2`` beside
@@ -754,7 +766,10 @@ new and resized cells move. The changed nets and every net of the clock
 trunk are routed again. Read back from the routed database, a trunk showed
 spacing markers that the router cleared by leaving trunk nets open. With
 nothing to change, the routed database passes through. The stage stops if it
-adds a router marker, an open load, a limit miss or a timing miss.
+adds a router marker, an open load, a limit miss or a timing miss. A run may
+leave the repair out (``ECO_REPAIR=0``); the stage then lists the limit
+misses and passes the routed database through. The top does so while its
+route has markers, since each reroute of the ECO would reopen them all.
 
 Scan chains
 ~~~~~~~~~~~

@@ -202,6 +202,9 @@ input and failed there.
        report, a route report without its marker count (repeated on
        site-route-4's); a view given only the slow corner's SPEF; a router
        marker report with no readable marker
+   * - router marker map (``scripts/marker_map.py``)
+     - a marker report with one box line garbled, and one whose marker has
+       no box: both stop with the line or marker named
 
 Scan shift
 ----------
@@ -480,7 +483,19 @@ whose line lacks a field, is reported as ERROR.
 What it found
 ~~~~~~~~~~~~~
 
-The top's routed database was not ready, so the run below used the top's
+On the routed top (top-route-4) with the netlists and extraction of both
+levels' sign-off runs (site-route-4 and top-route-4), all four cases fail,
+each on the top's own misses: func at the slow corner on setup (-1.754 ns;
+19 top and 16 site endpoints, paths into the sites -0.250 ns and out of
+them -0.340 ns), func at the fast corner on hold (-0.112 ns, 3 endpoints),
+and shift on hold from ``s_axi_aresetn`` (-0.433 ns slow, -0.446 ns fast).
+Every top net and every site net was annotated; no endpoint was
+unconstrained. Inside the sites, setup is +0.202 ns (the site's own
+sign-off: +0.200 ns) and hold +0.022 ns (+0.022 ns). The four site clock
+pins are reached between 1.973 and 2.056 ns at the slow corner. The figures
+are in ``runs/top_route_4.rst``.
+
+Before the top was routed, the run below used the top's
 post-CTS database (``4_cts.odb``, written out as a netlist) with no top
 parasitics (``TOP_PARASITICS=none``), against the site's sign-off run, on
 commit bad1393. The top's nets are ideal wires in this run, so its figures

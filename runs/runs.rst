@@ -141,6 +141,17 @@ hold is not repaired. Utilization is as the specification defines it.
      - see the record
      - 17,980
      - 58.3%
+   * - top-route-4
+     - d3ec843 and 5df7fcf, site views of site-route-4
+     - ravine_mlr
+     - detailed route (five iterations a router call), ECO without repair, GDS, views, sign-off (SIGNOFF OPEN)
+     - -1.754 (extracted; +0.087 at global route)
+     - -12.367
+     - -0.112 (func), -0.446 (shift)
+     - 0 (26 rip-up iterations)
+     - 2,493 (router), 124 (sign-off drc), 23 lvs shorts
+     - 17,751
+     - 58.2%
 
 Records
 -------
@@ -166,5 +177,8 @@ Records
 * :doc:`top_route_2`: the bank clock pins' own buffers, a repeater bound
   tried and dropped (top-route-2), and top-route-3's global route with
   timing nearly met
+* :doc:`top_route_4`: read flip-flops beside the bank pins, a second repair
+  pass, two placement trials for the arbitration region, and the top's first
+  pass through detailed routing, views and sign-off
 * :doc:`bench_loop_long_stall`: the stall that moved the LOOP_LONG span into
   its micro-op

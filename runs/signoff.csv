@@ -1,4 +1,22 @@
 name,figure,value
+ravine_mlr,bench_loop_exit_cycles,6
+ravine_mlr,bench_peak_from_ns,2475.9
+ravine_mlr,bench_peak_to_ns,4654.5
+ravine_mlr,bench_rejoin_spread_cycles,0
+ravine_mlr,bench_stall_cycles,0
+ravine_mlr,cell_area_um2,290179
+ravine_mlr,core_area_um2,9.13636e+06
+ravine_mlr,die_area_um2,9.286e+06
+ravine_mlr,excepted_endpoints,232
+ravine_mlr,exceptions,12
+ravine_mlr,hold_slack_ns,-0.445937
+ravine_mlr,max_delays_ns,10
+ravine_mlr,period_ns,8.51
+ravine_mlr,power_mw,130.005
+ravine_mlr,setup_slack_ns,-1.75366
+ravine_mlr,synth_cells,6948
+ravine_mlr,timed_endpoints,11468
+ravine_mlr,wire_length_um,6.42995e+06
 ravine_site,bench_loop_exit_cycles,6
 ravine_site,bench_peak_from_ns,2475.9
 ravine_site,bench_peak_to_ns,4654.5

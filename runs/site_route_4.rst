@@ -4,7 +4,11 @@ site-route-4: read data registers under the SRAM pins, and the site's first pass
 site-route-4 took the site from synthesis to GDS and hand-off views with the
 flow of commit d2eec24 (RTL of f0b5037) on 8 threads. The flow of commit
 5b2702d, run again from synthesis, routed the same database bit for bit and
-then passed it through its new ECO stage (see below). The site's read data
+then passed it through its new ECO stage (see below). The flow of commit
+d3ec843, whose new steps are the top's alone, ran it once more from
+synthesis in a scratch build: its routed and ECO DEF, stage reports, LEF,
+Liberty views and netlist are byte-identical, and its GDS and SPEF differ
+only in their dates. The site's read data
 flip-flops are fixed under their SRAM pins and the sequencer is held at the
 top of the south band. Its outline, pins and macro placement are those of
 site-route-3: an abstract written from the new database is byte-identical to

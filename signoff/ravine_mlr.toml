@@ -4,14 +4,15 @@ design = "designs/ravine_mlr.json"
 # decks and its gate-level runs get three times the usual time-outs
 patience = 3
 
+# axi_clk is clk divided by two outside the block and aligned to it, so the
+# bridge passes registered levels between them without synchronizers. (Under
+# [vars], as it stood before top-route-4, the key was read as a variable.)
+related_clocks = [["clk", "axi_clk"]]
+
 # The routed site's views. CI's early check of the top reads the placed
 # site's views instead (-D site_views=build/ravine_site).
 [vars]
 site_views = "build/ravine_site/views"
-
-# axi_clk is clk divided by two outside the block and aligned to it, so the
-# bridge passes registered levels between them without synchronizers
-related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/ravine_mlr/synth.v"
@@ -44,12 +45,28 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# The slave answers OKAY (0) or SLVERR (2) only (interface notes, AXI4-Lite
+# slave), so bit 0 of each response is a constant 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the AXI4-Lite slave answers OKAY or SLVERR only, never EXOKAY or DECERR, so bit 0 of BRESP and RRESP is always 0"
+
 # Resets: synchronized in func; scan_mode selects the raw pins in shift
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
 reason = "scan_mode selects the raw reset pins in test, so they are not synchronized there"
+
+# The top's scan inputs go straight to the sites' scan inputs, which reach
+# only scan data pins behind the sites' scan enable
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_site*.scan_in"]
+modes = ["func"]
+reason = "in func scan_enable is held at 0, so no flip-flop inside a site takes its scan input; the pins are used only in shift mode"
 
 [[crossing]]
 scheme = "reset"

@@ -183,9 +183,10 @@ set detailed_top_layer TopMetal1
 set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.1 Metal5 0.05 TopMetal1 0.1}
 # Repair once more after the legalizer has moved the first pass's repeaters
 set global_route_second_pass 1
-# Detailed routing stops after this many iterations, markers or not: a
-# first pass through the whole flow (top-route-3's router went on at 10-12
-# minutes an iteration with 400-800 markers from its fifth iteration on)
+# Each call of the detailed router ends with this iteration (0 is the
+# first), markers or not: a first pass through the whole flow (top-route-3's
+# router went on at 10-12 minutes an iteration with 400-800 markers from its
+# fifth iteration on)
 set detailed_route_iterations 4
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
