@@ -3,7 +3,7 @@ SHELL := /bin/bash
 JOBS ?= 8
 
 .PHONY: all ci bench early early-site early-top model signoff signoff-site signoff-top handoff \
-  checks check-scan check-reset check-trunks check-targets check-em flat-timing lint clean-signoff
+  checks check-scan check-reset check-trunks check-targets check-em flat-timing supply-report cell-census pin-table lint clean-signoff
 
 all: site-place top-place
 
@@ -80,6 +80,20 @@ check-targets: site-final top-final
 check-em:
 	python3 scripts/check_em.py --odb build/ravine_site/eco.odb --run build/signoff/ravine_site
 	python3 scripts/check_em.py --odb build/ravine_mlr/eco.odb --run build/signoff/ravine_mlr
+
+# Supply figures at 1.25 times peak by layer and via class, and each tap's current
+supply-report:
+	python3 scripts/supply_report.py --level site build/ravine_site/eco.odb build/signoff/ravine_site \
+	  --level top build/ravine_mlr/eco.odb build/signoff/ravine_mlr
+
+# Routed cells by the step that made them
+cell-census: site-final top-final
+	env $(SITE_CHECK_ENV) SYNTH_STAT=$(CURDIR)/build/ravine_site/synth_stat.txt $(CHECK_OPENROAD) scripts/cell_census.tcl
+	env $(TOP_CHECK_ENV) SYNTH_STAT=$(CURDIR)/build/ravine_mlr/synth_stat.txt $(CHECK_OPENROAD) scripts/cell_census.tcl
+
+# The integration notes' pin table
+pin-table: top-final
+	DB=$(CURDIR)/build/ravine_mlr/eco.odb $(CHECK_OPENROAD) scripts/pin_table.tcl
 
 # Reads the netlists and parasitics that the sign-off runs of both levels wrote
 flat-timing:

@@ -173,3 +173,17 @@ Found during design
      - minor
      - none: sites must never stall; average bank load stays below 4/7
      - ``test=review`` case 2 shows the fill completing under load
+   * - D4
+     - The prefetch buffer redirected at a LOOP_LONG's first line when 6 or
+       more requests beyond that line had been made before it was written (a
+       span under 7 lines is refused before the loop stack). The request
+       register, the two-entry queue with its registered ready and the fetch
+       pipeline let at most 5 requests follow a line, so the redirection never
+       fired, nor did the hold for two of them close together. Their cells
+       served no function.
+     - minor
+     - Both removed. The redirection at the end line of a loop that runs
+       once stays, and it cancels only requests made after that line.
+     - the cycle model's ``pipeline_full_ring`` configuration and its broken
+       variant with a three-entry queue, and every bench run with no
+       coverage exclusion

@@ -423,18 +423,20 @@ consecutive lines, and it predecodes each line as it is written into its slot
 and keeps its own copy of the counted-loop stack. When the first line of a
 LOOP_LONG loop is written, the request logic learns from it where the body
 ends, and from then on asks for the first line straight after the end line.
-It does not yet know the pass count, which the end line carries, so it
-assumes a second pass. When the end line arrives it loads the count, and after
-the last pass it asks for the line after the end line, again with no
-redirection.
+No line beyond the end line has been asked for by then. At most five requests
+follow a line's own before the line is written (see Fetch pipeline), and one
+more can go out in the cycle of the write, while the end line lies at least
+six lines after the first. The request logic does not yet know the pass
+count, which the end line carries, so it assumes a second pass. When the end
+line arrives it loads the count, and after the last pass it asks for the line
+after the end line, with no redirection.
 
-Two cases need a redirection. If the request logic had already asked for
-lines beyond the end line when the first line of the loop arrives (a short
-body fetched at full rate), or if the end line says that the loop runs only
-once, the lines requested after the end line are on the wrong path: the tail
-returns to the slot after the end line, those slots are allocated again
-(their generation bits flip, so their responses in flight are dropped), and
-the next request is the right line. Resident loops and match loops need no
+Only a loop that runs once needs a redirection. Its end line says so after
+the request logic has asked for the loop's first line again, so the lines
+requested after the end line are on the wrong path. The tail returns to the
+slot after the end line, that slot is allocated again for the line after the
+loop (its generation bit flips, so its response in flight is dropped), and the
+requests behind it are cancelled. Resident loops and match loops need no
 redirection, because the lines after their last vector are the ones that
 follow them in every case: a match loop continues after MATCH_END whether it
 matches or times out. The fetched path is therefore the issued path, apart
@@ -443,17 +445,13 @@ from the requests that such a redirection cancels.
 Requests are never withdrawn once they are valid. A request that a
 redirection made stale still goes out, and its response is dropped.
 
-The in-order responses make the generation bit sufficient. A slot is
-reallocated by a redirection only after the response of the line before it
-has arrived, and its next redirection can come only after the first line of
-the loop that it starts has arrived, which the top sends after every response
-to earlier requests. With a single redirection, at most one stale response
-for a slot can be in flight, and it arrives before any response for the
-slot's new generation. Two redirections close together (an outer LOOP_LONG's
-and then its inner loop's, each at its first line's write) can reallocate a
-slot while its first stale response, which carries the new generation, is
-still in flight, so the request logic holds the allocation of such a slot
-until that response has arrived.
+The in-order responses make the generation bit sufficient. A redirection is
+made when an end line is written, and it cancels only the requests made after
+that line's own. These are at most five, each for a different slot, and every
+older request has been answered. The next redirection is made when a line
+requested after this one is written, so every request that this one cancelled
+has been answered by then. At most one stale response for a slot is therefore
+in flight, and it arrives before any response for the slot's new generation.
 
 Fetch pipeline
 ~~~~~~~~~~~~~~
@@ -464,6 +462,15 @@ queue in the memory channel (F1), grant and macro address (F2), macro read
 into the bank data register (F3), crossbar into the top's output register for
 the site (F4), site input register (F5) and slot write (F6). The slot can be
 issued from the cycle after F6.
+
+A line reaches the site's input register four cycles after the cycle of its
+grant, and by then the site has made at most five requests after it. Those
+requests were granted in the three cycles in between, one a cycle at most, or
+they wait in the queue or the request register. Ready is low while the queue
+holds two entries, so the queue holds at most one entry after a cycle in which
+it was popped. With a grant in the last of the three cycles that gives
+3 + 1 + 1 requests, and without one 2 + 2 + 1. A bank conflict only delays
+grants, so the bound holds with conflicts too.
 
 Each bank has one arbiter. The site requests at the heads of the four queues
 are served round robin. Heads that ask for the same line are served by one
@@ -504,15 +511,10 @@ still in time (with 13 slots, 13 vectors would last until edge 16).
 *Resident counted loops.* They are the same as a match loop without the data
 dependence, and the exit is known in advance, so the ring is full at the exit.
 
-*LOOP_LONG.* The first line of the body is written at most nine cycles after
-its request, and the request logic then knows the end line. A body of 7 lines
-or more takes at least 12 cycles to issue up to its end line once its first
-line is there, so in most cases the request logic learns the end before it
-asks for the line after it, and every loop-back is requested as a straight
-stretch. Otherwise it redirects at once, when the first line arrives, not
-when the end line arrives: the first line is asked for again within one cycle
-and written at most nine cycles later, while at least 12 cycles of the body's
-issue remain before the loop-back. A LOOP_LONG loop that runs only once is
+*LOOP_LONG.* When the first line of the body is written, the request logic
+learns the end line before it has asked for any line beyond it (see The
+prefetch buffer). Every loop-back is therefore requested as a straight
+stretch, with no gap in the requests. A LOOP_LONG loop that runs only once is
 redirected when its end line arrives, which can stall while the ring is not
 full; a single pass is better written without a loop.
 
@@ -547,21 +549,26 @@ of which stand for the sites that are not modelled, with the fill port always
 waiting on bank 0. They check that a slot only ever holds the line of its live
 request, that every issued vector is the program's next one, that responses
 come in request order and exactly once, that at most one stale response per
-slot is in flight and arrives ahead of the live one, the bank rules, and
-progress. ``make -C model broken`` runs four broken variants, which must fail.
+slot is in flight and arrives ahead of the live one, that a line reaches its
+site with at most five later requests in flight, the bank rules, and
+progress. ``make -C model broken`` runs five broken variants, which must fail.
+One of them gives the request queue three entries, which lets a sixth request
+follow a line.
 
 The rings are scaled down: a resident loop spans at most half the ring and a
 LOOP_LONG body at least half plus one (4 slots give 2 and 3 lines, 6 slots 3
-and 4). The models leave out the line payload (data is the line address),
-REPEAT, REJOIN, MATCH_WAIT and resident LOOP, two-deep nesting, program
-errors, STOP and resets, four sites and four banks, the full-size ring (so
-stall-freedom is not model-checked), more than three passes of a loop, the
-match decision's timing against the latency, the fill port's t+2 rule and
-queue in the cycle model and the fill port entirely in the message model, and
-the skew delay, compare window, rejoin and registers, which the bench covers.
-The models were written for the first-pass redirection at the end line; the
-span carried by LOOP_LONG, which makes that redirection rare, is not in them
-yet.
+and 4). One configuration of the cycle model has the site's 12 slots with a
+4-line LOOP_LONG body, because a smaller ring limits the requests ahead of a
+line by itself. The models leave out the line payload (data is the line
+address), REPEAT, REJOIN, MATCH_WAIT and resident LOOP, two-deep nesting,
+program errors, STOP and resets, four sites and four banks, stall-freedom at
+full size, more than three passes of a loop, the match decision's timing
+against the latency, the fill port's t+2 rule and queue in the cycle model
+and the fill port entirely in the message model, and the skew delay, compare
+window, rejoin and registers, which the bench covers. The models redirect at
+every end line with passes left, as the first LOOP_LONG encoding did, and
+LOOP_LONG carries no span in them. The request logic's use of the span rests
+on the bound on requests ahead, which the cycle model checks.
 
 The models found two faults. A stale response could be written into a slot
 that a redirection had freed but not yet allocated again (the write condition
@@ -569,8 +576,7 @@ above fixes it). And after a redirection the loop's first line can take up to
 17 cycles to become readable, because wrong-path requests in the request
 register and the queue are served first, each up to three cycles late. That
 is why LOOP_LONG now carries its span: the request logic learns the end line
-from the first line and only redirects in the rare case described under
-Line fetch.
+from the first line and redirects only for a loop that runs once.
 
 Memories
 --------
@@ -610,14 +616,25 @@ Sizing
    :header-rows: 1
 
    * - Level
-     - Cells planned
+     - First estimate
+     - Synthesized
+     - Routed, the planned size
      - Ceiling
    * - ``ravine_site``
      - 14,400
+     - 11,858
+     - 17,186
      - 28,800
    * - ``ravine_mlr`` (own logic)
      - 10,700
+     - 6,948
+     - 17,751
      - 21,400
+   * - all levels (four sites)
+     - 68,300
+     - 54,380
+     - 86,495
+     -
 
 ``PREFETCH_LINES`` is the sizing parameter. It keeps its default at the
 instantiation. The stall-free proof sets it first and the cell count second.
@@ -632,10 +649,67 @@ after a match exit), with the specified latency and with one cycle more. Only
 one-pass LOOP_LONG loops stalled, which the proof allows: up to 4 cycles at
 12 lines and 2 at 13 right after a match exit. By the sizing rule the depth
 is therefore 12, the stall-free depth nearest the planned cell count; the
-top bench passes at 12 with ``stall_cycles`` = 0. At 13 lines the RTL
-placed at 16,215 cells with its chains stitched and its scan ports buffered
-(site-place-2), so the site's planned size is corrected to about 16,000
-cells; runs/ records the count at 12.
+top bench passes at 12 with ``stall_cycles`` = 0.
+
+The first estimate came near the synthesized logic but left out the cells
+that the flow adds. The planned size is now the routed count of site-route-4
+and top-route-4 (their ECO databases, every cell but fill), 86,495 cells in
+all, as sorted by ``scripts/cell_census.tcl`` in the run record of
+top-route-4. Of these, 49,785 are synthesized flip-flops, clock gates and
+gates, with the synthesis buffers removed. The flow adds the rest: a tie cell
+for each tied pin (12,848, mostly the reset pins of flip-flops without a
+reset and the SRAMs' test inputs), repeaters from placement and repair
+(13,739 with the port and chain buffers), clock tree and trunk buffers
+(5,644), hold buffers (2,746) and antenna diodes (1,733). The ceilings apply
+to the synthesized netlist.
+
+Peak load
+---------
+
+Power, static IR drop and current density are judged at peak load: every
+site issuing at an address of its own, every formatter output toggling, a
+fail logged at every site in every cycle, and the fill port writing. The
+design holds some of these in every cycle and limits the others to a rate of
+its own, which no workload can exceed.
+
+.. list-table:: Peak load
+   :header-rows: 1
+
+   * - Condition
+     - Most that the design allows
+   * - line fetch
+     - one line every second cycle at each site, from a bank that no other
+       site reads in that cycle
+   * - formatter outputs
+     - all 128 toggle in every cycle
+   * - fail log
+     - one entry at each site in every cycle, for at most 256 cycles of a run
+   * - fill port
+     - two lines in three cycles
+
+A streaming site issues one vector a cycle, which is half a line, and its
+ring asks for a line only when issue leaves one, so it fetches one line every
+second cycle. Only the refill after a loop exit or a redirection comes
+faster, and a resident loop fetches nothing while it replays. Two sites that
+ask for the same line share one read, and two that ask one bank in the same
+cycle are served one after the other. Four streaming sites on lines of their
+own therefore make two reads a cycle, and when the sites that fetch together
+ask different banks, those reads fall on two banks in every cycle.
+
+Every output toggles in every cycle when each pin alternates between drive 1
+and a compare state (drive 0, enable 0). A REPEAT, a REJOIN wait or a
+MATCH_WAIT repeats its vector and holds the outputs.
+
+Fails inside match loops are neither counted nor logged, and a full log takes
+no more writes. A site therefore logs a fail in every cycle only outside match
+loops and for 256 cycles of a run at most, which bounds the length of a peak.
+
+The fill queue's ready is a register that cannot see a write of the same
+cycle, so the port takes at most two lines in three cycles. A fill line is
+written only in a cycle in which no site asks for its bank. With two reads in
+every cycle, two banks are free in each cycle, and the port keeps its rate
+only while its lines go to banks that are free when they reach the write
+entry.
 
 Physical design
 ---------------
@@ -675,13 +749,25 @@ by one or two tracks.
 
 Placement regions guide global placement:
 
-* the request queues and the arbiters, in a 240 um box in the middle of the
-  channel, so that a queue's pop, which waits for every bank's grant, stays
+* the request queues, the arbiters and the crossbar's grant pipeline, in a
+  320 x 151 um box in the middle of the channel, above the fill gap's
+  mouth, so that a queue's pop, which waits for every bank's grant, stays
   local;
 * the crossbar's output registers and multiplexers of sites 0 and 1, in a
   200 um box at the channel's west end, and those of sites 2 and 3 at its
   east end, where their line buses leave for the gaps;
-* the rest of the crossbar, in the channel between them.
+* the pattern memory's banks 0 and 1, and banks 2 and 3, in the channel
+  between the arbitration box and the ends.
+
+The global placer places each region apart from the others, within the
+bounding box of the region's boxes, so regions whose boxes overlap stack
+their cells. Each region is therefore a single box and no two overlap. In
+top-route-4 the channel's region, two boxes either side of the arbitration
+box, spanned it, and the arbitration box spanned the fill gap's mouth: their
+cells stood at up to 95% density in the 50 um above the mouth, where 70% of
+the router's markers then lay. The fill bus turns out of the gap into the
+channel there, so the rows 40 um each side of the gap and 60 um above its
+mouth are cut, all but the two beside the banks' pins.
 
 Each bank's read data flip-flops are fixed in the two rows beside its pin
 edge, with the D pin at the read pin that drives it, neighbours alternating
@@ -702,6 +788,28 @@ constant net alone, and the scan mode net across the die had slews of 4 to
 5 ns. Repair sets no bound on the wire between repeaters. With one of
 600 um, placement added 6,900 repeaters, the channel's cells spilled into the
 south band, and the bank address nets went round through it.
+
+Power grid
+~~~~~~~~~~
+
+The top carries its supply on TopMetal2 straps across the whole die, in
+pairs of 20 um straps with VSS below VDD, 4 um apart, every 100 um. The
+northmost pair lies over the north end of the sites' TopMetal1 supply pins,
+which it joins from above like every other pair, so that the taps feed the
+sites directly. TopMetal1 straps (5 um, 45.12 um apart, one of each net over
+every strip of rows) feed the Metal1 rails through via stacks, and 1 um
+Metal5 straps between the rails join the TopMetal1 straps. Over the bank
+macros, 6 um Metal5 straps every 40 um cross the macros' Metal4 supply pins.
+
+Five VDD and five VSS taps on the north edge alternate every tenth of the
+die's width. Each tap is a 30 um TopMetal2 run from the edge down onto its
+strap. A VSS tap passes the VDD strap through a gap cut into it, so neither
+needs a via, and the gaps lie midway between two VDD taps, where the
+strap's current turns round. In top-route-4 the northmost pair lay above
+the sites, which it could then reach only through the channels and the
+Metal5 straps along the sites' north edge. The VDD taps above the sites
+carried 1 and 9 mA against 49 mA in the tap above the bank block, and those
+Metal5 straps reached 1.45 times the current density limit.
 
 Clock trees
 ~~~~~~~~~~~
@@ -736,13 +844,234 @@ ahead of the AXI tree until its registers match the core's. The bank macros
 get delay cells of their own: the tree builder clocks them on a separate,
 much shorter tree, which took 2 ns from every address path. They are brought
 to 0.6 ns ahead of the registers' mean, which the read paths (6.4 ns access)
-need more than the address paths. That tree hangs the macros four to a leaf
-buffer, up to 1 mm from a clock pin, whose slew then reached 0.89 ns against
-the macro's 0.38 ns, so each bank clock pin gets an ``sg13g2_buf_4`` of its
-own beside it, ahead of any delay cells.
+need more than the address paths. The two macros of a bank column share a
+leaf buffer in the channel between them. By default the tree builder hung
+the macros four to a leaf, up to 1.09 mm from a clock pin, and in
+top-route-4 such a routed leaf net of 0.69 pF made the far bank's clock
+0.74 ns late at the fast corner, where its address pins then missed hold.
+Each bank clock pin also gets an ``sg13g2_buf_4`` of its own beside it,
+ahead of any delay cells.
+
+The tree builder clusters sinks by distance alone, so it drove a few clock
+pins from buffers across a bank row: the rejoin controller's registers in
+the south band hung on a channel buffer 300 um away and saw a 466 ps slew
+in top-route-4. Every register or clock gate more than 150 um from its
+driver gets an ``sg13g2_buf_4`` beside it.
+
+Site port budgets
+~~~~~~~~~~~~~~~~~
+
+The site is signed off alone, so its port delays stand in for the top around
+it. They count at the site's pins from the mean clock arrival of its
+registers, 1.560 ns after its ``clk`` pin at the slow corner and 0.662 ns at
+the fast corner. An input's budget is the time after that arrival at which
+the top delivers the bit to the pin. An output's budget is the time that the
+top needs after the pin before the next edge.
+
+``scripts/site_budgets.sh`` measures the top's side. For every pin of the
+four sites it takes the worst path through the pin in the flat top, loaded
+as for the flat timing check, and the slack of the same port in the site
+alone with every budget set to zero. In setup, the zero-budget slack less
+the flat slack is the top's figure. In hold, the top's figure is the flat
+slack less the zero-budget slack, which is negative where the top needs the
+site's data to stay longer than the site's own registers would. A budget is
+the worst figure of the four sites plus 0.2 ns in setup, or less 0.05 ns in
+hold, rounded outward to 0.05 ns. This margin leaves room for the top's own
+closure. A positive hold figure leaves the hold budget at zero.
+
+For example, the top's input delay puts site 0's ``fmt_compare_high[3]`` at
+the top's pin 3.4 ns after the top's registers' mean (3.70 ns after ``clk``
+at the slow corner). The pin buffer and hold buffers bring it to the site's
+pin at 8.80 ns. Site 0's clock pin is reached at 1.78 ns and its registers
+1.56 ns later, so the bit arrives 5.46 ns after them, within 0.01 ns of the
+script's figure. Part of every figure is the top's later clock, since the
+top's registers are clocked 0.19 to 0.27 ns after the sites' at the slow
+corner.
+
+The figures below are from top-route-4 with site-route-4 (the netlists and
+extractions of their sign-off runs, commit 2a3c6ad), setup at the slow
+corner and hold at the lower of the two corners. Times are in ns.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Setup figure (site, port)
+     - Setup budget
+     - Hold figure (site, port)
+     - Hold budget
+   * - ``fmt_compare_high``, ``fmt_compare_low``
+     - 5.467 (0, ``fmt_compare_high[3]``)
+     - 5.7
+     - 0.372 (2, ``fmt_compare_high[14]``)
+     - 0
+   * - ``fmt_drive``, ``fmt_enable``
+     - 3.393 (3, ``fmt_enable[8]``)
+     - 3.6
+     - -0.265 (0, ``fmt_drive[14]``)
+     - -0.35
+   * - ``line_request_ready``, ``line_response_*``
+     - 3.939 (3, ``line_response_data[119]``)
+     - 4.15
+     - 0.372 (2, ``line_response_tag[3]``)
+     - 0
+   * - ``line_request_valid``, ``line_request_address``, ``line_request_tag``
+     - 6.153 (0, ``line_request_valid``)
+     - 6.4
+     - 0.681 (2, ``line_request_tag[4]``)
+     - 0
+   * - ``csr_valid``, ``csr_write``
+     - 3.530 (3, ``csr_valid``)
+     - 3.75
+     - 0.860 (1, ``csr_valid``)
+     - 0
+   * - ``csr_address``
+     - 4.148 (3, ``csr_address[0]``)
+     - 4.35
+     - 0.803 (1, ``csr_address[7]``)
+     - 0
+   * - ``csr_write_data``
+     - 5.381 (3, ``csr_write_data[10]``)
+     - 5.6
+     - 0.801 (1, ``csr_write_data[15]``)
+     - 0
+   * - ``csr_error``
+     - 7.247 (2)
+     - 7.45
+     - 0.557 (1)
+     - 0
+   * - ``csr_ready``, ``csr_read_data``
+     - 6.188 (3, ``csr_read_data[6]``)
+     - 6.4
+     - 0.439 (1, ``csr_read_data[0]``)
+     - 0
+   * - ``rejoin_release``
+     - 3.852 (0)
+     - 4.1
+     - 0.976 (3)
+     - 0
+   * - ``rejoin_waiting``, ``rejoin_active``
+     - 4.201 (3, ``rejoin_waiting``)
+     - 4.45
+     - 0.064 (1, ``rejoin_waiting``)
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - none, the top bounds its scan pins in this mode
+     - 2.5
+     -
+     - 0
+
+The register bus has four budgets because the top's wires to its parts
+differ by up to 1.9 ns, and ``csr_error`` also clears all 32 bits of the
+bridge's read data. In scan shift every input has 13.4 ns and every output
+13.3 ns, from the worst figures of that mode (13.156 at site 0's
+``scan_in[7]``, 13.090 at site 1's ``scan_out[1]``). The formatter outputs'
+hold figure there is -0.226 ns, so their hold budget is -0.3 ns. The other
+figures of shift are those of the functional mode, except that the top's
+10 ns at its formatter pins gives 12.067 ns in and 10.046 ns out.
+
+The top's ECO stage has not yet repaired top-route-4, which left 557 pins
+over a slew or capacitance limit at the slow corner. A path through one of
+them on the top's side counts as repaired to the worst clean path of its
+group. These are the paths above their group's budget figure, which the
+top's repair must bring within it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site, port
+     - Setup figure
+     - Group's figure
+   * - 0, ``line_request_ready``
+     - 5.202
+     - 3.939
+   * - 3, ``line_response_data[127]``
+     - 4.268
+     - 3.939
+   * - 3, ``line_request_valid``
+     - 7.981
+     - 6.153
+   * - 1, ``line_request_valid``
+     - 6.930
+     - 6.153
+   * - 0, ``line_request_tag[4]``, ``line_request_tag[3]``
+     - 6.584, 6.310
+     - 6.153
+   * - 0, ``line_request_address[9]``
+     - 6.438
+     - 6.153
+   * - 0, ``csr_read_data[26]``
+     - 6.392
+     - 6.188
+
+Site 3's ``line_request_valid`` ends at the enable of a request queue's clock
+gate, which also misses by 1.238 ns in the top's own sign-off.
+
+With these budgets the routed site of site-route-4 was timed in openroad on
+its sign-off netlist and extraction. It misses setup at the slow corner by
+0.427 ns from ``csr_valid`` and 0.321 ns from ``csr_address[9]``, both into
+the fail log macro's address pins (three endpoints). Both paths already miss
+in the flat top (-0.207 ns from site 3's ``csr_valid``). It also misses hold
+at the fast corner at 27 formatter outputs, by up to 0.111 ns at
+``fmt_enable[13]`` (0.061 ns at 14 outputs in shift), because the slow
+corner's hold figure is applied at both corners. Every other port keeps at
+least 0.134 ns of setup slack (``csr_error``) and 0.038 ns of hold slack.
+Inside the site nothing changes (setup 0.200 ns, hold 0.022 ns).
 
 Routing and ECO
 ~~~~~~~~~~~~~~~
+
+Placement, the trees and global-route repair estimate each wire from figures
+a layer. The platform's put 0.086 fF/um on Metal5, where the channel's long
+buses run, and four times the resistance of a minimum-width Metal2 or Metal3
+wire, so that on top-route-4's global route repair saw nets of 200 fF and
+more at 63% of their extracted capacitance and left setup at +0.087 ns,
+against -1.754 ns once extracted. The top estimates with its own figures:
+capacitance fitted by ``scripts/rc_fit.py`` to top-route-4's nominal
+extraction, resistance from the technology LEF's sheet resistance at
+minimum width, and the wire capacitance scaled a corner as sign-off scales
+it.
+
+.. list-table:: Wire figures of the top's estimates (nominal)
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (ohm/um)
+     - Capacitance (fF/um)
+   * - Metal1
+     - 0.844
+     - 0.113
+   * - Metal2
+     - 0.515
+     - 0.150
+   * - Metal3
+     - 0.515
+     - 0.176
+   * - Metal4
+     - 0.515
+     - 0.213
+   * - Metal5
+     - 0.515
+     - 0.192
+   * - TopMetal1
+     - 0.0128
+     - 0.058
+
+Vias take the LEF's resistance (20 ohm a cut on Via1 to Via4, 4 on TopVia1,
+2.2 on TopVia2), and placement's estimate the routed mix of layers (0.515
+ohm/um, 0.183 fF/um). The site keeps the platform's figures, since its nets
+are too short to fit reliably (1,883 of 20 fF or more).
+
+Hold repair at the top leaves 0.5 ns of setup slack on the paths it delays,
+about the gap between the estimate and the extraction. In top-route-4 it put
+1.8 ns of delay cells on the worst setup path, a queue's head address that
+also feeds the banks' address pins. The flow's stages repair hold on the
+func constraints, and a stage after global routing repairs it once more on
+the shift constraints alone, since OpenSTA holds one set of constraints a
+session. In shift the reset synchronizers are bypassed and the scan inputs
+reach flip-flops of both clocks, so the paths from ``s_axi_aresetn`` and the
+scan inputs into the AXI domain take the divider's 0.4 ns lag as hold and
+removal (top-route-4: -0.446 ns and -0.227 ns at sign-off).
 
 Repair on the global route's parasitics runs in two passes at the top. The
 first ends with no slew miss, but setup repair then removes buffers and the
@@ -751,20 +1080,33 @@ changed nets are repaired once more; setup repair in that pass may only size
 and add. Antenna repair follows, and its jumpers and diodes can put a far
 load back over its limit, which the ECO stage then sees.
 
-Detailed routing starts only from a global route without overflow, and
-repairs antennas in up to five rounds. The router writes its markers after
-every iteration. At the top each call of the router stops after its
-iteration 4 (five iterations) for now, markers or not: from its fifth iteration on it ran 10 to 12 minutes an iteration on
-about one thread with 400 to 800 markers left, gathered at the arbitration
-region's south end and the crossbar's ends, and that pass through the flow
-is taken with the markers open. The routed database then goes through
+Detailed routing starts only from a global route without overflow. The
+clock trunk is routed first, in a session of its own on a copy of the
+database that holds no other signal net, with the router given Metal4 and
+Metal5 only. Below those layers it can place via stacks but no wire, so
+every trunk pin is reached straight from above. Routed together with the
+other nets, the trunk had taken Metal2 and Metal3 across the whole global
+routing cell (7.2 um) at each pin, between buffers placed side by side, and
+on detours off its guides. The trunk's wires are then copied into the
+stage's database, and while every other net routes, each trunk net is held
+as a special net with its shapes as special wires, which the router keeps.
+Obstructions one default spacing wider than the trunk's shapes on Metal4
+and Metal5 keep the other nets at twice the default spacing. The trunk's
+own wires come back once the router is done. Antennas are repaired in up
+to five rounds. The router writes its markers after every iteration. At the top each call of the router stops after its
+iteration 24, markers or not, since top-route-3's router went on at 10 to 12
+minutes an iteration with 400 to 800 markers left from its fifth iteration
+on. Global-route antenna repair at the top works to 40% under the limit, as
+after it worked to 20%, the first router call of top-route-4 still left 78
+nets over it and each further call took 30 to 40 minutes. The routed
+database then goes through
 an ECO stage, judged on an extraction of its own at each corner with the
 wire capacitance scaled as sign-off scales it (1.12 slow, 0.88 fast). Every
 pin within 10% of a capacitance or slew limit gets an ``sg13g2_buf_2`` beside
 its net's driver, setup and hold are repaired only where they miss, and only
-new and resized cells move. The changed nets and every net of the clock
-trunk are routed again. Read back from the routed database, a trunk showed
-spacing markers that the router cleared by leaving trunk nets open. With
+new and resized cells move. The changed nets are routed again, and the
+trunk is held as in the routing stage. A repair that changes a trunk net's
+pins stops the stage, since the trunk is routed only on its own. With
 nothing to change, the routed database passes through. The stage stops if it
 adds a router marker, an open load, a limit miss or a timing miss. A run may
 leave the repair out (``ECO_REPAIR=0``); the stage then lists the limit

@@ -90,18 +90,17 @@ The twelve runs pass on the RTL of commit f0b5037 with the bench of commit
 ``FIGURE stall_cycles 0`` (the sum of the sites' STALL_COUNT registers, which
 equals the stalls the scoreboard saw), ``FIGURE loop_exit_cycles 6`` (the
 largest of the exits measured at the top's pins), ``FIGURE
-rejoin_spread_cycles 0``, and the power window ``FIGURE peak_from_ns
-2475.9`` and ``FIGURE peak_to_ns 4654.5``. The bench also passes on the
+rejoin_spread_cycles 0``, and the figures of its peak window (see Power and
+supply). The bench also passes on the
 site's synthesized and routed netlists (``gatesim`` in the site's sign-off
 run of site-route-3).
 
 The top's surviving mutants are a fail-count saturation compare, a clock-gate
 pin, a prefetch room term at run start, the REPEAT zero decode, a prefetch
-loop-stack push, and three lost resets (``match_count``,
-``match_first_pass``, ``pointer_vector``). The site's survivors include two
-in the prefetch buffer's redirection at a LOOP_LONG's first line, which no
-program reaches (see Coverage), and a skew queue index bit that is always
-even.
+loop-stack push, and two lost resets (``match_count``, ``pointer_vector``).
+The site's survivors are a skew queue index bit that is always even, two lost
+resets in the prefetch buffer (``outer_resume``, ``response_valid``), a
+sequencer exit-vector term and a high stall-count bit.
 
 Coverage
 --------
@@ -112,22 +111,12 @@ once. The site is measured where it stands, inside the top. Each level must
 reach 90% of its lines and of its branches (both arms of every ``if`` and
 ``?:``, and every case item).
 
-One piece of the prefetch buffer is excluded at both levels: the redirection
-at the first line of a LOOP_LONG loop (``push_redirect`` and the four
-assignments that use it, 10 coverage points). It would fire if 6 or more
-requests beyond that line had been made when the line is written, since a
-LOOP_LONG operand below 6 is refused before it reaches the loop stack. The
-site's request register, the two-entry request queue with its registered
-ready and the six-cycle fetch let at most 5 requests run ahead of a line,
-with or without bank conflicts, so no program reaches it. A probe bound to
-the prefetch buffer in a build of our own, outside the repository, saw 5 as
-the largest figure in every run, including the seven-line loops of
-``test=short_loops`` that are fetched at full rate.
+Nothing is excluded at either level.
 
 The figures below come from ``signoff run signoff/ravine_mlr.toml --only
-lock,design,bench,coverage,mutants`` (the CI target) and ``signoff run
-signoff/ravine_site.toml --only bench,coverage,mutants,power,ir``, run on the
-working tree of commit 4361c2e.
+lock,design,bench,coverage,mutants -j 4`` (the CI target) and ``signoff run
+signoff/ravine_site.toml --only lock,design,rtl,bench,coverage,mutants -j 3``,
+run on the working tree of commit 2a3c6ad.
 
 .. list-table::
    :header-rows: 1
@@ -140,16 +129,16 @@ working tree of commit 4361c2e.
      - Mutants caught (all, control)
    * - ``ravine_mlr``
      - 12
-     - 100% (1130 of 1130)
-     - 100% (443 of 443)
-     - 10 of 558
-     - 27 of 30, 15 of 20
+     - 100% (1114 of 1114)
+     - 100% (441 of 441)
+     - none
+     - 28 of 30, 15 of 20
    * - ``ravine_site``
      - 12
-     - 100% (874 of 874)
-     - 100% (350 of 350)
-     - 10 of 430
-     - 26 of 30, 18 of 20
+     - 100% (858 of 858)
+     - 100% (348 of 348)
+     - none
+     - 26 of 30, 19 of 20
 
 The top's bench runs every module of both levels, so the top's figures cover
 the site's RTL too, and CI runs them on every landing.
@@ -176,8 +165,9 @@ input and failed there.
      - an SDC line naming a missing port, a missing output delay, overlapping
        macros off the manufacturing grid, one cell's VDD pin disconnected
    * - Murphi models (``make -C model broken``)
-     - the generation bit not flipped on reallocation, and the generation-only
-       write rule
+     - the generation bit not flipped on reallocation, the generation-only
+       write rule, and a request queue of three entries (a line reached its
+       site with six later requests in flight)
    * - scan flush (``scripts/scan_flush``)
      - the routed site netlist with one SCD pin tied low: chain 5 reported
        broken (its ``scan_out`` stayed at 0), 2,707 of 3,094 flip-flops on
@@ -205,6 +195,22 @@ input and failed there.
    * - router marker map (``scripts/marker_map.py``)
      - a marker report with one box line garbled, and one whose marker has
        no box: both stop with the line or marker named
+   * - wire figures against extraction (``scripts/rc_fit.py``)
+     - a SPEF with one resistor line cut to three fields, one without its
+       ``*R_UNIT`` and one cut off inside its name map: each stops with the
+       line or the missing unit named
+   * - cell census (``scripts/cell_census.tcl``)
+     - a copy of the site's ECO database with one stray buffer (reported as
+       unclassified), and a synthesis statistics file with one stray line
+   * - supply report (``scripts/supply_report.py``)
+     - a copy of the site's sign-off run with the source list deleted from
+       its solver script: it stops naming the missing list
+   * - pin table (``scripts/pin_table.tcl``)
+     - the site's database, whose pin boxes the top's edge rules do not fit:
+       it stops at the first pin on no edge
+   * - site port budgets (``scripts/site_budgets.sh``)
+     - a sign-off run folder that does not exist: it stops naming the file
+       it cannot read
 
 Scan shift
 ----------
@@ -305,98 +311,268 @@ Power and supply
 ----------------
 
 Power and static IR drop come from the power and ir checks of ``signoff``,
-and current density from ``scripts/check_em.py``, which reads the solver's
-current in every supply segment of the same run, scales it by 1.25 and holds
-each wire, via and supply pin to 35% of the technology LEF's
-DCCURRENTDENSITY. Power is taken at the typical corner (1.20 V, 25 C).
+taken at the typical corner (1.20 V, 25 C). Current density is judged by
+``scripts/check_em.py`` on the solver's current in every supply segment of
+the same run. The requirements derate the technology LEF's DCCURRENTDENSITY
+to half, for fifteen years at up to 125 C junction, and allow 70% of that.
+Every wire, via and supply pin may therefore carry 35% of the LEF's figure
+at 1.25 times peak power. The script scales the solver's current by 1.25 and
+divides it by that allowance, so a ratio of at most 1 passes.
 
-Peak power is measured on the workload run (``test=workload``) between
-2475.9 ns and 4654.5 ns, that is from cycle 291, when all four sites are
-running and logging fails, until cycle 547, when the first fail log holds its
-256 entries. A full log takes no more writes, so the rest of the run is below
-peak. Over the whole run the site draws 11.47 mW, less than half of the
-window's 23.59 mW, mostly because its two macros are idle. Even the window
-falls short of the peak load as the requirements define it. Within it a site
-logs a fail in two thirds of the cycles, because failing passes of a match
-loop are not logged, the four sites fetch from four different addresses in
-about half of the cycles, 86 of the 128 formatter outputs toggle in an average
-cycle, and the fill port writes in 56% of the cycles (two in three at most).
+.. list-table:: Current density limit at 1.25 times peak power
+   :header-rows: 1
+
+   * - Layer
+     - DCCURRENTDENSITY
+     - Allowed
+   * - Metal1
+     - 1 mA/um
+     - 0.35 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 0.70 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.14 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.49 mA a cut
+   * - TopMetal1
+     - 15 mA/um
+     - 5.25 mA/um
+   * - TopVia2
+     - 10 mA a cut
+     - 3.5 mA a cut
+   * - TopMetal2
+     - 16 mA/um
+     - 5.6 mA/um
+
+Peak power is measured on the workload run (``test=workload``) in the peak
+window that the bench prints as ``FIGURE peak_from_ns`` and ``FIGURE
+peak_to_ns``. The window starts when every site is logging a fail in each
+cycle and ends when the first fail log is full, since a full log takes no
+more writes. The log is written at edge 2 of the compare, so both ends are
+taken two cycles after the bench sees the fails at the port.
+
+Each site runs its own copy of the program, at lines 0, 65, 131 and 192.
+After the start label, a site with latency L (3, 6, 9 and 12) holds a
+drive-only vector for 12 - L cycles, so that the four logs take their first
+fail in the same cycle, and streams 12 drive-only lines while the fill port
+settles. It then runs an 8-line LOOP_LONG loop 21 times, in which every pin
+alternates between drive 1 and a compare and every compared pin fails. The
+match loops and rejoin labels of the run follow the window. Because the
+latencies alternate in parity, sites 0 and 2 move onto new lines in the
+cycles between those of sites 1 and 3. With these bases the two sites that
+fetch in a cycle read banks 0 and 2 or banks 1 and 3, so one of banks 0 and 1
+is free in every cycle. The fill lines go to those two banks in the order 0,
+0, 1, 0, 1, 1, 0, 1, in which a queue that writes two lines in three cycles
+meets the free bank.
+
+Over the window the bench measures each condition of the peak load and fails
+the run when a share falls below the most that the design allows (see the
+specification, Peak load). The fetch and fail bounds hold at each site. The
+bench cannot see a line request, so it counts a fetch where a site's issue
+moves onto a new line. The ring asks for one line for each line that issue
+leaves, in the same order and a fixed number of cycles earlier.
+
+.. list-table:: Peak window of ``test=workload``
+   :header-rows: 1
+
+   * - Figure
+     - Share of
+     - Fails below
+     - Measured
+   * - ``peak_fetch_pct``
+     - site-cycles in which a site fetches a line that no other site is on,
+       from a bank that no other site fetches in that cycle
+     - 50%
+     - 50.0
+   * - ``peak_toggle_pct``
+     - formatter output bits that toggle, over all cycles
+     - 100%
+     - 100.0
+   * - ``peak_fail_pct``
+     - site-cycles with a fail log write
+     - 100%
+     - 100.0
+   * - ``peak_fill_pct``
+     - cycles in which the fill port takes a line
+     - two in three
+     - 66.7
+   * - ``peak_cycles``
+     - window length in cycles
+     - 255
+     - 255
+
+These figures come from ``signoff run signoff/ravine_mlr.toml --only bench
+-j 4`` on the working tree of commit 2a3c6ad, whose window runs from 5148.1
+ns to 7318.1 ns. A probe bound to the arbiter and the fail logs, in a build
+of our own outside the repository, counted over the same window two bank
+reads in each of the 255 cycles, no request head left waiting, 170 fill
+writes and 255 log writes at each site.
+
+The checks fail on a weakened stimulus. With the fill lines in plain bank
+order (``bank_order`` in ``feed_peak_fill`` set to 0, 1, 2, 3, 0, 1, 2, 3)
+the workload run ends in BENCH FAIL with ``peak window: 127 fill lines taken
+in 255 cycles, expected two in three`` (``peak_fill_pct`` 49.8). This was
+run by ``signoff`` on a copy of the working tree with that one line changed.
+With all four latencies at 6 and vector 7 of the peak loop made drive-only
+instead, the fetch, toggle, fail and fill checks all fail in a Verilator
+build of our own: sites 0 and 3 fetch from one bank in the same cycles
+(``peak_fetch_pct`` 25.0), and toggles, fails and fill drop to 93.8%, 93.8%
+and 50.0% of a 272-cycle window.
 
 The site is fed where the top's TopMetal2 straps cross its TopMetal1 pins,
 through a TopVia2 array of 10 cuts at each of 126 VDD and 127 VSS crossings.
-The top is fed at the north end of each of its five VDD and five VSS taps.
-Each level's drop is judged at 1.0 times peak power against its share of the
-2% (1.2% at the top and 0.4% in a site). Static drop is linear in the current,
-so at 1.25 times peak power each drop is 1.25 times the figure below, and the
+The top is fed at the north end of each of its five VDD and five VSS taps,
+whose currents are listed in :doc:`integration` (Supply). Each level's
+drop is judged at 1.0 times peak power against its share of the 2% (1.2% at
+the top and 0.4% in a site). Static drop is linear in the current, so at
+1.25 times peak power each drop is 1.25 times the figure below, and the
 shares together give exactly the 2% of the requirements there.
 
 .. list-table:: Power and static drop, at 1.0 times peak power
    :header-rows: 1
 
-   * - Level
+   * - Level and window
      - Power
      - VDD drop
      - VSS drop
      - Share
      - Worst drop at 1.25 times
-   * - site
-     - 23.59 mW
-     - 0.089% (1.06 mV)
-     - 0.065% (0.79 mV)
+   * - site (site-route-4), peak window
+     - 30.01 mW
+     - 0.105% (1.26 mV)
+     - 0.085% (1.02 mV)
      - 0.4%
-     - 0.111%
-   * - top
+     - 0.132%
+   * - top (top-route-4), peak window
+     - 157.26 mW
      - not analysed
-     -
-     -
+     - not analysed
      - 1.2%
      -
+   * - site (site-route-4), earlier window
+     - 23.65 mW
+     - 0.082% (0.99 mV)
+     - 0.067% (0.80 mV)
+     - 0.4%
+     - 0.103%
+   * - top (top-route-4), earlier window
+     - 130.0 mW
+     - 1.100% (13.2 mV)
+     - 0.761% (9.1 mV)
+     - 1.2%
+     - 1.374%
 
-In the site the worst VDD drop is at an output buffer on the south edge,
-below the lowest VDD strap of the top (50.46 um above the site's edge), and the
-worst VSS drop is at a leaf clock buffer between the two macros.
+The earlier window is that of the sign-off runs of site-route-4 and
+top-route-4, on a workload that fell short of the peak load: a fail was
+logged in two thirds of its cycles, 86 of the 128 formatter outputs toggled
+and the fill port took a line in 56% of the cycles. At the peak window the
+site draws 27% more. The top's 157.26 mW counts each site at the 23.65 mW of
+the site's sign-off run, as ``signoff`` takes a block's power from its own
+level, so its own logic draws 62.66 mW against 35.4 mW before. With the
+sites at 30.01 mW the top would draw 182.7 mW. The top's drop at the peak
+window has not been analysed, because the supply sources in the working
+tree's configuration of the top lie on no wire of top-route-4's database
+(``power.sources: ['TopMetal2', 463.68, 993.7] lies on no wire of VDD``).
+Scaled linearly from the earlier window, its VDD drop would be about 1.5%,
+above the top's share, so the top's drop must be analysed again at the peak
+window on the next routed top.
 
-.. list-table:: Current density in the site at 1.25 times peak power, worst ratio to the allowed density
+In the site both worst drops lie near the middle of the south edge, at an
+input buffer (VDD) and a leaf clock buffer (VSS), below the top's lowest
+TopMetal2 strap over the site (50.46 um above its edge). At the top the worst
+VDD drop is in site 0 and the worst VSS drop in site 3, the sites farthest
+from the taps that carry most of the current.
+
+.. list-table:: Current density at 1.25 times the earlier window's power, worst ratio to the allowed density
    :header-rows: 1
 
    * - Layer
-     - Allowed
-     - VDD
-     - VSS
+     - Site VDD
+     - Site VSS
+     - Top VDD
+     - Top VSS
    * - Metal1 rail
-     - 0.35 mA/um
-     - 0.426
-     - 0.382
+     - 0.401
+     - 0.481
+     - 0.609
+     - 0.398
    * - Metal1 supply pin of a cell
-     - 0.35 mA/um
-     - 0.513
-     - 0.482
-   * - Via1 to Via4
-     - 0.14 mA a cut
-     - 0.095
-     - 0.076
-   * - Metal4 supply pin of a macro
-     - 0.70 mA/um
+     - 0.491
+     - 0.529
+     - 0.926
+     - 0.657
+   * - Via1 to Via3
+     - 0.089
+     - 0.077
+     - 0.048
+     - 0.045
+   * - Metal2
+     -
+     -
+     - 0.024
+     - 0.048
+   * - Metal3
+     -
+     -
+     - 0.003
+     - 0.007
+   * - Metal4 (macro supply pins)
      - 0.048
      - 0.058
+     - 0.318
+     - 0.174
+   * - Via4
+     - 0.089
+     - 0.077
+     - 0.064
+     - 0.046
    * - Metal5 strap
-     - 0.70 mA/um
      - 0.090
      - 0.072
+     - **1.454**
+     - 0.436
    * - TopVia1
-     - 0.49 mA a cut
      - 0.170
      - 0.127
+     - 0.486
+     - 0.162
    * - TopMetal1 strap
-     - 5.25 mA/um
      - 0.022
      - 0.025
+     - 0.457
+     - 0.377
+   * - TopVia2
+     -
+     -
+     - 0.208
+     - 0.136
+   * - TopMetal2 strap and tap
+     -
+     -
+     - 0.680
+     - 0.533
 
-The worst rail segment carries 0.066 mA (at 1.25 times) beside the via stack
-under a TopMetal1 strap. The solver also passes part of a rail's current
-through the supply pins of the cells on it, and such a segment is judged at
-the width of the pin's narrowest finger (0.26 um), which overstates its density.
-TopVia2, TopMetal2 and the taps belong to the top.
+The site passes with 0.529 of the limit, and with 0.665 at the peak window
+(a cell's Metal1 supply pin on VSS, with Metal1 rails at 0.573 and every
+other layer under 0.2). Its worst rail segment at the earlier window carries
+0.074 mA (at 1.25 times) beside the via stack under a TopMetal1 strap. The
+solver also passes part of a rail's current through the supply pins of the
+cells on it, and such a segment is judged at the width of the pin's
+narrowest finger (0.26 um), which overstates its density.
+
+The top fails on Metal5. Fourteen VDD segments of the 1 um Metal5 straps
+north of the sites are over the limit, north of site 1 (x 2750 to
+2795 um) and site 3 (x 8300 to 8345 um), the worst carrying 1.018 mA at
+1.25 times (1.454 of the limit). The northmost TopMetal2 pair lies north of
+the sites, and the top's TopMetal1 above a site ends at the site's north
+edge, so a tap above a site reaches the site's grid only through the
+channels beside it and through those Metal5 straps. The largest tap current
+is 60.9 mA at 1.25 times, in the VDD tap above the bank block, at 0.680 of
+TopMetal2's limit. On Metal2 and Metal3 the supply current runs only
+through the via stacks' own metal.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -404,20 +580,40 @@ TopVia2, TopMetal2 and the taps belong to the top.
    * - Figures
      - Command
      - Inputs
-   * - site power and drop
-     - ``signoff run signoff/ravine_site.toml --only power,ir -j 4 --out build/power/site``
-     - commit 6d9bd8d with the ``[power]`` table of the site, site database
-       ``build/ravine_site/final.odb`` (SHA-256 d47e3a38)
-   * - site current density
-     - ``scripts/check_em.py --odb build/ravine_site/final.odb --run build/power/site``
-     - the run above
-   * - whole-run power of the site (11.47 mW, 0.075% VDD drop)
-     - the same run, with ``from_ns`` and ``to_ns`` left out of the configuration
-     - the same database
+   * - power, drop and current density of both levels, earlier window
+     - ``signoff run signoff/ravine_site.toml`` and ``signoff run
+       signoff/ravine_mlr.toml``, the sign-off runs of site-route-4 and
+       top-route-4 (``build/signoff/ravine_site``, ``build/signoff/ravine_mlr``)
+     - ``build/ravine_site/eco.odb`` (SHA-256 8c84c2f7) and
+       ``build/ravine_mlr/eco.odb`` (SHA-256 788014ea)
+   * - current density and its verdict
+     - ``scripts/check_em.py --odb build/ravine_site/eco.odb --run
+       build/signoff/ravine_site``, and the same for ``ravine_mlr``
+     - the runs above: site EM PASS, top EM FAIL (14 segments)
+   * - current density by layer class and the tap currents
+     - ``scripts/supply_report.py --level site build/ravine_site/eco.odb
+       build/signoff/ravine_site --level top build/ravine_mlr/eco.odb
+       build/signoff/ravine_mlr`` (2 min), working tree of commit 2a3c6ad
+     - the runs above
+   * - power and drop of the site, and power of the top, at the peak window
+     - ``signoff run signoff/ravine_site.toml --only power,ir -j 1`` and
+       ``signoff run signoff/ravine_mlr.toml --only power,ir -j 1``, working
+       tree of commit 2a3c6ad with the workload of Power and supply
+     - the databases above; the top's ir check ends in ERROR (sources on no
+       wire)
+   * - current density of the site at the peak window
+     - ``scripts/check_em.py --odb build/ravine_site/eco.odb --run RUN``,
+       with RUN the site's run above
+     - EM PASS, worst ratio 0.665
 
-``scripts/check_em.py`` fails on its own bad input: with every current of the
-site run tripled it reports 73 segments over the limit (worst ratio 1.54) and
-exits with 1. Its usage gives the recipe.
+``scripts/check_em.py`` fails on its own bad input: with every current of a
+site run tripled it reports 73 segments over the limit (worst ratio 1.54)
+and exits with 1. Its usage gives the recipe. ``scripts/supply_report.py``
+reports and leaves the verdict to ``scripts/check_em.py``, but stops with
+exit code 2 when it cannot read a level. On a copy of the site's sign-off
+run whose VDD script had lost its source list it printed ``SUPPLY REPORT
+ERROR: /tmp/supply_bad/ir/VDD.tcl has no single source list and supply
+voltage``; its usage gives that recipe too.
 
 Flat timing
 -----------
@@ -604,12 +800,11 @@ Known weaknesses
 * The bridge has no timeout if a site never answers on its register bus.
 * The stall-free proof for LOOP_LONG rests partly on simulation (see the
   specification's Stall-free proof).
-* The specification's Line fetch section describes a redirection at a
-  LOOP_LONG's first line for a short body fetched at full rate. The RTL never
-  takes it, since at most 5 requests run ahead of a line and the redirection
-  needs 6, so its logic is excluded from coverage and two site mutants in it
-  cannot be caught. Either the text or the logic is still to be changed.
-* The power window is the workload's busiest stretch, but it falls short of
-  the peak load as the requirements define it (see Power and supply).
+* The bench counts the sites' fetches from the issued path, since it cannot
+  see the line requests. Only a probe outside the repository has counted the
+  bank reads and fill writes of the peak window.
+* The fill port's order of banks in the workload suits the sites' timing in
+  that run. A change that moves the sites' fetches by a cycle lowers its rate,
+  which the bench then reports as a fail.
 * Gate-level simulation of the top has not been run, since the top is not
   routed. The site's netlists pass the bench in the site's sign-off run.

@@ -30,7 +30,7 @@ TOP_SPEFS = $(foreach corner,slow typ fast,$(TOP_BUILD)/final_$(corner).spef)
 TOP_SPEF_ENV = SPEF_SLOW=$(TOP_BUILD)/final_slow.spef SPEF_TYP=$(TOP_BUILD)/final_typ.spef \
   SPEF_FAST=$(TOP_BUILD)/final_fast.spef
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-global-route top-route top-eco top-gds top-report top-final top-views
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-global-route top-shift-hold top-route top-eco top-gds top-report top-final top-views
 
 top-synth: $(TOP_SITE_TARGET)
 	@mkdir -p $(TOP_BUILD)
@@ -75,19 +75,28 @@ top-global-route: top-cts
 	  --outputs $(TOP_BUILD)/5_1_grt.odb \
 	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc $(TOP_OPENROAD) $(TOP_COMMON)/global_route.tcl
 
+# Hold in shift, on the shift constraints alone
+top-shift-hold: top-global-route
+	@$(TOP_STAGE) --name shift_hold \
+	  --inputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/shift_hold.tcl $(TOP_FLOW)/shift.sdc \
+	    $(TOP_TCL) $(TOP_SITE_LIBS) \
+	  --outputs $(TOP_BUILD)/5_1_shift_hold.odb $(TOP_BUILD)/5_1_shift.rpt \
+	  -- env $(TOP_ENV) SHIFT_SDC=$(TOP_FLOW)/shift.sdc $(TOP_OPENROAD) $(TOP_COMMON)/shift_hold.tcl
+
 # Detailed routing starts only from a global route without overflow
-top-route: top-global-route
+top-route: top-shift-hold
 	@$(TOP_STAGE) --name route \
-	  --inputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/route.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc \
+	  --inputs $(TOP_BUILD)/5_1_shift_hold.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/route.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc \
 	    $(TOP_TCL) $(TOP_SITE_LIBS) \
 	  --outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/5_2_route.rpt \
-	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc \
+	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc START_DB=$(TOP_BUILD)/5_1_shift_hold.odb \
 	    $(TOP_OPENROAD) $(TOP_COMMON)/route.tcl
 
-# Electrical ECO of the routed database, as in the site. Its repair is left
-# out while the detailed route still has markers: every ECO reroute then
-# reopens them all, at 10 to 20 minutes a router iteration.
-TOP_ECO_REPAIR ?= 0
+# Electrical ECO of the routed database, as in the site. TOP_ECO_REPAIR=0
+# leaves its repair out and only lists the limit misses, for a route that
+# still has markers: every ECO reroute would then reopen them all, at 10 to
+# 20 minutes a router iteration.
+TOP_ECO_REPAIR ?= 1
 top-eco: top-route
 	@$(TOP_STAGE) --name eco \
 	  --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/5_2_route.rpt $(TOP_BUILD)/views.tcl \

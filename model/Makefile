@@ -9,7 +9,7 @@ MODEL_CFLAGS = -O2 -mcx16
 ERROR_LINE = failed|undefined value|deadlock|error\(s\) found
 
 # Configurations, each a model file and the constants that it changes
-CHECKS = messages messages_one_site pipeline pipeline_streaming
+CHECKS = messages messages_one_site pipeline pipeline_streaming pipeline_full_ring
 
 messages_MODEL = line_fetch_messages.m
 messages_SET =
@@ -20,8 +20,14 @@ pipeline_SET =
 pipeline_streaming_MODEL = line_fetch_pipeline.m
 pipeline_streaming_SET = PROGRAM=1 SLOTS=6 LONG_PASSES=2 STALL_LIMIT=14
 
+# The site's ring of 12 slots, so that the fetch pipeline alone bounds the
+# requests made after a line
+pipeline_full_ring_MODEL = line_fetch_pipeline.m
+pipeline_full_ring_SET = PROGRAM=1 SLOTS=12 LONG_PASSES=2 STALL_LIMIT=14
+
 # Broken variants and the error that each must hit
-BROKEN = messages_no_flip messages_generation_only pipeline_no_flip pipeline_streaming_generation_only
+BROKEN = messages_no_flip messages_generation_only pipeline_no_flip pipeline_streaming_generation_only \
+  pipeline_full_ring_queue3
 
 messages_no_flip_MODEL = line_fetch_messages.m
 messages_no_flip_SET = FLIP_GENERATION=false
@@ -35,6 +41,9 @@ pipeline_no_flip_ERROR = stale response accepted
 pipeline_streaming_generation_only_MODEL = line_fetch_pipeline.m
 pipeline_streaming_generation_only_SET = $(pipeline_streaming_SET) DROP_UNALLOCATED=false
 pipeline_streaming_generation_only_ERROR = stale response accepted
+pipeline_full_ring_queue3_MODEL = line_fetch_pipeline.m
+pipeline_full_ring_queue3_SET = $(pipeline_full_ring_SET) QUEUE_DEPTH=3 IN_FLIGHT=8
+pipeline_full_ring_queue3_ERROR = later requests in flight
 
 .PHONY: all broken clean
 .SECONDARY:

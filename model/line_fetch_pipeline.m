@@ -9,6 +9,14 @@ const
   VECTORS : 16;
   QUEUE_DEPTH : 2;
   IN_FLIGHT : 7;
+
+  -- Requests that a site can make after a line's request before that line
+  -- reaches its input register. A LOOP_LONG spans at least 7 lines, so with 5
+  -- the request logic learns the end line from the first line before it asks
+  -- for the end line itself. A small ring limits the requests by itself, so
+  -- the configuration with the site's 12 slots is the one that tests this.
+  REQUESTS_AHEAD : 5;
+
   LONG_PASSES : 3;
   MATCH_PASSES : 2;
   WAIT_LIMIT : 3;
@@ -758,6 +766,11 @@ invariant "a written slot holds the line it requested"
 invariant "at most one stale response a slot, ahead of the live one"
   forall i : SiteId do
     site[i].state = RUNNING -> in_flight_ordered(site[i])
+  endforall;
+
+invariant "a line reaches the site with at most REQUESTS_AHEAD later requests in flight"
+  forall i : SiteId do
+    site[i].input.valid -> site[i].pending_count <= REQUESTS_AHEAD + 1
   endforall;
 
 invariant "fill write never meets a read"

@@ -3,8 +3,8 @@
 // with the slot and its flipped generation bit. Lines are predecoded as they
 // are written, against our own copy of the counted-loop stack. A LOOP_LONG
 // line gives its end line, so from then on we ask for the loop's first line
-// straight after the end line, and roll the tail back only when that guess
-// was already overtaken or the end line says the loop runs once.
+// straight after the end line, and roll the tail back only when the end line
+// says the loop runs once.
 module ravine_site_prefetch #(
   parameter int LINES = 12
 ) (
@@ -270,7 +270,6 @@ module ravine_site_prefetch #(
   // Loop stack actions of an accepted line
   logic effect;
   logic push;
-  logic push_long;
   logic close;
   logic passes_left;
   logic jumped;
@@ -282,7 +281,6 @@ module ravine_site_prefetch #(
   assign effect      = accept && has_structural && !structural_error;
   assign push        = effect && !one_line
                      && (structural_kind[DECODE_LOOP] || structural_kind[DECODE_LOOP_LONG]);
-  assign push_long   = push && structural_kind[DECODE_LOOP_LONG];
   assign close       = effect && structural_kind[DECODE_LOOP_END];
   assign jumped      = close && (inner_jumps != 2'd0);
 
@@ -294,46 +292,17 @@ module ravine_site_prefetch #(
   assign match_begin = effect && !one_line && structural_kind[DECODE_MATCH];
   assign match_close = effect && structural_kind[DECODE_MATCH_END];
 
-  // Redirects. At a LOOP_LONG line, requests already made beyond its end
-  // line are on the wrong path, so the tail goes back to the slot after the
-  // end line and asks for the first line again. At a LOOP_END, the slot after
-  // it must hold the next pass exactly when passes are left; a loop that
-  // runs once rolls back to the line after it, and a next pass that was not
-  // yet asked for is asked for at once.
-  logic [3:0]  tail_slot;
-  logic        tail_lap;
-  logic [4:0]  tail_distance;
-  logic [4:0]  end_sum;
-  logic        end_wrap;
-  logic        push_redirect;
-  logic        close_redirect;
+  // Redirect at a LOOP_END. The slot after it must hold the next pass
+  // exactly when passes are left, so a loop that runs once rolls back to the
+  // line after it, and a next pass that was not yet asked for is asked for at
+  // once. Every request in flight then lies beyond the tail and is cancelled.
+  // A LOOP_LONG line needs no redirect: at most 5 requests are made after a
+  // line before it is written, and the end line lies at least 6 lines on.
   logic        redirect;
-  logic [3:0]  redirect_slot;
-  logic        redirect_lap;
   logic [10:0] redirect_line;
-  logic [LINES-1:0] redirect_keep;
 
-  assign tail_distance  = 5'(tail_slot) + ((tail_lap != write_lap) ? 5'(LINES) : 5'd0)
-                        - 5'(write_slot) - 5'd1;
-  assign push_redirect  = push_long && (structural_operand <= 12'(tail_distance));
-  assign close_redirect = close && inner_long && (passes_left != jumped);
-  assign redirect       = push_redirect || close_redirect;
-
-  assign end_sum       = 5'(write_slot) + 5'(structural_operand[3:0]) + 5'd1;
-  assign end_wrap      = (end_sum >= 5'(LINES));
-  assign redirect_slot = !push_redirect ? write_slot_next
-                       : end_wrap ? 4'(end_sum - 5'(LINES)) : end_sum[3:0];
-  assign redirect_lap  = !push_redirect ? write_lap_next : write_lap ^ end_wrap;
-  assign redirect_line = push_redirect ? write_line
-                       : passes_left ? inner_line
-                       : write_line_next;
-
-  // Slots strictly between the written slot and the new tail stay in flight
-  always_comb
-    for (int i = 0; i < LINES; i++)
-      redirect_keep[i] = (redirect_slot > write_slot)
-                       ? ((4'(i) > write_slot) && (4'(i) < redirect_slot))
-                       : ((4'(i) > write_slot) || (4'(i) < redirect_slot));
+  assign redirect      = close && inner_long && (passes_left != jumped);
+  assign redirect_line = passes_left ? inner_line : write_line_next;
 
   // Predecoder state update
   logic [2:0] inner_span_step;
@@ -425,7 +394,7 @@ module ravine_site_prefetch #(
       inner_counted <= 1'b0;
       inner_span    <= 3'd1;
       inner_resume  <= write_line + structural_operand[10:0] + 11'd1;
-      inner_jumps   <= {1'b0, push_redirect};
+      inner_jumps   <= '0;
       outer_open    <= inner_open;
       outer_long    <= inner_long;
       outer_line    <= inner_line;
@@ -435,7 +404,7 @@ module ravine_site_prefetch #(
       outer_counted <= inner_counted;
       outer_span    <= inner_span_step;
       outer_resume  <= inner_resume;
-      outer_jumps   <= push_redirect ? 2'd0 : inner_jumps + {1'b0, jump_inner_taken};
+      outer_jumps   <= inner_jumps + {1'b0, jump_inner_taken};
     end else if (pop) begin
       inner_open    <= outer_open;
       inner_long    <= outer_long;
@@ -446,7 +415,7 @@ module ravine_site_prefetch #(
       inner_counted <= outer_counted;
       inner_span    <= outer_span_step;
       inner_resume  <= outer_resume;
-      inner_jumps   <= close_redirect ? 2'd0 : outer_jumps + {1'b0, jump_outer_taken};
+      inner_jumps   <= redirect ? 2'd0 : outer_jumps + {1'b0, jump_outer_taken};
       outer_open    <= 1'b0;
     end else begin
       if (repeat_pass) begin
@@ -461,7 +430,7 @@ module ravine_site_prefetch #(
         outer_span <= outer_span_step;
 
       // Every request after a rolled-back end line is void, jumps included
-      if (close_redirect) begin
+      if (redirect) begin
         inner_jumps <= '0;
         outer_jumps <= '0;
       end else begin
@@ -471,21 +440,17 @@ module ravine_site_prefetch #(
     end
 
   // Allocation
+  logic [3:0]  tail_slot;
+  logic        tail_lap;
   logic [10:0] next_line;
   logic        room;
   logic        hold;
-  logic        stale_block;
   logic        allocate;
   logic [3:0]  allocate_slot;
   logic [10:0] allocate_line;
   logic        allocate_lap;
   logic        allocate_wrap;
   logic [LINES-1:0] allocate_hit;
-  logic [LINES-1:0] base_hit;
-  logic [LINES-1:0] slot_inflight;
-  logic [LINES-1:0] slot_stale;
-  logic [LINES-1:0] response_current;
-  logic [LINES-1:0] response_stale;
 
   // At START the ring is empty and the first request uses slot 0 at once. A
   // redirect asks for its line in the same cycle, from the slot it rolls
@@ -493,10 +458,10 @@ module ravine_site_prefetch #(
   logic [3:0] base_slot;
   logic       base_lap;
 
-  assign base_slot     = run_start ? 4'd0 : redirect ? redirect_slot : tail_slot;
-  assign base_lap      = run_start ? 1'b0 : redirect ? redirect_lap : tail_lap;
+  assign base_slot     = run_start ? 4'd0 : redirect ? write_slot_next : tail_slot;
+  assign base_lap      = run_start ? 1'b0 : redirect ? write_lap_next : tail_lap;
   assign room          = !((base_slot == head_slot) && (base_lap != head_lap)) || run_start;
-  assign allocate      = (run_start || fetch_enable) && room && !hold && !stale_block
+  assign allocate      = (run_start || fetch_enable) && room && !hold
                       && (!line_request_valid || line_request_ready);
   assign allocate_slot = base_slot;
   assign allocate_lap  = base_lap;
@@ -529,10 +494,8 @@ module ravine_site_prefetch #(
   assign allocate_wrap = (allocate_slot == LAST_SLOT);
 
   always_comb
-    for (int i = 0; i < LINES; i++) begin
+    for (int i = 0; i < LINES; i++)
       allocate_hit[i] = allocate && (allocate_slot == 4'(i));
-      base_hit[i]     = (base_slot == 4'(i));
-    end
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -549,36 +512,20 @@ module ravine_site_prefetch #(
       next_line <= allocate_line;
     end
 
-  // Two redirects can reach one slot before its first stale response is
-  // back, and a third allocation would give that response its generation
-  // again. We hold such an allocation until the stale response has arrived.
-  always_comb
-    for (int i = 0; i < LINES; i++) begin
-      response_current[i] = response_valid && response_hit[i] && (response_tag[4] == slot_generation[i]);
-      response_stale[i]    = response_valid && response_hit[i] && (response_tag[4] != slot_generation[i]);
-    end
-
-  assign stale_block = |(base_hit & slot_stale & ~response_stale);
-
-  // A redirect cancels the requests in flight beyond the slots it keeps
+  // Slot allocation state. A redirect cancels every request in flight.
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       slot_valid      <= '0;
       slot_pending    <= '0;
       slot_generation <= '0;
-      slot_inflight   <= '0;
-      slot_stale      <= '0;
     end else begin
       slot_generation <= slot_generation ^ allocate_hit;
-      slot_inflight   <= (slot_inflight & ~response_current) | allocate_hit;
-      slot_stale      <= (slot_stale & ~response_stale)
-                       | (allocate_hit & slot_inflight & ~response_current);
       if (run_start) begin
         slot_valid   <= '0;
         slot_pending <= allocate_hit;
       end else begin
         slot_valid   <= (slot_valid | write_strobe) & ~allocate_hit;
-        slot_pending <= (slot_pending & ~write_strobe & (redirect ? redirect_keep : '1)) | allocate_hit;
+        slot_pending <= (slot_pending & ~write_strobe & {LINES{!redirect}}) | allocate_hit;
       end
     end
 

@@ -152,6 +152,28 @@ hold is not repaired. Utilization is as the specification defines it.
      - 2,493 (router), 124 (sign-off drc), 23 lvs shorts
      - 17,751
      - 58.2%
+   * - site-route-5
+     - COMMIT (RTL of COMMIT), scratch build
+     - ravine_site
+     - detailed route, ECO, GDS, views, sign-off (SIGNOFF PASS)
+     - +0.025
+     - 0
+     - +0.017
+     - 0
+     - 0 (router and sign-off)
+     - 16,648
+     - 54.2%
+   * - top-route-5
+     - COMMIT, site views of site-route-4
+     - ravine_mlr
+     - detailed route; ECO stopped on six new slew misses; sign-off on the ECO's database (SIGNOFF FAIL)
+     - +0.133 (global route); -0.916 routed and extracted before the ECO, met after it
+     - 0
+     - +0.022 (func, global route); -0.156 (shift, sign-off)
+     - 0 (20.50% usage)
+     - 0 (router)
+     - 17,262
+     - 58.1%
 
 Records
 -------
@@ -180,5 +202,11 @@ Records
 * :doc:`top_route_4`: read flip-flops beside the bank pins, a second repair
   pass, two placement trials for the arbitration region, and the top's first
   pass through detailed routing, views and sign-off
+* :doc:`top_route_5`: wire figures fitted to the extraction, hold in both
+  modes, a supply grid that feeds the sites, single-box regions with the
+  arbitration logic off the fill gap's mouth, and the top's first route
+  without a marker
+* :doc:`site_route_5`: the clock trunk routed alone, the unreachable LOOP_LONG
+  redirection removed, and port budgets from the routed top
 * :doc:`bench_loop_long_stall`: the stall that moved the LOOP_LONG span into
   its micro-op

@@ -18,20 +18,25 @@ ravine_mlr,synth_cells,6948
 ravine_mlr,timed_endpoints,11468
 ravine_mlr,wire_length_um,6.42995e+06
 ravine_site,bench_loop_exit_cycles,6
-ravine_site,bench_peak_from_ns,2475.9
-ravine_site,bench_peak_to_ns,4654.5
+ravine_site,bench_peak_cycles,255
+ravine_site,bench_peak_fail_pct,100
+ravine_site,bench_peak_fetch_pct,50
+ravine_site,bench_peak_fill_pct,66.7
+ravine_site,bench_peak_from_ns,5148.1
+ravine_site,bench_peak_to_ns,7318.1
+ravine_site,bench_peak_toggle_pct,100
 ravine_site,bench_rejoin_spread_cycles,0
 ravine_site,bench_stall_cycles,0
-ravine_site,cell_area_um2,334889
+ravine_site,cell_area_um2,327548
 ravine_site,core_area_um2,912705
 ravine_site,die_area_um2,957008
-ravine_site,excepted_endpoints,2226
+ravine_site,excepted_endpoints,2180
 ravine_site,exceptions,8
-ravine_site,hold_slack_ns,0.022367
+ravine_site,hold_slack_ns,0.017041
 ravine_site,max_delays_ns,5
 ravine_site,period_ns,8.51
-ravine_site,power_mw,23.6539
-ravine_site,setup_slack_ns,0.199955
-ravine_site,synth_cells,11858
-ravine_site,timed_endpoints,15089
-ravine_site,wire_length_um,978854
+ravine_site,power_mw,29.0358
+ravine_site,setup_slack_ns,0.025042
+ravine_site,synth_cells,11533
+ravine_site,timed_endpoints,14946
+ravine_site,wire_length_um,964183

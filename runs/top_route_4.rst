@@ -218,3 +218,126 @@ Its placement moved the crowd north with the region: the tiles at y 500 to
 the tree). It was stopped before its global route. What spreads the
 arbitration logic is still open: the cells follow their nets to the fill gap
 and to the sites' buses in the south band, whatever the region's bounds.
+
+Where the cells come from
+-------------------------
+
+The specification planned about 68,000 cells: 14,400 in each site and
+10,700 in the top's own logic. The routed databases hold 17,186 cells in a
+site and 17,751 at the top, 86,495 in all, counting every standard cell but
+fill (the count of the stage reports and of the sign-off's ``placed_cells``).
+``scripts/cell_census.tcl`` sorts every instance of a database by the step
+that made it, from the names and masters that each step of the flow gives
+its cells, and fails on an instance that fits no class. It ran on the ECO
+databases of site-route-4 and top-route-4, with the working tree of commit
+2a3c6ad, in about 7 s a level::
+
+    VIEWS=build/ravine_site/views.tcl DB=build/ravine_site/eco.odb \
+      SYNTH_STAT=build/ravine_site/synth_stat.txt \
+      openroad -no_init -exit -threads 4 scripts/cell_census.tcl
+    VIEWS=build/ravine_mlr/views.tcl DB=build/ravine_mlr/eco.odb \
+      SYNTH_STAT=build/ravine_mlr/synth_stat.txt \
+      openroad -no_init -exit -threads 4 scripts/cell_census.tcl
+
+Every instance of both found a class (``CENSUS PASS``). The synthesized
+logic is the netlist's flip-flops, clock gates and gates, with its buffers
+removed at the floorplan; its counts equal the synthesized netlist's kind
+for kind. Everything else was added by the flow.
+
+=======================================================  ========  ========  ==========
+Origin                                                   one site  top       all levels
+=======================================================  ========  ========  ==========
+synthesized flip-flops (all scan flip-flops)             3,094     1,864     14,240
+synthesized clock gates                                  43        22        194
+synthesized gates                                        7,840     3,991     35,351
+tie cells, one a tied pin                                2,398     3,256     12,848
+port buffers (``buffer_ports`` and ``scan_mode``)        300       578       1,778
+scan chain port buffers                                  16        16        80
+``place`` repeaters (timing-driven global placement)     1,230     3,273     8,193
+``fanout``, ``wire``, ``max_cap``, ``load_slew``         571       1,282     3,566
+``rebuffer`` (setup repair)                              30        2         122
+clock tree builder, leaf and branch buffers              815       638       3,898
+clock trunk buffers                                      429       16        1,732
+bank clock buffers and clock delay cells                 0         14        14
+hold buffers                                             376       1,242     2,746
+antenna diodes                                           44        1,557     1,733
+all cells                                                17,186    17,751    86,495
+=======================================================  ========  ========  ==========
+
+In the site the trunk buffers are the tree builder's on nets with the trunk
+rule (395 buffers and 34 of its delay buffers); at the top they are the site
+trunk's 15 repeaters and the logic tap's root. The top's 1,557 diodes are
+1,268 at the sites' pins, placed by the global-route stage, and 289 from
+antenna repair. The one cell of the site's ECO (``fanout7773``) counts
+with the ``fanout`` repeaters.
+
+The same script on each stage's database shows where the count grows::
+
+    database        stage                                   site     top
+    2_floorplan     synthesis buffers out, ties split     13,383   9,141
+    3_2_scan        global placement, port buffers, chains 14,923  13,002
+    3_place         repair_design                         15,493   13,843
+    4_cts           trees, trunk, hold repair             17,062   15,679
+    5_1_grt         repair on the global route, diodes    17,175   17,613
+    final           antenna rounds of detailed routing    17,185   17,751
+    eco             ECO stage                             17,186   17,751
+
+Synthesis gave 11,858 cells a site (879 of them buffers) and 6,948 at the
+top (1,069 buffers), 54,380 in all, and the logic that remains of it is
+49,785 cells (the sign-off's ``all_levels_cells``), 27% under the plan. The
+flow adds 36,710 cells, 42% of the routed count. Three groups make most of
+it:
+
+* Tie cells: ``repair_tie_fanout`` gives every tied pin a tie cell of its
+  own. Each flip-flop without a reset has its RESET_B tied high (1,986 of
+  the site's 3,094 flip-flops, 1,597 of the top's 1,864), and each SRAM's
+  BIST, bit mask and delay inputs are tied (412 ties in a site, 1,656 at the
+  top, 207 a bank macro).
+* Repeaters: global placement's timing-driven rebuffering keeps its
+  ``place`` buffers (1,232 in the site and 3,275 at the top after
+  placement). At the top repair adds 830 ``wire`` repeaters on the long
+  channel and south-band wires, 382 of them on the global route.
+* Clock and hold: a site's tree has 1,244 buffers for 3,094 flip-flops at 8
+  sinks a leaf, and hold repair adds 376 buffers a site and 1,242 at the
+  top.
+
+The synthesized logic by unit, as the census prints it (a gate counts
+with the first named register, clock gate or macro that it feeds), at the
+top::
+
+    unit                       scan ff  plain ff     gates clk gates     total
+    g_queue                        140         0       213         8       361
+    u_axi_reset_sync                 2         0         0         0         2
+    u_axi_slave                    126         0       159         4       289
+    u_core_reset_sync                2         0         0         0         2
+    u_fill_queue                   281         0        11         2       294
+    u_line_arbiter                  16         0        96         0       112
+    u_line_crossbar                600         0      2640         4      3244
+    u_pattern_memory               512         0       249         0       761
+    u_register_bridge               92         0       362         2       456
+    u_registers                     77         0       226         2       305
+    u_rejoin_controller             16         0        35         0        51
+    all units                     1864         0      3991        22      5877
+
+and in a site::
+
+    unit                       scan ff  plain ff     gates clk gates     total
+    u_compare                       58         0       276         0       334
+    u_drive                        152         0      1269         3      1424
+    u_fail_log                     378         0      1539        18      1935
+    u_prefetch                    2070         0      1653        15      3738
+    u_registers                    140         0       934         1      1075
+    u_reset_sync                     2         0         0         0         2
+    u_sequencer                    139         0      1383         2      1524
+    u_skew                         155         0       786         4       945
+    all units                     3094         0      7840        43     10977
+
+The specification's Sizing section now gives the routed counts as the
+planned size. Nothing was removed or added to reach a count.
+
+The census was seen to fail twice. On a copy of site-route-4's ECO database
+with one ``sg13g2_buf_1`` added under the name ``stray_buffer`` it printed
+``CENSUS FAIL: 1 instances in no class, such as: stray_buffer
+(sg13g2_buf_1)`` and exited with 1. With a line ``oops a stray line`` added
+to the site's synthesis statistics it stopped with ``unparsed line '    oops
+a stray line'`` and exited with 1.

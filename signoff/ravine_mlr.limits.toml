@@ -77,3 +77,8 @@ max = 6
 [[goal]]
 figure = "bench_max_rejoin_spread_cycles"
 max = 0
+
+# Outline of the planned row: four sites at 54%, the pattern memory and its channels
+[[goal]]
+figure = "die_area_um2"
+max = 9400000

@@ -81,13 +81,6 @@ lef = "$site_views/ravine_site.lef"
 gds = "$site_views/ravine_site.gds"
 lib = { slow = "$site_views/ravine_site_slow.lib", typical = "$site_views/ravine_site_typ.lib", fast = "$site_views/ravine_site_fast.lib" }
 
-# Redirection at a LOOP_LONG's first line
-[[coverage.exclude]]
-module = "ravine_site_prefetch"
-text = ["!push_redirect ? write_slot_next", "end_wrap ? 4'(end_sum - 5'(LINES))", "!push_redirect ? write_lap_next",
-  "redirect_line = push_redirect", "push_redirect ? 2'd0"]
-reason = "push_redirect needs at least 6 requests made beyond a LOOP_LONG's first line when that line is written (a smaller operand is refused before the push), but the site's request register, the top's two-entry queue with its registered ready and the six-cycle fetch allow at most 5, the figure seen in every bench run"
-
 # Scan chains
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
@@ -96,8 +89,8 @@ stage = "layout"
 reason = "the top's own chains are stitched by location after global placement"
 
 # Supply taps on the north edge
-# Each tap is fed at its north end, where the chip's TopMetal2 joins it, so a
-# VSS tap's run down to its strap counts in the drop.
+# Each tap is fed at its north end, where the chip's TopMetal2 joins it, so
+# its run down to its strap counts in the drop.
 [power]
 workload = "test=workload"
 # Power is taken while all four sites run and log fails, from the cycle
@@ -106,7 +99,7 @@ workload = "test=workload"
 # prints both times.
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-sources.VDD = [["TopMetal2", 914.88, 993.7], ["TopMetal2", 2769.12, 993.7], ["TopMetal2", 4623.36, 993.7],
-  ["TopMetal2", 6477.12, 993.7], ["TopMetal2", 8331.36, 993.7]]
-sources.VSS = [["TopMetal2", 938.88, 993.7], ["TopMetal2", 2793.12, 993.7], ["TopMetal2", 4647.36, 993.7],
-  ["TopMetal2", 6501.12, 993.7], ["TopMetal2", 8355.36, 993.7]]
+sources.VDD = [["TopMetal2", 463.68, 993.7], ["TopMetal2", 2317.44, 993.7], ["TopMetal2", 4171.68, 993.7],
+  ["TopMetal2", 6025.44, 993.7], ["TopMetal2", 7879.68, 993.7]]
+sources.VSS = [["TopMetal2", 1390.56, 993.7], ["TopMetal2", 3244.80, 993.7], ["TopMetal2", 5098.56, 993.7],
+  ["TopMetal2", 6952.80, 993.7], ["TopMetal2", 8806.56, 993.7]]

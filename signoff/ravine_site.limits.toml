@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at 54% utilization (standard cells and both macros over the core)
+[[goal]]
+figure = "die_area_um2"
+max = 975000

@@ -35,28 +35,76 @@ name = ["clk"]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
-name = ["fmt_*"]
+name = ["fmt_compare_*"]
 modes = ["func"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 3.8]
+input_ns = [0.0, 5.7]
 
 [[timing.port]]
-name = ["rejoin_*"]
+name = ["fmt_drive*", "fmt_enable*"]
 modes = ["func"]
-input_ns = [0.0, 2.7]
-output_ns = [0.0, 2.7]
+output_ns = [-0.35, 3.6]
 
 [[timing.port]]
-name = ["line_*", "csr_*", "scan_in*", "scan_out*"]
+name = ["line_request_ready", "line_response_*"]
+modes = ["func"]
+input_ns = [0.0, 4.15]
+
+[[timing.port]]
+name = ["line_request_valid", "line_request_address*", "line_request_tag*"]
+modes = ["func"]
+output_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = ["csr_valid", "csr_write"]
+modes = ["func"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["csr_address*"]
+modes = ["func"]
+input_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = ["csr_write_data*"]
+modes = ["func"]
+input_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = ["csr_error"]
+modes = ["func"]
+output_ns = [0.0, 7.45]
+
+[[timing.port]]
+name = ["csr_ready", "csr_read_data*"]
+modes = ["func"]
+output_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = ["rejoin_release"]
+modes = ["func"]
+input_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = ["rejoin_waiting", "rejoin_active"]
+modes = ["func"]
+output_ns = [0.0, 4.45]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
 [[timing.port]]
+name = ["fmt_drive*", "fmt_enable*"]
+modes = ["shift"]
+output_ns = [-0.3, 13.3]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 12.0]
-output_ns = [0.0, 12.0]
+input_ns = [0.0, 13.4]
+output_ns = [0.0, 13.3]
 
 [[timing.port]]
 name = ["*"]
@@ -76,13 +124,6 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the top's synchronized core reset, re-timed by the site's own synchronizer"
-
-# Redirection at a LOOP_LONG's first line
-[[coverage.exclude]]
-module = "ravine_site_prefetch"
-text = ["!push_redirect ? write_slot_next", "end_wrap ? 4'(end_sum - 5'(LINES))", "!push_redirect ? write_lap_next",
-  "redirect_line = push_redirect", "push_redirect ? 2'd0"]
-reason = "push_redirect needs at least 6 requests made beyond a LOOP_LONG's first line when that line is written (a smaller operand is refused before the push), but the site's request register, the top's two-entry queue with its registered ready and the six-cycle fetch allow at most 5, the figure seen in every bench run"
 
 # Scan chains
 [[inserted]]

@@ -1013,27 +1013,185 @@ module ravine_mlr_tb;
   // Peak load (test=workload)
 
   // Peak window for power: from the cycle every site is logging until the
-  // first fail log is full, since a full log takes no more writes
+  // first fail log is full, since a full log takes no more writes. The log is
+  // written at edge 2 of the compare, two cycles after the bench counts the
+  // fail at the port, so both ends are taken two cycles later than seen.
   task automatic watch_peak_window();
+    localparam int LOG_DELAY = 2;
+    int first_cycle;
+    int last_cycle;
     real from_ns;
-    while (!(m.site[0].log_count > 0 && m.site[1].log_count > 0 && m.site[2].log_count > 0 && m.site[3].log_count > 0))
+    int toggles [int];
+    bit fill_taken [int];
+    logic [3:0] logged [int];
+    logic [3:0] fetched [int];
+    int line [4];
+    int logs [4];
+    logic [15:0] drive [4];
+    logic [15:0] enable [4];
+    int cycles;
+    int toggle_sum;
+    int fill_sum;
+    int fail_sum [4];
+    int fetch_sum [4];
+
+    first_cycle = -1;
+    last_cycle = -1;
+    for (int k = 0; k < 4; k++) begin
+      line[k] = -1;
+      logs[k] = 0;
+      drive[k] = fmt_drive[k];
+      enable[k] = fmt_enable[k];
+    end
+
+    // Activity of every cycle
+    while (last_cycle < 0 || cycle < last_cycle) begin
       @(sample_point);
-    from_ns = $realtime;
-    while (m.site[0].log_count < 256 && m.site[1].log_count < 256 && m.site[2].log_count < 256 && m.site[3].log_count < 256)
-      @(sample_point);
+      toggles[cycle] = 0;
+      logged[cycle] = '0;
+      for (int k = 0; k < 4; k++) begin
+        toggles[cycle] += $countones(fmt_drive[k] ^ drive[k]) + $countones(fmt_enable[k] ^ enable[k]);
+        drive[k] = fmt_drive[k];
+        enable[k] = fmt_enable[k];
+        logged[cycle][k] = m.site[k].log_count > logs[k];
+        logs[k] = m.site[k].log_count;
+      end
+      fill_taken[cycle] = fill_valid && fill_ready === 1'b1;
+      fetched[cycle] = lone_line_fetches(cycle, line);
+
+      if (first_cycle < 0 && logs[0] > 0 && logs[1] > 0 && logs[2] > 0 && logs[3] > 0)
+        first_cycle = cycle + LOG_DELAY;
+      if (last_cycle < 0 && (logs[0] == 256 || logs[1] == 256 || logs[2] == 256 || logs[3] == 256))
+        last_cycle = cycle + LOG_DELAY;
+      if (cycle == first_cycle)
+        from_ns = $realtime;
+    end
     $display("FIGURE peak_from_ns %0.1f", from_ns);
     $display("FIGURE peak_to_ns %0.1f", $realtime);
+
+    // Shares over the clock edges of the window. The edge at the end of
+    // cycle e takes the fill line offered in e, loads the outputs seen in
+    // e+1 and writes the log entry of the fail seen in e-2.
+    cycles = last_cycle - first_cycle;
+    toggle_sum = 0;
+    fill_sum = 0;
+    for (int k = 0; k < 4; k++) begin
+      fail_sum[k] = 0;
+      fetch_sum[k] = 0;
+    end
+    for (int e = first_cycle; e < last_cycle; e++) begin
+      toggle_sum += toggles[e + 1];
+      fill_sum += fill_taken[e];
+      for (int k = 0; k < 4; k++) begin
+        fail_sum[k] += logged[e - LOG_DELAY][k];
+        fetch_sum[k] += fetched[e + 1][k];
+      end
+    end
+    $display("FIGURE peak_cycles %0d", cycles);
+    $display("FIGURE peak_fetch_pct %0.1f", 100.0 * (fetch_sum[0] + fetch_sum[1] + fetch_sum[2] + fetch_sum[3]) / (4.0 * cycles));
+    $display("FIGURE peak_toggle_pct %0.1f", 100.0 * toggle_sum / (128.0 * cycles));
+    $display("FIGURE peak_fail_pct %0.1f", 100.0 * (fail_sum[0] + fail_sum[1] + fail_sum[2] + fail_sum[3]) / (4.0 * cycles));
+    $display("FIGURE peak_fill_pct %0.1f", 100.0 * fill_sum / cycles);
+
+    // Each share against what the design allows
+    if (cycles < 255)
+      fail($sformatf("peak window of %0d cycles, expected the 255 of a fail log filled at one entry a cycle", cycles));
+    for (int k = 0; k < 4; k++) begin
+      if (fetch_sum[k] < cycles / 2)
+        fail($sformatf("peak window: site %0d fetched a line of its own bank in %0d of %0d cycles, expected one in two",
+                       k, fetch_sum[k], cycles));
+      if (fail_sum[k] < cycles)
+        fail($sformatf("peak window: site %0d logged a fail in %0d of %0d cycles", k, fail_sum[k], cycles));
+    end
+    if (toggle_sum < 128 * cycles)
+      fail($sformatf("peak window: %0d formatter output toggles in %0d cycles, expected all 128 in each", toggle_sum, cycles));
+    if (fill_sum < 2 * cycles / 3)
+      fail($sformatf("peak window: %0d fill lines taken in %0d cycles, expected two in three", fill_sum, cycles));
   endtask
 
-  task automatic test_workload();
-    localparam int ITERATIONS = 14;
-    int latency [4];
-    logic [31:0] value;
-    int stalls_scoreboard;
+  // Sites that move onto a new line in cycle g, each onto a line that no other
+  // site is on, in a bank that no other site moves into in that cycle. The
+  // ring asks for one line for each line that issue leaves, so these are the
+  // cycles and banks of the sites' fetches, a fixed number of cycles earlier.
+  function automatic logic [3:0] lone_line_fetches(int g, inout int line [4]);
+    int current [4];
+    int entered [4];
+    logic [3:0] alone;
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] codes;
+      bit in_match;
+      int address;
+      int run_cycle;
+      current[k] = -1 - k;
+      entered[k] = -1;
+      if (m.site[k].issued_at(g, codes, in_match, address, run_cycle)) begin
+        current[k] = (address >> 1) & (LINES - 1);
+        if (current[k] != line[k])
+          entered[k] = current[k] % 4;
+      end
+      line[k] = current[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      alone[k] = entered[k] >= 0;
+      for (int j = 0; j < 4; j++)
+        if (j != k && (current[j] == current[k] || entered[j] == entered[k]))
+          alone[k] = 1'b0;
+    end
+    return alone;
+  endfunction
 
-    // Program of every site
-    op(phase(0), OP_REJOIN);
-    op(phase(1));
+  // Fill lines of the workload go to banks 0 and 1 only. While the sites
+  // stream, they read banks 0 and 2 or banks 1 and 3 in each cycle, and the
+  // pair changes every second cycle, so one of banks 0 and 1 is always free.
+  // This order of eight lines is the order in which a queue that writes two
+  // lines in three cycles finds the free one, and a line that waits brings
+  // the queue onto that rhythm within a few lines.
+  task automatic feed_peak_fill();
+    int bank_order [8];
+    int count;
+    bit started;
+    bit busy;
+    bank_order = '{0, 0, 1, 0, 1, 1, 0, 1};
+    count = 0;
+    started = 1'b0;
+    busy = 1'b1;
+    while (!started || busy) begin
+      if (fill_queue_line.size() == 0) begin
+        fill_queue_line.push_back(1024 + 4 * (count % 256) + bank_order[count % 8]);
+        fill_queue_data.push_back(stream_line(count));
+        count++;
+      end
+      @(sample_point);
+      busy = 1'b0;
+      for (int k = 0; k < 4; k++)
+        busy |= m.site[k].state != ST_STOPPED;
+      started |= busy;
+    end
+  endtask
+
+  // Every site runs its own copy. After the start label a site holds a
+  // drive-only vector for the difference between its latency and the
+  // longest, so that the four logs take their first fail in one cycle, and
+  // streams drive-only lines until the fill has settled into its rhythm.
+  // Latencies of alternating parity then put sites 0 and 2 onto new lines in
+  // the cycles between those of sites 1 and 3. The peak loop spans 8 lines,
+  // so each site's fetches walk the banks in order across the loop-back.
+  function automatic void workload_program(int hold, int iterations);
+    localparam int PEAK_PASSES = 21;
+
+    // Start label, hold and settling lines
+    op(all_pins(PIN_D1), OP_REJOIN);
+    op(all_pins(PIN_D0), OP_REPEAT, hold);
+    for (int i = 0; i < 24; i++)
+      op(all_pins(i % 2 == 0 ? PIN_D1 : PIN_D0));
+
+    // Peak loop
+    op(phase(0), OP_LOOP_LONG);
+    for (int i = 1; i < 15; i++)
+      op(phase(i));
+    op(phase(15), OP_LOOP_END, PEAK_PASSES - 1);
+
+    // Match loops and a rejoin label in a streaming loop
     op(phase(2), OP_LOOP_LONG);
     op(phase(3));
     op(phase(4));
@@ -1055,33 +1213,49 @@ module ravine_mlr_tb;
     op(phase(56), OP_REJOIN);
     op(phase(57));
     op(phase(58));
-    op(phase(59), OP_LOOP_END, ITERATIONS - 1);
+    op(phase(59), OP_LOOP_END, iterations - 1);
     op(phase(60), OP_HALT);
     op(phase(61));
-    load_code(0);
+  endfunction
 
-    // Site k leaves each match loop 8 cycles after site k-1, so the four
-    // sites run four lines of one bank apart and every request conflicts.
+  task automatic test_workload();
+    localparam int ITERATIONS = 14;
+    int base [4];
+    int latency [4];
+    logic [31:0] value;
+    int stalls_scoreboard;
+
+    // Bases in banks 0, 1, 3 and 0 keep the sites that move onto new lines
+    // in the same cycle two banks apart, and those of the next cycle on the
+    // other two banks.
+    base = '{0, 65, 131, 192};
     latency = '{3, 6, 9, 12};
     for (int k = 0; k < 4; k++) begin
-      configure_site(k, 0, latency[k]);
-      fail_every[k] = 1'b1;
+      workload_program(latency[3] - latency[k], ITERATIONS);
+      load_code(base[k]);
+    end
+
+    // Every compared pin fails outside match loops. Site k leaves each match
+    // loop 8k + 2 * (base mod 4) cycles after site 0, so after the peak loop
+    // the four sites run on lines of one bank and their requests conflict.
+    for (int k = 0; k < 4; k++) begin
+      configure_site(k, 2 * base[k], latency[k]);
+      for (int run_cycle = 0; run_cycle < 8000; run_cycle++)
+        fail_at[(k << 24) | run_cycle] = '1;
       for (int pass = 0; pass < ITERATIONS; pass++) begin
-        match_plan[k].push_back(16 + 8 * k - latency[k]);
+        match_plan[k].push_back(16 + 8 * k + 2 * (base[k] % 4) - latency[k]);
         match_plan[k].push_back(2);
       end
     end
 
-    fill_stream_first = 1024;
-    fill_stream_count = 1024;
-    fill_stream_step = 1;
-    fill_stream_on = 1'b1;
     fork
+      feed_peak_fill();
       watch_peak_window();
-    join_none
-    start_sites('hF);
-    wait_stopped('hF);
-    fill_stream_on = 1'b0;
+      begin
+        start_sites('hF);
+        wait_stopped('hF);
+      end
+    join
     wait_fill_done();
     wait_cycles(30);
 

@@ -16,7 +16,6 @@ file delete $build/eco.odb $build/eco.def $build/5_3_eco.rpt
 # A second OpenROAD extracts them. OpenRCX rewrites the wires of its
 # session, and the detailed router misreads a rewritten wire that turns
 # into an extended point (DRT-1010, or 130,000 markers in its first pass).
-set wire_cap_scale {slow 1.12 fast 0.88}
 proc extract_corners {db prefix} {
   global corners views wire_cap_scale
   set script [list "read_db $db" "extract_parasitics -ext_model_file $views(PLATFORM_DIR)/rcx_patterns.rules"]
@@ -181,6 +180,10 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
 # crashed (SIGFPE in pointOffMacro) after remove_fillers without it.
 set limit_margin 10
 set eco_buffer sg13g2_buf_2
+# A net near the ECO buffer's own limit (0.6 pF) gets the next size up: on
+# top-route-5 three sg13g2_buf_2 were left driving 0.65 to 0.68 pF
+set strong_buffer sg13g2_buf_4
+set strong_from 0.5
 set targets {}
 set skipped {}
 foreach check {max_capacitance max_slew} {
@@ -193,17 +196,20 @@ foreach check {max_capacitance max_slew} {
       continue
     }
     set driver [get_full_name $drivers]
-    if {![dict exists $targets $driver]} {
+    if {![dict exists $targets $driver]
+        || ($check eq "max_capacitance" && $value > [lindex [dict get $targets $driver] 2])} {
       dict set targets $driver [list $check $name $value $limit $corner]
     }
   }
 }
 check_placement -verbose
 dict for {driver target} $targets {
+  lassign $target check name value
+  set cell [expr {$check eq "max_capacitance" && $value > $strong_from ? $strong_buffer : $eco_buffer}]
   set pin [sta::find_pin $driver]
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set location [list [expr {[$box xCenter] / 1e3}] [expr {[$box yCenter] / 1e3}]]
-  insert_buffer -buffer_cell $eco_buffer -net [get_nets -of_objects $pin] -location $location \
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location $location \
     -buffer_name eco_buffer -net_name eco_net
 }
 repair_design -cap_margin $limit_margin -slew_margin $limit_margin
@@ -218,7 +224,7 @@ if {min([slack_ns $slow_corner max], [slack_ns $fast_corner max]) < 0} {
   lappend timing_repairs setup
 }
 if {min([slack_ns $slow_corner min], [slack_ns $fast_corner min]) < 0} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
   lappend timing_repairs hold
 }
 
@@ -279,11 +285,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of the changed nets and of the clock trunk
-# Reading a routed trunk back, the router found 111 spacing markers on
-# Metal4 and Metal5 where the routed database had none. It rerouted parts
-# of trunk nets to clear them and left 50 of those nets open. Every net with
-# a non-default rule is therefore routed again from its guides.
+# Wires of the changed nets
+# The clock trunk keeps the wires of the routing stage, where it was routed
+# alone, and the router holds it fixed here too. A trunk net whose pins the
+# repair changed could only be routed with every other net, so it stops
+# the stage.
 set rerouted {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -293,13 +299,10 @@ foreach inst $changed {
     }
   }
 }
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && $net ni $rerouted} {
-    lappend trunk_nets $net
+foreach net $rerouted {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    error "the repair changed trunk net [$net getName]"
   }
-}
-foreach net [concat $rerouted $trunk_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -371,7 +374,7 @@ foreach inst $resized {
 }
 lappend lines [list "nets rerouted" "[llength $rerouted]: [join [lmap net $rerouted {$net getName}] {, }]"]
 lappend lines [list "timing repair" [expr {[llength $timing_repairs] ? [join $timing_repairs {, }] : "none needed"}]]
-lappend lines [list "ECO changes" "[llength $added] cells added, [llength $resized] resized, [llength $rerouted] nets rerouted, [llength $trunk_nets] trunk nets rerouted"]
+lappend lines [list "ECO changes" "[llength $added] cells added, [llength $resized] resized, [llength $rerouted] nets rerouted"]
 lappend lines [list "ECO router DRC markers" "$markers, $route_markers before"]
 lappend lines [list "drivers with open loads" $open_drivers]
 write_report "wire capacitance scaled by $wire_cap_scale" $lines

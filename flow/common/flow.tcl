@@ -30,8 +30,39 @@ proc open_stage {db corners} {
   global views
   read_db $db
   read_libraries $corners
-  source $views(PLATFORM_DIR)/setRC.tcl
+  set_wire_parasitics $corners
   set_dont_use $views(DONT_USE_CELLS)
+}
+
+# Wire parasitics of the estimates
+# Sign-off scales the extracted wire capacitance by 1.12 at the slow corner
+# and by 0.88 at the fast one. A level with its own layer_rc (ohm/um and
+# fF/um at nominal, ohm a cut for vias) replaces the platform's figures,
+# with the same scaling a corner.
+set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+proc set_wire_parasitics {corners} {
+  global views layer_rc signal_wire_rc wire_cap_scale
+  source $views(PLATFORM_DIR)/setRC.tcl
+  if {![info exists layer_rc]} {
+    return
+  }
+  foreach corner $corners {
+    set scale [dict get $wire_cap_scale $corner]
+    dict for {layer figures} $layer_rc {
+      lassign $figures resistance capacitance
+      if {$capacitance eq ""} {
+        set_layer_rc -via $layer -resistance [expr {$resistance / 1e3}] -corner $corner
+      } else {
+        set_layer_rc -layer $layer -resistance [expr {$resistance / 1e3}] \
+          -capacitance [expr {$capacitance * $scale / 1e3}] -corner $corner
+      }
+    }
+    lassign $signal_wire_rc resistance capacitance
+    foreach kind {-signal -clock} {
+      set_wire_rc $kind -resistance [expr {$resistance / 1e3}] -capacitance [expr {$capacitance * $scale / 1e3}] \
+        -corner $corner
+    }
+  }
 }
 
 # An SDC must name only what exists, so a warning that a name matched nothing fails the stage
@@ -286,7 +317,7 @@ proc assign_trunk_rule {nets} {
 # are read again.
 proc repair_built_tree {build} {
   global design slow_corner fast_corner supply_nets macro_hold_uncertainty
-  global setup_margin hold_margin hold_buffer_percent
+  global setup_margin hold_margin hold_setup_margin hold_buffer_percent
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
   estimate_parasitics -placement
@@ -294,7 +325,7 @@ proc repair_built_tree {build} {
   write_stage_report $build/4_1_cts.rpt "$design clock tree, before repair" $slow_corner $fast_corner
   repair_design_all scan_mode
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   optimize_mirroring
   check_placement -verbose

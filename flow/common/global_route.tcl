@@ -85,7 +85,7 @@ global_route -start_incremental
 # macro's read data pin reached 66 fF against its 64 fF limit.
 repair_design_all scan_mode -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 # A repeater on a wire that crosses a site or a bank macro lands on the
 # block, up to 350 um from the nearest row, beyond the legalizer's default
 # reach of 500 sites and 100 rows.
@@ -107,7 +107,7 @@ if {[info exists global_route_second_pass] && $global_route_second_pass} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   }
   if {min([slack_ns $slow_corner min], [slack_ns $fast_corner min]) < 0} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
   }
   detailed_placement -max_displacement {1000 400}
   global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair2.rpt

@@ -17,15 +17,25 @@ set scan_mode_net [[[ord::get_db_block] findBTerm scan_mode] getNet]
 insert_buffer -buffer_cell sg13g2_buf_2 -net [$scan_mode_net getName] -buffer_name scan_mode_buffer
 
 # Global placement
-# Nets named in rebuffer_exempt_nets are kept from the placer's timing-driven
-# rebuffering and buffered by repair_design afterwards.
+# Nets named in rebuffer_exempt_nets, and where the level sets
+# rebuffer_fanout_limit every net of more loads, are kept from the placer's
+# timing-driven rebuffering and buffered by repair_design afterwards.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-foreach name $rebuffer_exempt_nets {
-  set_dont_touch [get_nets $name]
+set exempt [get_nets $rebuffer_exempt_nets]
+if {[info exists rebuffer_fanout_limit]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $rebuffer_fanout_limit + 1} {
+      lappend exempt [get_nets [$net getName]]
+    }
+  }
+}
+puts "place: [llength $exempt] nets kept from rebuffering"
+foreach net $exempt {
+  set_dont_touch $net
 }
 global_placement -timing_driven {*}$global_placement_options -density $place_density
-foreach name $rebuffer_exempt_nets {
-  unset_dont_touch [get_nets $name]
+foreach net $exempt {
+  unset_dont_touch $net
 }
 estimate_parasitics -placement
 write_stage_report $build/3_1_global_place.rpt "$design global placement" $slow_corner $fast_corner

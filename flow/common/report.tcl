@@ -9,12 +9,10 @@ set_thread_count $::env(THREADS)
 open_stage $build/eco.odb $corners
 
 # Parasitics
-# One extraction gives a SPEF a corner. Sign-off scales the wire capacitance
-# by 1.12 at the slow corner and by 0.88 at the fast one, and the typical
+# One extraction gives a SPEF a corner, scaled as sign-off does. The typical
 # SPEF, which the views and the hand-off take, is the nominal extraction.
 # The SDC is read after them, because the port budgets count from the
 # propagated clock.
-set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 extract_parasitics -ext_model_file $views(PLATFORM_DIR)/rcx_patterns.rules
 dict for {corner scale} $wire_cap_scale {
   adjust_rc -cc_factor $scale -gndc_factor $scale

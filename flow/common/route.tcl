@@ -7,7 +7,9 @@ read_views $::env(VIEWS)
 set build $::env(LEVEL_BUILD)
 set_thread_count $::env(THREADS)
 
-open_stage $build/5_1_grt.odb $corners
+# A level whose hold was also repaired in shift starts from that database
+set start [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$build/5_1_grt.odb"}]
+open_stage $start $corners
 set ::flow_scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -18,7 +20,8 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# Detailed routing
+# Clock trunk first, then every other net
+route_trunk_first $build
 set markers [route_with_antennas $build/5_2_route_drc.rpt $build/5_2_route_antennas.rpt]
 
 # Final database and DEF, written before any extraction

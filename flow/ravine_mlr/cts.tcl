@@ -117,6 +117,7 @@ repair_clock_inverters
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size 2 -macro_clustering_max_diameter $bank_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -196,6 +197,37 @@ proc align {loads prefix pins target} {
 proc input_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
+# Far clock pins
+# The tree builder drove a few clock pins from buffers across a bank row:
+# on top-route-4 the rejoin controller's registers in the south band hung
+# on a channel buffer 300 um away and saw a 466 ps slew. A register or clock
+# gate farther than clock_pin_reach from its driver gets a buffer beside it.
+# The bank macros get theirs below.
+set far_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [string match clock_trunk* [[$driver getInst] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [is_repeater $inst]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= [dbu $clock_pin_reach]} continue
+    $iterm disconnect
+    $iterm connect [clock_buffer clock_pin_buffer_$far_pins $bank_clock_buffer [expr {$x / 1e3}] [expr {$y / 1e3}] $net]
+    incr far_pins
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "clock: $far_pins far clock pins with a buffer of their own"
+
 set site_pin_arrivals [lmap pin [site_clock_pins] {get_property $pin arrival_max_rise}]
 set site_registers [expr {[mean_arrival [site_clock_pins]] + $site_clock_latency}]
 puts [format "clock: site pins at %s ns, their registers at %.3f ns" [join [lmap value $site_pin_arrivals {format %.3f $value}] {, }] $site_registers]
@@ -209,9 +241,9 @@ if {$top_registers > $site_registers} {
 align [input_loads $axi_net] clock_axi_delay [register_clock_pins axi_clk] [mean_arrival [register_clock_pins clk]]
 
 # Bank macros
-# The tree builder hangs the macros four to a leaf buffer, up to 1 mm from a
-# clock pin, which then sees a 0.6 to 0.9 ns slew against its 0.38 ns limit.
-# A buffer of our own beside each pin restores the edge.
+# By default the tree builder hung the macros four to a leaf buffer, up to
+# 1 mm from a clock pin. Even with a leaf of its own, each pin gets a buffer
+# of ours beside it, so that its delay cells sit at the pin.
 foreach inst [instances_of $bank_master] {
   set iterm [$inst findITerm $bank_clock_pin]
   set box [$iterm getBBox]
@@ -300,7 +332,7 @@ puts "repair: [llength $chained] buffers in rebuffer chains of four or more"
 if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   check_placement -verbose
   global_connect

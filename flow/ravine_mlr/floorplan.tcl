@@ -11,7 +11,7 @@ read_lefs
 read_libraries $corners
 read_verilog $::env(NETLIST)
 link_design $design
-source $views(PLATFORM_DIR)/setRC.tcl
+set_wire_parasitics $corners
 set_dont_use $views(DONT_USE_CELLS)
 set ::flow_scan_enable_free 1
 read_constraints $::env(SDC)
@@ -191,6 +191,13 @@ foreach {west east} [list [expr {$site_x(1) + $site_width}] $column_x(0) \
   lappend cleared [list $west [expr {$south - $keep_out}] $east [expr {$channel_south + $keep_out}]] \
     [list $west [expr {$channel_north - $keep_out}] $east $upper_north]
 }
+# The fill bus fans out from the fill gap's north mouth to all eight banks.
+# On top-route-4, 70% of the router's markers lay in the 50 um just above
+# that mouth, where the arbitration logic stood at 90% density in its way.
+# The two rows beside the banks' pins stay for their read data registers.
+set fill_west [expr {$column_x(1) + $bank_width}]
+lappend cleared [list [expr {$fill_west - $fill_mouth_margin}] [expr {$channel_south + 2 * $row_height}] \
+  [expr {$column_x(2) + $fill_mouth_margin}] [expr {$channel_south + $fill_mouth_height}]]
 puts "floorplan: [clear_rows $cleared] rows cut below the sites, above the blocks and in the gaps"
 
 # Units held in place
@@ -204,19 +211,30 @@ puts "floorplan: [clear_rows $cleared] rows cut below the sites, above the block
 # the 3.3 mm channel and takes the line buses over the lower bank row.
 # The placer takes no region inside another, so the channel's region leaves
 # out the middle and the ends.
-set middle_x [expr {($column_x(1) + $bank_width + $column_x(2)) / 2}]
+# The global placer places a region's members within the bounding box of
+# the region's boxes, and each region apart from the others, so that two
+# regions whose boxes overlap stack their cells. Every region here is
+# therefore a single box. The arbitration box stands above the fill gap's
+# cleared mouth, and the memory channel is split into a region each side of
+# it. With the channel's region spanning the arbitration box, and the
+# arbitration box spanning the mouth, the two regions' cells stood at up to
+# 95% density over the mouth (top-route-4).
+set corridor_west [expr {$fill_west - $fill_mouth_margin}]
+set corridor_east [expr {$column_x(2) + $fill_mouth_margin}]
+set middle_x [expr {($fill_west + $column_x(2)) / 2}]
 set arbitration_west [snap [expr {$middle_x - $arbitration_width / 2}] $track_pitch]
 set arbitration_east [snap [expr {$middle_x + $arbitration_width / 2}] $track_pitch]
+set arbitration_south [expr {$channel_south + $fill_mouth_height}]
+set arbitration_north [expr {$arbitration_south + $arbitration_height}]
 set west_end [snap [expr {$column_x(0) + $crossbar_end_width}] $track_pitch]
 set east_end [snap [expr {$bank_east - $crossbar_end_width}] $track_pitch]
 set groups [list \
   [hold_units arbitration $arbitration_units \
-    [list [list $arbitration_west $channel_south $arbitration_east $channel_north]]] \
+    [list [list $arbitration_west $arbitration_south $arbitration_east $arbitration_north]]] \
   [hold_units crossbar_west $crossbar_west_units [list [list $column_x(0) $channel_south $west_end $channel_north]]] \
   [hold_units crossbar_east $crossbar_east_units [list [list $east_end $channel_south $bank_east $channel_north]]] \
-  [hold_units memory_channel $channel_units [list \
-    [list $west_end $channel_south $arbitration_west $channel_north] \
-    [list $arbitration_east $channel_south $east_end $channel_north]]]]
+  [hold_units channel_west $channel_west_units [list [list $west_end $channel_south $arbitration_west $channel_north]]] \
+  [hold_units channel_east $channel_east_units [list [list $arbitration_east $channel_south $east_end $channel_north]]]]
 
 # Read data registers
 # Each bank's read data flip-flops are fixed in the two rows beside its pin
@@ -306,7 +324,13 @@ puts "floorplan: $fixed read data registers fixed beside their bank pins, $left 
 
 foreach group $groups {
   set registers [llength [$group getInsts]]
-  set seeds [expr {[[$group getRegion] getName] eq "memory_channel" ? [instances_of $bank_master] : {}}]
+  set seeds {}
+  foreach macro [instances_of $bank_master] {
+    set name [[$group getRegion] getName]
+    if {[info exists bank_seeds($name)] && [regexp $bank_seeds($name) [$macro getName]]} {
+      lappend seeds $macro
+    }
+  }
   set gates [hold_cones $group [concat [$group getInsts] $seeds]]
   puts "floorplan: $registers registers and $gates gates held in region [[$group getRegion] getName]"
 }
@@ -361,10 +385,27 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TopMetal2 runs across the whole die, over the sites too, in pairs with VSS
-# below VDD. The northmost pair ends a little below the north edge to leave
-# room for the taps.
+# below VDD. The northmost pair lies over the north end of the sites'
+# TopMetal1 supply pins, so that the taps feed the sites directly. With that
+# pair north of the sites, as in top-route-4, the taps reached the sites only
+# through the channels and through the Metal5 straps along the sites' north
+# edge, which then carried up to 1.45 times the specification's current
+# density limit.
+proc supply_pin_top {master} {
+  set top 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set top [expr {max($top, [$box yMax])}]
+      }
+    }
+  }
+  return [expr {$top / 1e3}]
+}
 set pair [expr {2 * $topmetal2_width + $topmetal2_spacing}]
-set topmetal2_offset [expr {fmod($die_height - $topmetal2_top_gap - $pair - $core_margin_y, $topmetal2_pitch)}]
+set pair_top [expr {$south + [supply_pin_top [$db findMaster $site_master]] - $topmetal2_pin_inset}]
+set topmetal2_offset [expr {fmod($pair_top - $pair - $core_margin_y, $topmetal2_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset \
@@ -389,14 +430,34 @@ add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
-# Supply taps
-# Five pairs spread evenly along the north edge. A VDD tap overlaps the
-# northmost strap. A VSS tap reaches its strap through a gap cut into that
-# VDD strap, so neither needs a via.
-set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
 proc dbu {microns} {
   return [expr {round($microns * 1e3)}]
 }
+
+# The stripes repeat up to the core's edge. Any pair above the chosen
+# northmost one goes, with its vias, since the taps now come down past it.
+set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
+set above_pairs 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box yMin] < [dbu $pair_top]} continue
+      set layer [expr {[$box isVia] ? [[expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}] getTopLayer] : [$box getTechLayer]}]
+      if {$layer eq $top_metal2} {
+        odb::dbSBox_destroy $box
+        incr above_pairs
+      }
+    }
+  }
+}
+puts "floorplan: $above_pairs TopMetal2 shapes above the northmost pair removed"
+
+# Supply taps
+# Five pairs along the north edge, VDD and VSS taps alternating every tenth
+# of the width, each a TopMetal2 run from the edge down onto its strap. A
+# VSS tap passes the VDD strap through a gap cut into it, so neither needs a
+# via. The gaps lie midway between two VDD taps, where the strap's current
+# turns round.
 proc northmost_straps {net layer} {
   set found {}
   set top 0
@@ -436,10 +497,14 @@ set vdd_top [expr {[[lindex $vdd_straps 0] yMax] / 1e3}]
 set vss_top [expr {[[lindex [northmost_straps $vss $top_metal2] 0] yMax] / 1e3}]
 set gaps {}
 for {set number 0} {$number < $tap_count} {incr number} {
-  set center [snap [expr {$die_width * (2 * $number + 1) / (2.0 * $tap_count)}] $track_pitch]
-  supply_pin $vdd $top_metal2 [expr {$center - 4 - $tap_width}] [expr {$vdd_top - 2}] [expr {$center - 4}] $die_height
-  supply_pin $vss $top_metal2 [expr {$center + 4}] [expr {$vss_top - 2}] [expr {$center + 4 + $tap_width}] $die_height
-  lappend gaps [dbu [expr {$center + 4 - $tap_spacing}]] [dbu [expr {$center + 4 + $tap_width + $tap_spacing}]]
+  set vdd_x [snap [expr {$die_width * (4 * $number + 1) / (4.0 * $tap_count)}] $track_pitch]
+  set vss_x [snap [expr {$die_width * (4 * $number + 3) / (4.0 * $tap_count)}] $track_pitch]
+  supply_pin $vdd $top_metal2 [expr {$vdd_x - $tap_width / 2}] [expr {$vdd_top - 2}] [expr {$vdd_x + $tap_width / 2}] \
+    $die_height
+  supply_pin $vss $top_metal2 [expr {$vss_x - $tap_width / 2}] [expr {$vss_top - 2}] [expr {$vss_x + $tap_width / 2}] \
+    $die_height
+  lappend gaps [dbu [expr {$vss_x - $tap_width / 2 - $tap_spacing}]] [dbu [expr {$vss_x + $tap_width / 2 + $tap_spacing}]]
+  puts [format "floorplan: VDD tap at x = %.2f um, VSS tap at x = %.2f um" $vdd_x $vss_x]
 }
 
 # Cut the gaps into the VDD strap, and drop the vias that fell into them

@@ -26,6 +26,9 @@ set memory_gap 159.84
 set column_gap 20.16
 # The fill port's 140 wires and the clock trunk reach the bank channel here
 set fill_gap 80.16
+# No cells where the fill bus turns out of the gap into the channel
+set fill_mouth_margin 40.32
+set fill_mouth_height 60.48
 # Site and bank rows start 56 rows up. The 211 um below carry every site's
 # fetch, register and rejoin buses to the west or east on Metal3 and Metal5.
 set south_rows 56
@@ -81,16 +84,18 @@ set asynchronous_inputs {rst_n s_axi_aresetn}
 
 # Power grid
 # Peak power is 0.25 to 0.3 W, so a tap carries 50 to 60 mA at 1.25 times.
-# A 16 um tap on TopMetal2 takes 90 mA at 5.6 mA/um.
+# A tap runs about 110 um down to its strap: 30 um of TopMetal2 keeps that
+# run to 0.05 ohm, 3 mV at 60 mA.
 set tap_count 5
-set tap_width 16.0
+set tap_width 30.0
 set tap_spacing 3.0
 set rail_width 0.44
-# TopMetal2 pairs, VSS below VDD, 20 um wide with 4 um between them
+# TopMetal2 pairs, VSS below VDD, 20 um wide with 4 um between them. The
+# northmost pair ends this far below the top of the sites' supply pins.
 set topmetal2_width 20.0
 set topmetal2_spacing 4.0
 set topmetal2_pitch 100.0
-set topmetal2_top_gap 12.0
+set topmetal2_pin_inset 4.0
 # TopMetal1 feeds the rails. A pitch of 45.12 um puts a strap of each net
 # over every strip of rows, the narrowest being the 52 um between two sites.
 set topmetal1_width 5.0
@@ -108,25 +113,52 @@ set bank_metal5_width 6.0
 set bank_metal5_pitch 40.0
 set bank_metal5_offset 10.0
 
-# Units held in the memory channel, by instance name. The queues and the
-# arbiters get a region of their own in the middle, and the crossbar's
-# output registers and multiplexers for each pair of sites one at the end
-# of the channel next to them.
-set arbitration_units {^(u_line_arbiter|g_queue\\?\[\d\\?\])\.}
-set arbitration_width 240.0
+# Units held in the memory channel, by instance name. The queues, the
+# arbiters and the crossbar's grant pipeline get a region of their own in
+# the middle, the crossbar's output registers and multiplexers for each pair
+# of sites one at the end of the channel next to them, and each half of the
+# pattern memory the channel between. The bank macros' input cones join the
+# region of their half.
+set arbitration_units {^(u_line_arbiter|g_queue\\?\[\d\\?\]|u_line_crossbar\.(grant|read|response)_)}
+# 48,000 um2, about twice the units' cell area
+set arbitration_width 320.0
+set arbitration_height 151.2
 set crossbar_west_units {^u_line_crossbar\.g_site\\?\[[01]\\?\]\.}
 set crossbar_east_units {^u_line_crossbar\.g_site\\?\[[23]\\?\]\.}
 set crossbar_end_width 200.0
-set channel_units {^(u_line_crossbar|u_pattern_memory)\.}
+set channel_west_units {^u_pattern_memory\.g_bank\\?\[[01]\\?\]\.}
+set channel_east_units {^u_pattern_memory\.g_bank\\?\[[23]\\?\]\.}
+array set bank_seeds {channel_west {g_bank\\?\[[01]\\?\]} channel_east {g_bank\\?\[[23]\\?\]}}
+
+# Wire parasitics
+# The platform's figures put 0.086 fF/um on Metal5, where the channel's long
+# buses run, and four times the resistance of a minimum Metal2 or Metal3
+# wire. On top-route-4 the global route's estimate of the nets of 200 fF and
+# more came to 63% of their extracted capacitance, and repair sized their
+# drivers for that. Capacitance below is scripts/rc_fit.py's fit to that
+# run's nominal extraction, resistance the technology LEF's sheet figures at
+# minimum width. Placement's estimate takes the routed mix of layers.
+set layer_rc {
+  Metal1 {0.844 0.113} Metal2 {0.515 0.150} Metal3 {0.515 0.176} Metal4 {0.515 0.213}
+  Metal5 {0.515 0.192} TopMetal1 {0.0128 0.058}
+  Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
+}
+set signal_wire_rc {0.515 0.183}
 
 # Placement
 set place_density 0.60
-# Routability mode inflated the channel's cells by 150% and diverged (GPL-0307)
-set global_placement_options {}
+# Routability mode inflated the channel's cells by 150% and diverged
+# (GPL-0307). With the default end at 10% overflow, the arbitration region's
+# cells stood at 22% of its area on average but at up to 95% in its south
+# end, so the placer runs on to 5%.
+set global_placement_options {-overflow 0.05}
 # The timing-driven rebuffering of global placement stops (RSZ-2008, wire
 # step options empty) on the core reset once the memory channel region
 # exists, and on the queues' second_valid once the arbitration region does
 set rebuffer_exempt_nets {core_reset_n g_queue*.u_request_queue.second_valid}
+# and so did a 128-load select of the east crossbar once each half of the
+# channel had a region of its own
+set rebuffer_fanout_limit 64
 set placed_image_resolution 3
 # No bound on wires between repeaters: at 600 um, placement added 6,900
 # repeaters, the channel overflowed into the south band, and the bank
@@ -156,6 +188,12 @@ set clock_cluster_diameter 15
 set clock_buffer_distance 100
 set clock_trunk_layers {Metal4 Metal5}
 set bank_clock_buffer sg13g2_buf_4
+# The two macros of a bank column share a leaf buffer in the channel between
+# them, 320 um apart. By default the leaves took four macros up to 1 mm
+# apart: a 0.69 pF routed leaf net on top-route-4, whose far buffer then
+# switched 0.74 ns late at the fast corner and missed hold.
+set bank_cluster_diameter 400
+set clock_pin_reach 150.0
 # The bank macros are clocked this much ahead of the registers' mean. With
 # no offset, after the tree, the read paths missed by 0.24 ns while the paths
 # into the macros had 1.21 ns of setup and 0.19 ns of hold to spare.
@@ -166,6 +204,11 @@ set bank_clock_advance 0.6
 # bank macros' clock pins get more hold uncertainty during repair only.
 set setup_margin 0.0
 set hold_margin 0.03
+# Hold repair put 1.8 ns of delay cells on top-route-4's worst setup path,
+# a queue head address that also feeds the banks' address pins, where the
+# estimate still showed setup slack. Hold buffers now leave 0.5 ns of setup
+# slack, about the gap between the calibrated estimate and the extraction.
+set hold_setup_margin 0.5
 set hold_buffer_percent 30
 set macro_hold_uncertainty 0.22
 
@@ -184,11 +227,14 @@ set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.1 Metal5 0.05 TopMetal1 0
 # Repair once more after the legalizer has moved the first pass's repeaters
 set global_route_second_pass 1
 # Each call of the detailed router ends with this iteration (0 is the
-# first), markers or not: a first pass through the whole flow (top-route-3's
-# router went on at 10-12 minutes an iteration with 400-800 markers from its
-# fifth iteration on)
-set detailed_route_iterations 4
+# first), markers or not. top-route-3's router went on at 10-12 minutes an
+# iteration with 400-800 markers from its fifth iteration on, and a call
+# that has not converged by its 25th stops the stage with its markers.
+set detailed_route_iterations 24
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
-set antenna_margin 20
+# After global-route repair at 20% margin, top-route-4's first router call
+# still left 78 nets over the antenna limit, and each further call to mend
+# them took 30 to 40 minutes
+set antenna_margin 40
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -114,6 +114,7 @@ set clock_trunk_layers {Metal4 Metal5}
 # SDC during repair only.
 set setup_margin 0.0
 set hold_margin 0.03
+set hold_setup_margin 0.0
 set hold_buffer_percent 30
 set macro_hold_uncertainty 0.22
 

@@ -26,17 +26,22 @@ if {![info exists ::writing_views] || !$::writing_views} {
 set_load 0.06 [all_outputs]
 
 # Port budgets
-# The top gives every port 10 ns at its pins in shift. Its scan pins sit at
-# the centre of its south edge, up to 4.5 mm from a site, which adds
-# 4.5 x 0.42 = 1.9 ns of buffered wire (0.42 ns/mm as in functional mode).
-# Every other port is held to the same 12 ns.
+# At this period every input shares one budget and every output another,
+# the worst figure of any group from scripts/site_budgets.sh plus 0.2 ns,
+# rounded up to 0.05 ns. The formatter outputs also get a hold budget below
+# zero, their figure less 0.05 ns.
+# top-route-4: 13.156 in (scan_in), 13.090 out (scan_out), -0.226 out hold (fmt_drive)
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set timed_inputs [get_ports {scan_in[*] fmt_compare_* line_request_ready line_response_* rejoin_release csr_valid csr_write csr_address[*] csr_write_data[*]}]
-set_input_delay {*}$outside -max 12.0 $timed_inputs
+set formatter_out [get_ports {fmt_drive[*] fmt_enable[*]}]
+set other_outputs [get_ports {scan_out[*] line_request_valid line_request_address[*] line_request_tag[*]
+                              rejoin_waiting rejoin_active csr_ready csr_read_data[*] csr_error}]
+set_input_delay {*}$outside -max 13.4 $timed_inputs
 set_input_delay {*}$outside -min 0.0 $timed_inputs
-set_output_delay {*}$outside -max 12.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+set_output_delay {*}$outside -max 13.3 [concat $formatter_out $other_outputs]
+set_output_delay {*}$outside -min -0.3 $formatter_out
+set_output_delay {*}$outside -min 0.0 $other_outputs
 
 # Reset
 # rst_n is asynchronous and reaches every reset pin through the bypass in

@@ -9,23 +9,23 @@ brings the sites back into lockstep. The top (`ravine_mlr`) holds the pattern
 memory, bank arbiters, line crossbar, rejoin controller and AXI4-Lite slave;
 the site partition (`ravine_site`) is hardened once and placed four times.
 
-![Placed top: site 0, site 1, the pattern memory with its channel, site 2, site 3](runs/ravine_mlr_placed.png)
+![Routed top (top-route-5): site 0, site 1, the pattern memory with its channel, site 2, site 3; the ten supply taps on the north edge](runs/ravine_mlr_routed.png)
 
-**Status: the site is signed off: `signoff` on site-route-4 ended in SIGNOFF
-PASS in both modes. The top has been through its first full pass,
-top-route-4: routed with router markers left, GDS, hand-off views and a
-`signoff` run in both modes that ends SIGNOFF OPEN (24 checks pass; routing,
-drc, lvs, slack, clocks and electrical are open, each on the pending list);
-the top is not signed off.** RTL freeze:
-commit f0b5037. The runs since then called for no RTL change, and a later
-one needs a reason from a report, a review or a failing test. Site figures
-come from site-route-4 (routed by the flow of d2eec24 and again,
-identically, by those of 5b2702d, which adds the ECO stage, and d3ec843;
-RTL of f0b5037) and its sign-off run on the ECO's database. Top figures come
-from top-route-4 (flow of d3ec843 and 5df7fcf on site-route-4's views) and
-its sign-off run, with the configuration of the commit that records it. The
-runs are in [runs/runs.rst](runs/runs.rst), open items in
-[signoff/pending](signoff/pending).
+**Status: the site is signed off. `signoff` on site-route-5 ended in SIGNOFF
+PASS in both modes. The top is not signed off.** Its second full pass,
+top-route-5, routed with no router marker, but its ECO stage stopped on six
+new slew misses, so the flow wrote no final database. A `signoff` run on that
+stage's database ended SIGNOFF FAIL, on slack (shift hold only), electrical,
+antenna and FIGURES_OPEN; every other check passed, among them routing,
+clocks, ir and power. RTL freeze: commit COMMIT (the prefetch buffer's
+unreachable LOOP_LONG redirection removed; before that f0b5037).
+
+Site figures come from site-route-5 (the site flow of COMMIT, run in a scratch
+build) and its sign-off run. Top figures come from top-route-5 (the top flow
+of COMMIT on site-route-4's views, RTL of f0b5037 in the sites) and the
+sign-off run on its ECO stage's database. The next top run takes
+site-route-5's views. The runs are in [runs/runs.rst](runs/runs.rst), open
+items in [signoff/pending](signoff/pending).
 
 ## Targets
 
@@ -34,67 +34,55 @@ runs are in [runs/runs.rst](runs/runs.rst), open items in
 | Stall cycles, peak workload | 0 | 0 | `test=workload`, `FIGURE stall_cycles` |
 | Loop exit, comparator port to drive port | at most 6 cycles | 6 | `test=workload`, `FIGURE loop_exit_cycles` |
 | Rejoin spread between sites | 0 cycles | 0 | `test=workload`, `FIGURE rejoin_spread_cycles` |
-| Setup, 8.51 ns, slow corner, both modes | met | site func +0.200 ns, shift +0.311 ns (sign-off); top **func -1.754 ns** (20 endpoints, TNS -12.37 ns), shift met (sign-off; +0.087 ns on the global route's estimate) | site-route-4 and top-route-4 sign-off |
-| Hold, fast corner, both modes | met | site +0.022 ns in both modes (sign-off); top **func -0.112 ns** (3 bank address pins), **shift -0.446 ns** from `s_axi_aresetn` (sign-off) | site-route-4 and top-route-4 sign-off |
-| Site utilization | 54%, 2:1 | 55.0% on the routed database, 1383.48 x 691.74 um | site-route-4 |
-| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um, 58.2% routed | top-route-4 |
-| Channels between sites | at most 80 um | 59.4 um; all 38 top floorplan targets met on the routed top (read data flip-flops at most 15.7 um from their pins) | top-route-4, `scripts/check_targets.tcl` |
-| Global-route overflow | 0 | site 0; top 0 after 26 rip-up iterations | site-route-4, top-route-4 |
-| DRC and LVS | clean | site: sign-off drc clean (862 rules), lvs 11 of 11, 0 router markers; top: **2,493 router markers, drc 124 markers in 8 rules, lvs 23 shorts** (detailed route capped at five iterations a call) | site-route-4 and top-route-4 sign-off |
-| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site VDD 0.082%, VSS 0.067%; top VDD 1.100% (13.2 mV, in site 0), VSS 0.761% | site-route-4 and top-route-4 sign-off |
-| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.529 of the limit (VSS, Metal1 cell pin); top **worst 1.454** (14 VDD Metal5 straps north of sites 1 and 3), every other layer within (VDD Metal1 cell pin 0.926, TopMetal2 0.680) | `scripts/check_em.py` on site-route-4 and top-route-4 |
-| Peak power | reported | site 23.65 mW in the workload's peak window; top 130.0 mW (108.0 mW in the sites and banks, each site counted with its own run) | site-route-4 and top-route-4 sign-off |
-| Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | site pins within 2 ps (2.395 to 2.397 ns) after the tree, **83 ps apart (1.973 to 2.056 ns) routed and extracted**; trunk shapes off Metal4 and Metal5: site 1,109, top 48, no width or spacing miss | top-route-4, flat timing, `scripts/check_trunks.tcl` on site-route-4 and top-route-4 |
-| Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 flush (14,240 flip-flops) on the routed top's netlist | `scripts/scan_flush` on top-route-4 |
-| Coverage | 90% of lines and branches | 100% of lines (1130) and branches (443) over all RTL, 10 points excluded with a reason; site's own run 874 of 874 lines, 350 of 350 branches | `make bench` at 4361c2e; site-route-4 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, 15 of 20; site 26 of 30, 18 of 20 | `make bench` at 4361c2e; site-route-4 sign-off |
+| Setup, 8.51 ns, slow corner, both modes | met | site +0.025 ns (func), shift met; top met in both modes (sign-off on the ECO stage's database) | site-route-5, top-route-5 |
+| Hold, fast corner, both modes | met | site +0.017 ns; top func met, **shift -0.156 ns** (3 endpoints, `s_axi_aresetn` to the AXI reset synchronizer) | site-route-5, top-route-5 |
+| Site utilization | 54%, 2:1 | 54.2%, 1383.48 x 691.74 um | site-route-5 |
+| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um, 58.1% | top-route-5 |
+| Channels between sites | at most 80 um | 59.4 um; 36 of 38 top floorplan targets (two read data flip-flops of bank 2 at 104.8 um, the reset synchronizers in the channel) | top-route-5, `scripts/check_targets.tcl` |
+| Global-route overflow | 0 | site 0; top 0 (20.50% usage) | site-route-5, top-route-5 |
+| DRC and LVS | clean | site: drc clean, lvs 11 of 11, 0 router markers; top: 0 router markers, DRC_TOP | site-route-5, top-route-5 |
+| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.120%; top VDD 0.45%, VSS 0.42% | site-route-5, top-route-5 sign-off |
+| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.850 (VDD, Metal1 rail); top EM_TOP | `scripts/check_em.py` |
+| Peak power | reported | site 29.04 mW; top POWER_TOP (each site counted at its site-route-4 figure, 23.65 mW) | site-route-5, top-route-5 sign-off |
+| Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | trunk check passes on both levels (site 435 nets, top 18); site pins within 7 ps after the tree (2.398 to 2.405 ns), FLAT_SPREAD routed | `scripts/check_trunks.tcl`, flat timing |
+| Scan chains | 8 a site, 8 at the top, one clock a chain | site 8 chains, 3,070 flip-flops; all 40 of the top (14,240 flip-flops) flush | `scripts/scan_flush` on both routed netlists |
+| Coverage | 90% of lines and branches | 100% of lines (1114) and branches (441), nothing excluded | top bench, working tree of COMMIT |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 15 of 20; site 26 of 30, 19 of 20 | working tree of COMMIT |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the
 design review table, the Murphi models of the line fetch (`make model`), the
-RTL of both levels, the self-checking top bench with its reference model,
-constraints by mode for both levels, and the site: routed, with GDS and
-hand-off views, and signed off (`signoff` SIGNOFF PASS in both modes on
-site-route-4 after its ECO stage, 28 checks passed, among them slack,
-electrical, drc, lvs, ir, power, gatesim, equiv, crossings, coverage and
-mutants). All twelve site floorplan targets and all 38 of the top are met.
-Coverage runs in CI: 100% of lines and branches. The top has a routed
-database, GDS, hand-off views and a full `signoff` run in both modes
-(SIGNOFF OPEN), in which lock, design, size, equiv, rtl, structure,
-crossings, placement, parasitics, corners, grid, constrained, exceptions,
-sdc, antenna, bench, coverage, macros, gatesim, power, ir (VDD 1.100%, VSS
-0.761%), mutants, levels and goals pass. Our own
-scan flush, four-state reset simulation, electromigration, trunk, floorplan
-target and flat timing scripts have run on both routed levels, and each was
-seen to fail on a damaged input.
+RTL of both levels, the self-checking top bench with its reference model and
+a peak-load workload that holds every condition of the peak as often as the
+design allows, constraints by mode for both levels, and the site: routed,
+with GDS and hand-off views, and signed off (SIGNOFF PASS on site-route-5,
+28 checks). The top routes without a marker: the arbitration logic no longer
+stands over the fill gap's mouth, and its supply grid now feeds the sites
+straight from the taps. Repair works from wire figures that agree with the
+extraction within 4% on the long nets. Our own scan flush, four-state reset
+simulation, electromigration, trunk, floorplan target and flat timing
+scripts have run on both levels, and each was seen to fail on a damaged
+input.
 
 Open, each with its figure in signoff/pending or the run records:
 
-* the top's route: its detailed router stops after five iterations a call
-  for this first pass and left 2,493 markers, 1,744 of them in one 50 um tile
-  at the arbitration region's south end over the fill gap's mouth, and the
-  rest mostly over bank 0; so the top's drc (124 markers) and lvs (23
-  shorts) fail. Two placement trials did not thin that crowd;
-* the top's timing on its extraction: setup -1.754 ns in func (request
-  queue head address to bank macro pins over long channel wires), hold
-  -0.112 ns in func, and in shift hold -0.446 ns and removal -0.227 ns from
-  `s_axi_aresetn`; 249 slew and 270 capacitance misses at the slow corner,
-  and 466 ps clock slew at three registers (typical corner). The extraction
-  puts far more capacitance on the channel's wires than the estimate that
-  repair worked from (setup +0.087 ns on it), and the top's ECO stage ran
-  without its repair while the route has markers;
-* the site pins' clock arrivals, 2 ps apart after the tree, are 83 ps apart
-  routed and extracted;
-* electromigration at the top: 14 VDD Metal5 straps north of sites 1 and 3
-  over the limit (worst 1.454 of it);
-* our trunk check on both levels (site 1,109 and top 48 trunk shapes on
-  Metal2 and Metal3 near buffer pins);
-* flat timing of the top with both levels' extraction fails in all four
-  cases, on the top's own misses above; inside the sites setup is +0.202 ns
-  and hold +0.022 ns;
-* the power window covers the workload's busiest stretch, which still falls
-  short of the peak load as defined (see doc/verification.rst).
+* the top's ECO stage stops on six new slew misses: its fanout repair put
+  `sg13g2_buf_1` drivers on 900 um write data nets to banks 1 and 2
+  (2.2 ns at the slow corner), which it sized on estimates;
+* shift hold at the top, -0.156 ns from `s_axi_aresetn`: the routed top
+  lost the margin that the shift stage left on the estimate, and the ECO
+  repairs hold on the func constraints only;
+* one antenna miss at the top, the `clk` net into the trunk's root buffer
+  (ratio 230.8 against 200), which antenna repair does not see while the
+  trunk is held;
+* two floorplan targets at the top (see above), from the cleared rows at the
+  fill gap's mouth and the arbitration region above it;
+* the top's registers are clocked 0.196 ns after the sites' registers (the
+  last delay cell overshot), and the site's port budgets, derived from
+  top-route-4's wires, are to be derived again from the next top run;
+* the top's next run on site-route-5's views, then the flat timing of both
+  levels together.
 
 ## Use
 
@@ -102,10 +90,11 @@ Open, each with its figure in signoff/pending or the run records:
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage under `signoff`; site flow through placement with its checks; the floorplan check; `signoff --early` on both levels; the four-state reset simulation |
 | `make bench` | bench, mutants and coverage only |
-| `make site-views`, `make top-views` | the flow of a level through routing, GDS and hand-off views (the top's ECO stage repairs only with `TOP_ECO_REPAIR=1`) |
+| `make site-views`, `make top-views` | the flow of a level through routing, GDS and hand-off views (`TOP_ECO_REPAIR=0` leaves the top's ECO repair out) |
 | `make handoff` | the hand-off views of both levels |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` on both, then our own checks (hours) |
 | `make checks` | our own checks on the built levels: scan flush, reset simulation, trunks, floorplan targets, electromigration, flat timing |
+| `make supply-report`, `make cell-census`, `make pin-table` | supply figures by layer and tap, routed cells by origin, the integration notes' pin table |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 
 Tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS
@@ -124,6 +113,6 @@ result and is rebuilt by `make` from the committed files.
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `model/` | Murphi models of the line fetch |
 | `flow/` | synthesis settings, constraints by mode and our Tcl stages for each level (`flow/common` for the stages both share) |
-| `scripts/` | our own checks: floorplan, targets, trunks, scan flush, reset simulation, electromigration, flat timing |
+| `scripts/` | our own checks (floorplan, targets, trunks, scan flush, reset simulation, electromigration, flat timing) and reports (wire figures against extraction, cell census, supply report, pin table, site port budgets) |
 | `designs/`, `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table, run records and layout pictures |
