@@ -440,12 +440,24 @@ shares together give exactly the 2% of the requirements there.
      - VSS drop
      - Share
      - Worst drop at 1.25 times
+   * - site (site-route-5), peak window
+     - 29.04 mW
+     - 0.120% (1.44 mV)
+     - 0.088% (1.05 mV)
+     - 0.4%
+     - 0.150%
    * - site (site-route-4), peak window
      - 30.01 mW
      - 0.105% (1.26 mV)
      - 0.085% (1.02 mV)
      - 0.4%
      - 0.132%
+   * - top (top-route-5, the ECO stage's database), peak window
+     - 155.7 mW
+     - 0.453% (5.43 mV)
+     - 0.42% (5.02 mV)
+     - 1.2%
+     - 0.566%
    * - top (top-route-4), peak window
      - 157.26 mW
      - not analysed
@@ -573,6 +585,15 @@ channels beside it and through those Metal5 straps. The largest tap current
 is 60.9 mA at 1.25 times, in the VDD tap above the bank block, at 0.680 of
 TopMetal2's limit. On Metal2 and Metal3 the supply current runs only
 through the via stacks' own metal.
+
+In top-route-5 the northmost pair lies over the sites' supply pins and the
+taps alternate along the north edge (see the specification, Power grid).
+``scripts/check_em.py`` passes on the currents of a power and ir run on the
+ECO stage's database (155.7 mW, working tree of commit 0b2d3ec): the worst
+ratio is 0.737, on a VSS Metal1 rail beside bank 3's upper macro (x 5485 um,
+y 726 um). The worst Metal5 segment is at 0.229 of its limit (a 6 um bank
+strap), TopMetal1 at 0.596 (site 3's VSS pin next to a VSS tap) and
+TopMetal2 at 0.196.
 
 .. list-table:: Runs
    :header-rows: 1

@@ -153,7 +153,7 @@ hold is not repaired. Utilization is as the specification defines it.
      - 17,751
      - 58.2%
    * - site-route-5
-     - COMMIT (RTL of COMMIT), scratch build
+     - 0b2d3ec (RTL of 0b2d3ec), scratch build
      - ravine_site
      - detailed route, ECO, GDS, views, sign-off (SIGNOFF PASS)
      - +0.025
@@ -164,7 +164,7 @@ hold is not repaired. Utilization is as the specification defines it.
      - 16,648
      - 54.2%
    * - top-route-5
-     - COMMIT, site views of site-route-4
+     - 0b2d3ec, site views of site-route-4
      - ravine_mlr
      - detailed route; ECO stopped on six new slew misses; sign-off on the ECO's database (SIGNOFF FAIL)
      - +0.133 (global route); -0.916 routed and extracted before the ECO, met after it

@@ -1,7 +1,7 @@
 site-route-5: the trunk routed alone, the LOOP_LONG first-line redirection removed, port budgets from the routed top
 ===================================================================================================================
 
-site-route-5 is the site flow of commit COMMIT on 8 threads, run from
+site-route-5 is the site flow of commit 0b2d3ec on 8 threads, run from
 synthesis in a scratch build of its own, so that the top's run of the same
 hours could keep site-route-4's views. It brings together three changes that
 each need a run of the site:

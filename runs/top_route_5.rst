@@ -1,7 +1,7 @@
 top-route-5: calibrated wire estimates, a supply grid that feeds the sites, hold in both modes and the arbitration logic off the fill gap's mouth
 ============================================================================================================================================
 
-top-route-5 is the flow of commit COMMIT on 8 threads, with the site views
+top-route-5 is the flow of commit 0b2d3ec on 8 threads, with the site views
 of site-route-4 (RTL of f0b5037), started from the floorplan.
 
 Changes since top-route-4
@@ -211,3 +211,63 @@ To see the rest of the top's state, ``signoff run`` was run by hand (8 jobs)
 on a copy of the configuration whose ``[files]`` name the ECO stage's last
 database (``5_3_eco.odb``, routed, 0 markers) and a GDS streamed from it by
 ``flow/common/gds.py``. This is not the flow's result.
+
+It ended SIGNOFF FAIL: 26 checks passed, among them routing (0 markers, no
+short), drc (clean, the kit's extra rules left out over 10,000 cells), lvs
+(11 of 11), clocks (16 of 16: clock slew 141.8 ps against 150 ps, where
+top-route-4 had 466 ps), grid, ir, power, equiv, crossings, gatesim, bench,
+coverage and mutants. Failed::
+
+    slack        hold shift fast -0.15593 ns, s_axi_aresetn to u_axi_reset_sync.stage[0]/D,
+                 3 of 5,237 endpoints (0.175 ns in all); setup met in both modes
+                 (func slow +0.154 ns), func hold met (fast +0.029 ns)
+    electrical   7 pins over slew at slow, 4 at typ and fast: g_bank[2] and g_bank[1]
+                 u_vector0 A_DIN[5] 2.198 and 2.180 ns, A_DIN[4] 2.066 and 2.053 ns
+                 (limit 0.595), site_diode_1028/A 2.794 ns and site_diode_958/A 2.663 ns
+                 (limit 2.507), g_bank[3].u_vector1 A_DIN[15] 0.614 ns
+    antenna      clk on Metal4 at clock_trunk_root/A, ratio 230.79 against 200.00
+    levels       the site's sign-off run (site-route-4) predates the site's RTL change
+    record       no row for this configuration's name in runs/signoff.csv
+
+    power        155.7 mW, 125.0 mW of it in the sites and banks (each site counted
+                 with site-route-4's 23.65 mW, from the old window)
+    ir           VDD 0.453% (5.43 mV), VSS 0.42% (5.02 mV), limit 1.2%
+                 (top-route-4: 1.100% and 0.761% at 130.0 mW)
+
+Our own checks on the ECO stage's database
+------------------------------------------
+
+* ``scripts/check_trunks.tcl``: 18 trunk nets on Metal4 and above at twice
+  the default width and spacing, no violation (top-route-4: 48).
+* ``scripts/check_targets.tcl``: 36 of 38. Two read data flip-flops of bank
+  2 stand 104.8 um from their pins, since the two rows beside that bank's
+  west end lie in the cleared mouth; and the reset synchronizers stand at
+  (4640, 633) um in the channel, above the arbitration box, instead of below
+  the bank block.
+* ``scripts/scan_flush`` on a netlist written from that database with
+  site-route-4's: 40 chains, 14,240 of 14,240 flip-flops.
+* ``scripts/flat_timing.sh`` with that run's and site-route-4's netlists and
+  extraction::
+
+    case        setup (ns)   hold (ns)   misses                site clock pins
+    func slow   -0.576       +0.142      setup: 13 site         1.875 to 1.893 ns
+    func fast   +1.036       -0.015      hold: 3 top            0.735 to 0.744 ns
+    shift slow  +19.469      +0.142      none
+    shift fast  +25.571      -0.156      hold: 3 top
+
+  At the slow corner in func, paths from the top's ports into the sites
+  have -0.576 ns and paths from the top's registers into them -0.312 ns;
+  paths out of the sites +1.722 ns. The site's budgets of site-route-4 still
+  apply in these views; site-route-5's, derived from top-route-4's wires,
+  were not yet in them. Routed and extracted, the site pins' clock arrivals
+  are 18 ps apart (top-route-4: 83 ps), with the trunk routed alone.
+* ``scripts/check_em.py`` on the currents of ``signoff run --only power,ir``
+  on the same database (155.74 mW): PASS, worst ratio 0.737 (top-route-4:
+  1.454 on Metal5). The worst a layer, both nets::
+
+    Metal1 rail 0.737 (VSS)    Metal1 cell pin 0.659      Via1 to Via4 0.053
+    Metal4 macro pin 0.284     Metal5 0.229               TopVia1 0.127
+    TopMetal1 strap 0.193      TopMetal1 site pin 0.596   TopVia2 0.197
+    TopMetal2 0.196
+
+  The static drop on the same run: VDD 0.453%, VSS 0.42%.

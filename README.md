@@ -16,13 +16,14 @@ PASS in both modes. The top is not signed off.** Its second full pass,
 top-route-5, routed with no router marker, but its ECO stage stopped on six
 new slew misses, so the flow wrote no final database. A `signoff` run on that
 stage's database ended SIGNOFF FAIL, on slack (shift hold only), electrical,
-antenna and FIGURES_OPEN; every other check passed, among them routing,
-clocks, ir and power. RTL freeze: commit COMMIT (the prefetch buffer's
+antenna, levels (the site's RTL has changed since site-route-4's sign-off) and
+record (no row for that run); every other check passed, among them
+routing, drc, lvs, clocks, ir and power. RTL freeze: commit 0b2d3ec (the prefetch buffer's
 unreachable LOOP_LONG redirection removed; before that f0b5037).
 
-Site figures come from site-route-5 (the site flow of COMMIT, run in a scratch
+Site figures come from site-route-5 (the site flow of 0b2d3ec, run in a scratch
 build) and its sign-off run. Top figures come from top-route-5 (the top flow
-of COMMIT on site-route-4's views, RTL of f0b5037 in the sites) and the
+of 0b2d3ec on site-route-4's views, RTL of f0b5037 in the sites) and the
 sign-off run on its ECO stage's database. The next top run takes
 site-route-5's views. The runs are in [runs/runs.rst](runs/runs.rst), open
 items in [signoff/pending](signoff/pending).
@@ -40,14 +41,14 @@ items in [signoff/pending](signoff/pending).
 | Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um, 58.1% | top-route-5 |
 | Channels between sites | at most 80 um | 59.4 um; 36 of 38 top floorplan targets (two read data flip-flops of bank 2 at 104.8 um, the reset synchronizers in the channel) | top-route-5, `scripts/check_targets.tcl` |
 | Global-route overflow | 0 | site 0; top 0 (20.50% usage) | site-route-5, top-route-5 |
-| DRC and LVS | clean | site: drc clean, lvs 11 of 11, 0 router markers; top: 0 router markers, DRC_TOP | site-route-5, top-route-5 |
+| DRC and LVS | clean | site: drc clean, lvs 11 of 11, 0 router markers; top: 0 router markers, drc clean (the kit's extra rules left out), lvs 11 of 11 | site-route-5, top-route-5 |
 | Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.120%; top VDD 0.45%, VSS 0.42% | site-route-5, top-route-5 sign-off |
 | Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.850 (VDD, Metal1 rail); top EM_TOP | `scripts/check_em.py` |
-| Peak power | reported | site 29.04 mW; top POWER_TOP (each site counted at its site-route-4 figure, 23.65 mW) | site-route-5, top-route-5 sign-off |
-| Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | trunk check passes on both levels (site 435 nets, top 18); site pins within 7 ps after the tree (2.398 to 2.405 ns), FLAT_SPREAD routed | `scripts/check_trunks.tcl`, flat timing |
+| Peak power | reported | site 29.04 mW; top 155.7 mW (each site counted at its site-route-4 figure, 23.65 mW, from the old window) | site-route-5, top-route-5 sign-off |
+| Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | trunk check passes on both levels (site 435 nets, top 18); site pins within 7 ps after the tree (2.398 to 2.405 ns), 18 ps apart routed and extracted (1.875 to 1.893 ns; top-route-4 83 ps) | `scripts/check_trunks.tcl`, flat timing |
 | Scan chains | 8 a site, 8 at the top, one clock a chain | site 8 chains, 3,070 flip-flops; all 40 of the top (14,240 flip-flops) flush | `scripts/scan_flush` on both routed netlists |
-| Coverage | 90% of lines and branches | 100% of lines (1114) and branches (441), nothing excluded | top bench, working tree of COMMIT |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 15 of 20; site 26 of 30, 19 of 20 | working tree of COMMIT |
+| Coverage | 90% of lines and branches | 100% of lines (1114) and branches (441), nothing excluded | top bench, working tree of 0b2d3ec |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 15 of 20; site 26 of 30, 19 of 20 | working tree of 0b2d3ec |
 
 ## What is closed and what is open
 
@@ -81,8 +82,11 @@ Open, each with its figure in signoff/pending or the run records:
 * the top's registers are clocked 0.196 ns after the sites' registers (the
   last delay cell overshot), and the site's port budgets, derived from
   top-route-4's wires, are to be derived again from the next top run;
-* the top's next run on site-route-5's views, then the flat timing of both
-  levels together.
+* flat timing of both levels together fails (func slow setup -0.576 ns from
+  the top's ports into the sites, func fast hold -0.015 ns, shift fast hold
+  -0.156 ns), on top-route-5 with site-route-4's views;
+* the top's next run on site-route-5's views, and the tap currents of the
+  new taps (the supply report has not yet read them).
 
 ## Use
 
