@@ -1,5 +1,5 @@
 site-route-5: the trunk routed alone, the LOOP_LONG first-line redirection removed, port budgets from the routed top
-===================================================================================================================
+====================================================================================================================
 
 site-route-5 is the site flow of commit 0b2d3ec on 8 threads, run from
 synthesis in a scratch build of its own, so that the top's run of the same

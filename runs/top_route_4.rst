@@ -1,5 +1,5 @@
 top-route-4: the read flip-flops beside the bank pins, a second repair pass, and the top's first pass through detailed routing and sign-off
-=========================================================================================================================================
+===========================================================================================================================================
 
 top-route-4 is the flow of commit d3ec843 on 8 threads, with the site views
 of site-route-4 (RTL of f0b5037), started from synthesis.

@@ -1,5 +1,5 @@
 top-route-5: calibrated wire estimates, a supply grid that feeds the sites, hold in both modes and the arbitration logic off the fill gap's mouth
-============================================================================================================================================
+=================================================================================================================================================
 
 top-route-5 is the flow of commit 0b2d3ec on 8 threads, with the site views
 of site-route-4 (RTL of f0b5037), started from the floorplan.

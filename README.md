@@ -43,7 +43,7 @@ items in [signoff/pending](signoff/pending).
 | Global-route overflow | 0 | site 0; top 0 (20.50% usage) | site-route-5, top-route-5 |
 | DRC and LVS | clean | site: drc clean, lvs 11 of 11, 0 router markers; top: 0 router markers, drc clean (the kit's extra rules left out), lvs 11 of 11 | site-route-5, top-route-5 |
 | Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.120%; top VDD 0.45%, VSS 0.42% | site-route-5, top-route-5 sign-off |
-| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.850 (VDD, Metal1 rail); top EM_TOP | `scripts/check_em.py` |
+| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.850 (VDD, Metal1 rail); top worst 0.737 (VSS, Metal1 rail; top-route-4: 1.454 on Metal5), Metal5 0.229 | `scripts/check_em.py` |
 | Peak power | reported | site 29.04 mW; top 155.7 mW (each site counted at its site-route-4 figure, 23.65 mW, from the old window) | site-route-5, top-route-5 sign-off |
 | Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | trunk check passes on both levels (site 435 nets, top 18); site pins within 7 ps after the tree (2.398 to 2.405 ns), 18 ps apart routed and extracted (1.875 to 1.893 ns; top-route-4 83 ps) | `scripts/check_trunks.tcl`, flat timing |
 | Scan chains | 8 a site, 8 at the top, one clock a chain | site 8 chains, 3,070 flip-flops; all 40 of the top (14,240 flip-flops) flush | `scripts/scan_flush` on both routed netlists |
