@@ -1103,15 +1103,17 @@ database then goes through
 an ECO stage, judged on an extraction of its own at each corner with the
 wire capacitance scaled as sign-off scales it (1.12 slow, 0.88 fast). Every
 pin within 10% of a capacitance or slew limit gets an ``sg13g2_buf_2`` beside
-its net's driver, setup and hold are repaired only where they miss, and only
+its net's driver (an ``sg13g2_buf_4`` where the net carries more than
+0.5 pF, since a ``sg13g2_buf_2`` may drive 0.6 pF), setup and hold are
+repaired only where they miss, and only
 new and resized cells move. The changed nets are routed again, and the
 trunk is held as in the routing stage. A repair that changes a trunk net's
 pins stops the stage, since the trunk is routed only on its own. With
 nothing to change, the routed database passes through. The stage stops if it
 adds a router marker, an open load, a limit miss or a timing miss. A run may
 leave the repair out (``ECO_REPAIR=0``); the stage then lists the limit
-misses and passes the routed database through. The top does so while its
-route has markers, since each reroute of the ECO would reopen them all.
+misses and passes the routed database through, for a route that still has
+markers, since each reroute of the ECO would reopen them all.
 
 Scan chains
 ~~~~~~~~~~~

@@ -827,5 +827,24 @@ Known weaknesses
 * The fill port's order of banks in the workload suits the sites' timing in
   that run. A change that moves the sites' fetches by a cycle lowers its rate,
   which the bench then reports as a fail.
-* Gate-level simulation of the top has not been run, since the top is not
-  routed. The site's netlists pass the bench in the site's sign-off run.
+* Gate-level simulation of the top ran only in the sign-off run on
+  top-route-5's ECO stage's database (gatesim passed there); the flow wrote
+  no final database of the top. The site's netlists pass the bench in the
+  site's sign-off run.
+* The clock trunk's routing relies on how this OpenROAD's router treats
+  special nets and on setting a held net's pins aside, which avoided a crash
+  in its write-back. Of its guards, only the one that reads a wire back has
+  been seen to fail on a bad input; those for markers in the trunk's own
+  pass, a mismatched count of returned wires and an ECO that touches a trunk
+  net have not.
+* The LOOP_LONG redirection was removed on the strength of the cycle model's
+  bound of five requests ahead and the derivation in the specification; no
+  RTL-level probe has counted the requests ahead in the bench.
+* ``scripts/site_budgets.sh`` published its figures from one run per mode,
+  with the site side rerun by hand after the register bus was split; a
+  single clean run has not been made since. Its flat loader repeats some 20
+  lines of ``scripts/flat_timing.tcl``.
+* ``scripts/flat_timing.sh`` counts only register and memory endpoints on
+  the site side, so its figure for paths out of the sites leaves out clock
+  gate enables (top-route-4: -0.340 ns against -1.022 ns into a request
+  queue's clock gate).
