@@ -143,8 +143,9 @@ own for their distance. The site pins' clock arrivals after the tree were
 sites' (3.953 ns), where the last delay cell overshot the target.
 
 The shift stage found hold -0.481 ns at the fast corner before its repair
-and +0.030 ns after it, with five more cells; func setup and hold were
-unchanged by it on the estimate.
+and +0.030 ns after it, with five more cells. It reads the shift
+constraints alone, so its effect on func timing was first seen in the ECO
+stage's extraction below.
 
 The global route's guides, counted as above, over the fill gap::
 
@@ -189,11 +190,12 @@ ECO
 
 The ECO stage, with its repair on, read its own extraction: setup
 -0.916 ns (TNS -2.532 ns) at the slow corner, hold -0.035 ns (TNS -3.215 ns)
-at the fast one, and 69 pins over a limit. It buffered 69 drivers beside
-themselves (among them crossbar output registers driving 640 to 673 fF
-against 600 fF), and repair added 92 buffers for slew, capacitance and
-fanout, one for setup and 152 for hold. Its router then ended with no
-marker, and its antenna rounds with none. On its closing extraction setup
+at the fast one, and 69 pins over a limit. It put a buffer beside each of
+the 136 drivers of pins within 10% of a limit (among them crossbar output
+registers driving 640 to 673 fF against 600 fF), and repair added 92
+buffers for slew, capacitance and fanout, one for setup and 152 for hold:
+381 cells added, 3 resized and 680 nets routed again. Its router then ended
+with no marker, and its antenna rounds with none. On its closing extraction setup
 was +0.186 ns and hold +0.029 ns, but three of its ``sg13g2_buf_2``
 buffers drove 0.65 to 0.68 pF against their 0.6 pF, so the stage stopped.
 With a drive one size up for nets above 0.5 pF, the stage was run again:
