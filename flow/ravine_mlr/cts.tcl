@@ -91,6 +91,17 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# Antenna diode at the trunk's root
+# The clk net runs from its pin to the root on the trunk's layers and is
+# routed with the trunk, which the router holds while its antenna rounds
+# run, so no round can give it a diode. In top-route-5 it broke the rule
+# at clock_trunk_root/A (ratio 230.8 against 200 on Metal4). A diode
+# beside the root, placed now, is routed with the trunk.
+set root_diode [odb::dbInst_create $block [$db findMaster $antenna_cell] clock_trunk_root_diode]
+[$root_diode findITerm A] connect $clock_net
+$root_diode setLocation [dbu $root_x] [dbu $trunk_y]
+$root_diode setPlacementStatus PLACED
+
 # Trees below the taps
 # The tree builder only builds below the nets it is given, so that the
 # trunk stays as placed. Nets behind clock gates are listed too, or they
@@ -160,13 +171,13 @@ proc site_clock_pins {} {
   return $pins
 }
 # One delay cell more ahead of some loads of a net, placed at the first load's pin
-proc delay_loads {loads name} {
-  global block db clock_delay_cell
+proc delay_loads {loads name cell} {
+  global block db
   set net [[lindex $loads 0] getNet]
   set pin_box [[lindex $loads 0] getBBox]
   set x [$pin_box xCenter]
   set y [$pin_box yCenter]
-  set inst [odb::dbInst_create $block [$db findMaster $clock_delay_cell] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
   set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   foreach iterm $loads {
@@ -178,18 +189,48 @@ proc delay_loads {loads name} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-proc align {loads prefix pins target} {
-  global clock_delay_limit clock_delay_step
+# The last delay cell taken out again, its loads back on its input net
+proc undelay_loads {loads name} {
+  global block
+  set inst [$block findInst $name]
+  set net [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+# Delay cells ahead of LOADS that bring the mean arrival at PINS to TARGET.
+# Each of CELLS, largest first, is added while it leaves the arrival no
+# later than the target by more than TOLERANCE, measured on the estimate; a
+# cell that would overshoot is taken out and the next smaller one is tried.
+# With sg13g2_dlygate4sd3_1 alone and half a cell allowed either way,
+# top-route-5's registers ended 0.238 ns after the sites'. With no
+# tolerance given, a cell is kept while it brings the arrival nearer.
+proc align {loads prefix pins target cells {tolerance {}}} {
+  global clock_delay_limit
   set gap [expr {$target - [mean_arrival $pins]}]
-  set step $clock_delay_step
   set count 0
-  while {$gap > $step / 2 && $count < $clock_delay_limit} {
-    set before [mean_arrival $pins]
-    delay_loads $loads ${prefix}_$count
-    incr count
+  foreach cell $cells {
+    while {$count < $clock_delay_limit} {
+      set name ${prefix}_$count
+      delay_loads $loads $name $cell
+      estimate_parasitics -placement
+      set after [expr {$target - [mean_arrival $pins]}]
+      if {$tolerance eq "" ? abs($after) >= abs($gap) : $after < -$tolerance} {
+        undelay_loads $loads $name
+        estimate_parasitics -placement
+        break
+      }
+      set gap $after
+      incr count
+    }
+  }
+  if {$count} {
     detailed_placement
     estimate_parasitics -placement
-    set step [expr {[mean_arrival $pins] - $before}]
     set gap [expr {$target - [mean_arrival $pins]}]
   }
   puts [format "clock: %d delay cell(s) ahead of %s, %.3f ns from the target" $count $prefix $gap]
@@ -228,17 +269,20 @@ detailed_placement
 estimate_parasitics -placement
 puts "clock: $far_pins far clock pins with a buffer of their own"
 
+set clock_align_tolerance 0.03
 set site_pin_arrivals [lmap pin [site_clock_pins] {get_property $pin arrival_max_rise}]
 set site_registers [expr {[mean_arrival [site_clock_pins]] + $site_clock_latency}]
 puts [format "clock: site pins at %s ns, their registers at %.3f ns" [join [lmap value $site_pin_arrivals {format %.3f $value}] {, }] $site_registers]
 set top_registers [mean_arrival [register_clock_pins clk]]
 if {$top_registers > $site_registers} {
   align [list [[$block findInst clock_trunk_root] findITerm A]] clock_trunk_delay [site_clock_pins] \
-    [expr {$top_registers - $site_clock_latency}]
+    [expr {$top_registers - $site_clock_latency}] $clock_delay_cells $clock_align_tolerance
 } else {
-  align [list [[$block findInst clock_logic_root] findITerm A]] clock_logic_delay [register_clock_pins clk] $site_registers
+  align [list [[$block findInst clock_logic_root] findITerm A]] clock_logic_delay [register_clock_pins clk] \
+    $site_registers $clock_delay_cells $clock_align_tolerance
 }
-align [input_loads $axi_net] clock_axi_delay [register_clock_pins axi_clk] [mean_arrival [register_clock_pins clk]]
+align [input_loads $axi_net] clock_axi_delay [register_clock_pins axi_clk] [mean_arrival [register_clock_pins clk]] \
+  $clock_delay_cells $clock_align_tolerance
 
 # Bank macros
 # By default the tree builder hung the macros four to a leaf buffer, up to
@@ -266,7 +310,8 @@ foreach inst [instances_of $bank_master] {
   set pin [get_pins [$inst getName]/$bank_clock_pin]
   lappend bank_pins $pin
   regexp {g_bank\\?\[(\d)\\?\]\.u_vector(\d)} [$inst getName] -> bank vector
-  align [list [$inst findITerm $bank_clock_pin]] clock_bank${bank}_vector${vector}_delay [list $pin] $register_time
+  align [list [$inst findITerm $bank_clock_pin]] clock_bank${bank}_vector${vector}_delay [list $pin] $register_time \
+    [lrange $clock_delay_cells 0 0]
 }
 puts [format "clock: top registers at %.3f ns, AXI registers at %.3f ns, bank macros at %.3f ns" \
   [mean_arrival [register_clock_pins clk]] [mean_arrival [register_clock_pins axi_clk]] [mean_arrival $bank_pins]]
@@ -286,7 +331,7 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[$inst getName] ne "clock_logic_root" && ([is_repeater $inst] || $master eq $clock_delay_cell)} {
+    if {[$inst getName] ne "clock_logic_root" && ([is_repeater $inst] || $master in $clock_delay_cells)} {
       lappend pending [[$inst findITerm X] getNet]
     }
   }

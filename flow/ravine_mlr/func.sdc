@@ -74,13 +74,16 @@ set_output_delay {*}$axi -min 0.0 $axi_outputs
 # Scan data only moves in shift, and this mode gives the scan ports no
 # budget. They hold still while the core runs, so like the resets they get a
 # bound instead, just under a cycle because a chain's end can be 4.5 mm from
-# its pin, and no hold check.
+# its pin, and no hold check. As for the resets below, the delays name the
+# clock alone: with a reference pin the input's arrival took the tree's
+# latency (4.25 ns in top-route-5's flat timing), which left the bound 3.75
+# ns of path instead of 8.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay 0.0 {*}$core $scan_inputs
+set_input_delay 0.0 -clock clk $scan_inputs
 set_max_delay 8.0 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
-set_output_delay 0.0 {*}$core $scan_outputs
+set_output_delay 0.0 -clock clk $scan_outputs
 set_max_delay 8.0 -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -to $scan_outputs
 

@@ -174,12 +174,12 @@ set trunk_buffer sg13g2_buf_8
 set trunk_y 120.0
 set trunk_repeater_distance 800.0
 set tap_offset 7.56
-set clock_delay_cell sg13g2_dlygate4sd3_1
+# Delay cells for the alignment, largest delay first, a buffer last for the
+# finest step. The bank macros' clock pins take only the first, as before,
+# since their target is a bound (at most bank_clock_advance ahead of the
+# registers), not a point.
+set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set clock_delay_limit 12
-# A delay cell is added while the gap exceeds half of the last one's delay.
-# The first is taken as 0.6 ns, which sg13g2_dlygate4sd3_1 gives at the slow
-# corner on a short net, so that a smaller gap gets none.
-set clock_delay_step 0.6
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
