@@ -837,10 +837,14 @@ route like signals: with the trunk's rule and layers, a tree net that
 crosses a bank row finds no Metal4 over the macro.
 
 The registers of the top and of the sites must be clocked at one time, or
-every path between them carries the difference as skew. Delay cells
-(``sg13g2_dlygate4sd3_1``) go ahead of whichever group is earlier, the site
-trunk or the top's tree, until the means agree to within half a cell, and
-ahead of the AXI tree until its registers match the core's. The bank macros
+every path between them carries the difference as skew. Delay cells go
+ahead of whichever group is earlier, the site trunk or the top's tree, and
+ahead of the AXI tree until its registers match the core's. They are taken
+largest first (``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1``, then an
+``sg13g2_buf_2``), and a cell is kept only while the group stays within
+0.03 ns of the target's early side, so the last step no longer overshoots
+by up to half a cell (top-route-5: the top's registers 0.238 ns after the
+sites' before repair; top-cts-6: 0.057 ns after repair). The bank macros
 get delay cells of their own: the tree builder clocks them on a separate,
 much shorter tree, which took 2 ns from every address path. They are brought
 to 0.6 ns ahead of the registers' mean, which the read paths (6.4 ns access)
@@ -1098,22 +1102,32 @@ iteration 24, markers or not, since top-route-3's router went on at 10 to 12
 minutes an iteration with 400 to 800 markers left from its fifth iteration
 on. Global-route antenna repair at the top works to 40% under the limit, as
 after it worked to 20%, the first router call of top-route-4 still left 78
-nets over it and each further call took 30 to 40 minutes. The routed
-database then goes through
-an ECO stage, judged on an extraction of its own at each corner with the
-wire capacitance scaled as sign-off scales it (1.12 slow, 0.88 fast). Every
-pin within 10% of a capacitance or slew limit gets an ``sg13g2_buf_2`` beside
-its net's driver (an ``sg13g2_buf_4`` where the net carries more than
-0.5 pF, since a ``sg13g2_buf_2`` may drive 0.6 pF), setup and hold are
-repaired only where they miss, and only
-new and resized cells move. The changed nets are routed again, and the
-trunk is held as in the routing stage. A repair that changes a trunk net's
-pins stops the stage, since the trunk is routed only on its own. With
-nothing to change, the routed database passes through. The stage stops if it
-adds a router marker, an open load, a limit miss or a timing miss. A run may
-leave the repair out (``ECO_REPAIR=0``); the stage then lists the limit
-misses and passes the routed database through, for a route that still has
-markers, since each reroute of the ECO would reopen them all.
+nets over it and each further call took 30 to 40 minutes. The routed database then goes through
+an ECO stage in rounds. Each round is a session of its own that extracts
+its starting database at each corner, with the wire capacitance scaled as
+sign-off scales it (1.12 slow, 0.88 fast), and reads one mode's
+constraints, func and shift in turn, since OpenSTA holds one set a session.
+A func round repairs limits and timing. Every pin within 10% of a
+capacitance or slew limit (in later rounds, every pin over one) gets an
+``sg13g2_buf_2`` beside its net's driver (an ``sg13g2_buf_4`` where the net
+carries more than 0.5 pF, since a ``sg13g2_buf_2`` may drive 0.6 pF), and
+``repair_design`` may not use ``sg13g2_buf_1``: in top-route-5 it put that
+cell on 900 um fill write nets, which extracted at 2.2 ns of slew against
+the banks' 0.595 ns. A shift round repairs hold, which in shift reaches the
+AXI domain from the reset pins with the divider's lag. Setup and hold are
+repaired only where they miss, and only new and resized cells move. The
+changed nets are routed again, and the trunk is held as in the routing
+stage. A repair that changes a trunk net's pins stops the stage, since the
+trunk is routed only on its own. A round that changes cells is measured
+again by the next round of the other mode, and the stage ends once each
+mode has measured the latest database without a change. Each mode repairs
+in at most two rounds, so the stage has at most six. With nothing to change,
+the routed database passes through. The stage stops if it adds a router
+marker, an open load, a limit miss or a timing miss in either mode. A run
+may leave the repair out (``ECO_REPAIR=0``); the stage then only measures
+and passes the routed database through, for a route that still has
+markers, since each reroute of the ECO would reopen them all. The site's
+ECO runs in func only.
 
 Scan chains
 ~~~~~~~~~~~

@@ -191,7 +191,10 @@ input and failed there.
        repair (the removed-cell guard), an unparsable line in the limit
        report, a route report without its marker count (repeated on
        site-route-4's); a view given only the slow corner's SPEF; a router
-       marker report with no readable marker
+       marker report with no readable marker; in rounds, on copies of
+       top-route-5's routed database: the route report without its marker
+       count again, and an unreadable starting database, whose round stops
+       the stage with no ECO database written
    * - router marker map (``scripts/marker_map.py``)
      - a marker report with one box line garbled, and one whose marker has
        no box: both stop with the line or marker named

@@ -92,17 +92,18 @@ top-route: top-shift-hold
 	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc START_DB=$(TOP_BUILD)/5_1_shift_hold.odb \
 	    $(TOP_OPENROAD) $(TOP_COMMON)/route.tcl
 
-# Electrical ECO of the routed database, as in the site. TOP_ECO_REPAIR=0
-# leaves its repair out and only lists the limit misses, for a route that
-# still has markers: every ECO reroute would then reopen them all, at 10 to
-# 20 minutes a router iteration.
+# ECO of the routed database in rounds, func and shift in turn, as in the
+# site but with the shift constraints too. TOP_ECO_REPAIR=0 leaves its
+# repair out and only lists the misses, for a route that still has markers:
+# every ECO reroute would then reopen them all, at 10 to 20 minutes a router
+# iteration.
 TOP_ECO_REPAIR ?= 1
 top-eco: top-route
 	@$(TOP_STAGE) --name eco \
 	  --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/5_2_route.rpt $(TOP_BUILD)/views.tcl \
-	    $(TOP_COMMON)/eco.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
+	    $(TOP_COMMON)/eco.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
 	  --outputs $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/5_3_eco.rpt \
-	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc ECO_REPAIR=$(TOP_ECO_REPAIR) \
+	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc SHIFT_SDC=$(TOP_FLOW)/shift.sdc ECO_REPAIR=$(TOP_ECO_REPAIR) \
 	    $(TOP_OPENROAD) $(TOP_COMMON)/eco.tcl
 
 # GDS with the cells', the banks' and the routed sites' own layout

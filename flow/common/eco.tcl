@@ -1,4 +1,16 @@
-# Electrical ECO of either level on its routed database
+# Electrical and timing ECO of either level on its routed database, in rounds
+#
+# Each round is an OpenROAD session of its own that extracts its starting
+# database, reads one mode's constraints (OpenSTA holds one set a session),
+# measures, and repairs what that mode shows: limits and timing in func,
+# hold in shift. A round that changes cells routes them and writes a new
+# database, which the next round, of the other mode, extracts again. The
+# rounds end once each mode has measured the latest database without a
+# change. Top-route-5's single round repaired on its own extraction and
+# then found six new slew misses behind its fanout buffers, with no round
+# left to size them; it also repaired hold on the func constraints only.
+#
+# Run without ECO_ROUND, this script leads the rounds; with it, it is one.
 
 source $::env(FLOW_COMMON)/flow.tcl
 source $::env(FLOW_COMMON)/routing.tcl
@@ -7,8 +19,33 @@ read_views $::env(VIEWS)
 set build $::env(LEVEL_BUILD)
 set_thread_count $::env(THREADS)
 
-# The ECO's database appears only once the ECO has passed
-file delete $build/eco.odb $build/eco.def $build/5_3_eco.rpt
+# Modes and rounds
+# A level without SHIFT_SDC is repaired in func only.
+set modes [list func]
+set mode_sdc [dict create func $::env(SDC)]
+if {[info exists ::env(SHIFT_SDC)]} {
+  lappend modes shift
+  dict set mode_sdc shift $::env(SHIFT_SDC)
+}
+# Rounds that may repair, a mode; after them a round only measures.
+set repair_rounds 2
+# Pins within limit_margin percent of a capacitance or slew limit get a
+# buffer in a mode's first repair round, actual misses in later ones, so
+# that a pin that stays near its limit doesn't make every round repair.
+set limit_margin 10
+set eco_buffer sg13g2_buf_2
+# A net near the ECO buffer's own limit (0.6 pF) gets the next size up: on
+# top-route-5 three sg13g2_buf_2 were left driving 0.65 to 0.68 pF
+set strong_buffer sg13g2_buf_4
+set strong_from 0.5
+# repair_design sizes its fanout buffers on estimates. On top-route-5 it
+# put sg13g2_buf_1 on 900 um fill write nets, which then extracted at
+# 2.05 to 2.20 ns of slew against the banks' 0.595 ns.
+set eco_dont_use {sg13g2_buf_1}
+
+proc stamp {text} {
+  puts "eco: $text at [clock format [clock seconds] -format %H:%M:%S]"
+}
 
 # Parasitics, one SPEF a corner
 # Sign-off reads the slow corner with 12% more wire capacitance than the
@@ -91,324 +128,427 @@ proc limit_misses {} {
   return [lsort -unique $pins]
 }
 
-# ECO report: the stage report, the slack before the change, then LINES of {label text}
-proc write_report {title lines} {
-  global build design slow_corner fast_corner slacks_before
-  write_stage_report $build/5_3_eco.rpt "$design ECO, $title" $slow_corner $fast_corner
-  set before {}
-  foreach figure $slacks_before {
+proc round_file {round suffix} {
+  global build
+  return $build/5_3_eco_round$round$suffix
+}
+
+# Cells that the repair added or resized since MASTERS was taken
+proc changed_cells {masters} {
+  set changed {}
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isFiller]} continue
+    if {![dict exists $masters $name]} {
+      lappend changed $inst
+      continue
+    }
+    dict set kept $name 1
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  set removed {}
+  foreach name [dict keys $masters] {
+    if {![dict exists $kept $name]} {
+      lappend removed $name
+    }
+  }
+  if {[llength $removed]} {
+    error "the repair removed [llength $removed] cells, such as [lrange $removed 0 4]"
+  }
+  return $changed
+}
+
+# Legal placement of the changed cells only
+# Buffers at a block's pins can land on the block, so the legalizer gets
+# the reach that it has after global-route repair. Hold repair legalizes
+# with the default reach, so repair_design's repeaters are placed first.
+proc place_changed {masters} {
+  set changed [changed_cells $masters]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {1000 400}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $changed
+}
+
+# ----------------------------------------------------------------------------
+# One round
+# ----------------------------------------------------------------------------
+proc eco_round {round mode start repair} {
+  global build corners mode_sdc slow_corner fast_corner design wire_cap_scale
+  global min_routing_layer max_routing_layer clock_trunk_layers layer_adjustments
+  global limit_margin eco_buffer strong_buffer strong_from eco_dont_use
+  global setup_margin hold_margin hold_buffer_percent fill_cells supply_nets block
+
+  stamp "round $round ($mode) from [file tail $start]"
+  open_stage $start $corners
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller]} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set spefs [extract_corners $start [round_file $round _in]]
+  stamp "extracted"
+
+  # Incremental global routing
+  # Nets that the repair changes get global route estimates, and the
+  # extraction read on top of them holds for every other net.
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_trunk_layers -]
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_corner_spefs $spefs
+
+  # Constraints as the report stage reads them
+  # The scan enable stays held off in func. Left free, its net would count
+  # an antenna diode as a ninth load, which is no fanout miss. The macros'
+  # clock pins get no extra hold uncertainty, since the clock is routed and
+  # extracted.
+  set ::clock_tree_built 1
+  read_constraints [dict get $mode_sdc $mode]
+  stamp "constraints of $mode read"
+
+  # Opens show as drivers whose extracted network misses some of their loads
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set annotation [utl::redirectStringEnd]
+  set file [open [round_file $round _annotation.rpt] w]
+  puts -nonewline $file $annotation
+  close $file
+  if {![regexp -line {^Found (\d+) partially unannotated drivers\.$} $annotation -> open_drivers]} {
+    error "report_parasitic_annotation printed no count of partially annotated drivers"
+  }
+
+  # Measurement
+  set slacks {}
+  foreach corner [list $slow_corner $fast_corner] {
+    foreach side {max min} {
+      lappend slacks [list $corner $side [slack_ns $corner $side] [tns_ns $corner $side]]
+    }
+  }
+  set misses {}
+  if {$mode eq "func"} {
+    set misses [limit_misses]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > [round_file $round _electrical.rpt]
+  }
+  write_stage_report [round_file $round .rpt] "$design ECO round $round, $mode, extracted [file tail $start]" \
+    $slow_corner $fast_corner
+  report_checks -path_delay min -corner $fast_corner -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > [round_file $round _hold.rpt]
+  stamp "measured: [llength $misses] limit misses"
+
+  # Repair
+  set targets {}
+  set skipped {}
+  set timing_repairs {}
+  set changed {}
+  set rerouted {}
+  set markers 0
+  if {$repair} {
+    if {$mode eq "func"} {
+      set within [expr {$repair == 1 ? $limit_margin / 100.0 : 0.0}]
+      foreach check {max_capacitance max_slew} {
+        foreach row [limit_rows $check $within] {
+          lassign $row name limit value slack corner
+          set net [get_nets -of_objects [sta::find_pin $name]]
+          set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+          if {[llength $drivers] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            dict set skipped $name $check
+            continue
+          }
+          set driver [get_full_name $drivers]
+          if {![dict exists $targets $driver]
+              || ($check eq "max_capacitance" && $value > [lindex [dict get $targets $driver] 2])} {
+            dict set targets $driver [list $check $name $value $limit $corner]
+          }
+        }
+      }
+      # Buffers next to drivers
+      # Each target pin gets a buffer beside its net's driver, which then
+      # drives only a short stub. The pins are picked on the extraction,
+      # because repair_design works from estimates, which put a 295 um
+      # macro net at 57 fF where it extracts at 66. check_placement sets up
+      # the legalizer that insert_buffer calls, which crashed (SIGFPE in
+      # pointOffMacro) after remove_fillers without it.
+      check_placement -verbose
+      set_dont_use [get_lib_cells [lmap cell $eco_dont_use {string cat */ $cell}]]
+      dict for {driver target} $targets {
+        lassign $target check name value
+        set cell [expr {$check eq "max_capacitance" && $value > $strong_from ? $strong_buffer : $eco_buffer}]
+        set pin [sta::find_pin $driver]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set location [list [expr {[$box xCenter] / 1e3}] [expr {[$box yCenter] / 1e3}]]
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location $location \
+          -buffer_name eco_buffer -net_name eco_net
+      }
+      if {[llength $misses] || [dict size $targets]} {
+        repair_design -cap_margin $limit_margin -slew_margin $limit_margin
+        place_changed $masters
+      }
+      # Timing residuals
+      # Setup and hold are repaired only where they miss. Setup repair may
+      # only size and buffer, so that every net whose pins change belongs
+      # to a changed cell and is routed again.
+      if {min([slack_ns $slow_corner max], [slack_ns $fast_corner max]) < 0} {
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+        lappend timing_repairs setup
+      }
+    }
+    # Hold in either mode. In shift the reset synchronizers are bypassed and
+    # the scan ports reach flip-flops of both clocks, so paths from the
+    # reset pins into the AXI domain take the divider's 0.4 ns lag as hold
+    # (top-route-5: -0.156 ns from s_axi_aresetn once extracted, after the
+    # shift hold stage had left +0.030 ns on the estimate).
+    if {min([slack_ns $slow_corner min], [slack_ns $fast_corner min]) < 0} {
+      repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+      lappend timing_repairs hold
+    }
+    stamp "repaired: [dict size $targets] buffered drivers, [join $timing_repairs {, }]"
+
+    set changed [changed_cells $masters]
+  }
+
+  set lines {}
+  foreach figure $slacks {
     lassign $figure corner side wns tns
     set label [expr {$side eq "max" ? "setup" : "hold"}]
-    lappend before [list "$label WNS ($corner) before" [format "%.3f ns, TNS %.3f ns" $wns $tns]]
+    lappend lines [list "$label ($corner)" [format "%.3f ns, TNS %.3f ns" $wns $tns]]
   }
-  set out [open $build/5_3_eco.rpt a]
-  foreach line [concat $before $lines] {
-    set text [format "%-28s %s" {*}$line]
-    puts $out $text
-    puts $text
+  if {$mode eq "func"} {
+    lappend lines [list "limit misses" [llength $misses]]
+    foreach pin [lrange $misses 0 9] {
+      lappend lines [list "over a limit" $pin]
+    }
+  }
+  lappend lines [list "drivers with open loads" $open_drivers]
+  dict for {name check} $skipped {
+    lappend lines [list "left unbuffered" "$name ([string map {max_ ""} $check]), a clock net or one without a single driver"]
+  }
+
+  if {[llength $changed]} {
+    place_changed $masters
+
+    # Wires of the changed nets
+    # The clock trunk keeps the wires of the routing stage, where it was
+    # routed alone, and the router holds it fixed here too. A trunk net
+    # whose pins the repair changed could only be routed with every other
+    # net, so it stops the stage.
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $rerouted} {
+          lappend rerouted $net
+        }
+      }
+    }
+    foreach net $rerouted {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        error "the repair changed trunk net [$net getName]"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file [round_file $round _congestion.rpt]
+
+    # Fill, then detailed routing
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    stamp "routing [llength $rerouted] nets"
+    set markers [route_with_antennas [round_file $round _drc.rpt] [round_file $round _antennas.rpt]]
+    write_db [round_file $round .odb]
+    write_def [round_file $round .def]
+    check_supplies $supply_nets
+
+    foreach inst $changed {
+      lassign [$inst getLocation] x y
+      set what [expr {[dict exists $masters [$inst getName]] ? "resized from [dict get $masters [$inst getName]]" : "added"}]
+      lappend lines [list "cell changed" [format "%s (%s), %s, at (%.2f, %.2f) um" [$inst getName] \
+        [[$inst getMaster] getName] $what [expr {$x / 1e3}] [expr {$y / 1e3}]]]
+    }
+    lappend lines [list "timing repair" [expr {[llength $timing_repairs] ? [join $timing_repairs {, }] : "none needed"}]]
+    lappend lines [list "ECO changes" "round $round ($mode): [dict size $targets] drivers buffered, [llength $changed] cells added or resized, [llength $rerouted] nets rerouted, $markers router DRC markers"]
+  } else {
+    lappend lines [list "changes" [expr {$repair ? "none needed" : "none, this round only measures"}]]
+  }
+
+  # The round's result, for the leading session
+  set out [open [round_file $round .result] w]
+  puts $out [list set result [dict create mode $mode start $start changed [llength $changed] \
+    db [expr {[llength $changed] ? [round_file $round .odb] : $start}] \
+    markers $markers open_drivers $open_drivers misses $misses slacks $slacks lines $lines]]
+  close $out
+  stamp "round $round done"
+}
+
+# ----------------------------------------------------------------------------
+# The leading session
+# ----------------------------------------------------------------------------
+proc append_lines {file lines} {
+  set out [open $file a]
+  foreach line $lines {
+    puts $out [format "%-28s %s" {*}$line]
   }
   close $out
 }
 
-# Routed database and its parasitics
-open_stage $build/final.odb $corners
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+proc lead_rounds {} {
+  global build modes repair_rounds design wire_cap_scale
+  # The ECO's database appears only once the ECO has passed
+  file delete $build/eco.odb $build/eco.def $build/5_3_eco.rpt
+  file delete {*}[glob -nocomplain $build/5_3_eco_round*]
+  set file [open $build/5_2_route.rpt]
+  set route_report [read $file]
+  close $file
+  if {![regexp -line {^router DRC markers\s+(\d+)$} $route_report -> route_markers]} {
+    error "$build/5_2_route.rpt gives no count of router DRC markers"
   }
-}
-set routed_spefs [extract_corners $build/final.odb $build/5_3_eco_routed]
-set file [open $build/5_2_route.rpt]
-set route_report [read $file]
-close $file
-if {![regexp -line {^router DRC markers\s+(\d+)$} $route_report -> route_markers]} {
-  error "$build/5_2_route.rpt gives no count of router DRC markers"
-}
+  # A run may leave the repair out (ECO_REPAIR=0): one measuring round a
+  # mode, and the routed database passes through with its misses, which
+  # the report lists for sign-off.
+  set repair_allowed [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 
-# Incremental global routing
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_trunk_layers -]
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-remove_fillers
-global_route -start_incremental
-
-# Nets that the repair changes get global route estimates, and the
-# extraction read on top of them holds for every other net.
-estimate_parasitics -global_routing
-read_corner_spefs $routed_spefs
-
-# Constraints as the report stage reads them
-# The scan enable stays held off here. Left free, its net would count an
-# antenna diode as a ninth load, which is no fanout miss. The macros' clock
-# pins get no extra hold uncertainty, since the clock is routed and extracted.
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-
-# Before the change
-set misses_before [limit_misses]
-set slacks_before {}
-foreach corner [list $slow_corner $fast_corner] {
-  foreach side {max min} {
-    lappend slacks_before [list $corner $side [slack_ns $corner $side] [tns_ns $corner $side]]
-  }
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_3_eco_electrical_before.rpt
-
-# A run may leave the repair out (ECO_REPAIR=0). The routed database then
-# passes through with its misses, which the report lists for sign-off.
-if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
-  set lines [list [list "limit misses" [llength $misses_before]]]
-  foreach pin [lrange $misses_before 0 9] {
-    lappend lines [list "over a limit" $pin]
-  }
-  lappend lines [list "ECO changes" "none, the repair was left out (ECO_REPAIR=0) and the routed database passed through"]
-  write_report "repair left out, wire capacitance scaled by $wire_cap_scale" $lines
-  file copy -force $build/final.odb $build/eco.odb
-  file copy -force $build/final.def $build/eco.def
-  exit
-}
-
-# Buffers next to drivers
-# Each pin within limit_margin percent of a capacitance or slew limit gets
-# a buffer beside its net's driver, which then drives only a short stub. The
-# pins are picked on the extraction, because repair_design works from
-# estimates, which put a 295 um macro net at 57 fF where it extracts at 66.
-# check_placement sets up the legalizer that insert_buffer calls, which
-# crashed (SIGFPE in pointOffMacro) after remove_fillers without it.
-set limit_margin 10
-set eco_buffer sg13g2_buf_2
-# A net near the ECO buffer's own limit (0.6 pF) gets the next size up: on
-# top-route-5 three sg13g2_buf_2 were left driving 0.65 to 0.68 pF
-set strong_buffer sg13g2_buf_4
-set strong_from 0.5
-set targets {}
-set skipped {}
-foreach check {max_capacitance max_slew} {
-  foreach row [limit_rows $check [expr {$limit_margin / 100.0}]] {
-    lassign $row name limit value slack corner
-    set net [get_nets -of_objects [sta::find_pin $name]]
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-      dict set skipped $name $check
-      continue
+  set start $build/final.odb
+  set def $build/final.def
+  set repairs [dict create]
+  set first [dict create]
+  set last [dict create]
+  set quiet {}
+  set round 0
+  set limit [expr {[llength $modes] * ($repair_rounds + 1) + 1}]
+  while {[llength $quiet] < [llength $modes]} {
+    incr round
+    if {$round > $limit} {
+      error "the ECO did not settle in [expr {$round - 1}] rounds"
     }
-    set driver [get_full_name $drivers]
-    if {![dict exists $targets $driver]
-        || ($check eq "max_capacitance" && $value > [lindex [dict get $targets $driver] 2])} {
-      dict set targets $driver [list $check $name $value $limit $corner]
+    set mode [lindex $modes [expr {($round - 1) % [llength $modes]}]]
+    if {$mode in $quiet} continue
+    dict incr repairs $mode 0
+    set repair 0
+    if {$repair_allowed && [dict get $repairs $mode] < $repair_rounds} {
+      set repair [expr {[dict get $repairs $mode] + 1}]
+    }
+    set ::env(ECO_ROUND) $round
+    set ::env(ECO_MODE) $mode
+    set ::env(ECO_START) $start
+    set ::env(ECO_REPAIR_ROUND) $repair
+    exec openroad -no_init -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+    set result {}
+    source [round_file $round .result]
+    if {![dict exists $first $mode]} {
+      dict set first $mode $result
+    }
+    dict set last $mode $result
+    if {[dict get $result open_drivers]} {
+      error "round $round: [dict get $result open_drivers] drivers with open loads, see [round_file $round _annotation.rpt]"
+    }
+    if {[dict get $result changed]} {
+      if {[dict get $result markers] > $route_markers} {
+        error "round $round: [dict get $result markers] router DRC markers against $route_markers before, see [round_file $round _drc.rpt]"
+      }
+      dict incr repairs $mode
+      set start [dict get $result db]
+      set def [round_file $round .def]
+      set quiet {}
+    } else {
+      lappend quiet $mode
     }
   }
-}
-check_placement -verbose
-dict for {driver target} $targets {
-  lassign $target check name value
-  set cell [expr {$check eq "max_capacitance" && $value > $strong_from ? $strong_buffer : $eco_buffer}]
-  set pin [sta::find_pin $driver]
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  set location [list [expr {[$box xCenter] / 1e3}] [expr {[$box yCenter] / 1e3}]]
-  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location $location \
-    -buffer_name eco_buffer -net_name eco_net
-}
-repair_design -cap_margin $limit_margin -slew_margin $limit_margin
 
-# Timing residuals
-# Setup and hold are repaired only where they miss. Setup repair may only
-# size and buffer, so that every net whose pins change belongs to a changed
-# cell and is routed again.
-set timing_repairs {}
-if {min([slack_ns $slow_corner max], [slack_ns $fast_corner max]) < 0} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  lappend timing_repairs setup
-}
-if {min([slack_ns $slow_corner min], [slack_ns $fast_corner min]) < 0} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
-  lappend timing_repairs hold
-}
-
-# Changed cells, fill aside
-set added {}
-set resized {}
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isFiller]} continue
-  if {![dict exists $masters $name]} {
-    lappend added $inst
-    continue
-  }
-  dict set kept $name 1
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend resized $inst
-  }
-}
-set removed {}
-foreach name [dict keys $masters] {
-  if {![dict exists $kept $name]} {
-    lappend removed $name
-  }
-}
-if {[llength $removed]} {
-  error "the repair removed [llength $removed] cells, such as [lrange $removed 0 4]"
-}
-set changed [concat $added $resized]
-set unbuffered {}
-dict for {name check} $skipped {
-  lappend unbuffered [list "left unbuffered" "$name ([string map {max_ ""} $check]), a clock net or one without a single driver"]
-}
-
-# With nothing to change, the routed database passes through
-if {[llength $changed] == 0} {
-  write_report "no change, wire capacitance scaled by $wire_cap_scale" [concat \
-    [list [list "limit misses" [llength $misses_before]]] $unbuffered \
-    [list [list "ECO changes" "none, the routed database passed through"]]]
-  file copy -force $build/final.odb $build/eco.odb
-  file copy -force $build/final.def $build/eco.def
-  exit
-}
-
-# Placement of the changed cells only
-# Buffers at a block's pins can land on the block, so the legalizer gets
-# the reach that it has after global-route repair.
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {1000 400}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of the changed nets
-# The clock trunk keeps the wires of the routing stage, where it was routed
-# alone, and the router holds it fixed here too. A trunk net whose pins the
-# repair changed could only be routed with every other net, so it stops
-# the stage.
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $rerouted} {
-      lappend rerouted $net
+  # Report: the last func round's stage report, which measured the final
+  # database, the figures before the change, and each round's lines
+  set final_round $round
+  foreach candidate [lsort -integer -decreasing [lmap file [glob [round_file * .result]] {
+      regexp {round(\d+)\.result$} $file -> number; set number}]] {
+    set result {}
+    source [round_file $candidate .result]
+    if {[dict get $result mode] eq "func" && ![dict get $result changed]} {
+      set final_round $candidate
+      break
     }
   }
-}
-foreach net $rerouted {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    error "the repair changed trunk net [$net getName]"
+  set file [open [round_file $final_round .rpt]]
+  set text [split [string trimright [read $file]] "\n"]
+  close $file
+  set out [open $build/5_3_eco.rpt w]
+  puts $out "$design ECO, final database measured in round $final_round, wire capacitance scaled by $wire_cap_scale"
+  puts $out [join [lrange $text 1 end] "\n"]
+  close $out
+  set lines {}
+  foreach figure [dict get $first func slacks] {
+    lassign $figure corner side wns tns
+    set label [expr {$side eq "max" ? "setup" : "hold"}]
+    lappend lines [list "$label WNS ($corner) before" [format "%.3f ns, TNS %.3f ns" $wns $tns]]
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
-
-# Fill
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# Detailed routing
-set markers [route_with_antennas $build/5_3_eco_drc.rpt $build/5_3_eco_antennas.rpt]
-write_db $build/5_3_eco.odb
-check_supplies $supply_nets
-
-# After the change, on a fresh extraction
-read_corner_spefs [extract_corners $build/5_3_eco.odb $build/5_3_eco]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_3_eco_electrical.rpt
-set misses_after [limit_misses]
-
-# Opens show as drivers whose extracted network misses some of their loads
-utl::redirectStringBegin
-report_parasitic_annotation -report_unannotated
-set annotation [utl::redirectStringEnd]
-set file [open $build/5_3_eco_annotation.rpt w]
-puts -nonewline $file $annotation
-close $file
-if {![regexp -line {^Found (\d+) partially unannotated drivers\.$} $annotation -> open_drivers]} {
-  error "report_parasitic_annotation printed no count of partially annotated drivers"
-}
-
-# Report
-set lines [list [list "limit misses" "[llength $misses_before] before, [llength $misses_after] after"]]
-foreach pin [lrange $misses_after 0 9] {
-  lappend lines [list "over a limit after" $pin]
-}
-dict for {driver target} $targets {
-  lassign $target check name value limit corner
-  set after {}
-  foreach row [limit_rows $check 1 [get_nets -of_objects [sta::find_pin $name]]] {
-    if {[lindex $row 0] eq $name && [lindex $row 4] eq $corner} {
-      set after [lindex $row 2]
+  lappend lines [list "limit misses" "[llength [dict get $first func misses]] before, [llength [dict get $last func misses]] after"]
+  set changes 0
+  for {set number 1} {$number <= $round} {incr number} {
+    if {![file exists [round_file $number .result]]} continue
+    set result {}
+    source [round_file $number .result]
+    incr changes [dict get $result changed]
+    foreach line [dict get $result lines] {
+      lappend lines [list "round $number [dict get $result mode] [lindex $line 0]" [lindex $line 1]]
     }
   }
-  if {$after eq ""} {
-    error "report_check_types -$check gave no figure for $name at $corner after the ECO"
-  }
-  if {$check eq "max_slew"} {
-    set values [lmap number [list $value $after $limit] {expr {[sta::time_ui_sta $number] * 1e9}}]
-    set unit ns
-  } else {
-    set values [lmap number [list $value $after $limit] {expr {[sta::capacitance_ui_sta $number] * 1e15}}]
-    set unit fF
-  }
-  set what "[string map {max_ ""} $check] ($corner)"
-  if {$name ne $driver} {
-    append what " at $name"
-  }
-  lappend lines [list "buffered driver" [format "%s, %s %.3f before, %.3f after, limit %.3f %s" $driver $what {*}$values $unit]]
-}
-lappend lines {*}$unbuffered
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  lappend lines [list "cell added" [format "%s (%s) at (%.2f, %.2f) um" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1e3}] [expr {$y / 1e3}]]]
-}
-foreach inst $resized {
-  lappend lines [list "cell resized" "[$inst getName], [dict get $masters [$inst getName]] to [[$inst getMaster] getName]"]
-}
-lappend lines [list "nets rerouted" "[llength $rerouted]: [join [lmap net $rerouted {$net getName}] {, }]"]
-lappend lines [list "timing repair" [expr {[llength $timing_repairs] ? [join $timing_repairs {, }] : "none needed"}]]
-lappend lines [list "ECO changes" "[llength $added] cells added, [llength $resized] resized, [llength $rerouted] nets rerouted"]
-lappend lines [list "ECO router DRC markers" "$markers, $route_markers before"]
-lappend lines [list "drivers with open loads" $open_drivers]
-write_report "wire capacitance scaled by $wire_cap_scale" $lines
+  lappend lines [list "ECO rounds" "$round, [llength $modes] mode(s): [join $modes {, }]"]
+  lappend lines [list "ECO cells changed" $changes]
+  lappend lines [list "ECO router DRC markers" "[dict get $last func markers] in the last routed round, $route_markers before"]
+  append_lines $build/5_3_eco.rpt $lines
+  puts [exec cat $build/5_3_eco.rpt]
 
-# What the ECO broke
-# Misses and markers that the routed database already had are left to
-# sign-off and stand in the report, but the ECO may add none.
-set broken {}
-if {$markers > $route_markers} {
-  lappend broken "$markers router DRC markers against $route_markers before, see $build/5_3_eco_drc.rpt"
-}
-if {$open_drivers} {
-  lappend broken "$open_drivers drivers with open loads, see $build/5_3_eco_annotation.rpt"
-}
-set new_misses {}
-foreach pin $misses_after {
-  if {$pin ni $misses_before} {
-    lappend new_misses $pin
+  # What the ECO broke
+  # Misses that the routed database already had are left to sign-off and
+  # stand in the report, but the ECO may add none.
+  set broken {}
+  if {$repair_allowed} {
+    set new_misses {}
+    foreach pin [dict get $last func misses] {
+      if {$pin ni [dict get $first func misses]} {
+        lappend new_misses $pin
+      }
+    }
+    if {[llength $new_misses]} {
+      lappend broken "[llength $new_misses] new pins over a limit, such as [lrange $new_misses 0 4]"
+    }
+    foreach mode $modes {
+      foreach before [dict get $first $mode slacks] after [dict get $last $mode slacks] {
+        lassign $before corner side wns
+        set label [expr {$side eq "max" ? "setup" : "hold"}]
+        if {$wns >= 0 && [lindex $after 2] < 0} {
+          lappend broken [format "%s %s at %s by %.3f ns" $mode $label $corner [lindex $after 2]]
+        }
+      }
+    }
   }
-}
-if {[llength $new_misses]} {
-  lappend broken "[llength $new_misses] new pins over a limit, such as [lrange $new_misses 0 4]"
-}
-foreach figure $slacks_before {
-  lassign $figure corner side wns
-  set label [expr {$side eq "max" ? "setup" : "hold"}]
-  if {$wns >= 0 && [slack_ns $corner $side] < 0} {
-    lappend broken [format "%s at %s by %.3f ns" $label $corner [slack_ns $corner $side]]
+  if {[llength $broken]} {
+    error "after the ECO: [join $broken {, }]"
   }
-}
-if {[llength $broken]} {
-  error "after the ECO: [join $broken {, }]"
+
+  # The ECO's database
+  file copy -force $start $build/eco.odb
+  file copy -force $def $build/eco.def
 }
 
-# The ECO's database
-file rename -force $build/5_3_eco.odb $build/eco.odb
-write_def $build/eco.def
+if {[info exists ::env(ECO_ROUND)]} {
+  eco_round $::env(ECO_ROUND) $::env(ECO_MODE) $::env(ECO_START) $::env(ECO_REPAIR_ROUND)
+} else {
+  lead_rounds
+}

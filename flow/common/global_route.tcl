@@ -83,12 +83,15 @@ write_stage_report $build/5_1_grt_before_repair.rpt "$design global route, befor
 global_route -start_incremental
 # Extracted wires came out a few percent over the estimate here: a skew
 # macro's read data pin reached 66 fF against its 64 fF limit.
-repair_design_all scan_mode -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 # A repeater on a wire that crosses a site or a bank macro lands on the
 # block, up to 350 um from the nearest row, beyond the legalizer's default
-# reach of 500 sites and 100 rows.
+# reach of 500 sites and 100 rows. Hold repair legalizes with that default
+# reach, so the repeaters are legalized before it: on top-route-6, 20 of
+# them stopped hold repair (DPL-0036).
+repair_design_all scan_mode -cap_margin 10
+detailed_placement -max_displacement {1000 400}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
 
@@ -103,6 +106,7 @@ if {[info exists global_route_second_pass] && $global_route_second_pass} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design_all scan_mode -cap_margin 10
+  detailed_placement -max_displacement {1000 400}
   if {min([slack_ns $slow_corner max], [slack_ns $fast_corner max]) < 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   }

@@ -195,8 +195,12 @@ foreach {west east} [list [expr {$site_x(1) + $site_width}] $column_x(0) \
 # On top-route-4, 70% of the router's markers lay in the 50 um just above
 # that mouth, where the arbitration logic stood at 90% density in its way.
 # The two rows beside the banks' pins stay for their read data registers.
+# The halo ends 1.44 um below the first of them, so the cut counts its two
+# rows from that row. Counted from the halo, it took the second row at the
+# mouth, and two read data flip-flops of bank 2 found no room there.
 set fill_west [expr {$column_x(1) + $bank_width}]
-lappend cleared [list [expr {$fill_west - $fill_mouth_margin}] [expr {$channel_south + 2 * $row_height}] \
+set channel_row [expr {$core_margin_y + ceil(($channel_south - $core_margin_y) / $row_height - 1e-6) * $row_height}]
+lappend cleared [list [expr {$fill_west - $fill_mouth_margin}] [expr {$channel_row + 2 * $row_height}] \
   [expr {$column_x(2) + $fill_mouth_margin}] [expr {$channel_south + $fill_mouth_height}]]
 puts "floorplan: [clear_rows $cleared] rows cut below the sites, above the blocks and in the gaps"
 
@@ -374,6 +378,20 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "pins without a place: [lrange $unplaced 0 9]"
 }
+
+# Reset synchronizers
+# A box in the south band over the reset pins. Left free, the core's
+# followed its scan bypass multiplexer, which joins the arbitration region
+# as part of its registers' input cones, up into the bank channel.
+set reset_x {}
+foreach name $asynchronous_inputs {
+  lappend reset_x [expr {[[[$block findBTerm $name] getBBox] xCenter] / 1e3}]
+}
+set reset_middle [expr {([tcl::mathfunc::min {*}$reset_x] + [tcl::mathfunc::max {*}$reset_x]) / 2}]
+set reset_box [list [snap [expr {$reset_middle - $reset_width / 2}] $track_pitch] $core_margin_y \
+  [snap [expr {$reset_middle + $reset_width / 2}] $track_pitch] [expr {$core_margin_y + $reset_height}]]
+set resets [hold_units reset_sync $reset_units [list $reset_box]]
+puts "floorplan: [llength [$resets getInsts]] cells held in region reset_sync"
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

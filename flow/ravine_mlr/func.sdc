@@ -107,6 +107,12 @@ if {[info exists ::flow_scan_enable_free] && $::flow_scan_enable_free} {
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+# In shift the AXI reset reaches the AXI registers through the
+# synchronizers' bypass with the divider's 0.4 ns lag as hold, and the hold
+# cells for it sit on the wire that also feeds the first stage. The AXI
+# reset's bound is therefore 4.0 ns: 2.0 ns left 1.25 ns of path at the slow
+# corner, and the ECO's shift round on top-route-5 put 1.7 ns of hold cells
+# there.
 set_input_delay 0.0 -clock axi_clk [get_ports s_axi_aresetn]
-set_max_delay 2.0 -ignore_clock_latency -from [get_ports s_axi_aresetn]
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]

@@ -129,6 +129,10 @@ set crossbar_end_width 200.0
 set channel_west_units {^u_pattern_memory\.g_bank\\?\[[01]\\?\]\.}
 set channel_east_units {^u_pattern_memory\.g_bank\\?\[[23]\\?\]\.}
 array set bank_seeds {channel_west {g_bank\\?\[[01]\\?\]} channel_east {g_bank\\?\[[23]\\?\]}}
+# The reset synchronizers, in the south band over their pins
+set reset_units {^u_(core|axi)_reset_sync\.}
+set reset_width 80.0
+set reset_height 37.8
 
 # Wire parasitics
 # The platform's figures put 0.086 fF/um on Metal5, where the channel's long
