@@ -757,7 +757,11 @@ Placement regions guide global placement:
   200 um box at the channel's west end, and those of sites 2 and 3 at its
   east end, where their line buses leave for the gaps;
 * the pattern memory's banks 0 and 1, and banks 2 and 3, in the channel
-  between the arbitration box and the ends.
+  between the arbitration box and the ends;
+* the two reset synchronizers, in an 80 x 38 um box at the south edge
+  midway between ``rst_n`` and ``s_axi_aresetn``. Left free, the core's
+  synchronizer followed its scan bypass multiplexer, which belongs to the
+  arbitration box as part of its registers' input cones, into the channel.
 
 The global placer places each region apart from the others, within the
 bounding box of the region's boxes, so regions whose boxes overlap stack
@@ -767,7 +771,11 @@ box, spanned it, and the arbitration box spanned the fill gap's mouth: their
 cells stood at up to 95% density in the 50 um above the mouth, where 70% of
 the router's markers then lay. The fill bus turns out of the gap into the
 channel there, so the rows 40 um each side of the gap and 60 um above its
-mouth are cut, all but the two beside the banks' pins.
+mouth are cut, all but the two beside the banks' pins. Those two are
+counted from the first row above the banks, which starts 1.44 um above the
+bank halo. Counted from the halo, the cut took the second row at the mouth
+in top-route-5, and two read data flip-flops of bank 2 found no room there
+(104.8 um from their pins).
 
 Each bank's read data flip-flops are fixed in the two rows beside its pin
 edge, with the D pin at the read pin that drives it, neighbours alternating
@@ -1108,20 +1116,24 @@ its starting database at each corner, with the wire capacitance scaled as
 sign-off scales it (1.12 slow, 0.88 fast), and reads one mode's
 constraints, func and shift in turn, since OpenSTA holds one set a session.
 A func round repairs limits and timing. Every pin within 10% of a
-capacitance or slew limit (in later rounds, every pin over one) gets an
-``sg13g2_buf_2`` beside its net's driver (an ``sg13g2_buf_4`` where the net
-carries more than 0.5 pF, since a ``sg13g2_buf_2`` may drive 0.6 pF), and
-``repair_design`` may not use ``sg13g2_buf_1``: in top-route-5 it put that
-cell on 900 um fill write nets, which extracted at 2.2 ns of slew against
-the banks' 0.595 ns. A shift round repairs hold, which in shift reaches the
+capacitance or slew limit (in later rounds, every pin over one) gets a
+buffer beside its net's driver, sized by the net's extracted capacitance at
+the slow corner: ``sg13g2_buf_2`` below 0.1 pF, ``sg13g2_buf_4`` below
+0.3 pF and ``sg13g2_buf_8`` above. A fixed ``sg13g2_buf_2`` left 0.93 pF of
+scan mode net at 2.91 ns of slew in the first ECO of top-route-6, and fill
+write data nets of 0.23 to 0.26 pF at up to 1.17 ns against the banks'
+0.595 ns. ``repair_design`` may not use ``sg13g2_buf_1``: in top-route-5 it
+put that cell on 900 um fill write nets, which extracted at 2.2 ns. A shift round repairs hold, which in shift reaches the
 AXI domain from the reset pins with the divider's lag. Setup and hold are
 repaired only where they miss, and only new and resized cells move. The
 changed nets are routed again, and the trunk is held as in the routing
 stage. A repair that changes a trunk net's pins stops the stage, since the
-trunk is routed only on its own. A round that changes cells is measured
+trunk is routed only on its own. Where the router's passes leave markers
+in a round, the signal nets that they name lose their wires and are routed
+again on their guides, twice at most. A round that changes cells is measured
 again by the next round of the other mode, and the stage ends once each
 mode has measured the latest database without a change. Each mode repairs
-in at most two rounds, so the stage has at most six. With nothing to change,
+in at most three rounds, so the stage has at most eight. With nothing to change,
 the routed database passes through. The stage stops if it adds a router
 marker, an open load, a limit miss or a timing miss in either mode. A run
 may leave the repair out (``ECO_REPAIR=0``); the stage then only measures

@@ -28,16 +28,17 @@ if {[info exists ::env(SHIFT_SDC)]} {
   dict set mode_sdc shift $::env(SHIFT_SDC)
 }
 # Rounds that may repair, a mode; after them a round only measures.
-set repair_rounds 2
+set repair_rounds 3
 # Pins within limit_margin percent of a capacitance or slew limit get a
 # buffer in a mode's first repair round, actual misses in later ones, so
 # that a pin that stays near its limit doesn't make every round repair.
 set limit_margin 10
-set eco_buffer sg13g2_buf_2
-# A net near the ECO buffer's own limit (0.6 pF) gets the next size up: on
-# top-route-5 three sg13g2_buf_2 were left driving 0.65 to 0.68 pF
-set strong_buffer sg13g2_buf_4
-set strong_from 0.5
+# The buffer is sized by the extracted capacitance of the net that it takes
+# over, at the slow corner. On top-route-6 an sg13g2_buf_2 put on a slew
+# miss drove 0.93 pF (the scan mode net to sites 2 and 3) at 2.91 ns, and two
+# more drove 0.23 and 0.26 pF of fill write data at 1.0 to 1.17 ns against
+# the banks' 0.595 ns.
+set eco_buffers {0.0 sg13g2_buf_2 0.1 sg13g2_buf_4 0.3 sg13g2_buf_8}
 # repair_design sizes its fanout buffers on estimates. On top-route-5 it
 # put sg13g2_buf_1 on 900 um fill write nets, which then extracted at
 # 2.05 to 2.20 ns of slew against the banks' 0.595 ns.
@@ -133,6 +134,49 @@ proc round_file {round suffix} {
   return $build/5_3_eco_round$round$suffix
 }
 
+# Nets named in a router marker report
+proc marker_nets {drc_report} {
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend names [string map {\\[ [ \\] ]} $name]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Markers that the router's own passes leave
+# The router repairs a marker only inside its tiles, and top-route-6 kept 13
+# shorts and spacing markers on four fill write nets and two repeater nets
+# over bank 0 through four calls. Their signal nets lose their wires and
+# are routed again on their guides; supply and trunk nets keep theirs.
+proc reroute_marker_nets {round markers} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
+    set ripped {}
+    foreach name [marker_nets [round_file $round _drc.rpt]] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "the marker report names net $name, which the database does not hold"
+      }
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend ripped $name
+      }
+    }
+    if {![llength $ripped]} break
+    stamp "$markers markers: [llength $ripped] nets routed again ([join $ripped {, }])"
+    set markers [route_with_antennas [round_file $round _drc.rpt] [round_file $round _antennas.rpt]]
+  }
+  return $markers
+}
+
 # Cells that the repair added or resized since MASTERS was taken
 proc changed_cells {masters} {
   set changed {}
@@ -188,7 +232,7 @@ proc place_changed {masters} {
 proc eco_round {round mode start repair} {
   global build corners mode_sdc slow_corner fast_corner design wire_cap_scale
   global min_routing_layer max_routing_layer clock_trunk_layers layer_adjustments
-  global limit_margin eco_buffer strong_buffer strong_from eco_dont_use
+  global limit_margin eco_buffers eco_dont_use
   global setup_margin hold_margin hold_buffer_percent fill_cells supply_nets block
 
   stamp "round $round ($mode) from [file tail $start]"
@@ -289,9 +333,13 @@ proc eco_round {round mode start repair} {
       check_placement -verbose
       set_dont_use [get_lib_cells [lmap cell $eco_dont_use {string cat */ $cell}]]
       dict for {driver target} $targets {
-        lassign $target check name value
-        set cell [expr {$check eq "max_capacitance" && $value > $strong_from ? $strong_buffer : $eco_buffer}]
         set pin [sta::find_pin $driver]
+        set load [expr {[[get_nets -of_objects $pin] capacitance [sta::find_scene $slow_corner] max] * 1e12}]
+        foreach {from buffer} $eco_buffers {
+          if {$load >= $from} {
+            set cell $buffer
+          }
+        }
         set box [[sta::sta_to_db_pin $pin] getBBox]
         set location [list [expr {[$box xCenter] / 1e3}] [expr {[$box yCenter] / 1e3}]]
         insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location $location \
@@ -373,6 +421,7 @@ proc eco_round {round mode start repair} {
     global_connect
     stamp "routing [llength $rerouted] nets"
     set markers [route_with_antennas [round_file $round _drc.rpt] [round_file $round _antennas.rpt]]
+    set markers [reroute_marker_nets $round $markers]
     write_db [round_file $round .odb]
     write_def [round_file $round .def]
     check_supplies $supply_nets
