@@ -11,22 +11,24 @@ the site partition (`ravine_site`) is hardened once and placed four times.
 
 ![Routed top (top-route-5): site 0, site 1, the pattern memory with its channel, site 2, site 3; the ten supply taps on the north edge](runs/ravine_mlr_routed.png)
 
-**Status: the site is signed off. `signoff` on site-route-5 ended in SIGNOFF
-PASS in both modes. The top is not signed off.** Its second full pass,
-top-route-5, routed with no router marker, but its ECO stage stopped on six
-new slew misses, so the flow wrote no final database. A `signoff` run on that
-stage's database ended SIGNOFF FAIL, on slack (shift hold only), electrical,
-antenna, levels (the site's RTL has changed since site-route-4's sign-off) and
-record (no row for that run); every other check passed, among them
-routing, drc, lvs, clocks, ir and power. RTL freeze: commit 0b2d3ec (the prefetch buffer's
-unreachable LOOP_LONG redirection removed; before that f0b5037).
+**Status: the site is signed off. `signoff` on site-route-6 (commit aeec04f,
+clean worktree) ended in SIGNOFF PASS in both modes, 29 checks. The top is not
+signed off.** Its sixth pass, top-route-6 (commit 2bbb3ea for the ECO and
+after, site-route-5's views), is the first since top-route-4 whose flow wrote
+a final database, GDS and views: its ECO in rounds of func and shift took 94
+limit misses to 1 and left setup +0.141 ns and hold +0.034 ns at sign-off in
+both modes, 0 router markers. `signoff` on it ended SIGNOFF FAIL with 24
+checks passed: slack and antenna fail only because their pending rows no
+longer match a miss (nothing fails under them), electrical is open on one
+bank write data pin (0.694 ns against 0.595 ns), and drc, lvs and levels fail
+because the site's passing run on the same GDS was not in
+`build/signoff/ravine_site`, so the site was checked inside. Floorplan
+targets, trunks and the scan flush pass on top-route-6; flat timing passes in
+three of four cases. RTL freeze: commit 0b2d3ec.
 
-Site figures come from site-route-5 (the site flow of 0b2d3ec, run in a scratch
-build) and its sign-off run. Top figures come from top-route-5 (the top flow
-of 0b2d3ec on site-route-4's views, RTL of f0b5037 in the sites) and the
-sign-off run on its ECO stage's database. The next top run takes
-site-route-5's views. The runs are in [runs/runs.rst](runs/runs.rst), open
-items in [signoff/pending](signoff/pending).
+The figures below that name top-route-5 have not yet been replaced; top-route-6
+is in [runs/top_route_6.rst](runs/top_route_6.rst). The runs are in
+[runs/runs.rst](runs/runs.rst), open items in [signoff/pending](signoff/pending).
 
 ## Targets
 
