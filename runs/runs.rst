@@ -208,5 +208,9 @@ Records
   without a marker
 * :doc:`site_route_5`: the clock trunk routed alone, the unreachable LOOP_LONG
   redirection removed, and port budgets from the routed top
+* :doc:`site_route_6`: the site again with the ECO in rounds (SIGNOFF PASS)
+* :doc:`top_route_6`: the ECO in rounds of both modes, finer clock
+  alignment, the reset synchronizers and bank 2's read flip-flops to target,
+  and the top's first final database since top-route-4
 * :doc:`bench_loop_long_stall`: the stall that moved the LOOP_LONG span into
   its micro-op
