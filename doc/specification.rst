@@ -1123,7 +1123,14 @@ the slow corner: ``sg13g2_buf_2`` below 0.1 pF, ``sg13g2_buf_4`` below
 scan mode net at 2.91 ns of slew in the first ECO of top-route-6, and fill
 write data nets of 0.23 to 0.26 pF at up to 1.17 ns against the banks'
 0.595 ns. ``repair_design`` may not use ``sg13g2_buf_1``: in top-route-5 it
-put that cell on 900 um fill write nets, which extracted at 2.2 ns. A shift round repairs hold, which in shift reaches the
+put that cell on 900 um fill write nets, which extracted at 2.2 ns. A slew
+miss at a load pin more than 200 um (Manhattan) from its net's driver gets
+an ``sg13g2_buf_2`` of its own beside the pin instead, since a buffer beside
+the driver leaves the long wire as it was: in top-route-6 three rounds of
+those left bank 1's ``A_DIN[34]``, about 700 um of fill write net from its
+driver, at 0.65 to 0.69 ns against 0.595 ns. The buffer takes only that pin,
+so its input carries the long wire's slew against the cell's own limit and
+its output only the pin's stub. A shift round repairs hold, which in shift reaches the
 AXI domain from the reset pins with the divider's lag. Setup and hold are
 repaired only where they miss, and only new and resized cells move. The
 changed nets are routed again, and the trunk is held as in the routing

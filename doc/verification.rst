@@ -851,3 +851,10 @@ Known weaknesses
   the site side, so its figure for paths out of the sites leaves out clock
   gate enables (top-route-4: -0.340 ns against -1.022 ns into a request
   queue's clock gate).
+* The ECO's buffer beside a far load pin has run only once, on the routed
+  site with a design slew limit of 0.30 ns, where legalization stopped the
+  round; it has not yet repaired a real miss, nor is its guard (the new
+  buffer must drive the pin from within 200 um) seen to fail.
+* The ECO stops (RSZ-0074) in a round whose repair follows a round that
+  resized a cell, when the stored guides of that cell's net do not reach
+  its moved pin (site-route-7). Runs that met no miss after a resize passed.

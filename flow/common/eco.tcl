@@ -43,6 +43,13 @@ set eco_buffers {0.0 sg13g2_buf_2 0.1 sg13g2_buf_4 0.3 sg13g2_buf_8}
 # put sg13g2_buf_1 on 900 um fill write nets, which then extracted at
 # 2.05 to 2.20 ns of slew against the banks' 0.595 ns.
 set eco_dont_use {sg13g2_buf_1}
+# A slew miss at a load pin this far from its net's driver, in um of
+# Manhattan distance, gets a buffer of its own beside the pin instead of one
+# beside the driver, whose stub leaves the long wire as it was. On
+# top-route-6 three rounds of buffers beside the driver left bank 1's
+# A_DIN[34], about 700 um of fill write net away, at 0.65 to 0.69 ns
+# against 0.595 ns.
+set eco_load_distance 200
 
 proc stamp {text} {
   puts "eco: $text at [clock format [clock seconds] -format %H:%M:%S]"
@@ -205,6 +212,18 @@ proc changed_cells {masters} {
   return $changed
 }
 
+# Pin positions in um, at the centre of the pin's box
+proc pin_center_um {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {[$box xCenter] / 1e3}] [expr {[$box yCenter] / 1e3}]]
+}
+
+proc pin_distance_um {from to} {
+  lassign [pin_center_um $from] x0 y0
+  lassign [pin_center_um $to] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
 # Legal placement of the changed cells only
 # Buffers at a block's pins can land on the block, so the legalizer gets
 # the reach that it has after global-route repair. Hold repair legalizes
@@ -232,7 +251,7 @@ proc place_changed {masters} {
 proc eco_round {round mode start repair} {
   global build corners mode_sdc slow_corner fast_corner design wire_cap_scale
   global min_routing_layer max_routing_layer clock_trunk_layers layer_adjustments
-  global limit_margin eco_buffers eco_dont_use
+  global limit_margin eco_buffers eco_dont_use eco_load_distance
   global setup_margin hold_margin hold_buffer_percent fill_cells supply_nets block
 
   stamp "round $round ($mode) from [file tail $start]"
@@ -299,6 +318,7 @@ proc eco_round {round mode start repair} {
 
   # Repair
   set targets {}
+  set load_targets {}
   set skipped {}
   set timing_repairs {}
   set changed {}
@@ -317,6 +337,13 @@ proc eco_round {round mode start repair} {
             continue
           }
           set driver [get_full_name $drivers]
+          set distance [pin_distance_um $drivers [sta::find_pin $name]]
+          if {$check eq "max_slew" && $name ne $driver && $distance > $eco_load_distance} {
+            if {![dict exists $load_targets $name]} {
+              dict set load_targets $name [list $check $value $limit $corner $distance]
+            }
+            continue
+          }
           if {![dict exists $targets $driver]
               || ($check eq "max_capacitance" && $value > [lindex [dict get $targets $driver] 2])} {
             dict set targets $driver [list $check $name $value $limit $corner]
@@ -340,12 +367,22 @@ proc eco_round {round mode start repair} {
             set cell $buffer
           }
         }
-        set box [[sta::sta_to_db_pin $pin] getBBox]
-        set location [list [expr {[$box xCenter] / 1e3}] [expr {[$box yCenter] / 1e3}]]
-        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location $location \
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location [pin_center_um $pin] \
           -buffer_name eco_buffer -net_name eco_net
       }
-      if {[llength $misses] || [dict size $targets]} {
+      # Buffers next to far loads
+      # The buffer drives only the pin's own stub, so the smallest allowed
+      # buffer serves; the legalizer moves it off a block's edge.
+      dict for {name target} $load_targets {
+        set pin [sta::find_pin $name]
+        insert_buffer -buffer_cell [lindex $eco_buffers 1] -load_pins [list $pin] -location [pin_center_um $pin] \
+          -buffer_name eco_load_buffer -net_name eco_load_net
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1 || [pin_distance_um $driver $pin] > $eco_load_distance} {
+          error "the buffer put at load pin $name does not drive it from beside it"
+        }
+      }
+      if {[llength $misses] || [dict size $targets] || [dict size $load_targets]} {
         repair_design -cap_margin $limit_margin -slew_margin $limit_margin
         place_changed $masters
       }
@@ -367,7 +404,7 @@ proc eco_round {round mode start repair} {
       repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
       lappend timing_repairs hold
     }
-    stamp "repaired: [dict size $targets] buffered drivers, [join $timing_repairs {, }]"
+    stamp "repaired: [dict size $targets] buffered drivers, [dict size $load_targets] buffered loads, [join $timing_repairs {, }]"
 
     set changed [changed_cells $masters]
   }
@@ -385,6 +422,11 @@ proc eco_round {round mode start repair} {
     }
   }
   lappend lines [list "drivers with open loads" $open_drivers]
+  dict for {name target} $load_targets {
+    lassign $target check value limit corner distance
+    lappend lines [list "load buffered" [format "%s (slew %.3f ns against %.3f ns at %s, %.0f um from its driver)" \
+      $name $value $limit $corner $distance]]
+  }
   dict for {name check} $skipped {
     lappend lines [list "left unbuffered" "$name ([string map {max_ ""} $check]), a clock net or one without a single driver"]
   }
@@ -433,7 +475,7 @@ proc eco_round {round mode start repair} {
         [[$inst getMaster] getName] $what [expr {$x / 1e3}] [expr {$y / 1e3}]]]
     }
     lappend lines [list "timing repair" [expr {[llength $timing_repairs] ? [join $timing_repairs {, }] : "none needed"}]]
-    lappend lines [list "ECO changes" "round $round ($mode): [dict size $targets] drivers buffered, [llength $changed] cells added or resized, [llength $rerouted] nets rerouted, $markers router DRC markers"]
+    lappend lines [list "ECO changes" "round $round ($mode): [dict size $targets] drivers buffered, [dict size $load_targets] loads buffered, [llength $changed] cells added or resized, [llength $rerouted] nets rerouted, $markers router DRC markers"]
   } else {
     lappend lines [list "changes" [expr {$repair ? "none needed" : "none, this round only measures"}]]
   }
