@@ -212,5 +212,7 @@ Records
 * :doc:`top_route_6`: the ECO in rounds of both modes, finer clock
   alignment, the reset synchronizers and bank 2's read flip-flops to target,
   and the top's first final database since top-route-4
+* :doc:`site_route_7`: the site flow on a new machine, stopped in its ECO on
+  a stored guide that misses a resized cell's pin
 * :doc:`bench_loop_long_stall`: the stall that moved the LOOP_LONG span into
   its micro-op

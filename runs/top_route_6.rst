@@ -144,7 +144,40 @@ site clean. The figures it wrote to runs/signoff.csv were not kept.
 
 Own checks on the ECO's database: ``scripts/check_targets.tcl`` all targets
 met; ``scripts/check_trunks.tcl`` 19 trunk nets, no violation; the scan
-flush passes on 40 chains, 14,144 flip-flops. Flat timing with site-route-5:
-func fast, shift slow and shift fast pass; func slow fails at -0.844 ns on
-paths out of the sites, whose ``sg13g2_buf_1`` output buffers drive up to
-0.755 pF of the top's wire (2.84 ns), and -0.080 ns into them.
+flush passes on 40 chains, 14,144 flip-flops.
+
+The first flat timing run read the site's netlist and parasitics from
+``build/signoff/ravine_site`` too, so it timed site-route-4's site: func slow
+failed at -0.844 ns on paths out of the sites, whose ``sg13g2_buf_1`` output
+buffers drive up to 0.755 pF of the top's wire (2.84 ns); one of the cells
+it named, ``output2620``, is not in site-route-5's netlist. With
+site-route-5's passing sign-off run in that folder, ``scripts/flat_timing.sh``
+(2 min 36 s) passes in all four cases:
+
+.. list-table:: Flat timing, top-route-6 with site-route-5
+   :header-rows: 1
+
+   * - Case
+     - Setup
+     - Hold
+   * - func, slow
+     - +0.027 ns (inside a site +0.027, into the sites +0.401, out of them +1.425)
+     - +0.163 ns
+   * - func, fast
+     - +1.463 ns
+     - +0.034 ns
+   * - shift, slow
+     - +20.221 ns
+     - +0.163 ns
+   * - shift, fast
+     - +25.800 ns
+     - +0.034 ns
+
+At the slow corner the flat netlist shows one slew and three capacitance
+rows over their limits, which the script reports but does not count as a
+failure.
+
+The top's sign-off was started again on the same database with that site
+run in place, to settle drc, lvs and levels. The machine was shut down
+during its drc check, before any verdict, and the build folder went with it;
+those three rows stay pending.

@@ -14,20 +14,24 @@ the site partition (`ravine_site`) is hardened once and placed four times.
 **Status: the site is signed off. `signoff` on site-route-6 (commit aeec04f,
 clean worktree) ended in SIGNOFF PASS in both modes, 29 checks. The top is not
 signed off.** Its sixth pass, top-route-6 (commit 2bbb3ea for the ECO and
-after, site-route-5's views), is the first since top-route-4 whose flow wrote
-a final database, GDS and views: its ECO in rounds of func and shift took 94
-limit misses to 1 and left setup +0.141 ns and hold +0.034 ns at sign-off in
-both modes, 0 router markers. `signoff` on it ended SIGNOFF FAIL with 24
-checks passed: slack and antenna fail only because their pending rows no
-longer match a miss (nothing fails under them), electrical is open on one
-bank write data pin (0.694 ns against 0.595 ns), and drc, lvs and levels fail
+after, site-route-5's views), wrote a final database, GDS and views: its ECO
+in rounds of func and shift took 94 limit misses to 1 and left setup
++0.141 ns and hold +0.034 ns in both modes, 0 router markers. `signoff` on it
+ended SIGNOFF FAIL with 24 checks passed: electrical is open on one bank
+write data pin (0.694 ns against 0.595 ns), and drc, lvs and levels failed
 because the site's passing run on the same GDS was not in
-`build/signoff/ravine_site`, so the site was checked inside. Floorplan
-targets, trunks and the scan flush pass on top-route-6; flat timing passes in
-three of four cases. RTL freeze: commit 0b2d3ec.
+`build/signoff/ravine_site`. Flat timing of top-route-6 with site-route-5's
+sign-off run passes in all four cases (func slow setup +0.027 ns, hold
++0.034 ns at the fast corner). The top's sign-off run again with that site
+run in place was cut off when the machine was shut down; that machine's
+builds are gone. On the new machine the site flow from commit 9de3a43
+(site-route-7) routed without a marker but stopped in its ECO's second round
+on a stored global route guide that misses a resized cell's pin (RSZ-0074),
+an open fault of the ECO. RTL freeze: commit 0b2d3ec.
 
 The figures below that name top-route-5 have not yet been replaced; top-route-6
-is in [runs/top_route_6.rst](runs/top_route_6.rst). The runs are in
+is in [runs/top_route_6.rst](runs/top_route_6.rst), site-route-7 in
+[runs/site_route_7.rst](runs/site_route_7.rst). The runs are in
 [runs/runs.rst](runs/runs.rst), open items in [signoff/pending](signoff/pending).
 
 ## Targets
@@ -70,25 +74,23 @@ input.
 
 Open, each with its figure in signoff/pending or the run records:
 
-* the top's ECO stage stops on six new slew misses: its fanout repair put
-  `sg13g2_buf_1` drivers on 900 um write data nets to banks 1 and 2
-  (2.2 ns at the slow corner), which it sized on estimates;
-* shift hold at the top, -0.156 ns from `s_axi_aresetn`: the routed top
-  lost the margin that the shift stage left on the estimate, and the ECO
-  repairs hold on the func constraints only;
-* one antenna miss at the top, the `clk` net into the trunk's root buffer
-  (ratio 230.8 against 200), which antenna repair does not see while the
-  trunk is held;
-* two floorplan targets at the top (see above), from the cleared rows at the
-  fill gap's mouth and the arbitration region above it;
-* the top's registers are clocked 0.196 ns after the sites' registers (the
-  last delay cell overshot), and the site's port budgets, derived from
-  top-route-4's wires, are to be derived again from the next top run;
-* flat timing of both levels together fails (func slow setup -0.576 ns from
-  the top's ports into the sites, func fast hold -0.015 ns, shift fast hold
-  -0.156 ns), on top-route-5 with site-route-4's views;
-* the top's next run on site-route-5's views, and the tap currents of the
-  new taps (the supply report has not yet read them).
+* the top's sign-off on a routed database with the site's passing run in
+  place (drc, lvs and levels pending on that; top-route-6's run was cut off
+  before its verdict);
+* one slew miss at the top, bank 1's `A_DIN[34]` (0.694 ns against
+  0.595 ns, top-route-6) at the end of about 700 um of fill write net; the
+  ECO now buffers such a far pin beside itself, which has run only under a
+  stress limit on the site (runs/site_route_7.rst), not yet on the top;
+* the ECO stops in a round after one that resized a cell, when the stored
+  guides of that cell's net miss its moved pin (RSZ-0074 in site-route-7);
+* the tap currents of the top's taps, which the supply report has not read
+  from a full sign-off run;
+* the top's routed figures in the table above (IR, current density, power,
+  trunks, outline) are still top-route-5's; top-route-6's sign-off figures
+  were not kept;
+* the hand-off release: `make signoff` and `make handoff` in one go from a
+  clean checkout on both levels, and `signoff run --release`, wait on the
+  items above.
 
 ## Use
 
