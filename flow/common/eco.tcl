@@ -267,15 +267,20 @@ proc eco_round {round mode start repair} {
   stamp "extracted"
 
   # Incremental global routing
-  # Nets that the repair changes get global route estimates, and the
-  # extraction read on top of them holds for every other net.
+  # Nets that the repair changes are routed again globally at the round's
+  # end. Their parasitics meanwhile come from placement (Steiner trees),
+  # and the extraction read on top holds for every other net. Global route
+  # estimates are not used: the guides that a routed database keeps need
+  # not reach every pin (a diode added after detailed routing, a resized
+  # cell's moved pin), and site-route-7's second round stopped in
+  # repair_design on such a net (RSZ-0074, net _02622_, 1 of 2 pins found).
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_trunk_layers -]
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   remove_fillers
   global_route -start_incremental
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   read_corner_spefs $spefs
 
   # Constraints as the report stage reads them
