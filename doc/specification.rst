@@ -1132,8 +1132,13 @@ driver, at 0.65 to 0.69 ns against 0.595 ns. The buffer takes only that pin,
 so its input carries the long wire's slew against the cell's own limit and
 its output only the pin's stub. A shift round repairs hold, which in shift reaches the
 AXI domain from the reset pins with the divider's lag. Setup and hold are
-repaired only where they miss, and only new and resized cells move. The
-changed nets are routed again, and the trunk is held as in the routing
+repaired only where they miss, and only new and resized cells move. While
+a round repairs, a changed net's parasitics come from placement (Steiner
+trees) and every other net's from the extraction: the global route guides
+that a routed database keeps need not reach every pin, and site-route-7's
+second round stopped in ``repair_design`` on a net whose stored guides
+missed the pin of a cell resized in round 1 (RSZ-0074). The
+changed nets are then routed again, globally and in detail, and the trunk is held as in the routing
 stage. A repair that changes a trunk net's pins stops the stage, since the
 trunk is routed only on its own. Where the router's passes leave markers
 in a round, the signal nets that they name lose their wires and are routed

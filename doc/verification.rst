@@ -855,6 +855,15 @@ Known weaknesses
   site with a design slew limit of 0.30 ns, where legalization stopped the
   round; it has not yet repaired a real miss, nor is its guard (the new
   buffer must drive the pin from within 200 um) seen to fail.
-* The ECO stops (RSZ-0074) in a round whose repair follows a round that
-  resized a cell, when the stored guides of that cell's net do not reach
-  its moved pin (site-route-7). Runs that met no miss after a resize passed.
+* The ECO stopped (RSZ-0074) in site-route-7 in a round whose repair
+  followed a round that resized a cell, when the stored guides of that
+  cell's net did not reach its moved pin. Repair now estimates the changed
+  nets from placement instead (commit 0b1ce07). In site-route-8 only the
+  first round repaired, so a second repair round after a resize has not yet
+  run on that change.
+* The site's tree stage does not repeat exactly between two build folders
+  of one commit: site-route-8 and the release run's site differ from the
+  detailed placement after the tree on (6,850 against 6,849 cells
+  mirrored), and their ECOs' first rounds measured setup -0.083 ns and
+  +0.045 ns, while site-route-7 and site-route-8, on two machines in the
+  same folder, measured the same -0.083 ns. The cause was not found.
