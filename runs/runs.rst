@@ -174,6 +174,50 @@ hold is not repaired. Utilization is as the specification defines it.
      - 0 (router)
      - 17,262
      - 58.1%
+   * - site-route-6
+     - aeec04f, clean worktree
+     - ravine_site
+     - detailed route, ECO in rounds, GDS, views, sign-off (SIGNOFF PASS)
+     - +0.064
+     - 0
+     - +0.017
+     - 0
+     - 0 (router and sign-off)
+     - 16,652
+     - 54.2%
+   * - top-route-6
+     - 2bbb3ea (ECO), site views of site-route-5
+     - ravine_mlr
+     - detailed route, ECO in rounds of both modes, GDS, views, sign-off (SIGNOFF FAIL)
+     - +0.107 (global route); +0.141 after the ECO
+     - 0
+     - +0.034 (both modes, after the ECO)
+     - 0 (19.37% usage)
+     - 13 (router) to 0 after the ECO
+     - 17,244
+     - 58.1%
+   * - site-route-7
+     - 9de3a43, new machine
+     - ravine_site
+     - detailed route; ECO stopped in round 2 (RSZ-0074)
+     - -0.083 (routed, extracted)
+     - -0.083
+     - +0.017
+     - 0
+     - 0 (router)
+     - not kept
+     - not kept
+   * - site-route-8
+     - 0b1ce07
+     - ravine_site
+     - detailed route, ECO, GDS, views, sign-off (SIGNOFF PASS)
+     - +0.134
+     - 0
+     - +0.017
+     - 0
+     - 0 (router and sign-off)
+     - 16,646
+     - 54.2%
 
 Records
 -------
@@ -214,5 +258,7 @@ Records
   and the top's first final database since top-route-4
 * :doc:`site_route_7`: the site flow on a new machine, stopped in its ECO on
   a stored guide that misses a resized cell's pin
+* :doc:`site_route_8`: the ECO's repair on placement estimates, and the
+  site's sign-off on this machine (SIGNOFF PASS)
 * :doc:`bench_loop_long_stall`: the stall that moved the LOOP_LONG span into
   its micro-op
