@@ -1,22 +1,27 @@
 name,figure,value
 ravine_mlr,bench_loop_exit_cycles,6
-ravine_mlr,bench_peak_from_ns,2475.9
-ravine_mlr,bench_peak_to_ns,4654.5
+ravine_mlr,bench_peak_cycles,255
+ravine_mlr,bench_peak_fail_pct,100
+ravine_mlr,bench_peak_fetch_pct,50
+ravine_mlr,bench_peak_fill_pct,66.7
+ravine_mlr,bench_peak_from_ns,5148.1
+ravine_mlr,bench_peak_to_ns,7318.1
+ravine_mlr,bench_peak_toggle_pct,100
 ravine_mlr,bench_rejoin_spread_cycles,0
 ravine_mlr,bench_stall_cycles,0
-ravine_mlr,cell_area_um2,290179
+ravine_mlr,cell_area_um2,277536
 ravine_mlr,core_area_um2,9.13636e+06
 ravine_mlr,die_area_um2,9.286e+06
-ravine_mlr,excepted_endpoints,232
+ravine_mlr,excepted_endpoints,236
 ravine_mlr,exceptions,12
-ravine_mlr,hold_slack_ns,-0.445937
-ravine_mlr,max_delays_ns,10
+ravine_mlr,hold_slack_ns,0.03041
+ravine_mlr,max_delays_ns,14
 ravine_mlr,period_ns,8.51
-ravine_mlr,power_mw,130.005
-ravine_mlr,setup_slack_ns,-1.75366
+ravine_mlr,power_mw,175.996
+ravine_mlr,setup_slack_ns,0.097149
 ravine_mlr,synth_cells,6948
-ravine_mlr,timed_endpoints,11468
-ravine_mlr,wire_length_um,6.42995e+06
+ravine_mlr,timed_endpoints,11470
+ravine_mlr,wire_length_um,5.51364e+06
 ravine_site,bench_loop_exit_cycles,6
 ravine_site,bench_peak_cycles,255
 ravine_site,bench_peak_fail_pct,100
