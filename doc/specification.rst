@@ -819,6 +819,64 @@ Metal5 straps along the sites' north edge. The VDD taps above the sites
 carried 1 and 9 mA against 49 mA in the tap above the bank block, and those
 Metal5 straps reached 1.45 times the current density limit.
 
+Supply report
+~~~~~~~~~~~~~
+
+The limits are derived once. The fifteen-year life at up to 125 C derates
+the technology LEF's DCCURRENTDENSITY to half, and the design may use 70% of
+that, so each strap, via, rail and cell supply pin must stay under 35% of
+the LEF's figure at 1.25 times peak power. The static drop of 2% a rail at
+1.25 times peak is shared between the levels, since a site's drop adds to
+the top's at its supply pins: 1.2% to the top and 0.4% to the site at 1.0
+times peak, which at 1.25 times gives 1.5% and 0.5%, 2.0% in all. A static
+solution scales with the load, so the figures at 1.25 times are those at
+1.0 times multiplied by 1.25. ``make supply-report`` prints the figures below
+from the sign-off runs of both levels (``scripts/supply_report.py``, which
+takes the pass or fail verdict from ``scripts/check_em.py``).
+
+.. list-table:: Release 1.0 (site-route-9 and top-route-7), peak window 5148.1 to 7318.1 ns
+   :header-rows: 1
+
+   * - Figure
+     - Site
+     - Top
+   * - power at peak
+     - 29.04 mW a site (macros 13.11 mW)
+     - 176.0 mW with the four sites at 29.04 mW each, so 59.8 mW of the
+       top's own logic and banks
+   * - static drop, VDD, 1.0 / 1.25 x peak
+     - 0.121% / 0.151%, worst at ``output2657`` (615.81, 15.29) um
+     - 0.534% / 0.668%, worst at site 3's supply pins (8575.62, 565.12) um
+   * - static drop, VSS, 1.0 / 1.25 x peak
+     - 0.088% / 0.109%, worst at ``output2657`` (615.81, 18.69) um
+     - 0.492% / 0.615%, worst at site 0's supply pins (694.54, 579.03) um
+   * - worst share of the limit at 1.25 x: Metal1 rail
+     - 0.535
+     - 0.600
+   * - Metal1 cell supply pin
+     - 0.854
+     - **1.097** (VSS, one pin; see the verification notes)
+   * - Via1, Via2, Via3
+     - 0.125
+     - 0.057
+   * - Metal2, Metal3
+     - none on these layers
+     - 0.044, 0.006
+   * - Metal4, Via4
+     - 0.063, 0.125
+     - 0.308, 0.058
+   * - Metal5
+     - 0.103
+     - 0.249
+   * - TopVia1, TopMetal1
+     - 0.171, 0.028
+     - 0.138, 0.706
+   * - TopVia2, TopMetal2
+     - none at this level
+     - 0.233, 0.217
+
+Each north tap's current is in the integration notes (Supply).
+
 Clock trees
 ~~~~~~~~~~~
 

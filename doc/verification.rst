@@ -851,19 +851,37 @@ Known weaknesses
   the site side, so its figure for paths out of the sites leaves out clock
   gate enables (top-route-4: -0.340 ns against -1.022 ns into a request
   queue's clock gate).
-* The ECO's buffer beside a far load pin has run only once, on the routed
-  site with a design slew limit of 0.30 ns, where legalization stopped the
-  round; it has not yet repaired a real miss, nor is its guard (the new
-  buffer must drive the pin from within 200 um) seen to fail.
+* The ECO's buffer beside a far load pin repaired the top of release 1.0
+  (top-route-7: 126 and then 7 bank write data pins, 93 limit misses to 0),
+  but on top-route-8, the same commit's top built on this checkout's site
+  views, it misfired: on a 3.7 mm register bus net into sites 2 and 3 whose
+  far end extracted at 2.6 to 2.9 ns, it put buffers at the site pins, then
+  at their antenna diodes and at those buffers in turn, all over the cells'
+  2.51 ns, and the stage stopped on 8 new misses. A change after release 1.0
+  sends such pins (slew within 10% of the buffer's own input limit, diode
+  pins, earlier load buffers) to their driver; on top-route-8 it removed
+  those misses, and the stage then stopped on 4 new fanout misses that the
+  last routed round's antenna diodes made, with no repair round left, and
+  0.002 ns of hold at the fast corner. The guard (the new buffer must drive
+  the pin from within 200 um) has not been seen to fail.
+* The top's supply current density fails at one Metal1 cell supply pin
+  (1.097 of the limit at 1.25 times peak, release 1.0): the static solution
+  puts 0.0903 mA into the VSS pin node of a read data flip-flop whose own
+  power is 9.4 uW. Why that node gathers the current was not found, so no
+  repair was made.
 * The ECO stopped (RSZ-0074) in site-route-7 in a round whose repair
   followed a round that resized a cell, when the stored guides of that
   cell's net did not reach its moved pin. Repair now estimates the changed
   nets from placement instead (commit 0b1ce07). In site-route-8 only the
   first round repaired, so a second repair round after a resize has not yet
   run on that change.
-* The site's tree stage does not repeat exactly between two build folders
-  of one commit: site-route-8 and the release run's site differ from the
+* The tree stage does not repeat exactly between two build folders of one
+  commit: site-route-8 and the release run's site differ from the
   detailed placement after the tree on (6,850 against 6,849 cells
   mirrored), and their ECOs' first rounds measured setup -0.083 ns and
   +0.045 ns, while site-route-7 and site-route-8, on two machines in the
-  same folder, measured the same -0.083 ns. The cause was not found.
+  same folder, measured the same -0.083 ns. The tops built on the two
+  sites' views differ too: top-route-7 (release 1.0) read setup +0.048 ns
+  at global route and its ECO passed; top-route-8 read -0.470 ns and its
+  ECO stopped. A clean checkout elsewhere may therefore build a top that
+  does not close as release 1.0 did. The cause was not found.

@@ -218,6 +218,39 @@ hold is not repaired. Utilization is as the specification defines it.
      - 0 (router and sign-off)
      - 16,646
      - 54.2%
+   * - site-route-9 (release 1.0)
+     - 0b1ce07, clean checkout; sign-off again at 47a88d8
+     - ravine_site
+     - detailed route, ECO, GDS, views, sign-off (SIGNOFF PASS)
+     - +0.064
+     - 0
+     - +0.017
+     - 0
+     - 0 (router and sign-off)
+     - 16,652
+     - 54.2%
+   * - top-route-7 (release 1.0)
+     - 0b1ce07, clean checkout, site-route-9's views; sign-off again at 47a88d8
+     - ravine_mlr
+     - detailed route, ECO, GDS, views, sign-off (SIGNOFF PASS; own EM check fails at one pin)
+     - +0.048 (global route); +0.097 after the ECO
+     - 0
+     - +0.030 (both modes, after the ECO)
+     - 0 (19.35% usage)
+     - 5 (router) to 0 after the ECO; drc clean
+     - 17,287
+     - 58.1%
+   * - top-route-8
+     - 0b1ce07, site-route-8's views; ECO again with the working tree after 47a88d8
+     - ravine_mlr
+     - detailed route; ECO stopped twice (8 new slew misses, then 4 new fanout misses)
+     - -0.470 (global route); +0.019 in the ECO's last func round
+     - 0
+     - -0.002 (ECO)
+     - 0 (19.33% usage)
+     - 0 (ECO rounds)
+     - not kept
+     - not kept
 
 Records
 -------
@@ -260,5 +293,10 @@ Records
   a stored guide that misses a resized cell's pin
 * :doc:`site_route_8`: the ECO's repair on placement estimates, and the
   site's sign-off on this machine (SIGNOFF PASS)
+* :doc:`release_1_0`: ``make signoff`` from a clean checkout, both levels
+  to SIGNOFF PASS (site-route-9, top-route-7), the supply figures and the
+  release verdicts
+* :doc:`top_route_8`: the same commit's top on another build folder's site,
+  whose ECO stopped, and the narrowed far-load rule
 * :doc:`bench_loop_long_stall`: the stall that moved the LOOP_LONG span into
   its micro-op

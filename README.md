@@ -9,52 +9,46 @@ brings the sites back into lockstep. The top (`ravine_mlr`) holds the pattern
 memory, bank arbiters, line crossbar, rejoin controller and AXI4-Lite slave;
 the site partition (`ravine_site`) is hardened once and placed four times.
 
-![Routed top (top-route-5): site 0, site 1, the pattern memory with its channel, site 2, site 3; the ten supply taps on the north edge](runs/ravine_mlr_routed.png)
+![Routed top (top-route-7, release 1.0): site 0, site 1, the pattern memory with its channel, site 2, site 3; the ten supply taps on the north edge](runs/ravine_mlr_routed.png)
 
-**Status: the site is signed off. `signoff` on site-route-6 (commit aeec04f,
-clean worktree) ended in SIGNOFF PASS in both modes, 29 checks. The top is not
-signed off.** Its sixth pass, top-route-6 (commit 2bbb3ea for the ECO and
-after, site-route-5's views), wrote a final database, GDS and views: its ECO
-in rounds of func and shift took 94 limit misses to 1 and left setup
-+0.141 ns and hold +0.034 ns in both modes, 0 router markers. `signoff` on it
-ended SIGNOFF FAIL with 24 checks passed: electrical is open on one bank
-write data pin (0.694 ns against 0.595 ns), and drc, lvs and levels failed
-because the site's passing run on the same GDS was not in
-`build/signoff/ravine_site`. Flat timing of top-route-6 with site-route-5's
-sign-off run passes in all four cases (func slow setup +0.027 ns, hold
-+0.034 ns at the fast corner). The top's sign-off run again with that site
-run in place was cut off when the machine was shut down; that machine's
-builds are gone. On the new machine the site flow from commit 9de3a43
-(site-route-7) routed without a marker but stopped in its ECO's second round
-on a stored global route guide that misses a resized cell's pin (RSZ-0074),
-an open fault of the ECO. RTL freeze: commit 0b2d3ec.
-
-The figures below that name top-route-5 have not yet been replaced; top-route-6
-is in [runs/top_route_6.rst](runs/top_route_6.rst), site-route-7 in
-[runs/site_route_7.rst](runs/site_route_7.rst). The runs are in
-[runs/runs.rst](runs/runs.rst), open items in [signoff/pending](signoff/pending).
+**Release 1.0 (commit 47a88d8, flow of 0b1ce07): both levels end in SIGNOFF
+PASS, but the top misses one target that `signoff` does not measure, supply
+current density: one Metal1 cell supply pin at 1.097 of the limit at 1.25
+times peak. The top is therefore not signed off against all its targets;
+the item stays in [signoff/pending](signoff/pending).** `make signoff` from a
+clean checkout of 0b1ce07 built both levels, their views and both sign-offs
+in one go (1 h 58 min); after the pending rows that nothing failed under were
+removed and the top's figures recorded, `make signoff` in the same build at
+47a88d8 gave SIGNOFF PASS on `ravine_site` (30 checks) and `ravine_mlr` (31
+checks), and every own check passed except the top's current density. The
+figures below come from that run unless a row names another
+([runs/release_1_0.rst](runs/release_1_0.rst)). The runs are in
+[runs/runs.rst](runs/runs.rst). RTL freeze: commit 0b2d3ec.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stall cycles, peak workload | 0 | 0 | `test=workload`, `FIGURE stall_cycles` |
-| Loop exit, comparator port to drive port | at most 6 cycles | 6 | `test=workload`, `FIGURE loop_exit_cycles` |
-| Rejoin spread between sites | 0 cycles | 0 | `test=workload`, `FIGURE rejoin_spread_cycles` |
-| Setup, 8.51 ns, slow corner, both modes | met | site +0.025 ns (func), shift met; top met in both modes (sign-off on the ECO stage's database) | site-route-5, top-route-5 |
-| Hold, fast corner, both modes | met | site +0.017 ns; top func met, **shift -0.156 ns** (3 endpoints, `s_axi_aresetn` to the AXI reset synchronizer) | site-route-5, top-route-5 |
-| Site utilization | 54%, 2:1 | 54.2%, 1383.48 x 691.74 um | site-route-5 |
-| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um, 58.1% | top-route-5 |
-| Channels between sites | at most 80 um | 59.4 um; 36 of 38 top floorplan targets (two read data flip-flops of bank 2 at 104.8 um, the reset synchronizers in the channel) | top-route-5, `scripts/check_targets.tcl` |
-| Global-route overflow | 0 | site 0; top 0 (20.50% usage) | site-route-5, top-route-5 |
-| DRC and LVS | clean | site: drc clean, lvs 11 of 11, 0 router markers; top: 0 router markers, drc clean (the kit's extra rules left out), lvs 11 of 11 | site-route-5, top-route-5 |
-| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.120%; top VDD 0.45%, VSS 0.42% | site-route-5, top-route-5 sign-off |
-| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.850 (VDD, Metal1 rail); top worst 0.737 (VSS, Metal1 rail; top-route-4: 1.454 on Metal5), Metal5 0.229 | `scripts/check_em.py` |
-| Peak power | reported | site 29.04 mW; top 155.7 mW (each site counted at its site-route-4 figure, 23.65 mW, from the old window) | site-route-5, top-route-5 sign-off |
-| Clock trunks | Metal4 or above, double width and spacing, equal delay to the site pins | trunk check passes on both levels (site 435 nets, top 18); site pins within 7 ps after the tree (2.398 to 2.405 ns), 18 ps apart routed and extracted (1.875 to 1.893 ns; top-route-4 83 ps) | `scripts/check_trunks.tcl`, flat timing |
-| Scan chains | 8 a site, 8 at the top, one clock a chain | site 8 chains, 3,070 flip-flops; all 40 of the top (14,240 flip-flops) flush | `scripts/scan_flush` on both routed netlists |
-| Coverage | 90% of lines and branches | 100% of lines (1114) and branches (441), nothing excluded | top bench, working tree of 0b2d3ec |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 15 of 20; site 26 of 30, 19 of 20 | working tree of 0b2d3ec |
+| Stall cycles, peak workload | 0 | 0 | release 1.0 bench (`test=workload`, `FIGURE stall_cycles`) |
+| Loop exit, comparator port to drive port | at most 6 cycles | 6 | release 1.0 bench |
+| Rejoin spread between sites | 0 cycles | 0 | release 1.0 bench |
+| Setup, 8.51 ns, slow corner, both modes | met | site func +0.064 ns, shift +0.533 ns; top func +0.097 ns, shift +22.435 ns; TNS 0 | release 1.0 sign-off |
+| Hold, every corner, both modes | met | site +0.017 ns, top +0.030 ns (fast corner) | release 1.0 sign-off |
+| Flat timing across both levels | met | func slow setup +0.066 ns, hold +0.030 ns (fast); shift met | release 1.0, `scripts/flat_timing.sh` |
+| Slew, capacitance, fanout | no miss | 0 at every corner on both levels | release 1.0 sign-off |
+| Site utilization | 54%, 2:1 | 54.2%, 1383.48 x 691.74 um | release 1.0 (site-route-9) |
+| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um (9.29 mm2), 58.1% | release 1.0 (top-route-7) |
+| Channels between sites, floorplan targets | at most 80 um | 59.4 um; all top and site floorplan targets met | release 1.0, `scripts/check_targets.tcl` |
+| Global-route overflow | 0 | site 0; top 0 (19.35% usage) | release 1.0 |
+| DRC and LVS | clean | 0 router markers; drc clean and lvs 11 of 11 on both levels (the top's drc without the kit's extra rules) | release 1.0 sign-off |
+| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site VDD 0.121%, VSS 0.088%; top VDD 0.534%, VSS 0.492% (at 1.25 x: 0.151% + 0.668% on VDD) | release 1.0 sign-off |
+| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.854 (VDD, Metal1 cell pin); **top 1.097 at one VSS Metal1 cell pin (not met)**, next 0.889; Metal5 0.249, TopMetal1 0.706 | release 1.0, `scripts/check_em.py` |
+| Peak power | reported | site 29.04 mW; top 176.0 mW with the four sites | release 1.0 sign-off |
+| Clock trunks | Metal4 or above, double width and spacing | trunk check passes on both levels (site 435 nets, top 19) | release 1.0, `scripts/check_trunks.tcl` |
+| Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 chains flush (14,144 flip-flops) | release 1.0, `scripts/scan_flush` |
+| Reset | no unknown control output after reset | four-state simulation passes | release 1.0, `scripts/reset_xcheck` |
+| Coverage | 90% of lines and branches | 100% of lines and branches | release 1.0 sign-off (coverage) |
+| Mutants | 85% of 30, 70% of 20 in control logic | site 26 of 30 (86.7%), 19 of 20 (95%); top 28 of 30 (93.3%), 15 of 20 (75%) | release 1.0 sign-off (mutants) |
 
 ## What is closed and what is open
 
@@ -62,35 +56,25 @@ Closed: the specification, interface and integration notes (doc/), the
 design review table, the Murphi models of the line fetch (`make model`), the
 RTL of both levels, the self-checking top bench with its reference model and
 a peak-load workload that holds every condition of the peak as often as the
-design allows, constraints by mode for both levels, and the site: routed,
-with GDS and hand-off views, and signed off (SIGNOFF PASS on site-route-5,
-28 checks). The top routes without a marker: the arbitration logic no longer
-stands over the fill gap's mouth, and its supply grid now feeds the sites
-straight from the taps. Repair works from wire figures that agree with the
-extraction within 4% on the long nets. Our own scan flush, four-state reset
-simulation, electromigration, trunk, floorplan target and flat timing
-scripts have run on both levels, and each was seen to fail on a damaged
-input.
+design allows, constraints by mode for both levels, both levels routed with
+hand-off views and SIGNOFF PASS in release 1.0, the supply report with each
+tap's current (`make supply-report`), and our own scan flush, four-state
+reset simulation, trunk, floorplan target and flat timing scripts, which
+pass on both levels and were each seen to fail on a damaged input.
 
-Open, each with its figure in signoff/pending or the run records:
+Open:
 
-* the top's sign-off on a routed database with the site's passing run in
-  place (drc, lvs and levels pending on that; top-route-6's run was cut off
-  before its verdict);
-* one slew miss at the top, bank 1's `A_DIN[34]` (0.694 ns against
-  0.595 ns, top-route-6) at the end of about 700 um of fill write net; the
-  ECO now buffers such a far pin beside itself, which has run only under a
-  stress limit on the site (runs/site_route_7.rst), not yet on the top;
-* the ECO stops in a round after one that resized a cell, when the stored
-  guides of that cell's net miss its moved pin (RSZ-0074 in site-route-7);
-* the tap currents of the top's taps, which the supply report has not read
-  from a full sign-off run;
-* the top's routed figures in the table above (IR, current density, power,
-  trunks, outline) are still top-route-5's; top-route-6's sign-off figures
-  were not kept;
-* the hand-off release: `make signoff` and `make handoff` in one go from a
-  clean checkout on both levels, and `signoff run --release`, wait on the
-  items above.
+* supply current density at the top: one VSS Metal1 cell supply pin at
+  1.097 of the limit in release 1.0 (`em_ravine_mlr` in signoff/pending);
+  the cause was not found, so no repair was made;
+* the top does not always close: top-route-8, the same commit's top built
+  in another build folder, whose site's tree stage came out differently,
+  stopped in its ECO (runs/top_route_8.rst). A change of the ECO's far-load
+  rule after release 1.0 removed the slew misses that stopped it there, and
+  the stage then stopped on 4 fanout misses after its last repair round;
+* `signoff run --release`: see runs/release_1_0.rst for its verdicts.
+
+The verification notes list the known weaknesses.
 
 ## Use
 
