@@ -1188,7 +1188,13 @@ the driver leaves the long wire as it was: in top-route-6 three rounds of
 those left bank 1's ``A_DIN[34]``, about 700 um of fill write net from its
 driver, at 0.65 to 0.69 ns against 0.595 ns. The buffer takes only that pin,
 so its input carries the long wire's slew against the cell's own limit and
-its output only the pin's stub. A shift round repairs hold, which in shift reaches the
+its output only the pin's stub. That holds only where the wire's slew is one
+that the buffer's input may take: since release 1.0, a far pin whose slew is
+within 10% of the buffer's input limit (2.5074 ns for ``sg13g2_buf_2`` in
+the slow corner's Liberty), an antenna diode's pin, and the input of a
+buffer put at a far pin in an earlier round go to their driver instead. In
+top-route-8 the rule without that bound put buffers along a 3.7 mm register
+bus net round after round, each over the cells' limit. A shift round repairs hold, which in shift reaches the
 AXI domain from the reset pins with the divider's lag. Setup and hold are
 repaired only where they miss, and only new and resized cells move. While
 a round repairs, a changed net's parasitics come from placement (Steiner

@@ -50,6 +50,15 @@ set eco_dont_use {sg13g2_buf_1}
 # A_DIN[34], about 700 um of fill write net away, at 0.65 to 0.69 ns
 # against 0.595 ns.
 set eco_load_distance 200
+# Such a buffer helps only where the long wire's slew is one that its own
+# input may take. Its input limit is read from the slow corner's Liberty,
+# and a far pin whose slew is within limit_margin percent of it, an antenna
+# diode's pin, or the input of a buffer that an earlier round put at a far
+# pin, goes to its driver instead. On top-route-8 a register bus net of
+# 3.7 mm into sites 2 and 3 (1.0 pF behind an sg13g2_buf_4) reached its far
+# end at 2.6 to 2.9 ns: three rounds put buffers at its site pins, its
+# diodes and those buffers in turn, each over the cells' 2.51 ns, and the
+# stage stopped on 8 new misses.
 
 proc stamp {text} {
   puts "eco: $text at [clock format [clock seconds] -format %H:%M:%S]"
@@ -218,6 +227,32 @@ proc pin_center_um {pin} {
   return [list [expr {[$box xCenter] / 1e3}] [expr {[$box yCenter] / 1e3}]]
 }
 
+# max_transition of an input pin of a Liberty cell, from the library file
+# that defines the cell
+proc lib_pin_max_transition {files cell pin} {
+  foreach path $files {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set start [string first "cell (\"$cell\")" $text]
+    if {$start < 0} {
+      set start [string first "cell ($cell)" $text]
+    }
+    if {$start < 0} continue
+    set end [string first "\n  cell (" $text [expr {$start + 1}]]
+    set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    set pattern [string map [list PIN $pin] {pin \("?PIN"?\) \{[^\}]*?max_transition : ([0-9.]+)}]
+    if {[regexp $pattern $body -> limit]} {
+      return $limit
+    }
+    if {[regexp {default_max_transition : ([0-9.]+)} $text -> limit]} {
+      return $limit
+    }
+    error "$path defines $cell with no max_transition for pin $pin"
+  }
+  error "no Liberty file of [join $files {, }] defines cell $cell"
+}
+
 proc pin_distance_um {from to} {
   lassign [pin_center_um $from] x0 y0
   lassign [pin_center_um $to] x1 y1
@@ -252,7 +287,7 @@ proc eco_round {round mode start repair} {
   global build corners mode_sdc slow_corner fast_corner design wire_cap_scale
   global min_routing_layer max_routing_layer clock_trunk_layers layer_adjustments
   global limit_margin eco_buffers eco_dont_use eco_load_distance
-  global setup_margin hold_margin hold_buffer_percent fill_cells supply_nets block
+  global setup_margin hold_margin hold_buffer_percent fill_cells supply_nets block views
 
   stamp "round $round ($mode) from [file tail $start]"
   open_stage $start $corners
@@ -332,6 +367,7 @@ proc eco_round {round mode start repair} {
   if {$repair} {
     if {$mode eq "func"} {
       set within [expr {$repair == 1 ? $limit_margin / 100.0 : 0.0}]
+      set load_buffer_limit [lib_pin_max_transition $views(SLOW_LIB_FILES) [lindex $eco_buffers 1] A]
       foreach check {max_capacitance max_slew} {
         foreach row [limit_rows $check $within] {
           lassign $row name limit value slack corner
@@ -343,7 +379,17 @@ proc eco_round {round mode start repair} {
           }
           set driver [get_full_name $drivers]
           set distance [pin_distance_um $drivers [sta::find_pin $name]]
-          if {$check eq "max_slew" && $name ne $driver && $distance > $eco_load_distance} {
+          # A far load pin that a buffer of its own can serve
+          set db_pin [sta::sta_to_db_pin [sta::find_pin $name]]
+          set own_buffer 0
+          if {$check eq "max_slew" && $name ne $driver && $distance > $eco_load_distance
+              && $db_pin ne "NULL" && $db_pin ne ""} {
+            set load_inst [$db_pin getInst]
+            set own_buffer [expr {$value < (1.0 - $limit_margin / 100.0) * $load_buffer_limit
+              && [[$load_inst getMaster] getType] ne "CORE_ANTENNACELL"
+              && ![string match eco_load_buffer* [$load_inst getName]]}]
+          }
+          if {$own_buffer} {
             if {![dict exists $load_targets $name]} {
               dict set load_targets $name [list $check $value $limit $corner $distance]
             }
