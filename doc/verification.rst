@@ -862,8 +862,12 @@ Known weaknesses
   pins, earlier load buffers) to their driver; on top-route-8 it removed
   those misses, and the stage then stopped on 4 new fanout misses that the
   last routed round's antenna diodes made, with no repair round left, and
-  0.002 ns of hold at the fast corner. The guard (the new buffer must drive
-  the pin from within 200 um) has not been seen to fail.
+  0.002 ns of hold at the fast corner. The reader of the buffer's input
+  limit was seen to stop with an error on a list of Liberty files without
+  the cell library and on an unknown cell, and to read a changed
+  ``max_transition`` of ``sg13g2_buf_2`` pin A from an edited copy. The
+  guard (the new buffer must drive the pin from within 200 um) has not been
+  seen to fail.
 * The top's supply current density fails at one Metal1 cell supply pin
   (1.097 of the limit at 1.25 times peak, release 1.0): the static solution
   puts 0.0903 mA into the VSS pin node of a read data flip-flop whose own

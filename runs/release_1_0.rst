@@ -180,5 +180,14 @@ a bank). The item is in the pending list (``em_ravine_mlr``).
 Release
 -------
 
-``signoff run --release`` on both levels, on the build above (47a88d8):
-see the verdicts below.
+``signoff run --release`` on both levels, on the build above at commit
+47a88d8, each in a folder of its own (``-j 7``)::
+
+    SIGNOFF PASS ravine_site: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ravine_mlr: 31 passed; not applicable: frozen, rebuilt, faults
+      note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The release bars judge the sign-off command's checks and the pending rows
+keyed to them. The pending list's ``em_ravine_mlr`` row is the project's
+own, for a target that the command does not measure, so it does not enter
+that verdict: the top's current density target stays unmet in release 1.0.

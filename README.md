@@ -20,7 +20,9 @@ clean checkout of 0b1ce07 built both levels, their views and both sign-offs
 in one go (1 h 58 min); after the pending rows that nothing failed under were
 removed and the top's figures recorded, `make signoff` in the same build at
 47a88d8 gave SIGNOFF PASS on `ravine_site` (30 checks) and `ravine_mlr` (31
-checks), and every own check passed except the top's current density. The
+checks), and every own check passed except the top's current density.
+`signoff run --release` then passed on both levels (SIGNOFF PASS, 30 and
+31 checks); its bars do not include that target. The
 figures below come from that run unless a row names another
 ([runs/release_1_0.rst](runs/release_1_0.rst)). The runs are in
 [runs/runs.rst](runs/runs.rst). RTL freeze: commit 0b2d3ec.
@@ -71,8 +73,9 @@ Open:
   in another build folder, whose site's tree stage came out differently,
   stopped in its ECO (runs/top_route_8.rst). A change of the ECO's far-load
   rule after release 1.0 removed the slew misses that stopped it there, and
-  the stage then stopped on 4 fanout misses after its last repair round;
-* `signoff run --release`: see runs/release_1_0.rst for its verdicts.
+  the stage then stopped on 4 fanout misses after its last repair round.
+  That change (commit 77e3781) is not part of release 1.0, whose flow is
+  that of 0b1ce07.
 
 The verification notes list the known weaknesses.
 
