@@ -11,7 +11,7 @@ the site partition (`ravine_site`) is hardened once and placed four times.
 
 ![Routed top (top-route-7, release 1.0): site 0, site 1, the pattern memory with its channel, site 2, site 3; the ten supply taps on the north edge](runs/ravine_mlr_routed.png)
 
-**Release 1.0 (commit 47a88d8, flow of 0b1ce07): both levels end in SIGNOFF
+**Release 1.0 (tag `release-1.0`, commit 47a88d8, flow of 0b1ce07): both levels end in SIGNOFF
 PASS, but the top misses one target that `signoff` does not measure, supply
 current density: one Metal1 cell supply pin at 1.097 of the limit at 1.25
 times peak. The top is therefore not signed off against all its targets;
