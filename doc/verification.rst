@@ -869,10 +869,15 @@ Known weaknesses
   guard (the new buffer must drive the pin from within 200 um) has not been
   seen to fail.
 * The top's supply current density fails at one Metal1 cell supply pin
-  (1.097 of the limit at 1.25 times peak, release 1.0): the static solution
-  puts 0.0903 mA into the VSS pin node of a read data flip-flop whose own
-  power is 9.4 uW. Why that node gathers the current was not found, so no
-  repair was made.
+  (1.097 of the limit at 1.25 times peak, release 1.0): the ir check's
+  current file gives 72.2 uA at 1.0 times on the segment from the rail into
+  the VSS pin finger of a read data flip-flop whose own power is 9.4 uW, and
+  lists only 0.06 uA leaving the finger's node; the instances within 25 um
+  draw 30.6 uW in all. By Kirchhoff's current law the current leaves by a
+  connection that the file does not list, so the figure may be the rail's
+  current (0.586 of the limit on the rail) set against the finger's width.
+  Many Metal1 nodes of the file show such imbalances. This was not settled,
+  so ``scripts/check_em.py`` was left as it is and the target stays unmet.
 * The ECO stopped (RSZ-0074) in site-route-7 in a round whose repair
   followed a round that resized a cell, when the stored guides of that
   cell's net did not reach its moved pin. Repair now estimates the changed
