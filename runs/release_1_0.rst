@@ -171,9 +171,13 @@ integration notes (Supply). ``scripts/check_em.py``: site EM PASS, worst
 0.854 (VDD, a cell's Metal1 pin at (669.89, 15.12) um); top EM FAIL, one
 segment, 1.097 of the limit, VSS, the Metal1 supply pin of
 ``g_bank[3].u_vector1.read_data[0]`` at (5488.69, 725.76) um, 0.0903 mA
-over 0.235 um at 1.25 times peak. The static solution puts 72.2 uA at 1.0
-times into that pin's node, where the flip-flop itself draws 9.4 uW; why the
-current gathers there was not found. The next worst at the top are 0.889
+over 0.235 um at 1.25 times peak. The ir check's current file gives
+72.2 uA at 1.0 times on the segment from the rail node into that pin
+finger's node and only 0.06 uA on the segments it lists out of it, while
+the flip-flop draws 9.4 uW and all instances within 25 um 30.6 uW; the
+current must leave by a connection that the file does not list, so the
+figure may be the rail's (0.586 on the rail) set against the finger's width.
+This was not settled. The next worst at the top are 0.889
 (VDD, a cell pin beside a clock leaf buffer) and 0.706 (VSS, TopMetal1 over
 a bank). The item is in the pending list (``em_ravine_mlr``).
 
