@@ -27,8 +27,13 @@ if {[info exists ::env(SHIFT_SDC)]} {
   lappend modes shift
   dict set mode_sdc shift $::env(SHIFT_SDC)
 }
-# Rounds that may repair, a mode; after them a round only measures.
-set repair_rounds 3
+# Rounds that may repair, a mode; after them a round only measures. The
+# rounds end sooner once both modes measure their latest database without
+# a change. On top-route-8 three were too few: the third func round's
+# routing put antenna diodes on four nets whose drivers already had eight
+# loads (four new fanout misses), and the third shift round's hold buffers
+# extracted at -0.002 ns, with no repair round left in either mode.
+set repair_rounds 5
 # Pins within limit_margin percent of a capacitance or slew limit get a
 # buffer in a mode's first repair round, actual misses in later ones, so
 # that a pin that stays near its limit doesn't make every round repair.

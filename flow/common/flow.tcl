@@ -312,6 +312,64 @@ proc assign_trunk_rule {nets} {
   return "$widths, spacing $spacings"
 }
 
+# Mirroring that repeats in every build folder
+# optimize_mirroring in the session that has just legalized mirrored 6,849
+# cells of the site in one build folder and 6,850 in another, from the same
+# legal placement (the CTS stage, after hold repair; half-perimeter wire
+# length before mirroring equal to 0.1 um), so that the sites and the tops
+# built from one commit differed. From a database read afresh it mirrored
+# the same cells whatever the folder and environment. So a child session,
+# started in the build folder with a fixed environment, mirrors a copy,
+# and this session takes over its orientations and locations.
+proc optimize_mirroring_repeatably {build} {
+  set block [ord::get_db_block]
+  set copy $build/mirror_in.odb
+  write_db $copy
+  set script [join [list \
+    "read_db mirror_in.odb" \
+    "optimize_mirroring" \
+    "set out \[open mirror_out.txt w\]" \
+    "foreach inst \[\[ord::get_db_block\] getInsts\] {" \
+    "  puts \$out \[list \[\$inst getName\] \[\$inst getOrient\] {*}\[\$inst getLocation\]\]" \
+    "}" \
+    "close \$out"] \n]
+  set script "if {\[catch {\n$script\n} message\]} {\n  puts stderr \$message\n  exit 1\n}\n"
+  file delete $build/mirror_out.txt
+  set here [pwd]
+  cd $build
+  set failed [catch {
+    exec env -i PATH=$::env(PATH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $::env(THREADS) \
+      << $script >@ stdout 2>@ stderr
+  } message]
+  cd $here
+  if {$failed} {
+    error "the mirroring session failed: $message"
+  }
+  set file [open $build/mirror_out.txt]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  if {[llength $lines] != [llength [$block getInsts]]} {
+    error "the mirroring session listed [llength $lines] cells, the design has [llength [$block getInsts]]"
+  }
+  set mirrored 0
+  foreach line $lines {
+    lassign $line name orient x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "the mirroring session names cell $name, which the design does not hold"
+    }
+    if {[$inst getOrient] eq $orient && [$inst getLocation] eq [list $x $y]} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      error "the mirroring session moved fixed cell $name"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr mirrored
+  }
+  file delete $copy $build/mirror_out.txt
+  puts "mirroring: $mirrored cells take the orientation that a fresh session gave them"
+}
+
 # Timing repair once the tree is built. The port budgets count from the
 # registers' mean clock arrival, which only exists now, so the constraints
 # are read again.
@@ -327,7 +385,7 @@ proc repair_built_tree {build} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
-  optimize_mirroring
+  optimize_mirroring_repeatably $build
   check_placement -verbose
   global_connect
   write_db $build/4_cts.odb

@@ -59,7 +59,7 @@ write_db $build/3_2_scan.odb
 # Repair and legal placement
 repair_design_all scan_mode -verbose
 detailed_placement
-optimize_mirroring
+optimize_mirroring_repeatably $build
 check_placement -verbose
 check_macros
 
