@@ -7,7 +7,6 @@ import json
 import math
 import os
 import pathlib
-import re
 import sys
 import tempfile
 
@@ -32,8 +31,6 @@ CLASSES = [
     ("TopMetal2", "TopMetal2", ("wire", "enclosure", "macro", "cell")),
 ]
 
-SOURCE = re.compile(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]')
-
 USAGE = """
 Each level is a name, the routed database that signoff analysed and the
 signoff run folder that did its ir check, for example:
@@ -41,7 +38,9 @@ signoff run folder that did its ir check, for example:
   scripts/supply_report.py --level site build/ravine_site/eco.odb build/signoff/ravine_site \\
                            --level top build/ravine_mlr/eco.odb build/signoff/ravine_mlr
 
-The pass or fail verdict on current density is scripts/check_em.py's. This
+The currents are check_em.py's own solve (each standard cell drawn at its
+rail, macros and blocks along their pins), and the pass or fail verdict on
+current density is check_em.py's. This
 report stops with exit code 2 when it cannot read a level, for example on a
 run whose ir script has lost its source list:
 
@@ -49,23 +48,6 @@ run whose ir script has lost its source list:
   sed -i '/^set ::so::sources/d' /tmp/supply_bad/ir/VDD.tcl
   scripts/supply_report.py --level site build/ravine_site/eco.odb /tmp/supply_bad
 """
-
-
-def read_sources(run, net):
-    """The solver's feed points of a net: [(layer, (x0, y0, x1, y1) in database units)], and its supply voltage."""
-    path = run / "ir" / f"{net}.tcl"
-    try:
-        text = path.read_text()
-    except OSError as error:
-        raise check_em.Failure(f"cannot read {path}: {error}")
-    lines = [line for line in text.splitlines() if line.startswith("set ::so::sources ")]
-    volts = re.search(r'^set ::so::volts "([0-9.eE+-]+)"$', text, re.M)
-    if len(lines) != 1 or not volts:
-        raise check_em.Failure(f"{path} has no single source list and supply voltage")
-    sources = [(match[1], tuple(int(match[i]) for i in range(2, 6))) for match in SOURCE.finditer(lines[0])]
-    if not sources or 2 * len(sources) != lines[0].count('[list "'):
-        raise check_em.Failure(f"{path}: unparsed source list: {lines[0][:200]}")
-    return sources, float(volts[1])
 
 
 def source_currents(path, sources, units):
@@ -121,25 +103,30 @@ def read_level(name, odb, run, limits, kinds, arguments):
         raise check_em.Failure(f"the run in {run} gives no die size: {error}")
     if power is None:
         raise check_em.Failure(f"the run in {run} gives no power figure")
-    with tempfile.TemporaryDirectory() as folder:
-        lines = check_em.dump_database(odb, pathlib.Path(folder))
-    units = float(lines[0].split()[1])
-    wires, vias = check_em.read_shapes(lines, arguments.nets)
     worst, feeds = {}, {}
-    for net in arguments.nets:
-        path = run / "ir" / f"{net}.current.csv"
-        segments, _ = check_em.check_net(net, path, limits, kinds, wires, vias, arguments.scale, arguments.share)
-        for entry in segments:
-            for label, layer, shapes in CLASSES:
-                if entry[1] == layer and entry[2] in shapes:
-                    key = (label, net)
-                    if key not in worst or entry > worst[key]:
-                        worst[key] = entry
-                    break
-            else:
-                raise check_em.Failure(f"{name}: a {entry[2]} segment on {entry[1]} belongs to no class")
-        sources, volts = read_sources(run, net)
-        feeds[net] = (source_currents(path, sources, units), volts)
+    with tempfile.TemporaryDirectory() as temporary:
+        folder = pathlib.Path(temporary)
+        lines = check_em.dump_database(odb, folder)
+        units = float(lines[0].split()[1])
+        wires, _, vias, cells = check_em.read_shapes(lines, arguments.nets)
+        routing = [layer for layer in kinds if kinds[layer] == "ROUTING"]
+        for net in arguments.nets:
+            powers = check_em.read_powers(run, net)
+            path, _, _, volts = check_em.solve_net(odb, run, net, powers, routing, folder)
+            segments, _ = check_em.check_net(net, path, limits, kinds, wires, vias, arguments.scale, arguments.share)
+            segments += check_em.cell_pin_fingers(net, cells, powers, volts, limits, kinds, arguments.scale,
+                                                  arguments.share)
+            for entry in segments:
+                for label, layer, shapes in CLASSES:
+                    if entry[1] == layer and entry[2] in shapes:
+                        key = (label, net)
+                        if key not in worst or entry > worst[key]:
+                            worst[key] = entry
+                        break
+                else:
+                    raise check_em.Failure(f"{name}: a {entry[2]} segment on {entry[1]} belongs to no class")
+            sources, volts = check_em.read_sources(run, net)
+            feeds[net] = (source_currents(path, sources, units), volts)
     return {"power": power, "ir": ir_status, "die": die, "worst": worst, "feeds": feeds}
 
 
