@@ -315,8 +315,35 @@ Power and supply
 
 Power and static IR drop come from the power and ir checks of ``signoff``,
 taken at the typical corner (1.20 V, 25 C). Current density is judged by
-``scripts/check_em.py`` on the solver's current in every supply segment of
-the same run. The requirements derate the technology LEF's DCCURRENTDENSITY
+``scripts/check_em.py``, which solves each supply net again with OpenROAD's
+grid analysis from the same run's feed points, supply voltage and instance
+powers (the ir check's script for the net), on the same database, with one
+change to how instances draw their current:
+
+* The solver gives every instance's supply pin a node of its own, tied at
+  1 milliohm to every grid node that lies inside the pin's shapes. A
+  standard cell's pin shapes (its rail piece and the fingers that reach
+  into the cell) are already in the grid as Metal1, so that node is a short
+  in parallel with up to 17 um of rail, and the row's current takes it. The
+  ir check's current file leaves the ties out and shows that current in the
+  segment from the rail into a pin finger: in release 1.0, 72.2 uA into a
+  0.235 um finger of a read data flip-flop whose own current is 7.8 uA,
+  with 0.06 uA left in the rail beside it. The network written by
+  OpenROAD's ``write_pg_spice`` shows the ties (the finger's node joined to
+  the flip-flop's node, which is joined to seven more nodes along 16 um of
+  its rail).
+* In the own solve each standard cell leaves the net, and a sink of its
+  power with a 0.2 um square pin sits at the centre of its rail piece, so
+  the rails carry the rows' current. A finger is a dead end of one cell's
+  pin, so a cell's fingers carry at most that cell's current; it is taken to
+  spread over them by width, and each cell is judged on its current over
+  the total width of its fingers (class Metal1 cell pin).
+* A macro's or hardened block's node would join all of its pins in the same
+  way (a site's pins span 1.4 mm), so their pins stay in the grid as plain
+  wires and their power is drawn along them, a sink every 10 um or less.
+
+The run's own current file is still read, and its worst figure printed but
+not judged. Both are printed by every run of the script. The requirements derate the technology LEF's DCCURRENTDENSITY
 to half, for fifteen years at up to 125 C junction, and allow 70% of that.
 Every wire, via and supply pin may therefore carry 35% of the LEF's figure
 at 1.25 times peak power. The script scales the solver's current by 1.25 and

@@ -128,7 +128,7 @@ close $out
 # with up to 17 um of rail, and the row's current takes it. The current file
 # leaves the ties out, and shows the row's current in the segment that joins
 # a pin finger to the rail: on the release run, 72.2 uA into a 0.235 um
-# finger of a flip-flop that draws 9.8 uA, with 0.06 uA left in the rail
+# finger of a flip-flop that draws 7.8 uA, with 0.06 uA left in the rail
 # beside it. Here each cell's supply pin leaves the net, and a sink of the
 # cell's power, with a 0.2 um square pin on the lowest metal, sits at the
 # centre of the cell's rail piece: the rails carry the row's current, and

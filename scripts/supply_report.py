@@ -103,7 +103,7 @@ def read_level(name, odb, run, limits, kinds, arguments):
         raise check_em.Failure(f"the run in {run} gives no die size: {error}")
     if power is None:
         raise check_em.Failure(f"the run in {run} gives no power figure")
-    worst, feeds = {}, {}
+    worst, feeds, drops = {}, {}, {}
     with tempfile.TemporaryDirectory() as temporary:
         folder = pathlib.Path(temporary)
         lines = check_em.dump_database(odb, folder)
@@ -112,7 +112,8 @@ def read_level(name, odb, run, limits, kinds, arguments):
         routing = [layer for layer in kinds if kinds[layer] == "ROUTING"]
         for net in arguments.nets:
             powers = check_em.read_powers(run, net)
-            path, _, _, volts = check_em.solve_net(odb, run, net, powers, routing, folder)
+            path, _, drop, volts = check_em.solve_net(odb, run, net, powers, routing, folder)
+            drops[net] = (drop, volts)
             segments, _ = check_em.check_net(net, path, limits, kinds, wires, vias, arguments.scale, arguments.share)
             segments += check_em.cell_pin_fingers(net, cells, powers, volts, limits, kinds, arguments.scale,
                                                   arguments.share)
@@ -127,7 +128,7 @@ def read_level(name, odb, run, limits, kinds, arguments):
                     raise check_em.Failure(f"{name}: a {entry[2]} segment on {entry[1]} belongs to no class")
             sources, volts = check_em.read_sources(run, net)
             feeds[net] = (source_currents(path, sources, units), volts)
-    return {"power": power, "ir": ir_status, "die": die, "worst": worst, "feeds": feeds}
+    return {"power": power, "ir": ir_status, "die": die, "worst": worst, "feeds": feeds, "drops": drops}
 
 
 def ratio_text(entry):
@@ -162,6 +163,9 @@ def main():
     # Runs
     for (name, odb, run), level in zip(arguments.level, levels.values()):
         print(f"{name}: {odb}, run {run}, power {level['power']:.2f} mW, ir check {level['ir']}")
+        for net, (drop, volts) in level["drops"].items():
+            print(f"  {net}: worst static drop of the own solve {1e3 * drop:.3f} mV ({100 * drop / volts:.3f}%), "
+                  f"not judged (the ir check's figure is)")
     print()
 
     # Worst ratio by class
