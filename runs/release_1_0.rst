@@ -195,3 +195,91 @@ The release bars judge the sign-off command's checks and the pending rows
 keyed to them. The pending list's ``em_ravine_mlr`` row is the project's
 own, for a target that the command does not measure, so it does not enter
 that verdict: the top's current density target stays unmet in release 1.0.
+
+Current density after the release
+---------------------------------
+
+The one miss above is an artefact of the ir check's solver, found after the
+release: it ties each instance's supply pin to its own node at 1 milliohm
+from every grid node inside the pin's shapes, which for a standard cell is a
+short along its rail piece, and the row's current ran through the pin finger
+(see the verification notes, Power and supply). ``scripts/check_em.py`` was
+changed to solve each net itself with each standard cell drawn at its rail
+and the macros and sites along their pins (commits 3e7502f and b0a5942).
+At b0a5942, on this release build and its sign-off runs::
+
+    python3 scripts/check_em.py --odb build/ravine_site/eco.odb --run build/signoff/ravine_site
+    EM PASS: worst ratio 0.546: VSS on Metal1 wire at (628.56, 18.90)
+    python3 scripts/check_em.py --odb build/ravine_mlr/eco.odb --run build/signoff/ravine_mlr
+    EM PASS: worst ratio 0.548: VDD on Metal1 wire at (4780.16, 442.26)
+      The ir check's own current file, with the solver's pin nodes (not judged):
+      VDD  worst  0.889 on Metal1 cell, 0.0809 mA over 0.26 um at (4729.15, 427.60)
+      VSS  worst  1.097 on Metal1 cell, 0.0903 mA over 0.235 um at (5488.69, 725.76)
+
+``scripts/supply_report.py`` at b0a5942 on the same runs, worst ratio at
+1.25 times peak by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - site VDD
+     - site VSS
+     - top VDD
+     - top VSS
+   * - Metal1 rail
+     - 0.496
+     - 0.546
+     - 0.548
+     - 0.463
+   * - Metal1 cell pin (fingers)
+     - 0.132
+     - 0.137
+     - 0.225
+     - 0.225
+   * - Via1 to Via4
+     - 0.191
+     - 0.171
+     - 0.084
+     - 0.059
+   * - Metal2, Metal3
+     -
+     -
+     - 0.068
+     - 0.036
+   * - Metal4
+     - 0.052
+     - 0.017
+     - 0.305
+     - 0.171
+   * - Metal5
+     - 0.171
+     - 0.091
+     - 0.252
+     - 0.207
+   * - TopVia1
+     - 0.446
+     - 0.192
+     - 0.119
+     - 0.121
+   * - TopMetal1
+     - 0.044
+     - 0.035
+     - 0.270
+     - 0.253
+   * - TopVia2
+     -
+     -
+     - 0.100
+     - 0.094
+   * - TopMetal2
+     -
+     -
+     - 0.201
+     - 0.209
+
+Without the pin nodes' shorts the static drop of the own solve is higher
+than the ir check's: site VDD 0.340% and VSS 0.290% (ir check 0.121% and
+0.088%, limit 0.4%), top VDD 0.595% and VSS 0.805% (ir check 0.534% and
+0.492%, limit 1.2%), at 1.0 times peak. The drop is judged by the ir check;
+these figures are not judged, and are listed among the known weaknesses.
