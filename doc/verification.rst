@@ -895,29 +895,39 @@ Known weaknesses
   ``max_transition`` of ``sg13g2_buf_2`` pin A from an edited copy. The
   guard (the new buffer must drive the pin from within 200 um) has not been
   seen to fail.
-* The top's supply current density fails at one Metal1 cell supply pin
-  (1.097 of the limit at 1.25 times peak, release 1.0): the ir check's
-  current file gives 72.2 uA at 1.0 times on the segment from the rail into
-  the VSS pin finger of a read data flip-flop whose own power is 9.4 uW, and
-  lists only 0.06 uA leaving the finger's node; the instances within 25 um
-  draw 30.6 uW in all. By Kirchhoff's current law the current leaves by a
-  connection that the file does not list, so the figure may be the rail's
-  current (0.586 of the limit on the rail) set against the finger's width.
-  Many Metal1 nodes of the file show such imbalances. This was not settled,
-  so ``scripts/check_em.py`` was left as it is and the target stays unmet.
+* Current density is judged on the own solve of ``scripts/check_em.py``,
+  not on the ir check's current file, whose pin nodes short each standard
+  cell's rail piece (Power and supply). On release 1.0's build the file
+  gives 1.097 of the limit in one VSS pin finger and the own solve passes
+  (worst 0.548, a Metal1 rail). The own solve's model is also an
+  approximation: a cell's current enters at one point of its rail, a
+  finger's share of its cell's current is taken in proportion to its width
+  (a finger carries at most its cell's current, but the split is not known
+  from the layout alone), and a macro's or site's power is drawn evenly
+  along its pins rather than where its own grid delivers it. The library's
+  own current rating of the cells' internal metal was not available.
+* The ir check's static drop is lower than the own solve's, because the
+  same pin nodes short the rails: release 1.0 site VDD 0.121% against
+  0.340% (limit 0.4%), top VSS 0.492% against 0.805% (limit 1.2%). Both are
+  within the limits; the ir check's figure is the one judged.
 * The ECO stopped (RSZ-0074) in site-route-7 in a round whose repair
   followed a round that resized a cell, when the stored guides of that
   cell's net did not reach its moved pin. Repair now estimates the changed
   nets from placement instead (commit 0b1ce07). In site-route-8 only the
   first round repaired, so a second repair round after a resize has not yet
   run on that change.
-* The tree stage does not repeat exactly between two build folders of one
-  commit: site-route-8 and the release run's site differ from the
-  detailed placement after the tree on (6,850 against 6,849 cells
-  mirrored), and their ECOs' first rounds measured setup -0.083 ns and
-  +0.045 ns, while site-route-7 and site-route-8, on two machines in the
-  same folder, measured the same -0.083 ns. The tops built on the two
-  sites' views differ too: top-route-7 (release 1.0) read setup +0.048 ns
-  at global route and its ECO passed; top-route-8 read -0.470 ns and its
-  ECO stopped. A clean checkout elsewhere may therefore build a top that
-  does not close as release 1.0 did. The cause was not found.
+* The tree stage did not repeat between two build folders of one commit:
+  site-route-8 and the release run's site differed from the tree stage on
+  (6,850 against 6,849 cells mirrored), and so did the tops built on their
+  views (top-route-7 read setup +0.048 ns at global route and its ECO
+  passed; top-route-8 read -0.470 ns and its ECO stopped). The cause was
+  ``optimize_mirroring`` in the session that had just legalized: the same
+  stage, from the same placement, mirrored 6,849 cells in one folder and
+  6,850 in another whose path was longer, while from a database read
+  afresh it mirrored 6,849 whatever the folder or environment. Since commit
+  3bca283 a child session in the build folder mirrors a copy and the stage
+  takes its result (place and tree stages): the site's tree database was
+  then byte-identical in two folders of different path length, and equal
+  to release 1.0's. Later stages were compared by their DEF and reports
+  only; their ``.odb`` files differ in bytes where DEF and reports agree.
+  Other sources of such differences were not searched for.
