@@ -834,7 +834,14 @@ solution scales with the load, so the figures at 1.25 times are those at
 from the sign-off runs of both levels (``scripts/supply_report.py``, which
 takes the pass or fail verdict from ``scripts/check_em.py``).
 
-.. list-table:: Release 1.0 (site-route-9 and top-route-7), peak window 5148.1 to 7318.1 ns
+The current densities come from the own solve of ``scripts/check_em.py``
+(the verification notes, Power and supply), in which each standard cell
+draws its current at its rail and each macro and site along its pins; the
+ir check's solver joins each instance's pin shapes through a node of its
+own, and its current file is printed beside the figures but not judged.
+The static drop is the ir check's.
+
+.. list-table:: Release 1.1 (site-route-10 and top-route-9), peak window 5148.1 to 7318.1 ns
    :header-rows: 1
 
    * - Figure
@@ -842,38 +849,42 @@ takes the pass or fail verdict from ``scripts/check_em.py``).
      - Top
    * - power at peak
      - 29.04 mW a site (macros 13.11 mW)
-     - 176.0 mW with the four sites at 29.04 mW each, so 59.8 mW of the
+     - 176.1 mW with the four sites at 29.04 mW each, so 59.9 mW of the
        top's own logic and banks
-   * - static drop, VDD, 1.0 / 1.25 x peak
+   * - static drop (ir check), VDD, 1.0 / 1.25 x peak
      - 0.121% / 0.151%, worst at ``output2657`` (615.81, 15.29) um
-     - 0.534% / 0.668%, worst at site 3's supply pins (8575.62, 565.12) um
-   * - static drop, VSS, 1.0 / 1.25 x peak
+     - 0.535% / 0.669%, worst at a clock buffer of the register tree
+       (4718.84, 426.69) um
+   * - static drop (ir check), VSS, 1.0 / 1.25 x peak
      - 0.088% / 0.109%, worst at ``output2657`` (615.81, 18.69) um
      - 0.492% / 0.615%, worst at site 0's supply pins (694.54, 579.03) um
+   * - static drop of the own solve, VDD / VSS, 1.0 x peak (not judged)
+     - 0.340% / 0.290%
+     - 0.587% / 0.809%
    * - worst share of the limit at 1.25 x: Metal1 rail
-     - 0.535
-     - 0.600
-   * - Metal1 cell supply pin
-     - 0.854
-     - **1.097** (VSS, one pin; see the verification notes)
+     - 0.546
+     - 0.531
+   * - Metal1 cell supply pin fingers
+     - 0.137
+     - 0.225
    * - Via1, Via2, Via3
-     - 0.125
-     - 0.057
+     - 0.191
+     - 0.084
    * - Metal2, Metal3
      - none on these layers
-     - 0.044, 0.006
+     - 0.067, 0.068
    * - Metal4, Via4
-     - 0.063, 0.125
-     - 0.308, 0.058
+     - 0.052, 0.191
+     - 0.305, 0.079
    * - Metal5
-     - 0.103
-     - 0.249
+     - 0.171
+     - 0.253
    * - TopVia1, TopMetal1
-     - 0.171, 0.028
-     - 0.138, 0.706
+     - 0.446, 0.044
+     - 0.121, 0.270
    * - TopVia2, TopMetal2
      - none at this level
-     - 0.233, 0.217
+     - 0.100, 0.210
 
 Each north tap's current is in the integration notes (Supply).
 

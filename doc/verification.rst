@@ -597,7 +597,9 @@ from the taps that carry most of the current.
      - 0.680
      - 0.533
 
-The site passes with 0.529 of the limit, and with 0.665 at the peak window
+The figures of this paragraph and the next two, and the runs of the table
+below them but its last row, were read from the ir check's own current file,
+before commit 3e7502f. The site passes with 0.529 of the limit, and with 0.665 at the peak window
 (a cell's Metal1 supply pin on VSS, with Metal1 rails at 0.573 and every
 other layer under 0.2). Its worst rail segment at the earlier window carries
 0.074 mA (at 1.25 times) beside the via stack under a TopMetal1 strap. The
@@ -656,15 +658,24 @@ TopMetal2 at 0.196.
      - ``scripts/check_em.py --odb build/ravine_site/eco.odb --run RUN``,
        with RUN the site's run above
      - EM PASS, worst ratio 0.665
+   * - current density of both levels with the own solve, release 1.1
+     - ``make checks`` in the release run (commit 3e7502f), and
+       ``scripts/supply_report.py`` on the same build
+     - site EM PASS, worst 0.546; top EM PASS, worst 0.531 (runs/release_1_1)
 
-``scripts/check_em.py`` fails on its own bad input: with every current of a
-site run tripled it reports 73 segments over the limit (worst ratio 1.54)
-and exits with 1. Its usage gives the recipe. ``scripts/supply_report.py``
-reports and leaves the verdict to ``scripts/check_em.py``, but stops with
-exit code 2 when it cannot read a level. On a copy of the site's sign-off
-run whose VDD script had lost its source list it printed ``SUPPLY REPORT
-ERROR: /tmp/supply_bad/ir/VDD.tcl has no single source list and supply
-voltage``; its usage gives that recipe too.
+``scripts/check_em.py`` fails on its own bad input. Before commit 3e7502f,
+with every current of a site run tripled, it reported 73 segments over the
+limit (worst ratio 1.54) and exited with 1. With the own solve, ``--scale
+3.75`` (three times the 1.25 margin) on release 1.0's site run reported 37
+segments over the limit (worst 1.637) and exited with 1, and a copy of that
+run whose VDD script had lost its instance power list stopped with ``EM
+FAIL: ... has no single instance power list`` and exit code 2. Its usage
+gives the first recipe. ``scripts/supply_report.py`` reports and leaves the
+verdict to ``scripts/check_em.py``, but stops with exit code 2 when it
+cannot read a level: on a copy of release 1.1's site run whose VDD script
+had lost its source list it printed ``SUPPLY REPORT ERROR:
+/tmp/supply_bad/ir/VDD.tcl has no single source list and supply voltage``;
+its usage gives that recipe.
 
 Flat timing
 -----------
@@ -889,7 +900,10 @@ Known weaknesses
   pins, earlier load buffers) to their driver; on top-route-8 it removed
   those misses, and the stage then stopped on 4 new fanout misses that the
   last routed round's antenna diodes made, with no repair round left, and
-  0.002 ns of hold at the fast corner. The reader of the buffer's input
+  0.002 ns of hold at the fast corner. Since commit 3bca283 each mode may
+  repair in up to five rounds; in release 1.1 (top-route-9) func's fourth
+  repair round buffered the last capacitance miss, and the ECO ended after
+  nine rounds with no miss. The reader of the buffer's input
   limit was seen to stop with an error on a list of Liberty files without
   the cell library and on an unknown cell, and to read a changed
   ``max_transition`` of ``sg13g2_buf_2`` pin A from an edited copy. The
@@ -899,7 +913,8 @@ Known weaknesses
   not on the ir check's current file, whose pin nodes short each standard
   cell's rail piece (Power and supply). On release 1.0's build the file
   gives 1.097 of the limit in one VSS pin finger and the own solve passes
-  (worst 0.548, a Metal1 rail). The own solve's model is also an
+  (worst 0.548, a Metal1 rail); on release 1.1's, 1.102 in the same finger
+  against the own solve's 0.531. The own solve's model is also an
   approximation: a cell's current enters at one point of its rail, a
   finger's share of its cell's current is taken in proportion to its width
   (a finger carries at most its cell's current, but the split is not known
@@ -907,8 +922,8 @@ Known weaknesses
   along its pins rather than where its own grid delivers it. The library's
   own current rating of the cells' internal metal was not available.
 * The ir check's static drop is lower than the own solve's, because the
-  same pin nodes short the rails: release 1.0 site VDD 0.121% against
-  0.340% (limit 0.4%), top VSS 0.492% against 0.805% (limit 1.2%). Both are
+  same pin nodes short the rails: release 1.1 site VDD 0.121% against
+  0.340% (limit 0.4%), top VSS 0.492% against 0.809% (limit 1.2%). Both are
   within the limits; the ir check's figure is the one judged.
 * The ECO stopped (RSZ-0074) in site-route-7 in a round whose repair
   followed a round that resized a cell, when the stored guides of that

@@ -251,6 +251,28 @@ hold is not repaired. Utilization is as the specification defines it.
      - 0 (ECO rounds)
      - not kept
      - not kept
+   * - site-route-10 (release 1.1)
+     - 3e7502f, clean checkout
+     - ravine_site
+     - detailed route, ECO, GDS, views, sign-off (SIGNOFF PASS); the same layout as site-route-9
+     - +0.064
+     - 0
+     - +0.017
+     - 0
+     - 0 (router and sign-off)
+     - 16,652
+     - 54.2%
+   * - top-route-9 (release 1.1)
+     - 3e7502f, clean checkout, site-route-10's views
+     - ravine_mlr
+     - detailed route (the same as top-route-7), ECO in 9 rounds, GDS, views, sign-off (SIGNOFF PASS; every own check passes)
+     - +0.048 (global route); +0.241 after the ECO
+     - 0
+     - +0.031 (both modes, after the ECO)
+     - 0 (19.35% usage)
+     - 5 (router) to 0 after the ECO; drc clean
+     - 17,170
+     - 58.1%
 
 Records
 -------
@@ -300,3 +322,7 @@ Records
   whose ECO stopped, and the narrowed far-load rule
 * :doc:`bench_loop_long_stall`: the stall that moved the LOOP_LONG span into
   its micro-op
+* :doc:`release_1_1`: mirroring in a child session so that one commit
+  builds the same layout in any folder, five ECO repair rounds, the own
+  current density solve, and ``make signoff`` from a clean checkout with
+  every target met (site-route-10, top-route-9)

@@ -425,7 +425,7 @@ def cell_pin_fingers(net, cells, powers, volts, limits, kinds, scale, share):
         milliamps = abs(powers[cell]) / volts * 1e3 * scale
         allowed = share * limits[layer][1] * total
         narrowest = min(fingers)
-        entries.append((milliamps / allowed, layer, "cell", milliamps, f"{total:g} um, {len(fingers)} fingers",
+        entries.append((milliamps / allowed, layer, "cell", milliamps, f"{total:g} um, {len(fingers)} finger{'s' if len(fingers) != 1 else ''}",
                         narrowest[2][0], narrowest[2][1]))
     return entries
 
