@@ -47,6 +47,21 @@ Verdicts of that run::
     flat_timing shift slow PASS setup 19.908 hold 0.182; shift fast PASS setup 25.579 hold 0.031
     rc=0 in 6903 s
 
+The top's figures were then recorded on the same build (``signoff run
+signoff/ravine_mlr.toml --record``, SIGNOFF PASS, 30 passed, commit
+4a3e5a6), and at 4a3e5a6, on the same build, each level in a folder of its
+own (``-j 7``), and then the project's own checks::
+
+    signoff run signoff/ravine_site.toml --release -j 7 --out build/signoff/release_ravine_site
+    SIGNOFF PASS ravine_site: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    signoff run signoff/ravine_mlr.toml --release -j 7 --out build/signoff/release_ravine_mlr
+    SIGNOFF PASS ravine_mlr: 31 passed; not applicable: frozen, rebuilt, faults
+      note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    make -k checks: every check as in the run above (EM PASS 0.546 and 0.531), rc=0 in 244 s
+
+Release 1.1 is tagged ``release-1.1`` on 4a3e5a6.
+
 Repeat between build folders
 ----------------------------
 

@@ -11,14 +11,15 @@ the site partition (`ravine_site`) is hardened once and placed four times.
 
 ![Routed top (top-route-9, release 1.1): site 0, site 1, the pattern memory with its channel, site 2, site 3; the ten supply taps on the north edge](runs/ravine_mlr_routed.png)
 
-**Release 1.1 (tag `release-1.1`): both levels are signed off and every
-target is met.** `make signoff` from a clean checkout
+**Release 1.1 (tag `release-1.1`, commit 4a3e5a6, flow of 3e7502f): both
+levels are signed off and every target is met.** `make signoff` from a clean checkout
 of commit 3e7502f built both levels, their views, both sign-offs and our own
 checks in one go (1 h 55 min, exit 0): SIGNOFF PASS on `ravine_site` (30
 checks) and `ravine_mlr` (31 checks), and the scan flush, reset simulation,
 trunk, floorplan target, current density and flat timing checks all passed.
-`signoff run --release` on both levels is run on the same build at the
-tagged commit, and its verdicts go to the run record. The
+After the top's figures were recorded (`signoff --record`, 4a3e5a6),
+`signoff run --release` on the same build at 4a3e5a6 passed on both levels
+(SIGNOFF PASS, 30 and 31 checks), and `make checks` there passed too. The
 figures below come from that run unless a row names another
 ([runs/release_1_1.rst](runs/release_1_1.rst)); the runs are in
 [runs/runs.rst](runs/runs.rst). Release 1.0 (tag `release-1.0`, commit
