@@ -921,6 +921,9 @@ Known weaknesses
   from the layout alone), and a macro's or site's power is drawn evenly
   along its pins rather than where its own grid delivers it. The library's
   own current rating of the cells' internal metal was not available.
+* The block has no metal fill, so sign-off's drc did not run the kit's
+  density rules on either level (noted in every drc check); the top's drc
+  leaves out the kit's extra rules, as configured for over 10,000 cells.
 * The ir check's static drop is lower than the own solve's, because the
   same pin nodes short the rails: release 1.1 site VDD 0.121% against
   0.340% (limit 0.4%), top VSS 0.492% against 0.809% (limit 1.2%). Both are

@@ -43,7 +43,7 @@ supply). RTL freeze: commit 0b2d3ec.
 | Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um (9.29 mm2), 58.1% | release 1.1 (top-route-9) |
 | Channels between sites, floorplan targets | at most 80 um | 59.4 um; all top and site floorplan targets met | release 1.1, `scripts/check_targets.tcl` |
 | Global-route overflow | 0 | site 0; top 0 (19.35% usage) | release 1.1 |
-| DRC and LVS | clean | 0 router markers; drc clean and lvs 11 of 11 on both levels (the top's drc without the kit's extra rules) | release 1.1 sign-off |
+| DRC and LVS | clean | 0 router markers; drc clean and lvs 11 of 11 on both levels (the site's with the kit's extra rules, the top's without them; the density rules not run, since the block has no metal fill) | release 1.1 sign-off |
 | Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site VDD 0.121%, VSS 0.088%; top VDD 0.535%, VSS 0.492% (at 1.25 x: 0.151% + 0.669% on VDD); own solve, not judged: site 0.340%, top 0.809% | release 1.1 sign-off; `scripts/supply_report.py` |
 | Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.546, top 0.531 (both a Metal1 rail); cell pin fingers 0.137 and 0.225; Metal5 0.253, TopMetal1 0.270 at the top | release 1.1, `scripts/check_em.py` (own solve; the ir check's current file, not judged, reads 1.102 in one pin finger) |
 | Peak power | reported | site 29.04 mW; top 176.1 mW with the four sites | release 1.1 sign-off |
