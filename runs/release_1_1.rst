@@ -202,9 +202,10 @@ corner: ``clk`` 3.678 ns mean, ``axi_clk`` 3.553 ns.
 Supply
 ------
 
-``scripts/supply_report.py`` at commit 126b93c's working tree (the finger
-label only differs from 3e7502f) on the run's databases and sign-off
-folders, worst share of the limit at 1.25 times peak:
+``scripts/supply_report.py`` at commit 126b93c (against 3e7502f it also
+prints the own solve's drop, and labels finger entries differently) on the
+run's databases and sign-off folders, worst share of the limit at 1.25
+times peak:
 
 .. list-table::
    :header-rows: 1
