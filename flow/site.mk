@@ -22,7 +22,7 @@ SITE_SPEFS = $(foreach corner,$(SITE_CORNERS),$(SITE_BUILD)/final_$(corner).spef
 SITE_SPEF_ENV = SPEF_SLOW=$(SITE_BUILD)/final_slow.spef SPEF_TYP=$(SITE_BUILD)/final_typ.spef \
   SPEF_FAST=$(SITE_BUILD)/final_fast.spef
 
-.PHONY: site-synth site-floorplan site-place site-cts site-global-route site-route site-eco site-gds site-report site-check-routed site-final site-modes site-abstract site-views site-check site-ci
+.PHONY: site-synth site-floorplan site-place site-cts site-global-route site-route site-eco site-gds site-report site-check-routed site-final site-modes site-abstract site-views site-views-1-2 site-check site-ci
 
 site-synth:
 	@mkdir -p $(SITE_BUILD)
@@ -143,6 +143,25 @@ site-views: site-report site-gds
 	@cp $(SITE_BUILD)/final.gds $(SITE_VIEWS_DIR)/ravine_site.gds
 	@cp $(SITE_FLOW)/func.sdc $(SITE_VIEWS_DIR)/ravine_site.func.sdc
 	@cp $(SITE_FLOW)/shift.sdc $(SITE_VIEWS_DIR)/ravine_site.shift.sdc
+
+# Release 1.2 hand-off: the views above, with each corner's Liberty carrying
+# the limits of the cells behind its pins, so that the top judges the slew,
+# capacitance and fanout that cross the boundary
+SITE_VIEWS_1_2_DIR := $(SITE_BUILD)/views_1_2
+site-views-1-2: site-views
+	@mkdir -p $(SITE_VIEWS_1_2_DIR)
+	@for corner in $(SITE_CORNERS); do \
+	  $(SITE_STAGE) --name views_1_2_$$corner \
+	    --inputs $(SITE_VIEWS_DIR)/ravine_site_$$corner.lib $(SITE_BUILD)/eco.odb \
+	      $(SITE_BUILD)/final_$$corner.spef $(FLOW_COMMON)/pin_limits.tcl $(SITE_BUILD)/views.tcl \
+	    --outputs $(SITE_VIEWS_1_2_DIR)/ravine_site_$$corner.lib \
+	    -- env VIEWS=$(SITE_BUILD)/views.tcl CORNER=$$corner DB=$(SITE_BUILD)/eco.odb \
+	      SPEF=$(SITE_BUILD)/final_$$corner.spef LIBERTY=$(SITE_VIEWS_DIR)/ravine_site_$$corner.lib \
+	      OUTPUT=$(SITE_VIEWS_1_2_DIR)/ravine_site_$$corner.lib \
+	      openroad -no_init -exit -threads 1 $(FLOW_COMMON)/pin_limits.tcl || exit 1; \
+	done
+	@cd $(SITE_VIEWS_DIR) && cp ravine_site.lef ravine_site.gds ravine_site.v ravine_site.spef \
+	  ravine_site.func.sdc ravine_site.shift.sdc ravine_site_clock.tcl $(SITE_VIEWS_1_2_DIR)
 
 site-check: site-place
 	@$(SITE_ENV) DB=$(SITE_BUILD)/placed.odb $(SITE_OPENROAD) $(SITE_ROOT)/scripts/check_floorplan.tcl

@@ -9,9 +9,16 @@ usage: scripts/flat_timing.sh
 Times ravine_mlr flat, with the four sites as their routed netlist, in func
 and shift at the slow and fast corners, one sta session a case. A case
 passes with setup and hold slack >= 0 everywhere, timed paths inside, into,
-out of and around the sites, no unconstrained endpoint and complete SPEFs.
+out of and around the sites, no unconstrained endpoint, complete SPEFs and
+no slew, capacitance or fanout miss on a net that crosses a site boundary.
 Exits 1 unless all four pass, and reports a case that stops early or leaves
 a field of its summary line out as ERROR.
+
+Each miss on a crossing net gets a boundary_miss line (check, pin, figure,
+limit and the levels on the net) before its case's summary line. In the
+summary, boundary_max_slew, _cap and _fanout count those misses, and
+one_level_max_slew, _cap and _fanout count misses on nets that stay within
+the top or within one site, which each level's own sign-off judges.
 
 Settings (environment):
   TOP_SIGNOFF      top's sign-off run      (build/signoff/ravine_mlr)
@@ -36,6 +43,15 @@ Bad inputs that must fail:
 
   # the site's parasitics missing: every case ends in ERROR
   SITE_PARASITICS=/tmp/no_such_folder REPORTS=build/flatsta/missing scripts/flat_timing.sh
+
+  # release 1.1 (commit 4a3e5a6), built and signed off: seven site output
+  # buffers over 0.300 pF and two top buffers over a fanout of 8 into the
+  # sites' csr_valid, so func and shift fail at slow and fast
+  release=/tmp/release_1_1
+  git worktree add $release 4a3e5a6 && make -C $release signoff
+  TOP_SIGNOFF=$release/build/signoff/ravine_mlr SITE_SIGNOFF=$release/build/signoff/ravine_site \
+    SDC_DIR=$release/flow/ravine_mlr REPORTS=build/flatsta/release_1_1 \
+    VIEWS="$release/build/ravine_mlr/views.tcl $release/build/ravine_site/views.tcl" scripts/flat_timing.sh
 EOF
 }
 
@@ -94,7 +110,8 @@ done
 # A session that stopped early has none, and a line that misses a field
 # or holds no number where one belongs counts as an error.
 fields="setup_wns setup_tns hold_wns hold_tns inside_site_setup inside_site_hold into_site_setup into_site_hold out_of_site_setup out_of_site_hold
-        port_to_site_setup port_to_site_hold site_to_port_setup site_to_port_hold unconstrained"
+        port_to_site_setup port_to_site_hold site_to_port_setup site_to_port_hold unconstrained
+        boundary_max_slew boundary_max_cap boundary_max_fanout one_level_max_slew one_level_max_cap one_level_max_fanout"
 : >"$reports/summary.txt"
 for mode in func shift; do
   for corner in slow fast; do
@@ -111,6 +128,7 @@ for mode in func shift; do
       fi
     done
     echo "$line" | grep -q ' result=PASS ' || status=1
+    grep '^boundary_miss ' "$log" | tee -a "$reports/summary.txt"
     echo "$line" | tee -a "$reports/summary.txt"
   done
 done

@@ -367,15 +367,54 @@ if {$unconstrained > 0} {
 }
 
 # Slew, capacitance and fanout
-# Each level's sign-off judges these, so here they are only counted.
+# A miss on a net that crosses a site boundary fails the case, because each
+# level's sign-off sees only its own part of such a net. Misses on nets of
+# one level are that level's to judge, so they are only counted.
 set electrical [capture { report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 }]
 write_report $reports/electrical.rpt $electrical
-set violations [dict create slew 0 capacitance 0 fanout 0]
+
+proc net_levels {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "flat_timing: cannot find $name of the electrical report"
+  }
+  set levels {}
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set connected [$iterator next]
+    if {![$connected is_hierarchical]} {
+      lappend levels [owner [get_full_name $connected]]
+    }
+  }
+  $iterator finish
+  return [lsort -unique $levels]
+}
+
+set boundary_violations [dict create slew 0 capacitance 0 fanout 0]
+set level_violations [dict create slew 0 capacitance 0 fanout 0]
+set boundary_lines {}
 foreach line [split $electrical \n] {
   regexp {^max (slew|capacitance|fanout)} $line -> check
-  if {[string match *VIOLATED* $line]} {
-    dict incr violations $check
+  if {![string match *VIOLATED* $line]} {
+    continue
   }
+  if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s} $line -> pin limit figure]} {
+    error "flat_timing: cannot read the electrical report line '$line'"
+  }
+  set levels [net_levels $pin]
+  if {[llength $levels] > 1} {
+    dict incr boundary_violations $check
+    lappend boundary_lines "boundary_miss mode=$mode corner=$corner check=max_$check pin=$pin figure=$figure limit=$limit levels=[join $levels ,]"
+  } else {
+    dict incr level_violations $check
+  }
+}
+write_report $reports/boundary_electrical.rpt [join $boundary_lines \n]
+foreach line $boundary_lines {
+  puts $line
+}
+if {[llength $boundary_lines]} {
+  lappend failed boundary_electrical
 }
 
 # Clock arrival at the site pins and at the registers
@@ -433,8 +472,10 @@ foreach {side check} {max setup min hold} {
 foreach name [dict keys $boundary] {
   lappend summary ${name}_setup=[ns [dict get $boundary $name max]] ${name}_hold=[ns [dict get $boundary $name min]]
 }
-lappend summary unconstrained=$unconstrained max_slew=[dict get $violations slew] \
-  max_cap=[dict get $violations capacitance] max_fanout=[dict get $violations fanout] \
+lappend summary unconstrained=$unconstrained \
+  boundary_max_slew=[dict get $boundary_violations slew] boundary_max_cap=[dict get $boundary_violations capacitance] \
+  boundary_max_fanout=[dict get $boundary_violations fanout] one_level_max_slew=[dict get $level_violations slew] \
+  one_level_max_cap=[dict get $level_violations capacitance] one_level_max_fanout=[dict get $level_violations fanout] \
   spef_nets=$spef_nets unannotated=[expr {[dict get $unannotated top] + [dict get $unannotated site]}] \
   partial=[expr {[dict get $partial top] + [dict get $partial site]}] floating=[dict get $unannotated floating] \
   top_spef=[expr {$top_spef eq "none" ? "none" : "read"}] \
