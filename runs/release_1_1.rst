@@ -60,7 +60,8 @@ own (``-j 7``), and then the project's own checks::
       note: the kit's extra rules were not run: this is a release of over 10,000 cells
     make -k checks: every check as in the run above (EM PASS 0.546 and 0.531), rc=0 in 244 s
 
-Release 1.1 is tagged ``release-1.1`` on 4a3e5a6.
+Release 1.1 is commit 4a3e5a6, built from the flow of 3e7502f (Runs,
+Releases).
 
 Repeat between build folders
 ----------------------------
@@ -281,3 +282,55 @@ and 1.102 (VSS) in one pin finger each, the latter the same finger of
 
 Pictures: ``runs/ravine_site_routed.png`` and ``runs/ravine_mlr_routed.png``
 are this run's.
+
+DRC with the kit's extra rules
+------------------------------
+
+The top's sign-off configuration leaves the kit's extra rules out of drc.
+They were run once on release 1.1's top GDS, in the clone at 4a3e5a6 on its
+release build, with ``make drc-extra-top``. The target writes a copy of
+``signoff/ravine_mlr.toml`` with ``extra_rules = true`` to
+``build/drc_extra/ravine_mlr.toml``, keeping the name ``ravine_mlr``, and
+runs drc alone in a folder of its own::
+
+    signoff run build/drc_extra/ravine_mlr.toml --only drc -j 4 --out build/signoff/ravine_mlr_drc_extra
+    PASS  drc          3 of 3 items passed, 4449 s
+            note: black boxes, not checked inside: ravine_site (passed in build/signoff/ravine_site/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck ran 862 rules, against 590 in the top's sign-off. The latch-up
+rules (LU.c, LU.c1) took 4,177 s of the 4,449 s, with the other decks
+beside them for the first 46 minutes. By rule, from the report databases in
+``drc/``:
+
+.. list-table:: Top drc with the extra rules, top-route-9 (release 1.1)
+   :header-rows: 1
+
+   * - Rule
+     - Markers in the report database
+     - Counted by drc
+   * - M4.d (Metal4 area at least 0.144 um2)
+     - 4
+     - 0 (inside the sites, which drc takes as black boxes)
+   * - every other rule
+     - 0
+     - 0
+
+The deck's own line for M4.d::
+
+    extra5.log: Number of DRC errors for maximum rule set: 4
+
+The four markers lie in the sites' layout, one in each site at the same
+place: a 0.20 x 0.57 um Metal4 piece at (590.78, 2.79) um in the site's
+coordinates (x 610.94, 2053.82, 7014.62 and 8457.50 um at y 222.03 um in
+the top's), on the via stack that takes ``fmt_enable[6]`` up from its
+Metal2 pin. None lies
+in the top's own wiring or in a bank macro. In the site's GDS, the Via3
+and Via4 pads of that stack join the piece into a 0.21 x 0.715 um polygon
+of 0.146 um2, above the rule's 0.144 um2, and the site's own drc with the
+extra rules found no marker on the same GDS. The GDS that the top's drc
+checks (``drc/checked.gds``) holds only part of each site's layout, and not
+those two pads, so the piece alone measures 0.114 um2. The areas were read
+with KLayout from both GDS files. The markers do not enter the check's
+verdict. The top's sign-off still runs without the extra rules.

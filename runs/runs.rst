@@ -274,6 +274,39 @@ hold is not repaired. Utilization is as the specification defines it.
      - 17,170
      - 58.1%
 
+Releases
+--------
+
+A release is named by the commit at which both levels passed ``signoff run
+--release``. Its build is ``make signoff`` from a clean checkout of an
+earlier commit, the flow commit. The commits between the two add the
+recorded sign-off figures, the run records and the pending list's changes
+(in release 1.1 also a few report lines of ``scripts/check_em.py`` and
+``scripts/supply_report.py``). They leave the RTL, bench, constraints, flow
+scripts and sign-off configurations as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Sign-off commit
+     - Flow commit
+     - Contents
+     - Record
+   * - 1.0
+     - 47a88d8
+     - 0b1ce07
+     - site-route-9 and top-route-7 with their hand-off views, both levels
+       SIGNOFF PASS; the own current density check fails at one cell pin
+       of the top
+     - :doc:`release_1_0`
+   * - 1.1
+     - 4a3e5a6
+     - 3e7502f
+     - site-route-10 and top-route-9 with their hand-off views, both levels
+       SIGNOFF PASS and every own check passing
+     - :doc:`release_1_1`
+
 Records
 -------
 

@@ -35,15 +35,13 @@ set_load 0.06 [all_outputs]
 
 # Port budgets
 # Times are counted at the site's pins from the mean clock arrival of its
-# registers. Each budget is the top's figure from scripts/site_budgets.sh,
-# the worst of the four sites, plus 0.2 ns in setup or less 0.05 ns in hold,
-# rounded outward to 0.05 ns. A positive hold figure leaves the budget at
-# zero. Paths still over a slew or capacitance limit on the top's side are
-# taken as repaired to the worst clean path of their group.
+# registers. The budgets were set from top-route-4's figures and are kept,
+# since the site is frozen. Each group's figure on the released top and its
+# margin are in the integration notes, Site port budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Formatter, top-route-4: 5.467 in, 3.393 out, -0.265 out hold
+# Formatter
 set formatter_in [get_ports {fmt_compare_high[*] fmt_compare_low[*]}]
 set formatter_out [get_ports {fmt_drive[*] fmt_enable[*]}]
 set_input_delay {*}$outside -max 5.7 $formatter_in
@@ -51,10 +49,7 @@ set_input_delay {*}$outside -min 0.0 $formatter_in
 set_output_delay {*}$outside -max 3.6 $formatter_out
 set_output_delay {*}$outside -min -0.35 $formatter_out
 
-# Line fetch, top-route-4: 3.939 in, 6.153 out
-# Repair is assumed on site 0's line_request_ready (5.202), on
-# line_request_valid of sites 3 and 1 (7.981, 6.930), and on four address,
-# tag and data bits between 4.268 and 6.584.
+# Line fetch
 set fetch_in [get_ports {line_request_ready line_response_*}]
 set fetch_out [get_ports {line_request_valid line_request_address[*] line_request_tag[*]}]
 set_input_delay {*}$outside -max 4.15 $fetch_in
@@ -62,11 +57,10 @@ set_input_delay {*}$outside -min 0.0 $fetch_in
 set_output_delay {*}$outside -max 6.4 $fetch_out
 set_output_delay {*}$outside -min 0.0 $fetch_out
 
-# Register bus, top-route-4: 3.530 valid and write, 4.148 address,
-# 5.381 write data, 7.247 error, 6.188 ready and read data
-# The parts keep figures of their own, because the top's wires to them
-# differ by up to 1.9 ns and csr_error also clears all 32 bits of the
-# bridge's read data. Repair is assumed on site 0's csr_read_data[26] (6.392).
+# Register bus
+# The parts keep budgets of their own, because the top's wires to them
+# differ by over 2 ns and csr_error also clears all 32 bits of the bridge's
+# read data.
 set request_in [get_ports {csr_valid csr_write}]
 set address_in [get_ports {csr_address[*]}]
 set write_data_in [get_ports {csr_write_data[*]}]
@@ -80,7 +74,7 @@ set_output_delay {*}$outside -max 7.45 $error_out
 set_output_delay {*}$outside -max 6.4 $answer_out
 set_output_delay {*}$outside -min 0.0 [concat $error_out $answer_out]
 
-# Rejoin, top-route-4: 3.852 in, 4.201 out
+# Rejoin
 set rejoin_in [get_ports rejoin_release]
 set rejoin_out [get_ports {rejoin_waiting rejoin_active}]
 set_input_delay {*}$outside -max 4.1 $rejoin_in
@@ -89,8 +83,8 @@ set_output_delay {*}$outside -max 4.45 $rejoin_out
 set_output_delay {*}$outside -min 0.0 $rejoin_out
 
 # Scan ports carry no data in this mode, and the top bounds its scan pins
-# instead of budgeting them, so the flat top gives no figure here. They keep
-# 2.5 ns so that the chain ends stay timed.
+# instead of budgeting them, so the flat top gives no clocked figure here.
+# They keep 2.5 ns so that the chain ends stay timed.
 set scan_in_ports [get_ports {scan_in[*]}]
 set scan_out_ports [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 2.5 $scan_in_ports

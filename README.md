@@ -11,7 +11,7 @@ the site partition (`ravine_site`) is hardened once and placed four times.
 
 ![Routed top (top-route-9, release 1.1): site 0, site 1, the pattern memory with its channel, site 2, site 3; the ten supply taps on the north edge](runs/ravine_mlr_routed.png)
 
-**Release 1.1 (tag `release-1.1`, commit 4a3e5a6, flow of 3e7502f): both
+**Release 1.1 (commit 4a3e5a6, built from the flow of commit 3e7502f): both
 levels are signed off and every target is met.** `make signoff` from a clean checkout
 of commit 3e7502f built both levels, their views, both sign-offs and our own
 checks in one go (1 h 55 min, exit 0): SIGNOFF PASS on `ravine_site` (30
@@ -21,9 +21,9 @@ After the top's figures were recorded (`signoff --record`, 4a3e5a6),
 `signoff run --release` on the same build at 4a3e5a6 passed on both levels
 (SIGNOFF PASS, 30 and 31 checks), and `make checks` there passed too. The
 figures below come from that run unless a row names another
-([runs/release_1_1.rst](runs/release_1_1.rst)); the runs are in
-[runs/runs.rst](runs/runs.rst). Release 1.0 (tag `release-1.0`, commit
-47a88d8) had the same site and the same top up to detailed routing; it
+([runs/release_1_1.rst](runs/release_1_1.rst)); the runs and the releases
+are in [runs/runs.rst](runs/runs.rst). Release 1.0 (commit 47a88d8, built
+from commit 0b1ce07) had the same site and the same top up to detailed routing; it
 missed the current density target at one cell pin, which was found to be an
 artefact of the ir check's solver (see the verification notes, Power and
 supply). RTL freeze: commit 0b2d3ec.
@@ -43,7 +43,7 @@ supply). RTL freeze: commit 0b2d3ec.
 | Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um (9.29 mm2), 58.1% | release 1.1 (top-route-9) |
 | Channels between sites, floorplan targets | at most 80 um | 59.4 um; all top and site floorplan targets met | release 1.1, `scripts/check_targets.tcl` |
 | Global-route overflow | 0 | site 0; top 0 (19.35% usage) | release 1.1 |
-| DRC and LVS | clean | 0 router markers; drc clean and lvs 11 of 11 on both levels (the site's with the kit's extra rules, the top's without them; the density rules not run, since the block has no metal fill) | release 1.1 sign-off |
+| DRC and LVS | clean | 0 router markers; drc clean and lvs 11 of 11 on both levels (the site's with the kit's extra rules, the top's without them; the density rules not run, since the block has no metal fill); the top's drc with the extra rules passes too, with 4 uncounted M4.d markers inside the sites | release 1.1 sign-off; `make drc-extra-top` on release 1.1 |
 | Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site VDD 0.121%, VSS 0.088%; top VDD 0.535%, VSS 0.492% (at 1.25 x: 0.151% + 0.669% on VDD); own solve, not judged: site 0.340%, top 0.809% | release 1.1 sign-off; `scripts/supply_report.py` |
 | Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.546, top 0.531 (both a Metal1 rail); cell pin fingers 0.137 and 0.225; Metal5 0.253, TopMetal1 0.270 at the top | release 1.1, `scripts/check_em.py` (own solve; the ir check's current file, not judged, reads 1.102 in one pin finger) |
 | Peak power | reported | site 29.04 mW; top 176.1 mW with the four sites | release 1.1 sign-off |
@@ -66,8 +66,26 @@ scan flush, four-state reset simulation, trunk, floorplan target, current
 density and flat timing scripts, which pass on both levels and were each
 seen to fail on a damaged input. Nothing is pending in `signoff/`.
 
-Open: nothing that a target or the sign-off command measures. The
-verification notes list the known weaknesses, among them that the current
+Open: nothing that a target or the sign-off command measures. Outside
+them, three findings on release 1.1 are open:
+
+- The top's drc with the kit's extra rules passes, but its report database
+  holds 4 markers of M4.d (Metal4 area), one inside each site on the via
+  stack of `fmt_enable[6]`. The check does not count them. They come from
+  the GDS that the top's check reads, which lacks two via pads of the
+  site's layout there, and the site's own drc with the extra rules finds
+  none (the release 1.1 record, DRC with the kit's extra rules).
+- Four of the site's port budgets are below the released top's figures:
+  the setup of `csr_valid` and `csr_write` by 0.110 ns, the setup of the
+  inputs in scan shift by 0.394 ns, and the hold of the formatter outputs
+  at the slow corner by 0.099 ns (func) and 0.114 ns (shift). The flat
+  timing check passes (the integration notes, Site port budgets).
+- In the flat top at the slow corner, seven site output buffers of the line
+  request drive more than their 300 fF limit, by up to 34 fF. The site's
+  Liberty views carry no such limit, so the top's sign-off does not see
+  them (the integration notes, Site port budgets).
+
+The verification notes list the known weaknesses, among them that the current
 density and the own solve's drop rest on a model of where cells draw their
 current, and that only the mirroring step was found to make one commit's
 layout differ between build folders.
@@ -82,6 +100,7 @@ layout differ between build folders.
 | `make handoff` | the hand-off views of both levels |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` on both, then our own checks (hours) |
 | `make checks` | our own checks on the built levels: scan flush, reset simulation, trunks, floorplan targets, electromigration, flat timing |
+| `make drc-extra-top` | the top's drc alone with the kit's extra rules, from a copy of its configuration in `build/drc_extra/` (`DRC_EXTRA_BASE` names another configuration; over an hour) |
 | `make supply-report`, `make cell-census`, `make pin-table` | supply figures by layer and tap, routed cells by origin, the integration notes' pin table |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 
