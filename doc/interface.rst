@@ -247,7 +247,10 @@ A read answered with SLVERR returns 0.
 The slave holds one write address, one write data and one read address, so it
 can take a read address while a write is in progress. A read of a top register
 is answered 5 ``axi_clk`` cycles after its address is taken, of a site
-register 6 to 7, and a refused access 2.
+register 6 to 7, and a refused access 2. On an idle slave, an access to a top
+register reads or writes the register at the fifth core clock edge after the
+``axi_clk`` edge that takes it (for a write, the later of address and data),
+and its response is valid from the second ``axi_clk`` edge after that.
 
 Around a core reset the ready outputs follow ``rst_n`` with these lags, two
 cycles of which are the synchronizer's. An address taken in the lag window is
@@ -300,8 +303,8 @@ Top registers
    * - 0x000
      - ID
      - R
-     - 0x524D0001
-     - block identifier
+     - 0x524D0002
+     - block identifier (release 1.1 reads 0x524D0001)
    * - 0x004
      - SITE_ENABLE
      - RW
@@ -324,20 +327,25 @@ Top registers
      - ``irq`` = OR of IRQ_STATUS and IRQ_ENABLE, registered in the AXI domain
    * - 0x014
      - FILL_COUNT
-     - R
+     - R, write to clear
      - 0
-     - fill lines written since the core reset, wraps at 2^32
+     - fill lines written since the core reset or the last clear, wraps at 2^32
    * - 0x018
      - RELEASE_COUNT
-     - R
+     - R, write to clear
      - 0
-     - rejoin releases since the core reset, wraps at 2^32
+     - rejoin releases since the core reset or the last clear, wraps at 2^32
 
-Other addresses below 0x1000 are unmapped. Writes to read-only top
-registers are answered with SLVERR. RELEASE_COUNT counts cycles in which any
-release register is set, so one group release counts once, as does a disabled
-site passing its label. A site's IRQ_STATUS bit that is set in the same cycle
-as a write of 1 to clear it stays set.
+Other addresses below 0x1000 are unmapped. Writes to ID and SITE_STATE are
+answered with SLVERR. A write to FILL_COUNT or RELEASE_COUNT clears that
+counter whatever its data, and is answered OKAY. RELEASE_COUNT counts cycles
+in which any release register is set, so one group release counts once, as
+does a disabled site passing its label. A site's IRQ_STATUS bit that is set in
+the same cycle as a write of 1 to clear it stays set.
+
+A clear removes exactly the count that a read in its cycle would have
+returned and counts the event of its own cycle, so every event is either in
+the value that such a read returns or still in the counter after the clear.
 
 Site registers
 ~~~~~~~~~~~~~~
@@ -468,3 +476,11 @@ Where requests meet
      - the halted site leaves the set; the others are released one cycle after its active flag falls
    * - a STOP and a HALT vector in one cycle
      - the site stops with both flags set
+   * - a fill line written, or a rejoin release, in the cycle in which a write
+       clears FILL_COUNT or RELEASE_COUNT
+     - the events of earlier cycles are cleared and that of the clear's cycle is
+       counted, so the counter then reads 1
+   * - a write to FILL_COUNT or RELEASE_COUNT as the first access after a core
+       reset or an AXI reset ends
+     - served normally once ``s_axi_awready`` rises and answered OKAY, and the
+       counter counts again from the clear

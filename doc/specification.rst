@@ -1237,3 +1237,90 @@ and each chain climbs one half of its column and comes back down the other,
 so that both ends lie near the scan pins on the south edge. A chain never
 ends on a synchronizer's first stage. The top's eight chains split by count:
 seven on ``clk`` and one on ``axi_clk``.
+
+Engineering change 1
+--------------------
+
+Release 1.2 changes the top's registers only. FILL_COUNT and RELEASE_COUNT
+are cleared by a full-strobe write, which is answered OKAY, and ID reads
+0x524D0002 (see :doc:`interface`, Top registers). The site is not touched.
+The change is made as an ECO on release 1.1's routed top, so that release
+1.1's RTL and scripts stay as they are and ``make`` still builds its
+databases. The RTL and bench changes are patches in ``eco/``, which
+``make eco-sources`` applies to a copy under ``build/eco``.
+
+Gates
+~~~~~
+
+No tool computes a functional patch, so the gates are written by hand in
+``flow/ravine_mlr_eco/change.tcl`` and sign-off's equiv proves the changed
+netlist against the synthesis of the patched RTL. The block has no spare
+cells, so the new cells take free placement sites on the base layers, next
+to the pins they join. Every cell of release 1.1 keeps its place, master and
+name, and each changed register input gets a gate in front of its present
+net.
+
+.. list-table:: Gates of the change
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Gates
+   * - Counter write decode: region 0, write, word 5 or 6
+     - 6
+     - sg13g2_nor3_1, sg13g2_and4_1, two sg13g2_nor2b_1, two sg13g2_and2_1
+   * - FILL_COUNT and RELEASE_COUNT: clock gate enable, bit 0, bits 1 to 31
+     - 66
+     - a counter each: sg13g2_or2_1, sg13g2_mux2_1, 31 sg13g2_nor2b_1
+   * - ID bits 0 and 1 of the read answer
+     - 5
+     - sg13g2_nor3_1, sg13g2_and2_1, two sg13g2_nor2b_1, sg13g2_or2_1
+   * - Write map: words 5 and 6 of region 0 no longer refused
+     - 8
+     - three sg13g2_nor4_1, sg13g2_xor2_1, sg13g2_nor2b_1, sg13g2_nand4_1,
+       sg13g2_nand2b_1, sg13g2_and2_1
+
+A clear and an event of the same cycle give a count of 1, so bit 0 takes
+the event through a multiplexer and the other bits are forced low. The
+decode reads the bridge's access word and write flag where the sites'
+register bus takes them (``csr_address``, ``csr_write``), and the write map
+reads each address pin behind its input buffer and hold delays.
+
+After the change is routed, the top's ECO rounds (see Routing and ECO)
+repair limits and timing against release 1.2's site views, whose Liberty
+gives each pin the limits of the cells behind it (see :doc:`integration`,
+Site views). The same rounds therefore also buffer the boundary nets that
+were over a site output's capacitance limit or a top driver's fanout limit
+in release 1.1 without being seen.
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL synthesizes to 45 cells more than release 1.1's RTL (7,005
+against 6,960, macros included). The synthesis gets there by reshaping the
+incrementers and the read multiplexer, which a frozen placement cannot do.
+Each reshaped function must be added beside the start cells instead, which
+we allow at twice the synthesis difference (the gate table above has 85
+cells against 90). The ECO's repair gets as much again, for the fanout of
+the two clears (33 loads each), hold delays on the new paths from the
+address pins, and the boundary buffers. Each added cell brings its own
+output net and joins about two existing nets, which are routed again.
+
+.. list-table:: Targets on the frozen figures
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - cells_added
+     - at most 180
+     - 4 times the synthesis difference of 45
+   * - cells_removed
+     - 0
+     - no start cell is removed
+   * - cells_moved
+     - 0
+     - every start cell keeps its place
+   * - nets_rerouted
+     - at most 540
+     - 3 nets for each of at most 180 added cells

@@ -20,7 +20,7 @@ handshake rules, ``irq``, and ``fill_ready`` (its reset lags, at most two
 lines in three cycles, never stuck low when idle), and reads back the counters
 and the fail log after each run. Inputs change at 40% of the clock period and
 outputs are sampled 0.5 ns before each edge; ``s_axi_aclk`` rises 0.2 ns after
-every other ``clk`` edge. Every run has a watchdog of 20,000 cycles.
+every other ``clk`` edge. Every test has a watchdog of 20,000 cycles.
 
 Where the specification leaves the exact cycle open (the start of a run after
 the START write, the end of the drain, counter reads while running, and
@@ -65,6 +65,19 @@ Tests
    * - ``test=registers``
      - every register, the refusals of the access-while-running table,
        unmapped, misaligned and partial-strobe accesses
+   * - ``test=counter_clear``
+     - FILL_COUNT cleared while the fill port writes, first with the sites
+       stopped and then with four sites running through rejoin labels,
+       RELEASE_COUNT cleared between releases, partial-strobe writes to both
+       counters and writes to ID and SITE_STATE refused with the counts
+       unchanged, the new ID
+   * - ``test=clear_collision``
+     - a fill line written and a rejoin release made one cycle before, in and
+       one cycle after the cycle in which a write clears the counter, and the
+       same for a read of it
+   * - ``test=clear_after_reset``
+     - a clear as the first access after a core reset alone and after an AXI
+       reset alone, each in mid-traffic, then counting on from the clear
    * - ``test=faillog``
      - latency 40, halt with a fail on a late vector (second review, case 3),
        log reads refused until stopped, no false fail from stale skew words
@@ -81,6 +94,28 @@ Tests
        zero-pass MATCH_WAIT loops back to back and in front of loops that
        match, masked pins (codes 6 and 7), STALL_COUNT cleared by the next
        START
+
+The last three tests come with release 1.2 (see :doc:`specification`,
+Engineering change 1) and are in the patched bench only, which
+``make eco-sources`` writes to ``build/eco/tb``. Sign-off allows a bench twelve
+runs, so ``signoff/ravine_mlr_eco.toml`` runs them after ``test=registers`` in
+one run, ``+test=registers,counter_clear,clear_collision,clear_after_reset``
+(the patched bench runs a list of tests in turn). The other eleven runs are
+those of release 1.1.
+
+The collision test aims each event at the cycle in which the access acts on
+the register, which follows from the access timing in :doc:`interface`
+(AXI4-Lite). With every site stopped, a fill line taken in cycle t is written
+in cycle t+2, and a site running alone in a resident loop around a REJOIN
+label is released once a period. The bench checks that it hit that cycle: a
+read aimed the same way returns the event of offset -1 and not that of
+offset 0, and the model places both the access and the event in the aimed
+cycles. The counter must then read 0, 1 and 1 for offsets -1, 0 and 1.
+
+The model knows FILL_COUNT to the cycle only while every site is stopped.
+While sites run, the arbiter delays fill writes behind their requests, and a
+clear or read of FILL_COUNT is judged within the window that the model
+already allows for a read.
 
 Results
 -------

@@ -18,7 +18,10 @@ Each miss on a crossing net gets a boundary_miss line (check, pin, figure,
 limit and the levels on the net) before its case's summary line. In the
 summary, boundary_max_slew, _cap and _fanout count those misses, and
 one_level_max_slew, _cap and _fanout count misses on nets that stay within
-the top or within one site, which each level's own sign-off judges.
+the top or within one site, which each level's own sign-off judges. A
+boundary fanout miss that is no miss once antenna diodes are left out, as
+sign-off counts fanout, gets a boundary_fanout_with_diodes line instead and
+is counted in boundary_fanout_with_diodes, which does not fail the case.
 
 Settings (environment):
   TOP_SIGNOFF      top's sign-off run      (build/signoff/ravine_mlr)
@@ -111,7 +114,7 @@ done
 # or holds no number where one belongs counts as an error.
 fields="setup_wns setup_tns hold_wns hold_tns inside_site_setup inside_site_hold into_site_setup into_site_hold out_of_site_setup out_of_site_hold
         port_to_site_setup port_to_site_hold site_to_port_setup site_to_port_hold unconstrained
-        boundary_max_slew boundary_max_cap boundary_max_fanout one_level_max_slew one_level_max_cap one_level_max_fanout"
+        boundary_max_slew boundary_max_cap boundary_max_fanout boundary_fanout_with_diodes one_level_max_slew one_level_max_cap one_level_max_fanout"
 : >"$reports/summary.txt"
 for mode in func shift; do
   for corner in slow fast; do

@@ -390,7 +390,26 @@ proc net_levels {name} {
   return [lsort -unique $levels]
 }
 
+# Loads on the pin's net that drive something. Sign-off's fanout check
+# leaves antenna diodes out, and OpenSTA counts them, so a boundary fanout
+# miss counts again without cells that have no output.
+proc driving_loads {name} {
+  set count 0
+  set iterator [[sta::find_pin $name] connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set connected [$iterator next]
+    if {[$connected is_hierarchical] || [get_property $connected direction] ne "input"} continue
+    set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $connected]]
+    if {$cell eq "" || [llength [get_lib_pins -quiet -of_objects $cell -filter "direction == output"]]} {
+      incr count
+    }
+  }
+  $iterator finish
+  return $count
+}
+
 set boundary_violations [dict create slew 0 capacitance 0 fanout 0]
+set diode_fanouts 0
 set level_violations [dict create slew 0 capacitance 0 fanout 0]
 set boundary_lines {}
 foreach line [split $electrical \n] {
@@ -402,7 +421,10 @@ foreach line [split $electrical \n] {
     error "flat_timing: cannot read the electrical report line '$line'"
   }
   set levels [net_levels $pin]
-  if {[llength $levels] > 1} {
+  if {[llength $levels] > 1 && $check eq "fanout" && [driving_loads $pin] <= $limit} {
+    puts "boundary_fanout_with_diodes mode=$mode corner=$corner pin=$pin figure=$figure limit=$limit without_diodes=[driving_loads $pin]"
+    incr diode_fanouts
+  } elseif {[llength $levels] > 1} {
     dict incr boundary_violations $check
     lappend boundary_lines "boundary_miss mode=$mode corner=$corner check=max_$check pin=$pin figure=$figure limit=$limit levels=[join $levels ,]"
   } else {
@@ -474,7 +496,7 @@ foreach name [dict keys $boundary] {
 }
 lappend summary unconstrained=$unconstrained \
   boundary_max_slew=[dict get $boundary_violations slew] boundary_max_cap=[dict get $boundary_violations capacitance] \
-  boundary_max_fanout=[dict get $boundary_violations fanout] one_level_max_slew=[dict get $level_violations slew] \
+  boundary_max_fanout=[dict get $boundary_violations fanout] boundary_fanout_with_diodes=$diode_fanouts one_level_max_slew=[dict get $level_violations slew] \
   one_level_max_cap=[dict get $level_violations capacitance] one_level_max_fanout=[dict get $level_violations fanout] \
   spef_nets=$spef_nets unannotated=[expr {[dict get $unannotated top] + [dict get $unannotated site]}] \
   partial=[expr {[dict get $partial top] + [dict get $partial site]}] floating=[dict get $unannotated floating] \
