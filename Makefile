@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
-.PHONY: all ci bench eco-sources early early-site early-top model signoff signoff-site signoff-top signoff-eco handoff \
+.PHONY: all ci bench bench-eco eco-sources early early-site early-top model signoff signoff-site signoff-top signoff-eco handoff \
   checks check-scan check-reset check-reset-eco check-trunks check-targets check-em flat-timing supply-report cell-census pin-table lint clean-signoff drc-extra-config drc-extra-top
 
 all: site-place top-place
@@ -15,6 +15,10 @@ include flow/eco.mk
 # every module of both levels, so its coverage covers the site RTL as well.
 bench:
 	signoff run signoff/ravine_mlr.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci_bench
+
+# Bench, coverage and mutants of release 1.2's patched RTL and bench
+bench-eco: eco-sources
+	signoff run signoff/ravine_mlr_eco.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci_bench_eco
 
 # Release 1.2 change: the frozen RTL and bench with the patches of eco/ applied
 # to a copy, which designs/ravine_mlr_eco.json names
@@ -42,7 +46,7 @@ model:
 	$(MAKE) -C model
 
 # What CI runs on every landing
-ci: bench site-ci site-check early check-reset
+ci: bench bench-eco site-ci site-check early check-reset
 
 # Hand-off views: GDS, LEF, Liberty a corner, netlist, SPEF, SDC. Release
 # 1.2 hands off the changed top (build/ravine_mlr_eco/views) with the site's

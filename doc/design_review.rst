@@ -187,3 +187,50 @@ Found during design
      - the cycle model's ``pipeline_full_ring`` configuration and its broken
        variant with a three-entry queue, and every bench run with no
        coverage exclusion
+
+Engineering change 1
+--------------------
+
+The change of release 1.2 (see :doc:`specification`, Engineering change 1)
+was worked through the same way before its patch was written. These are
+the cases in which a plain reading of the request goes wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A fill line is written, or a rejoin release made, in the cycle in
+       which a write clears its counter. A clear that loads 0 loses that
+       event, which no read before the clear could have returned.
+     - serious
+     - the clear loads the event of its own cycle (``{31'd0, event}``),
+       and the counter's clock gate opens on either
+     - ``test=clear_collision``, offsets -1, 0 and 1 for both counters
+   * - E2
+     - A clear as the first access after a reset ends. Taken while the
+       core is still in reset, it would be answered OKAY with no effect.
+     - minor
+     - none needed: the slave takes no address until ``core_alive`` is
+       seen, and refuses one that a core reset overtook, as for every
+       other write
+     - ``test=clear_after_reset``, core reset alone and AXI reset alone
+   * - E3
+     - A write with a partial strobe clears a counter, since the clear
+       decodes only the address.
+     - serious
+     - the strobe check of every write stays ahead of the core (SLVERR,
+       no access)
+     - ``test=counter_clear``, partial strobes on both counters
+   * - E4
+     - Release 1.1's site views carry no pin limits, so the ECO's repair
+       cannot see the boundary nets over a site output's 300 fF.
+     - serious
+     - release 1.2's site views add each pin's limits, and the ECO's
+       rounds repair against them
+     - sign-off of the changed top (electrical); ``scripts/flat_timing.sh``

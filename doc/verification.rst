@@ -112,11 +112,6 @@ read aimed the same way returns the event of offset -1 and not that of
 offset 0, and the model places both the access and the event in the aimed
 cycles. The counter must then read 0, 1 and 1 for offsets -1, 0 and 1.
 
-The model knows FILL_COUNT to the cycle only while every site is stopped.
-While sites run, the arbiter delays fill writes behind their requests, and a
-clear or read of FILL_COUNT is judged within the window that the model
-already allows for a read.
-
 Results
 -------
 
@@ -129,6 +124,37 @@ rejoin_spread_cycles 0``, and the figures of its peak window (see Power and
 supply). The bench also passes on the
 site's synthesized and routed netlists (``gatesim`` in the site's sign-off
 run of site-route-3).
+
+Release 1.2's bench passes its twelve runs on the patched RTL in about 1.3
+seconds of simulation (``signoff run signoff/ravine_mlr_eco.toml --only
+lock,design,bench,coverage,mutants -j 4``). The workload prints the same
+figures as on release 1.1, and the eleven runs that release 1.1 also has take
+the same number of cycles as there.
+
+.. list-table:: Workload figures, release 1.1 and release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - ``stall_cycles``
+     - 0
+     - 0
+   * - ``loop_exit_cycles``
+     - 6
+     - 6
+   * - ``rejoin_spread_cycles``
+     - 0
+     - 0
+   * - ``peak_from_ns``, ``peak_to_ns``
+     - 5148.1, 7318.1
+     - 5148.1, 7318.1
+   * - ``peak_cycles``
+     - 255
+     - 255
+   * - ``peak_fetch_pct``, ``peak_toggle_pct``, ``peak_fail_pct``, ``peak_fill_pct``
+     - 50.0, 100.0, 100.0, 66.7
+     - 50.0, 100.0, 100.0, 66.7
 
 The top's surviving mutants are a fail-count saturation compare, a clock-gate
 pin, a prefetch room term at run start, the REPEAT zero decode, a prefetch
@@ -168,6 +194,12 @@ run on the working tree of commit 2a3c6ad.
      - 100% (441 of 441)
      - none
      - 28 of 30, 15 of 20
+   * - ``ravine_mlr_eco``
+     - 12
+     - 100% (1115 of 1115)
+     - 100% (445 of 445)
+     - none
+     - 28 of 30, 15 of 20
    * - ``ravine_site``
      - 12
      - 100% (858 of 858)
@@ -175,8 +207,10 @@ run on the working tree of commit 2a3c6ad.
      - none
      - 26 of 30, 19 of 20
 
-The top's bench runs every module of both levels, so the top's figures cover
-the site's RTL too, and CI runs them on every landing.
+The ``ravine_mlr_eco`` row is release 1.2's run named under Results, on the
+patched copy in ``build/eco``. The top's bench runs every module of both
+levels, so the top's figures cover the site's RTL too, and CI runs both
+rows on every landing (``make bench``, ``make bench-eco``).
 
 Our own checks
 --------------
@@ -886,6 +920,20 @@ Known weaknesses
   the bit is set, the exact ``fill_ready`` timing while sites are busy, and a
   fill and a site read of one line landing in either order (only the case
   where the site keeps its old copy is tested).
+* The model knows FILL_COUNT to the cycle only while every site is stopped.
+  While sites run, the arbiter delays fill writes behind their requests, so a
+  clear of FILL_COUNT in that case is judged only within the window that the
+  model allows for a read (lines taken up to 30 cycles earlier).
+* A counter clear that an AXI reset cuts off is still done on the core side,
+  and neither the model nor a test follows that case.
+* No mutant of release 1.2's run falls in the changed lines (one was drawn
+  in ``ravine_mlr_registers.sv``, on the SITE_ENABLE write). That the new
+  tests catch faults there rests on patched copies run by hand: a clear that
+  loads 0, the clear left out of the clock gate's enable, and release 1.1's
+  RTL each fail them.
+* The twelve-run limit puts release 1.2's three tests behind
+  ``test=registers`` in one run, so a hang in one of them also stops the
+  tests after it.
 * A one-pass LOOP_LONG right after a match exit stalls for 1 to 4 cycles in
   ``test=short_loops``. The bench accepts a stall only at the vector after
   that loop and checks STALL_COUNT against the stalls it saw, but it sets no

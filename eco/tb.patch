@@ -288,7 +288,7 @@ diff -ruN a/tb/ravine_mlr_tb.sv b/tb/ravine_mlr_tb.sv
      read_expect(ADDR_ID, ID_VALUE);
      read_expect(ADDR_FILL_COUNT, 0);
      write_expect_response(ADDR_SITE_ENABLE, 'h3, RESP_SLVERR, 4'h1);
-@@ -2447,14 +2453,374 @@
+@@ -2447,14 +2453,375 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -398,6 +398,7 @@ diff -ruN a/tb/ravine_mlr_tb.sv b/tb/ravine_mlr_tb.sv
 +    wait_cycles(60);
 +    write_expect_response(ADDR_FILL_COUNT, 'h0, RESP_OKAY);
 +    read_counter_exact(ADDR_FILL_COUNT, value);
++    // An odd wait, so that the second clear meets the stream at another phase
 +    wait_cycles(41);
 +    write_expect_response(ADDR_FILL_COUNT, 'h1234_5678, RESP_OKAY);
 +    wait_cycles(30);
@@ -669,7 +670,7 @@ diff -ruN a/tb/ravine_mlr_tb.sv b/tb/ravine_mlr_tb.sv
        "workload":   test_workload();
        "loops":      test_loops();
        "exit":       test_exit();
-@@ -2467,8 +2833,35 @@
+@@ -2467,8 +2834,35 @@
        "errors":     test_errors();
        "fill":       test_fill();
        "short_loops": test_short_loops();

@@ -273,6 +273,50 @@ hold is not repaired. Utilization is as the specification defines it.
      - 5 (router) to 0 after the ECO; drc clean
      - 17,170
      - 58.1%
+   * - top-eco-1
+     - work tree before f9fe4bd, scratch build
+     - ravine_mlr (change)
+     - change routed (0 markers); ECO stopped in round 1 on 81 drivers with open loads (net named after its cell)
+     - +0.228
+     - 0
+     - -0.279 (before repair)
+     - not run (incremental)
+     - 0 (router)
+     - 17,255
+     - 58.1%
+   * - top-eco-2
+     - work tree before f9fe4bd, scratch build
+     - ravine_mlr (change)
+     - change and ECO in 5 rounds; stopped on 1 new fanout miss that counts a site's antenna diode
+     - +0.220
+     - 0
+     - +0.031
+     - not run (incremental)
+     - 0 (router)
+     - not kept
+     - 58.1%
+   * - top-eco-3
+     - work tree before f9fe4bd, scratch build
+     - ravine_mlr (change)
+     - change and ECO in 5 rounds, 0 limit misses
+     - +0.220
+     - 0
+     - +0.031
+     - not run (incremental)
+     - 0 (router)
+     - 17,301
+     - 58.1%
+   * - top-eco-4
+     - f9fe4bd flow, work tree
+     - ravine_mlr (change)
+     - change, ECO in 5 rounds, GDS, views, sign-off (every layout and timing check, equiv, frozen and goals passed; bench checks on an unfinished bench copy failed)
+     - +0.220
+     - 0
+     - +0.031 (both modes)
+     - not run (incremental)
+     - 0 (router and sign-off)
+     - 17,301
+     - 58.1%
 
 Releases
 --------
@@ -359,3 +403,6 @@ Records
   builds the same layout in any folder, five ECO repair rounds, the own
   current density solve, and ``make signoff`` from a clean checkout with
   every target met (site-route-10, top-route-9)
+* :doc:`release_1_2`: engineering change 1 as an ECO on release 1.1's top
+  (top-eco-1 to top-eco-5), the site's views with pin limits, and the
+  boundary nets repaired on the top's side
