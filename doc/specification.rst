@@ -1289,7 +1289,7 @@ reads each address pin behind its input buffer and hold delays.
 After the change is routed, the top's ECO rounds (see Routing and ECO)
 repair limits and timing against release 1.2's site views, whose Liberty
 gives each pin the limits of the cells behind it (see :doc:`integration`,
-Site views). The same rounds therefore also buffer the boundary nets that
+Site views of release 1.2). The same rounds therefore also buffer the boundary nets that
 were over a site output's capacitance limit or a top driver's fanout limit
 in release 1.1 without being seen.
 

@@ -254,7 +254,9 @@ input and failed there.
        the limit, worst ratio 1.54
    * - flat timing (``scripts/flat_timing.sh``)
      - the clock period cut to 7 ns in func and 14 ns in shift; the site's
-       SPEF folder missing
+       SPEF folder missing; release 1.1's top, whose seven site outputs over
+       300 fF fail func and shift at the slow corner
+       (``boundary_max_cap=7``)
    * - ECO stage (``flow/common/eco.tcl``)
      - on copies of site-route-3's routed database: a cell destroyed after
        repair (the removed-cell guard), an unparsable line in the limit
@@ -794,8 +796,17 @@ reports in ``build/flat_timing/MODE_CORNER``. The line holds:
      - worst slack between the top's ports and the sites
    * - ``unconstrained``
      - endpoints that ``check_setup`` finds unconstrained
-   * - ``max_slew``, ``max_cap``, ``max_fanout``
-     - limit violations, counted only, since each level's sign-off judges them
+   * - ``boundary_max_slew``, ``boundary_max_cap``, ``boundary_max_fanout``
+     - limit misses on nets with pins in more than one level (the top and a
+       site), which no level's sign-off sees whole; each one fails the case
+       and gets a ``boundary_miss`` line
+   * - ``boundary_fanout_with_diodes``
+     - boundary fanout figures over the limit only because OpenSTA counts
+       antenna diodes, which sign-off's fanout check leaves out; counted,
+       not failed
+   * - ``one_level_max_slew``, ``_cap``, ``_fanout``
+     - misses on nets of one level, counted only, since that level's
+       sign-off judges them
    * - ``unannotated``, ``partial``
      - nets without parasitics, or with some loads missing
 

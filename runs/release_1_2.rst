@@ -105,7 +105,18 @@ Its bench, coverage, mutants and gatesim failed because the patched bench
 under ``build/eco/tb`` was then an unfinished copy (``BENCH FAIL cycle
 6431: no release of period 26 can be aimed at``), and record had no row
 yet. With the committed patches the bench passed its 16 items
-(``--only lock,design,bench``, 190 s).
+(``--only lock,design,bench``, 190 s). At b950b93, on the same build, the
+whole run with ``--record`` (``-j 6``) then passed and wrote the changed
+top's row of ``runs/signoff.csv``::
+
+    PASS  equiv        6 of 6 items passed, 44 s
+    PASS  frozen       6 of 6 items passed, 128 s
+    PASS  bench        16 of 16 items passed, 571 s
+    PASS  coverage     3 of 3 items passed, 696 s
+    PASS  gatesim      24 of 24 items passed, 930 s
+    PASS  mutants      2 of 2 items passed, 1152 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS ravine_mlr_eco: 31 passed; not applicable: rebuilt, faults, record
 
 Two checks of the checks, on the same build:
 

@@ -22,6 +22,29 @@ ravine_mlr,setup_slack_ns,0.241341
 ravine_mlr,synth_cells,6948
 ravine_mlr,timed_endpoints,11470
 ravine_mlr,wire_length_um,5.5144e+06
+ravine_mlr_eco,bench_loop_exit_cycles,6
+ravine_mlr_eco,bench_peak_cycles,255
+ravine_mlr_eco,bench_peak_fail_pct,100
+ravine_mlr_eco,bench_peak_fetch_pct,50
+ravine_mlr_eco,bench_peak_fill_pct,66.7
+ravine_mlr_eco,bench_peak_from_ns,5148.1
+ravine_mlr_eco,bench_peak_to_ns,7318.1
+ravine_mlr_eco,bench_peak_toggle_pct,100
+ravine_mlr_eco,bench_rejoin_spread_cycles,0
+ravine_mlr_eco,bench_stall_cycles,0
+ravine_mlr_eco,cell_area_um2,278768
+ravine_mlr_eco,core_area_um2,9.13636e+06
+ravine_mlr_eco,die_area_um2,9.286e+06
+ravine_mlr_eco,excepted_endpoints,236
+ravine_mlr_eco,exceptions,12
+ravine_mlr_eco,hold_slack_ns,0.030509
+ravine_mlr_eco,max_delays_ns,14
+ravine_mlr_eco,period_ns,8.51
+ravine_mlr_eco,power_mw,176.163
+ravine_mlr_eco,setup_slack_ns,0.220354
+ravine_mlr_eco,synth_cells,6993
+ravine_mlr_eco,timed_endpoints,11470
+ravine_mlr_eco,wire_length_um,5.51898e+06
 ravine_site,bench_loop_exit_cycles,6
 ravine_site,bench_peak_cycles,255
 ravine_site,bench_peak_fail_pct,100
