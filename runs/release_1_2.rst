@@ -130,6 +130,90 @@ Two checks of the checks, on the same build:
 
       fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_site3/line_request_valid 333.8 fF (at most 300), u_site2/line_request_address[5] 319 fF (at most 300)
 
+At 7609a5f, on the same build, the release bars::
+
+    signoff run signoff/ravine_mlr_eco.toml --release -j 6 --out build/signoff/release_ravine_mlr_eco
+      note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS ravine_mlr_eco: 32 passed; not applicable: rebuilt, faults
+
+with every recorded figure equal to the row of ``runs/signoff.csv`` (setup
++0.22035 ns, hold +0.030509 ns, 176.16 mW), IR drop VDD 0.536% and VSS
+0.493%, and lvs comparing 217,540 instances, 16,735 nets and 600 ports.
+
+The release run (top-eco-5)
+---------------------------
+
+``make signoff`` in a clean clone of f9fe4bd with an empty build folder of
+its own (``/var/cache/ravine/r13``), 8 threads a stage and ``-j 8`` for
+sign-off. The clone was moved on to 7609a5f, a fast-forward, while the top
+was in its ECO stage and before the changed top's sign-off began: the
+commits between change no flow script or stage input, only the Makefile's
+CI target, one message and one comment in the bench patch, the documents
+and the changed top's row of ``runs/signoff.csv``, which its record check
+needs. It built the site, release 1.1's top, the change and all views, and
+ran sign-off on the three and the own checks on the changed top, in one go
+(8,167 s, exit 0)::
+
+    SIGNOFF PASS ravine_site: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ravine_mlr: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS ravine_mlr_eco: 32 passed; not applicable: rebuilt, faults
+    SCAN FLUSH PASS (site; changed top)
+    RESET XCHECK PASS (patched RTL)
+    check_floorplan: all passed
+    check_trunks: 435 trunk nets (site), 19 (top) on Metal4 and above at twice the default width and spacing
+    check_targets: all passed (both levels)
+    EM PASS: worst ratio 0.546: VSS on Metal1 wire at (628.56, 18.90)      (site)
+    EM PASS: worst ratio 0.531: VDD on Metal1 wire at (4727.52, 427.14)    (changed top)
+    flat_timing func slow PASS setup 0.066 hold 0.182; func fast PASS setup 1.494 hold 0.031
+    flat_timing shift slow PASS setup 19.929 hold 0.182; shift fast PASS setup 25.586 hold 0.031
+    rc=0 in 8167 s
+
+Release 1.1's top came out as before (``eco.def`` md5
+1a591b44ef7e6dc4ef40344371c497ba), and the changed top's ``eco.def`` equals
+top-eco-4's (9b87b10e7e9095e4812319137c52d711). Stage times of the change:
+synthesis 10 s, change 198 s, ECO rounds 483 s. The changed top's figures,
+the same as top-eco-4's:
+
+.. list-table:: Changed top, top-eco-5
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (top-route-9)
+     - Release 1.2 (top-eco-5)
+   * - setup func, slow / typ / fast (ns)
+     - +0.241 / +1.205 / +1.494
+     - +0.220 / +1.205 / +1.494
+   * - setup shift, slow (ns)
+     - +22.670
+     - +22.606
+   * - hold func and shift, fast (ns)
+     - +0.031
+     - +0.031
+   * - TNS, both modes, every corner
+     - 0
+     - 0
+   * - router markers, drc, lvs
+     - 0, clean, 11 of 11
+     - 0, clean, 11 of 11
+   * - IR drop VDD, VSS (1.0 x)
+     - 0.535%, 0.492%
+     - 0.536%, 0.493%
+   * - worst current density (own solve, 1.25 x)
+     - 0.531
+     - 0.531
+   * - power
+     - 176.1 mW
+     - 176.2 mW
+   * - placed cells, utilization
+     - 17,170, 58.1%
+     - 17,301, 58.1%
+   * - boundary misses (flat)
+     - 7 capacitance (slow, both modes)
+     - 0
+   * - cells added, removed, moved; nets rerouted
+     -
+     - 130, 0, 0; 325 (goals 180, 0, 0, 540)
+
 Worst paths
 -----------
 
@@ -178,3 +262,37 @@ seven capacitance misses (``boundary_max_cap=7``). Both releases have two
 fanout figures of 9 at boundary nets that count a site's antenna diode,
 which sign-off's fanout check leaves out; without diodes both are within
 the limit of 8.
+
+DRC with the kit's extra rules
+------------------------------
+
+``make drc-extra-top DRC_EXTRA_BASE=signoff/ravine_mlr_eco.toml`` on the
+changed top's GDS of top-eco-4 (``-j 4``, 8,325 s, beside other runs)::
+
+    FAIL  drc          3 of 4 items passed, 8325 s
+            fail rule/metal1_pin_Offgrid: 3072 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (9120.24, 812.88) in ravine_mlr, ...
+
+.. list-table:: Markers by rule, changed top with the extra rules
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+     - Where
+   * - metal1_pin_Offgrid
+     - 3,072
+     - 768 in each site, all inside the kit's RM_IHPSG13_1P_256x48_c2_bm_bist
+       of the fail log (site x 777 to 1,374 um, y 593.0 to 593.7 um)
+   * - every other rule
+     - 0
+     -
+
+This run read the sites flat: it started while the site's sign-off run in
+the same build folder was being rewritten, so it found no passed site run
+and took the sites' layout into the check, the kit's SRAMs inside them
+included. The run on release 1.1's GDS (the release 1.1 record) took the
+sites as passed black boxes. The markers lie in the kit's macro layout,
+which every check of both levels leaves to the kit, and none is in the
+change's cells or wiring or anywhere else in the top. The M4.d markers of
+release 1.1's run do not appear here, since the whole site layout was read.
+A run with the sites as black boxes was not repeated on the changed top
+(it takes over an hour).

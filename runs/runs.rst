@@ -317,6 +317,17 @@ hold is not repaired. Utilization is as the specification defines it.
      - 0 (router and sign-off)
      - 17,301
      - 58.1%
+   * - top-eco-5 (release 1.2)
+     - f9fe4bd, clean checkout (moved on to 7609a5f before its sign-off)
+     - ravine_mlr (change)
+     - change, ECO in 5 rounds, GDS, views, sign-off (SIGNOFF PASS, 32 checks; every own check passes); the same layout as top-eco-4
+     - +0.220
+     - 0
+     - +0.031 (both modes)
+     - not run (incremental)
+     - 0 (router and sign-off)
+     - 17,301
+     - 58.1%
 
 Releases
 --------
@@ -326,7 +337,10 @@ A release is named by the commit at which both levels passed ``signoff run
 earlier commit, the flow commit. The commits between the two add the
 recorded sign-off figures, the run records and the pending list's changes
 (in release 1.1 also a few report lines of ``scripts/check_em.py`` and
-``scripts/supply_report.py``). They leave the RTL, bench, constraints, flow
+``scripts/supply_report.py``; in release 1.2 also the Makefile's CI target
+and one message and one comment of the bench patch, and the release's
+``--release`` run is that of the changed top, the site being release
+1.1's). They leave the RTL, bench, constraints, flow
 scripts and sign-off configurations as they are.
 
 .. list-table::
@@ -350,6 +364,14 @@ scripts and sign-off configurations as they are.
      - site-route-10 and top-route-9 with their hand-off views, both levels
        SIGNOFF PASS and every own check passing
      - :doc:`release_1_1`
+   * - 1.2
+     - 7609a5f
+     - f9fe4bd
+     - site-route-10 with pin limits in its views, and top-eco-5 (engineering
+       change 1 on top-route-9) with its hand-off views; site, release 1.1's
+       top and the changed top SIGNOFF PASS, every own check passing on the
+       changed top; ``--release`` passes on the changed top at 7609a5f
+     - :doc:`release_1_2`
 
 Records
 -------
