@@ -278,7 +278,8 @@ module ravine_mlr_axi_slave (
 
   function automatic logic write_refused_by_map(input logic [15:0] address);
     logic top_word_writable;
-    top_word_writable = (address[11:2] == 10'd1) | (address[11:2] == 10'd3) | (address[11:2] == 10'd4);
+    top_word_writable = (address[11:2] == 10'd1) | (address[11:2] == 10'd3) | (address[11:2] == 10'd4)
+                      | (address[11:2] == 10'd5) | (address[11:2] == 10'd6);
     return (address[1:0] != 2'b00) | (address >= 16'h5000) | ((address[15:12] == 4'h0) & !top_word_writable);
   endfunction
 

@@ -20,7 +20,7 @@ module ravine_mlr_registers (
   output logic        irq_request
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h524D_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h524D_0002;
 
   localparam logic [2:0] WORD_ID = 3'd0;
   localparam logic [2:0] WORD_SITE_ENABLE = 3'd1;
@@ -40,10 +40,14 @@ module ravine_mlr_registers (
   logic        write_site_enable;
   logic        write_irq_status;
   logic        write_irq_enable;
+  logic        clear_fill_count;
+  logic        clear_release_count;
 
   assign write_site_enable = access & write & (word == WORD_SITE_ENABLE);
   assign write_irq_status = access & write & (word == WORD_IRQ_STATUS);
   assign write_irq_enable = access & write & (word == WORD_IRQ_ENABLE);
+  assign clear_fill_count = access & write & (word == WORD_FILL_COUNT);
+  assign clear_release_count = access & write & (word == WORD_RELEASE_COUNT);
 
   assign irq_clear = write_irq_status ? write_data : 4'b0000;
 
@@ -67,9 +71,12 @@ module ravine_mlr_registers (
   end
 
   // Event counters
+  //
+  // A write clears a counter but counts the event of its own cycle, which a
+  // read in that cycle could not have returned.
   ravine_clock_gate u_fill_count_gate (
     .clk         (clk),
-    .enable      (fill_event),
+    .enable      (fill_event | clear_fill_count),
     .scan_enable (scan_enable),
     .gated_clk   (fill_count_clk)
   );
@@ -78,13 +85,13 @@ module ravine_mlr_registers (
     if (!reset_n) begin
       fill_count <= '0;
     end else begin
-      fill_count <= fill_count + 32'd1;
+      fill_count <= clear_fill_count ? {31'd0, fill_event} : fill_count + 32'd1;
     end
   end
 
   ravine_clock_gate u_release_count_gate (
     .clk         (clk),
-    .enable      (release_event),
+    .enable      (release_event | clear_release_count),
     .scan_enable (scan_enable),
     .gated_clk   (release_count_clk)
   );
@@ -93,7 +100,7 @@ module ravine_mlr_registers (
     if (!reset_n) begin
       release_count <= '0;
     end else begin
-      release_count <= release_count + 32'd1;
+      release_count <= clear_release_count ? {31'd0, release_event} : release_count + 32'd1;
     end
   end
 

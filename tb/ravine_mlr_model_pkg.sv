@@ -39,7 +39,7 @@ package ravine_mlr_model_pkg;
   localparam int ADDR_IRQ_ENABLE    = 'h010;
   localparam int ADDR_FILL_COUNT    = 'h014;
   localparam int ADDR_RELEASE_COUNT = 'h018;
-  localparam logic [31:0] ID_VALUE  = 32'h524D_0001;
+  localparam logic [31:0] ID_VALUE  = 32'h524D_0002;
 
   // Site registers (word addresses)
   localparam int CSR_CONTROL       = 'h000;
@@ -72,6 +72,11 @@ package ravine_mlr_model_pkg;
 
   // Slack of a counter read against the model's nominal timing
   localparam int READ_SLACK = 6;
+
+  // On an idle slave, a top register access reads or writes its register in the core
+  // cycle ACCESS_DELAY after the cycle that takes it, and is answered ANSWER_DELAY later
+  localparam int ACCESS_DELAY = 5;
+  localparam int ANSWER_DELAY = 5;
 
   localparam int LINES     = 2048;
   localparam int HISTORY   = 512;
@@ -1094,6 +1099,19 @@ package ravine_mlr_model_pkg;
     int fill_taken;
     int release_count;
 
+    // Counter clears. The counts above run on from the core reset, and a read is
+    // judged against them less the count at the last clear, known within lo to hi.
+    int fill_base_lo;
+    int fill_base_hi;
+    int release_base_lo;
+    int release_base_hi;
+    int fill_clear_first;
+    int fill_clear_last;
+    int release_clear_first;
+    int release_clear_last;
+    int release_last;
+    int site_busy_last;
+
     // Rejoin controller
     bit waiting_flag [4];
     bit active_flag [4];
@@ -1144,6 +1162,7 @@ package ravine_mlr_model_pkg;
       core_reset_rise = 1000000000;
       irq_write_pending = 1'b0;
       irq_quiet_until = 0;
+      site_busy_last = 0;
       clear_top();
     endfunction
 
@@ -1153,6 +1172,15 @@ package ravine_mlr_model_pkg;
       irq_enable = 0;
       fill_taken = 0;
       release_count = 0;
+      fill_base_lo = 0;
+      fill_base_hi = 0;
+      release_base_lo = 0;
+      release_base_hi = 0;
+      fill_clear_first = -1000000;
+      fill_clear_last = -1000000;
+      release_clear_first = -1000000;
+      release_clear_last = -1000000;
+      release_last = -1000000;
       enable_fuzzy_until = -1;
       for (int k = 0; k < 4; k++) begin
         waiting_flag[k] = 1'b0;
@@ -1209,6 +1237,9 @@ package ravine_mlr_model_pkg;
         clear_top();
       if (core_reset_on && g > core_reset_rise + 10)
         core_reset_on = 1'b0;
+      for (int k = 0; k < 4; k++)
+        if (site[k].state != ST_STOPPED)
+          site_busy_last = g;
 
       // A first vector tells when START was taken, which settles the releases left open
       for (int k = 0; k < 4; k++)
@@ -1307,9 +1338,13 @@ package ravine_mlr_model_pkg;
             group_size[group]++;
           end
         end
+      // The controller counts no release while it is in reset
       if (group_size.exists(group)) begin
         group_next++;
-        release_count++;
+        if (!(core_reset_on && g >= core_reset_fall + 2 && g <= core_reset_rise + 2)) begin
+          release_count++;
+          release_last = g;
+        end
       end
 
       // Flags of this cycle for the next one
@@ -1434,7 +1469,10 @@ package ravine_mlr_model_pkg;
         case (address)
           ADDR_SITE_STATE:    if (value == 32'(s_site_state[i])) return 1;
           ADDR_IRQ_STATUS:    if (value == 32'(s_irq_status[i])) return 1;
-          ADDR_RELEASE_COUNT: if (value == 32'(s_release_count[i])) return 1;
+          ADDR_RELEASE_COUNT:
+            if (g >= release_clear_first && int'(value) + release_base_lo <= s_release_count[i]
+                && s_release_count[i] <= int'(value) + release_base_hi)
+              return 1;
           default: ;
         endcase
       end
@@ -1445,7 +1483,7 @@ package ravine_mlr_model_pkg;
         j = ((lo - 30) % SNAPSHOTS + SNAPSHOTS) % SNAPSHOTS;
         if (s_cycle[j] == lo - 30 && core_reset_fall < lo - 32)
           earliest = s_fill_taken[j];
-        return int'(value) >= earliest && int'(value) <= fill_taken;
+        return int'(value) + fill_base_hi >= earliest && int'(value) + fill_base_lo <= fill_taken;
       end
       return 0;
     endfunction
@@ -1475,6 +1513,7 @@ package ravine_mlr_model_pkg;
             irq_write_pending = 1'b1;
             return EXPECT_OKAY;
           end
+          ADDR_FILL_COUNT, ADDR_RELEASE_COUNT: return EXPECT_OKAY;
           default: return EXPECT_SLVERR;
         endcase
       end
@@ -1530,6 +1569,8 @@ package ravine_mlr_model_pkg;
         if (irq_quiet_until < answered + 6)
           irq_quiet_until = answered + 6;
       end
+      if ((address == ADDR_FILL_COUNT || address == ADDR_RELEASE_COUNT) && response == RESP_OKAY)
+        counter_cleared(address, taken, answered);
       if (address < 'h1000 || address >= 'h5000 || expect_code == EXPECT_SLVERR)
         return;
       k = (address >> 12) - 1;
@@ -1639,6 +1680,96 @@ package ravine_mlr_model_pkg;
           else if (!site[k].read_possible(word, lo, hi, value))
             fail($sformatf("%s: site %0d register %03h reads %08h, not a value the model had", what, k, word, value));
       endcase
+    endfunction
+
+    // Counts before cycle g from the snapshots, or the given value where none is kept
+    function int fill_taken_before(int g, int otherwise);
+      int i;
+      i = ((g % SNAPSHOTS) + SNAPSHOTS) % SNAPSHOTS;
+      return s_cycle[i] == g ? s_fill_taken[i] : otherwise;
+    endfunction
+
+    function int release_before(int g, int otherwise);
+      int i;
+      i = (((g - 1) % SNAPSHOTS) + SNAPSHOTS) % SNAPSHOTS;
+      return s_cycle[i] == g - 1 ? s_release_count[i] : otherwise;
+    endfunction
+
+    // Fill lines written to the banks before cycle g. With every site stopped, a line
+    // taken in cycle t is written in cycle t+2. Behind site requests it waits, as the
+    // read check assumes, less than 30 cycles.
+    function void fill_written_before(int g, output int lo, output int hi);
+      hi = fill_taken_before(g - 2, fill_taken);
+      if (site_busy_last < g - 34)
+        lo = hi;
+      else if (core_reset_fall + 2 >= g - 32)
+        lo = 0;
+      else
+        lo = fill_taken_before(g - 32, 0);
+    endfunction
+
+    // Whether the releases of cycle g are known to the cycle: a write to SITE_ENABLE, an
+    // active flag falling or a release that depends on a START in flight move them
+    function bit release_fuzzy(int g);
+      if (g <= enable_fuzzy_until + RELEASE_DELAY + 2 || optional_site.size() > 0)
+        return 1;
+      for (int k = 0; k < 4; k++)
+        if (site[k].release_optional || g - active_fell_at[k] <= RELEASE_DELAY)
+          return 1;
+      return 0;
+    endfunction
+
+    // A write to FILL_COUNT or RELEASE_COUNT, answered OKAY, clears the counter in one
+    // cycle from first to last. Events before that cycle are cleared, and its own is
+    // counted. A core reset around the write clears the counter anyway.
+    function void counter_cleared(int address, int taken, int answered);
+      int first;
+      int last;
+      int unused;
+      if (core_reset_fall > 0 && core_reset_fall >= taken - 2 && core_reset_fall <= answered)
+        return;
+      first = taken + ACCESS_DELAY;
+      last = answered - ANSWER_DELAY;
+      if (last < first)
+        last = first;
+      if (address == ADDR_FILL_COUNT) begin
+        fill_written_before(first, fill_base_lo, unused);
+        fill_written_before(last, unused, fill_base_hi);
+        fill_clear_first = first;
+        fill_clear_last = last;
+        note($sformatf("FILL_COUNT cleared in cycles %0d to %0d, base %0d to %0d", first, last, fill_base_lo, fill_base_hi));
+      end
+      else begin
+        if (release_fuzzy(first) || release_fuzzy(last)) begin
+          release_base_lo = release_before(first - RELEASE_DELAY - 2, 0);
+          release_base_hi = release_count;
+        end
+        else begin
+          release_base_lo = release_before(first, 0);
+          release_base_hi = release_before(last, release_count);
+        end
+        release_clear_first = first;
+        release_clear_last = last;
+        note($sformatf("RELEASE_COUNT cleared in cycles %0d to %0d, base %0d to %0d", first, last, release_base_lo, release_base_hi));
+      end
+    endfunction
+
+    // FILL_COUNT or RELEASE_COUNT as held in cycle g, where the model knows it exactly
+    function bit counter_known(int address, int g, output int value);
+      int lo;
+      int hi;
+      value = -1;
+      if (address == ADDR_FILL_COUNT) begin
+        fill_written_before(g, lo, hi);
+        if (lo != hi || fill_base_lo != fill_base_hi || g <= fill_clear_last)
+          return 0;
+        value = hi - fill_base_lo;
+        return 1;
+      end
+      if (release_fuzzy(g) || release_base_lo != release_base_hi || g <= release_clear_last)
+        return 0;
+      value = release_before(g, -1000000) - release_base_lo;
+      return value >= 0;
     endfunction
 
     // Exact register values of a stopped site
