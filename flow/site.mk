@@ -22,7 +22,7 @@ SITE_SPEFS = $(foreach corner,$(SITE_CORNERS),$(SITE_BUILD)/final_$(corner).spef
 SITE_SPEF_ENV = SPEF_SLOW=$(SITE_BUILD)/final_slow.spef SPEF_TYP=$(SITE_BUILD)/final_typ.spef \
   SPEF_FAST=$(SITE_BUILD)/final_fast.spef
 
-.PHONY: site-synth site-floorplan site-place site-cts site-global-route site-route site-eco site-gds site-report site-check-routed site-final site-modes site-abstract site-views site-views-1-2 site-check site-ci
+.PHONY: site-synth site-floorplan site-place site-cts site-global-route site-route site-eco site-gds site-report site-check-routed site-final site-modes site-abstract site-views site-check site-ci
 
 site-synth:
 	@mkdir -p $(SITE_BUILD)
@@ -89,7 +89,7 @@ site-report: site-eco
 	@$(SITE_STAGE) --name report \
 	  --inputs $(SITE_BUILD)/eco.odb $(SITE_BUILD)/5_1_grt.rpt $(SITE_BUILD)/5_2_route.rpt $(SITE_BUILD)/5_3_eco.rpt \
 	    $(FLOW_COMMON)/report.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
-	  --outputs $(SITE_BUILD)/6_final.rpt $(SITE_SPEFS) $(SITE_BUILD)/routed.png \
+	  --outputs $(SITE_BUILD)/6_final.rpt $(SITE_SPEFS) $(SITE_BUILD)/routed.png $(SITE_BUILD)/routed_signals.png \
 	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/report.tcl
 
 site-check-routed: site-eco
@@ -118,21 +118,36 @@ site-abstract: site-place
 	done
 
 # Views of the routed site for the top and for hand-off: LEF, Liberty a
-# corner on extracted parasitics, the registers' clock latency, netlist,
-# parasitics, constraints and GDS
+# corner on extracted parasitics with the limits of the cells behind its
+# pins, the registers' clock latency, netlist, parasitics, constraints and
+# GDS. Each timing model is written in a session of its own and goes to
+# models/ first; pin_limits.tcl then adds the slew, capacitance and fanout
+# limits that write_timing_model leaves out, so that the top judges them.
+SITE_MODELS_DIR := $(SITE_BUILD)/models
 SITE_VIEWS_DIR := $(SITE_BUILD)/views
 site-views: site-report site-gds
-	@mkdir -p $(SITE_VIEWS_DIR)
+	@mkdir -p $(SITE_MODELS_DIR) $(SITE_VIEWS_DIR)
 	@for view in lef $(SITE_CORNERS) clock; do \
-	  output=$(SITE_VIEWS_DIR)/ravine_site_$$view.lib; \
+	  output=$(SITE_MODELS_DIR)/ravine_site_$$view.lib; \
 	  [ $$view = lef ] && output=$(SITE_VIEWS_DIR)/ravine_site.lef; \
 	  [ $$view = clock ] && output=$(SITE_VIEWS_DIR)/ravine_site_clock.tcl; \
+	  outdir=$$(dirname $$output); \
 	  $(SITE_STAGE) --name views_$$view \
 	    --inputs $(SITE_BUILD)/eco.odb $(SITE_SPEFS) $(FLOW_COMMON)/views.tcl \
 	      $(SITE_FLOW)/func.sdc $(SITE_TCL) \
 	    --outputs $$output \
 	    -- env $(SITE_ENV) $(SITE_SPEF_ENV) DB=$(SITE_BUILD)/eco.odb SDC=$(SITE_FLOW)/func.sdc \
-	      VIEW=$$view VIEWS_OUT=$(SITE_VIEWS_DIR) $(SITE_OPENROAD) $(FLOW_COMMON)/views.tcl || exit 1; \
+	      VIEW=$$view VIEWS_OUT=$$outdir $(SITE_OPENROAD) $(FLOW_COMMON)/views.tcl || exit 1; \
+	done
+	@for corner in $(SITE_CORNERS); do \
+	  $(SITE_STAGE) --name pin_limits_$$corner \
+	    --inputs $(SITE_MODELS_DIR)/ravine_site_$$corner.lib $(SITE_BUILD)/eco.odb \
+	      $(SITE_BUILD)/final_$$corner.spef $(FLOW_COMMON)/pin_limits.tcl $(SITE_BUILD)/views.tcl \
+	    --outputs $(SITE_VIEWS_DIR)/ravine_site_$$corner.lib \
+	    -- env VIEWS=$(SITE_BUILD)/views.tcl CORNER=$$corner DB=$(SITE_BUILD)/eco.odb \
+	      SPEF=$(SITE_BUILD)/final_$$corner.spef LIBERTY=$(SITE_MODELS_DIR)/ravine_site_$$corner.lib \
+	      OUTPUT=$(SITE_VIEWS_DIR)/ravine_site_$$corner.lib \
+	      openroad -no_init -exit -threads 1 $(FLOW_COMMON)/pin_limits.tcl || exit 1; \
 	done
 	@$(SITE_STAGE) --name views_netlist \
 	  --inputs $(SITE_BUILD)/eco.odb $(FLOW_COMMON)/netlist.tcl $(SITE_TCL) \
@@ -143,25 +158,6 @@ site-views: site-report site-gds
 	@cp $(SITE_BUILD)/final.gds $(SITE_VIEWS_DIR)/ravine_site.gds
 	@cp $(SITE_FLOW)/func.sdc $(SITE_VIEWS_DIR)/ravine_site.func.sdc
 	@cp $(SITE_FLOW)/shift.sdc $(SITE_VIEWS_DIR)/ravine_site.shift.sdc
-
-# Release 1.2 hand-off: the views above, with each corner's Liberty carrying
-# the limits of the cells behind its pins, so that the top judges the slew,
-# capacitance and fanout that cross the boundary
-SITE_VIEWS_1_2_DIR := $(SITE_BUILD)/views_1_2
-site-views-1-2: site-views
-	@mkdir -p $(SITE_VIEWS_1_2_DIR)
-	@for corner in $(SITE_CORNERS); do \
-	  $(SITE_STAGE) --name views_1_2_$$corner \
-	    --inputs $(SITE_VIEWS_DIR)/ravine_site_$$corner.lib $(SITE_BUILD)/eco.odb \
-	      $(SITE_BUILD)/final_$$corner.spef $(FLOW_COMMON)/pin_limits.tcl $(SITE_BUILD)/views.tcl \
-	    --outputs $(SITE_VIEWS_1_2_DIR)/ravine_site_$$corner.lib \
-	    -- env VIEWS=$(SITE_BUILD)/views.tcl CORNER=$$corner DB=$(SITE_BUILD)/eco.odb \
-	      SPEF=$(SITE_BUILD)/final_$$corner.spef LIBERTY=$(SITE_VIEWS_DIR)/ravine_site_$$corner.lib \
-	      OUTPUT=$(SITE_VIEWS_1_2_DIR)/ravine_site_$$corner.lib \
-	      openroad -no_init -exit -threads 1 $(FLOW_COMMON)/pin_limits.tcl || exit 1; \
-	done
-	@cd $(SITE_VIEWS_DIR) && cp ravine_site.lef ravine_site.gds ravine_site.v ravine_site.spef \
-	  ravine_site.func.sdc ravine_site.shift.sdc ravine_site_clock.tcl $(SITE_VIEWS_1_2_DIR)
 
 site-check: site-place
 	@$(SITE_ENV) DB=$(SITE_BUILD)/placed.odb $(SITE_OPENROAD) $(SITE_ROOT)/scripts/check_floorplan.tcl

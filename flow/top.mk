@@ -118,7 +118,7 @@ top-report: top-eco
 	@$(TOP_STAGE) --name report \
 	  --inputs $(TOP_BUILD)/eco.odb $(TOP_BUILD)/5_1_grt.rpt $(TOP_BUILD)/5_2_route.rpt $(TOP_BUILD)/5_3_eco.rpt \
 	    $(TOP_BUILD)/views.tcl $(TOP_COMMON)/report.tcl $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
-	  --outputs $(TOP_BUILD)/6_final.rpt $(TOP_SPEFS) $(TOP_BUILD)/routed.png \
+	  --outputs $(TOP_BUILD)/6_final.rpt $(TOP_SPEFS) $(TOP_BUILD)/routed.png $(TOP_BUILD)/routed_signals.png \
 	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc \
 	    $(TOP_OPENROAD) $(TOP_COMMON)/report.tcl
 

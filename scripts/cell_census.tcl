@@ -73,6 +73,8 @@ set name_rules {
   {"repair repeaters" "max_cap (repair_design)" {^max_cap\d+$}}
   {"repair repeaters" "load_slew (repair_design)" {^load_slew\d+$}}
   {"repair repeaters" "eco_buffer (ECO)" {^eco_buffer\d*$}}
+  {"repair repeaters" "eco_load_buffer (ECO)" {^eco_load_buffer\d*$}}
+  {"clock tree" "bank macro far pin buffers" {^clock_pin_buffer_\d+$}}
 }
 
 # Tie cells are named after their load, or after the design when they
@@ -108,6 +110,8 @@ set areas {}
 set unclassified {}
 set synthesized {}
 set fill_count 0
+set tie_count 0
+set tied_pins 0
 set fill_area 0.0
 proc count {class step inst} {
   global counts areas
@@ -152,18 +156,36 @@ foreach inst [$block getInsts] {
       count "antenna diodes" "repair_antennas" $inst
     } elseif {[regexp {^site_diode_\d+$} $name]} {
       count "antenna diodes" "at the sites' pins (global route)" $inst
+    } elseif {$name eq "clock_trunk_root_diode"} {
+      count "antenna diodes" "at the trunk root (clock tree)" $inst
     } else {
       lappend unclassified "$name ($master_name)"
     }
     continue
   }
   if {$master_name in $tie_cells} {
+    incr tie_count
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            incr tied_pins
+          }
+        }
+      }
+    }
     set load [tie_load $inst]
     if {$load ne ""} {
-      count "tie cells" "repair_tie_fanout, at $load" $inst
+      count "tie cells" "repair_tie_fanout/share_ties, at $load" $inst
     } else {
       lappend unclassified "$name ($master_name)"
     }
+    continue
+  }
+
+  # Gates of an engineering change, by its script's prefix
+  if {[regexp {^eco(\d+)_} $name -> change]} {
+    count "change gates" "engineering change $change (change.tcl)" $inst
     continue
   }
 
@@ -272,6 +294,9 @@ foreach key [lsort -index 0 [dict keys $counts]] {
 }
 puts [format "%-20s %-40s %7d %12.0f" "cells" "fill and macros aside" $total $total_area]
 puts [format "%-20s %-40s %7d %12.0f" "fill" "filler_placement" $fill_count $fill_area]
+if {$tie_count} {
+  puts [format "tied pins %d on %d tie cells, %.2f a tie" $tied_pins $tie_count [expr {double($tied_pins) / $tie_count}]]
+}
 
 # Synthesized logic by unit
 puts ""

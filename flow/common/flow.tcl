@@ -132,7 +132,9 @@ proc port_matches {name patterns} {
 proc guard_macro_hold {uncertainty} {
   set count 0
   foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[info exists ::site_master] && [$master getName] eq $::site_master} continue
+    if {[$master isBlock]} {
       set_clock_uncertainty -hold $uncertainty $pin
       incr count
     }
@@ -149,6 +151,105 @@ proc repair_design_all {held_ports args} {
   unset_case_analysis $ports
   repair_design {*}$args
   set_case_analysis 0 $ports
+}
+
+# Tie sharing
+# Ties are split one a pin at the floorplan, so that global placement puts
+# each beside its load. Here the nearest loads of one polarity are gathered,
+# up to max_fanout within radius (um, Manhattan) of a seed load, onto the
+# seed's tie; the other ties go. Loads are visited by row, so a run repeats.
+proc share_ties {tie_cells max_fanout radius} {
+  set block [ord::get_db_block]
+  set reach [expr {round($radius * [$block getDbUnitsPerMicron])}]
+  set total_before 0
+  set total_after 0
+  foreach tie $tie_cells {
+    lassign $tie cell port
+
+    # Ties with one instance pin as their only load
+    set loads {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $cell} continue
+      incr total_before
+      set net [[$inst findITerm $port] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend sinks $iterm
+        }
+      }
+      if {[llength $sinks] != 1} continue
+      lassign [[lindex $sinks 0] getAvgXY] found x y
+      if {!$found} {
+        lassign [[[lindex $sinks 0] getInst] getLocation] x y
+      }
+      lappend loads [list $y $x $inst [lindex $sinks 0] $net]
+    }
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+
+    # Buckets of one reach square
+    array unset bucket
+    set index 0
+    foreach load $loads {
+      lassign $load y x
+      lappend bucket([expr {$x / $reach}],[expr {$y / $reach}]) $index
+      incr index
+    }
+
+    # Seeds by row, members nearest first
+    array unset taken
+    set removed 0
+    set index 0
+    foreach load $loads {
+      if {[info exists taken($index)]} {
+        incr index
+        continue
+      }
+      set taken($index) 1
+      lassign $load y x seed_inst seed_iterm seed_net
+      set bx [expr {$x / $reach}]
+      set by [expr {$y / $reach}]
+      set near {}
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set key [expr {$bx + $dx}],[expr {$by + $dy}]
+          if {![info exists bucket($key)]} continue
+          foreach other $bucket($key) {
+            if {[info exists taken($other)]} continue
+            lassign [lindex $loads $other] other_y other_x
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance <= $reach} {
+              lappend near [list $distance $other]
+            }
+          }
+        }
+      }
+      foreach pick [lrange [lsort -integer -index 0 [lsort -integer -index 1 $near]] 0 [expr {$max_fanout - 2}]] {
+        set other [lindex $pick 1]
+        set taken($other) 1
+        lassign [lindex $loads $other] - - other_inst other_iterm other_net
+        set load [[$other_iterm getInst] getName]
+        set pin [[sta::find_instance $load] find_pin [[$other_iterm getMTerm] getName]]
+        sta::disconnect_pin_cmd $pin
+        connect_pin [sta::find_net [$seed_net getName]] $pin
+        delete_instance [sta::find_instance [$other_inst getName]]
+        delete_net [sta::find_net [$other_net getName]]
+        incr removed
+      }
+      incr index
+    }
+    set kept [expr {[llength $loads] - $removed}]
+    puts "share_ties: $cell [llength $loads] single-load ties, $kept kept, $removed removed"
+  }
+  foreach inst [$block getInsts] {
+    foreach tie $tie_cells {
+      if {[[$inst getMaster] getName] eq [lindex $tie 0]} {
+        incr total_after
+      }
+    }
+  }
+  puts "share_ties: $total_before tie cells before, $total_after after"
 }
 
 # Every supply pin on a net of its kind, and each supply net's shapes joined together

@@ -58,6 +58,12 @@ write_db $build/3_2_scan.odb
 
 # Repair and legal placement
 repair_design_all scan_mode -verbose
+
+# Shared ties
+# They are shared after the last repair of this session: repair_design
+# crashed on a tie's pin deleted after timing-driven placement had kept its
+# buffers.
+share_ties [list $views(TIEHI_CELL_AND_PORT) $views(TIELO_CELL_AND_PORT)] $tie_max_fanout $tie_radius
 detailed_placement
 optimize_mirroring_repeatably $build
 check_placement -verbose

@@ -54,5 +54,9 @@ foreach {file pattern} [list $build/5_1_grt.rpt {^first global route usage} $bui
 close $out
 puts [exec cat $build/6_final.rpt]
 
-# Picture
+# Pictures
+# The supply grid covers most of the die, so the floorplan and the signal
+# routes are shown a second time without it.
 save_image -resolution 1.5 $build/routed.png
+save_image -resolution 1.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/routed_signals.png

@@ -151,6 +151,10 @@ set signal_wire_rc {0.515 0.183}
 
 # Placement
 set place_density 0.60
+# One tie cell serves up to eight tied pins within 40 um (specification,
+# Tie cells)
+set tie_max_fanout 8
+set tie_radius 40
 # Routability mode inflated the channel's cells by 150% and diverged
 # (GPL-0307). With the default end at 10% overflow, the arbitration region's
 # cells stood at 22% of its area on average but at up to 95% in its south
@@ -205,7 +209,12 @@ set bank_clock_advance 0.6
 
 # Timing repair
 # As in the site: 30 ps of hold margin for the routed parasitics, and the
-# bank macros' clock pins get more hold uncertainty during repair only.
+# bank macros' clock pins get more hold uncertainty during repair only. Each
+# bank clock pin has a buffer of its own beside it, so the routed clock
+# comes close to the estimate there, and the guard is 0.05 ns over the SDC's
+# 0.05 ns. At 0.22 ns, 47 of the 61 bank hold cells of the tree stage in
+# release 1.2 were there for the guard alone. The sites' clock pins get no
+# guard, since the trunk aligns them.
 set setup_margin 0.0
 set hold_margin 0.03
 # Hold repair put 1.8 ns of delay cells on top-route-4's worst setup path,
@@ -214,7 +223,7 @@ set hold_margin 0.03
 # slack, about the gap between the calibrated estimate and the extraction.
 set hold_setup_margin 0.5
 set hold_buffer_percent 30
-set macro_hold_uncertainty 0.22
+set macro_hold_uncertainty 0.10
 
 # Routing
 # The south band and the bank channel carry the buses on Metal3 and Metal5.

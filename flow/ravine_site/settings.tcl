@@ -137,6 +137,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Placement
 set place_density 0.60
+# One tie cell serves up to eight tied pins within 40 um (specification,
+# Tie cells)
+set tie_max_fanout 8
+set tie_radius 40
 set global_placement_options {}
 set rebuffer_exempt_nets {}
 set placed_image_resolution 1.5
