@@ -797,6 +797,28 @@ constant net alone, and the scan mode net across the die had slews of 4 to
 600 um, placement added 6,900 repeaters, the channel's cells spilled into the
 south band, and the bank address nets went round through it.
 
+Tie cells
+~~~~~~~~~
+
+Every scan flip-flop of the kit has a reset pin, so each flip-flop without a
+reset ties RESET_B high, and the SRAMs tie their bit mask, test and delay
+inputs. The floorplan gives each tied pin a tie cell of its own, so that
+global placement puts every tie beside its load. After the placement
+stage's repair, the ties of one polarity are gathered: one tie cell keeps up
+to eight tied pins, all within 40 um (Manhattan) of the first pin of its
+group, and the others are removed.
+
+The tie cells' Liberty gives their output no limit of its own, so the
+library's defaults apply: a max fanout of 8 and a max capacitance of
+0.300 pF. Eight loads is therefore the group size. The largest tied pin is
+a two-port SRAM's BIST address input at 13.0 fF (a flip-flop's RESET_B is
+4.8 fF), so eight pins take at most 104 fF. Wired as a star, eight pins at
+40 um need 320 um of wire, or 55 fF at the platform's 0.173 fF/um, and the
+net stays at 159 fF, about half the limit. The capacitance limit alone would
+allow 140 um. The radius is held at 40 um, where the count levels off: on
+the placed site of release 1.2, 25 um kept 502 ties of 2,398, 40 um kept
+328 and 60 um kept 316, while the wire grows with the radius.
+
 Power grid
 ~~~~~~~~~~
 
@@ -944,10 +966,10 @@ Site port budgets
 
 The site is signed off alone, so its port delays stand in for the top around
 it. They count at the site's pins from the mean clock arrival of its
-registers, 1.560 ns after its ``clk`` pin at the slow corner and 0.662 ns at
-the fast corner. An input's budget is the time after that arrival at which
-the top delivers the bit to the pin. An output's budget is the time that the
-top needs after the pin before the next edge.
+registers, 1.478 ns after its ``clk`` pin at the slow corner and 0.628 ns at
+the fast corner (site-route-10). An input's budget is the time after that
+arrival at which the top delivers the bit to the pin. An output's budget is
+the time that the top needs after the pin before the next edge.
 
 ``scripts/site_budgets.sh`` measures the top's side. For every pin of the
 four sites it takes the worst path through the pin in the flat top, loaded
@@ -955,23 +977,72 @@ as for the flat timing check, and the slack of the same port in the site
 alone with every budget set to zero. In setup, the zero-budget slack less
 the flat slack is the top's figure. In hold, the top's figure is the flat
 slack less the zero-budget slack, which is negative where the top needs the
-site's data to stay longer than the site's own registers would. A budget is
-the worst figure of the four sites plus 0.2 ns in setup, or less 0.05 ns in
-hold, rounded outward to 0.05 ns. This margin leaves room for the top's own
-closure. A positive hold figure leaves the hold budget at zero.
+site's data to stay longer than the site's own registers would.
 
 For example, the top's input delay puts site 0's ``fmt_compare_high[3]`` at
 the top's pin 3.4 ns after the top's registers' mean (3.70 ns after ``clk``
 at the slow corner). The pin buffer and hold buffers bring it to the site's
 pin at 8.80 ns. Site 0's clock pin is reached at 1.78 ns and its registers
 1.56 ns later, so the bit arrives 5.46 ns after them, within 0.01 ns of the
-script's figure. Part of every figure is the top's later clock, since the
-top's registers are clocked 0.19 to 0.27 ns after the sites' at the slow
-corner.
+script's figure (top-route-4 with site-route-4). Part of every figure is
+the top's later clock, since the top's registers are clocked 0.19 to 0.27 ns
+after the sites' at the slow corner.
 
-The figures below are from top-route-4 with site-route-4 (the netlists and
-extractions of their sign-off runs, commit 2a3c6ad), setup at the slow
-corner and hold at the lower of the two corners. Times are in ns.
+A budget is the worst figure of its group over the four sites and both
+corners, plus 0.36 ns in setup or less 0.19 ns in hold, rounded outward to
+0.05 ns. A hold budget that would come out above zero stays at zero, because
+a positive one would let the site's own hold checks at its ports go below
+zero. The figures are those of release 1.2's changed top, so the margin has
+to cover what the rebuilt top of release 1.3 can move. That top keeps the
+floorplan and the pins, and it gets fewer repeaters and hold buffers. We
+took the margin from what the figures themselves show:
+
+* The figures carry no extra allowance for variation. The top's 5% OCV
+  derate is already applied to its own cells and wires on every path, and
+  the clock uncertainty (0.26 ns in setup, 0.05 ns in hold) is in both
+  slacks whose difference makes a figure, so it cancels. Neither is added
+  again.
+* The four sites' figures lie within 0.11 ns of each other in setup and
+  0.05 ns in hold at the formatter, where every site has the same short
+  wire to its pins. Elsewhere they differ by up to 2.2 ns (``csr_read_data``
+  and ``rejoin_release``), because the sites stand at different distances
+  from the register bridge, the crossbar and the rejoin controller. That is
+  floorplan, which the rebuilt top keeps, so the worst site sets the budget
+  and the spread adds nothing.
+* Between top-route-9 (release 1.1) and top-eco-4 (release 1.2), which share
+  their placement and differ by 130 cells, the formatter groups moved by at
+  most 0.04 ns, with every port of a group moving together. A port whose
+  net the ECO buffered again moved much more. Site 0's ``csr_address[1]``
+  rose by 0.362 ns at the slow corner (0.145 ns at fast) behind two new
+  fanout buffers (``fanout13540``, ``fanout13541``), and site 2's
+  ``csr_address[2]`` fell by 0.190 ns in hold at the fast corner when a wire
+  repeater (``wire13548``) was put on its net. Site 2's
+  ``line_request_address[5]`` fell by 0.310 ns at fast when a buffer beside
+  the pin took a 319 fF load off the site's port buffer. Release 1.3's top
+  meets that limit from the start, since the site's views now carry it, so
+  this step does not come back.
+* Outside the formatter, the top's side of every group's worst setup path
+  carries one to three repeaters. Site 2's ``csr_valid`` (3.859 ns) leaves the bridge's register
+  at 4.54 ns and reaches the site's pin at 6.86 ns, and 1.73 ns of those
+  2.32 ns are two ``place`` repeaters (0.85 and 0.88 ns at the slow
+  corner). Adding or removing one such stage moves a figure by about its
+  delay, in either direction, as the ECO's fanout buffers and its wire
+  repeater show. On the worst hold paths the top's side has no hold buffer
+  and one or two repeaters, none of more than 0.177 ns at the fast corner
+  (``fanout13538`` into site 1's ``csr_valid``).
+
+The setup margin is therefore the largest rise of one repair step, 0.36 ns,
+and the hold margin the largest fall at the fast corner, 0.19 ns, which also
+covers the removal of any single repeater on a worst hold path. Setup
+figures are worst at the slow corner and hold figures at the fast corner in
+every group except the formatter outputs. Their hold figure is worst at the
+slow corner and their top side is a port buffer with no repeater, so the
+0.19 ns is far more than they have moved.
+
+The figures below are from top-eco-4 with site-route-10 (the netlists and
+extractions of their sign-off runs, which equal top-eco-5's), at the slow
+corner unless marked fast. top-eco-4 has no pin over a slew or capacitance
+limit, so no path counts as still to be repaired. Times are in ns.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -982,122 +1053,116 @@ corner and hold at the lower of the two corners. Times are in ns.
      - Hold figure (site, port)
      - Hold budget
    * - ``fmt_compare_high``, ``fmt_compare_low``
-     - 5.467 (0, ``fmt_compare_high[3]``)
-     - 5.7
-     - 0.372 (2, ``fmt_compare_high[14]``)
+     - 4.999 (3, ``fmt_compare_high[4]``)
+     - 5.4
+     - 0.193 (0, ``fmt_compare_low[2]``, fast)
      - 0
    * - ``fmt_drive``, ``fmt_enable``
-     - 3.393 (3, ``fmt_enable[8]``)
-     - 3.6
-     - -0.265 (0, ``fmt_drive[14]``)
-     - -0.35
+     - 3.244 (2, ``fmt_enable[4]``, fast)
+     - 3.65
+     - -0.422 (2, ``fmt_drive[10]``)
+     - -0.65
    * - ``line_request_ready``, ``line_response_*``
-     - 3.939 (3, ``line_response_data[119]``)
+     - 3.761 (0, ``line_request_ready``)
      - 4.15
-     - 0.372 (2, ``line_response_tag[3]``)
+     - 0.425 (2, ``line_response_data[46]``, fast)
      - 0
    * - ``line_request_valid``, ``line_request_address``, ``line_request_tag``
-     - 6.153 (0, ``line_request_valid``)
-     - 6.4
-     - 0.681 (2, ``line_request_tag[4]``)
+     - 4.122 (0, ``line_request_valid``)
+     - 4.5
+     - 0.198 (1, ``line_request_tag[3]``, fast)
      - 0
    * - ``csr_valid``, ``csr_write``
-     - 3.530 (3, ``csr_valid``)
-     - 3.75
-     - 0.860 (1, ``csr_valid``)
+     - 3.859 (2, ``csr_valid``)
+     - 4.25
+     - 0.808 (1, ``csr_valid``, fast)
      - 0
    * - ``csr_address``
-     - 4.148 (3, ``csr_address[0]``)
-     - 4.35
-     - 0.803 (1, ``csr_address[7]``)
+     - 3.882 (0, ``csr_address[1]``)
+     - 4.25
+     - 0.755 (1, ``csr_address[4]``, fast)
      - 0
    * - ``csr_write_data``
-     - 5.381 (3, ``csr_write_data[10]``)
-     - 5.6
-     - 0.801 (1, ``csr_write_data[15]``)
+     - 4.237 (3, ``csr_write_data[9]``)
+     - 4.6
+     - 0.741 (1, ``csr_write_data[5]``, fast)
      - 0
    * - ``csr_error``
-     - 7.247 (2)
-     - 7.45
-     - 0.557 (1)
+     - 5.978 (2)
+     - 6.35
+     - 0.264 (1, fast)
      - 0
    * - ``csr_ready``, ``csr_read_data``
-     - 6.188 (3, ``csr_read_data[6]``)
-     - 6.4
-     - 0.439 (1, ``csr_read_data[0]``)
+     - 6.075 (3, ``csr_read_data[11]``)
+     - 6.45
+     - 0.203 (1, ``csr_read_data[2]``, fast)
      - 0
    * - ``rejoin_release``
-     - 3.852 (0)
-     - 4.1
-     - 0.976 (3)
+     - 4.017 (0)
+     - 4.4
+     - 0.663 (1, fast)
      - 0
    * - ``rejoin_waiting``, ``rejoin_active``
-     - 4.201 (3, ``rejoin_waiting``)
-     - 4.45
-     - 0.064 (1, ``rejoin_waiting``)
-     - 0
+     - 3.079 (3, ``rejoin_waiting``)
+     - 3.45
+     - 0.046 (2, ``rejoin_active``, fast)
+     - -0.15
    * - ``scan_in``, ``scan_out``
      - none, the top bounds its scan pins in this mode
      - 2.5
      -
      - 0
 
-The register bus has four budgets because the top's wires to its parts
-differ by up to 1.9 ns, and ``csr_error`` also clears all 32 bits of the
-bridge's read data. In scan shift every input has 13.4 ns and every output
-13.3 ns, from the worst figures of that mode (13.156 at site 0's
-``scan_in[7]``, 13.090 at site 1's ``scan_out[1]``). The formatter outputs'
-hold figure there is -0.226 ns, so their hold budget is -0.3 ns. The other
-figures of shift are those of the functional mode, except that the top's
-10 ns at its formatter pins gives 12.067 ns in and 10.046 ns out.
+The register bus keeps four budgets, since its parts reach different logic
+in the site and ``csr_error`` also clears all 32 bits of the bridge's read
+data. In scan shift every input has one setup budget and every output
+another, from the worst figure of that mode: 14.15 ns in (13.768 at site 1's
+``scan_in[4]``) and 12.8 ns out (12.401 at site 0's ``scan_out[2]``). Hold
+budgets in shift go by group. The formatter outputs' figure there is
+-0.386 ns, so their budget is -0.6 ns, ``scan_out`` has 0.003 ns (site 2's
+``scan_out[4]``, fast) and gets -0.2 ns, and ``rejoin_waiting`` and
+``rejoin_active`` get -0.15 ns as in the functional mode. Every other port
+keeps a hold budget of zero. The other figures of shift are those of the
+functional mode, except that the top's 10 ns at its formatter pins gives
+11.599 ns in and 9.864 ns out.
 
-The top's ECO stage has not yet repaired top-route-4, which left 557 pins
-over a slew or capacitance limit at the slow corner. A path through one of
-them on the top's side counts as repaired to the worst clean path of its
-group. These are the paths above their group's budget figure, which the
-top's repair must bring within it:
+With these budgets the routed site of site-route-10 was timed in openroad on
+its sign-off netlist and extraction, in both modes at both corners. Two
+groups lose their slack:
 
 .. list-table::
    :header-rows: 1
 
-   * - Site, port
-     - Setup figure
-     - Group's figure
-   * - 0, ``line_request_ready``
-     - 5.202
-     - 3.939
-   * - 3, ``line_response_data[127]``
-     - 4.268
-     - 3.939
-   * - 3, ``line_request_valid``
-     - 7.981
-     - 6.153
-   * - 1, ``line_request_valid``
-     - 6.930
-     - 6.153
-   * - 0, ``line_request_tag[4]``, ``line_request_tag[3]``
-     - 6.584, 6.310
-     - 6.153
-   * - 0, ``line_request_address[9]``
-     - 6.438
-     - 6.153
-   * - 0, ``csr_read_data[26]``
-     - 6.392
-     - 6.188
+   * - Group
+     - Check
+     - Worst slack
+     - Where
+   * - ``csr_valid``, ``csr_write``
+     - setup, slow, func
+     - -0.128
+     - ``csr_write`` into the fail log macro's ``A_ADDR[2]``, which has
+       4.122 ns at a zero budget
+   * - ``fmt_drive``, ``fmt_enable``
+     - hold, fast, func
+     - -0.185
+     - 31 of the 32 outputs, worst ``fmt_drive[10]``, which has 0.465 ns at
+       a zero budget
+   * - ``fmt_drive``, ``fmt_enable``
+     - hold, fast, shift
+     - -0.135
+     - 22 of the 32 outputs, worst ``fmt_drive[10]``
 
-Site 3's ``line_request_valid`` ends at the enable of a request queue's clock
-gate, which also misses by 1.238 ns in the top's own sign-off.
-
-With these budgets the routed site of site-route-4 was timed in openroad on
-its sign-off netlist and extraction. It misses setup at the slow corner by
-0.427 ns from ``csr_valid`` and 0.321 ns from ``csr_address[9]``, both into
-the fail log macro's address pins (three endpoints). Both paths already miss
-in the flat top (-0.207 ns from site 3's ``csr_valid``). It also misses hold
-at the fast corner at 27 formatter outputs, by up to 0.111 ns at
-``fmt_enable[13]`` (0.061 ns at 14 outputs in shift), because the slow
-corner's hold figure is applied at both corners. Every other port keeps at
-least 0.134 ns of setup slack (``csr_error``) and 0.038 ns of hold slack.
-Inside the site nothing changes (setup 0.200 ns, hold 0.022 ns).
+``csr_valid``, which sets the group's figure, keeps 0.497 ns. ``csr_write``
+shares its budget, although the top takes at most 3.083 ns to it (site 0),
+and has less room inside the site. The formatter outputs keep at least
+0.561 ns of hold at the slow corner. They miss at fast because the slow
+corner's figure sets the one budget that both corners use, while the top
+needs only -0.214 ns there. Every other port keeps at least 0.388 ns of
+setup (``line_request_ready``) and 0.017 ns of hold (``csr_write_data[13]``,
+as before). The worst path between the site's own registers is unchanged at
++0.064 ns (into ``u_prefetch.line_request_tag[4]``). The site of release
+1.3 is built against these budgets, so its own repair has to close both
+groups. The budgets are not relaxed for them.
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

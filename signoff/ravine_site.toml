@@ -37,12 +37,12 @@ driver = "sg13g2_buf_8"
 [[timing.port]]
 name = ["fmt_compare_*"]
 modes = ["func"]
-input_ns = [0.0, 5.7]
+input_ns = [0.0, 5.4]
 
 [[timing.port]]
 name = ["fmt_drive*", "fmt_enable*"]
 modes = ["func"]
-output_ns = [-0.35, 3.6]
+output_ns = [-0.65, 3.65]
 
 [[timing.port]]
 name = ["line_request_ready", "line_response_*"]
@@ -52,42 +52,42 @@ input_ns = [0.0, 4.15]
 [[timing.port]]
 name = ["line_request_valid", "line_request_address*", "line_request_tag*"]
 modes = ["func"]
-output_ns = [0.0, 6.4]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["csr_valid", "csr_write"]
 modes = ["func"]
-input_ns = [0.0, 3.75]
+input_ns = [0.0, 4.25]
 
 [[timing.port]]
 name = ["csr_address*"]
 modes = ["func"]
-input_ns = [0.0, 4.35]
+input_ns = [0.0, 4.25]
 
 [[timing.port]]
 name = ["csr_write_data*"]
 modes = ["func"]
-input_ns = [0.0, 5.6]
+input_ns = [0.0, 4.6]
 
 [[timing.port]]
 name = ["csr_error"]
 modes = ["func"]
-output_ns = [0.0, 7.45]
+output_ns = [0.0, 6.35]
 
 [[timing.port]]
 name = ["csr_ready", "csr_read_data*"]
 modes = ["func"]
-output_ns = [0.0, 6.4]
+output_ns = [0.0, 6.45]
 
 [[timing.port]]
 name = ["rejoin_release"]
 modes = ["func"]
-input_ns = [0.0, 4.1]
+input_ns = [0.0, 4.4]
 
 [[timing.port]]
 name = ["rejoin_waiting", "rejoin_active"]
 modes = ["func"]
-output_ns = [0.0, 4.45]
+output_ns = [-0.15, 3.45]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -98,13 +98,23 @@ output_ns = [0.0, 2.5]
 [[timing.port]]
 name = ["fmt_drive*", "fmt_enable*"]
 modes = ["shift"]
-output_ns = [-0.3, 13.3]
+output_ns = [-0.6, 12.8]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.2, 12.8]
+
+[[timing.port]]
+name = ["rejoin_waiting", "rejoin_active"]
+modes = ["shift"]
+output_ns = [-0.15, 12.8]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 13.4]
-output_ns = [0.0, 13.3]
+input_ns = [0.0, 14.15]
+output_ns = [0.0, 12.8]
 
 [[timing.port]]
 name = ["*"]

@@ -35,52 +35,55 @@ set_load 0.06 [all_outputs]
 
 # Port budgets
 # Times are counted at the site's pins from the mean clock arrival of its
-# registers. The budgets were set from top-route-4's figures and are kept,
-# since the site is frozen. Each group's figure on the released top and its
-# margin are in the integration notes, Site port budgets.
+# registers. Each budget is the worst figure of its group on release 1.2's
+# changed top (top-eco-4) plus 0.36 ns in setup, or less 0.19 ns in hold,
+# rounded outward to 0.05 ns. A hold budget that would come out above zero
+# stays at zero.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Formatter
+# The outputs' hold figure is worst at the slow corner (-0.422 ns), and its
+# budget also applies at fast, where the top needs only -0.214 ns.
 set formatter_in [get_ports {fmt_compare_high[*] fmt_compare_low[*]}]
 set formatter_out [get_ports {fmt_drive[*] fmt_enable[*]}]
-set_input_delay {*}$outside -max 5.7 $formatter_in
+set_input_delay {*}$outside -max 5.4 $formatter_in
 set_input_delay {*}$outside -min 0.0 $formatter_in
-set_output_delay {*}$outside -max 3.6 $formatter_out
-set_output_delay {*}$outside -min -0.35 $formatter_out
+set_output_delay {*}$outside -max 3.65 $formatter_out
+set_output_delay {*}$outside -min -0.65 $formatter_out
 
 # Line fetch
 set fetch_in [get_ports {line_request_ready line_response_*}]
 set fetch_out [get_ports {line_request_valid line_request_address[*] line_request_tag[*]}]
 set_input_delay {*}$outside -max 4.15 $fetch_in
 set_input_delay {*}$outside -min 0.0 $fetch_in
-set_output_delay {*}$outside -max 6.4 $fetch_out
+set_output_delay {*}$outside -max 4.5 $fetch_out
 set_output_delay {*}$outside -min 0.0 $fetch_out
 
 # Register bus
-# The parts keep budgets of their own, because the top's wires to them
-# differ by over 2 ns and csr_error also clears all 32 bits of the bridge's
-# read data.
+# The parts keep budgets of their own, because the top reaches them through
+# different wires and csr_error also clears all 32 bits of the bridge's read
+# data.
 set request_in [get_ports {csr_valid csr_write}]
 set address_in [get_ports {csr_address[*]}]
 set write_data_in [get_ports {csr_write_data[*]}]
 set error_out [get_ports csr_error]
 set answer_out [get_ports {csr_ready csr_read_data[*]}]
-set_input_delay {*}$outside -max 3.75 $request_in
-set_input_delay {*}$outside -max 4.35 $address_in
-set_input_delay {*}$outside -max 5.6 $write_data_in
+set_input_delay {*}$outside -max 4.25 $request_in
+set_input_delay {*}$outside -max 4.25 $address_in
+set_input_delay {*}$outside -max 4.6 $write_data_in
 set_input_delay {*}$outside -min 0.0 [concat $request_in $address_in $write_data_in]
-set_output_delay {*}$outside -max 7.45 $error_out
-set_output_delay {*}$outside -max 6.4 $answer_out
+set_output_delay {*}$outside -max 6.35 $error_out
+set_output_delay {*}$outside -max 6.45 $answer_out
 set_output_delay {*}$outside -min 0.0 [concat $error_out $answer_out]
 
 # Rejoin
 set rejoin_in [get_ports rejoin_release]
 set rejoin_out [get_ports {rejoin_waiting rejoin_active}]
-set_input_delay {*}$outside -max 4.1 $rejoin_in
+set_input_delay {*}$outside -max 4.4 $rejoin_in
 set_input_delay {*}$outside -min 0.0 $rejoin_in
-set_output_delay {*}$outside -max 4.45 $rejoin_out
-set_output_delay {*}$outside -min 0.0 $rejoin_out
+set_output_delay {*}$outside -max 3.45 $rejoin_out
+set_output_delay {*}$outside -min -0.15 $rejoin_out
 
 # Scan ports carry no data in this mode, and the top bounds its scan pins
 # instead of budgeting them, so the flat top gives no clocked figure here.

@@ -26,21 +26,26 @@ if {![info exists ::writing_views] || !$::writing_views} {
 set_load 0.06 [all_outputs]
 
 # Port budgets
-# At this period every input shares one budget and every output another,
-# the worst figure of any group from scripts/site_budgets.sh plus 0.2 ns,
-# rounded up to 0.05 ns. The formatter outputs also get a hold budget below
-# zero, their figure less 0.05 ns.
-# top-route-4: 13.156 in (scan_in), 13.090 out (scan_out), -0.226 out hold (fmt_drive)
+# At this period every input shares one setup budget and every output
+# another, from the worst figure of any group. Hold budgets go by group.
+# Each is that figure on release 1.2's changed top (top-eco-4) plus 0.36 ns
+# in setup, or less 0.19 ns in hold, rounded outward to 0.05 ns, and a hold
+# budget above zero stays at zero.
+# top-eco-4: 13.768 in (scan_in), 12.401 out (scan_out), hold -0.386 (fmt_drive), 0.003 (scan_out), 0.046 (rejoin_active)
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set timed_inputs [get_ports {scan_in[*] fmt_compare_* line_request_ready line_response_* rejoin_release csr_valid csr_write csr_address[*] csr_write_data[*]}]
 set formatter_out [get_ports {fmt_drive[*] fmt_enable[*]}]
-set other_outputs [get_ports {scan_out[*] line_request_valid line_request_address[*] line_request_tag[*]
-                              rejoin_waiting rejoin_active csr_ready csr_read_data[*] csr_error}]
-set_input_delay {*}$outside -max 13.4 $timed_inputs
+set scan_out_ports [get_ports {scan_out[*]}]
+set rejoin_out [get_ports {rejoin_waiting rejoin_active}]
+set other_outputs [get_ports {line_request_valid line_request_address[*] line_request_tag[*]
+                              csr_ready csr_read_data[*] csr_error}]
+set_input_delay {*}$outside -max 14.15 $timed_inputs
 set_input_delay {*}$outside -min 0.0 $timed_inputs
-set_output_delay {*}$outside -max 13.3 [concat $formatter_out $other_outputs]
-set_output_delay {*}$outside -min -0.3 $formatter_out
+set_output_delay {*}$outside -max 12.8 [concat $formatter_out $scan_out_ports $rejoin_out $other_outputs]
+set_output_delay {*}$outside -min -0.6 $formatter_out
+set_output_delay {*}$outside -min -0.2 $scan_out_ports
+set_output_delay {*}$outside -min -0.15 $rejoin_out
 set_output_delay {*}$outside -min 0.0 $other_outputs
 
 # Reset
