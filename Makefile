@@ -65,8 +65,13 @@ signoff: handoff
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
+# The top reads the site's run from a copy that only a passing run writes, so
+# a later run of the site cannot change what the top's levels and drc see
 signoff-site: site-views
+	rm -rf build/ravine_site/signoff_report
 	signoff run signoff/ravine_site.toml -j $(JOBS) --out build/signoff/ravine_site
+	mkdir -p build/ravine_site/signoff_report
+	cp build/signoff/ravine_site/report.json build/ravine_site/signoff_report/report.json
 
 signoff-top: top-views
 	signoff run signoff/ravine_mlr.toml -j $(JOBS) --out build/signoff/ravine_mlr

@@ -80,6 +80,8 @@ name = "ravine_site"
 lef = "$site_views/ravine_site.lef"
 gds = "$site_views/ravine_site.gds"
 lib = { slow = "$site_views/ravine_site_slow.lib", typical = "$site_views/ravine_site_typ.lib", fast = "$site_views/ravine_site_fast.lib" }
+# The copy of the site's passing run that make signoff-site keeps
+report = "build/ravine_site/signoff_report/report.json"
 
 # Scan chains
 [[inserted]]
