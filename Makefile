@@ -2,7 +2,8 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
-.PHONY: all ci bench bench-eco eco-sources early early-site early-top model signoff signoff-site signoff-top signoff-eco handoff \
+.PHONY: all ci bench bench-1-1 bench-eco eco-sources early early-site early-top model signoff signoff-site signoff-top signoff-eco handoff \
+  release-patch release-1-2-tree release-1-2 \
   checks check-scan check-reset check-reset-eco check-trunks check-targets check-em flat-timing supply-report cell-census pin-table lint clean-signoff drc-extra-config drc-extra-top
 
 all: site-place top-place
@@ -46,7 +47,7 @@ model:
 	$(MAKE) -C model
 
 # What CI runs on every landing
-ci: bench bench-eco site-ci site-check early check-reset
+ci: bench bench-1-1 site-ci site-check early check-reset
 
 # Hand-off views: GDS, LEF, Liberty a corner, netlist, SPEF, SDC. Release
 # 1.2 hands off the changed top (build/ravine_mlr_eco/views) with the site's
@@ -100,6 +101,39 @@ drc-extra-config:
 
 drc-extra-top: drc-extra-config
 	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(DRC_EXTRA_JOBS) --out build/signoff/$(DRC_EXTRA_NAME)_drc_extra
+
+# Release 1.2, rebuilt from main's files in a tree of its own. The change's
+# patches taken back out give release 1.1's RTL and bench, and
+# release/release_1_2.patch gives release 1.2's build files.
+RELEASE_1_2_TREE = build/release_1_2/tree
+RELEASE_1_2_FILES = Makefile designs doc/specification.rst eco flow rtl runs/signoff.csv scripts signoff tb
+
+release-patch:
+	scripts/release_patch.sh
+
+# The tree keeps its own build folder between runs. Laying it again removes
+# its sources for a moment, so it must not run while a build in the tree does.
+release-1-2-tree:
+	mkdir -p $(RELEASE_1_2_TREE)/build
+	find $(RELEASE_1_2_TREE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+	rsync -aR --exclude __pycache__ $(RELEASE_1_2_FILES) $(RELEASE_1_2_TREE)/
+	patch -d $(RELEASE_1_2_TREE) -R -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch < eco/rtl.patch
+	patch -d $(RELEASE_1_2_TREE) -R -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch < eco/tb.patch
+	patch -d $(RELEASE_1_2_TREE) -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch < release/release_1_2.patch
+	cd $(RELEASE_1_2_TREE) && find . -path ./build -prune -o -type f -print | LC_ALL=C sort | xargs sha256sum \
+	  | diff -u $(CURDIR)/release/release_1_2.sha256 - \
+	  || { echo "the tree differs from release 1.2: run make release-patch after a change to a build file"; exit 1; }
+
+# Release 1.2's make signoff (over two hours)
+release-1-2: release-1-2-tree
+	$(MAKE) -C $(RELEASE_1_2_TREE) signoff JOBS=$(JOBS)
+
+# Release 1.1's RTL and bench under release 1.2's configuration of that top.
+# The lock holds release 1.2's bench, which make bench checks on tb/, so this
+# run leaves the lock out.
+bench-1-1: release-1-2-tree
+	cd $(RELEASE_1_2_TREE) && signoff run signoff/ravine_mlr.toml --only design,bench,coverage,mutants -j $(JOBS) \
+	  --out $(CURDIR)/build/signoff/ci_bench_1_1
 
 # Checks that the sign-off command does not make
 # They judge the changed top of release 1.2 and the patched RTL;
