@@ -2,33 +2,19 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
-.PHONY: all ci bench bench-1-1 bench-eco eco-sources early early-site early-top model signoff signoff-site signoff-top signoff-eco handoff \
+.PHONY: all ci bench bench-1-1 early early-site early-top model signoff signoff-site signoff-top handoff \
   release-patch release-1-2-tree release-1-2 \
-  checks check-scan check-reset check-reset-eco check-trunks check-targets check-em flat-timing supply-report cell-census pin-table lint clean-signoff drc-extra-config drc-extra-top
+  checks check-scan check-reset check-trunks check-targets check-em flat-timing supply-report cell-census pin-table lint clean-signoff drc-extra-config drc-extra-top
 
 all: site-place top-place
 
 include flow/site.mk
 include flow/top.mk
-include flow/eco.mk
 
 # Bench, coverage and mutants under the sign-off command. The top bench runs
 # every module of both levels, so its coverage covers the site RTL as well.
 bench:
 	signoff run signoff/ravine_mlr.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci_bench
-
-# Bench, coverage and mutants of release 1.2's patched RTL and bench
-bench-eco: eco-sources
-	signoff run signoff/ravine_mlr_eco.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci_bench_eco
-
-# Release 1.2 change: the frozen RTL and bench with the patches of eco/ applied
-# to a copy, which designs/ravine_mlr_eco.json names
-eco-sources:
-	rm -rf build/eco
-	mkdir -p build/eco
-	cp -r rtl tb build/eco/
-	patch -d build/eco -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/rtl.patch
-	patch -d build/eco -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/tb.patch
 
 # Constraints and taps before routing
 early: early-site early-top
@@ -49,20 +35,17 @@ model:
 # What CI runs on every landing
 ci: bench bench-1-1 site-ci site-check early check-reset
 
-# Hand-off views: GDS, LEF, Liberty a corner, netlist, SPEF, SDC. Release
-# 1.2 hands off the changed top (build/ravine_mlr_eco/views) with the site's
-# views in build/ravine_site/views_1_2. Release 1.1's top is built first,
-# since the change starts from its database.
-handoff: site-views site-views-1-2 top-views eco-views
+# Hand-off views: GDS, LEF, Liberty a corner, netlist, SPEF, SDC. The site's
+# Liberty with its pin limits is written to build/ravine_site/views_1_2.
+handoff: site-views site-views-1-2 top-views
 
-# Sign-off of the site, release 1.1's top and the changed top from a clean
-# checkout, then the project's own checks on the changed top. Every part
-# runs even when an earlier one fails, and the target fails if any did.
+# Sign-off of the site and the top from a clean checkout, then the project's
+# own checks on the top. Every part runs even when an earlier one fails, and
+# the target fails if any did.
 signoff: handoff
 	@status=0; \
 	$(MAKE) signoff-site || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
@@ -76,9 +59,6 @@ signoff-site: site-views
 
 signoff-top: top-views
 	signoff run signoff/ravine_mlr.toml -j $(JOBS) --out build/signoff/ravine_mlr
-
-signoff-eco: eco-views
-	signoff run signoff/ravine_mlr_eco.toml -j $(JOBS) --out build/signoff/ravine_mlr_eco
 
 # The top's drc with the kit's extra rules, which its sign-off leaves out.
 # The variant keeps its base's file name, so its items read as the base's.
@@ -136,35 +116,25 @@ bench-1-1: release-1-2-tree
 	  --out $(CURDIR)/build/signoff/ci_bench_1_1
 
 # Checks that the sign-off command does not make
-# They judge the changed top of release 1.2 and the patched RTL;
-# CHECK_TOP=ravine_mlr judges release 1.1's top and RTL instead.
-CHECK_TOP ?= ravine_mlr_eco
-CHECK_TOP_BUILD = $(CURDIR)/build/$(CHECK_TOP)
-CHECK_TOP_SIGNOFF = $(CURDIR)/build/signoff/$(CHECK_TOP)
-CHECK_TOP_FINAL = $(if $(filter ravine_mlr,$(CHECK_TOP)),top-final,eco-final)
-CHECK_RESET = $(if $(filter ravine_mlr,$(CHECK_TOP)),check-reset,check-reset-eco)
 SITE_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_site/views.tcl DB=$(CURDIR)/build/ravine_site/eco.odb
-TOP_CHECK_ENV = VIEWS=$(CHECK_TOP_BUILD)/views.tcl DB=$(CHECK_TOP_BUILD)/eco.odb TREE_ROOTS=clock_logic_root
+TOP_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_mlr/views.tcl DB=$(CURDIR)/build/ravine_mlr/eco.odb TREE_ROOTS=clock_logic_root
 CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
-checks: check-scan $(CHECK_RESET) check-trunks check-targets check-em flat-timing
+checks: check-scan check-reset check-trunks check-targets check-em flat-timing
 
 check-scan: handoff
 	scripts/scan_flush/run.sh -o build/checks/scan_site build/ravine_site/views/ravine_site.v ravine_site
-	scripts/scan_flush/run.sh -o build/checks/scan_top $(CHECK_TOP_BUILD)/views/ravine_mlr.v ravine_mlr \
+	scripts/scan_flush/run.sh -o build/checks/scan_top build/ravine_mlr/views/ravine_mlr.v ravine_mlr \
 	  build/ravine_site/views/ravine_site.v
 
 check-reset:
 	scripts/reset_xcheck/run.sh -o build/checks/reset_xcheck
 
-check-reset-eco: eco-sources
-	scripts/reset_xcheck/run.sh -o build/checks/reset_xcheck_eco $$(for file in build/eco/rtl/*.sv; do echo -r $$file; done)
-
-check-trunks: site-final $(CHECK_TOP_FINAL)
+check-trunks: site-final top-final
 	env $(SITE_CHECK_ENV) $(CHECK_OPENROAD) scripts/check_trunks.tcl
 	env $(TOP_CHECK_ENV) $(CHECK_OPENROAD) scripts/check_trunks.tcl
 
-check-targets: site-final $(CHECK_TOP_FINAL)
+check-targets: site-final top-final
 	env $(SITE_CHECK_ENV) SITE_SETTINGS=$(CURDIR)/flow/ravine_site/settings.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl
 	env $(TOP_CHECK_ENV) TOP_SETTINGS=$(CURDIR)/flow/ravine_mlr/settings.tcl $(CHECK_OPENROAD) scripts/check_targets.tcl
 
@@ -172,23 +142,23 @@ check-targets: site-final $(CHECK_TOP_FINAL)
 # current files that the sign-off runs of both levels wrote
 check-em:
 	python3 scripts/check_em.py --odb build/ravine_site/eco.odb --run build/signoff/ravine_site
-	python3 scripts/check_em.py --odb $(CHECK_TOP_BUILD)/eco.odb --run $(CHECK_TOP_SIGNOFF)
+	python3 scripts/check_em.py --odb build/ravine_mlr/eco.odb --run build/signoff/ravine_mlr
 
 # Supply figures at 1.25 times peak by layer and via class, and each tap's current
 supply-report:
 	python3 scripts/supply_report.py --level site build/ravine_site/eco.odb build/signoff/ravine_site \
-	  --level top $(CHECK_TOP_BUILD)/eco.odb $(CHECK_TOP_SIGNOFF)
+	  --level top build/ravine_mlr/eco.odb build/signoff/ravine_mlr
 
 # Routed cells by the step that made them
-cell-census: site-final $(CHECK_TOP_FINAL)
+cell-census: site-final top-final
 	env $(SITE_CHECK_ENV) SYNTH_STAT=$(CURDIR)/build/ravine_site/synth_stat.txt $(CHECK_OPENROAD) scripts/cell_census.tcl
-	env $(TOP_CHECK_ENV) SYNTH_STAT=$(CHECK_TOP_BUILD)/synth_stat.txt $(CHECK_OPENROAD) scripts/cell_census.tcl
+	env $(TOP_CHECK_ENV) SYNTH_STAT=$(CURDIR)/build/ravine_mlr/synth_stat.txt $(CHECK_OPENROAD) scripts/cell_census.tcl
 
 # The integration notes' pin table
-pin-table: $(CHECK_TOP_FINAL)
-	DB=$(CHECK_TOP_BUILD)/eco.odb $(CHECK_OPENROAD) scripts/pin_table.tcl
+pin-table: top-final
+	DB=build/ravine_mlr/eco.odb $(CHECK_OPENROAD) scripts/pin_table.tcl
 
 # Reads the netlists and parasitics that the sign-off runs of both levels wrote
 flat-timing:
-	REPORTS=$(CURDIR)/build/checks/flat_timing TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF) \
-	  VIEWS="$(CHECK_TOP_BUILD)/views.tcl $(CURDIR)/build/ravine_site/views.tcl" scripts/flat_timing.sh
+	REPORTS=$(CURDIR)/build/checks/flat_timing TOP_SIGNOFF=$(CURDIR)/build/signoff/ravine_mlr \
+	  VIEWS="$(CURDIR)/build/ravine_mlr/views.tcl $(CURDIR)/build/ravine_site/views.tcl" scripts/flat_timing.sh

@@ -8,10 +8,10 @@ the cycle of the clear is counted, so the counter then reads 1. ID reads
 0x524D0002. The registers are described in the interface notes (Top
 registers, and Where requests meet).
 
-The RTL and bench of release 1.1 stay frozen in ``rtl/`` and ``tb/``. The
-change is kept here as two patches: ``rtl.patch`` (the top registers and the
-AXI slave's write map) and ``tb.patch`` (the reference model and the new bench
-tests). ``make eco-sources`` copies ``rtl/`` and ``tb/`` to ``build/eco/`` and
-applies both patches there with ``patch -p1 --forward --fuzz=0``, and fails if a hunk
-does not apply exactly. ``designs/ravine_mlr_eco.json`` and
-``signoff/ravine_mlr_eco.toml`` read the patched copy.
+``rtl/`` and ``tb/`` now contain the change, and they are the sources of
+release 1.3. The change stays recorded here as two patches: ``rtl.patch`` (the
+top registers and the AXI slave's write map) and ``tb.patch`` (the reference
+model and the new bench tests). Applied in reverse with
+``patch -R -p1 --fuzz=0``, they give release 1.1's RTL and bench, from which
+release 1.2's build starts (``make release-1-2-tree``, described in
+Rebuilding release 1.2). That target fails if a hunk does not apply exactly.

@@ -1,26 +1,0 @@
-{
-  "top": "ravine_mlr",
-  "files": ["build/eco/rtl/*.sv"],
-  "inc": [],
-  "clocks": [
-    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "s_axi_aclk", "period_ns": 17.02, "target_ns": 17.02}
-  ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
-  "bench": {
-    "top": "ravine_mlr_tb",
-    "files": ["build/eco/tb/ravine_mlr_model_pkg.sv", "build/eco/tb/ravine_mlr_tb.sv"],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=loops", "+test=exit", "+test=exit_refill", "+test=rejoin", "+test=reset_core", "+test=reset_axi", "+test=registers,counter_clear,clear_collision,clear_after_reset", "+test=faillog", "+test=errors", "+test=fill", "+test=short_loops"]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/tb/ravine_mlr_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "ravine_site"],
-  "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/ravine_mlr/config.mk", "sdc": ["flow/ravine_mlr/func.sdc"]},
-  "goal": {"figure": "bench_stall_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}

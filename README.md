@@ -147,6 +147,27 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, OpenSTA
 the models. `build/` holds every
 result and is rebuilt by `make` from the committed files.
 
+## Release 1.2 build
+
+Main builds release 1.3. Release 1.2 is rebuilt from main's committed files
+in a tree of its own, `build/release_1_2/tree`, which holds release 1.1's
+RTL and bench (the patches of `eco/` applied in reverse) and release 1.2's
+build files (`release/release_1_2.patch`). `make release-1-2-tree` lays the
+tree and checks every file of it against release 1.2's checksums, and
+`make release-1-2` runs its `make signoff`: the site, release 1.1's top,
+the change, their sign-off and our own checks. CI runs release 1.1's bench
+in the tree (`make bench-1-1`). After a change to a build file,
+`make release-patch` writes the patch again
+([Rebuilding release 1.2](release/README.rst)).
+
+The build files are those of commit 7609a5f, which d50c882 changes only in
+documents. Its full build last ran in the release 1.2 run, `make signoff`
+on a clean clone of f9fe4bd moved on to 7609a5f, which took 8,167 s and
+exited 0. A rerun in the tree does not compare the lock. `signoff` finds no
+lock beside the tree, so the lock item is not applicable at every level.
+Where a lock is found, the item fails, because the lock now holds release
+1.2's bench and the tree's `tb/` holds release 1.1's.
+
 ## Repository
 
 | Folder | Contents |
