@@ -100,7 +100,12 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_cluster_size 8
-set clock_cluster_diameter 15
+# The register tree's leaves gather up to eight sinks within this diameter.
+# At 15 um the 499 sinks below the gates' root formed 231 leaves, past the
+# 224 (32 regions of seven) at which the tree builder adds a sixth H-tree
+# level, and the clock took 0.14 ns more latency, 70 more buffers and
+# 0.88 mW more than in release 1.2 (223 leaves). At 30 um they form 124.
+set clock_cluster_diameter 30
 set clock_buffer_distance 100
 set clock_trunk_layers {Metal4 Metal5}
 
