@@ -4,7 +4,7 @@ JOBS ?= 8
 
 .PHONY: all ci bench bench-1-1 early early-site early-top model signoff signoff-site signoff-top handoff \
   release-patch release-1-2-tree release-1-2 \
-  checks check-scan check-reset check-trunks check-targets check-em flat-timing supply-report cell-census pin-table lint clean-signoff drc-extra-config drc-extra-top
+  checks check-scan check-reset check-trunks check-targets check-em flat-timing check-site-budgets supply-report cell-census pin-table lint clean-signoff drc-extra-config drc-extra-top
 
 all: site-place top-place
 
@@ -35,9 +35,9 @@ model:
 # What CI runs on every landing
 ci: bench bench-1-1 site-ci site-check early check-reset
 
-# Hand-off views: GDS, LEF, Liberty a corner, netlist, SPEF, SDC. The site's
-# Liberty with its pin limits is written to build/ravine_site/views_1_2.
-handoff: site-views site-views-1-2 top-views
+# Hand-off views: GDS, LEF, Liberty a corner with the limits of the cells
+# behind its pins, netlist, SPEF, SDC
+handoff: site-views top-views
 
 # Sign-off of the site and the top from a clean checkout, then the project's
 # own checks on the top. Every part runs even when an earlier one fails, and
@@ -120,7 +120,7 @@ SITE_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_site/views.tcl DB=$(CURDIR)/build/
 TOP_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_mlr/views.tcl DB=$(CURDIR)/build/ravine_mlr/eco.odb TREE_ROOTS=clock_logic_root
 CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
-checks: check-scan check-reset check-trunks check-targets check-em flat-timing
+checks: check-scan check-reset check-trunks check-targets check-em flat-timing check-site-budgets
 
 check-scan: handoff
 	scripts/scan_flush/run.sh -o build/checks/scan_site build/ravine_site/views/ravine_site.v ravine_site
@@ -162,3 +162,9 @@ pin-table: top-final
 flat-timing:
 	REPORTS=$(CURDIR)/build/checks/flat_timing TOP_SIGNOFF=$(CURDIR)/build/signoff/ravine_mlr \
 	  VIEWS="$(CURDIR)/build/ravine_mlr/views.tcl $(CURDIR)/build/ravine_site/views.tcl" scripts/flat_timing.sh
+
+# Site port budgets against the top's figures, from the sign-off runs of
+# both levels
+check-site-budgets:
+	REPORTS=$(CURDIR)/build/checks/site_budgets TOP_SIGNOFF=$(CURDIR)/build/signoff/ravine_mlr \
+	  SITE_SIGNOFF=$(CURDIR)/build/signoff/ravine_site scripts/site_budgets.sh

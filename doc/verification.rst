@@ -96,12 +96,12 @@ Tests
        START
 
 The last three tests come with release 1.2 (see :doc:`specification`,
-Engineering change 1) and are in the patched bench only, which
-``make eco-sources`` writes to ``build/eco/tb``. Sign-off allows a bench twelve
-runs, so ``signoff/ravine_mlr_eco.toml`` runs them after ``test=registers`` in
-one run, ``+test=registers,counter_clear,clear_collision,clear_after_reset``
-(the patched bench runs a list of tests in turn). The other eleven runs are
-those of release 1.1.
+Engineering change 1) and are not in release 1.1's bench. Sign-off allows a
+bench twelve runs, so ``designs/ravine_mlr.json`` runs them after
+``test=registers`` in one run,
+``+test=registers,counter_clear,clear_collision,clear_after_reset`` (the
+bench runs a list of tests in turn). The other eleven runs are those of
+release 1.1.
 
 The collision test aims each event at the cycle in which the access acts on
 the register, which follows from the access timing in :doc:`interface`
@@ -125,11 +125,14 @@ supply). The bench also passes on the
 site's synthesized and routed netlists (``gatesim`` in the site's sign-off
 run of site-route-3).
 
-Release 1.2's bench passes its twelve runs on the patched RTL in about 1.3
+Release 1.2's bench passed its twelve runs on the patched RTL in about 1.3
 seconds of simulation (``signoff run signoff/ravine_mlr_eco.toml --only
-lock,design,bench,coverage,mutants -j 4``). The workload prints the same
-figures as on release 1.1, and the eleven runs that release 1.1 also has take
-the same number of cycles as there.
+lock,design,bench,coverage,mutants -j 4``, in release 1.2 on its patched
+copy). The workload prints the same figures as on release 1.1, and the
+eleven runs that release 1.1 also has take the same number of cycles as
+there. That RTL and bench are now ``rtl/`` and ``tb/``, which ``make bench``
+runs in CI. Release 1.1's bench runs in CI as well, in the rebuilt release
+1.2 tree (``make bench-1-1``).
 
 .. list-table:: Workload figures, release 1.1 and release 1.2
    :header-rows: 1
@@ -207,10 +210,12 @@ run on the working tree of commit 2a3c6ad.
      - none
      - 26 of 30, 19 of 20
 
-The ``ravine_mlr_eco`` row is release 1.2's run named under Results, on the
-patched copy in ``build/eco``. The top's bench runs every module of both
-levels, so the top's figures cover the site's RTL too, and CI runs both
-rows on every landing (``make bench``, ``make bench-eco``).
+The ``ravine_mlr_eco`` row is release 1.2's run named under Results, made
+on the patched copy before the change was merged. The top's bench runs every
+module of both levels, so the top's figures cover the site's RTL too. CI
+runs the RTL and bench of both rows on every landing. ``make bench`` runs
+those of the ``ravine_mlr_eco`` row, now ``rtl/`` and ``tb/``, and
+``make bench-1-1`` runs release 1.1's in the release 1.2 tree.
 
 Our own checks
 --------------
@@ -283,8 +288,14 @@ input and failed there.
      - the site's database, whose pin boxes the top's edge rules do not fit:
        it stops at the first pin on no edge
    * - site port budgets (``scripts/site_budgets.sh``)
-     - a sign-off run folder that does not exist: it stops naming the file
-       it cannot read
+     - release 1.1's budgets against release 1.2's changed top (top-eco-4
+       with site-route-10), where four groups fell below their budget.
+       These were ``csr_valid`` and ``csr_write`` in func setup (margin
+       -0.109 ns), ``scan_in`` in shift setup (-0.368 ns), and the
+       formatter outputs in hold at the slow corner in func (-0.072 ns) and
+       in shift (-0.086 ns). A sign-off run folder that does not exist, and
+       a site port that an added false path left without a path, each stop
+       it with the file or port named.
 
 Scan shift
 ----------
@@ -975,10 +986,19 @@ Known weaknesses
 * The LOOP_LONG redirection was removed on the strength of the cycle model's
   bound of five requests ahead and the derivation in the specification; no
   RTL-level probe has counted the requests ahead in the bench.
-* ``scripts/site_budgets.sh`` published its figures from one run per mode,
-  with the site side rerun by hand after the register bus was split; a
-  single clean run has not been made since. Its flat loader repeats some 20
-  lines of ``scripts/flat_timing.tcl``.
+* ``scripts/site_budgets.sh`` (``make check-site-budgets``) times each site
+  port in the site alone with its own budgets and with every budget at
+  zero, and takes the worst path through the pin in the flat top. A budget
+  holds when the flat slack is at least the budgeted slack, and the check
+  fails when the worst margin of any group at either corner is below zero.
+  In func the top bounds the scan ports with ``set_max_delay`` and has no
+  hold check on them, so the flat slack there is not against the site's
+  clock. These groups are printed as not judged, and their 2.5 ns budgets
+  are checked by nothing. With release 1.3's budgets on release 1.2's top
+  and site (top-eco-4 with site-route-10, both modes in one run) every
+  judged group holds, with at least 0.363 ns in setup and 0.193 ns in hold,
+  but that top is the one the budgets came from. The flat loader repeats
+  some 20 lines of ``scripts/flat_timing.tcl``.
 * ``scripts/flat_timing.sh`` counts only register and memory endpoints on
   the site side, so its figure for paths out of the sites leaves out clock
   gate enables (top-route-4: -0.340 ns against -1.022 ns into a request

@@ -8,12 +8,16 @@ usage: scripts/site_budgets.sh
 
 For every site pin, finds the worst path through it in the flat top (as
 scripts/flat_timing.sh loads it) and the slack of the same port in the site
-alone with its budgets set to zero. Their difference is the budget that the
-top's wires take at that pin: at the slow and fast corners, in func and
-shift. Prints one line a port group and side, the worst over the four sites,
-with that worst split into paths whose top side meets its slew and
-capacitance limits (clean) and paths still to be repaired (repair). Exits 1
-if a session fails or a pin has no path.
+alone, once with the site's own budgets and once with them set to zero. The
+difference between the flat and zero-budget slacks is the figure that the
+top's wires take at that pin, at the slow and fast corners, in func and
+shift. A budget holds where the flat slack is at least the budgeted slack,
+and the margin is the difference. Prints one line a port group and side
+with the worst figure over the four sites (also split into paths whose top
+side meets its slew and capacitance limits, clean, and paths still to be
+repaired, repair), the budget and the worst margin. Ports under the top's
+set_max_delay bound or untimed in the top are counted as not judged. Exits
+1 if a session fails, a pin has no path or a group's margin is below zero.
 
 Settings (environment):
   TOP_SIGNOFF      top's sign-off run      (build/signoff/ravine_mlr)
@@ -105,4 +109,34 @@ for mode in $modes; do
     grep '^site_budgets mode=' "$log" | tee -a "$reports/summary.txt"
   done
 done
+
+# Groups below their budget
+# Margins are judged as printed, to the picosecond.
+judge='{
+  delete value
+  for (i = 2; i <= NF; i++) {
+    split($i, pair, "=")
+    value[pair[1]] = pair[2]
+  }
+  group = "  " $2 " " $3 " " $4 " " $5
+}'
+failing=$(awk "$judge"'
+  value["margin"] != "none" && value["margin"] + 0 < 0 { print group, "margin=" value["margin"], "at=" value["margin_at"] }
+' "$reports/summary.txt")
+unjudged=$(awk "$judge"'
+  value["margin"] == "none" { print group, "kind=" value["kind"] }
+  value["margin"] != "none" && "not_judged" in value { print group, value["not_judged"], "of its ports" }
+' "$reports/summary.txt")
+
+if [ -n "$unjudged" ]; then
+  echo "site_budgets: not judged, since the top bounds these ports instead of budgeting them or leaves them untimed:"
+  echo "$unjudged"
+fi
+if [ -n "$failing" ]; then
+  echo "site_budgets: $(echo "$failing" | wc -l) groups below their budget:" >&2
+  echo "$failing" >&2
+  status=1
+elif [ $status -eq 0 ]; then
+  echo "site_budgets: every judged group holds its budget"
+fi
 exit $status

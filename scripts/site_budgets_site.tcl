@@ -33,40 +33,52 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# Site constraints, with every port budget set to zero
-# The slack of a port at zero budget is the most that the top may take there.
+# Site constraints
 set ::clock_tree_built 1
 source [require_file [file join [setting SDC_DIR] $mode.sdc]]
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 set outside [at_mean_arrival clk]
-set data_inputs [lmap port [all_inputs -no_clocks] {
-  if {[get_full_name $port] in {rst_n scan_enable scan_mode}} continue
-  set port
-}]
-set_input_delay {*}$outside -max 0.0 $data_inputs
-set_input_delay {*}$outside -min 0.0 $data_inputs
-set_output_delay {*}$outside -max 0.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_parasitics
 puts "site_budgets: site budgets count from [lindex $outside end] at [format %.3f [mean_clock_arrival clk]] ns"
 
-set zero [dict create]
-foreach port [concat $data_inputs [all_outputs]] {
-  set name [get_full_name $port]
-  set from [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-  foreach side {max min} {
-    set paths [find_timing_paths $from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} {
-      error "site_budgets: no $side path at the site's port $name"
+set data_inputs [lmap port [all_inputs -no_clocks] {
+  if {[get_full_name $port] in {rst_n scan_enable scan_mode}} continue
+  set port
+}]
+set ports [concat $data_inputs [all_outputs]]
+
+# Worst slack of each port and side
+proc port_slacks {ports} {
+  set slacks [dict create]
+  foreach port $ports {
+    set name [get_full_name $port]
+    set from [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+      set paths [find_timing_paths $from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        error "site_budgets: no $side path at the site's port $name"
+      }
+      dict set slacks $name $side [get_property [lindex $paths 0] slack]
     }
-    dict set zero $name $side [get_property [lindex $paths 0] slack]
   }
+  return $slacks
 }
+
+# Slacks with the site's own budgets
+set budgeted [port_slacks $ports]
+
+# Slacks with every budget at zero
+# The slack of a port at zero budget is the most that the top may take there.
+set_input_delay {*}$outside -max 0.0 $data_inputs
+set_input_delay {*}$outside -min 0.0 $data_inputs
+set_output_delay {*}$outside -max 0.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]
+set zero [port_slacks $ports]
 
 # Port groups, as the site's constraints set them
 proc group {port direction} {
@@ -79,14 +91,24 @@ proc group {port direction} {
   error "site_budgets: $port belongs to no port group"
 }
 
-# Figures
+# Figures, budgets and margins
 # Setup: the top takes the zero-budget slack less the flat slack. Hold: the
 # flat slack less the zero-budget slack, which is negative where the top
 # needs the site to hold its data longer than its own register does.
+# A budget moves every path through its port by the same time, for inputs
+# and outputs alike, so it is the zero-budget slack less the budgeted slack
+# in setup and the reverse in hold. Either way the margin comes to the flat
+# slack less the budgeted slack.
+# A bound path (the scan ports in func) has its flat slack against the
+# top's set_max_delay, not against the clock that the budget counts from.
+# Such a port, and one that the top leaves untimed, is reported as not
+# judged and takes no part in the margin.
 set table [open [setting TABLE] w]
-puts $table [join {group side figure site port flat_slack zero_slack kind repair startpoint endpoint
-  launch_latency start_arrival boundary_arrival clock_pin} \t]
+puts $table [join {group side figure budget margin site port flat_slack zero_slack budget_slack kind repair startpoint
+  endpoint launch_latency start_arrival boundary_arrival clock_pin} \t]
 set worst [dict create]
+set margins [dict create]
+set unjudged [dict create]
 set channel [open [require_file [setting FLAT]]]
 gets $channel header
 set columns [split $header \t]
@@ -95,30 +117,55 @@ while {[gets $channel line] >= 0} {
   foreach column $columns value [split $line \t] {
     set row($column) $value
   }
-  if {$row(kind) eq "none"} {
-    continue
-  }
   if {![dict exists $zero $row(port)]} {
     error "site_budgets: the flat top has a site pin $row(port) that the site lacks"
   }
+  set name [group $row(port) $row(direction)]
   set zero_slack [dict get $zero $row(port) $row(side)]
+  set budget_slack [dict get $budgeted $row(port) $row(side)]
+  if {$row(side) eq "max"} {
+    set budget [expr {$zero_slack - $budget_slack}]
+  } else {
+    set budget [expr {$budget_slack - $zero_slack}]
+  }
+  if {$row(kind) ne "clocked"} {
+    dict incr unjudged [list $name $row(side)]
+  }
+
+  if {$row(kind) eq "none"} {
+    puts $table [join [list $name $row(side) - [format %.3f $budget] - $row(site) $row(port) none $zero_slack $budget_slack none] \t]
+    if {![dict exists $worst [list $name $row(side) all]]} {
+      dict set worst [list $name $row(side) untimed] [list none $row(site)/$row(port) none $budget]
+    }
+    continue
+  }
+
   if {$row(side) eq "max"} {
     set figure [expr {$zero_slack - $row(slack)}]
+    set margin [expr {$budget - $figure}]
     set clock_pin $row(clock_pin_early)
   } else {
     set figure [expr {$row(slack) - $zero_slack}]
+    set margin [expr {$figure - $budget}]
     set clock_pin $row(clock_pin_late)
   }
-  set name [group $row(port) $row(direction)]
-  puts $table [join [list $name $row(side) [format %.3f $figure] $row(site) $row(port) $row(slack) $zero_slack $row(kind) \
-    $row(repair) $row(startpoint) $row(endpoint) $row(launch_latency) $row(start_arrival) $row(boundary_arrival) $clock_pin] \t]
+  set at $row(site)/$row(port)
+  puts $table [join [list $name $row(side) [format %.3f $figure] [format %.3f $budget] \
+    [expr {$row(kind) eq "clocked" ? [format %.3f $margin] : "-"}] $row(site) $row(port) $row(slack) $zero_slack $budget_slack \
+    $row(kind) $row(repair) $row(startpoint) $row(endpoint) $row(launch_latency) $row(start_arrival) $row(boundary_arrival) \
+    $clock_pin] \t]
   foreach class [list all [expr {$row(repair) eq "-" ? "clean" : "repair"}]] {
     set key [list $name $row(side) $class]
     if {![dict exists $worst $key] ||
         ($row(side) eq "max" && $figure > [lindex [dict get $worst $key] 0]) ||
         ($row(side) eq "min" && $figure < [lindex [dict get $worst $key] 0])} {
-      dict set worst $key [list $figure $row(site)/$row(port) $row(kind)]
+      dict set worst $key [list $figure $at $row(kind) $budget]
     }
+  }
+  dict unset worst [list $name $row(side) untimed]
+  set key [list $name $row(side)]
+  if {$row(kind) eq "clocked" && (![dict exists $margins $key] || $margin < [lindex [dict get $margins $key] 0])} {
+    dict set margins $key [list $margin $at $budget]
   }
   incr rows
 }
@@ -129,22 +176,39 @@ if {$rows == 0} {
 }
 
 # One line a group and side
-# clean is the worst over paths whose top side meets its slew and
-# capacitance limits; repair the worst over the rest.
+# clean is the worst figure over paths whose top side meets its slew and
+# capacitance limits, repair the worst over the rest. The margin is the
+# worst over the group's ports and can fall at another port than the
+# worst figure does.
 foreach key [lsort [dict keys $worst]] {
   lassign $key name side class
-  if {$class ne "all"} {
+  if {$class ni {all untimed}} {
     continue
   }
-  lassign [dict get $worst $key] figure at kind
-  set line [list site_budgets mode=$mode corner=$corner group=$name side=[expr {$side eq "max" ? "setup" : "hold"}] \
-    figure=[format %.3f $figure] at=$at kind=$kind]
-  foreach class {clean repair} {
-    if {[dict exists $worst [list $name $side $class]]} {
-      lassign [dict get $worst [list $name $side $class]] figure at
-      lappend line $class=[format %.3f $figure] ${class}_at=$at
+  lassign [dict get $worst $key] figure at kind budget
+  set line [list site_budgets mode=$mode corner=$corner group=$name side=[expr {$side eq "max" ? "setup" : "hold"}]]
+  if {$class eq "untimed"} {
+    lappend line figure=none kind=none budget=[format %.3f $budget] margin=none
+  } else {
+    lappend line figure=[format %.3f $figure] at=$at kind=$kind
+    if {[dict exists $margins [list $name $side]]} {
+      lassign [dict get $margins [list $name $side]] margin margin_at budget
+      lappend line budget=[format %.3f $budget] margin=[format %.3f $margin] margin_at=$margin_at
     } else {
-      lappend line $class=none
+      lappend line budget=[format %.3f $budget] margin=none
+    }
+  }
+  if {[dict exists $unjudged [list $name $side]]} {
+    lappend line not_judged=[dict get $unjudged [list $name $side]]
+  }
+  if {$class eq "all"} {
+    foreach class {clean repair} {
+      if {[dict exists $worst [list $name $side $class]]} {
+        lassign [dict get $worst [list $name $side $class]] figure at
+        lappend line $class=[format %.3f $figure] ${class}_at=$at
+      } else {
+        lappend line $class=none
+      }
     }
   }
   puts [join $line]
