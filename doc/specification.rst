@@ -663,6 +663,39 @@ reset and the SRAMs' test inputs), repeaters from placement and repair
 (5,644), hold buffers (2,746) and antenna diodes (1,733). The ceilings apply
 to the synthesized netlist.
 
+Release 1.3 goals
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 rebuilds both levels at release 1.2's function to give back
+cells that the flow added without need. Its goals stand in each level's
+sign-off configuration as ``placed_cells`` and ``power_mw``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2, routed cells
+     - Goal
+     - Release 1.2, peak power
+     - Goal
+   * - ``ravine_site``
+     - 16,652
+     - 15,000
+     - 29.04 mW
+     - 29.04 mW
+   * - ``ravine_mlr`` (own cells; power with the sites)
+     - 17,301
+     - 15,500
+     - 176.2 mW
+     - 176.2 mW
+
+The cell goals are a tenth below release 1.2. Shared ties alone come to
+more (2,070 fewer cells in the site, 12%, and 2,790 at the top, 16%, on the
+placed databases of the first release 1.3 trials), and the rest is left for
+what repair adds from one run to the next and for the hold cells that the
+site's new formatter budgets call for. Power must not rise above release
+1.2's at the peak load below.
+
 Peak load
 ---------
 
@@ -1311,8 +1344,10 @@ are cleared by a full-strobe write, which is answered OKAY, and ID reads
 0x524D0002 (see :doc:`interface`, Top registers). The site is not touched.
 The change is made as an ECO on release 1.1's routed top, so that release
 1.1's RTL and scripts stay as they are and ``make`` still builds its
-databases. The RTL and bench changes are patches in ``eco/``, which
-``make eco-sources`` applies to a copy under ``build/eco``.
+databases. The RTL and bench changes are patches in ``eco/``. They are now
+merged into ``rtl/`` and ``tb/``, and release 1.2 is rebuilt in a tree of
+its own (``make release-1-2-tree``, ``make release-1-2``), which holds
+release 1.1's RTL and bench and the change's scripts.
 
 Gates
 ~~~~~

@@ -105,3 +105,13 @@ sources.VDD = [["TopMetal2", 463.68, 993.7], ["TopMetal2", 2317.44, 993.7], ["To
   ["TopMetal2", 6025.44, 993.7], ["TopMetal2", 7879.68, 993.7]]
 sources.VSS = [["TopMetal2", 1390.56, 993.7], ["TopMetal2", 3244.80, 993.7], ["TopMetal2", 5098.56, 993.7],
   ["TopMetal2", 6952.80, 993.7], ["TopMetal2", 8806.56, 993.7]]
+
+# Release 1.3 goals: routed cells and peak power (specification, Release 1.3
+# goals)
+[[goal]]
+figure = "placed_cells"
+max = 15500
+
+[[goal]]
+figure = "power_mw"
+max = 176.2

@@ -202,3 +202,13 @@ sources.VSS = [
   ["TopMetal1", 860.1, 626.46], ["TopMetal1", 935.7, 626.46], ["TopMetal1", 1011.3, 626.46], ["TopMetal1", 1086.9, 626.46], ["TopMetal1", 1162.5, 626.46], ["TopMetal1", 1238.1, 626.46],
   ["TopMetal1", 1313.7, 626.46],
 ]
+
+# Release 1.3 goals: routed cells and peak power (specification, Release 1.3
+# goals)
+[[goal]]
+figure = "placed_cells"
+max = 15000
+
+[[goal]]
+figure = "power_mw"
+max = 29.04

@@ -13,17 +13,19 @@ the site partition (`ravine_site`) is hardened once and placed four times.
 
 **Release 1.2 is engineering change 1 on release 1.1, made as an ECO on the
 top.** FILL_COUNT and RELEASE_COUNT clear on a full-strobe write (answered
-OKAY) and ID reads 0x524D0002; nothing else changes at the ports. The RTL
-and bench of release 1.1 stay in `rtl/` and `tb/`, and the change is kept
-as patches in `eco/`, which `make eco-sources` applies to a copy in
-`build/eco`. `flow/ravine_mlr_eco/change.tcl` adds 85 gates to release
-1.1's routed top database in free sites beside their pins, with every start
-cell in its place, and the top's ECO rounds then repair limits and timing
-against the site's release 1.2 views, whose Liberty now carries pin limits,
-so that the seven boundary nets over a site output's capacitance limit are
-buffered on the top's side. The hand-off of release 1.2 is the changed top
-(`build/ravine_mlr_eco/views`) with release 1.1's site
-(`build/ravine_site/views_1_2`). The change and its figures are in
+OKAY) and ID reads 0x524D0002; nothing else changes at the ports. The
+change is now merged, so `rtl/` and `tb/` hold release 1.2's function and
+are the sources of release 1.3, which main builds. `eco/` keeps the change
+as patches, and release 1.2 is rebuilt in a tree of its own (see Release
+1.2 build below). In release 1.2's build, `flow/ravine_mlr_eco/change.tcl`
+adds 85 gates to release 1.1's routed top database in free sites beside
+their pins, with every start cell in its place, and the top's ECO rounds
+then repair limits and timing against the site's release 1.2 views, whose
+Liberty now carries pin limits, so that the seven boundary nets over a site
+output's capacitance limit are buffered on the top's side. The hand-off of
+release 1.2 is the changed top (`build/ravine_mlr_eco/views`) with release
+1.1's site (`build/ravine_site/views_1_2`), both in the tree's build
+folder. The change and its figures are in
 [runs/release_1_2.rst](runs/release_1_2.rst). `make signoff` from a
 clean checkout of commit f9fe4bd (moved on to 7609a5f, which changes no
 flow input, before the changed top's sign-off) built the site, release
@@ -128,17 +130,18 @@ stopped.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage under `signoff`, for release 1.1's and release 1.2's RTL; site flow through placement with its checks; the floorplan check; `signoff --early` on both levels; the four-state reset simulation |
-| `make bench` | bench, mutants and coverage only |
+| `make ci` | the test command: lock, design, bench, mutants and coverage under `signoff` for `rtl/`, and the same without the lock for release 1.1's RTL; site flow through placement with its checks; the floorplan check; `signoff --early` on both levels; the four-state reset simulation |
+| `make bench` | bench, mutants and coverage of `rtl/` and `tb/` only |
 | `make site-views`, `make top-views` | the flow of a level through routing, GDS and hand-off views (`TOP_ECO_REPAIR=0` leaves the top's ECO repair out) |
-| `make eco-sources`, `make bench-eco` | the patched RTL and bench of release 1.2 in `build/eco`, and its bench, coverage and mutants |
-| `make eco-views`, `make eco-picture` | engineering change 1 on release 1.1's top (patched synthesis, change, ECO rounds, GDS, views in `build/ravine_mlr_eco`), and the picture of its cells |
-| `make handoff` | release 1.2's hand-off: the site's views with pin limits and the changed top's views (release 1.1's top is built on the way) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff` on the site, release 1.1's top and the changed top, then our own checks on the changed top (hours) |
-| `make checks` | our own checks: scan flush, reset simulation, trunks, floorplan targets, electromigration, flat timing (`CHECK_TOP=ravine_mlr` for release 1.1's top) |
+| `make handoff` | the hand-off views of the site, with pin limits, and of the top |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on the site and the top, then our own checks on the top (hours) |
+| `make checks` | our own checks: scan flush, reset simulation, trunks, floorplan targets, electromigration, flat timing |
 | `make drc-extra-top` | the top's drc alone with the kit's extra rules, from a copy of its configuration in `build/drc_extra/` (`DRC_EXTRA_BASE` names another configuration; over an hour) |
 | `make supply-report`, `make cell-census`, `make pin-table` | supply figures by layer and tap, routed cells by origin, the integration notes' pin table |
 | `make model` | the Murphi models (outside CI, about five minutes) |
+| `make release-1-2-tree`, `make release-1-2` | release 1.2's tree in `build/release_1_2/tree`, checked against its checksums, and its `make signoff` (over two hours) |
+| `make bench-1-1` | release 1.1's bench, coverage and mutants in that tree (CI) |
+| `make release-patch` | release 1.2's patch and checksums written again, after a change to a build file |
 
 Tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS
 counts as signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
@@ -176,8 +179,9 @@ Where a lock is found, the item fails, because the lock now holds release
 | `tb/` | top bench and reference model |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `model/` | Murphi models of the line fetch |
-| `flow/` | synthesis settings, constraints by mode and our Tcl stages for each level (`flow/common` for the stages both share, `flow/ravine_mlr_eco` for the change) |
+| `flow/` | synthesis settings, constraints by mode and our Tcl stages for each level (`flow/common` for the stages both share) |
 | `scripts/` | our own checks (floorplan, targets, trunks, scan flush, reset simulation, electromigration, flat timing) and reports (wire figures against extraction, cell census, supply report, pin table, site port budgets) |
-| `eco/` | release 1.2's RTL and bench patches |
-| `designs/`, `signoff/` | sign-off configuration and the locked limits (`ravine_mlr_eco.toml` for the changed top) |
+| `eco/` | the RTL and bench patches of engineering change 1, merged into `rtl/` and `tb/` |
+| `release/` | release 1.2's build files as a patch on main's, and their checksums |
+| `designs/`, `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table, run records and layout pictures |
