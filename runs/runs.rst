@@ -328,6 +328,105 @@ hold is not repaired. Utilization is as the specification defines it.
      - 0 (router and sign-off)
      - 17,301
      - 58.1%
+   * - site-place-3
+     - work tree after a7c4a04, shared ties, placer's buffers reverted
+     - ravine_site
+     - global route (trial)
+     - -0.119 (global route); -0.205 after the tree
+     - -0.711
+     - +0.031 (global route)
+     - 0
+     - not run
+     - 15,016 (global route)
+     - 53.3%
+   * - site-route-11
+     - work tree after a7c4a04, shared ties, release 1.2's budgets, scratch build
+     - ravine_site
+     - detailed route, ECO, GDS, views
+     - +0.084
+     - 0
+     - +0.026
+     - 0
+     - 0 (router)
+     - 14,590
+     - 52.6%
+   * - site-route-12
+     - c790c4d and 0c7aa62 (shared ties, new budgets)
+     - ravine_site
+     - detailed route, ECO, GDS, views, sign-off (29 passed; record failed on 29.995 mW)
+     - +0.100
+     - 0
+     - +0.026
+     - 0
+     - 0 (router and sign-off)
+     - 14,719
+     - 52.9%
+   * - site-route-13 (release 1.3)
+     - bddbd7d, clean checkout; the same layout in the work tree
+     - ravine_site
+     - detailed route, ECO, GDS, views, sign-off (SIGNOFF PASS, 30 checks)
+     - +0.154
+     - 0
+     - +0.031
+     - 0
+     - 0 (router and sign-off)
+     - 14,585
+     - 52.5%
+   * - top-place-2
+     - work tree after c790c4d, placer's buffers reverted, site-route-11's views
+     - ravine_mlr
+     - global placement diverged (GPL-0305)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not kept
+     - not kept
+   * - top-cts-2
+     - work tree after c790c4d, site-route-11's views
+     - ravine_mlr
+     - clock tree (trial)
+     - +0.217
+     - 0
+     - +0.032
+     - not run
+     - not run
+     - 12,397
+     - not kept
+   * - top-route-10
+     - 543151f, site-route-12's views
+     - ravine_mlr
+     - global route; stopped by hand when the site changed
+     - +0.004 (global route)
+     - 0
+     - +0.031
+     - 0 (19.77% usage)
+     - not run
+     - 14,311 (global route)
+     - not kept
+   * - top-route-11
+     - bdbd646, site-route-13's views
+     - ravine_mlr
+     - global route; stopped by hand, the release run building the same top
+     - +0.061 (global route)
+     - 0
+     - +0.029
+     - 0 (19.95% usage)
+     - not run
+     - 14,120 (global route)
+     - 57.8%
+   * - top-route-12 (release 1.3 candidate)
+     - bddbd7d, clean checkout, site-route-13's views
+     - ravine_mlr
+     - detailed route, ECO in 5 rounds, GDS, views, sign-off (SIGNOFF FAIL: port skew, record); own EM and site budget checks fail
+     - +0.008
+     - 0
+     - +0.034 (both modes)
+     - 0 (19.95% usage)
+     - 0 (router and sign-off)
+     - 14,730
+     - 57.8%
 
 Releases
 --------
@@ -372,6 +471,13 @@ scripts and sign-off configurations as they are.
        top and the changed top SIGNOFF PASS, every own check passing on the
        changed top; ``--release`` passes on the changed top at 7609a5f
      - :doc:`release_1_2`
+   * - 1.3 (not signed off)
+     - none
+     - bddbd7d
+     - site-route-13 (SIGNOFF PASS) and top-route-12 (SIGNOFF FAIL on the
+       port skew of one fill port register; own current density and site
+       budget checks fail); release 1.2 stays the hand-off
+     - :doc:`release_1_3`
 
 Records
 -------
@@ -428,3 +534,7 @@ Records
 * :doc:`release_1_2`: engineering change 1 as an ECO on release 1.1's top
   (top-eco-1 to top-eco-5), the site's views with pin limits, and the
   boundary nets repaired on the top's side
+* :doc:`release_1_3`: engineering change 1 merged, shared tie cells, the
+  repeaters and hold cells read by cause, the site's clock leaves, site
+  budgets from release 1.2's top, and the release run (site signed off, top
+  not)

@@ -1,0 +1,256 @@
+Release 1.3: area recovery on both levels (site-route-11 to 13, top-route-10 to 12)
+=====================================================================================
+
+Release 1.3 rebuilds the site and the top at release 1.2's function, with
+engineering change 1 merged into ``rtl/`` and ``tb/``, to give back cells
+that the flow added without need. The site passes sign-off and meets its
+goals. The top meets its cell and power goals but is not signed off: one
+fill port register misses the port skew bound, and two of our own checks
+fail. Release 1.2 therefore stays the signed-off hand-off. Every miss stands
+in ``signoff/pending`` with its figure.
+
+The release run
+---------------
+
+``make signoff`` ran from a clean clone of commit bddbd7d (the flow commit)
+in a fresh build folder, 8 threads, 96 min, exit 1. The clone was moved on to
+5a5a614, which only records the site's figures in ``runs/signoff.csv``,
+before its sign-off steps began. It built the site (site-route-13) and the
+top (top-route-12) with their views, then::
+
+    SIGNOFF PASS ravine_site: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL  clocks       15 of 16 items passed, 262 s
+            fail port_skew/func/slow_1p08V_125C/clk: 0.65221 ns (at most 0.5), u_fill_queue.input_valid$_DFF_PN0_/CLK at 4.552, mean 3.9; 1 of 141 port registers over
+    FAIL  record       21 of 25 items passed, 0 s
+    SIGNOFF FAIL ravine_mlr (not signed off): 29 passed; failed: clocks, record; not applicable: frozen, rebuilt, faults
+
+Our own checks on the same build: scan flush passes on 8 chains of the
+site and 40 of the top (14,144 flip-flops), the reset simulation passes,
+the trunk check passes (448 site nets, 18 top nets), every floorplan target
+passes at both levels, and flat timing passes in both modes at both
+corners (func slow setup +0.008 ns, fast hold +0.033 ns). The current
+density check passes in the site (worst ratio 0.550) and fails at the top::
+
+    EM FAIL: 3 segments over the limit, worst ratio 1.593: VDD on Metal1 wire at (6225.23, 207.90)
+
+The site budget check fails on two groups::
+
+    site_budgets: 2 groups below their budget:
+      mode=func corner=slow group=address_in side=setup margin=-0.502 at=u_site3/csr_address[7]
+      mode=func corner=slow group=write_data_in side=setup margin=-0.670 at=u_site0/csr_write_data[1]
+
+The site's sign-off was also run in the work tree's build, which holds the
+same site (``eco.def`` md5 da4c5893… in both folders), with ``--record``:
+SIGNOFF PASS, 29 checks.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Site, release 1.2
+     - Site, release 1.3
+     - Top, release 1.2
+     - Top, release 1.3
+   * - Routed cells (goal)
+     - 16,652
+     - 14,585 (at most 15,000)
+     - 17,301
+     - 14,730 (at most 15,500)
+   * - Peak power (goal)
+     - 29.04 mW
+     - 28.70 mW (at most 29.04)
+     - 176.2 mW
+     - 175.6 mW (at most 176.2)
+   * - Clock tree's share of power
+     - 5.92 mW
+     - 5.50 mW
+     - 7.78 mW
+     - 8.29 mW
+   * - Setup, slow corner, func / shift
+     - +0.064 / +0.533 ns
+     - +0.154 / +0.445 ns
+     - +0.220 / +22.606 ns
+     - +0.008 / +22.286 ns
+   * - Hold, fast corner, func / shift
+     - +0.017 ns
+     - +0.033 / +0.031 ns
+     - +0.031 ns
+     - +0.034 / +0.034 ns
+   * - Static IR drop at 1.0 x peak
+     - 0.121%
+     - 0.118%
+     - 0.536%
+     - 0.560%
+   * - Current density, worst ratio (own check)
+     - 0.546
+     - 0.550
+     - 0.531
+     - 1.593 (fails)
+
+The top's power includes the four sites. Setup is +0.008 ns at the top,
+where release 1.2 had +0.220 ns.
+
+Census by origin
+----------------
+
+``scripts/cell_census.tcl`` on release 1.2's final databases (site-route-10
+and top-eco-5) and on release 1.3's (site-route-13 and top-route-12):
+
+======================================================  ======  ======  ======  ======
+Origin                                                  site    site    top     top
+                                                        1.2     1.3     1.2     1.3
+======================================================  ======  ======  ======  ======
+synthesized flip-flops, clock gates and gates           10,651  10,651  5,877   5,933
+change gates (engineering change 1 as an ECO)           0       0       85      0
+tie cells                                               2,398   328     3,256   475
+``place`` repeaters (timing-driven placement)           1,159   1,158   2,424   3,081
+``fanout``, ``wire``, ``max_cap``, ``load_slew``        567     561     1,669   1,349
+ECO and ``rebuffer`` repeaters                          16      14      195     154
+hold cells                                              321     385     639     556
+clock tree, trunk and delay cells                       1,179   1,128   723     752
+port and chain buffers                                  315     316     594     594
+antenna diodes                                          46      44      1,839   1,836
+all cells                                               16,652  14,585  17,301  14,730
+======================================================  ======  ======  ======  ======
+
+The ties now serve 7.3 pins each in the site and 6.9 at the top. The top's
+synthesized logic is release 1.2's RTL synthesized whole (56 cells more
+than release 1.1's netlist with the 85 hand-made gates).
+
+Tie cells
+---------
+
+Each tied pin had a tie cell of its own. The placement stage now gathers up
+to eight pins of one polarity within 40 um onto one tie, after its repair
+(the specification, Tie cells). A trial of the same procedure on release
+1.2's scan-stitched site database kept 502 ties at 25 um, 328 at 40 um and
+316 at 60 um. The first form edited the netlist through odb during the
+stage and crashed the following ``repair_design`` (a stale pin in
+``findFlatDbNet``) in one of two runs; the ties are now shared after the
+stage's repair, through the timer's own commands.
+
+Placement and repair repeaters
+------------------------------
+
+A read of release 1.2's final databases found no class that could go as a
+whole. In the site, 957 of the 1,159 ``place`` repeaters are fanout trees
+under the library's max fanout of 8 (``reset_n``, ``run_start``), and 552
+``fanout`` repeaters drive ``scan_enable``. At the top, 854 ``place``
+repeaters hold a driver under its capacitance limit, 188 its slew and 1,131
+sit on long nets. Removing every candidate that an estimate showed as spare
+gave slew and capacitance misses (top ``place``: 14 slew and 40 capacitance
+misses for 1,113 removed). Only 58 site repeaters and 251 top repeaters
+could go with nothing changed, 0.13% and 0.76% of the cell area.
+
+Timing-driven placement with its buffers reverted
+(``-keep_resize_below_overflow 0``) was tried at both levels. In the site
+(site-place-3) ``repair_design`` rebuilt the same fanout trees under its own
+names, setup repair strung 24 ``buf_1`` cells on one path, and the tree
+stage ended at -0.205 ns with 379 more cells than with the placer's buffers
+(site-route-11, +0.098 ns). At the top (top-place-2) global placement
+diverged (GPL-0305). The placer keeps its buffers. Its count at the top grew
+by 657 against release 1.2, mostly on the line crossbar's output registers
+(511 against 108 at top-route-10's placement), whose paths the
+timing-driven placer saw at -0.78 to -0.81 ns before the tree (release 1.1:
+-0.17 ns). This was not resolved, and the wire
+repeaters fell by 286 at the same time.
+
+Hold cells
+----------
+
+Release 1.2's top had 639 hold cells (the census of top-route-4 counted
+1,242, several flow changes earlier). Timing each one with one corner and
+one mode loaded gave their causes:
+
+=================================================  =====  ===========================================
+Group                                              Cells  Cause
+=================================================  =====  ===========================================
+AXI inputs to AXI registers, AXI registers out     230    axi_clk's 0.4 ns source latency spread, which
+                                                          a port delay on a reference pin gets no
+                                                          reconvergence credit for
+fill port to the fill queue's input registers      141    139 registers two stages below their gate
+                                                          on a late leaf
+top registers to the bank macros                   79     the repair's 0.22 ns hold guard on the bank
+                                                          and site clock pins, not skew
+clk registers to axi_clk registers and back        120    the real divider lag
+``g_queue`` to the crossbar (data and scan)        51     gated subtrees 0.39 ns early
+formatter ports to site inputs                     17     none found (spare by 0.35 ns)
+``scan_in[7]`` to an AXI register                  1      the axi_clk lag
+=================================================  =====  ===========================================
+
+No hold cell sat between a top register and a site pin: the trunk's
+latency alignment holds there (+0.34 ns or more without any cell). The
+repair guard now covers the bank clock pins only, at 0.10 ns (0.05 ns over
+the constraints'); at the tree stage of top-route-10 that gave 525 hold
+cells against 592 in release 1.1's, and the final top has 556.
+
+Three more fixes were worked out on release 1.2's database and not made,
+because each changes the clock or the constraints of a signed-off design
+with little margin: clocking the fill input registers one tree stage
+earlier (139 cells, their mean would then sit 0.27 ns before the other
+registers' against sign-off's 0.3 ns port bound), giving the axi_clk lag as
+a clock-pair uncertainty instead of a source latency (124 cells), and a
+last ECO step that removes hold cells whose paths keep 30 ps without them
+(86 cells, checked by zeroing their delays in all four mode and corner
+cases). The 141 fill cells and the port skew miss below have the same
+branch as their cause.
+
+Site clock tree
+---------------
+
+The first site with the new budgets (site-route-12) passed every check but
+record, whose power was 29.995 mW against 29.036 mW: the clock took 0.88 mW
+more and the hold cells that the formatter's new hold budget asks for
+0.31 mW more. The tree builder had clustered the 499 sinks below the gates'
+root into 231 leaves of at most 15 um, past the 224 (32 regions of seven) at
+which it builds a sixth H-tree level. Release 1.2 had 223 leaves and five
+levels. The sixth level and its balancing took 70 more buffers. With leaves
+of up to 30 um (site-route-13) the root has 124 leaves, the tree 1,128 cells
+against 1,179 in release 1.2, and the clock 5.50 mW. The registers'
+mean latency stayed at 1.63 ns against release 1.2's 1.46 ns, set by the
+fail log's per-pin counters, which the balancing now follows; this was not
+examined further.
+
+Site port budgets
+-----------------
+
+Every group was set from release 1.2's changed top (top-eco-4) plus a
+setup margin of 0.36 ns and a hold margin of 0.19 ns (the specification,
+Site port budgets). On release 1.2's top and site the check passes with
+these budgets and fails on the four known groups with release 1.1's.
+Against release 1.3's own top, the register bus inputs fail: the top takes
+4.752 ns to ``csr_address`` and 5.270 ns to ``csr_write_data``, 0.87 and
+1.03 ns more than release 1.2's top did. Flat timing passes, because the new site
+needs less than its budget there, but the top's repair cannot see a budget
+that the site's Liberty does not carry. The top's setup margin fell to
++0.008 ns at the same time.
+
+drc with the kit's extra rules
+------------------------------
+
+``make drc-extra-top`` on release 1.2's changed top, with each site read as
+a macro whose drc and lvs passed (from the kept copy of the site's report):
+PASS, 3 of 3 items, 0 counted markers, 4,880 s. Its report database holds
+the 4 uncounted M4.d markers of release 1.1, one at each site's
+``fmt_enable[6]`` via stack (x = 610.9, 2053.8, 7014.6 and 8457.5 um,
+y = 222.0 um). The 3,072 metal1_pin_Offgrid markers of the earlier run
+came from reading the sites flat.
+
+The same run on release 1.3's GDS (clone of the release run) was started
+after the release run and had not ended when this record was written.
+
+Open
+----
+
+* The port skew miss of ``u_fill_queue.input_valid``: its leaf buffer takes
+  0.646 ns at the slow corner, a far register on one leaf. A buffer beside
+  the register, as the flow already gives far clock pins, or the earlier
+  clock for the fill input registers would remove it.
+* The top's current density at three Metal1 rail segments near
+  (6225, 208) um; the cause was not examined.
+* The register bus budgets against release 1.3's top, and the top's setup
+  margin of +0.008 ns.
+* The top's figures are not recorded in ``runs/signoff.csv``.

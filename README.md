@@ -9,7 +9,26 @@ brings the sites back into lockstep. The top (`ravine_mlr`) holds the pattern
 memory, bank arbiters, line crossbar, rejoin controller and AXI4-Lite slave;
 the site partition (`ravine_site`) is hardened once and placed four times.
 
-![Routed top (top-route-9, release 1.1): site 0, site 1, the pattern memory with its channel, site 2, site 3; the ten supply taps on the north edge](runs/ravine_mlr_routed.png)
+![Routed top of release 1.3 (top-route-12) with the supply grid hidden: site 0, site 1, the eight pattern banks around their channel, site 2, site 3, and the signal routes of the south band and the channel](runs/ravine_mlr_routed_1_3.png)
+
+**Release 1.2 (sign-off commit 7609a5f) is the signed-off hand-off.
+Release 1.3 is built and not signed off.** Release 1.3 rebuilds both levels
+at release 1.2's function to give back cells that the flow added without
+need. `make signoff` from a clean checkout of commit bddbd7d (moved on to
+5a5a614, which only records the site's figures, before its sign-off steps)
+built both levels in 96 min. The site (site-route-13) passes: SIGNOFF PASS,
+30 checks, 14,585 cells against 16,652, 28.70 mW against 29.04 mW. The top
+(top-route-12) meets its cell and power goals, 14,730 cells against 17,301
+and 175.6 mW against 176.2 mW with the four sites, but its sign-off fails on
+the port skew of one fill port register (0.652 ns against 0.5 ns), and two
+of our own checks fail on it: current density at three Metal1 rail
+segments (worst ratio 1.593) and the site budgets of `csr_address` and
+`csr_write_data` (-0.502 and -0.670 ns). Each miss stands in
+`signoff/pending` with its figure. Shared tie cells gave most of the
+recovery (2,070 fewer in the site, 2,781 at the top); the repeaters and hold
+cells were read by cause and recorded. The run and the figures are in
+[runs/release_1_3.rst](runs/release_1_3.rst).
+
 
 **Release 1.2 is engineering change 1 on release 1.1, made as an ECO on the
 top.** FILL_COUNT and RELEASE_COUNT clear on a full-strobe write (answered
@@ -52,79 +71,74 @@ verification notes, Power and supply). RTL freeze: commit 0b2d3ec.
 
 ## Targets
 
-Release 1.2's figures: the site is release 1.1's (site-route-10), the top is
-the changed top (top-eco-5), both from the release 1.2 run above.
+Release 1.3's figures, from the release 1.3 run above (site-route-13 and
+top-route-12). Release 1.2's signed-off figures are in its record and the
+release table of [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stall cycles, peak workload | 0 | 0 | release 1.2 bench (`test=workload`, `FIGURE stall_cycles`), the same as release 1.1 |
-| Loop exit, comparator port to drive port | at most 6 cycles | 6 | release 1.2 bench |
-| Rejoin spread between sites | 0 cycles | 0 | release 1.2 bench |
-| Setup, 8.51 ns, slow corner, both modes | met | site func +0.064 ns, shift +0.533 ns; top func +0.220 ns, shift +22.606 ns; TNS 0 | release 1.2 sign-off |
-| Hold, every corner, both modes | met | site +0.017 ns, top +0.031 ns (fast corner) | release 1.2 sign-off |
-| Flat timing across both levels | met | func slow setup +0.066 ns, hold +0.031 ns (fast); shift met | release 1.2, `scripts/flat_timing.sh` |
-| Slew, capacitance, fanout | no miss | 0 at every corner: in the site's sign-off (its own nets), in the top's sign-off with the site's pin limits (the top's nets and each boundary net as the site's pins load or drive it), and in the flat check (boundary nets across both levels, antenna diodes left out of fanout as sign-off does). Release 1.1's top had 7 capacitance misses at site outputs that its views hid | release 1.2 sign-off; `scripts/flat_timing.sh` |
-| Site utilization | 54%, 2:1 | 54.2%, 1383.48 x 691.74 um | site-route-10 |
-| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um (9.29 mm2), 58.1% | top-eco-5 |
-| Channels between sites, floorplan targets | at most 80 um | 59.4 um; all top and site floorplan targets met | release 1.2, `scripts/check_targets.tcl` |
-| Global-route overflow | 0 | site 0; top 0 (19.35% usage, release 1.1's global route; the change is routed incrementally) | release 1.1 |
-| DRC and LVS | clean | 0 router markers; drc clean and lvs 11 of 11 on both levels (the site's drc with the kit's extra rules; the top's without them in sign-off and with them once in `make drc-extra-top`, see below; the density rules not run, since the block has no metal fill) | release 1.2 sign-off |
-| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site VDD 0.121%, VSS 0.088%; top VDD 0.536%, VSS 0.493%; own solve, not judged: site 0.340%, top 0.809% | release 1.2 sign-off; `scripts/check_em.py` |
-| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.546, top 0.531 (both a Metal1 rail) | release 1.2, `scripts/check_em.py` (own solve) |
-| Peak power | reported | site 29.04 mW; top 176.2 mW with the four sites | release 1.2 sign-off |
-| Clock trunks | Metal4 or above, double width and spacing | trunk check passes on both levels (site 435 nets, top 19) | release 1.2, `scripts/check_trunks.tcl` |
-| Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 chains flush (14,144 flip-flops) | release 1.2, `scripts/scan_flush` |
-| Reset | no unknown control output after reset | four-state simulation passes on the patched RTL | release 1.2, `scripts/reset_xcheck` |
-| Coverage | 90% of lines and branches | 100% of lines and branches (patched RTL) | release 1.2 sign-off (coverage) |
-| Mutants | 85% of 30, 70% of 20 in control logic | site 26 of 30 (86.7%), 19 of 20 (95%); top 28 of 30 (93.3%), 15 of 20 (75%) | release 1.2 sign-off (mutants) |
-| Change: cells added | at most 180 | 130 (85 gates, 45 repair cells) | release 1.2 sign-off (frozen, goals) |
-| Change: cells removed, moved | 0 | 0, 0 (ports, pins, pin order, outline, clock tree and placement unchanged) | release 1.2 sign-off (frozen, goals) |
-| Change: nets rerouted | at most 540 | 325 | release 1.2 sign-off (frozen, goals) |
-| Change: equivalence | proved | every register, output and macro input equal to the patched RTL's synthesis | release 1.2 sign-off (equiv) |
+| Stall cycles, peak workload | 0 | 0 | release 1.3 bench (`test=workload`, `FIGURE stall_cycles`) |
+| Loop exit, comparator port to drive port | at most 6 cycles | 6 | release 1.3 bench |
+| Rejoin spread between sites | 0 cycles | 0 | release 1.3 bench |
+| Setup, 8.51 ns, slow corner, both modes | met | site func +0.154 ns, shift +0.445 ns; top func +0.008 ns, shift +22.286 ns; TNS 0 | release 1.3 sign-off |
+| Hold, every corner, both modes | met | site +0.031 ns, top +0.034 ns (fast corner) | release 1.3 sign-off |
+| Port skew at port registers | at most 0.5 ns | site met; **top 0.652 ns, missed** at `u_fill_queue.input_valid` (1 of 141) | release 1.3 sign-off (clocks) |
+| Flat timing across both levels | met | func slow setup +0.008 ns, fast hold +0.033 ns; shift met; 0 boundary misses | release 1.3, `scripts/flat_timing.sh` |
+| Site port budgets against the top | every group holds | **2 groups miss**: `csr_address` setup -0.502 ns, `csr_write_data` setup -0.670 ns; every other judged group holds | release 1.3, `scripts/site_budgets.sh` |
+| Slew, capacitance, fanout | no miss | 0 at every corner in both sign-offs and in the flat check | release 1.3 sign-off; `scripts/flat_timing.sh` |
+| Site utilization | 54%, 2:1 | 52.5%, 1383.48 x 691.74 um (within the floorplan target's 52% to 56%) | site-route-13 |
+| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um (9.29 mm2), 57.8% | top-route-12 |
+| Channels between sites, floorplan targets | at most 80 um | 59.4 um; all top and site floorplan targets met | release 1.3, `scripts/check_targets.tcl` |
+| Global-route overflow | 0 | site 0, top 0 (19.95% usage) | release 1.3 |
+| DRC and LVS | clean | 0 router markers; drc clean and lvs 11 of 11 on both levels (the top's drc without the kit's extra rules in sign-off; with them in `make drc-extra-top`, see below) | release 1.3 sign-off |
+| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.118%, top 0.560% | release 1.3 sign-off |
+| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.550; **top worst 1.593, missed** at three Metal1 rail segments near (6225, 208) um | release 1.3, `scripts/check_em.py` (own solve) |
+| Peak power | reported; release 1.3 at most release 1.2's | site 28.70 mW (5.50 mW clock); top 175.6 mW with the four sites (8.29 mW clock) | release 1.3 sign-off |
+| Routed cells (release 1.3 goals) | site at most 15,000, top at most 15,500 | site 14,585, top 14,730 | release 1.3 sign-off (goals) |
+| Clock trunks | Metal4 or above, double width and spacing | trunk check passes on both levels (site 448 nets, top 18) | release 1.3, `scripts/check_trunks.tcl` |
+| Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 chains flush (14,144 flip-flops) | release 1.3, `scripts/scan_flush` |
+| Reset | no unknown control output after reset | four-state simulation passes | release 1.3, `scripts/reset_xcheck` |
+| Coverage | 90% of lines and branches | 100% of lines and branches | release 1.3 sign-off (coverage) |
+| Mutants | 85% of 30, 70% of 20 in control logic | site 26 of 30 (86.7%), 19 of 20 (95%); top 28 of 30 (93.3%), 15 of 20 (75%) | release 1.3 sign-off (mutants) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the
-design review table with the change's cases, the Murphi models of the line
-fetch (`make model`), the RTL of both levels, the self-checking top bench
-with its reference model and a peak-load workload, constraints by mode for
-both levels, both levels routed with hand-off views and SIGNOFF PASS in
-release 1.1 with every target met, engineering change 1 as an ECO on
-release 1.1's top with its patches, sign-off configuration and targets
-(release 1.2), the site's views with pin limits, the supply report
-(`make supply-report`), and our own scan flush, four-state reset
-simulation, trunk, floorplan target, current density and flat timing
-scripts, which pass on the changed top and were each seen to fail on a
-damaged input (the flat check also on release 1.1's top, whose seven site
-outputs over 300 fF it fails). Nothing is pending in `signoff/`.
+design review table, the Murphi models of the line fetch (`make model`),
+the RTL of both levels with engineering change 1 merged, the self-checking
+top bench with its reference model and a peak-load workload, constraints by
+mode for both levels, release 1.1 and release 1.2 signed off with every
+target met, release 1.2's build from main's files (`make release-1-2`), and
+our own scan flush, four-state reset simulation, trunk, floorplan target,
+current density, flat timing and site budget scripts, each seen to fail on
+a damaged input. In release 1.3 the site is signed off with its goals met,
+and drc with the kit's extra rules passes on release 1.2's top with the
+sites read as checked macros (0 counted markers, 4,880 s).
 
-Open, outside the targets and the sign-off command's checks:
+Open (each in `signoff/pending` with its figure):
 
-- Four of the site's port budgets are below the released top's figures.
-  On release 1.2's top: the setup of site 2's `csr_valid` by 0.109 ns, the
-  setup of site 1's `scan_in[4]` in shift by 0.368 ns, and the hold of the
-  formatter outputs at the slow corner by 0.072 ns (func) and 0.086 ns
-  (shift). The flat timing check passes. The site is frozen, so no budget
-  was changed (the integration notes, Site port budgets).
-- The top's drc with the kit's extra rules passes on release 1.1's GDS, but
-  its report database holds 4 markers of M4.d (Metal4 area), one inside
-  each site on the via stack of `fmt_enable[6]`, which the check does not
-  count. They come from the copy of the site's layout that the top's check
-  reads, which lacks two via pads there; the site's own drc with the extra
-  rules finds none (the release 1.1 record).
-- The same drc on release 1.2's GDS fails with 3,072 markers of
-  metal1_pin_Offgrid, 768 in each site and all inside the kit's fail log
-  SRAM (RM_IHPSG13_1P_256x48_c2_bm_bist). That run read the sites flat,
-  the kit's macros inside them included, because the site's sign-off
-  folder was being rewritten when it started; none of the markers is in
-  the top's own layout or the change's cells. A run with the sites as
-  black boxes was not repeated (the release 1.2 record).
+- The top of release 1.3 is not signed off. One fill port register,
+  `u_fill_queue.input_valid`, is clocked 0.652 ns after the mean of the
+  port registers (at most 0.5 ns); its leaf buffer takes 0.646 ns at the
+  slow corner. Its figures are therefore not recorded either.
+- Our current density check fails on release 1.3's top at three Metal1
+  rail segments near (6225, 208) um, worst ratio 1.593; the cause was not
+  examined.
+- Two site budget groups do not hold against release 1.3's top:
+  `csr_address` setup by 0.502 ns and `csr_write_data` setup by 0.670 ns.
+  Flat timing passes. The top's setup margin is +0.008 ns.
+- drc with the kit's extra rules on release 1.3's GDS was started after
+  the release run and had not ended when this commit was made.
+- Of the hold cells at the top, three fixes were worked out and not made
+  (an earlier clock for the fill input registers, the axi_clk lag as a
+  clock-pair uncertainty, and removing hold cells that paths do not need);
+  the release record gives their counts.
 
 The verification notes list the known weaknesses, among them that the
 current density and the own solve's drop rest on a model of where cells
-draw their current, that no mutant falls in release 1.2's changed lines,
-and that the model knows FILL_COUNT to the cycle only while every site is
-stopped.
+draw their current, that no mutant falls in engineering change 1's changed
+lines, and that the model knows FILL_COUNT to the cycle only while every
+site is stopped.
 
 ## Use
 
@@ -135,7 +149,7 @@ stopped.
 | `make site-views`, `make top-views` | the flow of a level through routing, GDS and hand-off views (`TOP_ECO_REPAIR=0` leaves the top's ECO repair out) |
 | `make handoff` | the hand-off views of the site, with pin limits, and of the top |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on the site and the top, then our own checks on the top (hours) |
-| `make checks` | our own checks: scan flush, reset simulation, trunks, floorplan targets, electromigration, flat timing |
+| `make checks` | our own checks: scan flush, reset simulation, trunks, floorplan targets, electromigration, flat timing, site port budgets |
 | `make drc-extra-top` | the top's drc alone with the kit's extra rules, from a copy of its configuration in `build/drc_extra/` (`DRC_EXTRA_BASE` names another configuration; over an hour) |
 | `make supply-report`, `make cell-census`, `make pin-table` | supply figures by layer and tap, routed cells by origin, the integration notes' pin table |
 | `make model` | the Murphi models (outside CI, about five minutes) |
