@@ -195,8 +195,7 @@ registers' against sign-off's 0.3 ns port bound), giving the axi_clk lag as
 a clock-pair uncertainty instead of a source latency (124 cells), and a
 last ECO step that removes hold cells whose paths keep 30 ps without them
 (86 cells, checked by zeroing their delays in all four mode and corner
-cases). The 141 fill cells and the port skew miss below have the same
-branch as their cause.
+cases).
 
 Site clock tree
 ---------------
@@ -245,10 +244,12 @@ after the release run and had not ended when this record was written.
 Open
 ----
 
-* The port skew miss of ``u_fill_queue.input_valid``: its leaf buffer takes
-  0.646 ns at the slow corner, a far register on one leaf. A buffer beside
-  the register, as the flow already gives far clock pins, or the earlier
-  clock for the fill input registers would remove it.
+* The port skew miss of ``u_fill_queue.input_valid``: its leaf buffer
+  (``clkbuf_leaf_173_clock_logic_root_clk_regs``) drives only this register
+  and ``write_valid`` 15 um away, yet its stage takes 0.646 ns at the slow
+  corner, so the delay lies in the wire up to the leaf. Moving both clock
+  pins to an earlier leaf of the same tree by a scripted ECO on the routed
+  top would remove the miss; it was not written in this release.
 * The top's current density at three Metal1 rail segments near
   (6225, 208) um; the cause was not examined.
 * The register bus budgets against release 1.3's top, and the top's setup
