@@ -251,7 +251,10 @@ Open
   pins to an earlier leaf of the same tree by a scripted ECO on the routed
   top would remove the miss; it was not written in this release.
 * The top's current density at three Metal1 rail segments near
-  (6225, 208) um; the cause was not examined.
+  (6225, 208) um. Those rows, below the east end of bank 3 beside site 2,
+  hold 58 ``place`` repeaters (``buf_4``, ``buf_8``) within 110 um, where
+  the line buses turn toward site 2, the class that grew by 657; a read of the placed database,
+  no further analysis.
 * The register bus budgets against release 1.3's top, and the top's setup
   margin of +0.008 ns.
 * The top's figures are not recorded in ``runs/signoff.csv``.

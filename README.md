@@ -122,8 +122,9 @@ Open (each in `signoff/pending` with its figure):
   port registers (at most 0.5 ns); its leaf buffer takes 0.646 ns at the
   slow corner. Its figures are therefore not recorded either.
 - Our current density check fails on release 1.3's top at three Metal1
-  rail segments near (6225, 208) um, worst ratio 1.593; the cause was not
-  examined.
+  rail segments near (6225, 208) um, worst ratio 1.593, below the east end of
+  bank 3 beside site 2, in rows packed with placement repeaters where the
+  line buses turn toward site 2.
 - Two site budget groups do not hold against release 1.3's top:
   `csr_address` setup by 0.502 ns and `csr_write_data` setup by 0.670 ns.
   Flat timing passes. The top's setup margin is +0.008 ns.
