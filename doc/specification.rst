@@ -1195,7 +1195,15 @@ setup (``line_request_ready``) and 0.017 ns of hold (``csr_write_data[13]``,
 as before). The worst path between the site's own registers is unchanged at
 +0.064 ns (into ``u_prefetch.line_request_tag[4]``). The site of release
 1.3 is built against these budgets, so its own repair has to close both
-groups. The budgets are not relaxed for them.
+groups. The budgets are not relaxed for them. Release 1.3's site
+(site-route-13) closes both and passes its sign-off.
+
+The margin did not cover release 1.3's top (top-route-12). Its register bus
+takes 4.752 ns to ``csr_address`` and 5.270 ns to ``csr_write_data``, 0.87
+and 1.03 ns more than release 1.2's top, so those two groups miss their
+budgets by 0.502 and 0.670 ns, while flat timing passes. The top's
+placement repeaters grew rather than fell, which the derivation above did
+not foresee (the release 1.3 record).
 
 Routing and ECO
 ~~~~~~~~~~~~~~~
