@@ -42,6 +42,12 @@ The site budget check fails on two groups::
 The site's sign-off was also run in the work tree's build, which holds the
 same site (``eco.def`` md5 da4c5893… in both folders), with ``--record``:
 SIGNOFF PASS, 29 checks.
+``signoff run signoff/ravine_site.toml --release`` on the release clone at
+060edef then passed too::
+
+    SIGNOFF PASS ravine_site: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's ``--release`` run was not made, since its plain sign-off fails.
 
 Figures
 -------

@@ -17,7 +17,7 @@ at release 1.2's function to give back cells that the flow added without
 need. `make signoff` from a clean checkout of commit bddbd7d (moved on to
 5a5a614, which only records the site's figures, before its sign-off steps)
 built both levels in 96 min. The site (site-route-13) passes: SIGNOFF PASS,
-30 checks, 14,585 cells against 16,652, 28.70 mW against 29.04 mW. The top
+30 checks (`--release` too, at 060edef), 14,585 cells against 16,652, 28.70 mW against 29.04 mW. The top
 (top-route-12) meets its cell and power goals, 14,730 cells against 17,301
 and 175.6 mW against 176.2 mW with the four sites, but its sign-off fails on
 the port skew of one fill port register (0.652 ns against 0.5 ns), and two
