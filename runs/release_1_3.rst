@@ -244,8 +244,9 @@ the 4 uncounted M4.d markers of release 1.1, one at each site's
 y = 222.0 um). The 3,072 metal1_pin_Offgrid markers of the earlier run
 came from reading the sites flat.
 
-The same run on release 1.3's GDS (clone of the release run) was started
-after the release run and had not ended when this record was written.
+The same run on release 1.3's GDS, in the release clone with the site's
+kept report: PASS, 3 of 3 items, 4,654 s, and its report databases hold no
+marker at all.
 
 Open
 ----

@@ -113,7 +113,8 @@ our own scan flush, four-state reset simulation, trunk, floorplan target,
 current density, flat timing and site budget scripts, each seen to fail on
 a damaged input. In release 1.3 the site is signed off with its goals met,
 and drc with the kit's extra rules passes on release 1.2's top with the
-sites read as checked macros (0 counted markers, 4,880 s).
+sites read as checked macros (0 counted markers, 4,880 s), and on
+release 1.3's GDS (no marker, 4,654 s).
 
 Open (each in `signoff/pending` with its figure):
 
@@ -128,8 +129,6 @@ Open (each in `signoff/pending` with its figure):
 - Two site budget groups do not hold against release 1.3's top:
   `csr_address` setup by 0.502 ns and `csr_write_data` setup by 0.670 ns.
   Flat timing passes. The top's setup margin is +0.008 ns.
-- drc with the kit's extra rules on release 1.3's GDS was started after
-  the release run and had not ended when this commit was made.
 - Of the hold cells at the top, three fixes were worked out and not made
   (an earlier clock for the fill input registers, the axi_clk lag as a
   clock-pair uncertainty, and removing hold cells that paths do not need);
