@@ -864,6 +864,27 @@ every strip of rows) feed the Metal1 rails through via stacks, and 1 um
 Metal5 straps between the rails join the TopMetal1 straps. Over the bank
 macros, 6 um Metal5 straps every 40 um cross the macros' Metal4 supply pins.
 
+A rail takes its current only where a TopMetal1 strap of its net crosses
+it, so inside a row every cell is at most half a strap pitch (22.56 um)
+from a feed of its net. A row cut at a macro's edge or a gap's mouth could
+end up to a whole pitch past its last feed. In top-route-12 the rows below
+bank 3's east end ended 40 um past their last VDD feed, packed with the
+line buses' ``buf_4`` repeaters, and the rail beside that feed carried
+0.2454 mA, 1.59 times the 0.154 mA that the current density limit allows a
+0.44 um rail. Each cut end of a row now moves inward to just past the outer
+edge of the nearest strap of either net, so that each net feeds the rail
+within 25.3 um of its end (half a pitch, half a strap and one site). A row
+piece that would come out shorter than 30 um keeps its ends; those are the
+strips between two sites, which hold no repeater clusters. The floorplan
+checks that every TopMetal1 strap that the grid generator made stands
+where the row ends assumed.
+
+At the packing of that cluster, about 6.1 uA per um of rail, even 25.3 um
+would carry 0.155 mA. Repeaters of four times drive and more
+(``sg13g2_buf_4``, ``buf_8``, ``buf_16``) therefore keep two free sites on
+each side at every legalisation of the top, which leaves such a cluster at
+8/12 of its packing, about 0.103 mA or a ratio of 0.67.
+
 Five VDD and five VSS taps on the north edge alternate every tenth of the
 die's width. Each tap is a 30 um TopMetal2 run from the edge down onto its
 strap. A VSS tap passes the VDD strap through a gap cut into it, so neither
@@ -993,6 +1014,22 @@ pins from buffers across a bank row: the rejoin controller's registers in
 the south band hung on a channel buffer 300 um away and saw a 466 ps slew
 in top-route-4. Every register or clock gate more than 150 um from its
 driver gets an ``sg13g2_buf_4`` beside it.
+
+The tree builder also places its branch buffers as if the core were open.
+In top-route-12, four level-5 branch buffers stood in the channel between
+the bank rows and drove leaves and registers in the south band behind bank
+1, and the router took each of those nets round the macro through the gap
+to bank 2: 2,084 um of wire for a 769 um bounding box on the worst. Its far
+leaf saw a 0.79 ns slew, and ``u_fill_queue.input_valid`` behind it was
+clocked 0.652 ns after the port registers' mean, past the 0.5 ns port skew
+limit. Right after the tree is built, the loads of a clock net that lie on
+the other side of a macro row from its driver, with no passage between
+their x and the driver's, move to an ``sg13g2_buf_8`` at the mouth of the
+passage that makes the shortest way round, on the loads' side. A passage is
+a gap of at least 40 um between the row's macros: the 20 um gaps between
+the two banks of a pair carried 50 vertical wires in top-route-12, and the
+router avoided them. On top-route-12's placement this gave 11 such
+buffers, seven of them at the gap between banks 1 and 2.
 
 Site port budgets
 ~~~~~~~~~~~~~~~~~
@@ -1204,6 +1241,40 @@ and 1.03 ns more than release 1.2's top, so those two groups miss their
 budgets by 0.502 and 0.670 ns, while flat timing passes. The top's
 placement repeaters grew rather than fell, which the derivation above did
 not foresee (the release 1.3 record).
+
+Budget views
+^^^^^^^^^^^^
+
+A margin only guards against what the top's repair happens to do. The
+top's flow read the site's timing views, whose setup at each input is what
+the site's registers need (-0.617 ns at ``csr_address[7]``, slow corner),
+not what its budget promised (4.25 ns after the registers' mean), so
+nothing in the flow asked the top to deliver the bus in time. From release
+1.3 on, the top is implemented against the budgets themselves. After the
+site's views are written, ``flow/common/budget_view.tcl`` writes a budget
+view for each corner (``build/ravine_site/budgets``): the timing view with
+each budgeted input's setup raised, where it is lower, to
+
+    period - setup uncertainty - (input delay + reference arrival)
+
+where the input delay is the port's late budget in the site's functional
+constraints and the reference arrival is the late clock arrival of the
+register that ``at_mean_arrival`` names, both counted from the site's clock
+pin. The top's check at that pin then requires the bit by the budgeted
+time. For ``csr_address`` at the slow corner, with 8.51 ns, 0.26 ns and
+4.25 + 1.633 ns, the setup becomes 2.367 ns. The top's stages from
+placement to the ECO read the budget views in place of the timing views.
+Its reports, its own views, flat timing and sign-off read the timing views.
+
+Hold budgets and output budgets are not in the budget views: a view has
+one delay table for both the late and the early side of an output, and
+raising an input's hold to its budget would ask the top for hold buffers
+wherever the top's register launches before the site's registers' mean,
+which the latency alignment already rules out to within 0.03 ns. Those
+groups are judged on the built top by ``scripts/site_budgets.sh`` only.
+``scan_in``, ``scan_enable`` and ``rst_n`` carry an input delay in the
+functional constraints for other reasons (chain ends, a bound), so they get
+no budget view entry.
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

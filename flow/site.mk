@@ -22,7 +22,7 @@ SITE_SPEFS = $(foreach corner,$(SITE_CORNERS),$(SITE_BUILD)/final_$(corner).spef
 SITE_SPEF_ENV = SPEF_SLOW=$(SITE_BUILD)/final_slow.spef SPEF_TYP=$(SITE_BUILD)/final_typ.spef \
   SPEF_FAST=$(SITE_BUILD)/final_fast.spef
 
-.PHONY: site-synth site-floorplan site-place site-cts site-global-route site-route site-eco site-gds site-report site-check-routed site-final site-modes site-abstract site-views site-check site-ci
+.PHONY: site-synth site-floorplan site-place site-cts site-global-route site-route site-eco site-gds site-report site-check-routed site-final site-modes site-abstract site-views site-budgets site-check site-ci
 
 site-synth:
 	@mkdir -p $(SITE_BUILD)
@@ -158,6 +158,25 @@ site-views: site-report site-gds
 	@cp $(SITE_BUILD)/final.gds $(SITE_VIEWS_DIR)/ravine_site.gds
 	@cp $(SITE_FLOW)/func.sdc $(SITE_VIEWS_DIR)/ravine_site.func.sdc
 	@cp $(SITE_FLOW)/shift.sdc $(SITE_VIEWS_DIR)/ravine_site.shift.sdc
+
+# Budget views for the top's flow: each corner's timing view with every
+# budgeted input's setup raised to what the port budgets ask of the top
+# (budget_view.tcl). Scan inputs and scan_enable carry a delay in func only
+# to keep the chain ends timed, and rst_n a bound, so none is a budget.
+SITE_BUDGETS_DIR := $(SITE_BUILD)/budgets
+SITE_UNBUDGETED = scan_in* scan_enable rst_n
+site-budgets: site-views
+	@mkdir -p $(SITE_BUDGETS_DIR)
+	@for corner in $(SITE_CORNERS); do \
+	  $(SITE_STAGE) --name budgets_$$corner \
+	    --inputs $(SITE_VIEWS_DIR)/ravine_site_$$corner.lib $(SITE_BUILD)/eco.odb $(SITE_BUILD)/final_$$corner.spef \
+	      $(FLOW_COMMON)/budget_view.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
+	    --outputs $(SITE_BUDGETS_DIR)/ravine_site_$$corner.lib \
+	    -- env $(SITE_ENV) CORNER=$$corner DB=$(SITE_BUILD)/eco.odb SPEF=$(SITE_BUILD)/final_$$corner.spef \
+	      SDC=$(SITE_FLOW)/func.sdc LIBERTY=$(SITE_VIEWS_DIR)/ravine_site_$$corner.lib \
+	      OUTPUT=$(SITE_BUDGETS_DIR)/ravine_site_$$corner.lib REPORT=$(SITE_BUDGETS_DIR)/ravine_site_$$corner.txt \
+	      UNBUDGETED="$(SITE_UNBUDGETED)" openroad -no_init -exit -threads 1 $(FLOW_COMMON)/budget_view.tcl || exit 1; \
+	done
 
 site-check: site-place
 	@$(SITE_ENV) DB=$(SITE_BUILD)/placed.odb $(SITE_OPENROAD) $(SITE_ROOT)/scripts/check_floorplan.tcl

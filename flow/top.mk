@@ -13,9 +13,15 @@ include $(TOP_FLOW)/sources.mk
 # Site views: those of the routed site, which TOP_SITE_TARGET builds. CI
 # starts the top from the placed site's early views instead.
 TOP_SITE_VIEWS ?= $(TOP_ROOT)/build/ravine_site/views
-TOP_SITE_TARGET ?= site-views
+TOP_SITE_TARGET ?= site-budgets
 TOP_SITE_LEF = $(TOP_SITE_VIEWS)/ravine_site.lef
 TOP_SITE_LIBS = $(foreach corner,slow typ fast,$(TOP_SITE_VIEWS)/ravine_site_$(corner).lib)
+# The stages from placement to the ECO read the site's budget views in place
+# of its timing views, so that the top's repair meets the site's port
+# budgets. The reports, the views and sign-off read the timing views.
+TOP_SITE_BUDGETS ?= $(TOP_ROOT)/build/ravine_site/budgets
+TOP_SITE_BUDGET_LIBS = $(foreach corner,slow typ fast,$(TOP_SITE_BUDGETS)/ravine_site_$(corner).lib)
+TOP_BUDGET_ENV = BUDGET_VIEWS="$(foreach corner,slow typ fast,$(TOP_SITE_VIEWS)/ravine_site_$(corner).lib $(TOP_SITE_BUDGETS)/ravine_site_$(corner).lib)"
 TOP_SITE_CLOCK = $(TOP_SITE_VIEWS)/ravine_site_clock.tcl
 
 TOP_STAGE = python3 $(TOP_COMMON)/stage.py --dir $(TOP_BUILD) \
@@ -53,9 +59,9 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	@$(TOP_STAGE) --name place \
 	  --inputs $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/place.tcl $(TOP_COMMON)/scan.tcl \
-	    $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
+	    $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) \
 	  --outputs $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/placed.odb $(TOP_BUILD)/3_2_scan.odb \
-	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc $(TOP_OPENROAD) $(TOP_COMMON)/place.tcl
+	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SDC=$(TOP_FLOW)/func.sdc $(TOP_OPENROAD) $(TOP_COMMON)/place.tcl
 
 top-check: top-place
 	@$(TOP_ENV) DB=$(TOP_BUILD)/placed.odb $(TOP_OPENROAD) $(TOP_FLOW)/check.tcl
@@ -63,33 +69,33 @@ top-check: top-place
 top-cts: top-place
 	@$(TOP_STAGE) --name cts \
 	  --inputs $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/views.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/func.sdc \
-	    $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_CLOCK) \
+	    $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) $(TOP_SITE_CLOCK) \
 	  --outputs $(TOP_BUILD)/4_cts.odb \
-	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc SITE_CLOCK=$(TOP_SITE_CLOCK) \
+	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SDC=$(TOP_FLOW)/func.sdc SITE_CLOCK=$(TOP_SITE_CLOCK) \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
 
 top-global-route: top-cts
 	@$(TOP_STAGE) --name global_route \
 	  --inputs $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/global_route.tcl $(TOP_FLOW)/func.sdc \
-	    $(TOP_TCL) $(TOP_SITE_LIBS) \
+	    $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) \
 	  --outputs $(TOP_BUILD)/5_1_grt.odb \
-	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc $(TOP_OPENROAD) $(TOP_COMMON)/global_route.tcl
+	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SDC=$(TOP_FLOW)/func.sdc $(TOP_OPENROAD) $(TOP_COMMON)/global_route.tcl
 
 # Hold in shift, on the shift constraints alone
 top-shift-hold: top-global-route
 	@$(TOP_STAGE) --name shift_hold \
 	  --inputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/shift_hold.tcl $(TOP_FLOW)/shift.sdc \
-	    $(TOP_TCL) $(TOP_SITE_LIBS) \
+	    $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) \
 	  --outputs $(TOP_BUILD)/5_1_shift_hold.odb $(TOP_BUILD)/5_1_shift.rpt \
-	  -- env $(TOP_ENV) SHIFT_SDC=$(TOP_FLOW)/shift.sdc $(TOP_OPENROAD) $(TOP_COMMON)/shift_hold.tcl
+	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SHIFT_SDC=$(TOP_FLOW)/shift.sdc $(TOP_OPENROAD) $(TOP_COMMON)/shift_hold.tcl
 
 # Detailed routing starts only from a global route without overflow
 top-route: top-shift-hold
 	@$(TOP_STAGE) --name route \
 	  --inputs $(TOP_BUILD)/5_1_shift_hold.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/route.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc \
-	    $(TOP_TCL) $(TOP_SITE_LIBS) \
+	    $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) \
 	  --outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/5_2_route.rpt \
-	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc START_DB=$(TOP_BUILD)/5_1_shift_hold.odb \
+	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SDC=$(TOP_FLOW)/func.sdc START_DB=$(TOP_BUILD)/5_1_shift_hold.odb \
 	    $(TOP_OPENROAD) $(TOP_COMMON)/route.tcl
 
 # ECO of the routed database in rounds, func and shift in turn, as in the
@@ -101,9 +107,9 @@ TOP_ECO_REPAIR ?= 1
 top-eco: top-route
 	@$(TOP_STAGE) --name eco \
 	  --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/5_2_route.rpt $(TOP_BUILD)/views.tcl \
-	    $(TOP_COMMON)/eco.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc $(TOP_TCL) $(TOP_SITE_LIBS) \
+	    $(TOP_COMMON)/eco.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) \
 	  --outputs $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/5_3_eco.rpt \
-	  -- env $(TOP_ENV) SDC=$(TOP_FLOW)/func.sdc SHIFT_SDC=$(TOP_FLOW)/shift.sdc ECO_REPAIR=$(TOP_ECO_REPAIR) \
+	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SDC=$(TOP_FLOW)/func.sdc SHIFT_SDC=$(TOP_FLOW)/shift.sdc ECO_REPAIR=$(TOP_ECO_REPAIR) \
 	    $(TOP_OPENROAD) $(TOP_COMMON)/eco.tcl
 
 # GDS with the cells', the banks' and the routed sites' own layout

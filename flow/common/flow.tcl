@@ -15,12 +15,19 @@ proc read_lefs {} {
   }
 }
 
-# One timing corner a name, each with its own Liberty files
+# One timing corner a name, each with its own Liberty files. A stage built
+# against its partitions' budgets gets BUDGET_VIEWS, pairs of a timing view
+# and the budget view that it reads in its place (budget_view.tcl).
 proc read_libraries {corners} {
   global views
+  set replaced [expr {[info exists ::env(BUDGET_VIEWS)] ? $::env(BUDGET_VIEWS) : {}}]
   define_corners {*}$corners
   foreach corner $corners {
     foreach file $views([string toupper $corner]_LIB_FILES) {
+      if {[dict exists $replaced $file]} {
+        set file [dict get $replaced $file]
+        puts "flow: budget view $file"
+      }
       read_liberty -corner $corner $file
     }
   }
@@ -32,6 +39,12 @@ proc open_stage {db corners} {
   read_libraries $corners
   set_wire_parasitics $corners
   set_dont_use $views(DONT_USE_CELLS)
+  # Sites kept free beside the level's larger repeaters at every
+  # legalisation, where its settings ask for it (padded_repeaters)
+  if {[info exists ::padded_repeaters]} {
+    lassign $::padded_repeaters sites masters
+    set_placement_padding -masters $masters -left $sites -right $sites
+  }
 }
 
 # Wire parasitics of the estimates

@@ -134,6 +134,133 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# Crossings of a macro row
+# The tree builder draws its branches over the core as if it were open. On
+# top-route-12, four of its level-5 branch buffers stood in the channel
+# between the bank rows and drove leaves and registers in the south band
+# behind a bank macro, and the router took each of those nets round the
+# macro through the next gap: 2,084 um of wire for a 769 um bounding box on
+# the worst, whose leaf then clocked u_fill_queue.input_valid 0.65 ns after
+# the port registers' mean, past the 0.5 ns port skew limit.
+# A row of macros is a band of y that the bank macros span. A net's load
+# lies behind a row when driver and load are on opposite sides of it and no
+# passage lies between their x: a passage is a gap of at least
+# clock_passage_width between the row's macros (banks and sites), or the
+# core's end. The loads behind one row, on one side, get a buffer of their
+# own at the mouth of the passage that makes the shortest way round, so
+# the long wire is cut in two.
+proc macro_rows {} {
+  global bank_master
+  set rows {}
+  foreach inst [instances_of $bank_master] {
+    set box [$inst getBBox]
+    set span [list [$box yMin] [$box yMax]]
+    if {$span ni $rows} {
+      lappend rows $span
+    }
+  }
+  return [lsort -integer -index 0 $rows]
+}
+# Passages through a row: x of each gap's centre, the core's ends included
+proc row_passages {south north} {
+  global block clock_passage_width
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $south || [$box yMin] >= $north} continue
+    lappend spans [list [$box xMin] [$box xMax]]
+  }
+  set core [$block getCoreArea]
+  set passages {}
+  set edge [$core xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span west east
+    if {$west - $edge >= [dbu $clock_passage_width]} {
+      lappend passages [expr {($edge + $west) / 2}]
+    }
+    set edge [expr {max($edge, $east)}]
+  }
+  if {[$core xMax] - $edge >= [dbu $clock_passage_width]} {
+    lappend passages [expr {($edge + [$core xMax]) / 2}]
+  }
+  return $passages
+}
+# Driver of a clock net below the trunk, or nothing for any other net
+proc tree_driver {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return ""
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [string match clock_trunk* [[$driver getInst] getName]]} {
+    return ""
+  }
+  return $driver
+}
+set crossing_buffers 0
+set macro_rows [macro_rows]
+foreach net [$block getNets] {
+  set driver [tree_driver $net]
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach row $macro_rows {
+    lassign $row south north
+    if {$driver_y > $south && $driver_y < $north} continue
+    set passages [row_passages $south $north]
+    set behind {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {($driver_y < $south) == ($y < $south) || ($y > $south && $y < $north)} continue
+      set open 0
+      foreach passage $passages {
+        if {$passage >= min($x, $driver_x) && $passage <= max($x, $driver_x)} {
+          set open 1
+        }
+      }
+      if {!$open} {
+        lappend behind $iterm
+      }
+    }
+    if {![llength $behind]} continue
+    set sum 0
+    foreach iterm $behind {
+      lassign [$iterm getAvgXY] found x y
+      set sum [expr {$sum + $x}]
+    }
+    set loads_x [expr {$sum / [llength $behind]}]
+    set best ""
+    foreach passage $passages {
+      set way [expr {abs($driver_x - $passage) + abs($loads_x - $passage)}]
+      if {$best eq "" || $way < $best_way} {
+        set best $passage
+        set best_way $way
+      }
+    }
+    if {$best eq ""} {
+      error "clock: [$net getName] crosses a macro row that has no passage"
+    }
+    set mouth_y [expr {$driver_y < $south ? $north + [dbu $macro_halo_y] : $south - [dbu $macro_halo_y]}]
+    set name clock_crossing_buffer_$crossing_buffers
+    set output [clock_buffer $name $trunk_buffer [expr {$best / 1e3}] [expr {$mouth_y / 1e3}] $net]
+    foreach iterm $behind {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts [format "clock: %s drives %d load(s) behind the row at y = %.1f um through %s at x = %.1f um" \
+      [$net getName] [llength $behind] [expr {$south / 1e3}] $name [expr {$best / 1e3}]]
+    incr crossing_buffers
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "clock: $crossing_buffers buffer(s) at the mouths of macro row passages"
+
 # Latency alignment
 # The sites' registers are clocked their own latency after their pins. The
 # earlier of the two groups, the sites' registers or the top's, is brought
@@ -246,14 +373,8 @@ proc input_loads {net} {
 # The bank macros get theirs below.
 set far_pins 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || [string match clock_trunk* [[$driver getInst] getName]]} continue
+  set driver [tree_driver $net]
+  if {$driver eq ""} continue
   lassign [$driver getAvgXY] found driver_x driver_y
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]

@@ -204,6 +204,79 @@ lappend cleared [list [expr {$fill_west - $fill_mouth_margin}] [expr {$channel_r
   [expr {$column_x(2) + $fill_mouth_margin}] [expr {$channel_south + $fill_mouth_height}]]
 puts "floorplan: [clear_rows $cleared] rows cut below the sites, above the blocks and in the gaps"
 
+# Row ends under the supply straps
+# A row's Metal1 rail takes its supply only where a TopMetal1 strap of its
+# net crosses it, every topmetal1_pitch, with the other net's straps midway.
+# Within a row each point is thus at most half a pitch from a feed of its
+# net, and the cells on either side of a feed share it. A row cut at a
+# macro's edge or a gap's mouth ended up to a whole pitch past its last
+# feed, and every cell in that end drew through the one via stack: on
+# top-route-12 the 40 um end of the rows below bank 3's east end, packed
+# with the line buses' repeaters, carried 1.59 times the current density
+# limit in the rail beside the stack. Each cut end of a row therefore moves
+# inward to just past the outer edge of the nearest strap, of either net,
+# so that both nets feed the rail within half a pitch of its end. A piece
+# that would come out shorter than min_row_width keeps its ends.
+proc strap_edges {} {
+  global topmetal1_width topmetal1_pitch topmetal1_offset
+  set core [[ord::get_db_block] getCoreArea]
+  set step [expr {round($topmetal1_pitch * 1e3 / 2)}]
+  set half [expr {round($topmetal1_width * 1e3 / 2)}]
+  set first [expr {[$core xMin] + round($topmetal1_offset * 1e3)}]
+  set edges {}
+  for {set centre $first} {$centre < [$core xMax]} {incr centre $step} {
+    lappend edges [list [expr {$centre - $half}] [expr {$centre + $half}]]
+  }
+  return $edges
+}
+proc snap_row_ends {} {
+  global min_row_width
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set edges [strap_edges]
+  set moved 0
+  set kept 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set from [$box xMin]
+    set to [$box xMax]
+    # The first site west of each strap that leaves it wholly on the rail
+    if {$from > [$core xMin]} {
+      foreach edge $edges {
+        set start [expr {$from + int(floor(double([lindex $edge 0] - $from) / $site_width)) * $site_width}]
+        if {$start >= $from} {
+          set from $start
+          break
+        }
+      }
+    }
+    if {$to < [$core xMax]} {
+      foreach edge [lreverse $edges] {
+        set end [expr {$to - int(floor(double($to - [lindex $edge 1]) / $site_width)) * $site_width}]
+        if {$end <= $to} {
+          set to $end
+          break
+        }
+      }
+    }
+    if {$from == [$box xMin] && $to == [$box xMax]} continue
+    if {$to - $from < round($min_row_width * 1e3)} {
+      incr kept
+      continue
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [lindex [$row getOrigin] 1]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $from $y $orient HORIZONTAL [expr {($to - $from) / $site_width}] $site_width
+    incr moved
+  }
+  puts "floorplan: $moved rows with their cut ends moved under a strap, $kept too short to move"
+}
+snap_row_ends
+
 # Units held in place
 # The request queues (F1) and the arbiters sit in the middle of the channel,
 # where a queue's pop, which waits for every bank's grant, stays local. The
@@ -447,6 +520,27 @@ add_pdn_connect -grid bank -layers {Metal4 Metal5}
 add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
+
+# The row ends were moved under the straps as strap_edges computes them;
+# every TopMetal1 strap that pdngen made must stand on one of those.
+set computed {}
+foreach edge [strap_edges] {
+  dict set computed [lindex $edge 0] 1
+}
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+set straps 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $topmetal1 || [$box getDY] <= [$box getDX]} continue
+      if {![dict exists $computed [$box xMin]]} {
+        error "floorplan: a TopMetal1 strap of [$net getName] at x = [expr {[$box xMin] / 1e3}] um is not where strap_edges puts one"
+      }
+      incr straps
+    }
+  }
+}
+puts "floorplan: $straps TopMetal1 straps, each where the row ends assumed"
 
 proc dbu {microns} {
   return [expr {round($microns * 1e3)}]

@@ -112,6 +112,18 @@ set metal5_spacing 29.24
 set bank_metal5_width 6.0
 set bank_metal5_pitch 40.0
 set bank_metal5_offset 10.0
+# Repeaters of four times drive and more keep two free sites each side at
+# every legalisation. A row's rail takes from each feed the current of the
+# cells within half a strap pitch (22.56 um) on either side, and up to
+# 25.3 um at a row's end (floorplan, Row ends under the supply straps).
+# On top-route-12, 0.2454 mA came from about 40 um of rail below bank 3's
+# east end, packed with the line buses' buf_4 repeaters: about 6.1 uA a um
+# of rail. At that packing 25.3 um would carry 0.155 mA, just over the
+# 0.154 mA that the specification's limit allows a 0.44 um rail (35% of
+# DCCURRENTDENSITY, as the current density check counts it). A buf_4 is
+# eight sites wide, so two sites each side leave such a cluster at 8/12 of
+# its packing: about 0.103 mA, a ratio of 0.67.
+set padded_repeaters {2 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
 
 # Units held in the memory channel, by instance name. The queues, the
 # arbiters and the crossbar's grant pipeline get a region of their own in
@@ -202,6 +214,10 @@ set bank_clock_buffer sg13g2_buf_4
 # switched 0.74 ns late at the fast corner and missed hold.
 set bank_cluster_diameter 400
 set clock_pin_reach 150.0
+# A gap between two macros of a row that a tree net may pass. The 20 um gaps
+# between the banks of one pair carried 50 vertical wires on top-route-12,
+# and the router took clock nets round to the 80 um gap instead.
+set clock_passage_width 40.0
 # The bank macros are clocked this much ahead of the registers' mean. With
 # no offset, after the tree, the read paths missed by 0.24 ns while the paths
 # into the macros had 1.21 ns of setup and 0.19 ns of hold to spare.
