@@ -882,8 +882,11 @@ where the row ends assumed.
 At the packing of that cluster, about 6.1 uA per um of rail, even 25.3 um
 would carry 0.155 mA. Repeaters of four times drive and more
 (``sg13g2_buf_4``, ``buf_8``, ``buf_16``) therefore keep two free sites on
-each side at every legalisation of the top, which leaves such a cluster at
-8/12 of its packing, about 0.103 mA or a ratio of 0.67.
+each side at the legalisations of the top's placement and clock tree
+stages, which leaves such a cluster at 8/12 of its packing, about 0.103 mA
+or a ratio of 0.67. The later stages keep those positions but pad nothing,
+since the global route stage's antenna repair puts its diodes right beside
+the cells it protects.
 
 Five VDD and five VSS taps on the north edge alternate every tenth of the
 die's width. Each tap is a 30 um TopMetal2 run from the edge down onto its

@@ -39,11 +39,14 @@ proc open_stage {db corners} {
   read_libraries $corners
   set_wire_parasitics $corners
   set_dont_use $views(DONT_USE_CELLS)
-  # Sites kept free beside the level's larger repeaters at every
-  # legalisation, where its settings ask for it (padded_repeaters)
+  # Sites kept free beside the level's larger repeaters at each
+  # legalisation of the stages that start from the databases that its
+  # settings name (padded_repeaters: sites, masters, databases)
   if {[info exists ::padded_repeaters]} {
-    lassign $::padded_repeaters sites masters
-    set_placement_padding -masters $masters -left $sites -right $sites
+    lassign $::padded_repeaters sites masters databases
+    if {[file tail $db] in $databases} {
+      set_placement_padding -masters $masters -left $sites -right $sites
+    }
   }
 }
 

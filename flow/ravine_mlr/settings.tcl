@@ -113,7 +113,7 @@ set bank_metal5_width 6.0
 set bank_metal5_pitch 40.0
 set bank_metal5_offset 10.0
 # Repeaters of four times drive and more keep two free sites each side at
-# every legalisation. A row's rail takes from each feed the current of the
+# the legalisations of the placement and clock tree stages. A row's rail takes from each feed the current of the
 # cells within half a strap pitch (22.56 um) on either side, and up to
 # 25.3 um at a row's end (floorplan, Row ends under the supply straps).
 # On top-route-12, 0.2454 mA came from about 40 um of rail below bank 3's
@@ -122,8 +122,11 @@ set bank_metal5_offset 10.0
 # 0.154 mA that the specification's limit allows a 0.44 um rail (35% of
 # DCCURRENTDENSITY, as the current density check counts it). A buf_4 is
 # eight sites wide, so two sites each side leave such a cluster at 8/12 of
-# its packing: about 0.103 mA, a ratio of 0.67.
-set padded_repeaters {2 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
+# its packing: about 0.103 mA, a ratio of 0.67. The later stages keep the
+# spacing as placed but pad nothing: the antenna repair of the global route
+# stage puts its diodes right beside the cells, and with the padding still
+# set, 24 repeaters beside a diode failed its placement check (DPL-0033).
+set padded_repeaters {2 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {2_floorplan.odb 3_place.odb}}
 
 # Units held in the memory channel, by instance name. The queues, the
 # arbiters and the crossbar's grant pipeline get a region of their own in
