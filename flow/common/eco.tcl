@@ -511,7 +511,13 @@ proc eco_round {round mode start repair} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental -congestion_report_file [round_file $round _congestion.rpt]
+    # The rerouted nets may find their global cells full where the routed
+    # wires around them leave no room in the grid's count, as in the top's
+    # second round after release 1.3's rebuild: four hold buffers on scan
+    # paths below bank 0 stopped the stage (GRT-0116), while the detailed
+    # router had just cleared every marker of 383 rerouted nets there. The
+    # detailed router and its marker reroutes below judge the result.
+    global_route -end_incremental -allow_congestion -congestion_report_file [round_file $round _congestion.rpt]
 
     # Fill, then detailed routing
     filler_placement $fill_cells
