@@ -875,7 +875,11 @@ line buses' ``buf_4`` repeaters, and the rail beside that feed carried
 edge of the nearest strap of either net, so that each net feeds the rail
 within 25.3 um of its end (half a pitch, half a strap and one site). A row
 piece that would come out shorter than 30 um keeps its ends; those are the
-strips between two sites, which hold no repeater clusters. The floorplan
+strips between two sites, which hold no repeater clusters. The rows within
+three row heights of each bank row's pins keep their ends too: their two
+nearest rows hold the bank read data registers, and with their ends moved
+the floorplan found no place for four of them, which then stood up to
+147 um from their pins in top-route-13. The floorplan
 checks that every TopMetal1 strap that the grid generator made stands
 where the row ends assumed.
 
@@ -1032,7 +1036,18 @@ passage that makes the shortest way round, on the loads' side. A passage is
 a gap of at least 40 um between the row's macros: the 20 um gaps between
 the two banks of a pair carried 50 vertical wires in top-route-12, and the
 router avoided them. On top-route-12's placement this gave 11 such
-buffers, seven of them at the gap between banks 1 and 2.
+buffers, seven of them at the gap between banks 1 and 2, and on
+top-route-13's own placement 10.
+
+The router holds the trunk while its antenna rounds run, so none of them
+can give a trunk gate a diode, and a diode beside the root covered only the
+root. In top-route-13 the alignment's first delay cell, which takes the
+``clk`` net up through the fill gap to the logic tap, broke the antenna
+rule at ``clock_logic_delay_0/A`` (ratio 1330 against 200 on Metal4).
+Every gate input on a trunk net now gets an antenna diode beside it when
+the trunk is named, routed with the trunk: 18 on top-route-13's placement.
+The sites' clock pins get theirs with the other site inputs at global
+route.
 
 Site port budgets
 ~~~~~~~~~~~~~~~~~

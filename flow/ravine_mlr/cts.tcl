@@ -460,6 +460,34 @@ while {[llength $pending]} {
 set rule [assign_trunk_rule $trunk]
 puts "clock: [llength $trunk] trunk nets under rule clock_trunk ($rule)"
 
+# Antenna diodes on the trunk
+# The router holds the trunk while its antenna rounds run, so no round can
+# give a trunk gate a diode, and the diode beside the root covers only the
+# root. In top-route-13 the alignment's first delay cell, which takes the
+# clk net to the logic tap up through the fill gap, broke the rule at
+# clock_logic_delay_0/A (ratio 1330 against 200 on Metal4). Every gate
+# input on a trunk net gets a diode of its own beside it, placed now and
+# routed with the trunk. The sites' clock pins are left to the diodes that
+# the global route stage puts beside every site input.
+set trunk_diodes 0
+foreach net $trunk {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
+    if {[$inst getName] eq "clock_trunk_root"} continue
+    set diode [odb::dbInst_create $block [$db findMaster $antenna_cell] clock_trunk_diode_$trunk_diodes]
+    [$diode findITerm A] connect $net
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr trunk_diodes
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "clock: $trunk_diodes antenna diodes beside the trunk's gates"
+
 # Timing repair on the built trees
 repair_built_tree $build
 

@@ -216,7 +216,11 @@ puts "floorplan: [clear_rows $cleared] rows cut below the sites, above the block
 # limit in the rail beside the stack. Each cut end of a row therefore moves
 # inward to just past the outer edge of the nearest strap, of either net,
 # so that both nets feed the rail within half a pitch of its end. A piece
-# that would come out shorter than min_row_width keeps its ends.
+# that would come out shorter than min_row_width keeps its ends, and so do
+# the rows within three row heights of each bank row's pins, whose two
+# nearest rows hold the read data registers: moved, they lost the outermost
+# registers' places, and in top-route-13 four of them stood up to 147 um
+# from their pins.
 proc strap_edges {} {
   global topmetal1_width topmetal1_pitch topmetal1_offset
   set core [[ord::get_db_block] getCoreArea]
@@ -229,7 +233,7 @@ proc strap_edges {} {
   }
   return $edges
 }
-proc snap_row_ends {} {
+proc snap_row_ends {kept_bands} {
   global min_row_width
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -238,6 +242,14 @@ proc snap_row_ends {} {
   set kept 0
   foreach row [$block getRows] {
     set box [$row getBBox]
+    set held 0
+    foreach band $kept_bands {
+      lassign $band south north
+      if {[$box yMin] >= round($south * 1e3) && [$box yMax] <= round($north * 1e3)} {
+        set held 1
+      }
+    }
+    if {$held} continue
     set site [$row getSite]
     set site_width [$site getWidth]
     set from [$box xMin]
@@ -275,7 +287,8 @@ proc snap_row_ends {} {
   }
   puts "floorplan: $moved rows with their cut ends moved under a strap, $kept too short to move"
 }
-snap_row_ends
+snap_row_ends [list [list $channel_south [expr {$channel_south + 3 * $row_height}]] \
+  [list [expr {$channel_north - 3 * $row_height}] $channel_north]]
 
 # Units held in place
 # The request queues (F1) and the arbiters sit in the middle of the channel,
