@@ -75,6 +75,7 @@ set name_rules {
   {"repair repeaters" "eco_buffer (ECO)" {^eco_buffer\d*$}}
   {"repair repeaters" "eco_load_buffer (ECO)" {^eco_load_buffer\d*$}}
   {"clock tree" "bank macro far pin buffers" {^clock_pin_buffer_\d+$}}
+  {"clock tree" "macro row passage buffers" {^clock_crossing_buffer_\d+$}}
 }
 
 # Tie cells are named after their load, or after the design when they
@@ -158,6 +159,8 @@ foreach inst [$block getInsts] {
       count "antenna diodes" "at the sites' pins (global route)" $inst
     } elseif {$name eq "clock_trunk_root_diode"} {
       count "antenna diodes" "at the trunk root (clock tree)" $inst
+    } elseif {[regexp {^clock_trunk_diode_\d+$} $name]} {
+      count "antenna diodes" "at the trunk's gates (clock tree)" $inst
     } else {
       lappend unclassified "$name ($master_name)"
     }
