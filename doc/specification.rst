@@ -1294,6 +1294,14 @@ groups are judged on the built top by ``scripts/site_budgets.sh`` only.
 functional constraints for other reasons (chain ends, a bound), so they get
 no budget view entry.
 
+On top-route-13, the first top built against the budget views,
+``csr_address`` holds (+0.055 ns, -0.502 ns on top-route-12) and
+``csr_write_data`` misses by 0.207 ns (-0.670 ns), while ``csr_valid``
+(-0.109 ns) and ``line_response_data`` (-0.009 ns) now miss too, as do two
+output groups that the views leave out (``line_request_valid`` setup
+-0.102 ns, ``line_request_tag`` hold -0.026 ns). Why inputs repaired
+against their budgets still miss them by up to 0.2 ns was not examined.
+
 Routing and ECO
 ~~~~~~~~~~~~~~~
 

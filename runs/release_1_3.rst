@@ -1,4 +1,4 @@
-Release 1.3: area recovery on both levels (site-route-11 to 13, top-route-10 to 12)
+Release 1.3: area recovery on both levels (site-route-11 to 13, top-route-10 to 13)
 =====================================================================================
 
 Release 1.3 rebuilds the site and the top at release 1.2's function, with
@@ -248,20 +248,122 @@ The same run on release 1.3's GDS, in the release clone with the site's
 kept report: PASS, 3 of 3 items, 4,654 s, and its report databases hold no
 marker at all.
 
+The second build of the top (top-route-13)
+------------------------------------------
+
+Four flow changes answer the misses of top-route-12, each at its cause
+(specification: Clock trees, Power grid, Site port budgets):
+
+* Clock nets behind a macro row get an ``sg13g2_buf_8`` at the mouth of
+  the nearest passage on the loads' side (10 on this placement, 7 at the
+  gap between banks 1 and 2).
+* Row ends cut at a macro edge or a gap's mouth move under the nearest
+  TopMetal1 strap, so that each net feeds a rail within 25.3 um of its end,
+  and ``buf_4``, ``buf_8`` and ``buf_16`` keep two free sites each side at
+  the placement and tree stages' legalisations.
+* The top's stages from placement to the ECO read the site's budget views,
+  whose budgeted inputs ask for their setup budgets.
+* The ECO's incremental global route allows congestion and leaves it to the
+  detailed router.
+
+The run: ``make signoff`` in a clean clone of commit 85825f3, 8 threads,
+from 15:55. The top's global route stage stopped on DPL-0033 (the antenna
+repair put diodes beside 24 padded repeaters), so the clone moved to
+73f9166, which pads only in the placement and tree stages; the site was
+then rebuilt, identical to site-route-13 in netlist and DEF, and the top ran
+from placement. Its ECO stopped in the second round on GRT-0116 (four hold
+buffers on scan paths below bank 0), so the clone moved to fbf7326; the
+site's ECO stage reran, again identical, and the top's ECO, views and both
+sign-offs ran to the end (19:10, exit 1)::
+
+    SIGNOFF PASS ravine_site: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL  antenna      0 of 1 items passed, 46 s
+            fail nets: 1 nets break an antenna rule: clk on Metal4 at clock_logic_delay_0/A (ratio 1330.29, at most 200.00)
+    FAIL  clocks       16 of 17 items passed, 289 s
+            fail pending/port_skew/func/slow_1p08V_125C/clk: nothing fails under the pending row ravine_mlr:clocks:port_skew/func/slow_1p08V_125C/clk: remove the row
+    SIGNOFF FAIL ravine_mlr (not signed off): 28 passed; failed: antenna, clocks; open: record; not applicable: frozen, rebuilt, faults
+
+The clocks check fails only because its pending row was still listed: the
+port skew itself passes at 0.219 ns (``u_fill_queue.input_valid`` at
+4.121 ns against a mean of 3.902 ns; 0.652 ns in top-route-12). The site's
+``--release`` run at 73f9166 passed (30 checks).
+
+.. list-table:: The top, top-route-12 and top-route-13 (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - top-route-12
+     - top-route-13
+   * - Routed cells (goal at most 15,500)
+     - 14,730
+     - 15,074
+   * - Peak power (goal at most 176.2 mW), clock
+     - 175.6 mW, 8.29 mW
+     - 175.37 mW, 8.39 mW
+   * - Setup, func, slow
+     - +0.008 ns
+     - +0.233 ns
+   * - Hold, fast (both modes)
+     - +0.034 ns
+     - +0.012 ns
+   * - Port skew, clk, slow
+     - 0.652 ns (miss)
+     - 0.219 ns
+   * - IR drop, VDD / VSS
+     - 0.560%
+     - 0.530% / 0.489%
+   * - Current density, worst ratio (own check)
+     - 1.593 (miss)
+     - 0.780, VSS Metal1 at (6241.92, 204.12) um
+   * - Router markers after detailed route, after the ECO
+     - 0, 0
+     - 62 over banks 0 and 1, 0 after 7 ECO rounds
+   * - Global route overflow, usage
+     - 0, 19.95%
+     - 0, 19.39%
+   * - Antenna (sign-off)
+     - pass
+     - ``clk`` at ``clock_logic_delay_0/A``, ratio 1330 (miss)
+
+Our own checks on the same build: scan flush passes (8 chains of the site,
+40 of the top, 14,144 flip-flops), the reset simulation passes, the trunk
+check passes (448 site nets, 19 top nets), current density passes at both
+levels (site 0.550, top 0.780), and flat timing passes in both modes at
+both corners (func slow setup +0.068 ns, fast hold +0.012 ns). Two fail:
+
+* Floorplan targets: one read data register each of bank 0 (both vectors)
+  and bank 2 (both vectors) stands beyond 50 um of its pin, farthest
+  146.8 um. Moving the row ends under the straps cost their places beside
+  the pins: the floorplan fixed 508 of 512 read data registers, against 512
+  in top-route-12.
+* Site budgets: ``csr_address`` now holds (+0.055 ns, -0.502 ns before) and
+  ``csr_write_data`` misses by 0.207 ns (-0.670 ns before), but four more
+  groups miss: ``line_response_data`` setup -0.009 ns, ``csr_valid`` setup
+  -0.109 ns, and two output groups, which the budget views leave out:
+  ``line_request_valid`` setup -0.102 ns and ``line_request_tag`` hold
+  -0.026 ns at the fast corner in both modes. Why the inputs still miss by
+  up to 0.2 ns after a repair against their budgets was not examined.
+
+Census of the top by origin (``scripts/cell_census.tcl``), top-route-12 to
+top-route-13: placement repeaters 3,081 to 2,999, wire repeaters 332 to
+258, fanout repeaters 963 to 977, ECO repeaters 154 to 141, hold buffers
+556 to 929, repair_antennas diodes 567 to 683, tie cells 475 to 470, and
+10 passage buffers. The 373 more hold buffers were not examined; the
+passage buffers clock the south band's registers earlier, and the padding
+moved cells, either of which changes hold.
+
+The two new misses have flow fixes in ca10dff: a diode beside every trunk
+gate (18 on this placement, tried on the tree stage alone), and the rows
+beside the bank pins keep their ends (512 of 512 read data registers fixed
+in a floorplan trial). Neither has been through a routed run.
+
 Open
 ----
 
-* The port skew miss of ``u_fill_queue.input_valid``: its leaf buffer
-  (``clkbuf_leaf_173_clock_logic_root_clk_regs``) drives only this register
-  and ``write_valid`` 15 um away, yet its stage takes 0.646 ns at the slow
-  corner, so the delay lies in the wire up to the leaf. Moving both clock
-  pins to an earlier leaf of the same tree by a scripted ECO on the routed
-  top would remove the miss; it was not written in this release.
-* The top's current density at three Metal1 rail segments near
-  (6225, 208) um. Those rows, below the east end of bank 3 beside site 2,
-  hold 58 ``place`` repeaters (``buf_4``, ``buf_8``) within 110 um, where
-  the line buses turn toward site 2, the class that grew by 657; a read of the placed database,
-  no further analysis.
-* The register bus budgets against release 1.3's top, and the top's setup
-  margin of +0.008 ns.
-* The top's figures are not recorded in ``runs/signoff.csv``.
+* The top is not signed off: the antenna miss on ``clk`` at
+  ``clock_logic_delay_0/A``, and its figures are not recorded.
+* Floorplan targets: four read data registers beyond 50 um of their pins.
+* Site budgets: six groups miss against top-route-13 by up to 0.207 ns,
+  two of them output groups that the budget views do not carry.
+* 373 more hold buffers at the top than in top-route-12, not examined.
+* The fixes in ca10dff have not been through a routed run.

@@ -427,6 +427,17 @@ hold is not repaired. Utilization is as the specification defines it.
      - 0 (router and sign-off)
      - 14,730
      - 57.8%
+   * - top-route-13 (release 1.3 candidate)
+     - clean checkout of 85825f3 moved to 73f9166 and fbf7326, site-route-13's views and budget views
+     - ravine_mlr
+     - detailed route, ECO in 7 rounds, GDS, views, sign-off (SIGNOFF FAIL: antenna on clk); own floorplan target and site budget checks fail
+     - +0.233
+     - 0
+     - +0.012 (both modes)
+     - 0 (19.39% usage)
+     - 62 after routing, 0 after the ECO and in sign-off
+     - 15,074
+     - 57.9%
 
 Releases
 --------
@@ -474,9 +485,11 @@ scripts and sign-off configurations as they are.
    * - 1.3 (not signed off)
      - none
      - bddbd7d
-     - site-route-13 (SIGNOFF PASS) and top-route-12 (SIGNOFF FAIL on the
-       port skew of one fill port register; own current density and site
-       budget checks fail); release 1.2 stays the hand-off
+     - site-route-13 (SIGNOFF PASS) and top-route-13 (SIGNOFF FAIL on an
+       antenna miss of the clk trunk; own floorplan target and site budget
+       checks fail), after top-route-12 (port skew and current density,
+       both closed in top-route-13, and register bus budgets, of which
+       ``csr_address`` now holds); release 1.2 stays the hand-off
      - :doc:`release_1_3`
 
 Records
