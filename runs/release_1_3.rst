@@ -355,7 +355,25 @@ moved cells, either of which changes hold.
 The two new misses have flow fixes in ca10dff: a diode beside every trunk
 gate (18 on this placement, tried on the tree stage alone), and the rows
 beside the bank pins keep their ends (512 of 512 read data registers fixed
-in a floorplan trial). Neither has been through a routed run.
+in a floorplan trial).
+
+A third build of the top (top-route-14) started from the floorplan in the
+same clone at 9d4a346 (ca10dff's flow; 9d4a346 only adds census classes),
+on the same site views. Up to detailed routing: the floorplan fixed 512 of
+512 read data registers beside their pins, the tree stage placed 17 trunk
+diodes and 10 passage buffers, global route had no overflow (19.43%
+usage, setup +0.063 ns, hold +0.007 ns at the fast corner), and detailed
+routing left 3 markers and 0 antenna violations in the flow's own antenna
+check, which on top-route-13 had listed ``clock_logic_delay_0/A``. The ECO
+took 7 rounds to 14,795 cells (setup +0.014 ns, hold +0.013 ns at the
+fast corner, in the flow's own report) and the views were written. On that
+build, ``signoff run --only antenna,placement`` failed only on the stale
+pending row (``nothing fails under the pending row ravine_mlr:antenna:nets``),
+so the ``clk`` antenna miss is gone, and ``scripts/check_targets.tcl`` put
+every bank's read data registers within 50 um of their pins (8 of 8
+macros); that session stopped on a missing setting before its later
+targets, which were not judged. The full sign-off, the other own checks
+and the site budgets were not run on top-route-14 in this session.
 
 Open
 ----
@@ -366,4 +384,6 @@ Open
 * Site budgets: six groups miss against top-route-13 by up to 0.207 ns,
   two of them output groups that the budget views do not carry.
 * 373 more hold buffers at the top than in top-route-12, not examined.
-* The fixes in ca10dff have not been through a routed run.
+* top-route-14 (ca10dff's flow) has its views; its antenna check passes
+  and its read data registers are in place, but its full sign-off and own
+  checks were not run.

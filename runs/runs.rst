@@ -438,6 +438,17 @@ hold is not repaired. Utilization is as the specification defines it.
      - 62 after routing, 0 after the ECO and in sign-off
      - 15,074
      - 57.9%
+   * - top-route-14 (partial)
+     - 9d4a346 in the same clone, site-route-13's views and budget views
+     - ravine_mlr
+     - detailed route, ECO in 7 rounds, views; sign-off with --only antenna,placement (antenna passes); full sign-off not run
+     - +0.014 (ECO report)
+     - 0
+     - +0.013 (ECO report, fast)
+     - 0 (19.43% usage)
+     - 3 after routing
+     - 14,795 (ECO report)
+     - not read
 
 Releases
 --------

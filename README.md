@@ -26,7 +26,10 @@ fails on one antenna miss, the `clk` trunk at `clock_logic_delay_0/A`
 (ratio 1330 against 200), and two of our own checks fail on it: four bank
 read data registers beyond 50 um of their pins, and six site budget groups
 that miss by up to 0.207 ns. Commit ca10dff holds flow fixes for the two
-new misses, which have not been through a routed run. Each miss stands in
+new misses. A third top build with them (top-route-14, at 9d4a346) was
+routed and its views written; sign-off's antenna check passes on it and
+its read data registers are in place, but its full sign-off and our other
+checks were not run in this session. Each miss stands in
 `signoff/pending` with its figure. The runs and the figures are in
 [runs/release_1_3.rst](runs/release_1_3.rst).
 
@@ -135,7 +138,10 @@ Open (each in `signoff/pending` with its figure):
   0.207 ns (`csr_write_data`), two of them output groups, which the budget
   views do not carry. Flat timing passes.
 - Commit ca10dff puts a diode beside every trunk gate and keeps the ends of
-  the rows beside the bank pins; neither has been through a routed run.
+  the rows beside the bank pins. On top-route-14, built with them,
+  `signoff run --only antenna,placement` finds no antenna miss and the read
+  data registers are all within 50 um; its full sign-off, budgets and other
+  own checks are still to run.
 - The top has 929 hold buffers, 373 more than top-route-12, not examined.
   Of the hold cells, three fixes were worked out and not made (an earlier
   clock for the fill input registers, the axi_clk lag as a clock-pair
