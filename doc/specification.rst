@@ -1284,23 +1284,49 @@ time. For ``csr_address`` at the slow corner, with 8.51 ns, 0.26 ns and
 placement to the ECO read the budget views in place of the timing views.
 Its reports, its own views, flat timing and sign-off read the timing views.
 
-Hold budgets and output budgets are not in the budget views: a view has
-one delay table for both the late and the early side of an output, and
-raising an input's hold to its budget would ask the top for hold buffers
-wherever the top's register launches before the site's registers' mean,
-which the latency alignment already rules out to within 0.03 ns. Those
-groups are judged on the built top by ``scripts/site_budgets.sh`` only.
-``scan_in``, ``scan_enable`` and ``rst_n`` carry an input delay in the
-functional constraints for other reasons (chain ends, a bound), so they get
-no budget view entry.
-
 On top-route-13, the first top built against the budget views,
 ``csr_address`` holds (+0.055 ns, -0.502 ns on top-route-12) and
 ``csr_write_data`` misses by 0.207 ns (-0.670 ns), while ``csr_valid``
 (-0.109 ns) and ``line_response_data`` (-0.009 ns) now miss too, as do two
-output groups that the views leave out (``line_request_valid`` setup
--0.102 ns, ``line_request_tag`` hold -0.026 ns). Why inputs repaired
-against their budgets still miss them by up to 0.2 ns was not examined.
+output groups that those views left out (``line_request_valid`` setup
+-0.102 ns, ``line_request_tag`` hold -0.026 ns).
+
+Two causes were found and the budget views now carry both:
+
+- **The input's edge.** The site's timing view gives each input one setup
+  value, worked out at an ideal edge, while the site's own check drives the
+  pin from an ``sg13g2_buf_4``. Timed alone on site-route-13's extraction at
+  the slow corner, ``csr_write_data[23]`` loses 0.18 ns of slack at a 0.4 ns
+  transition and 0.33 ns at 0.8 ns; ``csr_valid`` and ``csr_address[3]``
+  lose about as much. A register bus net of several millimetres that meets
+  the view's setup can therefore still miss its budget in flat timing. Each
+  budgeted input's setup is now a table over the pin's transition (0 to
+  2.6 ns, template ``budget_transition``): the larger of the view's value
+  and the budget's, plus the pin's loss of worst slack inside the site from
+  an ideal edge to that transition, measured by ``budget_view.tcl`` on the
+  site's database and extraction with every budgeted input at that
+  transition. At the buffer's edge this asks up to 0.03 ns more than the
+  budget, since the buffer's own delay counts in the site's check and not
+  here.
+- **Outputs.** A view has one delay table for both the late and the early
+  side of an output, so each budget view carries one side: the slow and
+  typical views the late side, the fast view the early side. The late side
+  shifts each budgeted output's delay table up by the output's setup slack
+  in the site alone (the arrival that the budget allows less the one the
+  site gives, at the site's 0.06 pF load), and the early side shifts it down
+  by its hold slack. The top's flow then sees the site's outputs as late and
+  as early as their budgets allow, and repairs setup at the slow corner and
+  hold at the fast corner against them.
+
+Input hold budgets stay out of the views: raising an input's hold to its
+budget would ask the top for hold buffers wherever the top's register
+launches before the site's registers' mean, which the latency alignment
+already rules out to within 0.03 ns. The slow view's raised output delays
+also hide hold at the slow corner from the flow, where the formatter
+outputs once missed (release 1.2). Both are judged on the built top by
+``scripts/site_budgets.sh`` only. ``scan_in``, ``scan_out``,
+``scan_enable`` and ``rst_n`` carry a delay in the functional constraints
+for other reasons (chain ends, a bound), so they get no budget view entry.
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

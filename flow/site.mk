@@ -160,14 +160,17 @@ site-views: site-report site-gds
 	@cp $(SITE_FLOW)/shift.sdc $(SITE_VIEWS_DIR)/ravine_site.shift.sdc
 
 # Budget views for the top's flow: each corner's timing view with every
-# budgeted input's setup raised to what the port budgets ask of the top
-# (budget_view.tcl). Scan inputs and scan_enable carry a delay in func only
-# to keep the chain ends timed, and rst_n a bound, so none is a budget.
+# budgeted input's setup, and every budgeted output's delay on one side,
+# set to what the port budgets ask of the top (budget_view.tcl). The slow
+# and typical views carry the outputs' late side, the fast view their early
+# side. Scan ports and scan_enable carry a delay in func only to keep the
+# chain ends timed, and rst_n a bound, so none is a budget.
 SITE_BUDGETS_DIR := $(SITE_BUILD)/budgets
-SITE_UNBUDGETED = scan_in* scan_enable rst_n
+SITE_UNBUDGETED = scan_in* scan_out* scan_enable rst_n
 site-budgets: site-views
 	@mkdir -p $(SITE_BUDGETS_DIR)
 	@for corner in $(SITE_CORNERS); do \
+	  side=late; [ $$corner = fast ] && side=early; \
 	  $(SITE_STAGE) --name budgets_$$corner \
 	    --inputs $(SITE_VIEWS_DIR)/ravine_site_$$corner.lib $(SITE_BUILD)/eco.odb $(SITE_BUILD)/final_$$corner.spef \
 	      $(FLOW_COMMON)/budget_view.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
@@ -175,7 +178,7 @@ site-budgets: site-views
 	    -- env $(SITE_ENV) CORNER=$$corner DB=$(SITE_BUILD)/eco.odb SPEF=$(SITE_BUILD)/final_$$corner.spef \
 	      SDC=$(SITE_FLOW)/func.sdc LIBERTY=$(SITE_VIEWS_DIR)/ravine_site_$$corner.lib \
 	      OUTPUT=$(SITE_BUDGETS_DIR)/ravine_site_$$corner.lib REPORT=$(SITE_BUDGETS_DIR)/ravine_site_$$corner.txt \
-	      UNBUDGETED="$(SITE_UNBUDGETED)" openroad -no_init -exit -threads 1 $(FLOW_COMMON)/budget_view.tcl || exit 1; \
+	      UNBUDGETED="$(SITE_UNBUDGETED)" OUTPUT_SIDE=$$side openroad -no_init -exit -threads 1 $(FLOW_COMMON)/budget_view.tcl || exit 1; \
 	done
 
 site-check: site-place

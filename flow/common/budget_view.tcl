@@ -1,27 +1,49 @@
-# Budget view of a level: its timing view for one corner with each input's
-# setup constraint raised to what the level's port budget asks of the top
+# Budget view of a level: its timing view for one corner with the
+# constraints at its ports raised to what the level's port budgets ask of
+# the top
 #
-# The level was built with its inputs arriving at their budgeted times, and
-# its timing view gives the setup that its registers need, which is less.
-# The top, built against the view, may then deliver an input later than its
-# budget and still meet timing, as release 1.3's top did on the register
-# bus (0.87 and 1.03 ns later than release 1.2's). The top's flow reads this
-# view in place of the timing view, so that its repair meets the budgets;
-# sign-off, the hand-off and the top's own views keep the timing view.
+# The level was built with its inputs arriving, and its outputs loaded, at
+# their budgeted times, and its timing view gives what its registers need,
+# which is less. The top, built against the view, may then deliver an input
+# later, or take longer after an output, than its budget and still meet
+# timing, as release 1.3's top did on the register bus (0.87 and 1.03 ns
+# later than release 1.2's). The top's flow reads this view in place of the
+# timing view, so that its repair meets the budgets; sign-off, the hand-off
+# and the top's own views keep the timing view.
 #
-# An input's budgeted arrival A is its input delay in the level's
-# constraints plus the late clock arrival of the reference register named
-# by -reference_pin, counted from the level's clock pin. The top checks the
-# input at its clock pin's arrival plus the period, less its setup
-# uncertainty U and the view's setup S, so S = period - U - A makes the top
-# deliver the input by A. Each setup value of the view is raised to that
-# where it is lower. Hold and the outputs keep the view's values: their
-# budgets are judged on the built top only (scripts/site_budgets.sh).
+# Inputs. An input's budgeted arrival A is its late input delay plus the
+# late clock arrival of the reference register named by -reference_pin,
+# counted from the level's clock pin. The top checks the input at its clock
+# pin's arrival plus the period, less its setup uncertainty U and the view's
+# setup S, so S = period - U - A makes the top deliver the input by A. The
+# view's setup is a single value worked out at an ideal input transition,
+# while a slow edge at the pin delays the level's own path behind it (0.33 ns
+# at 0.8 ns on the register bus, slow corner). Each budgeted input's setup
+# therefore becomes a table over the pin's transition: the larger of the
+# view's value and S, plus the loss of the pin's worst slack inside the
+# level from an ideal edge to that transition, measured here.
+#
+# Outputs. An output's budget leaves the top its output delay D after the
+# reference register's clock. The level meets it when its output arrives,
+# counted from its clock pin, by B = period + R - U - D at the latest
+# (R the reference register's late arrival) and by b = r + H - d at the
+# earliest (r its early arrival, H the hold uncertainty, d the early output
+# delay). A view has one delay table for both sides of an output, so a view
+# carries one side: OUTPUT_SIDE late shifts each budgeted output's delay
+# table up by what the output's arrival at the level's own load falls short
+# of B, and early shifts it down by what it exceeds b. The top's flow reads
+# the slow and typical views late and the fast view early, so that it
+# repairs setup and hold against the budgets.
+#
+# Input hold is left out: raising it to its budget would ask the top for
+# hold buffers wherever its register launches before the level's registers'
+# mean, which the latency alignment already rules out to within 0.03 ns, and
+# scripts/site_budgets.sh judges it on the built top.
 #
 # Settings (environment): VIEWS, CORNER, DB, SPEF, SDC, LIBERTY (the timing
-# view), OUTPUT (the budget view), REPORT (one line a raised pin), UNBUDGETED
-# (patterns of inputs whose input delay is no budget, such as ports that the
-# top bounds instead).
+# view), OUTPUT (the budget view), REPORT (one line a changed table),
+# UNBUDGETED (patterns of ports whose delay is no budget, such as ports that
+# the top bounds instead), OUTPUT_SIDE (late or early).
 
 source $::env(FLOW_COMMON)/flow.tcl
 source $::env(LEVEL_SETTINGS)
@@ -36,19 +58,39 @@ set ::clock_tree_built 1
 set_cmd_units -time ns
 
 # The budgets as the constraints give them
-# Each set_input_delay with a late figure is recorded with its ports and
-# reference pin before it runs, and so is the setup uncertainty.
+# Each set_input_delay and set_output_delay is recorded with its sides,
+# ports and reference pin before it runs, and so are the uncertainties.
 set recorded {}
-set setup_uncertainty ""
-rename set_input_delay budget_set_input_delay
-proc set_input_delay {args} {
+set uncertainty [dict create]
+set side $::env(OUTPUT_SIDE)
+if {$side ni {late early}} {
+  error "budget_view: OUTPUT_SIDE is '$side', expected late or early"
+}
+
+proc budgeted_ports {objects} {
+  set ports {}
+  foreach port [lmap object [get_ports $objects] {get_full_name $object}] {
+    set budgeted 1
+    foreach pattern $::env(UNBUDGETED) {
+      if {[string match $pattern $port]} {
+        set budgeted 0
+      }
+    }
+    if {$budgeted} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+proc record_delay {direction arguments} {
   global recorded
   set reference ""
-  set late 1
+  set sides {late early}
   set value ""
   set objects ""
-  for {set index 0} {$index < [llength $args]} {incr index} {
-    set word [lindex $args $index]
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
     switch -- $word {
       -clock - -clock_fall - -rise - -fall - -add_delay - -network_latency_included - -source_latency_included {
         if {$word eq "-clock"} {
@@ -57,10 +99,10 @@ proc set_input_delay {args} {
       }
       -reference_pin {
         incr index
-        set reference [lindex $args $index]
+        set reference [lindex $arguments $index]
       }
-      -max { }
-      -min { set late 0 }
+      -max { set sides late }
+      -min { set sides early }
       default {
         if {$value eq ""} {
           set value $word
@@ -70,40 +112,46 @@ proc set_input_delay {args} {
       }
     }
   }
-  if {$late} {
-    set ports {}
-    foreach port [lmap object [get_ports $objects] {get_full_name $object}] {
-      set budgeted 1
-      foreach pattern $::env(UNBUDGETED) {
-        if {[string match $pattern $port]} {
-          set budgeted 0
-        }
-      }
-      if {$budgeted} {
-        lappend ports $port
-      }
+  set ports [budgeted_ports $objects]
+  if {[llength $ports]} {
+    foreach one $sides {
+      lappend recorded [list $direction $one $value $reference $ports]
     }
-    lappend recorded [list $value $reference $ports]
   }
+}
+
+foreach command {set_input_delay set_output_delay set_clock_uncertainty} {
+  rename $command budget_$command
+}
+proc set_input_delay {args} {
+  record_delay input $args
   uplevel 1 [list budget_set_input_delay {*}$args]
 }
-rename set_clock_uncertainty budget_set_clock_uncertainty
+proc set_output_delay {args} {
+  record_delay output $args
+  uplevel 1 [list budget_set_output_delay {*}$args]
+}
 proc set_clock_uncertainty {args} {
-  global setup_uncertainty
-  if {[lsearch -exact $args -setup] >= 0} {
-    set setup_uncertainty [lindex $args [expr {[lsearch -exact $args -setup] + 1}]]
+  global uncertainty
+  foreach {flag name} {-setup setup -hold hold} {
+    set index [lsearch -exact $args $flag]
+    if {$index >= 0} {
+      dict set uncertainty $name [lindex $args [expr {$index + 1}]]
+    }
   }
   uplevel 1 [list budget_set_clock_uncertainty {*}$args]
 }
 set ::flow_scan_enable_free 1
 set ::writing_views 1
 read_constraints $::env(SDC)
-rename set_input_delay ""
-rename budget_set_input_delay set_input_delay
-rename set_clock_uncertainty ""
-rename budget_set_clock_uncertainty set_clock_uncertainty
-if {$setup_uncertainty eq ""} {
-  error "budget_view: $::env(SDC) sets no setup uncertainty"
+foreach command {set_input_delay set_output_delay set_clock_uncertainty} {
+  rename $command ""
+  rename budget_$command $command
+}
+foreach name {setup hold} {
+  if {![dict exists $uncertainty $name]} {
+    error "budget_view: $::env(SDC) sets no $name uncertainty"
+  }
 }
 set clocks [get_clocks *]
 if {[llength $clocks] != 1} {
@@ -111,31 +159,96 @@ if {[llength $clocks] != 1} {
 }
 set period [get_property $clocks period]
 
-# Setup each input's budget asks for, the latest arrival where a port has two
-set asked [dict create]
+# What each budget asks: an input's setup (the smallest where a port has
+# two), an output's latest arrival on the late side, its earliest on the
+# early side
+set setup_asked [dict create]
+set late_asked [dict create]
+set early_asked [dict create]
 foreach record $recorded {
-  lassign $record value reference ports
+  lassign $record direction one value reference ports
   if {$reference eq ""} {
-    error "budget_view: an input delay of $value ns on [lindex $ports 0] has no reference pin"
+    error "budget_view: a delay of $value ns on [lindex $ports 0] has no reference pin"
   }
-  set arrival [expr {$value + [get_property [get_pins $reference] arrival_max_rise]}]
-  set setup [expr {$period - $setup_uncertainty - $arrival}]
+  set late_reference [get_property [get_pins $reference] arrival_max_rise]
+  set early_reference [get_property [get_pins $reference] arrival_min_rise]
   foreach port $ports {
-    if {![dict exists $asked $port] || $setup < [dict get $asked $port]} {
-      dict set asked $port $setup
+    if {$direction eq "input" && $one eq "late"} {
+      set asked [expr {$period - [dict get $uncertainty setup] - ($value + $late_reference)}]
+      if {![dict exists $setup_asked $port] || $asked < [dict get $setup_asked $port]} {
+        dict set setup_asked $port $asked
+      }
+    } elseif {$direction eq "output" && $one eq "late"} {
+      set asked [expr {$period + $late_reference - [dict get $uncertainty setup] - $value}]
+      if {![dict exists $late_asked $port] || $asked < [dict get $late_asked $port]} {
+        dict set late_asked $port $asked
+      }
+    } elseif {$direction eq "output"} {
+      set asked [expr {$early_reference + [dict get $uncertainty hold] - $value}]
+      if {![dict exists $early_asked $port] || $asked > [dict get $early_asked $port]} {
+        dict set early_asked $port $asked
+      }
     }
   }
 }
-puts [format "budget_view: %d inputs budgeted, period %.3f ns, setup uncertainty %.3f ns" \
-  [dict size $asked] $period $setup_uncertainty]
+puts [format "budget_view: %d inputs and %d outputs budgeted, period %.3f ns, setup uncertainty %.3f ns, hold %.3f ns, outputs %s" \
+  [dict size $setup_asked] [dict size $late_asked] $period [dict get $uncertainty setup] [dict get $uncertainty hold] $side]
 
-# The view, with each budgeted input's setup values raised
-proc budget_raise {value budget} {
-  if {$value < $budget} {
-    return [format %.5f $budget]
+# Each budgeted input's loss of slack from an ideal edge to each transition
+# of the table, with every budgeted input at that transition at once (a path
+# starts at one port, so the ports do not interact)
+set transitions {0.0 0.1 0.2 0.4 0.8 1.2 1.8 2.6}
+proc worst_slack {port} {
+  set path [find_timing_paths -from [get_ports $port] -path_delay max]
+  if {$path eq ""} {
+    return ""
   }
-  return $value
+  return [get_property $path slack]
 }
+set inputs [get_ports [dict keys $setup_asked]]
+set losses [dict create]
+foreach transition $transitions {
+  set_input_transition $transition $inputs
+  dict for {port asked} $setup_asked {
+    set slack [worst_slack $port]
+    if {$slack eq ""} {
+      error "budget_view: no timed path from the budgeted input $port"
+    }
+    dict lappend losses $port $slack
+  }
+}
+dict for {port slacks} $losses {
+  set ideal [lindex $slacks 0]
+  dict set losses $port [lmap slack $slacks {expr {$ideal - $slack}}]
+}
+set_input_transition 0.0 $inputs
+
+# Each budgeted output's shift on this view's side. The level's own
+# constraints check the output against the same budget at its own load, so
+# the output's slack there is how far its arrival falls short of B (late)
+# or exceeds b (early).
+proc port_slack {port delay} {
+  set path [find_timing_paths -to [get_ports $port] -path_delay $delay]
+  if {$path eq ""} {
+    error "budget_view: no timed path to the budgeted output $port"
+  }
+  return [get_property $path slack]
+}
+set shifts [dict create]
+if {$side eq "late"} {
+  foreach port [dict keys $late_asked] {
+    dict set shifts $port [expr {max(0.0, [port_slack $port max])}]
+  }
+} else {
+  foreach port [dict keys $early_asked] {
+    dict set shifts $port [expr {-max(0.0, [port_slack $port min])}]
+  }
+}
+
+# The view, rewritten
+# An input's setup table must be a single value, as write_timing_model
+# writes it, and an output's delay table must lie on one line.
+set template budget_transition
 set channel [open $::env(LIBERTY)]
 set lines [split [read $channel] \n]
 close $channel
@@ -143,35 +256,73 @@ set output {}
 set report {}
 set pin ""
 set in_setup 0
-set raised 0
+set in_delay 0
+set changed 0
+set template_written 0
 set seen [dict create]
+set index_line [format {index_1("%s");} [join [lmap value $transitions {format %.5f $value}] {, }]]
 foreach line $lines {
+  if {!$template_written && [regexp {^(\s*)lu_table_template\s*\(} $line -> indent]} {
+    lappend output "${indent}lu_table_template($template) \{" \
+      "${indent}  variable_1 : constrained_pin_transition;" \
+      "${indent}  $index_line" "${indent}\}"
+    set template_written 1
+  }
   if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
     set in_setup 0
+    set in_delay 0
   } elseif {[regexp {^\s*timing\s*\(} $line]} {
     set in_setup 0
-    set related ""
-  } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+    set in_delay 0
   } elseif {[regexp {^\s*timing_type\s*:\s*setup_rising\s*;} $line]} {
-    set in_setup [expr {$pin ne "" && [dict exists $asked $pin]}]
-  } elseif {$in_setup && [regexp {^(\s*values\s*\()(.*)(\)\s*;\s*)$} $line -> head body tail]} {
-    set budget [dict get $asked $pin]
-    set new_body [regsub -all {[-+0-9.eE]+} $body "\[budget_raise & $budget\]"]
-    set new_body [subst -nobackslashes -novariables $new_body]
-    if {$new_body ne $body} {
-      lappend report [format "%-24s setup %s -> %s (budget %.5f ns)" $pin [string trim $body] [string trim $new_body] $budget]
-      incr raised
+    set in_setup [expr {$pin ne "" && [dict exists $setup_asked $pin]}]
+  } elseif {[regexp {^\s*timing_type\s*:\s*rising_edge\s*;} $line]} {
+    set in_delay [expr {$pin ne "" && [dict exists $shifts $pin]}]
+  } elseif {$in_setup && [regexp {^(\s*)(rise|fall)_constraint\s*\(\s*scalar\s*\)\s*\{\s*$} $line -> indent edge]} {
+    lappend output "${indent}${edge}_constraint($template) \{" "${indent}  $index_line"
+    continue
+  } elseif {$in_setup && [regexp {^\s*(rise|fall)_constraint\s*\(} $line]} {
+    error "budget_view: a setup table of $pin is not a single value, which this script does not read"
+  } elseif {$in_setup && [regexp {^(\s*values\s*\(\s*")([-+0-9.eE]+)("\s*\)\s*;\s*)$} $line -> head value tail]} {
+    set base [expr {max($value, [dict get $setup_asked $pin])}]
+    set table [lmap loss [dict get $losses $pin] {format %.5f [expr {$base + $loss}]}]
+    lappend report [format "%-24s setup %s -> %s (budget %.5f ns)" $pin $value [join $table ,] [dict get $setup_asked $pin]]
+    incr changed
+    dict set seen $pin 1
+    lappend output "$head[join $table ,]$tail"
+    continue
+  } elseif {$in_setup && [regexp {^\s*values\s*\(} $line]} {
+    error "budget_view: a setup table of $pin is not a single value on one line, which this script does not read"
+  } elseif {$in_delay && [regexp {^(\s*)cell_(rise|fall)\s*\(} $line]} {
+    set in_delay 2
+  } elseif {$in_delay == 2 && [regexp {^(\s*values\s*\(\s*")([-+0-9.eE, ]+)("\s*\)\s*;\s*)$} $line -> head body tail]} {
+    set shift [dict get $shifts $pin]
+    set table [lmap value [split $body ,] {format %.5f [expr {[string trim $value] + $shift}]}]
+    if {$shift != 0.0} {
+      set asked [dict get [expr {$side eq "late" ? $late_asked : $early_asked}] $pin]
+      lappend report [format "%-24s delay %s %+.5f ns -> %s (budget %.5f ns)" $pin $side $shift [join $table ,] $asked]
+      incr changed
     }
     dict set seen $pin 1
-    set line $head$new_body$tail
-  } elseif {$in_setup && [regexp {^\s*values\s*\(} $line]} {
-    error "budget_view: a setup table of $pin spans lines, which this script does not read"
+    lappend output "$head[join $table ,]$tail"
+    set in_delay 1
+    continue
+  } elseif {$in_delay == 2 && [regexp {^\s*values\s*\(} $line]} {
+    error "budget_view: a delay table of $pin spans lines, which this script does not read"
+  } elseif {$in_delay && [regexp {^\s*(rise|fall)_transition\s*\(} $line]} {
+    set in_delay 1
   }
   lappend output $line
 }
-set missing [lmap port [dict keys $asked] { if {[dict exists $seen $port]} continue; set port }]
+if {!$template_written} {
+  error "budget_view: $::env(LIBERTY) has no lu_table_template to place the transition template beside"
+}
+set missing [lmap port [concat [dict keys $setup_asked] [dict keys $shifts]] {
+  if {[dict exists $seen $port]} continue
+  set port
+}]
 if {[llength $missing]} {
-  error "budget_view: no setup constraint in $::env(LIBERTY) for budgeted inputs [lrange $missing 0 9]"
+  error "budget_view: no table in $::env(LIBERTY) for budgeted ports [lrange $missing 0 9]"
 }
 
 set channel [open $::env(OUTPUT).partial w]
@@ -179,7 +330,7 @@ puts -nonewline $channel [join $output \n]
 close $channel
 file rename -force $::env(OUTPUT).partial $::env(OUTPUT)
 set channel [open $::env(REPORT) w]
-puts $channel "# Generated by flow/common/budget_view.tcl from $::env(LIBERTY): setup values raised to the port budgets"
+puts $channel "# Generated by flow/common/budget_view.tcl from $::env(LIBERTY): setup tables of budgeted inputs over the pin's transition, $side delay tables of budgeted outputs shifted to their budgets"
 puts $channel [join $report \n]
 close $channel
-puts "budget_view: $raised setup tables raised of [dict size $asked] budgeted inputs, written to $::env(OUTPUT)"
+puts "budget_view: $changed tables written for [dict size $setup_asked] budgeted inputs and [dict size $shifts] outputs, to $::env(OUTPUT)"
