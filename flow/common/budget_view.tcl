@@ -28,12 +28,16 @@
 # counted from its clock pin, by B = period + R - U - D at the latest
 # (R the reference register's late arrival) and by b = r + H - d at the
 # earliest (r its early arrival, H the hold uncertainty, d the early output
-# delay). A view has one delay table for both sides of an output, so a view
-# carries one side: OUTPUT_SIDE late shifts each budgeted output's delay
-# table up by what the output's arrival at the level's own load falls short
-# of B, and early shifts it down by what it exceeds b. The top's flow reads
-# the slow and typical views late and the fast view early, so that it
-# repairs setup and hold against the budgets.
+# delay): B is the output's late arrival plus its setup slack in the level
+# alone, b its early arrival less its hold slack. A view has one delay table
+# for both sides of an output, so a view carries one side: OUTPUT_SIDE late
+# shifts each budgeted output's delay tables up so that, at the level's own
+# load, the top sees B, and early shifts them down so that it sees b. The
+# top derates the view's arcs as it does its own cells (DERATE_SDC, the
+# top's constraints), so the shift aims at B and b divided by the top's late
+# and early cell derate. The top's flow reads the slow and typical views
+# late and the fast view early, so that it repairs setup and hold against
+# the budgets.
 #
 # Input hold is left out: raising it to its budget would ask the top for
 # hold buffers wherever its register launches before the level's registers'
@@ -43,7 +47,8 @@
 # Settings (environment): VIEWS, CORNER, DB, SPEF, SDC, LIBERTY (the timing
 # view), OUTPUT (the budget view), REPORT (one line a changed table),
 # UNBUDGETED (patterns of ports whose delay is no budget, such as ports that
-# the top bounds instead), OUTPUT_SIDE (late or early).
+# the top bounds instead), OUTPUT_SIDE (late or early), DERATE_SDC (the
+# constraints of the level that reads the view, for its cell delay derates).
 
 source $::env(FLOW_COMMON)/flow.tcl
 source $::env(LEVEL_SETTINGS)
@@ -120,7 +125,7 @@ proc record_delay {direction arguments} {
   }
 }
 
-foreach command {set_input_delay set_output_delay set_clock_uncertainty} {
+foreach command {set_input_delay set_output_delay set_clock_uncertainty set_load} {
   rename $command budget_$command
 }
 proc set_input_delay {args} {
@@ -141,10 +146,22 @@ proc set_clock_uncertainty {args} {
   }
   uplevel 1 [list budget_set_clock_uncertainty {*}$args]
 }
+# An output's load, where the constraints give it one value for the port
+set loads [dict create]
+proc set_load {args} {
+  global loads
+  if {[llength $args] == 2} {
+    lassign $args value objects
+    foreach port [get_ports -quiet $objects] {
+      dict set loads [get_full_name $port] $value
+    }
+  }
+  uplevel 1 [list budget_set_load {*}$args]
+}
 set ::flow_scan_enable_free 1
 set ::writing_views 1
 read_constraints $::env(SDC)
-foreach command {set_input_delay set_output_delay set_clock_uncertainty} {
+foreach command {set_input_delay set_output_delay set_clock_uncertainty set_load} {
   rename $command ""
   rename budget_$command $command
 }
@@ -223,26 +240,81 @@ dict for {port slacks} $losses {
 }
 set_input_transition 0.0 $inputs
 
-# Each budgeted output's shift on this view's side. The level's own
-# constraints check the output against the same budget at its own load, so
-# the output's slack there is how far its arrival falls short of B (late)
-# or exceeds b (early).
-proc port_slack {port delay} {
+# The top's cell delay derates, which it applies to this view's arcs
+# Each set_timing_derate of the reading level's constraints that names no
+# object and carries -cell_delay gives its -early or -late factor.
+set derate [dict create early 1.0 late 1.0]
+set channel [open $::env(DERATE_SDC)]
+foreach line [split [read $channel] \n] {
+  set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+  if {[lindex $words 0] ne "set_timing_derate" || "-cell_delay" ni $words} continue
+  set numbers [lsearch -all -inline -regexp [lrange $words 1 end] {^[0-9.]+$}]
+  set options [lsearch -all -inline -regexp [lrange $words 1 end] {^-}]
+  if {[llength $numbers] != 1 || [llength $numbers] + [llength $options] != [llength $words] - 1} {
+    error "budget_view: $::env(DERATE_SDC): a cell delay derate this script does not read: $line"
+  }
+  foreach one {early late} {
+    if {"-$one" in $words} {
+      dict set derate $one [lindex $numbers 0]
+    }
+  }
+}
+close $channel
+puts "budget_view: the reading level's cell derates, early [dict get $derate early], late [dict get $derate late]"
+
+# Each budgeted output's target on this view's side, B or b, from its
+# arrival at the driver of its port (the level's own load) and its slack
+# there. The level's own constraints check the output against the same
+# budget, so B is the late arrival plus the setup slack, b the early
+# arrival less the hold slack.
+proc port_target {port side} {
+  set delay [expr {$side eq "late" ? "max" : "min"}]
   set path [find_timing_paths -to [get_ports $port] -path_delay $delay]
   if {$path eq ""} {
     error "budget_view: no timed path to the budgeted output $port"
   }
-  return [get_property $path slack]
+  set slack [get_property $path slack]
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set drivers {}
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  if {[llength $drivers] != 1} {
+    error "budget_view: the budgeted output $port has [llength $drivers] drivers"
+  }
+  set drivers [lindex $drivers 0]
+  if {$side eq "late"} {
+    set arrival [expr {max([get_property $drivers arrival_max_rise], [get_property $drivers arrival_max_fall])}]
+    return [expr {$arrival + $slack}]
+  }
+  set arrival [expr {min([get_property $drivers arrival_min_rise], [get_property $drivers arrival_min_fall])}]
+  return [expr {$arrival - $slack}]
 }
-set shifts [dict create]
-if {$side eq "late"} {
-  foreach port [dict keys $late_asked] {
-    dict set shifts $port [expr {max(0.0, [port_slack $port max])}]
+set targets [dict create]
+foreach port [dict keys [expr {$side eq "late" ? $late_asked : $early_asked}]] {
+  if {![dict exists $loads $port]} {
+    error "budget_view: $::env(SDC) gives the budgeted output $port no load"
   }
-} else {
-  foreach port [dict keys $early_asked] {
-    dict set shifts $port [expr {-max(0.0, [port_slack $port min])}]
+  dict set targets $port [expr {[port_target $port $side] / [dict get $derate $side]}]
+}
+
+# A delay table's value at a load, by straight lines between its points
+proc table_value {indices values load} {
+  set count [llength $indices]
+  if {$count != [llength $values] || $count < 2} {
+    error "budget_view: a delay table of [llength $values] values over $count loads"
   }
+  set low 0
+  while {$low < $count - 2 && [lindex $indices [expr {$low + 1}]] < $load} {
+    incr low
+  }
+  lassign [lrange $indices $low [expr {$low + 1}]] x0 x1
+  lassign [lrange $values $low [expr {$low + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
 # The view, rewritten
@@ -277,7 +349,7 @@ foreach line $lines {
   } elseif {[regexp {^\s*timing_type\s*:\s*setup_rising\s*;} $line]} {
     set in_setup [expr {$pin ne "" && [dict exists $setup_asked $pin]}]
   } elseif {[regexp {^\s*timing_type\s*:\s*rising_edge\s*;} $line]} {
-    set in_delay [expr {$pin ne "" && [dict exists $shifts $pin]}]
+    set in_delay [expr {$pin ne "" && [dict exists $targets $pin]}]
   } elseif {$in_setup && [regexp {^(\s*)(rise|fall)_constraint\s*\(\s*scalar\s*\)\s*\{\s*$} $line -> indent edge]} {
     lappend output "${indent}${edge}_constraint($template) \{" "${indent}  $index_line"
     continue
@@ -295,12 +367,19 @@ foreach line $lines {
     error "budget_view: a setup table of $pin is not a single value on one line, which this script does not read"
   } elseif {$in_delay && [regexp {^(\s*)cell_(rise|fall)\s*\(} $line]} {
     set in_delay 2
+    set indices {}
+  } elseif {$in_delay == 2 && [regexp {^\s*index_1\s*\(\s*"([-+0-9.eE, ]+)"\s*\)\s*;\s*$} $line -> body]} {
+    set indices [lmap value [split $body ,] {string trim $value}]
   } elseif {$in_delay == 2 && [regexp {^(\s*values\s*\(\s*")([-+0-9.eE, ]+)("\s*\)\s*;\s*)$} $line -> head body tail]} {
-    set shift [dict get $shifts $pin]
-    set table [lmap value [split $body ,] {format %.5f [expr {[string trim $value] + $shift}]}]
+    set values [lmap value [split $body ,] {string trim $value}]
+    set at_load [table_value $indices $values [dict get $loads $pin]]
+    set shift [expr {[dict get $targets $pin] - $at_load}]
+    set shift [expr {$side eq "late" ? max(0.0, $shift) : min(0.0, $shift)}]
+    set table [lmap value $values {format %.5f [expr {$value + $shift}]}]
     if {$shift != 0.0} {
-      set asked [dict get [expr {$side eq "late" ? $late_asked : $early_asked}] $pin]
-      lappend report [format "%-24s delay %s %+.5f ns -> %s (budget %.5f ns)" $pin $side $shift [join $table ,] $asked]
+      lappend report [format "%-24s delay %s %+.5f ns -> %s (%.5f ns at %.3f pF, seen by the top as %.5f ns)" \
+        $pin $side $shift [join $table ,] [expr {$at_load + $shift}] [dict get $loads $pin] \
+        [expr {($at_load + $shift) * [dict get $derate $side]}]]
       incr changed
     }
     dict set seen $pin 1
@@ -317,7 +396,7 @@ foreach line $lines {
 if {!$template_written} {
   error "budget_view: $::env(LIBERTY) has no lu_table_template to place the transition template beside"
 }
-set missing [lmap port [concat [dict keys $setup_asked] [dict keys $shifts]] {
+set missing [lmap port [concat [dict keys $setup_asked] [dict keys $targets]] {
   if {[dict exists $seen $port]} continue
   set port
 }]
@@ -333,4 +412,4 @@ set channel [open $::env(REPORT) w]
 puts $channel "# Generated by flow/common/budget_view.tcl from $::env(LIBERTY): setup tables of budgeted inputs over the pin's transition, $side delay tables of budgeted outputs shifted to their budgets"
 puts $channel [join $report \n]
 close $channel
-puts "budget_view: $changed tables written for [dict size $setup_asked] budgeted inputs and [dict size $shifts] outputs, to $::env(OUTPUT)"
+puts "budget_view: $changed tables written for [dict size $setup_asked] budgeted inputs and [dict size $targets] outputs, to $::env(OUTPUT)"
