@@ -1310,13 +1310,20 @@ Two causes were found and the budget views now carry both:
   here.
 - **Outputs.** A view has one delay table for both the late and the early
   side of an output, so each budget view carries one side: the slow and
-  typical views the late side, the fast view the early side. The late side
-  shifts each budgeted output's delay table up by the output's setup slack
-  in the site alone (the arrival that the budget allows less the one the
-  site gives, at the site's 0.06 pF load), and the early side shifts it down
-  by its hold slack. The top's flow then sees the site's outputs as late and
-  as early as their budgets allow, and repairs setup at the slow corner and
-  hold at the fast corner against them.
+  typical views the late side, the fast view the early side. The site
+  meets an output's budget when the output arrives, counted from its clock
+  pin, by its late arrival plus its setup slack in the site alone, and not
+  before its early arrival less its hold slack, both at the site's 0.06 pF
+  load. The late side shifts the output's delay tables up, and the early
+  side down, so that at that load the top sees exactly those times. The
+  top derates the view's arcs as it derates its own cells (1.05 late, 0.95
+  early), so the tables aim at the times divided by those factors: shifted
+  to the times themselves, ``fmt_enable[13]`` reached the top 0.36 ns later
+  than its budget in a trial of the tree stage. The top's flow then sees
+  the site's outputs as late and as early as their budgets allow, and
+  repairs setup at the slow corner and hold at the fast corner against
+  them. ``budget_view.tcl`` reads the derates from the top's functional
+  constraints.
 
 Input hold budgets stay out of the views: raising an input's hold to its
 budget would ask the top for hold buffers wherever the top's register
