@@ -375,15 +375,134 @@ macros); that session stopped on a missing setting before its later
 targets, which were not judged. The full sign-off, the other own checks
 and the site budgets were not run on top-route-14 in this session.
 
-Open
-----
+The third build's sign-off (top-route-14, rebuilt)
+---------------------------------------------------
 
-* The top is not signed off: the antenna miss on ``clk`` at
-  ``clock_logic_delay_0/A``, and its figures are not recorded.
-* Floorplan targets: four read data registers beyond 50 um of their pins.
-* Site budgets: six groups miss against top-route-13 by up to 0.207 ns,
-  two of them output groups that the budget views do not carry.
-* 373 more hold buffers at the top than in top-route-12, not examined.
-* top-route-14 (ca10dff's flow) has its views; its antenna check passes
-  and its read data registers are in place, but its full sign-off and own
-  checks were not run.
+``make signoff JOBS=8`` ran from the work tree at commit 0f37781 on a new
+machine with an empty build folder (21:08 to 23:14). It rebuilt the site
+identical to site-route-13 (``eco.def`` md5 da4c5893…) and the top to the
+same 14,795 cells as top-route-14 (setup +0.014 ns, hold +0.013 ns in the
+ECO's own report, 7 rounds), so the figures below are top-route-14's::
+
+    SIGNOFF PASS ravine_site: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL  antenna      1 of 2 items passed, 50 s
+            fail pending/nets: nothing fails under the pending row ravine_mlr:antenna:nets: remove the row
+    SIGNOFF FAIL ravine_mlr (not signed off): 29 passed; failed: antenna; open: record; not applicable: frozen, rebuilt, faults
+
+Every check of the top passed on the design; the run failed only on the
+pending rows that top-route-13 had needed (the antenna row, and the record
+row that kept its figures out of ``runs/signoff.csv``). Those rows and the
+floorplan target row were removed, and the top's sign-off was run again on
+the same build with ``--record`` (``signoff run signoff/ravine_mlr.toml -j 8
+--record``, its own output folder)::
+
+RECORD_RESULT_R14
+
+.. list-table:: The top, top-route-13 and top-route-14 (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - top-route-13
+     - top-route-14
+   * - Routed cells (goal at most 15,500)
+     - 15,074
+     - 14,795
+   * - Peak power (goal at most 176.2 mW), clock
+     - 175.37 mW, 8.39 mW
+     - 175.26 mW, 8.23 mW
+   * - Setup, func, slow
+     - +0.233 ns
+     - +0.105 ns
+   * - Hold, fast (both modes)
+     - +0.012 ns
+     - +0.013 ns
+   * - Port skew, func, slow: clk, axi_clk
+     - 0.219 ns
+     - 0.219 ns, 0.122 ns
+   * - IR drop, VDD
+     - 0.530%
+     - 0.530%
+   * - Current density, worst ratio (own check)
+     - 0.780
+     - 0.955, VDD Metal1 at (6224.01, 207.90) um
+   * - Antenna (sign-off)
+     - ``clk`` at ``clock_logic_delay_0/A``, ratio 1330 (miss)
+     - pass (17 trunk diodes)
+   * - Read data registers within 50 um of their pins (own check)
+     - 508 of 512
+     - 512 of 512; every floorplan target passes at both levels
+
+Our own checks on the same build: scan flush, reset simulation, trunk
+check, floorplan targets (all passed at both levels), current density (site
+0.550, top 0.955) and flat timing (func slow setup +0.105 ns, fast hold
++0.013 ns, shift met, no boundary miss) pass. The site budgets fail on four
+groups, all on the site's outputs, while every input group now holds::
+
+    mode=func corner=slow group=fetch_out side=setup margin=-0.209 at=u_site3/line_request_valid
+    mode=func corner=slow group=rejoin_out side=setup margin=-0.300 at=u_site3/rejoin_waiting
+    mode=func corner=slow group=rejoin_out side=hold margin=-0.068 at=u_site1/rejoin_waiting
+    mode=shift corner=slow group=rejoin_out side=hold margin=-0.068 at=u_site1/rejoin_waiting
+
+The input groups hold with little to spare: ``csr_write_data`` +0.002 ns,
+``line_response_*`` +0.021 ns, ``csr_address`` +0.316 ns, ``csr_valid``
+and ``csr_write`` +0.582 ns (func, slow).
+
+Census of top-route-14 (``make cell-census``): placement repeaters 3,057,
+wire repeaters 252, fanout repeaters 967, ECO repeaters 155, hold buffers
+695 (929 in top-route-13, 556 in top-route-12), ``repair_antennas`` diodes
+605, tie cells 470 serving 3,254 pins (6.92 a tie), 17 trunk diodes.
+
+Hold buffers by cause
+---------------------
+
+With the hold buffers of top-route-14's routed database removed in an
+OpenROAD session (``remove_buffers`` on the 695 ``hold*`` cells, placement
+parasitics, fast corner, the functional constraints), 411 endpoints miss
+hold; with them, none does. By the path they end (the same 411 at the
+start of detailed routing, with 677 hold buffers):
+
+============================================================  =====  =========  =========
+Paths                                                         Ends   Worst ns   Mean ns
+============================================================  =====  =========  =========
+fill port inputs to their input registers                     139    -0.078     -0.066
+AXI inputs to the AXI slave's registers                       75     -0.480     -0.409
+registers to registers whose clock comes >0.15 ns later       62     -0.291     -0.094
+registers to SRAM data and address pins                       51     -0.110     -0.049
+AXI slave registers to the AXI outputs                        40     -0.222     -0.175
+``clk`` registers to ``axi_clk`` registers (bridge to slave)  35     -0.410     -0.355
+other register to register paths                              9      -0.169     -0.049
+============================================================  =====  =========  =========
+
+No site pin is among them: the latency alignment keeps the sites' inputs
+and outputs clear of hold at the top. The causes, read from the worst
+path of each group:
+
+* **Port inputs.** Each input's minimum delay of 0 counts from the clock
+  arrival of the register that ``at_mean_arrival`` names, and that arrival
+  takes the early derate (0.95) on its 1.5 ns of tree while the capturing
+  register's takes the late one (1.05), with no common path credited, which
+  costs about 0.16 ns at the fast corner (``fill_data[3]``: reference at
+  1.517 ns, capture at 1.679 ns). The fill inputs miss by 0.05 to 0.08 ns,
+  one delay cell each.
+* **AXI ports.** ``axi_clk`` carries the outside divider's lag as source
+  latency, 0 early and 0.4 ns late (Clocks), so a hold check from an AXI
+  input to an AXI register launches at 0 and captures at 0.4 ns, although
+  the lag is common to both ends: 75 inputs at about -0.41 ns and 40
+  outputs at about -0.18 ns.
+* **clk to axi_clk.** The bridge's read data into the slave's
+  ``s_axi_rdata`` registers: the same 0.4 ns, here a real lag between the
+  two clocks.
+* **Skew.** The request queues' head and second registers sit on gated
+  branches of ``clock_logic_root`` that reach them at about 1.22 to 1.30 ns,
+  while the line crossbar's grant and read registers hang on the ungated
+  ``clock_logic_root_clk_regs`` tree, 20 buffer levels deep, at about 1.43
+  to 1.65 ns.
+* **SRAMs.** The macro's own hold of 0.368 ns on its data and address pins
+  at the fast corner.
+
+Fixes that follow from this were not made in this session: a clock for the
+AXI ports without the divider's lag (the lag then kept as a clock-pair
+figure between ``clk`` and ``axi_clk``, where it is real), balancing the
+queues' gated branches against the crossbar's tree, and an earlier clock
+for the fill input registers.
+

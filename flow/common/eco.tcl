@@ -67,6 +67,16 @@ set eco_load_distance 200
 
 # Guides that the global router marked congested, written again unmarked;
 # returns their count
+#
+# The antenna repair between detailed routing passes reroutes its nets in
+# the global router without -allow_congestion, and marks every guide it
+# saves as congested where the grid is full. The detailed router then
+# refuses the whole next pass (DRT-0352): in the shift round of
+# top-route-15, the first pass over 38 rerouted nets ran, and the repair
+# after it marked 23 guides. In the ECO's sessions each antenna repair is
+# therefore followed by writing those guides again unmarked, with their
+# layers, boxes and flags, and the detailed router and the marker reroutes
+# judge them, as for the ECO's own incremental route.
 proc unmark_congested_guides {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -80,6 +90,16 @@ proc unmark_congested_guides {} {
     }
   }
   return $count
+}
+
+rename repair_antennas eco_repair_antennas
+proc repair_antennas {args} {
+  set result [uplevel 1 [list eco_repair_antennas {*}$args]]
+  set count [unmark_congested_guides]
+  if {$count} {
+    stamp "$count congested guides of the antenna repair unmarked"
+  }
+  return $result
 }
 
 proc stamp {text} {
@@ -535,12 +555,6 @@ proc eco_round {round mode start repair} {
     # router had just cleared every marker of 383 rerouted nets there. The
     # detailed router and its marker reroutes below judge the result.
     global_route -end_incremental -allow_congestion -congestion_report_file [round_file $round _congestion.rpt]
-    # The incremental route marks the guides of a congested cell as such
-    # despite -allow_congestion, and the detailed router then refuses the
-    # whole round (DRT-0352, the shift round of top-route-15 with 38 nets).
-    # Those guides are written again unmarked, with their layers, boxes and
-    # flags, so that the detailed router and its marker reroutes judge them.
-    stamp "[unmark_congested_guides] congested guides unmarked"
 
     # Fill, then detailed routing
     filler_placement $fill_cells
