@@ -1319,7 +1319,8 @@ Two causes were found and the budget views now carry both:
   top derates the view's arcs as it derates its own cells (1.05 late, 0.95
   early), so the tables aim at the times divided by those factors: shifted
   to the times themselves, ``fmt_enable[13]`` reached the top 0.36 ns later
-  than its budget in a trial of the tree stage. The top's flow then sees
+  than its budget at the tree stage of a trial top build (release 1.3
+  record, the fourth build of the top). The top's flow then sees
   the site's outputs as late and as early as their budgets allow, and
   repairs setup at the slow corner and hold at the fast corner against
   them. ``budget_view.tcl`` reads the derates from the top's functional
@@ -1334,6 +1335,15 @@ outputs once missed (release 1.2). Both are judged on the built top by
 ``scripts/site_budgets.sh`` only. ``scan_in``, ``scan_out``,
 ``scan_enable`` and ``rst_n`` carry a delay in the functional constraints
 for other reasons (chain ends, a bound), so they get no budget view entry.
+
+Against top-route-14, built with the earlier views (inputs' setup values
+only), every input group holds (``csr_write_data`` by 0.002 ns) and four
+output groups miss, up to -0.300 ns (``rejoin_waiting`` setup). Against
+top-route-15, built with these views, every group holds except the slow
+corner's hold of ``rejoin_waiting`` and ``rejoin_active`` (-0.040 ns in
+both modes), which no view carries; the top's hold buffers rose from 695
+to 976 in the same build, mostly at the fill port's input registers,
+whose clock came out later than in top-route-14 (release 1.3 record).
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

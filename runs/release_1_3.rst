@@ -1,13 +1,16 @@
-Release 1.3: area recovery on both levels (site-route-11 to 13, top-route-10 to 13)
+Release 1.3: area recovery on both levels (site-route-11 to 13, top-route-10 to 15)
 =====================================================================================
 
 Release 1.3 rebuilds the site and the top at release 1.2's function, with
 engineering change 1 merged into ``rtl/`` and ``tb/``, to give back cells
 that the flow added without need. The site passes sign-off and meets its
-goals. The top meets its cell and power goals but is not signed off: one
-fill port register misses the port skew bound, and two of our own checks
-fail. Release 1.2 therefore stays the signed-off hand-off. Every miss stands
-in ``signoff/pending`` with its figure.
+goals. The top's first two builds missed (port skew, then an antenna on
+the clock trunk); its third and fourth builds (top-route-14 and 15) pass
+sign-off and meet the cell and power goals, and top-route-15's figures are
+the recorded ones. One of our own checks still misses on top-route-15, the
+slow corner's hold of one site output group against its budget, so release
+1.2 stays the signed-off hand-off. Every miss stands in ``signoff/pending``
+with its figure. The sections below follow the builds in order.
 
 The release run
 ---------------
@@ -396,7 +399,9 @@ floorplan target row were removed, and the top's sign-off was run again on
 the same build with ``--record`` (``signoff run signoff/ravine_mlr.toml -j 8
 --record``, its own output folder)::
 
-RECORD_RESULT_R14
+    SIGNOFF PASS ravine_mlr: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The figures were recorded at 0e932fb.
 
 .. list-table:: The top, top-route-13 and top-route-14 (sign-off figures)
    :header-rows: 1
@@ -506,3 +511,135 @@ figure between ``clk`` and ``axi_clk``, where it is real), balancing the
 queues' gated branches against the crossbar's tree, and an earlier clock
 for the fill input registers.
 
+The fourth build of the top (top-route-15)
+------------------------------------------
+
+Two causes of the site budget misses were found on the third build and
+are answered in the budget views (specification, Site port budgets: Budget
+views):
+
+* The view's single setup value at a site input is worked out at an ideal
+  edge. Timed alone at the slow corner, ``csr_write_data[23]`` loses
+  0.18 ns of slack at a 0.4 ns transition and 0.33 ns at 0.8 ns. Each
+  budgeted input's setup is now a table over the pin's transition.
+* The output groups were not in the views. The slow and typical views now
+  carry each budgeted output's late side and the fast view its early side,
+  aimed at what the top sees after its own cell derates. Without that
+  last step, the top's tree stage of a trial build against the first such
+  views (stopped at global route) showed ``fmt_enable[13]`` 0.36 ns later
+  than its budget (setup -0.228 ns on 4_cts.rpt), since the top derates the
+  view's raised delay by 1.05.
+
+The ECO's shift round of the first full attempt stopped on DRT-0352: the
+antenna repair between detailed routing passes saves its guides through
+the global router without ``-allow_congestion`` and marks 23 of them
+congested, which the next pass refuses (found by a debug session of the
+same round that counted marked guides around each step). The ECO now
+writes those guides again unmarked after each antenna repair.
+
+The run: a clone of main at 0f37781 with those commits, 8 threads. The
+site's stages reran on the changed scripts and came out identical
+(``eco.def`` md5 da4c5893…, the same timing views); the top ran from
+placement (22:08 to 00:28 with the restarts). Global route had no
+overflow (19.61% usage), detailed routing left 3 markers, and the ECO took 7 rounds
+to 15,253 cells (flow's setup +0.011 ns, hold +0.013 ns at the fast
+corner). ``make signoff-site`` and the top's sign-off with ``--record``
+then ran in that clone::
+
+    SIGNOFF PASS ravine_site: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ravine_mlr: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The lock check does not apply in a clone outside the project folder. An
+earlier sign-off of the same top in that clone, which read the site's
+report from the work tree's build, failed drc, lvs and levels, since no
+run of the clone had judged the site's GDS there; that run was not used.
+The recorded figures:
+
+.. list-table:: The top, top-route-14 and top-route-15 (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - top-route-14
+     - top-route-15
+   * - Routed cells (goal at most 15,500)
+     - 14,795
+     - 15,253
+   * - Peak power (goal at most 176.2 mW), clock
+     - 175.26 mW, 8.23 mW
+     - 175.66 mW, 8.13 mW
+   * - Setup, func, slow; shift, slow
+     - +0.105 ns; +22.427 ns
+     - +0.106 ns; +22.281 ns
+   * - Hold, fast (both modes)
+     - +0.013 ns
+     - +0.013 ns
+   * - Port skew, func, slow: clk, axi_clk
+     - 0.219 ns, 0.122 ns
+     - 0.324 ns, 0.154 ns
+   * - IR drop, VDD / VSS
+     - 0.530%
+     - 0.531% / 0.490%
+   * - Current density, worst ratio (own check)
+     - 0.955
+     - 0.670
+   * - Hold buffers (census)
+     - 695
+     - 976
+   * - Site budget groups that miss (own check)
+     - 4 (outputs, up to -0.300 ns)
+     - 1 (``rejoin_out`` hold at slow, -0.040 ns)
+
+Our own checks on top-route-15: scan flush (40 chains), reset simulation,
+trunks, floorplan targets (all passed at both levels), current density
+(site 0.550, top 0.670 at VDD Metal1 (4678.32, 419.58) um) and flat timing
+(func slow setup +0.106 ns, fast hold +0.013 ns, shift met, no boundary
+miss) pass. The site budgets hold in every group but one::
+
+    site_budgets: 2 groups below their budget:
+      mode=func corner=slow group=rejoin_out side=hold margin=-0.040 at=u_site1/rejoin_waiting
+      mode=shift corner=slow group=rejoin_out side=hold margin=-0.040 at=u_site1/rejoin_waiting
+
+That is the slow corner's hold of ``rejoin_waiting`` (-0.190 ns against a
+budget of -0.150 ns), which no budget view carries: the slow view holds the
+outputs' late side, and at the fast corner the group holds by 0.142 ns.
+The setup groups that missed before now hold: ``line_request_valid``
+(-0.209 ns on top-route-14), ``rejoin_waiting`` (-0.300 ns), and the inputs
+with more room than before (``line_response_data`` +0.086 ns,
+``csr_write_data`` and ``csr_valid`` above +0.1 ns).
+
+The cost is in hold cells. The census of top-route-15 counts 976 hold
+buffers against 695 in top-route-14 (15,253 cells against 14,795, both
+within the 15,500 goal); the other classes barely moved (placement
+repeaters 3,064, fanout 979, wire 258, ``repair_antennas`` diodes 737,
+ties 471). Removing the hold buffers in a session as above leaves 479
+endpoints that miss (411 in top-route-14): the fill inputs now miss by
+0.146 ns on average (0.066 ns before, the same 139 ends), the registers
+clocked more than 0.15 ns after their launch grew from 62 to 83 and the
+SRAM pins from 51 to 63. The site outputs are not among them, with the
+budget views or without. The top's tree came out with more spread at the
+fill port (port skew 0.324 ns at ``u_fill_queue.input_data[63]``, 0.219 ns
+on top-route-14), which the hold repair pays for; the budget views change
+the placement that the tree is built on, but the tree itself was not
+examined further in this session.
+
+drc with the kit's extra rules
+------------------------------
+
+``make drc-extra-top`` on top-route-14's GDS (the work tree's build, sites
+read as checked macros from the kept copy of the site's sign-off report):
+``PASS drc 3 of 3 items passed, 5928 s``. It was not run on top-route-15's
+GDS in this session.
+
+Open
+----
+
+* Site budgets on top-route-15: the slow corner's hold of
+  ``rejoin_waiting`` and ``rejoin_active`` misses by 0.040 ns in both modes
+  (u_site1), a side that no budget view carries.
+* Hold buffers: 976 on top-route-15 (695 on top-route-14); the causes by
+  group are listed above, and the fixes that follow from them (the AXI
+  ports' clock without the divider's lag, the queues' gated branches, the
+  fill input registers' clock) were not made.
+* ``signoff run --release`` on the top, and drc with the extra rules on
+  top-route-15's GDS, were not run.
+* Release 1.2 stays the hand-off until release 1.3's open items close.
