@@ -461,9 +461,11 @@ Hold buffers by cause
 ---------------------
 
 With the hold buffers of top-route-14's routed database removed in an
-OpenROAD session (``remove_buffers`` on the 695 ``hold*`` cells, placement
-parasitics, fast corner, the functional constraints), 411 endpoints miss
-hold; with them, none does. By the path they end (the same 411 at the
+OpenROAD session (``scripts/hold_causes.tcl``: ``remove_buffers`` on the
+695 ``hold*`` cells, placement parasitics, fast corner, the functional
+constraints), 411 endpoints miss hold; with them, none does. The groups
+below were sorted from its output by start and end names and by the two
+clock arrivals. By the path they end (the same 411 at the
 start of detailed routing, with 677 hold buffers):
 
 ============================================================  =====  =========  =========
