@@ -236,6 +236,11 @@ needs less than its budget there, but the top's repair cannot see a budget
 that the site's Liberty does not carry. The top's setup margin fell to
 +0.008 ns at the same time.
 
+``signoff run signoff/ravine_mlr.toml --release`` on top-route-15 in the
+same clone at ed7453a::
+
+    SIGNOFF PASS ravine_mlr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
 drc with the kit's extra rules
 ------------------------------
 
@@ -624,6 +629,11 @@ on top-route-14), which the hold repair pays for; the budget views change
 the placement that the tree is built on, but the tree itself was not
 examined further in this session.
 
+``signoff run signoff/ravine_mlr.toml --release`` on top-route-15 in the
+same clone at ed7453a::
+
+    SIGNOFF PASS ravine_mlr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
 drc with the kit's extra rules
 ------------------------------
 
@@ -642,6 +652,5 @@ Open
   group are listed above, and the fixes that follow from them (the AXI
   ports' clock without the divider's lag, the queues' gated branches, the
   fill input registers' clock) were not made.
-* ``signoff run --release`` on the top, and drc with the extra rules on
-  top-route-15's GDS, were not run.
+* drc with the extra rules on top-route-15's GDS was not run.
 * Release 1.2 stays the hand-off until release 1.3's open items close.

@@ -28,9 +28,11 @@ the site's budget views do not carry. The third build, top-route-14
 (commit 0f37781's flow, rebuilt on a new machine), also passed sign-off
 and was recorded at 0e932fb (14,795 cells, 175.26 mW); against it four
 site output groups missed by up to 0.300 ns, which led to top-route-15's
-budget views. `signoff run --release` has not been run on the top, and
-drc with the kit's extra rules passed on top-route-14's GDS but was not
-run on top-route-15's. The runs and the figures are in
+budget views. `signoff run --release` on top-route-15 passed at commit
+ed7453a (30 checks; lock not applicable in the clone), and drc with the
+kit's extra rules passed on top-route-14's GDS but was not run on
+top-route-15's. A clean clone of ed7453a passed CI's `.ci/run` with an
+empty HOME (16 min 16 s). The runs and the figures are in
 [runs/release_1_3.rst](runs/release_1_3.rst).
 
 **Release 1.2 is engineering change 1 on release 1.1, made as an ECO on the
@@ -135,8 +137,7 @@ Open (each in `signoff/pending` with its figure, or in the release record):
   inputs, the AXI outputs, the clk to axi_clk crossing, the request
   queues' gated clock branches against the crossbar's tree, the SRAM pins)
   with each group's cause; the fixes that follow were not made.
-- `signoff run --release` on the top and drc with the extra rules on
-  top-route-15's GDS were not run.
+- drc with the extra rules on top-route-15's GDS was not run.
 
 The verification notes list the known weaknesses, among them that the
 current density and the own solve's drop rest on a model of where cells
