@@ -1326,12 +1326,24 @@ Two causes were found and the budget views now carry both:
   them. ``budget_view.tcl`` reads the derates from the top's functional
   constraints.
 
+**Hold at the slow corner.** The port budgets are judged for hold at the
+slow corner as well as the fast one, and the slow view's raised output
+delays hide the slow corner's hold from the flow, where the formatter
+outputs missed in release 1.2 and ``rejoin_waiting`` on top-route-15.
+The slow corner therefore has a second budget view with the outputs'
+early side (``ravine_site_slow_early``, a library name of its own). The
+top's flow reads it as the slow corner's early (``-min``) library and
+the slow budget view as its late (``-max``) one (``BUDGET_EARLY_VIEWS``
+in ``flow/top.mk``, read by ``read_libraries``), so that its hold repair
+meets the output budgets at both corners. Read against top-route-15's
+routed database, the slow corner's hold then shows one miss,
+``u_rejoin_controller.waiting[1]`` behind ``u_site1/rejoin_waiting``
+(-0.078 ns), and the formatter outputs at +0.035 ns and more.
+
 Input hold budgets stay out of the views: raising an input's hold to its
 budget would ask the top for hold buffers wherever the top's register
 launches before the site's registers' mean, which the latency alignment
-already rules out to within 0.03 ns. The slow view's raised output delays
-also hide hold at the slow corner from the flow, where the formatter
-outputs once missed (release 1.2). Both are judged on the built top by
+already rules out to within 0.03 ns. They are judged on the built top by
 ``scripts/site_budgets.sh`` only. ``scan_in``, ``scan_out``,
 ``scan_enable`` and ``rst_n`` carry a delay in the functional constraints
 for other reasons (chain ends, a bound), so they get no budget view entry.

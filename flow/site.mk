@@ -163,8 +163,11 @@ site-views: site-report site-gds
 # budgeted input's setup, and every budgeted output's delay on one side,
 # set to what the port budgets ask of the top (budget_view.tcl). The slow
 # and typical views carry the outputs' late side, the fast view their early
-# side, each aimed at what the top sees after its own cell derates. Scan
-# ports and scan_enable carry a delay in func only to keep the
+# side, each aimed at what the top sees after its own cell derates. The
+# slow corner gets a second view with the outputs' early side
+# (ravine_site_slow_early), which the top reads for that corner's early
+# delays, since the port budgets are judged for hold at the slow corner as
+# well. Scan ports and scan_enable carry a delay in func only to keep the
 # chain ends timed, and rst_n a bound, so none is a budget.
 SITE_BUDGETS_DIR := $(SITE_BUILD)/budgets
 SITE_UNBUDGETED = scan_in* scan_out* scan_enable rst_n
@@ -173,16 +176,18 @@ SITE_UNBUDGETED = scan_in* scan_out* scan_enable rst_n
 SITE_BUDGET_READER_SDC = $(SITE_ROOT)/flow/ravine_mlr/func.sdc
 site-budgets: site-views
 	@mkdir -p $(SITE_BUDGETS_DIR)
-	@for corner in $(SITE_CORNERS); do \
-	  side=late; [ $$corner = fast ] && side=early; \
-	  $(SITE_STAGE) --name budgets_$$corner \
+	@for view in $(SITE_CORNERS) slow_early; do \
+	  corner=$${view%_early}; side=late; \
+	  case $$view in fast|*_early) side=early;; esac; \
+	  $(SITE_STAGE) --name budgets_$$view \
 	    --inputs $(SITE_VIEWS_DIR)/ravine_site_$$corner.lib $(SITE_BUILD)/eco.odb $(SITE_BUILD)/final_$$corner.spef \
 	      $(FLOW_COMMON)/budget_view.tcl $(SITE_FLOW)/func.sdc $(SITE_BUDGET_READER_SDC) $(SITE_TCL) \
-	    --outputs $(SITE_BUDGETS_DIR)/ravine_site_$$corner.lib \
+	    --outputs $(SITE_BUDGETS_DIR)/ravine_site_$$view.lib \
 	    -- env $(SITE_ENV) CORNER=$$corner DB=$(SITE_BUILD)/eco.odb SPEF=$(SITE_BUILD)/final_$$corner.spef \
 	      SDC=$(SITE_FLOW)/func.sdc LIBERTY=$(SITE_VIEWS_DIR)/ravine_site_$$corner.lib \
-	      OUTPUT=$(SITE_BUDGETS_DIR)/ravine_site_$$corner.lib REPORT=$(SITE_BUDGETS_DIR)/ravine_site_$$corner.txt \
-	      UNBUDGETED="$(SITE_UNBUDGETED)" OUTPUT_SIDE=$$side DERATE_SDC=$(SITE_BUDGET_READER_SDC) openroad -no_init -exit -threads 1 $(FLOW_COMMON)/budget_view.tcl || exit 1; \
+	      OUTPUT=$(SITE_BUDGETS_DIR)/ravine_site_$$view.lib REPORT=$(SITE_BUDGETS_DIR)/ravine_site_$$view.txt \
+	      LIBRARY_NAME=ravine_site_$$view UNBUDGETED="$(SITE_UNBUDGETED)" OUTPUT_SIDE=$$side \
+	      DERATE_SDC=$(SITE_BUDGET_READER_SDC) openroad -no_init -exit -threads 1 $(FLOW_COMMON)/budget_view.tcl || exit 1; \
 	done
 
 site-check: site-place

@@ -20,8 +20,11 @@ TOP_SITE_LIBS = $(foreach corner,slow typ fast,$(TOP_SITE_VIEWS)/ravine_site_$(c
 # of its timing views, so that the top's repair meets the site's port
 # budgets. The reports, the views and sign-off read the timing views.
 TOP_SITE_BUDGETS ?= $(TOP_ROOT)/build/ravine_site/budgets
-TOP_SITE_BUDGET_LIBS = $(foreach corner,slow typ fast,$(TOP_SITE_BUDGETS)/ravine_site_$(corner).lib)
-TOP_BUDGET_ENV = BUDGET_VIEWS="$(foreach corner,slow typ fast,$(TOP_SITE_VIEWS)/ravine_site_$(corner).lib $(TOP_SITE_BUDGETS)/ravine_site_$(corner).lib)"
+# The slow corner reads the outputs' early side from a view of its own, so
+# that the top's hold repair at that corner meets the output budgets too.
+TOP_SITE_BUDGET_LIBS = $(foreach view,slow typ fast slow_early,$(TOP_SITE_BUDGETS)/ravine_site_$(view).lib)
+TOP_BUDGET_ENV = BUDGET_VIEWS="$(foreach corner,slow typ fast,$(TOP_SITE_VIEWS)/ravine_site_$(corner).lib $(TOP_SITE_BUDGETS)/ravine_site_$(corner).lib)" \
+  BUDGET_EARLY_VIEWS="$(TOP_SITE_VIEWS)/ravine_site_slow.lib $(TOP_SITE_BUDGETS)/ravine_site_slow_early.lib"
 TOP_SITE_CLOCK = $(TOP_SITE_VIEWS)/ravine_site_clock.tcl
 
 TOP_STAGE = python3 $(TOP_COMMON)/stage.py --dir $(TOP_BUILD) \

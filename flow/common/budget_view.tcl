@@ -36,8 +36,9 @@
 # top derates the view's arcs as it does its own cells (DERATE_SDC, the
 # top's constraints), so the shift aims at B and b divided by the top's late
 # and early cell derate. The top's flow reads the slow and typical views
-# late and the fast view early, so that it repairs setup and hold against
-# the budgets.
+# late and the fast view early, and a second slow view early for the slow
+# corner's early delays, so that it repairs setup and hold against the
+# budgets at both corners that scripts/site_budgets.sh judges.
 #
 # Input hold is left out: raising it to its budget would ask the top for
 # hold buffers wherever its register launches before the level's registers'
@@ -45,10 +46,12 @@
 # scripts/site_budgets.sh judges it on the built top.
 #
 # Settings (environment): VIEWS, CORNER, DB, SPEF, SDC, LIBERTY (the timing
-# view), OUTPUT (the budget view), REPORT (one line a changed table),
-# UNBUDGETED (patterns of ports whose delay is no budget, such as ports that
-# the top bounds instead), OUTPUT_SIDE (late or early), DERATE_SDC (the
-# constraints of the level that reads the view, for its cell delay derates).
+# view), OUTPUT (the budget view), LIBRARY_NAME (its library's name, so
+# that two views of one corner can be read side by side), REPORT (one line
+# a changed table), UNBUDGETED (patterns of ports whose delay is no budget,
+# such as ports that the top bounds instead), OUTPUT_SIDE (late or early),
+# DERATE_SDC (the constraints of the level that reads the view, for its
+# cell delay derates).
 
 source $::env(FLOW_COMMON)/flow.tcl
 source $::env(LEVEL_SETTINGS)
@@ -402,6 +405,19 @@ set missing [lmap port [concat [dict keys $setup_asked] [dict keys $targets]] {
 }]
 if {[llength $missing]} {
   error "budget_view: no table in $::env(LIBERTY) for budgeted ports [lrange $missing 0 9]"
+}
+
+# The library's name
+set named 0
+for {set index 0} {$index < [llength $output]} {incr index} {
+  if {[regexp {^library\s*\(\s*[^)]*\)(.*)$} [lindex $output $index] -> rest]} {
+    lset output $index "library ($::env(LIBRARY_NAME))$rest"
+    set named 1
+    break
+  }
+}
+if {!$named} {
+  error "budget_view: no library statement in $::env(LIBERTY)"
 }
 
 set channel [open $::env(OUTPUT).partial w]

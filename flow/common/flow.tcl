@@ -17,18 +17,31 @@ proc read_lefs {} {
 
 # One timing corner a name, each with its own Liberty files. A stage built
 # against its partitions' budgets gets BUDGET_VIEWS, pairs of a timing view
-# and the budget view that it reads in its place (budget_view.tcl).
+# and the budget view that it reads in its place (budget_view.tcl). A view
+# carries one side of each output, so a corner whose hold is judged against
+# the outputs' early budgets as well as its setup against their late ones
+# gets a second view for its early delays: BUDGET_EARLY_VIEWS pairs the
+# timing view with it, read as the corner's -min library while the other
+# gives the -max delays.
 proc read_libraries {corners} {
   global views
   set replaced [expr {[info exists ::env(BUDGET_VIEWS)] ? $::env(BUDGET_VIEWS) : {}}]
+  set early [expr {[info exists ::env(BUDGET_EARLY_VIEWS)] ? $::env(BUDGET_EARLY_VIEWS) : {}}]
   define_corners {*}$corners
   foreach corner $corners {
     foreach file $views([string toupper $corner]_LIB_FILES) {
+      set early_file [expr {[dict exists $early $file] ? [dict get $early $file] : {}}]
       if {[dict exists $replaced $file]} {
         set file [dict get $replaced $file]
         puts "flow: budget view $file"
       }
-      read_liberty -corner $corner $file
+      if {$early_file eq {}} {
+        read_liberty -corner $corner $file
+      } else {
+        puts "flow: early budget view $early_file"
+        read_liberty -corner $corner -max $file
+        read_liberty -corner $corner -min $early_file
+      }
     }
   }
 }
