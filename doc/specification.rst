@@ -1463,7 +1463,16 @@ within 10% of the buffer's input limit (2.5074 ns for ``sg13g2_buf_2`` in
 the slow corner's Liberty), an antenna diode's pin, and the input of a
 buffer put at a far pin in an earlier round go to their driver instead. In
 top-route-8 the rule without that bound put buffers along a 3.7 mm register
-bus net round after round, each over the cells' limit. A shift round repairs hold, which in shift reaches the
+bus net round after round, each over the cells' limit. An antenna diode
+counts as a load, so a net that ``repair_design`` left at the fanout limit
+goes over it once the next antenna repair gives it a diode, and
+``repair_design`` then moves all its other loads behind one more buffer,
+whose net takes the next diode: the first ECO of top-route-16 grew such a
+chain by one buffer a round on ``csr_address[1]`` until its rounds ran
+out. A fanout miss that the net's diodes alone make is split instead: the
+farther half of its cell loads from the driver goes behind an
+``sg13g2_buf_4`` at their centre, so that each net stays under the limit
+with a diode of its own. A shift round repairs hold, which in shift reaches the
 AXI domain from the reset pins with the divider's lag. Setup and hold are
 repaired only where they miss, and only new and resized cells move. While
 a round repairs, a changed net's parasitics come from placement (Steiner

@@ -401,6 +401,7 @@ proc eco_round {round mode start repair} {
   # Repair
   set targets {}
   set load_targets {}
+  set split_nets {}
   set skipped {}
   set timing_repairs {}
   set changed {}
@@ -475,6 +476,49 @@ proc eco_round {round mode start repair} {
           error "the buffer put at load pin $name does not drive it from beside it"
         }
       }
+      # Fanout misses that antenna diodes make
+      # A diode counts as a load, so a net that fanout repair left at the
+      # limit goes one over once an antenna repair puts a diode on it.
+      # repair_design then moves all its other loads behind one more
+      # buffer, whose net takes the next diode: in top-route-16's first
+      # ECO, fanout14829 to fanout14843 on csr_address[1], one buffer a
+      # round until the rounds ran out. The cell loads of such a net are
+      # split instead: the farther half from the driver goes behind a
+      # buffer at their centre, so that either net stays under the limit
+      # with a diode of its own.
+      foreach row [limit_rows max_fanout 0] {
+        lassign $row name limit value
+        set net [get_nets -of_objects [sta::find_pin $name]]
+        # A row a corner
+        if {[dict exists $split_nets $name] || [llength [get_ports -quiet -of_objects $net]]} {
+          continue
+        }
+        set diodes 0
+        set loads {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+          if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            incr diodes
+          } else {
+            lappend loads [list [pin_distance_um [sta::find_pin $name] $pin] $pin]
+          }
+        }
+        if {$diodes == 0 || $value - $diodes > $limit || [llength $loads] < 2} {
+          continue
+        }
+        set far [lmap load [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {([llength $loads] + 1) / 2 - 1}]] {
+          lindex $load 1
+        }]
+        set x 0.0
+        set y 0.0
+        foreach pin $far {
+          lassign [pin_center_um $pin] px py
+          set x [expr {$x + $px / [llength $far]}]
+          set y [expr {$y + $py / [llength $far]}]
+        }
+        insert_buffer -buffer_cell [lindex $eco_buffers 3] -load_pins $far -location [list $x $y] \
+          -buffer_name eco_split_buffer -net_name eco_split_net
+        dict set split_nets $name [list [llength $loads] $diodes [llength $far]]
+      }
       if {[llength $misses] || [dict size $targets] || [dict size $load_targets]} {
         repair_design -cap_margin $limit_margin -slew_margin $limit_margin
         place_changed $masters
@@ -497,7 +541,7 @@ proc eco_round {round mode start repair} {
       repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
       lappend timing_repairs hold
     }
-    stamp "repaired: [dict size $targets] buffered drivers, [dict size $load_targets] buffered loads, [join $timing_repairs {, }]"
+    stamp "repaired: [dict size $targets] buffered drivers, [dict size $load_targets] buffered loads, [dict size $split_nets] split nets, [join $timing_repairs {, }]"
 
     set changed [changed_cells $masters]
   }
@@ -519,6 +563,10 @@ proc eco_round {round mode start repair} {
     lassign $target check value limit corner distance
     lappend lines [list "load buffered" [format "%s (slew %.3f ns against %.3f ns at %s, %.0f um from its driver)" \
       $name $value $limit $corner $distance]]
+  }
+  dict for {name split} $split_nets {
+    lassign $split loads diodes moved
+    lappend lines [list "net split" "$name ($loads loads and $diodes antenna diodes, $moved loads moved behind a buffer)"]
   }
   dict for {name check} $skipped {
     lappend lines [list "left unbuffered" "$name ([string map {max_ ""} $check]), a clock net or one without a single driver"]
