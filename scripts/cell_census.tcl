@@ -74,6 +74,7 @@ set name_rules {
   {"repair repeaters" "load_slew (repair_design)" {^load_slew\d+$}}
   {"repair repeaters" "eco_buffer (ECO)" {^eco_buffer\d*$}}
   {"repair repeaters" "eco_load_buffer (ECO)" {^eco_load_buffer\d*$}}
+  {"repair repeaters" "eco_split_buffer (ECO, loads split off a net with antenna diodes)" {^eco_split_buffer\d*$}}
   {"clock tree" "bank macro far pin buffers" {^clock_pin_buffer_\d+$}}
   {"clock tree" "macro row passage buffers" {^clock_crossing_buffer_\d+$}}
 }
