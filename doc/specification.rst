@@ -1338,7 +1338,8 @@ in ``flow/top.mk``, read by ``read_libraries``), so that its hold repair
 meets the output budgets at both corners. Read against top-route-15's
 routed database, the slow corner's hold then shows one miss,
 ``u_rejoin_controller.waiting[1]`` behind ``u_site1/rejoin_waiting``
-(-0.078 ns), and the formatter outputs at +0.035 ns and more.
+(-0.078 ns), and the formatter outputs at +0.035 ns and more. top-route-16,
+built with it, has one hold buffer on that path and every group holds.
 
 Input hold budgets stay out of the views: raising an input's hold to its
 budget would ask the top for hold buffers wherever the top's register
@@ -1356,6 +1357,10 @@ corner's hold of ``rejoin_waiting`` and ``rejoin_active`` (-0.040 ns in
 both modes), which no view carries; the top's hold buffers rose from 695
 to 976 in the same build, mostly at the fill port's input registers,
 whose clock came out later than in top-route-14 (release 1.3 record).
+Against top-route-16, built with the slow corner's early view as well,
+every group holds: ``rejoin_out``'s slow hold by 0.285 ns, and the
+closest group, the formatter outputs' slow hold, by 0.077 ns in func and
+0.069 ns in shift (984 hold buffers).
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

@@ -1,16 +1,17 @@
-Release 1.3: area recovery on both levels (site-route-11 to 13, top-route-10 to 15)
-=====================================================================================
+Release 1.3: area recovery on both levels (site-route-11 to 13, top-route-10 to 16)
+===================================================================================
 
 Release 1.3 rebuilds the site and the top at release 1.2's function, with
 engineering change 1 merged into ``rtl/`` and ``tb/``, to give back cells
 that the flow added without need. The site passes sign-off and meets its
 goals. The top's first two builds missed (port skew, then an antenna on
-the clock trunk); its third and fourth builds (top-route-14 and 15) pass
-sign-off and meet the cell and power goals, and top-route-15's figures are
-the recorded ones. One of our own checks still misses on top-route-15, the
-slow corner's hold of one site output group against its budget, so release
-1.2 stays the signed-off hand-off. Every miss stands in ``signoff/pending``
-with its figure. The sections below follow the builds in order.
+the clock trunk); its third, fourth and fifth builds (top-route-14, 15
+and 16) pass sign-off and meet the cell and power goals. On top-route-15
+one of our own checks still missed, the slow corner's hold of one site
+output group against its budget; top-route-16, built with a budget view
+for that side, passes every own check, and its figures are the recorded
+ones. The
+sections below follow the builds in order.
 
 The release run
 ---------------
@@ -634,23 +635,143 @@ same clone at ed7453a::
 
     SIGNOFF PASS ravine_mlr: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
+The fifth build of the top (top-route-16)
+-----------------------------------------
+
+top-route-15's one miss was a side that no view carried. Read against its
+routed database with the slow budget view as the slow corner's late
+library and a second slow view with the outputs' early side as its early
+one, the slow corner's hold shows one miss, ``u_rejoin_controller.waiting[1]``
+behind ``u_site1/rejoin_waiting`` at -0.078 ns, and the formatter outputs
+at +0.035 ns and more. The site's flow now writes that view
+(``ravine_site_slow_early``) and the top's flow reads it for the slow
+corner's early delays (specification, Site port budgets: Budget views).
+
+The first full attempt (a clone of c354375 with that change, commit
+1a086c1's flow files, 8 threads)
+rebuilt the site identically (``eco.def`` md5 da4c5893…) and the top
+identically up to detailed routing (its global route and routing reports
+are byte for byte top-route-15's), since only the ECO's extracted timing
+showed the slow corner's miss (-0.120 ns in its first round). Its ECO
+then stopped after 11 rounds on one fanout miss::
+
+    Error: eco.tcl, 744 after the ECO: 1 new pins over a limit, such as {fanout14843/X (max_fanout)}
+
+A session on the last routed round's database showed the cause:
+``fanout14843`` drove 8 cells and ``ANTENNA_722``. Each func round's
+``repair_design`` had moved the 8 loads of a net at 8 loads and one diode
+behind a new buffer (``fanout14829``, ``14839``, ``14841``, ``14843`` on
+``csr_address[1]``), and the next antenna repair gave the new net a diode
+of its own, so the chain grew by one buffer a round until the rounds ran
+out. The ECO now splits such a net instead, where the diodes alone put it
+over the limit: the farther half of its cell loads goes behind an
+``sg13g2_buf_4`` at their centre (``eco_split_buffer``; a trial on that
+database left 4 loads and the diode on the driver's net and 4 behind the
+buffer, and no fanout miss). Splitting had to count each net once, since
+the misses come a row a corner; the first trial split the same net twice.
+
+The ECO was run again from the routed database with the flow files of
+commit 750f079 (the site's ECO reran on the changed script and came out
+identical). It took 11 rounds and split
+19 nets, among them a bank read data net with 4 loads and 6 diodes and a
+wire repeater's net with 2 loads and 8 diodes; it ended with setup
++0.006 ns, hold +0.013 ns (fast) and +0.047 ns (slow, against the early
+view), no limit miss and no router marker. ``make signoff`` in the same
+clone then passed whole (exit 0)::
+
+    SIGNOFF PASS ravine_site: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ravine_mlr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+and every own check passed: scan flush (40 chains), reset simulation,
+trunks (448 site nets, 16 top nets), floorplan targets, current density
+(site 0.550, top 0.678 at VDD Metal1 (4678.32, 419.58) um), flat timing
+(func slow setup +0.199 ns, fast hold +0.013 ns, shift met, no boundary
+miss) and the site budgets::
+
+    site_budgets: every judged group holds its budget
+
+The group that missed now holds with room: the slow corner's hold of
+``rejoin_out`` at +0.285 ns over its budget in both modes (-0.040 ns on
+top-route-15), and at the fast corner +0.265 ns. The closest groups are
+the formatter outputs' slow hold (+0.077 ns func, +0.069 ns shift) and
+the fill port's setup into the sites (``line_response_data``).
+
+.. list-table:: The top, top-route-15 and top-route-16 (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - top-route-15
+     - top-route-16
+   * - Routed cells (goal at most 15,500)
+     - 15,253
+     - 15,211
+   * - Peak power (goal at most 176.2 mW), clock
+     - 175.66 mW, 8.13 mW
+     - 175.70 mW, 8.13 mW
+   * - Setup, func, slow; shift, slow
+     - +0.106 ns; +22.281 ns
+     - +0.199 ns; +22.171 ns
+   * - Hold, fast, func; shift
+     - +0.013 ns; +0.013 ns
+     - +0.013 ns; +0.013 ns
+   * - Port skew, func, slow: clk, axi_clk
+     - 0.324 ns, 0.154 ns
+     - 0.327 ns, 0.154 ns
+   * - IR drop, VDD
+     - 0.531%
+     - 0.531%
+   * - Current density, worst ratio (own check)
+     - 0.670
+     - 0.678
+   * - Hold buffers (census)
+     - 976
+     - 984
+   * - Site budget groups that miss (own check)
+     - 1 (``rejoin_out`` hold at slow, -0.040 ns)
+     - 0
+
+The census of top-route-16 (``make cell-census``, with the new
+``eco_split_buffer`` class) against top-route-15: hold buffers 984 (976),
+``place`` repeaters 3,064 (3,064), ``fanout`` repeaters 970 (979),
+``wire`` 253 (258), ECO repeaters 91 driver and 78 load buffers and 19 split buffers,
+``repair_antennas`` diodes 672 (737), ties 471 (471). One hold buffer answers
+the budget: ``hold14725`` on ``u_site1/rejoin_waiting`` ahead of
+``u_rejoin_controller.waiting[1]`` (traced from each site's two rejoin
+outputs in both databases; top-route-15 has none on them). The other
+hold buffers' causes were not grouped again for this build.
+
+``signoff run signoff/ravine_mlr.toml --record`` in the same clone then
+wrote top-route-16's figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS ravine_mlr: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+IR drop at 1.25 times the peak: 0.531% on VDD (at ``u_site3``) and 0.490%
+on VSS (at ``u_site0``), against 1.2%.
+
 drc with the kit's extra rules
 ------------------------------
 
 ``make drc-extra-top`` on top-route-14's GDS (the work tree's build, sites
 read as checked macros from the kept copy of the site's sign-off report):
-``PASS drc 3 of 3 items passed, 5928 s``. It was not run on top-route-15's
-GDS in this session.
+``PASS drc 3 of 3 items passed, 5928 s``.
+
+On top-route-15's GDS (its build kept aside, in a clone of c354375 with
+the site's kept report): ``PASS drc 3 of 3 items passed, 6208 s``, 862
+KLayout rules, 0 markers; the sites and the kit's SRAMs were read as
+black boxes and density was not checked.
+
+The same run on top-route-16's GDS had not finished when this record was
+written.
 
 Open
 ----
 
-* Site budgets on top-route-15: the slow corner's hold of
-  ``rejoin_waiting`` and ``rejoin_active`` misses by 0.040 ns in both modes
-  (u_site1), a side that no budget view carries.
-* Hold buffers: 976 on top-route-15 (695 on top-route-14); the causes by
-  group are listed above, and the fixes that follow from them (the AXI
-  ports' clock without the divider's lag, the queues' gated branches, the
-  fill input registers' clock) were not made.
-* drc with the extra rules on top-route-15's GDS was not run.
-* Release 1.2 stays the hand-off until release 1.3's open items close.
+* Hold buffers: 984 on top-route-16 (976 on top-route-15, 695 on
+  top-route-14, 1,242 in release 1.2); the causes by group are listed
+  above for top-route-14 and 15, and the fixes that follow from them (the
+  AXI ports' clock without the divider's lag, the queues' gated branches,
+  the fill input registers' clock) were not made. Hold is met with them.
+* The top's antenna repair stacks diodes on some nets (up to 8 on a wire
+  repeater's net with 2 loads in top-route-16); the ECO splits the nets
+  that the diodes put over the fanout limit, but why the repair adds that
+  many was not examined.

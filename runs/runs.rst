@@ -449,6 +449,28 @@ hold is not repaired. Utilization is as the specification defines it.
      - 3 after routing
      - 14,795 (ECO report)
      - not read
+   * - top-route-15 (release 1.3 candidate)
+     - clone of 0f37781 with the flow of dbcaacd, site-route-13's views and budget views
+     - ravine_mlr
+     - detailed route, ECO in 7 rounds, GDS, views, sign-off (SIGNOFF PASS, recorded at ed7453a); own site budget check misses one group (slow hold of ``rejoin_out``, -0.040 ns)
+     - +0.106
+     - 0
+     - +0.013 (both modes)
+     - 0 (19.61% usage)
+     - 3 after routing, 0 after the ECO and in sign-off
+     - 15,253
+     - 58.0%
+   * - top-route-16 (release 1.3)
+     - clone at 750f079, site-route-13's views, budget views and the slow corner's early budget view
+     - ravine_mlr
+     - detailed route (as top-route-15), ECO in 11 rounds, GDS, views, sign-off (SIGNOFF PASS); every own check passes
+     - +0.199
+     - 0
+     - +0.013 (both modes)
+     - 0 (19.61% usage)
+     - 3 after routing, 0 after the ECO and in sign-off
+     - 15,211
+     - 58.0%
 
 Releases
 --------
@@ -461,8 +483,13 @@ recorded sign-off figures, the run records and the pending list's changes
 ``scripts/supply_report.py``; in release 1.2 also the Makefile's CI target
 and one message and one comment of the bench patch, and the release's
 ``--release`` run is that of the changed top, the site being release
-1.1's). They leave the RTL, bench, constraints, flow
-scripts and sign-off configurations as they are.
+1.1's; in release 1.3 also the census script's class for the ECO's split
+buffers). They leave the RTL, bench, constraints, flow
+scripts and sign-off configurations as they are. Release 1.3's ``make
+signoff`` ran in a clone whose build folder held top-route-15's stages,
+so the stage runner redid each stage whose inputs had changed (both
+levels from the floorplan on, synthesis being up to date; the site came
+out identical), not in a fresh folder.
 
 .. list-table::
    :header-rows: 1
@@ -493,14 +520,12 @@ scripts and sign-off configurations as they are.
        top and the changed top SIGNOFF PASS, every own check passing on the
        changed top; ``--release`` passes on the changed top at 7609a5f
      - :doc:`release_1_2`
-   * - 1.3 (not signed off)
-     - none
-     - bddbd7d
-     - site-route-13 (SIGNOFF PASS) and top-route-13 (SIGNOFF FAIL on an
-       antenna miss of the clk trunk; own floorplan target and site budget
-       checks fail), after top-route-12 (port skew and current density,
-       both closed in top-route-13, and register bus budgets, of which
-       ``csr_address`` now holds); release 1.2 stays the hand-off
+   * - 1.3 (``--release`` not yet run)
+     - none yet
+     - 750f079
+     - site-route-13 and top-route-16 with their hand-off views, both
+       levels SIGNOFF PASS and every own check passing, site budgets
+       included
      - :doc:`release_1_3`
 
 Records

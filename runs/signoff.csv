@@ -9,19 +9,19 @@ ravine_mlr,bench_peak_to_ns,7318.1
 ravine_mlr,bench_peak_toggle_pct,100
 ravine_mlr,bench_rejoin_spread_cycles,0
 ravine_mlr,bench_stall_cycles,0
-ravine_mlr,cell_area_um2,267328
+ravine_mlr,cell_area_um2,267292
 ravine_mlr,core_area_um2,9.13636e+06
 ravine_mlr,die_area_um2,9.286e+06
 ravine_mlr,excepted_endpoints,236
 ravine_mlr,exceptions,12
-ravine_mlr,hold_slack_ns,0.013289
+ravine_mlr,hold_slack_ns,0.012766
 ravine_mlr,max_delays_ns,14
 ravine_mlr,period_ns,8.51
-ravine_mlr,power_mw,175.655
-ravine_mlr,setup_slack_ns,0.106049
+ravine_mlr,power_mw,175.703
+ravine_mlr,setup_slack_ns,0.19901
 ravine_mlr,synth_cells,6993
 ravine_mlr,timed_endpoints,11470
-ravine_mlr,wire_length_um,5.59387e+06
+ravine_mlr,wire_length_um,5.59516e+06
 ravine_mlr_eco,bench_loop_exit_cycles,6
 ravine_mlr_eco,bench_peak_cycles,255
 ravine_mlr_eco,bench_peak_fail_pct,100

@@ -9,31 +9,28 @@ brings the sites back into lockstep. The top (`ravine_mlr`) holds the pattern
 memory, bank arbiters, line crossbar, rejoin controller and AXI4-Lite slave;
 the site partition (`ravine_site`) is hardened once and placed four times.
 
-![Routed top of release 1.3 (top-route-15) with the supply grid hidden: site 0, site 1, the eight pattern banks around their channel, site 2, site 3, and the signal routes of the south band and the channel](runs/ravine_mlr_routed_1_3.png)
+![Routed top of release 1.3 (top-route-16) with the supply grid hidden: site 0, site 1, the eight pattern banks around their channel, site 2, site 3, and the signal routes of the south band and the channel](runs/ravine_mlr_routed_1_3.png)
 
-**Release 1.3 passes sign-off at both levels; one of our own checks still
-misses, so release 1.2 (sign-off commit 7609a5f) stays the hand-off.**
-Release 1.3 rebuilds both levels at release 1.2's function to give back
-cells that the flow added without need. The site (site-route-13) passes:
-SIGNOFF PASS, 30 checks (`--release` too, at 060edef and 73f9166), 14,585
-cells against 16,652, 28.70 mW against 29.04 mW. The top's fourth build,
-top-route-15 (the flow of commit dbcaacd, built in a clone; its figures
-are recorded in `runs/signoff.csv` with this README), passes its sign-off
-(SIGNOFF PASS, 29 checks; the lock check does not apply outside the
-project folder) and meets its goals: 15,253 cells against 17,301, and
-175.66 mW with the four sites against 176.2 mW (8.13 mW in the clock). Our own checks pass on it but
-one: the site budgets hold in every group except the slow corner's hold
-of `rejoin_waiting` and `rejoin_active` (-0.040 ns in both modes), which
-the site's budget views do not carry. The third build, top-route-14
-(commit 0f37781's flow, rebuilt on a new machine), also passed sign-off
-and was recorded at 0e932fb (14,795 cells, 175.26 mW); against it four
-site output groups missed by up to 0.300 ns, which led to top-route-15's
-budget views. `signoff run --release` on top-route-15 passed at commit
-ed7453a (30 checks; lock not applicable in the clone), and drc with the
-kit's extra rules passed on top-route-14's GDS but was not run on
-top-route-15's. A clean clone of ed7453a passed CI's `.ci/run` with an
-empty HOME (16 min 16 s). The runs and the figures are in
-[runs/release_1_3.rst](runs/release_1_3.rst).
+**Release 1.3 (flow commit 750f079) passes sign-off at both levels, and
+every one of our own checks passes on it.** It rebuilds both levels at release 1.2's function to
+give back cells that the flow added without need. The site (site-route-13)
+has 14,585 cells against release 1.2's 16,652 and 28.70 mW against
+29.04 mW; the top (top-route-16) has 15,211 cells against 17,301 and
+175.70 mW with the four sites against 176.2 mW (8.13 mW in the clock),
+within the release's goals. `make signoff` in a clone at the flow commit
+built both levels (the site identical to site-route-13) and passed whole:
+SIGNOFF PASS `ravine_site` (29 checks) and `ravine_mlr` (30 checks; the
+lock check does not apply outside the project folder), and the scan flush,
+reset simulation, trunk, floorplan target, current density, flat timing
+and site budget checks all pass. The site budgets now hold in every group
+at both corners: the top's flow reads a second slow-corner budget view
+with the site outputs' early side, which closed top-route-15's slow hold
+miss on `rejoin_waiting`. When these figures were committed, `signoff run
+--release` on both levels and drc with the kit's extra rules on
+top-route-16's GDS were still to run; drc with those rules passed on
+top-route-15's GDS. Release 1.2 stays the hand-off until they pass. The runs and the figures
+are in [runs/release_1_3.rst](runs/release_1_3.rst); release 1.2 stays in
+the release table of [runs/runs.rst](runs/runs.rst).
 
 **Release 1.2 is engineering change 1 on release 1.1, made as an ECO on the
 top.** FILL_COUNT and RELEASE_COUNT clear on a full-strobe write (answered
@@ -76,8 +73,8 @@ verification notes, Power and supply). RTL freeze: commit 0b2d3ec.
 
 ## Targets
 
-Release 1.3's figures, from site-route-13 and the top's fourth build
-(top-route-15). Release 1.2's signed-off figures are in its record and the
+Release 1.3's figures, from site-route-13 and the top's fifth build
+(top-route-16). Release 1.2's signed-off figures are in its record and the
 release table of [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
@@ -85,23 +82,23 @@ release table of [runs/runs.rst](runs/runs.rst).
 | Stall cycles, peak workload | 0 | 0 | release 1.3 bench (`test=workload`, `FIGURE stall_cycles`) |
 | Loop exit, comparator port to drive port | at most 6 cycles | 6 | release 1.3 bench |
 | Rejoin spread between sites | 0 cycles | 0 | release 1.3 bench |
-| Setup, 8.51 ns, slow corner, both modes | met | site func +0.154 ns, shift +0.445 ns; top func +0.106 ns, shift +22.281 ns; TNS 0 | release 1.3 sign-off (top-route-15) |
-| Hold, every corner, both modes | met | site +0.031 ns, top +0.013 ns (fast corner) | release 1.3 sign-off (top-route-15) |
-| Port skew at port registers | at most 0.5 ns | site met; top 0.324 ns (`clk`), 0.154 ns (`s_axi_aclk`) | release 1.3 sign-off (clocks, top-route-15) |
-| Flat timing across both levels | met | func slow setup +0.106 ns, fast hold +0.013 ns; shift met; 0 boundary misses | top-route-15, `scripts/flat_timing.sh` |
-| Site port budgets against the top | every group holds | **1 group misses**: slow-corner hold of `rejoin_waiting`/`rejoin_active`, -0.040 ns in both modes; every other group holds (4 output groups missed on top-route-14) | top-route-15, `scripts/site_budgets.sh` |
+| Setup, 8.51 ns, slow corner, both modes | met | site func +0.154 ns, shift +0.445 ns; top func +0.199 ns, shift +22.171 ns; TNS 0 | release 1.3 sign-off (top-route-16) |
+| Hold, every corner, both modes | met | site +0.031 ns, top +0.013 ns (fast corner) | release 1.3 sign-off (top-route-16) |
+| Port skew at port registers | at most 0.5 ns | site met; top 0.327 ns (`clk`), 0.154 ns (`s_axi_aclk`) | release 1.3 sign-off (clocks, top-route-16) |
+| Flat timing across both levels | met | func slow setup +0.199 ns, fast hold +0.013 ns; shift met; 0 boundary misses | top-route-16, `scripts/flat_timing.sh` |
+| Site port budgets against the top | every group holds | every group holds at both corners in both modes; closest the formatter outputs' slow hold, +0.077 ns (func) and +0.069 ns (shift) over budget | top-route-16, `scripts/site_budgets.sh` |
 | Slew, capacitance, fanout | no miss | 0 at every corner in both sign-offs and in the flat check | release 1.3 sign-off; `scripts/flat_timing.sh` |
 | Site utilization | 54%, 2:1 | 52.5%, 1383.48 x 691.74 um (within the floorplan target's 52% to 56%) | site-route-13 |
-| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um (9.29 mm2), 58.0% | top-route-15 |
-| Channels between sites, floorplan targets | at most 80 um | 59.4 um; every site and top target met (all 512 read data registers within 50 um of their pins) | top-route-15, `scripts/check_targets.tcl` |
-| Global-route overflow | 0 | site 0, top 0 (19.61% usage) | top-route-15 |
-| DRC and LVS | clean | 0 router markers after the ECO (3 after the top's detailed routing); drc clean and lvs 11 of 11 on both levels (the top's drc without the kit's extra rules in sign-off; with them, clean on top-route-14 in `make drc-extra-top`, not run on top-route-15) | release 1.3 sign-off |
+| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um (9.29 mm2), 58.0% | top-route-16 |
+| Channels between sites, floorplan targets | at most 80 um | 59.4 um; every site and top target met (all 512 read data registers within 50 um of their pins) | top-route-16, `scripts/check_targets.tcl` |
+| Global-route overflow | 0 | site 0, top 0 (19.61% usage) | top-route-16 |
+| DRC and LVS | clean | 0 router markers after the ECO (3 after the top's detailed routing); drc clean and lvs 11 of 11 on both levels (the top's drc without the kit's extra rules in sign-off; with them, clean on top-route-15 in `make drc-extra-top`, not yet run on top-route-16) | release 1.3 sign-off |
 | Antenna rules | no miss | met on both levels (17 diodes at the top's trunk gates) | release 1.3 sign-off (antenna) |
-| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.118%, top 0.531% | release 1.3 sign-off |
-| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.550; top worst 0.670 (VDD Metal1 at (4678.32, 419.58) um) | top-route-15, `scripts/check_em.py` (own solve) |
-| Peak power | reported; release 1.3 at most release 1.2's | site 28.70 mW (5.50 mW clock); top 175.66 mW with the four sites (8.13 mW clock) | release 1.3 sign-off |
-| Routed cells (release 1.3 goals) | site at most 15,000, top at most 15,500 | site 14,585, top 15,253 (976 of them hold buffers) | release 1.3 sign-off (goals) |
-| Clock trunks | Metal4 or above, double width and spacing | trunk check passes on both levels (site 448 nets, top 16) | top-route-15, `scripts/check_trunks.tcl` |
+| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.118%, top 0.531% | release 1.3 sign-off (top-route-16) |
+| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.550; top worst 0.678 (VDD Metal1 at (4678.32, 419.58) um) | top-route-16, `scripts/check_em.py` (own solve) |
+| Peak power | reported; release 1.3 at most release 1.2's | site 28.70 mW (5.50 mW clock); top 175.70 mW with the four sites (8.13 mW clock) | release 1.3 sign-off (top-route-16) |
+| Routed cells (release 1.3 goals) | site at most 15,000, top at most 15,500 | site 14,585, top 15,211 (984 of them hold buffers) | release 1.3 sign-off (goals, top-route-16) |
+| Clock trunks | Metal4 or above, double width and spacing | trunk check passes on both levels (site 448 nets, top 16) | top-route-16, `scripts/check_trunks.tcl` |
 | Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 chains flush (14,144 flip-flops) | release 1.3, `scripts/scan_flush` |
 | Reset | no unknown control output after reset | four-state simulation passes | release 1.3, `scripts/reset_xcheck` |
 | Coverage | 90% of lines and branches | 100% of lines and branches | release 1.3 sign-off (coverage) |
@@ -117,27 +114,27 @@ mode for both levels, release 1.1 and release 1.2 signed off with every
 target met, release 1.2's build from main's files (`make release-1-2`), and
 our own scan flush, four-state reset simulation, trunk, floorplan target,
 current density, flat timing and site budget scripts, each seen to fail on
-a damaged input. In release 1.3 both levels pass sign-off with their goals
-met (site-route-13, top-route-15), the top's antenna, port skew, current
-density and read data register misses of the earlier builds are closed,
-and drc with the kit's extra rules passes with the sites read as checked
-macros on release 1.2's top (4,880 s), top-route-12 (4,654 s) and
-top-route-14 (5,928 s).
+a damaged input. Release 1.3 is signed off at both levels with its goals met
+(site-route-13, top-route-16), every own check passes on it including the
+site budgets, and drc with the kit's extra rules passes with the sites
+read as checked macros on release 1.2's top (4,880 s), top-route-12
+(4,654 s), top-route-14 (5,928 s) and top-route-15 (6,208 s).
 
-Open (each in `signoff/pending` with its figure, or in the release record):
+Open (in the release record; `signoff/pending` is empty):
 
-- Site budgets on top-route-15: the slow corner's hold of `rejoin_waiting`
-  and `rejoin_active` misses its budget by 0.040 ns in both modes. The
-  site's budget views give the top's flow the outputs' late side at the
-  slow corner and their early side at the fast one, where this group holds
-  by 0.142 ns; the slow corner's early side is in no view. Flat timing
-  passes. Release 1.2 therefore stays the hand-off.
-- Hold buffers: 976 at the top of top-route-15, 695 in top-route-14. The
-  release record groups the paths that need them (fill and AXI port
-  inputs, the AXI outputs, the clk to axi_clk crossing, the request
-  queues' gated clock branches against the crossbar's tree, the SRAM pins)
-  with each group's cause; the fixes that follow were not made.
-- drc with the extra rules on top-route-15's GDS was not run.
+- Hold buffers: 984 at the top of top-route-16 (release 1.2: 1,242). The
+  release record groups the paths that need them on top-route-14 and 15
+  (fill and AXI port inputs, the AXI outputs, the clk to axi_clk
+  crossing, the request queues' gated clock branches against the
+  crossbar's tree, the SRAM pins) with each group's cause; the fixes that
+  follow (a clock for the AXI ports without the divider's lag, balancing
+  the gated branches, an earlier clock for the fill input registers) were
+  not made, and hold stays met with them.
+- The top's antenna repair puts up to 8 diodes on one net (a wire
+  repeater's net with 2 loads, top-route-16), and each counts as a load
+  against the fanout limit; the ECO now splits such nets (19 in
+  top-route-16), but why the repair stacks that many diodes was not
+  examined.
 
 The verification notes list the known weaknesses, among them that the
 current density and the own solve's drop rest on a model of where cells
