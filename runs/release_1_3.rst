@@ -10,7 +10,8 @@ and 16) pass sign-off and meet the cell and power goals. On top-route-15
 one of our own checks still missed, the slow corner's hold of one site
 output group against its budget; top-route-16, built with a budget view
 for that side, passes every own check, and its figures are the recorded
-ones. The
+ones. Both levels passed ``signoff run --release`` at 875e31f, which makes
+release 1.3 the hand-off. The
 sections below follow the builds in order.
 
 The release run
@@ -760,12 +761,32 @@ the site's kept report): ``PASS drc 3 of 3 items passed, 6208 s``, 862
 KLayout rules, 0 markers; the sites and the kit's SRAMs were read as
 black boxes and density was not checked.
 
-The same run on top-route-16's GDS had not finished when this record was
-written.
+On top-route-16's GDS (the same clone's build, with the site's kept
+report): ``PASS drc 3 of 3 items passed, 5997 s``, 862 KLayout rules,
+0 markers; the sites and the kit's SRAMs were read as black boxes and
+density was not checked. The report databases of both runs (nine a run)
+hold no marker at all.
+
+The release runs
+----------------
+
+``signoff run --release`` on both levels in the same clone at 875e31f
+(the commit that records top-route-16's figures and leaves the flow as
+750f079 had it)::
+
+    SIGNOFF PASS ravine_site: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ravine_mlr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check does not apply in a clone outside the project folder;
+``signoff lock`` in the project folder at 875e31f: ``LOCK PASS``. A clean
+clone of 875e31f ran CI's ``.ci/run`` with an empty HOME: exit 0, 17 min 20 s.
 
 Open
 ----
 
+* Release 1.3's ``make signoff`` ran in a clone whose build folder held
+  top-route-15's stages; a run from an empty build folder at 750f079 was
+  not made.
 * Hold buffers: 984 on top-route-16 (976 on top-route-15, 695 on
   top-route-14, 1,242 in release 1.2); the causes by group are listed
   above for top-route-14 and 15, and the fixes that follow from them (the

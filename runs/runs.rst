@@ -520,12 +520,12 @@ out identical), not in a fresh folder.
        top and the changed top SIGNOFF PASS, every own check passing on the
        changed top; ``--release`` passes on the changed top at 7609a5f
      - :doc:`release_1_2`
-   * - 1.3 (``--release`` not yet run)
-     - none yet
+   * - 1.3
+     - 875e31f
      - 750f079
      - site-route-13 and top-route-16 with their hand-off views, both
        levels SIGNOFF PASS and every own check passing, site budgets
-       included
+       included; ``--release`` passes on both levels at 875e31f
      - :doc:`release_1_3`
 
 Records

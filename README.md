@@ -11,13 +11,16 @@ the site partition (`ravine_site`) is hardened once and placed four times.
 
 ![Routed top of release 1.3 (top-route-16) with the supply grid hidden: site 0, site 1, the eight pattern banks around their channel, site 2, site 3, and the signal routes of the south band and the channel](runs/ravine_mlr_routed_1_3.png)
 
-**Release 1.3 (flow commit 750f079) passes sign-off at both levels, and
-every one of our own checks passes on it.** It rebuilds both levels at release 1.2's function to
+**Release 1.3 (sign-off commit 875e31f, flow commit 750f079) is signed
+off at both levels, every one of our own checks passes on it, and it is
+the hand-off.** It rebuilds both levels at release 1.2's function to
 give back cells that the flow added without need. The site (site-route-13)
 has 14,585 cells against release 1.2's 16,652 and 28.70 mW against
 29.04 mW; the top (top-route-16) has 15,211 cells against 17,301 and
 175.70 mW with the four sites against 176.2 mW (8.13 mW in the clock),
-within the release's goals. `make signoff` in a clone at the flow commit
+within the release's goals. `make signoff` in a clone at the flow commit,
+whose build folder held top-route-15's stages (each stage whose inputs
+changed was redone; a run from an empty build folder was not made),
 built both levels (the site identical to site-route-13) and passed whole:
 SIGNOFF PASS `ravine_site` (29 checks) and `ravine_mlr` (30 checks; the
 lock check does not apply outside the project folder), and the scan flush,
@@ -25,10 +28,12 @@ reset simulation, trunk, floorplan target, current density, flat timing
 and site budget checks all pass. The site budgets now hold in every group
 at both corners: the top's flow reads a second slow-corner budget view
 with the site outputs' early side, which closed top-route-15's slow hold
-miss on `rejoin_waiting`. When these figures were committed, `signoff run
---release` on both levels and drc with the kit's extra rules on
-top-route-16's GDS were still to run; drc with those rules passed on
-top-route-15's GDS. Release 1.2 stays the hand-off until they pass. The runs and the figures
+miss on `rejoin_waiting`. `signoff run --release` passed on both levels at
+875e31f (site 29 checks, top 30; the lock check does not apply in the
+clone, and `signoff lock` passes in the project folder), and drc with the
+kit's extra rules passed on top-route-15's GDS (6,208 s) and on
+top-route-16's (5,997 s). A clean clone of 875e31f passed CI's
+`.ci/run` with an empty HOME (17 min 20 s). The runs and the figures
 are in [runs/release_1_3.rst](runs/release_1_3.rst); release 1.2 stays in
 the release table of [runs/runs.rst](runs/runs.rst).
 
@@ -92,7 +97,7 @@ release table of [runs/runs.rst](runs/runs.rst).
 | Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um (9.29 mm2), 58.0% | top-route-16 |
 | Channels between sites, floorplan targets | at most 80 um | 59.4 um; every site and top target met (all 512 read data registers within 50 um of their pins) | top-route-16, `scripts/check_targets.tcl` |
 | Global-route overflow | 0 | site 0, top 0 (19.61% usage) | top-route-16 |
-| DRC and LVS | clean | 0 router markers after the ECO (3 after the top's detailed routing); drc clean and lvs 11 of 11 on both levels (the top's drc without the kit's extra rules in sign-off; with them, clean on top-route-15 in `make drc-extra-top`, not yet run on top-route-16) | release 1.3 sign-off |
+| DRC and LVS | clean | 0 router markers after the ECO (3 after the top's detailed routing); drc clean and lvs 11 of 11 on both levels (the top's drc without the kit's extra rules in sign-off; with them, clean on top-route-15 and top-route-16 in `make drc-extra-top`) | release 1.3 sign-off |
 | Antenna rules | no miss | met on both levels (17 diodes at the top's trunk gates) | release 1.3 sign-off (antenna) |
 | Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.118%, top 0.531% | release 1.3 sign-off (top-route-16) |
 | Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.550; top worst 0.678 (VDD Metal1 at (4678.32, 419.58) um) | top-route-16, `scripts/check_em.py` (own solve) |
@@ -118,10 +123,14 @@ a damaged input. Release 1.3 is signed off at both levels with its goals met
 (site-route-13, top-route-16), every own check passes on it including the
 site budgets, and drc with the kit's extra rules passes with the sites
 read as checked macros on release 1.2's top (4,880 s), top-route-12
-(4,654 s), top-route-14 (5,928 s) and top-route-15 (6,208 s).
+(4,654 s), top-route-14 (5,928 s), top-route-15 (6,208 s) and
+top-route-16 (5,997 s).
 
 Open (in the release record; `signoff/pending` is empty):
 
+- Release 1.3's `make signoff` ran from top-route-15's stages in a
+  clone, not from an empty build folder; a run from an empty folder at
+  750f079 (about 2 h 15 min at 8 threads) was not made.
 - Hold buffers: 984 at the top of top-route-16 (release 1.2: 1,242). The
   release record groups the paths that need them on top-route-14 and 15
   (fill and AXI port inputs, the AXI outputs, the clk to axi_clk
