@@ -202,8 +202,8 @@ top, and listed here for the partition's own sign-off.
 The register bus carries one access at a time. The top holds ``csr_valid``
 and the request until the site answers with a one-cycle ``csr_ready``, which
 comes two cycles after ``csr_valid`` rises, or three for a fail log read
-(the macro's read data is registered at its pins). ``csr_valid`` is low in the
-cycle after ``csr_ready``.
+that is taken (the macro's read data is registered at its pins).
+``csr_valid`` is low in the cycle after ``csr_ready``.
 
 Fill port
 ---------
@@ -230,8 +230,10 @@ AXI4-Lite
 
 The slave serves one access at a time. Write address and write data may come
 in either order or together. When a write and a read are both ready to start
-in one cycle, the write goes first. Responses are OKAY (0) or SLVERR (2). Every
-access takes several ``axi_clk`` cycles because it crosses to the core clock
+in one cycle, the write goes first. The read then starts once that write's
+response has been taken, ahead of any later write, so a stream of writes
+delays a read by one write at most. Responses are OKAY (0) or SLVERR (2).
+Every access takes several ``axi_clk`` cycles because it crosses to the core clock
 and, for a site register, over the site's register bus.
 
 An access is answered with SLVERR and has no effect when:
@@ -269,8 +271,10 @@ answered with SLVERR.
      - 5 to 6 core cycles
      - 9 to 10 core cycles
 
-A site register write that completes just before a core reset is answered
-with SLVERR, and the reset then clears the site's registers. A request that
+An access whose answer the slave has taken from the core side before the
+core reset acts there, two core cycles after ``rst_n`` falls, is answered as
+given, even if the reset then clears what it wrote. Any other access in
+flight gets SLVERR. A request that
 the AXI side had raised when an AXI reset arrives has always been started on
 the core side; it completes there and its answer is dropped.
 
@@ -288,6 +292,9 @@ Address map
      - site k registers (k = 0 to 3); ``csr_address`` = byte address bits 11 to 2
    * - 0x5000 to 0xFFFF
      - unmapped (SLVERR)
+
+Bits that a register does not list are ignored on a write and read 0, except
+that LATENCY refuses a write with any of bits 31 to 8 set.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -314,7 +321,8 @@ Top registers
      - SITE_STATE
      - R
      - 0
-     - bits 3 to 0 active flags, bits 7 to 4 waiting flags, as registered by the rejoin controller
+     - bits 3 to 0 active flags, bits 7 to 4 waiting flags, as registered by the rejoin controller.
+       A released site's waiting flag falls three cycles after its release register is set.
    * - 0x00C
      - IRQ_STATUS
      - R, write 1 to clear
@@ -324,7 +332,8 @@ Top registers
      - IRQ_ENABLE
      - RW
      - 0
-     - ``irq`` = OR of IRQ_STATUS and IRQ_ENABLE, registered in the AXI domain
+     - bits 3 to 0: ``irq`` is 1 while IRQ_STATUS and IRQ_ENABLE share a set bit,
+       registered in the AXI domain
    * - 0x014
      - FILL_COUNT
      - R, write to clear
@@ -340,7 +349,9 @@ Other addresses below 0x1000 are unmapped. Writes to ID and SITE_STATE are
 answered with SLVERR. A write to FILL_COUNT or RELEASE_COUNT clears that
 counter whatever its data, and is answered OKAY. RELEASE_COUNT counts cycles
 in which any release register is set, so one group release counts once, as
-does a disabled site passing its label. A site's IRQ_STATUS bit that is set in
+does a disabled site passing its label. IRQ_STATUS bit k is set at the edge
+at which SITE_STATE bit k falls, and RELEASE_COUNT counts at the edge that
+sets a release register. A site's IRQ_STATUS bit that is set in
 the same cycle as a write of 1 to clear it stays set.
 
 A clear removes exactly the count that a read in its cycle would have
@@ -365,7 +376,8 @@ by START. A site is *stopped* when it is neither running nor draining.
      - CONTROL
      - W
      -
-     - bit 0 START, bit 1 STOP; reads 0. START with STOP is STOP.
+     - bit 0 START, bit 1 STOP; reads 0. START with STOP is STOP. A write with
+       neither bit is taken and has no effect.
    * - 0x001
      - START_ADDRESS
      - RW
@@ -410,7 +422,9 @@ by START. A site is *stopped* when it is neither running nor draining.
      - MATCH_COUNT
      - R
      - 0
-     - match loops left by a match, saturating at 65535
+     - match loops left by a match, saturating at 65535. It holds the new count
+       from the cycle in which the issue pointer is on the first vector after
+       the loop, two cycles before that vector is at the drive port.
    * - 0x010 + n
      - PIN_FAILS[n]
      - R

@@ -81,11 +81,15 @@ A core reset alone (``rst_n`` low, ``s_axi_aresetn`` high):
 * flushes the arbiter's request queues and the fill queue; ``fill_ready``
   stays low while the core is in reset and for the first cycle after it;
 * clears the top's core registers (site enables return to all set);
-* leaves the AXI slave running. ``s_axi_awready`` and ``s_axi_arready`` stay
-  low while the core is in reset. Write data for an address that was accepted
-  before the reset is still taken. Every access that was accepted and had not
-  been answered, and every access whose data arrives during the core reset, is
-  answered with SLVERR, so the master never waits for the reset to end;
+* leaves the AXI slave running. ``s_axi_awready`` and ``s_axi_arready`` are
+  low from 5 to 6 core cycles after ``rst_n`` falls until 9 to 10 after it
+  rises, and an address taken after ``rst_n`` falls but before they fall is
+  answered with SLVERR. ``rst_n`` must therefore stay low for at least 6 core
+  cycles, or an access offered just after it rises is still taken and
+  answered with SLVERR. Write data for an address that was accepted before the reset is
+  still taken, and that write gets SLVERR whenever its data comes. Every
+  access that was accepted and had not been answered is answered with SLVERR,
+  so the master never waits for the reset to end;
 * leaves the pattern memory contents as they were (the macros have no reset).
 
 An AXI reset alone (``s_axi_aresetn`` low, ``rst_n`` high):
@@ -224,7 +228,9 @@ passes. The loop is left by the first matching pass, at whatever vector the
 sequencer is issuing when the decision arrives, and the site goes on with the
 vector after MATCH_END. If no match has arrived by the end of pass n+1, the
 site leaves the loop there, counts a timeout, and goes on with the same
-vector. A match decision that arrives after the loop was left is dropped. Fails
+vector. A match decision that arrives in the cycle in which the loop would
+time out counts as a match. A match decision that arrives after the loop was
+left is dropped. Fails
 inside a match loop are neither counted nor logged. A pass with no compared
 pin matches.
 
@@ -249,7 +255,12 @@ that breaks it (that vector is not issued):
    4095 is address 0.
 8. At most four match-loop events (begin or end) and one halt may be in
    flight between issue and compare at once (see the compare window). A fifth
-   is a program error. Any match loop that can match lasts longer than the
+   is a program error. An event is in flight from two cycles before the
+   vector that pushes it is issued until cycle d+L, where d is the issue
+   cycle of the vector that it marks. A begin marks the loop's first vector
+   and an end the first vector after the loop. For example, with L = 3,
+   three MATCH_WAIT 0 loops with two NEXT vectors between them make a fifth
+   event. Any match loop that can match lasts longer than the
    latency, so only loops that time out early can reach this limit.
 
 The hardware does not detect a program that runs off the end of a loop whose
@@ -267,7 +278,10 @@ until a HALT vector has been issued, a STOP is written, or a program error is
 found. The site then stops issuing, the pins return to drive 0, enable 0, and
 the site is draining until the compare of its last vector and every fetch in
 flight are done. It is then stopped, its fail log can be read, and it can be
-started again.
+started again. With the last vector issued in cycle H, STATUS reads draining
+from cycle H+1 and stopped from cycle H+L+4, or from the third cycle after
+the last line response is at the site's port if that is later. Every count
+and the fail log are final from then.
 
 Run details
 ~~~~~~~~~~~
@@ -275,6 +289,9 @@ Run details
 * STOP takes effect in the cycle in which it is answered: the vector at the
   drive port then is the last one. STOP while draining has no effect and sets
   no flag.
+* A STOP answered in the cycle after the issue pointer reaches a vector that
+  breaks a rule ends the run in the same cycle as the program error, and
+  both flags are set.
 * ``rejoin_active`` falls in the cycle after the last vector.
 * A LOOP or match loop whose body reaches a seventh line stops at the first
   vector of that line with a program error, which also keeps a loop whose end
@@ -382,8 +399,11 @@ release, also when the next vector is another label. The bench prints the
 largest spread between the sites' first post-label vectors as ``FIGURE
 rejoin_spread_cycles``.
 
-To start sites in lockstep, the pattern begins with a REJOIN vector: each site
-then waits at the label until all enabled sites have been started.
+To start sites in lockstep, the pattern begins with a REJOIN vector and the
+host writes the sites' STARTs one after another with no other access between
+them. A site waits at the label only for enabled sites that are already
+active, so each START must be answered at most 24 core cycles after the one
+before.
 
 Line fetch
 ----------
@@ -410,8 +430,8 @@ busy), and that slot's stale response then carries the current generation.
 The prefetch buffer
 ~~~~~~~~~~~~~~~~~~~
 
-The buffer is a ring of ``PREFETCH_LINES`` slots (13, set within 12 to 14
-by the stall-free proof) that holds lines in the order in which the program
+The buffer is a ring of ``PREFETCH_LINES`` slots (12, see Sizing) that
+holds lines in the order in which the program
 will issue them. The tail is the next slot to allocate. The head is the oldest slot still needed:
 the issue pointer's slot, or the first slot of the outermost resident loop
 that the sequencer is in (LOOP or match loop). A slot is allocated, with a
