@@ -405,12 +405,18 @@ by START. A site is *stopped* when it is neither running nor draining.
      - TIMEOUT_COUNT
      - R
      - 0
-     - match loops left by timeout, saturating at 65535
+     - match loops left by timeout, saturating at 65535. The new count (and
+       STATUS bit 5) holds from the cycle in which the vector that ends the
+       last pass is at the drive port.
    * - 0x009
      - MATCH_COUNT
      - R
      - 0
-     - match loops left by a match, saturating at 65535
+     - match loops left by a match, saturating at 65535. The new count holds
+       from the cycle in which the loop's last vector (the one that the
+       sequencer takes as the decision arrives) is at the drive port. That is
+       cycle n+5 in the Loop exit count of :doc:`specification`, one cycle
+       before the first vector after the loop.
    * - 0x010 + n
      - PIN_FAILS[n]
      - R

@@ -80,6 +80,26 @@ module ravine_site_registers (
       draining <= draining_next;
     end
 
+  // A match loop result counts when the output register takes the loop's last
+  // vector. The sequencer reports it as it sends that vector to the vector
+  // register, and a STOP answered in between keeps the vector from the port.
+  logic exit_sent;
+  logic timeout_sent;
+  logic exit_issued;
+  logic timeout_issued;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      exit_sent    <= 1'b0;
+      timeout_sent <= 1'b0;
+    end else begin
+      exit_sent    <= match_exit;
+      timeout_sent <= match_timeout;
+    end
+
+  assign exit_issued    = exit_sent && running && !issue_end;
+  assign timeout_issued = timeout_sent && running && !issue_end;
+
   // Status flags of the run
   logic halted;
   logic stopped_by_stop;
@@ -95,7 +115,7 @@ module ravine_site_registers (
   assign halted_next          = !run_start && (halted || (run_end && end_halt));
   assign stopped_by_stop_next = !run_start && (stopped_by_stop || (run_end && end_stop));
   assign program_error_next   = !run_start && (program_error || (run_end && end_error));
-  assign timed_out_next       = !run_start && (timed_out || (running && match_timeout));
+  assign timed_out_next       = !run_start && (timed_out || timeout_issued);
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -117,10 +137,10 @@ module ravine_site_registers (
   logic [15:0] match_count_next;
 
   assign timeout_count_next = run_start ? '0
-                            : (running && match_timeout && (timeout_count != '1)) ? timeout_count + 16'd1
+                            : (timeout_issued && (timeout_count != '1)) ? timeout_count + 16'd1
                             : timeout_count;
   assign match_count_next   = run_start ? '0
-                            : (running && match_exit && (match_count != '1)) ? match_count + 16'd1
+                            : (exit_issued && (match_count != '1)) ? match_count + 16'd1
                             : match_count;
 
   always_ff @(posedge clk or negedge reset_n)
@@ -154,6 +174,16 @@ module ravine_site_registers (
   // The macro is addressed straight from the port, since it registers its inputs
   assign log_read       = csr_valid && !csr_write && csr_address[9] && stopped;
   assign log_read_entry = csr_address[8:1];
+
+  // A log read is taken only if the port issued it to the macro. The drain can
+  // end between that cycle and the decode, and the macro then holds another entry.
+  logic log_issued;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      log_issued <= 1'b0;
+    else
+      log_issued <= log_read;
 
   // Decode
   logic busy;
@@ -191,13 +221,13 @@ module ravine_site_registers (
         refused = 1'b1;
     end else begin
       if (is_log)
-        refused = !stopped;
+        refused = !log_issued;
       else
         refused = !is_readable;
     end
   end
 
-  assign log_access = new_request && !request_write && is_log && stopped;
+  assign log_access = new_request && !request_write && is_log && log_issued;
   assign answer     = (new_request && !log_access) || log_wait;
 
   always_ff @(posedge clk or negedge reset_n)
