@@ -3,7 +3,9 @@
 // comparator bits leave the input register. Match-loop boundaries do not fit
 // in the words, so they travel in a four-entry event queue stamped with the
 // issue cycle, and the compare side applies an entry when its own count of
-// compared vectors reaches that cycle.
+// compared cycles reaches that cycle. Only a match loop's first pass can hold
+// stalls (later passes are resident), so it ends at the issue cycle of its
+// first MATCH_END, and a later pass ends by the body length in vectors.
 module ravine_site_skew (
   input  logic        clk,
   input  logic        reset_n,
@@ -218,12 +220,16 @@ module ravine_site_skew (
   logic [1:0] loop_number;
   logic       loop_known;
   logic [3:0] loop_length;
+  logic       first_pass;
+  logic [8:0] first_end;
   logic [3:0] position;
   logic       previous_end;
   logic [3:0] position_now;
   logic       known_now;
   logic [3:0] length_now;
   logic [1:0] number_now;
+  logic       first_end_now;
+  logic       length_end_now;
 
   assign compare_in_loop = begin_now || (compare_valid && loop_open && !end_now);
   assign position_now    = (begin_now || previous_end) ? 4'd0 : position + 4'd1;
@@ -231,9 +237,22 @@ module ravine_site_skew (
   assign length_now      = begin_now ? entry_length[begin_index] : loop_length;
   assign number_now      = begin_now ? entry_loop[begin_index] : loop_number;
 
-  assign compare_pass_start = compare_in_loop && (position_now == 4'd0);
-  assign compare_pass_end   = compare_in_loop && known_now && (position_now == length_now);
+  // A first pass never ends at its begin (MATCH and MATCH_END are two
+  // vectors), and a MATCH_WAIT pass ends by length.
+  assign first_end_now  = loop_known && (compare_count == first_end);
+  assign length_end_now = known_now && (position_now == length_now);
+
+  assign compare_pass_start = compare_in_loop && (begin_now || previous_end);
+  assign compare_pass_end   = compare_in_loop && ((first_pass && !begin_now) ? first_end_now : length_end_now);
   assign compare_loop       = number_now;
+
+  // We keep the first MATCH_END of the newest loop only. The loop before it
+  // has left the sequencer by then, so its later decisions are dropped.
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      first_end <= '0;
+    else if (length_update)
+      first_end <= push_cycle;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -241,6 +260,7 @@ module ravine_site_skew (
       loop_number  <= '0;
       loop_known   <= 1'b0;
       loop_length  <= '0;
+      first_pass   <= 1'b0;
       position     <= '0;
       previous_end <= 1'b0;
     end else if (run_start) begin
@@ -252,6 +272,7 @@ module ravine_site_skew (
         position     <= position_now;
         previous_end <= compare_pass_end;
         loop_number  <= number_now;
+        first_pass   <= (begin_now || first_pass) && !compare_pass_end;
       end
       if (length_update && (number_now == length_loop)) begin
         loop_known  <= 1'b1;
