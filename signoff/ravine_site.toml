@@ -198,9 +198,8 @@ sources.VSS = [
   ["TopMetal1", 482.1, 526.46], ["TopMetal1", 557.7, 526.46], ["TopMetal1", 633.3, 526.46], ["TopMetal1", 708.9, 526.46], ["TopMetal1", 784.5, 526.46], ["TopMetal1", 860.1, 526.46],
   ["TopMetal1", 935.7, 526.46], ["TopMetal1", 1011.3, 526.46], ["TopMetal1", 1086.9, 526.46], ["TopMetal1", 1162.5, 526.46], ["TopMetal1", 1238.1, 526.46], ["TopMetal1", 1313.7, 526.46],
   ["TopMetal1", 28.5, 626.46], ["TopMetal1", 104.1, 626.46], ["TopMetal1", 179.7, 626.46], ["TopMetal1", 255.3, 626.46], ["TopMetal1", 330.9, 626.46], ["TopMetal1", 406.5, 626.46],
-  ["TopMetal1", 482.1, 626.46], ["TopMetal1", 557.7, 626.46], ["TopMetal1", 633.3, 626.46], ["TopMetal1", 708.9, 626.46], ["TopMetal1", 733.34, 626.46], ["TopMetal1", 784.5, 626.46],
-  ["TopMetal1", 860.1, 626.46], ["TopMetal1", 935.7, 626.46], ["TopMetal1", 1011.3, 626.46], ["TopMetal1", 1086.9, 626.46], ["TopMetal1", 1162.5, 626.46], ["TopMetal1", 1238.1, 626.46],
-  ["TopMetal1", 1313.7, 626.46],
+  ["TopMetal1", 482.1, 626.46], ["TopMetal1", 557.7, 626.46], ["TopMetal1", 633.3, 626.46], ["TopMetal1", 708.9, 626.46], ["TopMetal1", 784.5, 626.46], ["TopMetal1", 860.1, 626.46],
+  ["TopMetal1", 935.7, 626.46], ["TopMetal1", 1011.3, 626.46], ["TopMetal1", 1086.9, 626.46], ["TopMetal1", 1162.5, 626.46], ["TopMetal1", 1238.1, 626.46], ["TopMetal1", 1313.7, 626.46],
 ]
 
 # Release 1.3 goals: routed cells and peak power (specification, Release 1.3

@@ -23,6 +23,32 @@ if {![info exists ::flow_scan_enable_free] || !$::flow_scan_enable_free} {
 }
 set_case_analysis 0 [get_ports scan_mode]
 
+# Reset assertion
+# Each synchronizer asserts its reset on a clock edge, so the clear from each
+# flip-flop's reset pin through Q to what it feeds is an ordinary path of its
+# clock, and we time it (OpenSTA leaves preset and clear arcs out by
+# default). A register that the same reset clears is still held at the next
+# edge of its clock, because the reset is registered and its release is
+# checked by removal, and the registers cleared on the path hold still at
+# that edge too. A clear path that ends at such a register therefore has two
+# cycles for setup and keeps its hold check at the launch edge. Paths into
+# the other domain, the sites and the pattern macros keep one cycle. The
+# cleared registers are found before the arcs are enabled, as the reset pins
+# that each synchronizer fans out to. Flat timing reads this file with the
+# sites' netlists, so their own synchronizers are found here as well.
+set reset_groups {}
+foreach sync_output [get_pins -hierarchical {*reset_sync.stage[1]$_DFF_P_/Q}] {
+  lappend reset_groups [get_pins [get_fanout -from $sync_output -endpoints_only -flat] -filter "lib_pin_name == RESET_B"]
+}
+set ::sta_preset_clear_arcs_enabled 1
+foreach reset_pins $reset_groups {
+  set cleared [get_pins -of_objects [get_cells -of_objects $reset_pins] -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
+  # Two cycles into the registers that the same reset clears
+  set_multicycle_path 2 -setup -through $reset_pins -to $cleared
+  # Their hold check stays at the launch edge
+  set_multicycle_path 1 -hold -through $reset_pins -to $cleared
+}
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

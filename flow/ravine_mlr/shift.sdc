@@ -1,5 +1,12 @@
 # ravine_mlr constraints, scan shift mode
 
+# Reset assertion
+# OpenSTA leaves the preset and clear arcs out by default. In shift the
+# resets come from their pins through the synchronizers' bypass, timed from
+# their input delays, and the clear through each flip-flop's Q to what it
+# feeds is timed with them.
+set ::sta_preset_clear_arcs_enabled 1
+
 # Clocks
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name axi_clk -period 40.0 [get_ports s_axi_aclk]

@@ -15,6 +15,25 @@ if {![info exists ::flow_scan_enable_free] || !$::flow_scan_enable_free} {
 # The reset synchronizer is in use in functional mode
 set_case_analysis 0 [get_ports scan_mode]
 
+# Reset assertion
+# The synchronizer asserts the reset on a clock edge, so the clear from each
+# flip-flop's reset pin through Q to what it feeds is an ordinary path of
+# clk, and we time it (OpenSTA leaves preset and clear arcs out by default).
+# A register that the same reset clears is still held at the next edge,
+# because the reset is registered and its release is checked by removal, and
+# the registers cleared on the path hold still at that edge too. A clear
+# path that ends at such a register therefore has two cycles for setup and
+# keeps its hold check at the launch edge. The cleared registers are found
+# before the arcs are enabled, as the reset pins that the synchronizer fans
+# out to.
+set reset_pins [get_pins [get_fanout -from [get_pins {u_reset_sync.stage[1]$_DFF_P_/Q}] -endpoints_only -flat] -filter "lib_pin_name == RESET_B"]
+set reset_cleared [get_pins -of_objects [get_cells -of_objects $reset_pins] -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
+set ::sta_preset_clear_arcs_enabled 1
+# Two cycles into the registers that the same reset clears
+set_multicycle_path 2 -setup -through $reset_pins -to $reset_cleared
+# Their hold check stays at the launch edge
+set_multicycle_path 1 -hold -through $reset_pins -to $reset_cleared
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -50,10 +50,18 @@ set_output_delay {*}$outside -min 0.0 $other_outputs
 
 # Reset
 # rst_n is asynchronous and reaches every reset pin through the bypass in
-# this mode. The bound covers its buffer tree across the site (3.9 ns),
-# and the removal check is left to test, which holds rst_n steady while the
-# clock runs. The zero input delay only gives the bound its start, so it
-# names the clock alone: a reference pin would add the tree's latency.
+# this mode. The bound covers its buffer tree across the site (3.9 ns) up to
+# the reset pins, and the removal check is left to test, which holds rst_n
+# steady while the clock runs. The zero input delay only gives the bound its
+# start, so it names the clock alone: a reference pin would add the tree's
+# latency. The clear from each reset pin through Q (OpenSTA leaves preset and
+# clear arcs out by default) is bounded by the 40 ns shift cycle instead.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
+set reset_pins [get_pins [get_fanout -from [get_ports rst_n] -endpoints_only -flat] -filter "lib_pin_name == RESET_B"]
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
+# Reset pins themselves keep the tree's bound
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n] -to $reset_pins
+# Clear paths past the reset pins
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -through $reset_pins
 set_false_path -hold -from [get_ports rst_n]
