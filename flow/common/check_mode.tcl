@@ -1,6 +1,8 @@
 # A further mode's constraints on a placed database: every name must match and every endpoint be timed
 
 source $::env(FLOW_COMMON)/flow.tcl
+# Timed as sign-off times them, clear arcs included
+set ::flow_clear_arcs_off 0
 read_views $::env(VIEWS)
 set_thread_count $::env(THREADS)
 set corners $::env(CORNERS)

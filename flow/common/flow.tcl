@@ -1,5 +1,13 @@
 # Procedures shared by the Tcl stages of both levels
 
+# Clear arcs
+# The SDCs time reset assertion through the flip-flops' clear arcs. The
+# repair stages leave those arcs out: with them, repair at global route
+# stopped the top's router (GRT-0229, an edge usage of 65535) and left the
+# site's formatter outputs short of hold, since the clear paths took the
+# setup room that hold buffers need. Views, reports and sign-off keep them.
+set ::flow_clear_arcs_off 1
+
 # Views of the level, as synthesis listed them from its config.mk
 proc read_views {views_file} {
   global views

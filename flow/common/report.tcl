@@ -1,6 +1,8 @@
 # Timing of either level on the extracted parasitics of its final database, at both corners
 
 source $::env(FLOW_COMMON)/flow.tcl
+# Timed as sign-off times them, clear arcs included
+set ::flow_clear_arcs_off 0
 source $::env(LEVEL_SETTINGS)
 read_views $::env(VIEWS)
 set build $::env(LEVEL_BUILD)

@@ -40,7 +40,10 @@ set reset_groups {}
 foreach sync_output [get_pins -hierarchical {*reset_sync.stage[1]$_DFF_P_/Q}] {
   lappend reset_groups [get_pins [get_fanout -from $sync_output -endpoints_only -flat] -filter "lib_pin_name == RESET_B"]
 }
-set ::sta_preset_clear_arcs_enabled 1
+# The flow's repair stages leave the clear arcs out (flow_clear_arcs_off)
+if {![info exists ::flow_clear_arcs_off] || !$::flow_clear_arcs_off} {
+  set ::sta_preset_clear_arcs_enabled 1
+}
 foreach reset_pins $reset_groups {
   set cleared [get_pins -of_objects [get_cells -of_objects $reset_pins] -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
   # Two cycles into the registers that the same reset clears

@@ -5,7 +5,10 @@
 # resets come from their pins through the synchronizers' bypass, timed from
 # their input delays, and the clear through each flip-flop's Q to what it
 # feeds is timed with them.
-set ::sta_preset_clear_arcs_enabled 1
+# The flow's repair stages leave the clear arcs out (flow_clear_arcs_off)
+if {![info exists ::flow_clear_arcs_off] || !$::flow_clear_arcs_off} {
+  set ::sta_preset_clear_arcs_enabled 1
+}
 
 # Clocks
 create_clock -name clk -period 40.0 [get_ports clk]

@@ -28,7 +28,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # out to.
 set reset_pins [get_pins [get_fanout -from [get_pins {u_reset_sync.stage[1]$_DFF_P_/Q}] -endpoints_only -flat] -filter "lib_pin_name == RESET_B"]
 set reset_cleared [get_pins -of_objects [get_cells -of_objects $reset_pins] -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
-set ::sta_preset_clear_arcs_enabled 1
+# The flow's repair stages leave the clear arcs out (flow_clear_arcs_off)
+if {![info exists ::flow_clear_arcs_off] || !$::flow_clear_arcs_off} {
+  set ::sta_preset_clear_arcs_enabled 1
+}
 # Two cycles into the registers that the same reset clears
 set_multicycle_path 2 -setup -through $reset_pins -to $reset_cleared
 # Their hold check stays at the launch edge

@@ -58,7 +58,10 @@ set_output_delay {*}$outside -min 0.0 $other_outputs
 # clear arcs out by default) is bounded by the 40 ns shift cycle instead.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set reset_pins [get_pins [get_fanout -from [get_ports rst_n] -endpoints_only -flat] -filter "lib_pin_name == RESET_B"]
-set ::sta_preset_clear_arcs_enabled 1
+# The flow's repair stages leave the clear arcs out (flow_clear_arcs_off)
+if {![info exists ::flow_clear_arcs_off] || !$::flow_clear_arcs_off} {
+  set ::sta_preset_clear_arcs_enabled 1
+}
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
 # Reset pins themselves keep the tree's bound
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n] -to $reset_pins
