@@ -65,8 +65,13 @@ Resets
 Each is sampled by a two-stage ``ravine_reset_sync`` in its own domain, whose
 output both asserts and releases on its own clock's rising edge. The domain's
 flip-flops take that output on their asynchronous reset pins, so a reset never
-changes a register between two clock edges and the timer checks recovery and
-removal. We use synchronous assertion because the two domains exchange
+changes a register between two clock edges. The timer checks recovery and
+removal at the reset pins, and times the clear itself, from each reset pin
+through Q to what the register feeds, with setup and hold in every mode and
+corner. A clear path that ends at a register of the same reset has two cycles,
+because that register is still held at the next edge (the reset is registered
+and its release is checked by removal). Paths into the other domain, the sites
+and the pattern macros have one. We use synchronous assertion because the two domains exchange
 registered signals without synchronizers: an asynchronous clear of the AXI
 registers just before a core edge could otherwise be captured half done. The
 clock must run for two cycles of each domain for a reset to take effect. Each
@@ -86,8 +91,9 @@ A core reset alone (``rst_n`` low, ``s_axi_aresetn`` high):
   rises, and an address taken after ``rst_n`` falls but before they fall is
   answered with SLVERR. ``rst_n`` must therefore stay low for at least 6 core
   cycles, or an access offered just after it rises is still taken and
-  answered with SLVERR. Write data for an address that was accepted before the reset is
-  still taken, and that write gets SLVERR whenever its data comes. Every
+  answered with SLVERR. Write data for an address that was accepted before
+  the reset is still taken, and that write gets SLVERR whenever its data
+  comes. Every
   access that was accepted and had not been answered is answered with SLVERR,
   so the master never waits for the reset to end;
 * leaves the pattern memory contents as they were (the macros have no reset).

@@ -960,8 +960,9 @@ Known weaknesses
   ``test=short_loops``. The bench accepts a stall only at the vector after
   that loop and checks STALL_COUNT against the stalls it saw, but it sets no
   bound on their number, because the specification gives none.
-* Lockstep start through a first REJOIN vector holds only if the START writes
-  are less than 24 cycles apart; the bench writes them 16 apart.
+* Lockstep start through a first REJOIN vector holds only if each START is
+  answered at most 24 cycles after the one before. The bench writes them 16
+  apart.
 * Simulation has no delays, so the 0 to 0.4 ns lag of ``s_axi_aclk`` is not
   simulated; the bench uses 0.2 ns.
 * The bridge has no timeout if a site never answers on its register bus.
