@@ -298,11 +298,20 @@ module ravine_site_prefetch #(
   // once. Every request in flight then lies beyond the tail and is cancelled.
   // A LOOP_LONG line needs no redirect: at most 5 requests are made after a
   // line before it is written, and the end line lies at least 6 lines on.
+  //
+  // While the end line is the last line asked for, the request logic can
+  // jump into the slot after it in this very cycle, before the jump count
+  // shows it. The redirect then always fires and picks that slot's line
+  // itself, which is the line and the cycle of that request in every other case.
+  logic [3:0]  tail_slot;
+  logic        tail_lap;
+  logic        following_free;
   logic        redirect;
   logic [10:0] redirect_line;
 
-  assign redirect      = close && inner_long && (passes_left != jumped);
-  assign redirect_line = passes_left ? inner_line : write_line_next;
+  assign following_free = (tail_slot == write_slot_next);
+  assign redirect       = close && inner_long && (following_free || (passes_left != jumped));
+  assign redirect_line  = passes_left ? inner_line : write_line_next;
 
   // Predecoder state update
   logic [2:0] inner_span_step;
@@ -440,8 +449,6 @@ module ravine_site_prefetch #(
     end
 
   // Allocation
-  logic [3:0]  tail_slot;
-  logic        tail_lap;
   logic [10:0] next_line;
   logic        room;
   logic        hold;
