@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
-.PHONY: all ci bench bench-1-1 early early-site early-top model signoff signoff-site signoff-top handoff \
+.PHONY: all ci bench bench-1-1 bench-site early early-site early-top model signoff signoff-site signoff-top handoff \
   release-patch release-1-2-tree release-1-2 \
   checks check-scan check-reset check-trunks check-targets check-em flat-timing check-site-budgets supply-report cell-census pin-table lint clean-signoff drc-extra-config drc-extra-top
 
@@ -15,6 +15,35 @@ include flow/top.mk
 # every module of both levels, so its coverage covers the site RTL as well.
 bench:
 	signoff run signoff/ravine_mlr.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci_bench
+
+# The site's own bench at its ports, built with the kit's SRAM models and our
+# model of the clock gate cell. It fails when any run prints BENCH FAIL or
+# does not end with BENCH PASS.
+SITE_BENCH = build/bench_site
+SITE_BENCH_TESTS = one_pass log_read_drain stall_in_pass stop_in_pass
+SITE_BENCH_JOBS ?= 4
+SITE_BENCH_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SITE_BENCH_FILES = tb/ravine_mlr_model_pkg.sv tb/ravine_site_tb.sv $(wildcard rtl/ravine_site*.sv) \
+  $(wildcard rtl/ravine_sram_*.sv) rtl/ravine_clock_gate.sv rtl/ravine_reset_sync.sv scripts/scan_flush/sg13g2_slgcp_1.v \
+  $(SITE_BENCH_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SITE_BENCH_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(SITE_BENCH_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SITE_BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SITE_BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+bench-site:
+	rm -rf $(SITE_BENCH)
+	mkdir -p $(SITE_BENCH)
+	verilator --binary --timing -j $(SITE_BENCH_JOBS) --build-jobs $(SITE_BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module ravine_site_tb \
+	  --Mdir $(SITE_BENCH)/obj -o ravine_site_tb $(SITE_BENCH_FILES) > $(SITE_BENCH)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(SITE_BENCH)/build.log; echo "bench-site: the bench does not build, see $(SITE_BENCH)/build.log"; exit 1; }
+	@status=0; \
+	for test in $(SITE_BENCH_TESTS); do \
+	  log=$(SITE_BENCH)/$$test.log; \
+	  $(SITE_BENCH)/obj/ravine_site_tb +test=$$test > $$log 2>&1 || status=1; \
+	  grep -v '^- ' $$log; \
+	  if grep -q 'BENCH FAIL' $$log || [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then status=1; fi; \
+	done; \
+	exit $$status
 
 # Constraints and taps before routing
 early: early-site early-top
@@ -33,7 +62,7 @@ model:
 	$(MAKE) -C model
 
 # What CI runs on every landing
-ci: bench bench-1-1 site-ci site-check early check-reset
+ci: bench bench-1-1 bench-site site-ci site-check early check-reset
 
 # Hand-off views: GDS, LEF, Liberty a corner with the limits of the cells
 # behind its pins, netlist, SPEF, SDC

@@ -28,6 +28,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# The site's own bench drives its line and register ports directly, to hold a
+# line back or raise an access in a chosen cycle, which the top cannot do
+[[extra_bench]]
+top = "ravine_site_tb"
+files = ["tb/ravine_mlr_model_pkg.sv", "tb/ravine_site_tb.sv"]
+plusargs = ["+test=one_pass", "+test=log_read_drain", "+test=stall_in_pass", "+test=stop_in_pass"]
+
 # Port budgets of the partition, derived from the top's budgets and its wires
 # (see the func constraints of the site)
 [[timing.port]]
