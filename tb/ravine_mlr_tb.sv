@@ -2818,6 +2818,114 @@ module ravine_mlr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // A one-pass streaming loop of 16 lines from 0x400, with a resident loop 11
+  // lines before its end line (test=one_pass_resident). Site 0 runs alone, so
+  // no request waits. A stall is accepted only at 0x420, the vector after the
+  // one-pass loop.
+
+  task automatic test_one_pass_resident();
+    op(mix(6000));
+    op(mix(6001), OP_LOOP_LONG);
+    straight(6, 6002);
+    op(mix(6010), OP_LOOP, 1);
+    op(mix(6011));
+    op(mix(6012), OP_LOOP_END);
+    straight(20, 6020);
+    op(mix(6050), OP_LOOP_END, 0);
+    straight(20, 6060);
+    op(mix(6090), OP_HALT);
+    load_code('h200);
+    configure_site(0, 'h400, 4);
+    m.site[0].stall_allowed_at['h420] = 1'b1;
+    start_sites('h1);
+    wait_stopped('h1);
+    check_site(0, 1);
+    if (m.site[0].cycles != 56 + m.site[0].stall_count || !m.site[0].halted)
+      fail($sformatf("site 0: run of %0d cycles with %0d stalls, expected 56 vectors to the HALT",
+                     m.site[0].cycles, m.site[0].stall_count));
+    $display("one_pass_resident: %0d stall cycles at 0x420", m.site[0].stall_count);
+  endtask
+
+  // ------------------------------------------------------------------
+  // LOG_CYCLE[6] read again and again from the end of a run of 21 failing
+  // vectors (test=log_read_drain). Each read is refused while the site drains,
+  // and the first one taken returns entry 6. The reads start a little later
+  // in each round, so that they meet the end of the drain at every phase.
+
+  task automatic test_log_read_drain();
+    int response;
+    int reads;
+    logic [31:0] value;
+
+    straight(20, 6100);
+    op(mix(6130), OP_HALT);
+    load_code(720);
+    for (int delay = 0; delay < 6; delay++) begin
+      script_clear();
+      fail_every[0] = 1'b1;
+      configure_site(0, 1440, 9);
+      start_sites('h1);
+      while (m.site[0].state != ST_DRAINING)
+        @(sample_point);
+      wait_cycles(delay);
+      reads = 0;
+      do begin
+        axi_read(site_address(0, CSR_LOG + 12), response, value);
+        reads++;
+        if (response == RESP_OKAY && value != 6)
+          fail($sformatf("LOG_CYCLE[6], read %0d of the round starting %0d cycles after the last vector, gave %0d, expected 6",
+                         reads, delay, value));
+      end while (response != RESP_OKAY && reads < 30);
+      if (response != RESP_OKAY)
+        fail("LOG_CYCLE[6] still refused 30 reads after the last vector");
+      wait_stopped('h1);
+      check_site(0);
+      check_log(0, 0, 20);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // STOP during the second and last pass of a match loop that never matches
+  // (test=stop_in_pass). Pass 1 is issued in run cycles 4 to 7 and pass 2 in 8
+  // to 11, and the HALT in 18. The STOP is written a cycle later in each
+  // round, and the model takes the cycle in which it acted from the drive
+  // port. START and STOP take the same path from the AXI clock, so a STOP
+  // lands only in even run cycles: 10 inside pass 2, then 12 to 16 after it.
+
+  task automatic test_stop_in_pass();
+    bit landed [int];
+    int last;
+
+    straight(4, 6200);
+    op(mix(6210), OP_MATCH, 1);
+    straight(2, 6211);
+    op(mix(6220), OP_MATCH_END);
+    straight(6, 6221);
+    op(mix(6230), OP_HALT);
+    load_code('hA0);
+    for (int delay = 0; delay < 6; delay++) begin
+      script_clear();
+      match_default[0] = 1000;
+      configure_site(0, 'h140, 9);
+      start_sites('h1);
+      while (m.site[0].state != ST_RUNNING)
+        @(sample_point);
+      while (cycle < m.site[0].run_start + delay)
+        @(drive_point);
+      write_register(site_address(0, CSR_CONTROL), 2);
+      wait_stopped('h1);
+      check_site(0);
+      last = m.site[0].last_issue - m.site[0].run_start;
+      landed[last] = 1'b1;
+      if (m.site[0].timeout_count != (last >= 11))
+        fail($sformatf("model: STOP after run cycle %0d counted %0d timeouts", last, m.site[0].timeout_count));
+      $display("stop_in_pass: STOP written %0d cycles into the run, last vector in run cycle %0d", delay, last);
+    end
+    if (!landed.exists(10) || !landed.exists(12))
+      fail("no STOP landed in run cycle 10 or in run cycle 12");
+  endtask
+
+  // ------------------------------------------------------------------
   // Test selection
 
   task automatic run_test(input string name);
@@ -2837,6 +2945,9 @@ module ravine_mlr_tb;
       "counter_clear": test_counter_clear();
       "clear_collision": test_clear_collision();
       "clear_after_reset": test_clear_after_reset();
+      "one_pass_resident": test_one_pass_resident();
+      "log_read_drain": test_log_read_drain();
+      "stop_in_pass": test_stop_in_pass();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
