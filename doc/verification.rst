@@ -1,12 +1,15 @@
 Verification
 ============
 
-The design is verified at the top level by one self-checking bench,
+The design is verified at the top level by a self-checking bench,
 ``ravine_mlr_tb``, written from the specification and the interface, not from
 the RTL. It runs under the ``signoff`` command, which builds it with Verilator
 and runs it once for each test below. The sites are tested where they stand,
 inside the top. A reference model (``ravine_mlr_model_pkg``) follows the
-specification cycle by cycle and is the bench's scoreboard.
+specification cycle by cycle and is the bench's scoreboard. A second bench,
+``ravine_site_tb``, drives one site at its own ports for the cases that need
+a line held back or a register access raised in a chosen cycle (see The site
+bench).
 
 How the bench checks
 --------------------
@@ -94,14 +97,98 @@ Tests
        zero-pass MATCH_WAIT loops back to back and in front of loops that
        match, masked pins (codes 6 and 7), STALL_COUNT cleared by the next
        START
+   * - ``test=one_pass_resident``
+     - site 0 alone from 0x400 at latency 4 through a one-pass LOOP_LONG of
+       16 lines (0x401, end line 0x20F) that holds a two-pass LOOP at 0x408,
+       11 lines before the end line, then 20 vectors to a HALT at 0x434. The
+       drive port must show the issued path to the HALT, 0x420 in run cycle
+       35 if nothing stalls, and a stall is accepted only at 0x420
+   * - ``test=log_read_drain``
+     - site 0 at latency 9 runs 21 vectors that all fail, and from the cycle
+       after its last vector (0 to 5 cycles later, one round each) the host
+       reads LOG_CYCLE[6] (0x1830) until it is answered OKAY. A read while
+       the site drains must get SLVERR with data 0, and the OKAY one must
+       return 6
+   * - ``test=stop_in_pass``
+     - site 0 at latency 9 from 0x140: four vectors, a match loop of two
+       passes (MATCH n = 1 at 0x144, MATCH_END at 0x147) that never matches,
+       six vectors and a HALT. A STOP is written 0 to 5 cycles into the run,
+       one round each, and STATUS, TIMEOUT_COUNT and the other registers are
+       read against the model, which counts the timeout only when 0x147 was
+       issued. The STOPs must land in run cycle 10 (STATUS 0x08, no timeout)
+       and in run cycle 12 (0x28, one timeout)
 
-The last three tests come with release 1.2 (see :doc:`specification`,
-Engineering change 1) and are not in release 1.1's bench. Sign-off allows a
-bench twelve runs, so ``designs/ravine_mlr.json`` runs them after
-``test=registers`` in one run,
+The tests ``counter_clear``, ``clear_collision`` and ``clear_after_reset``
+come with release 1.2 (see :doc:`specification`, Engineering change 1) and
+are not in release 1.1's bench. Sign-off allows a bench twelve runs, so
+``designs/ravine_mlr.json`` runs them after ``test=registers`` in one run,
 ``+test=registers,counter_clear,clear_collision,clear_after_reset`` (the
-bench runs a list of tests in turn). The other eleven runs are those of
-release 1.1.
+bench runs a list of tests in turn). The last three tests run the same way,
+in ``+test=short_loops,one_pass_resident``, ``+test=faillog,log_read_drain``
+and ``+test=exit,stop_in_pass``. The other eight runs are those of release
+1.1. A STOP written over AXI lands only in even run cycles, since START and
+STOP take the same path from ``s_axi_aclk``, so the odd cycles of
+``stop_in_pass`` are run in the site bench.
+
+The site bench
+--------------
+
+``ravine_site_tb`` holds one ``ravine_site`` as ``dut`` and stands in for the
+top at its ports. Its line server has the top's request queue of two entries
+with registered ready and the top's read timing: a request at the port in
+cycle t is answered at the port in cycle t+4. A test can make any request
+wait up to three cycles at the queue head, or hold ready low for a number of
+cycles from the cycle in which the site asks for a chosen line. The bench
+drives the register bus itself, so that an access can be raised in a chosen
+cycle, and checks that ``csr_ready`` comes two cycles after ``csr_valid``
+rises (two or three for a fail log read). The drive port is compared in
+every cycle with the site model of ``ravine_mlr_model_pkg``, and the counters,
+STATUS and fail log are read back after every run. Each vector drives its own
+address on pins 15 to 4, so that every vector and every stall shows at the
+port. Pins and cycles with nothing to compare are answered with both
+comparator bits set, which fails every expectation. Every test has a watchdog
+of 20,000 cycles, and the bench prints BENCH PASS or BENCH FAIL like the top
+bench.
+
+The bench is an ``[[extra_bench]]`` of ``signoff/ravine_site.toml``. Sign-off
+uses it for the site's coverage and mutants beside the top bench, while its
+``bench`` check runs the top bench alone. ``make bench-site`` builds it with
+Verilator, the kit's SRAM models and our model of the clock gate cell, runs
+each test in a run of its own and fails on BENCH FAIL. CI runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=one_pass``
+     - the program of ``test=one_pass_resident`` with no request waiting, and
+       a run that starts at a one-pass LOOP_LONG of 12 lines (0x600, end line
+       0x30B), one pattern of late responses a run: from request 2 to 9 on,
+       twelve heads that each wait one cycle, or one head from request 6 to
+       12 that waits two or three cycles, so that no response is more than
+       three cycles late. The drive port must show the issued path, with a
+       stall accepted only at 0x618, the vector after the loop
+   * - ``test=log_read_drain``
+     - 13 vectors at latency 5 from 0x300 that all fail (LOG_CYCLE[i] = i,
+       each entry with its own failing pins), and a read of LOG_CYCLE[10]
+       (0x214) or LOG_PINS[10] (0x215) whose ``csr_valid`` rises in one of
+       the cycles H+L to H+L+7, one run each, where H is the last vector's
+       cycle. The answer must be refused or give entry 10
+   * - ``test=stall_in_pass``
+     - latency 3 from 0x800: 40 vectors, MATCH n = 10 at 0x828, nine vectors,
+       MATCH_END at 0x832, twelve vectors and a HALT, every vector of the body
+       expecting pin 0 low. Ready is held low for 25 cycles from the request
+       of line 0x417, which gives pass 1 ten stall cycles at 0x82E. Pass 1
+       fails at its MATCH_END only and pass 2 passes at every vector, so the
+       loop must be left after pass 2 with 0x833 at the drive port in run
+       cycle 80 (MATCH_COUNT 1, TIMEOUT_COUNT 0, STALL_COUNT 10)
+   * - ``test=stop_in_pass``
+     - the program of the top's ``test=stop_in_pass``, every vector of the
+       loop failing, with the STOP answered in run cycle 8, 9, 10, 11 or 12,
+       one run each. STATUS must read 0x08 with TIMEOUT_COUNT 0 for a STOP
+       in cycles 8 to 10, before MATCH_END is issued, and 0x28 with
+       TIMEOUT_COUNT 1 from cycle 11 on
 
 The collision test aims each event at the cycle in which the access acts on
 the register, which follows from the access timing in :doc:`interface`
