@@ -23,17 +23,6 @@ fi
   echo
   git -c core.quotepath=off diff --no-color --no-ext-diff --no-textconv --no-renames \
     --src-prefix=b/ --dst-prefix=a/ -R "$release" -- "${build_files[@]}" "${extra_files[@]}"
-
-  # Sources changed after the ECO was merged: main's rtl/ and tb/ with the
-  # ECO's patches taken out, to release 1.2's
-  sources=$(mktemp -d)
-  mkdir -p "$sources/a" "$sources/b"
-  git archive "$release" -- rtl tb | tar -x -C "$sources/a"
-  git ls-files -- rtl tb | tar -c -T - | tar -x -C "$sources/b"
-  patch -s -d "$sources/b" -R -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/rtl.patch
-  patch -s -d "$sources/b" -R -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/tb.patch
-  (cd "$sources" && LC_ALL=C diff -ruN b a) || [ $? -eq 1 ]
-  rm -rf "$sources"
 } > release/release_1_2.patch
 
 # Every file of the tree as release 1.2 has it
