@@ -62,7 +62,7 @@ model:
 	$(MAKE) -C model
 
 # What CI runs on every landing
-ci: bench bench-1-1 bench-site site-ci site-check early check-reset
+ci: bench bench-site site-ci site-check early check-reset
 
 # Hand-off views: GDS, LEF, Liberty a corner with the limits of the cells
 # behind its pins, netlist, SPEF, SDC

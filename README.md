@@ -155,8 +155,9 @@ site is stopped.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage under `signoff` for `rtl/`, and the same without the lock for release 1.1's RTL; site flow through placement with its checks; the floorplan check; `signoff --early` on both levels; the four-state reset simulation |
+| `make ci` | the test command: lock, design, bench, mutants and coverage under `signoff`; the site's own bench (`make bench-site`); site flow through placement with its checks; the floorplan check; `signoff --early` on both levels; the four-state reset simulation |
 | `make bench` | bench, mutants and coverage of `rtl/` and `tb/` only |
+| `make bench-site` | the site's bench at the partition's ports (Verilator) |
 | `make site-views`, `make top-views` | the flow of a level through routing, GDS and hand-off views (`TOP_ECO_REPAIR=0` leaves the top's ECO repair out) |
 | `make handoff` | the hand-off views of the site, with pin limits, and of the top |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on the site and the top, then our own checks on the top (hours) |
@@ -164,9 +165,9 @@ site is stopped.
 | `make drc-extra-top` | the top's drc alone with the kit's extra rules, from a copy of its configuration in `build/drc_extra/` (`DRC_EXTRA_BASE` names another configuration; over an hour) |
 | `make supply-report`, `make cell-census`, `make pin-table` | supply figures by layer and tap, routed cells by origin, the integration notes' pin table |
 | `make model` | the Murphi models (outside CI, about five minutes) |
-| `make release-1-2-tree`, `make release-1-2` | release 1.2's tree in `build/release_1_2/tree`, checked against its checksums, and its `make signoff` (over two hours) |
-| `make bench-1-1` | release 1.1's bench, coverage and mutants in that tree (CI) |
-| `make release-patch` | release 1.2's patch and checksums written again, after a change to a build file |
+| `make release-1-2-tree`, `make release-1-2` | release 1.2's tree in `build/release_1_2/tree`, checked against its checksums, and its `make signoff` (over two hours); in a checkout of a3efe42 |
+| `make bench-1-1` | release 1.1's bench, coverage and mutants in that tree; in a checkout of a3efe42 |
+| `make release-patch` | release 1.2's patch and checksums written again; in a checkout of a3efe42 |
 
 Tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS
 counts as signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
@@ -183,10 +184,13 @@ RTL and bench (the patches of `eco/` applied in reverse) and release 1.2's
 build files (`release/release_1_2.patch`). `make release-1-2-tree` lays the
 tree and checks every file of it against release 1.2's checksums, and
 `make release-1-2` runs its `make signoff`: the site, release 1.1's top,
-the change, their sign-off and our own checks. CI runs release 1.1's bench
-in the tree (`make bench-1-1`). After a change to a build file,
-`make release-patch` writes the patch again
-([Rebuilding release 1.2](release/README.rst)).
+the change, their sign-off and our own checks, and `make bench-1-1` runs
+release 1.1's bench in the tree ([Rebuilding release 1.2](release/README.rst)).
+The tree is built by reversing the engineering change's patches on main's
+sources, so it comes out right only while `rtl/` and `tb/` hold release
+1.3's sources. The repair release changes both, so these targets run in a
+checkout of commit a3efe42 (release 1.3's last), where the tree passes its
+checksums, and they are outside CI.
 
 The build files are those of commit 7609a5f, which d50c882 changes only in
 documents. Its full build last ran in the release 1.2 run, `make signoff`
