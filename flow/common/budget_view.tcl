@@ -54,8 +54,6 @@
 # cell delay derates).
 
 source $::env(FLOW_COMMON)/flow.tcl
-# Timed as sign-off times them, clear arcs included
-set ::flow_clear_arcs_off 0
 source $::env(LEVEL_SETTINGS)
 read_views $::env(VIEWS)
 set corner $::env(CORNER)

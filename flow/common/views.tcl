@@ -5,8 +5,6 @@
 # which would hide hold misses at the top.
 
 source $::env(FLOW_COMMON)/flow.tcl
-# Timed as sign-off times them, clear arcs included
-set ::flow_clear_arcs_off 0
 source $::env(LEVEL_SETTINGS)
 read_views $::env(VIEWS)
 set out $::env(VIEWS_OUT)
