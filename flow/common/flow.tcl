@@ -5,11 +5,7 @@
 # repair stages leave those arcs out: with them, repair at global route
 # stopped the top's router (GRT-0229, an edge usage of 65535) and left the
 # site's formatter outputs short of hold, since the clear paths took the
-# setup room that hold buffers need. The site's timing views leave them out
-# too, because write_timing_model folds a clear path into the clock to
-# output arc of every cycle, so the top would time each access through a
-# site output as the reset's path. The site's own sign-off times those
-# paths against the port budgets. Reports and sign-off keep the arcs.
+# setup room that hold buffers need. Views, reports and sign-off keep them.
 set ::flow_clear_arcs_off 1
 
 # Views of the level, as synthesis listed them from its config.mk

@@ -5,6 +5,11 @@
 # which would hide hold misses at the top.
 
 source $::env(FLOW_COMMON)/flow.tcl
+# The views leave the clear arcs out, as the repair stages do (flow.tcl).
+# write_timing_model would fold a clear path into the clock to output arc of
+# every cycle, so the top would time each access through a site output as the
+# reset's path. The site's own sign-off times those paths against the port
+# budgets.
 source $::env(LEVEL_SETTINGS)
 read_views $::env(VIEWS)
 set out $::env(VIEWS_OUT)
