@@ -471,6 +471,72 @@ hold is not repaired. Utilization is as the specification defines it.
      - 3 after routing, 0 after the ECO and in sign-off
      - 15,211
      - 58.0%
+   * - site-route-14
+     - clone of 5087259, clear arcs in every stage
+     - ravine_site
+     - detailed route, ECO in 2 rounds; formatter outputs' fast hold unrepairable (RSZ-0064)
+     - +0.011
+     - 0
+     - -0.326
+     - 0
+     - 0 (router)
+     - 14,749
+     - 52.8%
+   * - top-route-17
+     - clone of 5087259, site-route-14's views, clear arcs in every stage
+     - ravine_mlr
+     - global route repair stopped by the router (GRT-0229)
+     - -0.909 (clock tree)
+     - -27.734
+     - -0.122
+     - not reached
+     - not run
+     - 13,073 (clock tree)
+     - not kept
+   * - site-route-15
+     - site-route-14's placement, the port registers' reset on a branch of their own
+     - ravine_site
+     - global route; congestion after the repair's incremental route (GRT-0116)
+     - +0.015 (clock tree)
+     - 0
+     - +0.027
+     - not reached
+     - not run
+     - 14,660 (clock tree)
+     - 52.6%
+   * - site-route-16 (release 1.4)
+     - clean clone of bc1e1a1, empty build folder; views again at 5e831d5
+     - ravine_site
+     - detailed route, ECO in 2 rounds, GDS, views, sign-off (SIGNOFF FAIL on slack: reset assertion -3.454 ns)
+     - +0.088 (clear arcs out); -3.454 in sign-off
+     - 0 (clear arcs out)
+     - +0.017
+     - 0 (24.06% usage)
+     - 0 (router and sign-off)
+     - 14,688
+     - 52.9%
+   * - top-route-18
+     - clean clone of bc1e1a1, site-route-16's first views (clear arcs in)
+     - ravine_mlr
+     - global route repair stopped by the router (GRT-0228)
+     - -1.011 (global route, before repair)
+     - not kept
+     - not kept
+     - not reached
+     - not run
+     - not kept
+     - not kept
+   * - top-route-19 (release 1.4)
+     - the same clone at 5e831d5, site-route-16's views without clear arcs
+     - ravine_mlr
+     - TOP_ROW_STAGE
+     - TOP_ROW_WNS
+     - TOP_ROW_TNS
+     - TOP_ROW_HOLD
+     - 0
+     - TOP_ROW_DRC
+     - TOP_ROW_CELLS
+     - 57.7% (clock tree)
 
 Releases
 --------
@@ -587,3 +653,7 @@ Records
   repeaters and hold cells read by cause, the site's clock leaves, site
   budgets from release 1.2's top, and the release run (site signed off, top
   not)
+* :doc:`release_1_4`: four site repairs with their tests, reset assertion
+  timed through the clear arcs, the site's VSS feed list, the two layouts
+  that stopped with the arcs in the flow, and site-route-16 and
+  top-route-19 (not signed off, so not in the release table)

@@ -11,6 +11,29 @@ the site partition (`ravine_site`) is hardened once and placed four times.
 
 ![Routed top of release 1.3 (top-route-16) with the supply grid hidden: site 0, site 1, the eight pattern banks around their channel, site 2, site 3, and the signal routes of the south band and the channel](runs/ravine_mlr_routed_1_3.png)
 
+**Release 1.4 repairs four faults of the site and times reset assertion;
+it is laid out but not signed off, and release 1.3 stays the hand-off.**
+After a one-pass LOOP_LONG the site no longer issues the loop's first line
+again, a fail log read raised in the last drain cycle is refused instead of
+returning another entry, a stall inside a match loop's pass no longer moves
+the compare side's pass boundaries, and a STOP that keeps a loop's last
+MATCH_END from the drive port no longer counts a timeout (TIMEOUT_COUNT and
+MATCH_COUNT now count when the loop's last vector is at the drive port).
+Each fault has a test that fails on release 1.3's RTL: three in the top
+bench and four in a new site bench at the partition's ports (`make
+bench-site`). The constraints now time the clear from each flip-flop's reset
+pin through Q (OpenSTA leaves those arcs out as installed), and the site's
+VSS feed list lost a point between two straps. Both levels were laid out
+again in a build folder that began empty, at commit bc1e1a1; the top
+restarted at 5e831d5 with site views that leave the clear arcs out. The site (site-route-16, 14,688
+cells) meets timing in the flow (+0.088 ns, hold +0.017 ns), but its sign-off
+fails on the reset assertion paths, -3.45 ns at `csr_read_data` and -2.84 ns
+at its clock gates, because the reset tree that placement builds for fanout
+is up to ten repeaters deep; every other check passes, and the misses stand
+in `signoff/pending`. The top (top-route-19) was still in its layout when
+this commit was made, and its sign-off has not run. The record is
+[runs/release_1_4.rst](runs/release_1_4.rst).
+
 **Release 1.3 (sign-off commit 875e31f, flow commit 750f079) is signed
 off at both levels, every one of our own checks passes on it, and it is
 the hand-off.** It rebuilds both levels at release 1.2's function to
@@ -79,7 +102,8 @@ verification notes, Power and supply). RTL freeze: commit 0b2d3ec.
 ## Targets
 
 Release 1.3's figures, from site-route-13 and the top's fifth build
-(top-route-16). Release 1.2's signed-off figures are in its record and the
+(top-route-16); release 1.4's site figures are in its record, and its top has
+none yet. Release 1.2's signed-off figures are in its record and the
 release table of [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
@@ -126,24 +150,38 @@ read as checked macros on release 1.2's top (4,880 s), top-route-12
 (4,654 s), top-route-14 (5,928 s), top-route-15 (6,208 s) and
 top-route-16 (5,997 s).
 
-Open (in the release record; `signoff/pending` is empty):
+Release 1.4 closes the four site faults (each with its test), the
+timing of reset assertion in every SDC, the site bench, and the VSS feed
+list.
 
-- Release 1.3's `make signoff` ran from top-route-15's stages in a
-  clone, not from an empty build folder; a run from an empty folder at
-  750f079 (about 2 h 15 min at 8 threads) was not made.
+Open (in the records; `signoff/pending` lists the sign-off misses):
+
+- Reset assertion: the site's clear paths miss by up to 3.45 ns
+  (`csr_read_data`, slow corner), 2.84 ns at its clock gates and 0.93 ns at
+  the formatter outputs (site-route-16). The flow's repair stages and the
+  site's timing views leave the clear arcs out, because with them the top's
+  global route repair stopped the router (GRT-0229, GRT-0228) and the site's
+  formatter outputs kept a hold miss. A reset tree built for delay, not
+  fanout, is the next step; the top's figures come with its sign-off.
+- The top of release 1.4 (top-route-19): its layout was still running at
+  this commit, and its sign-off and our own checks have not run.
+- The site's shift hold at `scan_out[2]`, -0.005 ns in sign-off (the flow
+  had it met; the ECO ran in func alone).
+- The one-pass LOOP_LONG fault at the outer loop level has no test, and
+  PREFETCH_LINES = 14 is not simulated (the bench may not override
+  parameters).
+- Release 1.2's tree and release 1.1's bench in it run only in a checkout
+  of a3efe42, and are outside CI.
+- Release 1.3's `make signoff` from an empty build folder was never made;
+  release 1.4's layout began in an empty folder.
 - Hold buffers: 984 at the top of top-route-16 (release 1.2: 1,242). The
-  release record groups the paths that need them on top-route-14 and 15
-  (fill and AXI port inputs, the AXI outputs, the clk to axi_clk
-  crossing, the request queues' gated clock branches against the
-  crossbar's tree, the SRAM pins) with each group's cause; the fixes that
-  follow (a clock for the AXI ports without the divider's lag, balancing
-  the gated branches, an earlier clock for the fill input registers) were
-  not made, and hold stays met with them.
+  release 1.3 record groups the paths that need them with each group's
+  cause; the fixes (a clock for the AXI ports without the divider's lag,
+  balancing the gated branches, an earlier clock for the fill input
+  registers) were not made, and hold stays met with them.
 - The top's antenna repair puts up to 8 diodes on one net (a wire
-  repeater's net with 2 loads, top-route-16), and each counts as a load
-  against the fanout limit; the ECO now splits such nets (19 in
-  top-route-16), but why the repair stacks that many diodes was not
-  examined.
+  repeater's net with 2 loads, top-route-16); the ECO splits such nets, but
+  why the repair stacks that many diodes was not examined.
 
 The verification notes list the known weaknesses, among them that the
 current density and the own solve's drop rest on a model of where cells
@@ -205,7 +243,7 @@ Where a lock is found, the item fails, because the lock now holds release
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `ravine_mlr*` top, `ravine_site*` site, wrappers for SRAMs, clock gates and reset synchronizers |
-| `tb/` | top bench and reference model |
+| `tb/` | top bench and reference model, and the site bench |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `model/` | Murphi models of the line fetch |
 | `flow/` | synthesis settings, constraints by mode and our Tcl stages for each level (`flow/common` for the stages both share) |
