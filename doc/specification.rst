@@ -462,11 +462,19 @@ the request logic has asked for the loop's first line again, so the lines
 requested after the end line are on the wrong path. The tail returns to the
 slot after the end line, that slot is allocated again for the line after the
 loop (its generation bit flips, so its response in flight is dropped), and the
-requests behind it are cancelled. Resident loops and match loops need no
-redirection, because the lines after their last vector are the ones that
-follow them in every case: a match loop continues after MATCH_END whether it
-matches or times out. The fetched path is therefore the issued path, apart
-from the requests that such a redirection cancels.
+requests behind it are cancelled. In a full ring the request for the first
+line waits for room, and it can go out in the very cycle in which the end line
+is written. So while nothing after the end line has been asked for, every
+LOOP_LONG end line takes the redirection path, and the slot after it gets the
+line that the pass count calls for. In a loop with passes left, and after the
+last pass of one, that is the request the logic would have made in the same
+cycle anyway, so it cancels nothing and costs no cycle.
+
+Resident loops and match loops need no redirection, because the lines after
+their last vector are the ones that follow them in every case: a match loop
+continues after MATCH_END whether it matches or times out. The fetched path is
+therefore the issued path, apart from the requests that such a redirection
+cancels.
 
 Requests are never withdrawn once they are valid. A request that a
 redirection made stale still goes out, and its response is dropped.
@@ -564,7 +572,7 @@ stall cycles.
 What the model checks leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two Murphi models (``make model``, about five minutes) check the fetch
+Two Murphi models (``make model``, about six minutes) check the fetch
 protocol. The message model has two sites, two banks and a ring of four slots,
 with requests, merged reads, in-order responses, redirection and drain, and
 asserts on any response that a site does not expect. The cycle model has the
@@ -577,9 +585,11 @@ request, that every issued vector is the program's next one, that responses
 come in request order and exactly once, that at most one stale response per
 slot is in flight and arrives ahead of the live one, that a line reaches its
 site with at most five later requests in flight, the bank rules, and
-progress. ``make -C model broken`` runs five broken variants, which must fail.
+progress. ``make -C model broken`` runs six broken variants, which must fail.
 One of them gives the request queue three entries, which lets a sixth request
-follow a line.
+follow a line. Another decides the redirection at the end line from the jumps
+of earlier cycles only, and a loop that runs once then issues its first line
+again.
 
 The rings are scaled down: a resident loop spans at most half the ring and a
 LOOP_LONG body at least half plus one (4 slots give 2 and 3 lines, 6 slots 3
@@ -589,12 +599,19 @@ line by itself. The models leave out the line payload (data is the line
 address), REPEAT, REJOIN, MATCH_WAIT and resident LOOP, two-deep nesting,
 program errors, STOP and resets, four sites and four banks, stall-freedom at
 full size, more than three passes of a loop, the match decision's timing
-against the latency, the fill port's t+2 rule and queue in the cycle model
-and the fill port entirely in the message model, and the skew delay, compare
-window, rejoin and registers, which the bench covers. The models redirect at
-every end line with passes left, as the first LOOP_LONG encoding did, and
-LOOP_LONG carries no span in them. The request logic's use of the span rests
-on the bound on requests ahead, which the cycle model checks.
+against the latency, the fill port's t+2 rule and queue in the cycle model and
+the fill port entirely in the message model, and the skew delay, compare
+window, rejoin and registers, which the bench covers. The message model and
+three configurations of the cycle model redirect at every end line with passes
+left, as the first LOOP_LONG encoding did. Four configurations of the cycle
+model have the site's request logic instead, which learns the end line from
+the first line, asks for the first line straight after the end line and
+redirects as described in the prefetch buffer above. They use 4 slots, because
+only a ring that the 4-line body fills keeps every request beyond the end line
+behind the first line's write. Each program runs with three passes and with
+one, so the end line can be written while the jump waits for room. With the
+site's ring, the use of the span rests on the bound on requests ahead, which
+the cycle model checks.
 
 The models found two faults. A stale response could be written into a slot
 that a redirection had freed but not yet allocated again (the write condition

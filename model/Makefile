@@ -9,7 +9,8 @@ MODEL_CFLAGS = -O2 -mcx16
 ERROR_LINE = failed|undefined value|deadlock|error\(s\) found
 
 # Configurations, each a model file and the constants that it changes
-CHECKS = messages messages_one_site pipeline pipeline_streaming pipeline_full_ring
+CHECKS = messages messages_one_site pipeline pipeline_streaming pipeline_full_ring \
+  pipeline_span pipeline_span_one_pass pipeline_span_streaming pipeline_span_streaming_one_pass
 
 messages_MODEL = line_fetch_messages.m
 messages_SET =
@@ -25,9 +26,22 @@ pipeline_streaming_SET = PROGRAM=1 SLOTS=6 LONG_PASSES=2 STALL_LIMIT=14
 pipeline_full_ring_MODEL = line_fetch_pipeline.m
 pipeline_full_ring_SET = PROGRAM=1 SLOTS=12 LONG_PASSES=2 STALL_LIMIT=14
 
+# The site's request logic, which asks for the first line straight after the
+# end line, in a ring that the 4-line body fills. A loop that runs once has
+# its end line written while the jump waits for room, with the match loop
+# holding the head or while streaming.
+pipeline_span_MODEL = line_fetch_pipeline.m
+pipeline_span_SET = SPAN_REQUESTS=true
+pipeline_span_one_pass_MODEL = line_fetch_pipeline.m
+pipeline_span_one_pass_SET = SPAN_REQUESTS=true LONG_PASSES=1
+pipeline_span_streaming_MODEL = line_fetch_pipeline.m
+pipeline_span_streaming_SET = SPAN_REQUESTS=true PROGRAM=1
+pipeline_span_streaming_one_pass_MODEL = line_fetch_pipeline.m
+pipeline_span_streaming_one_pass_SET = SPAN_REQUESTS=true PROGRAM=1 LONG_PASSES=1 STALL_LIMIT=14
+
 # Broken variants and the error that each must hit
 BROKEN = messages_no_flip messages_generation_only pipeline_no_flip pipeline_streaming_generation_only \
-  pipeline_full_ring_queue3
+  pipeline_full_ring_queue3 pipeline_span_one_pass_late_jump
 
 messages_no_flip_MODEL = line_fetch_messages.m
 messages_no_flip_SET = FLIP_GENERATION=false
@@ -44,6 +58,9 @@ pipeline_streaming_generation_only_ERROR = stale response accepted
 pipeline_full_ring_queue3_MODEL = line_fetch_pipeline.m
 pipeline_full_ring_queue3_SET = $(pipeline_full_ring_SET) QUEUE_DEPTH=3 IN_FLIGHT=8
 pipeline_full_ring_queue3_ERROR = later requests in flight
+pipeline_span_one_pass_late_jump_MODEL = line_fetch_pipeline.m
+pipeline_span_one_pass_late_jump_SET = $(pipeline_span_one_pass_SET) FOLLOWING_FREE_REDIRECT=false
+pipeline_span_one_pass_late_jump_ERROR = not the program's next vector
 
 .PHONY: all broken clean
 .SECONDARY:

@@ -28,9 +28,17 @@ const
   MATCH_FIRST : 2;
   MATCH_LAST : 4;
 
+  -- Request logic. With SPAN_REQUESTS the LOOP_LONG line gives the end line,
+  -- and the request logic asks for the first line straight after it, as the
+  -- site does. This needs a ring that holds the body (SLOTS = 4), because
+  -- otherwise the model's 4-line body is shorter than the requests ahead.
+  -- Without it the request logic redirects at every end line with passes left.
+  SPAN_REQUESTS : false;
+
   -- Protocol variants, switched by the broken target
   FLIP_GENERATION : true;
   DROP_UNALLOCATED : true;
+  FOLLOWING_FREE_REDIRECT : true;
 
 type
   SiteId : 0..SITES-1;
@@ -47,6 +55,7 @@ type
   PendingIndex : 0..IN_FLIGHT-1;
   PendingCount : 0..IN_FLIGHT;
   LongCount : 0..LONG_PASSES-1;
+  JumpCount : 0..LONG_PASSES;
   MatchCount : 1..MATCH_PASSES;
   WaitCount : 0..WAIT_LIMIT;
   StallCount : 0..STALL_LIMIT;
@@ -107,6 +116,8 @@ type
     scan_left : LongCount;
     scan_first : LineAddress;
     scan_skip : boolean;
+    scan_counted : boolean;
+    scan_jumps : JumpCount;
     request : Entry;
 
     -- top: request queue, head wait and F2 to F5
@@ -166,6 +177,12 @@ begin
   else
     return 0;
   end;
+end;
+
+-- Both programs end the LOOP_LONG body in line 3
+function long_resume() : LineAddress;
+begin
+  return 4;
 end;
 
 function line_has(line : LineAddress; op : Op) : boolean;
@@ -367,6 +384,13 @@ ruleset exits : 0..3; choice0 : 0..3; choice1 : 0..3 do
     written : boolean;
     redirect : boolean;
     redirect_slot : SlotId;
+    redirect_line : LineAddress;
+    passes_left : boolean;
+    jumped : boolean;
+    following_free : boolean;
+    jump : boolean;
+    hold : boolean;
+    request_line : LineAddress;
     k : SlotId;
     head_before : SlotId;
     head_after : SlotId;
@@ -508,19 +532,63 @@ ruleset exits : 0..3; choice0 : 0..3; choice1 : 0..3 do
             nxt.scan_skip := false;
             if line_has(cur.input.line, OP_LOOP_LONG) & !cur.scan_skip then
               nxt.scan_long_open := true;
-              nxt.scan_left := LONG_PASSES - 1;
               nxt.scan_first := cur.input.line;
+              if SPAN_REQUESTS then
+                nxt.scan_counted := false;
+                nxt.scan_jumps := 0;
+              else
+                nxt.scan_left := LONG_PASSES - 1;
+              end;
             end;
-            if line_has(cur.input.line, OP_LOOP_END) & cur.scan_long_open then
+            if line_has(cur.input.line, OP_LOOP_END) & cur.scan_long_open & !SPAN_REQUESTS then
               if cur.scan_left > 0 then
                 redirect := true;
                 redirect_slot := k;
+                redirect_line := cur.scan_first;
                 nxt.scan_left := cur.scan_left - 1;
                 nxt.scan_skip := true;
               else
                 nxt.scan_long_open := false;
                 undefine nxt.scan_left;
                 undefine nxt.scan_first;
+              end;
+            end;
+
+            -- The slot after the end line must hold the next pass exactly when
+            -- passes are left. Jumps counts the first lines asked for beyond the
+            -- line written. While the tail follows the end line, a jump can go
+            -- out in this very cycle, so the redirect then picks the line.
+            if line_has(cur.input.line, OP_LOOP_END) & cur.scan_long_open & SPAN_REQUESTS then
+              if cur.scan_counted then
+                passes_left := cur.scan_left > 0;
+              else
+                passes_left := LONG_PASSES > 1;
+              end;
+              jumped := cur.scan_jumps > 0;
+              following_free := cur.tail = (k + 1) % SLOTS;
+              redirect := (FOLLOWING_FREE_REDIRECT & following_free) | passes_left != jumped;
+              redirect_slot := k;
+              if passes_left then
+                redirect_line := cur.scan_first;
+                if cur.scan_counted then
+                  nxt.scan_left := cur.scan_left - 1;
+                else
+                  nxt.scan_left := LONG_PASSES - 2;
+                end;
+                nxt.scan_counted := true;
+                nxt.scan_skip := true;
+                if redirect then
+                  nxt.scan_jumps := 0;
+                else
+                  nxt.scan_jumps := cur.scan_jumps - 1;
+                end;
+              else
+                redirect_line := (cur.input.line + 1) % LINES;
+                nxt.scan_long_open := false;
+                undefine nxt.scan_left;
+                undefine nxt.scan_first;
+                undefine nxt.scan_counted;
+                undefine nxt.scan_jumps;
               end;
             end;
           end;
@@ -537,7 +605,7 @@ ruleset exits : 0..3; choice0 : 0..3; choice1 : 0..3 do
         if redirect then
           used_now := distance(head_before, redirect_slot) + 1;
           tail_now := (redirect_slot + 1) % SLOTS;
-          fetch_now := cur.scan_first;
+          fetch_now := redirect_line;
           for f : SlotId do
             flushed := distance(head_before, f) > distance(head_before, redirect_slot)
                        & distance(head_before, f) < cur.used;
@@ -653,27 +721,50 @@ ruleset exits : 0..3; choice0 : 0..3; choice1 : 0..3 do
             end;
           end;
 
-          -- Allocation, with the head of this cycle
+          -- Straight after the end line the request logic asks for the first
+          -- line while passes are left beyond those asked for. Before the count
+          -- is known it assumes one more pass and holds the request after it.
+          jump := false;
+          hold := false;
+          if SPAN_REQUESTS & !redirect & cur.scan_long_open & fetch_now = long_resume() then
+            if cur.scan_counted then
+              jump := cur.scan_left > cur.scan_jumps;
+            else
+              jump := cur.scan_jumps = 0;
+              hold := cur.scan_jumps != 0;
+            end;
+          end;
+          if jump then
+            request_line := cur.scan_first;
+          else
+            request_line := fetch_now;
+          end;
+
+          -- Allocation, with the head of this cycle. A loop closed in this
+          -- cycle takes no jump count, as in the site.
           register_free := !cur.request.valid | accepted;
-          if register_free & used_now < SLOTS then
+          if register_free & used_now < SLOTS & !hold then
+            if jump & nxt.scan_long_open then
+              nxt.scan_jumps := nxt.scan_jumps + 1;
+            end;
             k := tail_now;
             assert !nxt.slot[k].valid "allocating a slot that holds a line";
             if FLIP_GENERATION then
               nxt.slot[k].gen := 1 - cur.slot[k].gen;
             end;
-            nxt.slot[k].line := fetch_now;
+            nxt.slot[k].line := request_line;
             nxt.request.valid := true;
-            nxt.request.line := fetch_now;
+            nxt.request.line := request_line;
             nxt.request.gen := nxt.slot[k].gen;
             nxt.request.slot := k;
-            nxt.pending[nxt.pending_count].line := fetch_now;
+            nxt.pending[nxt.pending_count].line := request_line;
             nxt.pending[nxt.pending_count].gen := nxt.slot[k].gen;
             nxt.pending[nxt.pending_count].slot := k;
             nxt.pending[nxt.pending_count].current := true;
             nxt.pending_count := nxt.pending_count + 1;
             nxt.tail := (k + 1) % SLOTS;
             nxt.used := used_now - moved + 1;
-            nxt.fetch_line := (fetch_now + 1) % LINES;
+            nxt.fetch_line := (request_line + 1) % LINES;
           else
             if accepted then
               clear_entry(nxt.request);
@@ -718,6 +809,8 @@ ruleset exits : 0..3; choice0 : 0..3; choice1 : 0..3 do
           undefine nxt.scan_left;
           undefine nxt.scan_first;
           undefine nxt.scan_skip;
+          undefine nxt.scan_counted;
+          undefine nxt.scan_jumps;
         end;
       else
         if accepted then

@@ -202,7 +202,7 @@ site is stopped.
 | `make checks` | our own checks: scan flush, reset simulation, trunks, floorplan targets, electromigration, flat timing, site port budgets |
 | `make drc-extra-top` | the top's drc alone with the kit's extra rules, from a copy of its configuration in `build/drc_extra/` (`DRC_EXTRA_BASE` names another configuration; over an hour) |
 | `make supply-report`, `make cell-census`, `make pin-table` | supply figures by layer and tap, routed cells by origin, the integration notes' pin table |
-| `make model` | the Murphi models (outside CI, about five minutes) |
+| `make model` | the Murphi models (outside CI, about six minutes) |
 | `make release-1-2-tree`, `make release-1-2` | release 1.2's tree in `build/release_1_2/tree`, checked against its checksums, and its `make signoff` (over two hours); in a checkout of a3efe42 |
 | `make bench-1-1` | release 1.1's bench, coverage and mutants in that tree; in a checkout of a3efe42 |
 | `make release-patch` | release 1.2's patch and checksums written again; in a checkout of a3efe42 |
