@@ -142,8 +142,13 @@ arcs.
      - 0.523 (VDD Metal1 at (665.52, 15.12) um); VSS 0.334 (Metal1 at
        (550.56, 11.34) um); own solve's drop 0.342% VDD, 0.216% VSS
 
-Its sign-off (``signoff run signoff/ravine_site.toml``) fails on slack
-alone, apart from the record, which ``--record`` writes::
+Its sign-off (``signoff run signoff/ravine_site.toml``) failed on slack
+alone, apart from the record. With the misses in ``signoff/pending``,
+``signoff run signoff/ravine_site.toml --record`` then gave::
+
+    SIGNOFF OPEN ravine_site (not signed off): 27 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The slack items::
 
     fail setup/func/slow_1p08V_125C: -2.8362 ns (at least 0), u_reset_sync.stage[1]$_DFF_P_/Q to u_skew.g_entry[0].u_entry_gate.u_cell/GATE; 80 of 6321 endpoints miss, by 89.56 ns in all
     fail output_setup/func/slow_1p08V_125C: -3.4542 ns (at least 0), u_reset_sync.stage[1]$_DFF_P_/Q to csr_read_data[22]; 66 of 93 endpoints miss, by 102.1 ns in all

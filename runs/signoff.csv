@@ -55,16 +55,17 @@ ravine_site,bench_peak_to_ns,7318.1
 ravine_site,bench_peak_toggle_pct,100
 ravine_site,bench_rejoin_spread_cycles,0
 ravine_site,bench_stall_cycles,0
-ravine_site,cell_area_um2,312314
+ravine_site,cell_area_um2,315366
 ravine_site,core_area_um2,912705
 ravine_site,die_area_um2,957008
-ravine_site,excepted_endpoints,2174
-ravine_site,exceptions,8
-ravine_site,hold_slack_ns,0.030871
-ravine_site,max_delays_ns,5
+ravine_site,excepted_endpoints,15721
+ravine_site,exceptions,12
+ravine_site,hold_slack_ns,-0.005209
+ravine_site,max_delays_ns,45
+ravine_site,multicycles,3
 ravine_site,period_ns,8.51
-ravine_site,power_mw,28.6968
-ravine_site,setup_slack_ns,0.154033
-ravine_site,synth_cells,11533
-ravine_site,timed_endpoints,14943
-ravine_site,wire_length_um,964888
+ravine_site,power_mw,28.7278
+ravine_site,setup_slack_ns,-3.45425
+ravine_site,synth_cells,11547
+ravine_site,timed_endpoints,15039
+ravine_site,wire_length_um,970723

@@ -29,8 +29,9 @@ restarted at 5e831d5 with site views that leave the clear arcs out. The site (si
 cells) meets timing in the flow (+0.088 ns, hold +0.017 ns), but its sign-off
 fails on the reset assertion paths, -3.45 ns at `csr_read_data` and -2.84 ns
 at its clock gates, because the reset tree that placement builds for fanout
-is up to ten repeaters deep; every other check passes, and the misses stand
-in `signoff/pending`. The top (top-route-19) was still in its layout when
+is up to ten repeaters deep. Its sign-off with `--record` gives SIGNOFF
+OPEN (27 checks pass; slack is open, its misses listed in
+`signoff/pending`), and its figures are recorded in `runs/signoff.csv`. The top (top-route-19) was still in its layout when
 this commit was made, and its sign-off has not run. The record is
 [runs/release_1_4.rst](runs/release_1_4.rst).
 
