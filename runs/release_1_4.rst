@@ -200,13 +200,63 @@ extraction against the flow's; the site's ECO ran in func alone.
 The top (top-route-19)
 ----------------------
 
-TOP_RESULTS
+``make handoff`` in the same clone at 5e831d5, from site-route-16's views
+without the clear arcs. The clock tree stage ended at -0.018 ns (slow) and
+hold +0.022 ns, global route with no overflow at -0.119 ns before the ECO,
+hold +0.030 ns. Detailed routing took 41 min and left 17 router markers
+(top-route-16: 3), which the ECO rounds repair. The ECO was still running
+when this record was written, so the top has no final database, sign-off or
+own checks in this record.
+
+The reset assertion paths of the routed database (before the ECO), read
+with the clear arcs, propagated clocks and placement parasitics at the slow
+corner: 105 endpoints miss, all but 15 of them clear paths from the core
+reset's synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst (ns)
+   * - the fill queue's write gate
+     - 1
+     - -2.715
+   * - pattern macros' ``A_MEN``
+     - 8
+     - -2.135
+   * - pattern macros' ``A_WEN``
+     - 8
+     - -1.810
+   * - request queues' head and second gates
+     - 8
+     - -1.874
+   * - pattern macros' ``A_ADDR``
+     - 54
+     - -1.574
+   * - the top registers' count gates and the bridge's response gate
+     - 3
+     - -1.474
+   * - site inputs ``csr_valid``, ``line_request_ready``
+     - 8
+     - -1.470
+   * - ``fill_ready``
+     - 1
+     - -0.386
+
+The macros' enables are the serious part: a write enable that settles late
+in the cycle in which the reset asserts could write a word, against the
+specification's rule that a core reset leaves the pattern memory as it
+was. The other 15 endpoints (``csr_valid`` to ``core_read_data``, -0.390 ns)
+are an ordinary path on placement parasitics, which the flow read at
+-0.119 ns on its own estimate and its ECO repairs.
 
 What is open
 ------------
 
-* The reset assertion paths: the site's misses above and the top's
-  (TOP_MISSES), in ``signoff/pending``. Closing them needs a reset tree
+* The reset assertion paths: the site's misses above, in
+  ``signoff/pending``, and the top's, read on the routed database before
+  its ECO (up to -2.715 ns, the pattern macros' enables among them). Closing them needs a reset tree
   built for delay rather than fanout, from a buffer that the scan bypass
   does not slow, and for the outputs and clock gates a reason, with a
   proof, why a clear there cannot be captured wrong, or a design change.

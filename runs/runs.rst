@@ -529,13 +529,13 @@ hold is not repaired. Utilization is as the specification defines it.
    * - top-route-19 (release 1.4)
      - the same clone at 5e831d5, site-route-16's views without clear arcs
      - ravine_mlr
-     - TOP_ROW_STAGE
-     - TOP_ROW_WNS
-     - TOP_ROW_TNS
-     - TOP_ROW_HOLD
+     - detailed route; ECO running at this record
+     - -0.119 (global route)
+     - -0.159 (global route)
+     - +0.030 (global route)
      - 0
-     - TOP_ROW_DRC
-     - TOP_ROW_CELLS
+     - 17 after routing
+     - 14,776 (detailed route)
      - 57.7% (clock tree)
 
 Releases

@@ -31,8 +31,11 @@ fails on the reset assertion paths, -3.45 ns at `csr_read_data` and -2.84 ns
 at its clock gates, because the reset tree that placement builds for fanout
 is up to ten repeaters deep. Its sign-off with `--record` gives SIGNOFF
 OPEN (27 checks pass; slack is open, its misses listed in
-`signoff/pending`), and its figures are recorded in `runs/signoff.csv`. The top (top-route-19) was still in its layout when
-this commit was made, and its sign-off has not run. The record is
+`signoff/pending`), and its figures are recorded in `runs/signoff.csv`. The top (top-route-19) was in its ECO rounds when
+this commit was made (global route -0.119 ns, 17 router markers after
+detailed routing), and its sign-off has not run. Read on its routed
+database with the clear arcs, the top's reset assertion paths miss by up to
+2.72 ns, the pattern macros' enables among them. The record is
 [runs/release_1_4.rst](runs/release_1_4.rst).
 
 **Release 1.3 (sign-off commit 875e31f, flow commit 750f079) is signed
