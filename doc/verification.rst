@@ -1151,3 +1151,17 @@ Known weaknesses
   to release 1.0's. Later stages were compared by their DEF and reports
   only; their ``.odb`` files differ in bytes where DEF and reports agree.
   Other sources of such differences were not searched for.
+* The model counts a match in MATCH_COUNT one cycle after the RTL does, with
+  the first vector after the loop at the drive port rather than the loop's
+  last one. Reads during a run allow for it, and no test answers a STOP in
+  exactly that cycle, where the two would differ.
+* The compare side ends a match loop's first pass at the issue cycle of its
+  first MATCH_END and every later pass by the body's length in vectors. That
+  is right only while later passes cannot stall, which holds because the
+  loop's slots stay resident. It rests on that argument and on random runs
+  at the site's ports outside the repository, not on a proof, and the stamp
+  holds only the newest loop's first MATCH_END.
+* The one-pass LOOP_LONG repair at the outer loop level is argued, not
+  tested or model-checked (the cycle model has one counted level), and
+  PREFETCH_LINES = 14 is not simulated, since the bench may not override
+  parameters.
