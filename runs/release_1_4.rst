@@ -204,7 +204,9 @@ The top (top-route-19)
 without the clear arcs. The clock tree stage ended at -0.018 ns (slow) and
 hold +0.022 ns, global route with no overflow at -0.119 ns before the ECO,
 hold +0.030 ns. Detailed routing took 41 min and left 17 router markers
-(top-route-16: 3), which the ECO rounds repair. The ECO was still running
+(top-route-16: 3), which the ECO rounds repair. At its seventh round (23:30)
+the ECO measured func setup +0.076 ns (slow) and hold +0.007 ns (fast), and
+shift +22.374 ns and +0.010 ns, with the clear arcs out. It was still running
 when this record was written, so the top has no final database, sign-off or
 own checks in this record.
 

@@ -32,8 +32,9 @@ at its clock gates, because the reset tree that placement builds for fanout
 is up to ten repeaters deep. Its sign-off with `--record` gives SIGNOFF
 OPEN (27 checks pass; slack is open, its misses listed in
 `signoff/pending`), and its figures are recorded in `runs/signoff.csv`. The top (top-route-19) was in its ECO rounds when
-this commit was made (global route -0.119 ns, 17 router markers after
-detailed routing), and its sign-off has not run. Read on its routed
+this commit was made (seventh round: setup +0.076 ns, hold +0.007 ns with
+the clear arcs out; 17 router markers after detailed routing), and its
+sign-off has not run. Read on its routed
 database with the clear arcs, the top's reset assertion paths miss by up to
 2.72 ns, the pattern macros' enables among them. The record is
 [runs/release_1_4.rst](runs/release_1_4.rst).
