@@ -70,8 +70,17 @@ removal at the reset pins, and times the clear itself, from each reset pin
 through Q to what the register feeds, with setup and hold in every mode and
 corner. A clear path that ends at a register of the same reset has two cycles,
 because that register is still held at the next edge (the reset is registered
-and its release is checked by removal). Paths into the other domain, the sites
-and the pattern macros have one. We use synchronous assertion because the two domains exchange
+and its release is checked by removal). So has a clear path to the enable of a
+clock gate whose gated registers the same reset all clears, since they stay
+cleared whatever their clock does at that edge, and one from a site's reset
+into a register that the core reset clears: a site's reset asserts two cycles
+after the core reset and is released two cycles after it, and ``rst_n`` stays
+low for at least 6 core cycles (below), so those registers are held for at
+least three more edges. Other paths into the other domain, the sites, the
+pattern macros and the ports have one. Each synchronizer's output reaches its
+reset pins through a buffer tree built for delay: loads grouped by location,
+at most eight to a buffer, and the fewest levels that allows. We use
+synchronous assertion because the two domains exchange
 registered signals without synchronizers: an asynchronous clear of the AXI
 registers just before a core edge could otherwise be captured half done. The
 clock must run for two cycles of each domain for a reset to take effect. Each

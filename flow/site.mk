@@ -43,7 +43,7 @@ site-floorplan: site-synth
 
 site-place: site-floorplan
 	@$(SITE_STAGE) --name place \
-	  --inputs $(SITE_BUILD)/2_floorplan.odb $(FLOW_COMMON)/place.tcl $(FLOW_COMMON)/scan.tcl \
+	  --inputs $(SITE_BUILD)/2_floorplan.odb $(FLOW_COMMON)/place.tcl $(FLOW_COMMON)/scan.tcl $(FLOW_COMMON)/reset_tree.tcl \
 	    $(SITE_FLOW)/func.sdc $(SITE_TCL) \
 	  --outputs $(SITE_BUILD)/3_place.odb $(SITE_BUILD)/placed.odb $(SITE_BUILD)/3_2_scan.odb \
 	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/place.tcl
@@ -68,13 +68,15 @@ site-route: site-global-route
 	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/route.tcl
 
 # Electrical ECO of the routed database, judged on its own extraction at
-# each corner. With nothing to change, the routed database passes through.
+# each corner, in func and in shift: on site-route-16, repaired in func
+# alone, scan_out[2] missed its shift hold budget by 0.005 ns. With nothing
+# to change, the routed database passes through.
 site-eco: site-route
 	@$(SITE_STAGE) --name eco \
 	  --inputs $(SITE_BUILD)/final.odb $(SITE_BUILD)/final.def $(SITE_BUILD)/5_2_route.rpt \
-	    $(FLOW_COMMON)/eco.tcl $(FLOW_COMMON)/routing.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
+	    $(FLOW_COMMON)/eco.tcl $(FLOW_COMMON)/routing.tcl $(SITE_FLOW)/func.sdc $(SITE_FLOW)/shift.sdc $(SITE_TCL) \
 	  --outputs $(SITE_BUILD)/eco.odb $(SITE_BUILD)/eco.def $(SITE_BUILD)/5_3_eco.rpt \
-	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/eco.tcl
+	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc SHIFT_SDC=$(SITE_FLOW)/shift.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/eco.tcl
 
 # GDS with the kit's layer map and the cells' and macros' own layout
 site-gds: site-eco

@@ -55,6 +55,8 @@
 
 source $::env(FLOW_COMMON)/flow.tcl
 source $::env(LEVEL_SETTINGS)
+# Budgets are read without the clear arcs, as the views that they go with
+set ::flow_clear_arcs_off 1
 read_views $::env(VIEWS)
 set corner $::env(CORNER)
 foreach file $views([string toupper $corner]_LIB_FILES) {

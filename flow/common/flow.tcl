@@ -2,11 +2,14 @@
 
 # Clear arcs
 # The SDCs time reset assertion through the flip-flops' clear arcs. The
-# repair stages leave those arcs out: with them, repair at global route
-# stopped the top's router (GRT-0229, an edge usage of 65535) and left the
-# site's formatter outputs short of hold, since the clear paths took the
-# setup room that hold buffers need. Views, reports and sign-off keep them.
+# repair stages leave those arcs out unless the level's settings or the
+# stage's CLEAR_ARCS=1 turn them on: with them, repair at global route
+# stopped the top's router (GRT-0229, an edge usage of 65535). Views leave
+# them out at every level (views.tcl); reports and sign-off keep them.
 set ::flow_clear_arcs_off 1
+if {[info exists ::env(CLEAR_ARCS)] && $::env(CLEAR_ARCS)} {
+  set ::flow_clear_arcs_off 0
+}
 
 # Views of the level, as synthesis listed them from its config.mk
 proc read_views {views_file} {

@@ -59,6 +59,11 @@ write_db $build/3_2_scan.odb
 # Repair and legal placement
 repair_design_all scan_mode -verbose
 
+# Reset trees built for delay, after the repair that buffered them for fanout
+# (IHP's Liberty allows eight loads a pin)
+source $::env(FLOW_COMMON)/reset_tree.tcl
+build_reset_trees 8
+
 # Shared ties
 # They are shared after the last repair of this session: repair_design
 # crashed on a tie's pin deleted after timing-driven placement had kept its

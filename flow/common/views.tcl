@@ -5,12 +5,13 @@
 # which would hide hold misses at the top.
 
 source $::env(FLOW_COMMON)/flow.tcl
-# The views leave the clear arcs out, as the repair stages do (flow.tcl).
+# The views leave the clear arcs out, whatever the level's settings say.
 # write_timing_model would fold a clear path into the clock to output arc of
 # every cycle, so the top would time each access through a site output as the
 # reset's path. The site's own sign-off times those paths against the port
 # budgets.
 source $::env(LEVEL_SETTINGS)
+set ::flow_clear_arcs_off 1
 read_views $::env(VIEWS)
 set out $::env(VIEWS_OUT)
 set view $::env(VIEW)

@@ -31,21 +31,63 @@ set_case_analysis 0 [get_ports scan_mode]
 # edge of its clock, because the reset is registered and its release is
 # checked by removal, and the registers cleared on the path hold still at
 # that edge too. A clear path that ends at such a register therefore has two
-# cycles for setup and keeps its hold check at the launch edge. Paths into
-# the other domain, the sites and the pattern macros keep one cycle. The
-# cleared registers are found before the arcs are enabled, as the reset pins
-# that each synchronizer fans out to. Flat timing reads this file with the
-# sites' netlists, so their own synchronizers are found here as well.
+# cycles for setup and keeps its hold check at the launch edge. So has one
+# that ends at a clock gate whose gated registers the same reset all clears:
+# at the next edge they stay cleared whatever their clock does. Each site's
+# reset is the core reset synchronized again, so it asserts two cycles after
+# the core reset and is released two cycles after it, and rst_n stays low
+# for at least six cycles (specification, Resets): when a site's reset
+# asserts, the registers that the core reset clears are held for at least
+# three more edges, and a clear path from a site's reset into them has two
+# cycles as well. Other paths into the other domain, the sites and the
+# pattern macros keep one cycle. The cleared registers are found before the
+# arcs are enabled, as the reset pins that each synchronizer fans out to, and
+# a gate's registers as the clock pins that its output reaches. Flat timing
+# reads this file with the sites' netlists, so their own synchronizers and
+# gates are found here as well.
+set gated {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
+  set clocked [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -endpoints_only -flat]
+  lappend gated [list [get_pins -of_objects $gate -filter "lib_pin_name == GATE"] \
+    [lmap pin $clocked {regsub {/[^/]*$} [get_full_name $pin] {}}]]
+}
 set reset_groups {}
+set core_cleared {}
 foreach sync_output [get_pins -hierarchical {*reset_sync.stage[1]$_DFF_P_/Q}] {
-  lappend reset_groups [get_pins [get_fanout -from $sync_output -endpoints_only -flat] -filter "lib_pin_name == RESET_B"]
+  set reset_pins [get_pins [get_fanout -from $sync_output -endpoints_only -flat] -filter "lib_pin_name == RESET_B"]
+  set cleared [get_pins -of_objects [get_cells -of_objects $reset_pins] -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
+  set reset_cells [dict create]
+  foreach pin $reset_pins {
+    dict set reset_cells [regsub {/[^/]*$} [get_full_name $pin] {}] 1
+  }
+  foreach entry $gated {
+    lassign $entry enable registers
+    set held [expr {[llength $registers] > 0}]
+    foreach register $registers {
+      if {![dict exists $reset_cells $register]} {
+        set held 0
+        break
+      }
+    }
+    if {$held} {
+      lappend cleared $enable
+    }
+  }
+  set name [get_full_name $sync_output]
+  if {[string match {u_core_reset_sync.*} $name]} {
+    set core_cleared $cleared
+  }
+  lappend reset_groups [list $name $reset_pins $cleared]
 }
 # The flow's repair stages leave the clear arcs out (flow_clear_arcs_off)
 if {![info exists ::flow_clear_arcs_off] || !$::flow_clear_arcs_off} {
   set ::sta_preset_clear_arcs_enabled 1
 }
-foreach reset_pins $reset_groups {
-  set cleared [get_pins -of_objects [get_cells -of_objects $reset_pins] -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
+foreach group $reset_groups {
+  lassign $group name reset_pins cleared
+  if {[string match {u_site*} $name]} {
+    set cleared [concat $cleared $core_cleared]
+  }
   # Two cycles into the registers that the same reset clears
   set_multicycle_path 2 -setup -through $reset_pins -to $cleared
   # Their hold check stays at the launch edge

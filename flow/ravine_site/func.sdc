@@ -28,14 +28,37 @@ set_case_analysis 0 [get_ports scan_mode]
 # out to.
 set reset_pins [get_pins [get_fanout -from [get_pins {u_reset_sync.stage[1]$_DFF_P_/Q}] -endpoints_only -flat] -filter "lib_pin_name == RESET_B"]
 set reset_cleared [get_pins -of_objects [get_cells -of_objects $reset_pins] -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
+# A clock gate whose gated registers the same reset all clears is in the
+# same position: at the next edge those registers stay cleared whatever
+# their clock does, so a clear path to its enable has two cycles as well.
+# The gated registers are the clock pins that the gate's output reaches; a
+# gate with any other load keeps one cycle.
+set reset_cells [dict create]
+foreach pin $reset_pins {
+  dict set reset_cells [regsub {/[^/]*$} [get_full_name $pin] {}] 1
+}
+set reset_gates {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
+  set clocked [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -endpoints_only -flat]
+  set held [expr {[llength $clocked] > 0}]
+  foreach pin $clocked {
+    if {![dict exists $reset_cells [regsub {/[^/]*$} [get_full_name $pin] {}]]} {
+      set held 0
+      break
+    }
+  }
+  if {$held} {
+    lappend reset_gates [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+  }
+}
 # The flow's repair stages leave the clear arcs out (flow_clear_arcs_off)
 if {![info exists ::flow_clear_arcs_off] || !$::flow_clear_arcs_off} {
   set ::sta_preset_clear_arcs_enabled 1
 }
-# Two cycles into the registers that the same reset clears
-set_multicycle_path 2 -setup -through $reset_pins -to $reset_cleared
+# Two cycles into the registers that the same reset clears and their gates
+set_multicycle_path 2 -setup -through $reset_pins -to [concat $reset_cleared $reset_gates]
 # Their hold check stays at the launch edge
-set_multicycle_path 1 -hold -through $reset_pins -to $reset_cleared
+set_multicycle_path 1 -hold -through $reset_pins -to [concat $reset_cleared $reset_gates]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -98,6 +121,16 @@ set_input_delay {*}$outside -min 0.0 [concat $request_in $address_in $write_data
 set_output_delay {*}$outside -max 6.35 $error_out
 set_output_delay {*}$outside -max 6.45 $answer_out
 set_output_delay {*}$outside -min 0.0 [concat $error_out $answer_out]
+# The top takes the answers only into registers that its core reset clears,
+# and the site's reset is that core reset synchronized again: it asserts two
+# cycles after the core reset and is released two cycles after it, and
+# rst_n stays low for at least six cycles (specification, Resets). When the
+# site's reset asserts, the registers that take the answers are therefore
+# held cleared for at least three more edges, and a clear path to the
+# answers has two cycles. The top's constraints give the same two cycles to
+# clear paths from a site's reset into registers that the core reset clears.
+set_multicycle_path 2 -setup -through $reset_pins -to [concat $error_out $answer_out]
+set_multicycle_path 1 -hold -through $reset_pins -to [concat $error_out $answer_out]
 
 # Rejoin
 set rejoin_in [get_ports rejoin_release]

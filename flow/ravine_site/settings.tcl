@@ -2,6 +2,11 @@
 
 set design ravine_site
 set corners {slow fast}
+# Repair sees the clear paths as sign-off does. On site-route-14 that left
+# the formatter outputs short of hold, because the clear paths, behind
+# placement's chains of reset repeaters, took the setup room that hold
+# buffers need; the reset tree is now built for delay (reset_tree.tcl).
+set ::flow_clear_arcs_off 0
 set slow_corner slow
 set fast_corner fast
 set supply_nets {VDD VSS}
