@@ -59,16 +59,21 @@ top-floorplan: top-synth
 	  -- env $(TOP_ENV) NETLIST=$(TOP_BUILD)/synth.v SDC=$(TOP_FLOW)/func.sdc \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl
 
-# Placement and the clock tree repair the clear paths too (CLEAR_ARCS=1).
-# Global routing and the ECO leave them out: with clear paths to repair at
-# global route, its incremental routing stopped the router (GRT-0229 on
-# top-route-17, GRT-0228 on top-route-18).
+# The clock tree stage repairs the clear paths too (CLEAR_ARCS=1).
+# Placement leaves them out: with them, the placement that timing-driven
+# global placement gave made the tree cross the bank rows 27 times (7
+# without), up to four crossings in a row, some registers were clocked
+# 2.8 ns after the registers' mean, and setup missed by 1.3 ns after the
+# tree's repair (a trial on site-route-16's views). Global routing and the ECO
+# leave them out as well: with clear paths to repair at global route, its
+# incremental routing stopped the router (GRT-0229 on top-route-17, GRT-0228
+# on top-route-18).
 top-place: top-floorplan
 	@$(TOP_STAGE) --name place \
 	  --inputs $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/place.tcl $(TOP_COMMON)/scan.tcl $(TOP_COMMON)/reset_tree.tcl \
 	    $(TOP_FLOW)/func.sdc $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) \
 	  --outputs $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/placed.odb $(TOP_BUILD)/3_2_scan.odb \
-	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SDC=$(TOP_FLOW)/func.sdc CLEAR_ARCS=1 $(TOP_OPENROAD) $(TOP_COMMON)/place.tcl
+	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SDC=$(TOP_FLOW)/func.sdc $(TOP_OPENROAD) $(TOP_COMMON)/place.tcl
 
 top-check: top-place
 	@$(TOP_ENV) DB=$(TOP_BUILD)/placed.odb $(TOP_OPENROAD) $(TOP_FLOW)/check.tcl
