@@ -33,7 +33,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 [[extra_bench]]
 top = "ravine_site_tb"
 files = ["tb/ravine_mlr_model_pkg.sv", "tb/ravine_site_tb.sv"]
-plusargs = ["+test=one_pass", "+test=log_read_drain", "+test=stall_in_pass", "+test=stop_in_pass"]
+plusargs = ["+test=one_pass", "+test=one_pass_nested", "+test=log_read_drain", "+test=stall_in_pass", "+test=stop_in_pass"]
 
 # Port budgets of the partition, derived from the top's budgets and its wires
 # (see the func constraints of the site)
