@@ -17,10 +17,12 @@ bench:
 	signoff run signoff/ravine_mlr.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci_bench
 
 # The site's own bench at its ports, built with the kit's SRAM models and our
-# model of the clock gate cell. It fails when any run prints BENCH FAIL or
-# does not end with BENCH PASS.
+# model of the clock gate cell, once at the default depth of the prefetch
+# buffer and once at 14 lines, the largest that the sizing accepts. It fails
+# when any run prints BENCH FAIL or does not end with BENCH PASS.
 SITE_BENCH = build/bench_site
-SITE_BENCH_TESTS = one_pass log_read_drain stall_in_pass stop_in_pass
+SITE_BENCH_TESTS = one_pass one_pass_nested log_read_drain stall_in_pass stop_in_pass
+SITE_BENCH_DEEP_TESTS = $(SITE_BENCH_TESTS)
 SITE_BENCH_JOBS ?= 4
 SITE_BENCH_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SITE_BENCH_FILES = tb/ravine_mlr_model_pkg.sv tb/ravine_site_tb.sv $(wildcard rtl/ravine_site*.sv) \
@@ -28,18 +30,21 @@ SITE_BENCH_FILES = tb/ravine_mlr_model_pkg.sv tb/ravine_site_tb.sv $(wildcard rt
   $(SITE_BENCH_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SITE_BENCH_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(SITE_BENCH_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SITE_BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SITE_BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SITE_BENCH_BUILD = verilator --binary --timing -j $(SITE_BENCH_JOBS) --build-jobs $(SITE_BENCH_JOBS) \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module ravine_site_tb -o ravine_site_tb
 
 bench-site:
 	rm -rf $(SITE_BENCH)
 	mkdir -p $(SITE_BENCH)
-	verilator --binary --timing -j $(SITE_BENCH_JOBS) --build-jobs $(SITE_BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module ravine_site_tb \
-	  --Mdir $(SITE_BENCH)/obj -o ravine_site_tb $(SITE_BENCH_FILES) > $(SITE_BENCH)/build.log 2>&1 \
+	$(SITE_BENCH_BUILD) --Mdir $(SITE_BENCH)/obj $(SITE_BENCH_FILES) > $(SITE_BENCH)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(SITE_BENCH)/build.log; echo "bench-site: the bench does not build, see $(SITE_BENCH)/build.log"; exit 1; }
+	$(SITE_BENCH_BUILD) -GPREFETCH_LINES=14 --Mdir $(SITE_BENCH)/obj_14 $(SITE_BENCH_FILES) > $(SITE_BENCH)/build_14.log 2>&1 \
+	  || { grep -m 5 '%Error' $(SITE_BENCH)/build_14.log; echo "bench-site: the bench does not build, see $(SITE_BENCH)/build_14.log"; exit 1; }
 	@status=0; \
-	for test in $(SITE_BENCH_TESTS); do \
-	  log=$(SITE_BENCH)/$$test.log; \
-	  $(SITE_BENCH)/obj/ravine_site_tb +test=$$test > $$log 2>&1 || status=1; \
+	for run in $(SITE_BENCH_TESTS:%=obj/%) $(SITE_BENCH_DEEP_TESTS:%=obj_14/%); do \
+	  log=$(SITE_BENCH)/$$run.log; \
+	  $(SITE_BENCH)/$${run%/*}/ravine_site_tb +test=$${run#*/} > $$log 2>&1 || status=1; \
 	  grep -v '^- ' $$log; \
 	  if grep -q 'BENCH FAIL' $$log || [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then status=1; fi; \
 	done; \

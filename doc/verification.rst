@@ -153,8 +153,11 @@ bench.
 The bench is an ``[[extra_bench]]`` of ``signoff/ravine_site.toml``. Sign-off
 uses it for the site's coverage and mutants beside the top bench, while its
 ``bench`` check runs the top bench alone. ``make bench-site`` builds it with
-Verilator, the kit's SRAM models and our model of the clock gate cell, runs
-each test in a run of its own and fails on BENCH FAIL. CI runs it.
+Verilator, the kit's SRAM models and our model of the clock gate cell, once
+at the default of 12 prefetch lines and once at 14 (the testbench's
+``PREFETCH_LINES`` parameter, which it passes to the site). Every test runs
+on both builds, each in a run of its own, and any BENCH FAIL fails the
+target. CI runs it.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +171,26 @@ each test in a run of its own and fails on BENCH FAIL. CI runs it.
        twelve heads that each wait one cycle, or one head from request 6 to
        12 that waits two or three cycles, so that no response is more than
        three cycles late. The drive port must show the issued path, with a
-       stall accepted only at 0x618, the vector after the loop
+       stall accepted only at 0x618, the vector after the loop. At 14 lines
+       the resident loop lies 13 lines before the end line (0x211), the loop
+       at the start spans 14 lines, and the late heads run from request 2 to
+       11, or one from request 6 to 14
+   * - ``test=one_pass_nested``
+     - one-pass LOOP_LONG loops in nests of two, at latency 4 unless stated.
+       A one-pass loop from 0x901 around a two-pass LOOP_LONG from 0x902
+       that holds a one-line match loop at 0x904, at latency 2. The outer end
+       line's request is three cycles late, so its write comes in the cycle
+       in which the match loop's exit makes room for the jump back to 0x901.
+       A two-pass loop from 0x501 around a LOOP at 0x508 and a one-pass
+       LOOP_LONG from 0x50C whose end line lies 11 lines after the LOOP's
+       first line (13 at 14 lines), so the jump back to 0x50C meets that end
+       line's write in both outer passes. A one-pass loop from 0x701 whose
+       end line follows that of a two-pass LOOP_LONG from 0x702, so the jump
+       back to 0x701 is made while the inner loop is open, two cycles before
+       the inner end line is written, or in that cycle when ready is held low
+       for three cycles from the request of line 0x388. Every end vector of a
+       one-pass loop must be followed by the vector after it, the only place
+       where a stall is accepted
    * - ``test=log_read_drain``
      - 13 vectors at latency 5 from 0x300 that all fail (LOG_CYCLE[i] = i,
        each entry with its own failing pins), and a read of LOG_CYCLE[10]
@@ -178,11 +200,11 @@ each test in a run of its own and fails on BENCH FAIL. CI runs it.
    * - ``test=stall_in_pass``
      - latency 3 from 0x800: 40 vectors, MATCH n = 10 at 0x828, nine vectors,
        MATCH_END at 0x832, twelve vectors and a HALT, every vector of the body
-       expecting pin 0 low. Ready is held low for 25 cycles from the request
-       of line 0x417, which gives pass 1 ten stall cycles at 0x82E. Pass 1
-       fails at its MATCH_END only and pass 2 passes at every vector, so the
-       loop must be left after pass 2 with 0x833 at the drive port in run
-       cycle 80 (MATCH_COUNT 1, TIMEOUT_COUNT 0, STALL_COUNT 10)
+       expecting pin 0 low. Ready is held low for 25 cycles (29 at 14 lines)
+       from the request of line 0x417, which gives pass 1 ten stall cycles at
+       0x82E. Pass 1 fails at its MATCH_END only and pass 2 passes at every
+       vector, so the loop must be left after pass 2 with 0x833 at the drive
+       port in run cycle 80 (MATCH_COUNT 1, TIMEOUT_COUNT 0, STALL_COUNT 10)
    * - ``test=stop_in_pass``
      - the program of the top's ``test=stop_in_pass``, every vector of the
        loop failing, with the STOP answered in run cycle 8, 9, 10, 11 or 12,
@@ -1161,7 +1183,14 @@ Known weaknesses
   loop's slots stay resident. It rests on that argument and on random runs
   at the site's ports outside the repository, not on a proof, and the stamp
   holds only the newest loop's first MATCH_END.
-* The one-pass LOOP_LONG repair at the outer loop level is argued, not
-  tested or model-checked (the cycle model has one counted level), and
-  PREFETCH_LINES = 14 is not simulated, since the bench may not override
-  parameters.
+* The one-pass LOOP_LONG repair in a nest of two loops is tested in the
+  site bench but not model-checked, since the cycle model has one counted
+  level. A one-pass loop that is the outer one is back on the inner level
+  of the request logic's loop stack before its end line is written, because
+  the inner loop's LOOP_END lies in an earlier line. A jump made on the
+  outer level can therefore meet the inner end line's write at the latest,
+  and ``test=one_pass_nested`` covers that cycle. Release 1.3's RTL fails
+  ``test=one_pass`` and ``test=one_pass_nested`` at 12 and at 14 lines.
+* PREFETCH_LINES = 14 is simulated in the site bench alone. The top bench
+  runs at 12, since a sign-off bench may not override parameters, and 13 is
+  not simulated.

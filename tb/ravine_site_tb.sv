@@ -1,7 +1,9 @@
 // Self-checking testbench of the site partition at its own ports
 `timescale 1ns/1ps
 
-module ravine_site_tb;
+module ravine_site_tb #(
+  parameter int PREFETCH_LINES = 12
+);
   import ravine_mlr_model_pkg::*;
 
   // Ports
@@ -33,7 +35,9 @@ module ravine_site_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
-  ravine_site dut (
+  ravine_site #(
+    .PREFETCH_LINES (PREFETCH_LINES)
+  ) dut (
     .clk                  (clk),
     .rst_n                (rst_n),
     .fmt_drive            (fmt_drive),
@@ -516,30 +520,39 @@ module ravine_site_tb;
   // ------------------------------------------------------------------
   // One-pass LOOP_LONG loops (test=one_pass)
 
-  // A one-pass loop of 16 lines from 0x400 with a resident loop 11 lines
-  // before its end line, from the top with no conflict
-  function automatic void resident_in_one_pass_program();
+  // A resident loop that lies PREFETCH_LINES - 1 lines before the end line
+  // fills the ring up to the end line while it replays, so the jump to the
+  // loop's first line waits for room until about the end line's write.
+  localparam int RING_SPAN = PREFETCH_LINES - 1;
+
+  // A one-pass loop from 0x400 around a resident loop at 0x408, RING_SPAN
+  // lines before its end line
+  function automatic void resident_in_one_pass_program(output int after_loop);
+    int loop_end;
+    loop_end = 2 * ('h204 + RING_SPAN) + 1;
     put('h400);
-    put('h401, OP_LOOP_LONG, 15);
+    put('h401, OP_LOOP_LONG, RING_SPAN + 4);
     straight_from('h402, 6);
     put('h408, OP_LOOP, 1);
     put('h409);
     put('h40A, OP_LOOP_END, 'hA5A);
-    straight_from('h40B, 20);
-    put('h41F, OP_LOOP_END, 0);
-    straight_from('h420, 20);
-    put('h434, OP_HALT);
-    halts_after('h434);
+    straight_from('h40B, loop_end - 'h40B);
+    put(loop_end, OP_LOOP_END, 0);
+    after_loop = loop_end + 1;
+    straight_from(after_loop, 20);
+    put(after_loop + 20, OP_HALT);
+    halts_after(after_loop + 20);
   endfunction
 
-  // A run that starts at a one-pass loop of 12 lines, the depth of the ring
-  function automatic void one_pass_at_start_program(int first);
-    put(first, OP_LOOP_LONG, 11);
-    straight_from(first + 1, 22);
-    put(first + 23, OP_LOOP_END, 0);
-    straight_from(first + 24, 24);
-    put(first + 48, OP_HALT);
-    halts_after(first + 48);
+  // A run that starts at a one-pass loop as long as the ring
+  function automatic void one_pass_at_start_program(int first, output int after_loop);
+    after_loop = first + 2 * PREFETCH_LINES;
+    put(first, OP_LOOP_LONG, PREFETCH_LINES - 1);
+    straight_from(first + 1, after_loop - first - 2);
+    put(after_loop - 1, OP_LOOP_END, 0);
+    straight_from(after_loop, 24);
+    put(after_loop + 24, OP_HALT);
+    halts_after(after_loop + 24);
   endfunction
 
   task automatic one_pass_run(input int start_address, input int after_loop, input int latency);
@@ -556,28 +569,148 @@ module ravine_site_tb;
   endtask
 
   task automatic test_one_pass();
-    resident_in_one_pass_program();
-    one_pass_run('h400, 'h420, 4);
-    if (s.stalls_allowed == 0 && address_at(35) != 'h420)
-      fail($sformatf("vector %03h at run cycle 35, expected 420", address_at(35)));
+    int after_loop;
+
+    resident_in_one_pass_program(after_loop);
+    one_pass_run('h400, after_loop, 4);
+    if (s.stalls_allowed == 0 && address_at(after_loop - 'h400 + 3) != after_loop)
+      fail($sformatf("vector %03h at run cycle %0d, expected %03h", address_at(after_loop - 'h400 + 3),
+                     after_loop - 'h400 + 3, after_loop));
 
     // Responses one to three cycles late, each pattern in a run of its own.
     // A run of heads that each wait one cycle halves the rate of grants, which
     // still keeps up with issue. A single head that waits two or three cycles
     // delays the requests queued behind it by as much.
-    one_pass_at_start_program('h600);
-    for (int from = 2; from <= 9; from++) begin
+    one_pass_at_start_program('h600, after_loop);
+    for (int from = 2; from <= PREFETCH_LINES - 3; from++) begin
       script_clear();
-      for (int i = from; i < from + 12; i++)
+      for (int i = from; i < from + PREFETCH_LINES; i++)
         request_wait[i] = 1;
-      one_pass_run('h600, 'h618, 4);
+      one_pass_run('h600, after_loop, 4);
     end
-    for (int at = 6; at <= 12; at++)
+    for (int at = 6; at <= PREFETCH_LINES; at++)
       for (int late = 2; late <= 3; late++) begin
         script_clear();
         request_wait[at] = late;
-        one_pass_run('h600, 'h618, 4);
+        one_pass_run('h600, after_loop, 4);
       end
+  endtask
+
+  // ------------------------------------------------------------------
+  // One-pass LOOP_LONG loops in a nest of two (test=one_pass_nested)
+
+  // A one-pass loop from 0x901 around a two-pass loop from 0x902 that holds a
+  // one-line match loop at 0x904. In the second pass the match loop holds the
+  // head while the ring fills up to the outer end line.
+  function automatic void one_pass_outer_program(output int outer_end);
+    outer_end = 2 * ('h482 + RING_SPAN) + 1;
+    put('h900);
+    put('h901, OP_LOOP_LONG, (outer_end >> 1) - 'h480);
+    put('h902, OP_LOOP_LONG, 6);
+    put('h903);
+    put('h904, OP_MATCH, 20);
+    put('h905, OP_MATCH_END);
+    straight_from('h906, 9);
+    put('h90F, OP_LOOP_END, 1);
+    straight_from('h910, outer_end - 'h910);
+    put(outer_end, OP_LOOP_END, 0);
+    straight_from(outer_end + 1, 20);
+    put(outer_end + 21, OP_HALT);
+    halts_after(outer_end + 21);
+  endfunction
+
+  // A two-pass loop from 0x501 around a resident loop at 0x508 and a one-pass
+  // loop from 0x50C, whose end line lies RING_SPAN lines after the resident
+  // loop's first line
+  function automatic void one_pass_inner_program(output int inner_end);
+    int outer_end;
+    inner_end = 2 * ('h284 + RING_SPAN) + 1;
+    outer_end = inner_end + 6;
+    put('h500);
+    put('h501, OP_LOOP_LONG, (outer_end >> 1) - 'h280);
+    straight_from('h502, 6);
+    put('h508, OP_LOOP, 1);
+    put('h509);
+    put('h50A, OP_LOOP_END, 'hA5A);
+    put('h50B);
+    put('h50C, OP_LOOP_LONG, (inner_end >> 1) - 'h286);
+    straight_from('h50D, inner_end - 'h50D);
+    put(inner_end, OP_LOOP_END, 0);
+    straight_from(inner_end + 1, 5);
+    put(outer_end, OP_LOOP_END, 1);
+    straight_from(outer_end + 1, 20);
+    put(outer_end + 21, OP_HALT);
+    halts_after(outer_end + 21);
+  endfunction
+
+  // A one-pass loop from 0x701 whose end line follows that of a two-pass
+  // loop from 0x702, so the jump back to 0x701 is asked for while the inner
+  // loop is still open
+  function automatic void outer_jump_program();
+    put('h700);
+    put('h701, OP_LOOP_LONG, 8);
+    put('h702, OP_LOOP_LONG, 6);
+    straight_from('h703, 12);
+    put('h70F, OP_LOOP_END, 1);
+    put('h710);
+    put('h711, OP_LOOP_END, 0);
+    straight_from('h712, 20);
+    put('h726, OP_HALT);
+    halts_after('h726);
+  endfunction
+
+  // Every issue of a loop's end vector must be followed by the vector after it
+  function automatic void check_exits(int loop_end, int count);
+    int seen;
+    int next;
+    seen = 0;
+    for (int r = 0; r < s.cycles; r++)
+      if (address_at(r) == loop_end) begin
+        seen++;
+        next = r + 1;
+        while (next < s.cycles && address_at(next) < 0)
+          next++;
+        if (address_at(next) != loop_end + 1)
+          fail($sformatf("vector %03h after the end vector %03h in run cycle %0d, expected %03h",
+                         address_at(next), loop_end, r, loop_end + 1));
+      end
+    if (seen != count)
+      fail($sformatf("end vector %03h issued %0d times, expected %0d", loop_end, seen, count));
+  endfunction
+
+  task automatic test_one_pass_nested();
+    int loop_end;
+    int ready_low [2] = '{0, 3};
+
+    // Request RING_SPAN + 9, the outer end line's, waits three cycles, so its
+    // write meets the match loop's exit, which makes room for the jump to 0x901
+    one_pass_outer_program(loop_end);
+    script_clear();
+    request_wait[RING_SPAN + 9] = 3;
+    one_pass_run('h900, loop_end + 1, 2);
+    check_exits(loop_end, 1);
+
+    // The resident loop's exit gives room for the jump back to 0x50C in the
+    // cycle of the inner end line's write, in both outer passes
+    one_pass_inner_program(loop_end);
+    script_clear();
+    one_pass_run('h500, loop_end + 1, 4);
+    check_exits(loop_end, 2);
+    if (s.stalls_allowed == 0 && address_at(loop_end - 'h4FF + 3) != loop_end + 1)
+      fail($sformatf("vector %03h at run cycle %0d, expected %03h", address_at(loop_end - 'h4FF + 3),
+                     loop_end - 'h4FF + 3, loop_end + 1));
+
+    // The jump to 0x701 goes out two cycles before the inner end line's
+    // write, or in that cycle when ready is low for three cycles from the
+    // request of line 0x388
+    outer_jump_program();
+    foreach (ready_low[i]) begin
+      script_clear();
+      hold_line = 'h388;
+      hold_cycles = ready_low[i];
+      one_pass_run('h700, 'h712, 4);
+      check_exits('h711, 1);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -634,9 +767,10 @@ module ravine_site_tb;
     // Line 0x417 holds the body's seventh and eighth vectors. Ready held low
     // for 25 cycles from the cycle the site asks for it leaves pass 1 ten
     // stall cycles at vector 0x82E, and pass 2 then ends in run cycle 71.
+    // Each slot beyond 12 holds two more vectors, so the hold grows by two.
     loop_answer = LOOP_FIRST_FAILS_AT_END;
     hold_line = 'h417;
-    hold_cycles = 25;
+    hold_cycles = 25 + 2 * (PREFETCH_LINES - 12);
     start_run('h800, 3, first);
     s.stall_allowed_at['h82E] = 1'b1;
     wait_stopped();
@@ -692,11 +826,12 @@ module ravine_site_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "one_pass":       test_one_pass();
-      "log_read_drain": test_log_read_drain();
-      "stall_in_pass":  test_stall_in_pass();
-      "stop_in_pass":   test_stop_in_pass();
-      default:          fail($sformatf("unknown test %s", name));
+      "one_pass":        test_one_pass();
+      "one_pass_nested": test_one_pass_nested();
+      "log_read_drain":  test_log_read_drain();
+      "stall_in_pass":   test_stall_in_pass();
+      "stop_in_pass":    test_stop_in_pass();
+      default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
@@ -704,7 +839,7 @@ module ravine_site_tb;
     string names [$];
     int from;
     if (!$value$plusargs("test=%s", test_name))
-      test_name = "one_pass,log_read_drain,stall_in_pass,stop_in_pass";
+      test_name = "one_pass,one_pass_nested,log_read_drain,stall_in_pass,stop_in_pass";
     wait (s != null);
     power_up();
 
@@ -723,7 +858,7 @@ module ravine_site_tb;
     wait_cycles(20);
     if (s.state != ST_STOPPED)
       fail("site not stopped at the end");
-    $display("test %s: %0d cycles", test_name, cycle);
+    $display("test %s: %0d cycles, %0d prefetch lines", test_name, cycle, PREFETCH_LINES);
     if (error_count == 0)
       $display("BENCH PASS");
     else
