@@ -525,6 +525,12 @@ package ravine_mlr_model_pkg;
       stop_hi = (stop_lo > fetch_end ? stop_lo : fetch_end) + 12;
       out_drive = '0;
       out_enable = '0;
+
+      // A run that ends before a decided exit never shows the vector after the loop
+      while (exit_watch_from.size() > 0 && exit_watch_from[$] + EXIT_DELAY > last_issue) begin
+        void'(exit_watch_from.pop_back());
+        void'(exit_watch_pattern.pop_back());
+      end
     endfunction
 
     function void program_fault(int g, string why);
@@ -575,7 +581,7 @@ package ravine_mlr_model_pkg;
         end
         if (failing != 0)
           cmp_ok = 1'b0;
-        if (h_last[i] && cmp_ok && match_on && h_loop[i] == match_id && match_exit_at < 0) begin
+        if (h_last[i] && cmp_ok && match_on && state == ST_RUNNING && h_loop[i] == match_id && match_exit_at < 0) begin
           match_exit_at = g + EXIT_DELAY;
           note($sformatf("site %0d: match of loop %0d pass %0d, exit due in cycle %0d", index, h_loop[i], h_pass[i], match_exit_at));
           watch_exit(g);
@@ -972,7 +978,6 @@ package ravine_mlr_model_pkg;
       if (match_on && match_exit_at == g) begin
         match_on = 1'b0;
         match_back = -1;
-        match_count = saturate16(match_count + 1);
         pc = (match_end + 1) & 4095;
       end
 
@@ -986,7 +991,9 @@ package ravine_mlr_model_pkg;
         return;
       end
 
-      void'(issue_vector(g));
+      // A match counts with the loop's last vector at the port
+      if (issue_vector(g) && match_on && match_exit_at == g + 1)
+        match_count = saturate16(match_count + 1);
     endfunction
 
     // Once a site has lost step, only its first few mismatches are reported

@@ -2926,6 +2926,95 @@ module ravine_mlr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // STOP one cycle before, in and after the cycle in which a match loop's
+  // last vector, a MATCH_END, is at the drive port (test=stop_at_exit). Site
+  // 0 runs at latency 5 a loop of five vectors and four passes (MATCH n = 3)
+  // after four or five lead vectors, so that the exit falls in an even run
+  // cycle in one program and in an odd one in the other. A match in pass 1
+  // leaves the loop at pass 3's MATCH_END. A match in pass 2 arrives as pass
+  // 4's MATCH_END is issued, in the cycle in which the loop would time out,
+  // and counts as a match. With no match, pass 4 times out.
+
+  task automatic stop_at_exit_program(input int leads, input int first_line);
+    straight(leads, 6300 + 20 * leads);
+    op(mix(6310 + 20 * leads), OP_MATCH, 3);
+    straight(3, 6311 + 20 * leads);
+    op(mix(6315 + 20 * leads), OP_MATCH_END);
+    straight(6, 6321 + 20 * leads);
+    op(mix(6330 + 20 * leads), OP_HALT);
+    load_code(first_line);
+  endtask
+
+  function automatic int loop_last_cycle(int pass, int leads);
+    return leads + (pass == 1 ? 14 : 19);
+  endfunction
+
+  task automatic test_stop_at_exit();
+    // A STOP written 10 cycles before an even run cycle is answered in it
+    localparam int STOP_LEAD = 10;
+    bit landed [int];
+    int rounds [$];
+    int pass;
+    int leads;
+    int target;
+    int start;
+    int last;
+    int offset;
+    bit match_expected;
+    bit timeout_expected;
+
+    stop_at_exit_program(4, 'hB0);
+    stop_at_exit_program(5, 'hC0);
+
+    // Rounds: match in pass 1, pass 2 or none (0), each even run cycle next to the exit.
+    // They run from a queue, so that Verilator does not unroll them.
+    for (int p = 0; p <= 2; p++)
+      for (int l = 4; l <= 5; l++)
+        for (int t = -1; t <= 1; t++)
+          if ((loop_last_cycle(p, l) + t) % 2 == 0)
+            rounds.push_back((p << 16) | (l << 8) | (loop_last_cycle(p, l) + t));
+
+    foreach (rounds[i]) begin
+      pass = rounds[i] >> 16;
+      leads = (rounds[i] >> 8) & 'hFF;
+      target = rounds[i] & 'hFF;
+      script_clear();
+      match_default[0] = pass == 0 ? 1000 : pass;
+      configure_site(0, leads == 4 ? 'h160 : 'h180, 5);
+      start_sites('h1);
+      while (m.site[0].state != ST_RUNNING)
+        @(sample_point);
+      start = m.site[0].run_start;
+      while (cycle < start + target - STOP_LEAD)
+        @(drive_point);
+      write_register(site_address(0, CSR_CONTROL), 2);
+      wait_stopped('h1);
+      check_site(0);
+
+      // Where the STOP landed, and the model's own counts
+      last = m.site[0].last_issue - start;
+      offset = last - loop_last_cycle(pass, leads);
+      if (last != target)
+        fail($sformatf("stop_at_exit: STOP aimed at run cycle %0d landed in %0d", target, last));
+      else
+        landed[(pass << 8) | (offset + 1)] = 1'b1;
+      match_expected = pass != 0 && offset >= 0;
+      timeout_expected = pass == 0 && offset >= 0;
+      if (!m.site[0].stopped_by_stop || m.site[0].timed_out != timeout_expected ||
+          m.site[0].match_count != match_expected || m.site[0].timeout_count != timeout_expected)
+        fail($sformatf("model: STOP %0d cycles from the loop's last vector, match in pass %0d (0 none): STATUS %02h, %0d matches, %0d timeouts",
+                       offset, pass, m.site_register(0, CSR_STATUS), m.site[0].match_count, m.site[0].timeout_count));
+      $display("stop_at_exit: %s, %0d lead vectors, last vector in run cycle %0d, %0d from the loop's last",
+               pass == 0 ? "no match" : $sformatf("match in pass %0d", pass), leads, last, offset);
+    end
+
+    for (int p = 0; p <= 2; p++)
+      for (int t = -1; t <= 1; t++)
+        if (!landed.exists((p << 8) | (t + 1)))
+          fail($sformatf("stop_at_exit: no STOP landed %0d cycles from the loop's last vector with a match in pass %0d (0 none)", t, p));
+  endtask
+
+  // ------------------------------------------------------------------
   // Test selection
 
   task automatic run_test(input string name);
@@ -2948,6 +3037,7 @@ module ravine_mlr_tb;
       "one_pass_resident": test_one_pass_resident();
       "log_read_drain": test_log_read_drain();
       "stop_in_pass": test_stop_in_pass();
+      "stop_at_exit": test_stop_at_exit();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
