@@ -117,18 +117,29 @@ Tests
        read against the model, which counts the timeout only when 0x147 was
        issued. The STOPs must land in run cycle 10 (STATUS 0x08, no timeout)
        and in run cycle 12 (0x28, one timeout)
+   * - ``test=stop_at_exit``
+     - site 0 at latency 5: four or five vectors, a match loop of five
+       vectors and four passes (MATCH n = 3), six vectors and a HALT. A match
+       in pass 1 leaves the loop at pass 3's MATCH_END, a match in pass 2
+       arrives in the cycle of pass 4's MATCH_END and still counts as a match,
+       and with no match pass 4 times out there. A STOP lands one cycle
+       before, in or after the cycle in which that MATCH_END is at the drive
+       port, one round each, and STATUS, MATCH_COUNT and TIMEOUT_COUNT are
+       read against the model. The count must be there for a STOP in that
+       cycle and missing for one in the cycle before
 
 The tests ``counter_clear``, ``clear_collision`` and ``clear_after_reset``
 come with release 1.2 (see :doc:`specification`, Engineering change 1) and
 are not in release 1.1's bench. Sign-off allows a bench twelve runs, so
 ``designs/ravine_mlr.json`` runs them after ``test=registers`` in one run,
 ``+test=registers,counter_clear,clear_collision,clear_after_reset`` (the
-bench runs a list of tests in turn). The last three tests run the same way,
+bench runs a list of tests in turn). The last four tests run the same way,
 in ``+test=short_loops,one_pass_resident``, ``+test=faillog,log_read_drain``
-and ``+test=exit,stop_in_pass``. The other eight runs are those of release
-1.1. A STOP written over AXI lands only in even run cycles, since START and
-STOP take the same path from ``s_axi_aclk``, so the odd cycles of
-``stop_in_pass`` are run in the site bench.
+and ``+test=exit,stop_in_pass,stop_at_exit``. The other eight runs are those
+of release 1.1. A STOP written over AXI lands only in even run cycles, since
+START and STOP take the same path from ``s_axi_aclk``, so the odd cycles of
+``stop_in_pass`` are run in the site bench. ``stop_at_exit`` reaches the odd
+cycles with its second program, which has one more vector ahead of the loop.
 
 The site bench
 --------------
@@ -1173,10 +1184,11 @@ Known weaknesses
   to release 1.0's. Later stages were compared by their DEF and reports
   only; their ``.odb`` files differ in bytes where DEF and reports agree.
   Other sources of such differences were not searched for.
-* The model counts a match in MATCH_COUNT one cycle after the RTL does, with
-  the first vector after the loop at the drive port rather than the loop's
-  last one. Reads during a run allow for it, and no test answers a STOP in
-  exactly that cycle, where the two would differ.
+* Reads of MATCH_COUNT and TIMEOUT_COUNT during a run are judged within six
+  cycles of the model's timing, like every counter read. The cycle in which a
+  count steps is therefore held only by the tests that end a run with a STOP
+  next to it (``stop_in_pass`` in both benches and ``stop_at_exit``), each on
+  one site at latency 5 or 9.
 * The compare side ends a match loop's first pass at the issue cycle of its
   first MATCH_END and every later pass by the body's length in vectors. That
   is right only while later passes cannot stall, which holds because the
