@@ -59,13 +59,16 @@ top-floorplan: top-synth
 	  -- env $(TOP_ENV) NETLIST=$(TOP_BUILD)/synth.v SDC=$(TOP_FLOW)/func.sdc \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl
 
-# The clock tree stage repairs the clear paths too (CLEAR_ARCS=1).
+# The clock tree stage and the ECO repair the clear paths too
+# (CLEAR_ARCS=1). Without them in the ECO, top-route-22 signed off at
+# -0.734 ns into the pattern macros' A_MEN, behind two weak repeaters that
+# global route's repair had put on a branch of the core reset.
 # Placement leaves them out: with them, the placement that timing-driven
 # global placement gave made the tree cross the bank rows 27 times (7
 # without), up to four crossings in a row, some registers were clocked
 # 2.8 ns after the registers' mean, and setup missed by 1.3 ns after the
-# tree's repair (a trial on site-route-16's views). Global routing and the ECO
-# leave them out as well: with clear paths to repair at global route, its
+# tree's repair (a trial on site-route-16's views). Global routing leaves
+# them out as well: with clear paths to repair at global route, its
 # incremental routing stopped the router (GRT-0229 on top-route-17, GRT-0228
 # on top-route-18).
 top-place: top-floorplan
@@ -122,7 +125,7 @@ top-eco: top-route
 	    $(TOP_COMMON)/eco.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) \
 	  --outputs $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/5_3_eco.rpt \
 	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SDC=$(TOP_FLOW)/func.sdc SHIFT_SDC=$(TOP_FLOW)/shift.sdc ECO_REPAIR=$(TOP_ECO_REPAIR) \
-	    $(TOP_OPENROAD) $(TOP_COMMON)/eco.tcl
+	    CLEAR_ARCS=1 $(TOP_OPENROAD) $(TOP_COMMON)/eco.tcl
 
 # GDS with the cells', the banks' and the routed sites' own layout
 top-gds: top-eco

@@ -44,6 +44,9 @@ set limit_margin 10
 # more drove 0.23 and 0.26 pF of fill write data at 1.0 to 1.17 ns against
 # the banks' 0.595 ns.
 set eco_buffers {0.0 sg13g2_buf_2 0.1 sg13g2_buf_4 0.3 sg13g2_buf_8}
+# A hold pin's own buffer, and the setup slack (ns) that it needs
+set hold_pin_buffer sg13g2_buf_1
+set hold_pin_setup_room 0.5
 # repair_design sizes its fanout buffers on estimates. On top-route-5 it
 # put sg13g2_buf_1 on 900 um fill write nets, which then extracted at
 # 2.05 to 2.20 ns of slew against the banks' 0.595 ns.
@@ -329,7 +332,7 @@ proc eco_round {round mode start repair} {
   global build corners mode_sdc slow_corner fast_corner design wire_cap_scale
   global min_routing_layer max_routing_layer clock_trunk_layers layer_adjustments
   global limit_margin eco_buffers eco_dont_use eco_load_distance
-  global setup_margin hold_margin hold_buffer_percent fill_cells supply_nets block views
+  global setup_margin hold_margin hold_buffer_percent fill_cells supply_nets block views hold_pin_buffer hold_pin_setup_room
 
   stamp "round $round ($mode) from [file tail $start]"
   open_stage $start $corners
@@ -538,8 +541,34 @@ proc eco_round {round mode start repair} {
     # (top-route-5: -0.156 ns from s_axi_aresetn once extracted, after the
     # shift hold stage had left +0.030 ns on the estimate).
     if {min([slack_ns $slow_corner min], [slack_ns $fast_corner min]) < 0} {
+      # Misses of the extraction, taken before repair_timing estimates again
+      set hold_misses {}
+      foreach corner [list $fast_corner $slow_corner] {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
+          set pin [get_property $path endpoint]
+          if {[get_property $pin direction] eq "input"} {
+            dict set hold_misses [get_full_name $pin] 1
+          }
+        }
+      }
+      set cells_before [llength [$block getInsts]]
       repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
       lappend timing_repairs hold
+      # On its own estimate repair_timing can find nothing to do at a pin
+      # that the extraction has a few picoseconds short (top-route-22:
+      # -0.004 ns, no buffer added). Such a pin gets a buffer of its own
+      # ahead of it when its setup has room for one.
+      if {[llength [$block getInsts]] == $cells_before} {
+        dict for {name unused} $hold_misses {
+          set pin [sta::find_pin $name]
+          set paths [find_timing_paths -to $pin -path_delay max -corner $slow_corner]
+          if {[llength $paths] && [get_property [lindex $paths 0] slack] > $hold_pin_setup_room} {
+            insert_buffer -buffer_cell $hold_pin_buffer -load_pins [list $pin] -location [pin_center_um $pin] \
+              -buffer_name eco_hold_buffer -net_name eco_hold_net
+            lappend timing_repairs "hold buffer at $name"
+          }
+        }
+      }
     }
     stamp "repaired: [dict size $targets] buffered drivers, [dict size $load_targets] buffered loads, [dict size $split_nets] split nets, [join $timing_repairs {, }]"
 
