@@ -39,7 +39,7 @@ bench-site:
 	mkdir -p $(SITE_BENCH)
 	$(SITE_BENCH_BUILD) --Mdir $(SITE_BENCH)/obj $(SITE_BENCH_FILES) > $(SITE_BENCH)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(SITE_BENCH)/build.log; echo "bench-site: the bench does not build, see $(SITE_BENCH)/build.log"; exit 1; }
-	$(SITE_BENCH_BUILD) -GPREFETCH_LINES=14 --Mdir $(SITE_BENCH)/obj_14 $(SITE_BENCH_FILES) > $(SITE_BENCH)/build_14.log 2>&1 \
+	$(SITE_BENCH_BUILD) -GPREFETCH_LINES=14 -DSITE_DEEP --Mdir $(SITE_BENCH)/obj_14 $(SITE_BENCH_FILES) > $(SITE_BENCH)/build_14.log 2>&1 \
 	  || { grep -m 5 '%Error' $(SITE_BENCH)/build_14.log; echo "bench-site: the bench does not build, see $(SITE_BENCH)/build_14.log"; exit 1; }
 	@status=0; \
 	for run in $(SITE_BENCH_TESTS:%=obj/%) $(SITE_BENCH_DEEP_TESTS:%=obj_14/%); do \

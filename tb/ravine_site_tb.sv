@@ -35,9 +35,15 @@ module ravine_site_tb #(
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
+  // Sign-off's mutants replace the site with a netlist that has no
+  // parameters, so the default build names none
+`ifdef SITE_DEEP
   ravine_site #(
     .PREFETCH_LINES (PREFETCH_LINES)
   ) dut (
+`else
+  ravine_site dut (
+`endif
     .clk                  (clk),
     .rst_n                (rst_n),
     .fmt_drive            (fmt_drive),
