@@ -1057,6 +1057,20 @@ fanout are only counted here.
 Known weaknesses
 ----------------
 
+* The two-cycle rules for clear paths (into registers and clock gates of
+  the same reset, and from a site's reset into the core reset's registers)
+  rest on the argument written in the constraints and the specification's
+  Resets section. The constraints find the registers and gates that they
+  cover when they are read, but no bench assertion checks that the
+  registers at the end of such a path are held while it settles, and the
+  cross-level rule needs ``rst_n`` low for at least six core cycles, which
+  only the integration notes ask of the user.
+* The reset tree builder sizes its buffers by their level in the tree, not
+  by their load. At the top, where a group of loads can span millimetres,
+  the clock tree stage's repair and the ECO size the tree's repeaters, and
+  global route's repair, which leaves the clear arcs out, can put weak
+  ones back (top-route-22: a buf_1 and a buf_2 on a branch, 0.734 ns of
+  setup miss until the ECO kept the arcs).
 * Not tested: STOP and HALT in the same cycle, the fifth match-loop event, a
   LOOP_LONG span under 7 lines, counter saturation, an IRQ clear in the cycle
   the bit is set, the exact ``fill_ready`` timing while sites are busy, and a

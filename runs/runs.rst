@@ -526,17 +526,72 @@ hold is not repaired. Utilization is as the specification defines it.
      - not run
      - not kept
      - not kept
-   * - top-route-19 (release 1.4)
+   * - top-route-19
      - the same clone at 5e831d5, site-route-16's views without clear arcs
      - ravine_mlr
-     - detailed route; ECO running at this record
-     - -0.119 (global route)
-     - -0.159 (global route)
-     - +0.030 (global route)
+     - ECO in 7 rounds, GDS and views; no sign-off (superseded by top-route-22)
+     - +0.076 (clear arcs out)
      - 0
-     - 17 after routing
-     - 14,776 (detailed route)
-     - 57.7% (clock tree)
+     - +0.007
+     - 0
+     - 0 after the ECO (17 after routing)
+     - 15,260
+     - 58.0%
+   * - site-route-17
+     - working tree of fa224bf (reset tree, clear arcs in the repairs)
+     - ravine_site
+     - ECO (stopped once site-route-19 had started)
+     - +0.033 (global route, clear arcs in)
+     - 0
+     - +0.031
+     - 0 (24.19% usage)
+     - 0 (router)
+     - 14,648
+     - 53.0%
+   * - site-route-18
+     - as site-route-17, clear arcs out of the repairs
+     - ravine_site
+     - clock tree (stopped)
+     - +0.142 (clear arcs out); clear paths -0.339
+     - 0
+     - +0.032
+     - not reached
+     - not run
+     - 14,602
+     - 53.0%
+   * - top-route-20
+     - working tree of fa224bf, site-route-16's views, clear arcs in placement and the tree's repair
+     - ravine_mlr
+     - clock tree
+     - -1.899 (clock tree, 27 row crossings in the tree)
+     - -24.339
+     - -0.209; removal -0.887
+     - not reached
+     - not run
+     - 13,412
+     - 57.9%
+   * - top-route-21
+     - as top-route-20, clear arcs in the tree's repair only (2fbb018's flow)
+     - ravine_mlr
+     - clock tree
+     - -0.121 (clock tree); clear paths +0.69
+     - -0.378
+     - +0.025
+     - not reached
+     - not run
+     - 12,602
+     - 57.7%
+   * - site-route-19 (release 1.4)
+     - clean clone of fa224bf, empty build folder; views and budgets at 2fbb018
+     - ravine_site
+     - detailed route, ECO in 3 rounds (func, shift, func), GDS, views, sign-off
+     - +0.004 (clear arcs in); +0.0037 in sign-off
+     - 0
+     - +0.038
+     - 0 (24.19% usage)
+     - 0 (router and sign-off)
+     - 14,648
+     - 53.0%
 
 Releases
 --------
