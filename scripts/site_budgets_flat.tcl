@@ -103,6 +103,12 @@ proc keep_top_registers {args} {
   interp alias {} ::clock_arrival::latencies {} top_latencies
 }
 
+# In shift the resets come straight from the reset pins, and every path
+# through a flip-flop's reset pin is bounded rather than budgeted, so the
+# clear arcs stay out of that mode's figures
+if {$mode eq "shift"} {
+  set ::flow_clear_arcs_off 1
+}
 trace add execution source leave keep_top_registers
 set ::clock_tree_built 1
 source [require_file [file join [setting SDC_DIR] $mode.sdc]]

@@ -34,6 +34,12 @@ proc read_parasitics {} {
 read_parasitics
 
 # Site constraints
+# In shift the resets come straight from the reset pins, and every path
+# through a flip-flop's reset pin is bounded rather than budgeted, so the
+# clear arcs stay out of that mode's figures
+if {$mode eq "shift"} {
+  set ::flow_clear_arcs_off 1
+}
 set ::clock_tree_built 1
 source [require_file [file join [setting SDC_DIR] $mode.sdc]]
 foreach clock [all_clocks] {
