@@ -592,6 +592,17 @@ hold is not repaired. Utilization is as the specification defines it.
      - 0 (router and sign-off)
      - 14,648
      - 53.0%
+   * - top-route-22 (release 1.4)
+     - the same clone as site-route-19 at 2fbb018, its ECO again at d7a9437
+     - ravine_mlr
+     - detailed route, ECO in 9 rounds, GDS, views, sign-off (SIGNOFF PASS)
+     - +0.0135 in sign-off (clear arcs in); -0.734 after the first ECO
+     - 0
+     - +0.0059
+     - 0 (19.46% usage)
+     - 0 after the ECO (68 after routing)
+     - 15,210
+     - 58.0%
 
 Releases
 --------

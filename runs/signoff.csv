@@ -9,19 +9,20 @@ ravine_mlr,bench_peak_to_ns,7318.1
 ravine_mlr,bench_peak_toggle_pct,100
 ravine_mlr,bench_rejoin_spread_cycles,0
 ravine_mlr,bench_stall_cycles,0
-ravine_mlr,cell_area_um2,267292
+ravine_mlr,cell_area_um2,267715
 ravine_mlr,core_area_um2,9.13636e+06
 ravine_mlr,die_area_um2,9.286e+06
-ravine_mlr,excepted_endpoints,236
-ravine_mlr,exceptions,12
-ravine_mlr,hold_slack_ns,0.012766
+ravine_mlr,excepted_endpoints,1108
+ravine_mlr,exceptions,14
+ravine_mlr,hold_slack_ns,0.005907
 ravine_mlr,max_delays_ns,14
+ravine_mlr,multicycles,3
 ravine_mlr,period_ns,8.51
-ravine_mlr,power_mw,175.703
-ravine_mlr,setup_slack_ns,0.19901
+ravine_mlr,power_mw,175.303
+ravine_mlr,setup_slack_ns,0.013531
 ravine_mlr,synth_cells,6993
-ravine_mlr,timed_endpoints,11470
-ravine_mlr,wire_length_um,5.59516e+06
+ravine_mlr,timed_endpoints,11472
+ravine_mlr,wire_length_um,5.5709e+06
 ravine_mlr_eco,bench_loop_exit_cycles,6
 ravine_mlr_eco,bench_peak_cycles,255
 ravine_mlr_eco,bench_peak_fail_pct,100
@@ -55,17 +56,17 @@ ravine_site,bench_peak_to_ns,7318.1
 ravine_site,bench_peak_toggle_pct,100
 ravine_site,bench_rejoin_spread_cycles,0
 ravine_site,bench_stall_cycles,0
-ravine_site,cell_area_um2,315366
+ravine_site,cell_area_um2,316357
 ravine_site,core_area_um2,912705
 ravine_site,die_area_um2,957008
-ravine_site,excepted_endpoints,15721
-ravine_site,exceptions,12
-ravine_site,hold_slack_ns,-0.005209
+ravine_site,excepted_endpoints,15827
+ravine_site,exceptions,14
+ravine_site,hold_slack_ns,0.038285
 ravine_site,max_delays_ns,45
 ravine_site,multicycles,3
 ravine_site,period_ns,8.51
-ravine_site,power_mw,28.7278
-ravine_site,setup_slack_ns,-3.45425
+ravine_site,power_mw,28.7726
+ravine_site,setup_slack_ns,0.003686
 ravine_site,synth_cells,11547
-ravine_site,timed_endpoints,15039
-ravine_site,wire_length_um,970723
+ravine_site,timed_endpoints,15029
+ravine_site,wire_length_um,975730

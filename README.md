@@ -9,39 +9,42 @@ brings the sites back into lockstep. The top (`ravine_mlr`) holds the pattern
 memory, bank arbiters, line crossbar, rejoin controller and AXI4-Lite slave;
 the site partition (`ravine_site`) is hardened once and placed four times.
 
-![Routed top of release 1.3 (top-route-16) with the supply grid hidden: site 0, site 1, the eight pattern banks around their channel, site 2, site 3, and the signal routes of the south band and the channel](runs/ravine_mlr_routed_1_3.png)
+![Routed top of release 1.4 (top-route-22) with the supply grid hidden: site 0, site 1, the eight pattern banks around their channel, site 2, site 3, and the signal routes of the south band and the channel](runs/ravine_mlr_routed_1_4.png)
 
-**Release 1.4 repairs four faults of the site and times reset assertion;
-it is laid out but not signed off, and release 1.3 stays the hand-off.**
-After a one-pass LOOP_LONG the site no longer issues the loop's first line
-again, a fail log read raised in the last drain cycle is refused instead of
-returning another entry, a stall inside a match loop's pass no longer moves
-the compare side's pass boundaries, and a STOP that keeps a loop's last
-MATCH_END from the drive port no longer counts a timeout (TIMEOUT_COUNT and
-MATCH_COUNT now count when the loop's last vector is at the drive port).
-Each fault has a test that fails on release 1.3's RTL: three in the top
-bench and four in a new site bench at the partition's ports (`make
-bench-site`). The constraints now time the clear from each flip-flop's reset
-pin through Q (OpenSTA leaves those arcs out as installed), and the site's
-VSS feed list lost a point between two straps. Both levels were laid out
-again in a build folder that began empty, at commit bc1e1a1; the top
-restarted at 5e831d5 with site views that leave the clear arcs out. The site (site-route-16, 14,688
-cells) meets timing in the flow (+0.088 ns, hold +0.017 ns), but its sign-off
-fails on the reset assertion paths, -3.45 ns at `csr_read_data` and -2.84 ns
-at its clock gates, because the reset tree that placement builds for fanout
-is up to ten repeaters deep. Its sign-off with `--record` gives SIGNOFF
-OPEN (27 checks pass; slack is open, its misses listed in
-`signoff/pending`), and its figures are recorded in `runs/signoff.csv`. The top (top-route-19) was in its ECO rounds when
-this commit was made (seventh round: setup +0.076 ns, hold +0.007 ns with
-the clear arcs out; 17 router markers after detailed routing), and its
-sign-off has not run. Read on its routed
-database with the clear arcs, the top's reset assertion paths miss by up to
-2.72 ns, the pattern macros' enables among them. The record is
+**Release 1.4 repairs four faults of the site and times reset assertion.
+Both levels are signed off, every one of our own checks passes, and it is
+the hand-off.** After a one-pass LOOP_LONG the site no longer issues the
+loop's first line again, a fail log read raised in the last drain cycle is
+refused instead of returning another entry, a stall inside a match loop's
+pass no longer moves the compare side's pass boundaries, and a STOP that
+keeps a loop's last MATCH_END from the drive port no longer counts a
+timeout (TIMEOUT_COUNT and MATCH_COUNT count when the loop's last vector is
+at the drive port). Each fault has a test that fails on release 1.3's RTL,
+in the top bench or in the site bench at the partition's ports (`make
+bench-site`, which also runs every test at 14 prefetch lines). The
+constraints time the clear from each flip-flop's reset pin through Q, with
+two cycles only where the end of the path is held by a reset (the
+specification's Resets section), and the site's VSS feed list lost a point
+between two straps. The first layouts with the clear arcs timed missed by
+up to 3.45 ns, because placement buffered each reset for fanout in chains
+up to fifteen repeaters deep; the flow now builds the reset trees for delay
+(`flow/common/reset_tree.tcl`), and the site's repair stages and the top's
+clock tree and ECO repair the clear paths. Both levels were laid out again
+in a clone whose build folder began empty (site-route-19 at fa224bf, top-route-22
+at 2fbb018, the top's ECO again at d7a9437). In that clone at db0857a,
+`signoff run --record` gives SIGNOFF PASS on
+`ravine_site` (28 checks; setup +0.0037 ns, hold +0.038 ns, 14,648 cells,
+28.77 mW) and on `ravine_mlr` (29 checks; setup +0.0135 ns, hold
++0.0059 ns, 15,210 cells, 175.30 mW with the four sites), and our own scan
+flush, trunk, floorplan target, current density, flat timing and site
+budget checks pass on both levels (the reset simulation in CI's run). The
+site budget check leaves the clear arcs out in shift mode since 5fb0a51,
+because there every path through a reset pin is bounded, not budgeted;
+with them it had failed 15 shift groups by up to 13.3 ns. The record is
 [runs/release_1_4.rst](runs/release_1_4.rst).
 
 **Release 1.3 (sign-off commit 875e31f, flow commit 750f079) is signed
-off at both levels, every one of our own checks passes on it, and it is
-the hand-off.** It rebuilds both levels at release 1.2's function to
+off at both levels and every one of our own checks passes on it.** It rebuilds both levels at release 1.2's function to
 give back cells that the flow added without need. The site (site-route-13)
 has 14,585 cells against release 1.2's 16,652 and 28.70 mW against
 29.04 mW; the top (top-route-16) has 15,211 cells against 17,301 and
@@ -106,37 +109,37 @@ verification notes, Power and supply). RTL freeze: commit 0b2d3ec.
 
 ## Targets
 
-Release 1.3's figures, from site-route-13 and the top's fifth build
-(top-route-16); release 1.4's site figures are in its record, and its top has
-none yet. Release 1.2's signed-off figures are in its record and the
-release table of [runs/runs.rst](runs/runs.rst).
+Release 1.4's figures, from site-route-19 and top-route-22 and their
+sign-off runs at the commits named in the status above. Release 1.3's are in
+[runs/release_1_3.rst](runs/release_1_3.rst), release 1.2's in its record
+and the release table of [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stall cycles, peak workload | 0 | 0 | release 1.3 bench (`test=workload`, `FIGURE stall_cycles`) |
-| Loop exit, comparator port to drive port | at most 6 cycles | 6 | release 1.3 bench |
-| Rejoin spread between sites | 0 cycles | 0 | release 1.3 bench |
-| Setup, 8.51 ns, slow corner, both modes | met | site func +0.154 ns, shift +0.445 ns; top func +0.199 ns, shift +22.171 ns; TNS 0 | release 1.3 sign-off (top-route-16) |
-| Hold, every corner, both modes | met | site +0.031 ns, top +0.013 ns (fast corner) | release 1.3 sign-off (top-route-16) |
-| Port skew at port registers | at most 0.5 ns | site met; top 0.327 ns (`clk`), 0.154 ns (`s_axi_aclk`) | release 1.3 sign-off (clocks, top-route-16) |
-| Flat timing across both levels | met | func slow setup +0.199 ns, fast hold +0.013 ns; shift met; 0 boundary misses | top-route-16, `scripts/flat_timing.sh` |
-| Site port budgets against the top | every group holds | every group holds at both corners in both modes; closest the formatter outputs' slow hold, +0.077 ns (func) and +0.069 ns (shift) over budget | top-route-16, `scripts/site_budgets.sh` |
-| Slew, capacitance, fanout | no miss | 0 at every corner in both sign-offs and in the flat check | release 1.3 sign-off; `scripts/flat_timing.sh` |
-| Site utilization | 54%, 2:1 | 52.5%, 1383.48 x 691.74 um (within the floorplan target's 52% to 56%) | site-route-13 |
-| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um (9.29 mm2), 58.0% | top-route-16 |
-| Channels between sites, floorplan targets | at most 80 um | 59.4 um; every site and top target met (all 512 read data registers within 50 um of their pins) | top-route-16, `scripts/check_targets.tcl` |
-| Global-route overflow | 0 | site 0, top 0 (19.61% usage) | top-route-16 |
-| DRC and LVS | clean | 0 router markers after the ECO (3 after the top's detailed routing); drc clean and lvs 11 of 11 on both levels (the top's drc without the kit's extra rules in sign-off; with them, clean on top-route-15 and top-route-16 in `make drc-extra-top`) | release 1.3 sign-off |
-| Antenna rules | no miss | met on both levels (17 diodes at the top's trunk gates) | release 1.3 sign-off (antenna) |
-| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.118%, top 0.531% | release 1.3 sign-off (top-route-16) |
-| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.550; top worst 0.678 (VDD Metal1 at (4678.32, 419.58) um) | top-route-16, `scripts/check_em.py` (own solve) |
-| Peak power | reported; release 1.3 at most release 1.2's | site 28.70 mW (5.50 mW clock); top 175.70 mW with the four sites (8.13 mW clock) | release 1.3 sign-off (top-route-16) |
-| Routed cells (release 1.3 goals) | site at most 15,000, top at most 15,500 | site 14,585, top 15,211 (984 of them hold buffers) | release 1.3 sign-off (goals, top-route-16) |
-| Clock trunks | Metal4 or above, double width and spacing | trunk check passes on both levels (site 448 nets, top 16) | top-route-16, `scripts/check_trunks.tcl` |
-| Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 chains flush (14,144 flip-flops) | release 1.3, `scripts/scan_flush` |
-| Reset | no unknown control output after reset | four-state simulation passes | release 1.3, `scripts/reset_xcheck` |
-| Coverage | 90% of lines and branches | 100% of lines and branches | release 1.3 sign-off (coverage) |
-| Mutants | 85% of 30, 70% of 20 in control logic | site 26 of 30 (86.7%), 19 of 20 (95%); top 28 of 30 (93.3%), 15 of 20 (75%) | release 1.3 sign-off (mutants) |
+| Stall cycles, peak workload | 0 | 0 | release 1.4 bench (`test=workload`, `FIGURE stall_cycles`) |
+| Loop exit, comparator port to drive port | at most 6 cycles | 6 | release 1.4 bench |
+| Rejoin spread between sites | 0 cycles | 0 | release 1.4 bench |
+| Setup, 8.51 ns, slow corner, both modes, clear paths included | met | site func +0.0037 ns, top func +0.0135 ns, shift met at both levels; TNS 0 | release 1.4 sign-off |
+| Hold, every corner, both modes | met | site +0.038 ns, top +0.0059 ns (fast corner); removal site +0.397 ns, top +0.214 ns | release 1.4 sign-off |
+| Port skew at port registers | at most 0.5 ns | site 0.198 ns; top 0.221 ns (`clk`), 0.133 ns (`s_axi_aclk`) | release 1.4 sign-off (clocks) |
+| Flat timing across both levels | met | func slow setup +0.004 ns, fast hold +0.006 ns; shift met; 0 boundary misses | top-route-22, `scripts/flat_timing.sh` |
+| Site port budgets against the top | every group holds | every group holds at both corners in both modes; closest `fetch_in` setup at the slow corner (func), 0.000 ns over budget | top-route-22, `scripts/site_budgets.sh` |
+| Slew, capacitance, fanout | no miss | 0 at every corner in both sign-offs and in the flat check | release 1.4 sign-off; `scripts/flat_timing.sh` |
+| Site utilization | 54%, 2:1 | 53.0%, 1383.48 x 691.74 um (within the floorplan target's 52% to 56%) | site-route-19 |
+| Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um (9.29 mm2), 58.0% | top-route-22 |
+| Channels between sites, floorplan targets | at most 80 um | every site and top target met (all read data registers within 50 um of their pins) | top-route-22, `scripts/check_targets.tcl` |
+| Global-route overflow | 0 | site 0 (24.19% usage), top 0 (19.46%) | site-route-19, top-route-22 |
+| DRC and LVS | clean | 0 router markers after the ECO (68 after the top's detailed routing); drc clean and lvs clean on both levels (the top's drc without the kit's extra rules) | release 1.4 sign-off |
+| Antenna rules | no miss | met on both levels (17 diodes at the top's trunk gates) | release 1.4 sign-off (antenna) |
+| Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.130% VDD, 0.097% VSS; top 0.531% VDD, 0.489% VSS | release 1.4 sign-off |
+| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.563; top worst 0.833 (VDD Metal1 at (4684.56, 419.58) um) | top-route-22, `scripts/check_em.py` (own solve) |
+| Peak power | reported; at most release 1.2's | site 28.77 mW; top 175.30 mW with the four sites | release 1.4 sign-off |
+| Routed cells (goals) | site at most 15,000, top at most 15,500 | site 14,648, top 15,210 | release 1.4 sign-off (goals) |
+| Clock trunks | Metal4 or above, double width and spacing | trunk check passes on both levels (site 484 nets, top 16) | top-route-22, `scripts/check_trunks.tcl` |
+| Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 chains flush (14,196 flip-flops) | release 1.4, `scripts/scan_flush` |
+| Reset | no unknown control output after reset | four-state simulation passes | CI's run at fab9747, `scripts/reset_xcheck` |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | release 1.4 sign-off (coverage) |
+| Mutants | 85% of 30, 70% of 20 in control logic | site 26 of 30 (86.7%), 19 of 20 (95%); top 27 of 30 (90%), 16 of 20 (80%) | release 1.4 sign-off (mutants) |
 
 ## What is closed and what is open
 
@@ -153,32 +156,30 @@ a damaged input. Release 1.3 is signed off at both levels with its goals met
 site budgets, and drc with the kit's extra rules passes with the sites
 read as checked macros on release 1.2's top (4,880 s), top-route-12
 (4,654 s), top-route-14 (5,928 s), top-route-15 (6,208 s) and
-top-route-16 (5,997 s).
+top-route-16 (5,997 s). Release 1.4 is signed off at both levels
+(site-route-19, top-route-22) with its goals met, and every own check
+passes on it.
 
 Release 1.4 closes the four site faults (each with its test), the
-timing of reset assertion in every SDC, the site bench, and the VSS feed
-list.
+timing of reset assertion in every SDC and its closure at both levels, the
+site bench, the VSS feed list and the site's shift hold at `scan_out[2]`.
 
 Open (in the records; `signoff/pending` lists the sign-off misses):
 
-- Reset assertion: the site's clear paths miss by up to 3.45 ns
-  (`csr_read_data`, slow corner), 2.84 ns at its clock gates and 0.93 ns at
-  the formatter outputs (site-route-16). The flow's repair stages and the
-  site's timing views leave the clear arcs out, because with them the top's
-  global route repair stopped the router (GRT-0229, GRT-0228) and the site's
-  formatter outputs kept a hold miss. A reset tree built for delay, not
-  fanout, is the next step; the top's figures come with its sign-off.
-- The top of release 1.4 (top-route-19): its layout was still running at
-  this commit, and its sign-off and our own checks have not run.
-- The site's shift hold at `scan_out[2]`, -0.005 ns in sign-off (the flow
-  had it met; the ECO ran in func alone).
-- The one-pass LOOP_LONG fault at the outer loop level has no test, and
-  PREFETCH_LINES = 14 is not simulated (the bench may not override
-  parameters).
+- The site's `fetch_in` group meets its setup budget with nothing to
+  spare (0.000 ns at `u_site1/line_response_tag[1]`, slow corner).
 - Release 1.2's tree and release 1.1's bench in it run only in a checkout
   of a3efe42, and are outside CI.
-- Release 1.3's `make signoff` from an empty build folder was never made;
-  release 1.4's layout began in an empty folder.
+- Release 1.3's `make signoff` from an empty build folder was never made.
+  Release 1.4's layouts began in an empty folder, but through `make
+  handoff` and its sign-off runs and checks one by one, with the top's ECO
+  run again after a flow change, not as one `make signoff`.
+- The top's detailed routing left 68 markers over bank 0's vector 0 macro,
+  where fill data nets from the south band cross the macro to its
+  north-facing pins; the ECO's first round cleared them, but the cause in
+  the router was not examined.
+- The site's setup slack in sign-off is +0.0037 ns, with no margin for
+  another extraction.
 - Hold buffers: 984 at the top of top-route-16 (release 1.2: 1,242). The
   release 1.3 record groups the paths that need them with each group's
   cause; the fixes (a clock for the AXI ports without the divider's lag,
