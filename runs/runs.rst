@@ -659,6 +659,17 @@ out identical), not in a fresh folder.
        levels SIGNOFF PASS and every own check passing, site budgets
        included; ``--release`` passes on both levels at 875e31f
      - :doc:`release_1_3`
+   * - 1.4
+     - fab9747
+     - 2fbb018 (site from fa224bf, top ECO again at d7a9437)
+     - site-route-19 and top-route-22 with their hand-off views, both levels
+       SIGNOFF PASS and every own check passing; ``--release`` passes on
+       both levels at fab9747 (site 29 checks, top 30), whose sign-off
+       configurations are those of db0857a, where the recorded runs were
+       made. The build was ``make handoff`` in a clone with an empty build
+       folder, then the sign-off runs and checks one by one, not one ``make
+       signoff``
+     - :doc:`release_1_4`
 
 Records
 -------
