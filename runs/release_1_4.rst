@@ -290,6 +290,11 @@ times it, that path has +1.576 ns.
 
     SIGNOFF PASS ravine_mlr: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
+``signoff run --release`` at fab9747 (sign-off configurations as at
+db0857a) passed on both levels: SIGNOFF PASS ``ravine_site`` (29 checks)
+and ``ravine_mlr`` (30 checks). CI's ``.ci/run`` passed on clean clones with
+an empty HOME at fab9747 (13 min 48 s) and f7bf94b (14 min 31 s).
+
 Our own checks on both levels (``make -k`` in the clone)::
 
     SCAN FLUSH PASS (ravine_site: 8 chains, 3,083 flip-flops; ravine_mlr: 40 chains, 14,196)

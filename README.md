@@ -40,7 +40,9 @@ flush, trunk, floorplan target, current density, flat timing and site
 budget checks pass on both levels (the reset simulation in CI's run). The
 site budget check leaves the clear arcs out in shift mode since 5fb0a51,
 because there every path through a reset pin is bounded, not budgeted;
-with them it had failed 15 shift groups by up to 13.3 ns. The record is
+with them it had failed 15 shift groups by up to 13.3 ns. `signoff run
+--release` passes on both levels at fab9747 (site 29 checks, top 30). The
+record is
 [runs/release_1_4.rst](runs/release_1_4.rst).
 
 **Release 1.3 (sign-off commit 875e31f, flow commit 750f079) is signed
@@ -178,8 +180,12 @@ Open (in the records; `signoff/pending` lists the sign-off misses):
   where fill data nets from the south band cross the macro to its
   north-facing pins; the ECO's first round cleared them, but the cause in
   the router was not examined.
-- The site's setup slack in sign-off is +0.0037 ns, with no margin for
-  another extraction.
+- The setup slack in sign-off is +0.0037 ns at the site and +0.0135 ns at
+  the top, with no margin for another extraction.
+- The two-cycle rules for clear paths rest on the argument written in the
+  constraints and the specification, with no bench assertion, and the
+  reset tree builder sizes its buffers by level, not load (verification
+  notes, Known weaknesses).
 - Hold buffers: 984 at the top of top-route-16 (release 1.2: 1,242). The
   release 1.3 record groups the paths that need them with each group's
   cause; the fixes (a clock for the AXI ports without the divider's lag,
