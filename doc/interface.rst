@@ -230,9 +230,9 @@ AXI4-Lite
 
 The slave serves one access at a time. Write address and write data may come
 in either order or together. When a write and a read are both ready to start
-in one cycle, the write goes first. The read then starts once that write's
-response has been taken, ahead of any later write, so a stream of writes
-delays a read by one write at most. Responses are OKAY (0) or SLVERR (2).
+in one cycle, the write goes first. A read therefore waits for as long as a
+write is ready to start whenever the slave is free. Responses are OKAY (0) or
+SLVERR (2).
 Every access takes several ``axi_clk`` cycles because it crosses to the core clock
 and, for a site register, over the site's register bus.
 
