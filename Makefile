@@ -4,7 +4,7 @@ JOBS ?= 8
 
 .PHONY: all ci bench bench-1-1 bench-site early early-site early-top model signoff signoff-site signoff-top handoff \
   release-patch release-1-2-tree release-1-2 \
-  checks check-scan check-reset check-trunks check-targets check-em flat-timing check-site-budgets supply-report cell-census pin-table lint clean-signoff drc-extra-config drc-extra-top
+  checks check-scan check-reset check-reset-proof check-trunks check-targets check-em flat-timing check-site-budgets supply-report cell-census pin-table lint clean-signoff drc-extra-config drc-extra-top
 
 all: site-place top-place
 
@@ -67,7 +67,7 @@ model:
 	$(MAKE) -C model
 
 # What CI runs on every landing
-ci: bench bench-site site-ci site-check early check-reset
+ci: bench bench-site site-ci site-check early check-reset check-reset-proof
 
 # Hand-off views: GDS, LEF, Liberty a corner with the limits of the cells
 # behind its pins, netlist, SPEF, SDC
@@ -154,7 +154,7 @@ SITE_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_site/views.tcl DB=$(CURDIR)/build/
 TOP_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_mlr/views.tcl DB=$(CURDIR)/build/ravine_mlr/eco.odb TREE_ROOTS=clock_logic_root
 CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
-checks: check-scan check-reset check-trunks check-targets check-em flat-timing check-site-budgets
+checks: check-scan check-reset check-reset-proof check-trunks check-targets check-em flat-timing check-site-budgets
 
 check-scan: handoff
 	scripts/scan_flush/run.sh -o build/checks/scan_site build/ravine_site/views/ravine_site.v ravine_site
@@ -163,6 +163,11 @@ check-scan: handoff
 
 check-reset:
 	scripts/reset_xcheck/run.sh -o build/checks/reset_xcheck
+
+# Proof of the reset timing that the constraints' two-cycle clear-path rules
+# rest on, on the reset cone cut from the RTL
+check-reset-proof:
+	scripts/reset_proof/run.sh -o build/checks/reset_proof
 
 check-trunks: site-final top-final
 	env $(SITE_CHECK_ENV) $(CHECK_OPENROAD) scripts/check_trunks.tcl

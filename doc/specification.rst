@@ -76,8 +76,13 @@ cleared whatever their clock does at that edge, and one from a site's reset
 into a register that the core reset clears: a site's reset asserts two cycles
 after the core reset and is released two cycles after it, and ``rst_n`` stays
 low for at least 6 core cycles (below), so those registers are held for at
-least three more edges. Other paths into the other domain, the sites, the
-pattern macros and the ports have one. Each synchronizer's output reaches its
+least three more edges. The rules for clock gates and from a site's reset
+need each synchronized reset to stay asserted for at least two cycles of its
+clock, and a site's reset to assert while the core reset is asserted and
+stays so after the next edge; the reset proof shows both on the reset cone of
+the RTL, with ``rst_n`` low for at least 6 core cycles and ``s_axi_aresetn``
+for at least 2 AXI cycles (verification notes, Reset proof). Other paths
+into the other domain, the sites, the pattern macros and the ports have one. Each synchronizer's output reaches its
 reset pins through a buffer tree built for delay: loads grouped by location,
 at most eight to a buffer, and the fewest levels that allows. We use
 synchronous assertion because the two domains exchange

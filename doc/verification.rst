@@ -368,6 +368,10 @@ input and failed there.
        passing chains
    * - four-state reset (``scripts/reset_xcheck``)
      - the site's ``running`` register without its reset: 16 problems
+   * - reset proof (``scripts/reset_proof``)
+     - a synchronizer of five stages: the proof fails at step 6; the pins
+       held one cycle less than the properties need (rst_n 3 core cycles,
+       ``s_axi_aresetn`` 1 AXI cycle) fail in every run
    * - trunk check (``scripts/check_trunks.tcl``)
      - the routed site itself: 833 shapes on Metal2 and Metal3 (width and
        spacing have not been seen to fail)
@@ -469,6 +473,32 @@ six core cycles and released, and in every cycle from the fifth to the
 readies, enables, ``irq``, the rejoin flags) may be X or Z. Data outputs are
 checked while their valid is high. It passes on the RTL and runs in CI in
 about a second.
+
+Reset proof
+-----------
+
+The two-cycle rules for clear paths (specification, Resets) need two things
+of the synchronizers: once a synchronized reset asserts, it is still
+asserted after the next edge of its clock, and when a site's reset asserts,
+the core reset is asserted after that edge and after the next.
+``scripts/reset_proof/run.sh`` cuts the cone of the resets from the whole
+RTL in Yosys (every output dropped, the core, AXI and four site resets made
+outputs, the rest removed: six synchronizers of two stages and their bypass
+muxes) and proves both with SymbiYosys by k-induction, with ``scan_mode`` at
+0, ``rst_n`` held low for at least 6 core cycles and ``s_axi_aresetn`` for
+at least 2 AXI cycles once they fall and from power-up, and the properties
+judged from the sixth cycle after power-up. The AXI synchronizer, alone in
+its cone, runs on the core clock there. Two more runs hold one pin a cycle
+less than its property needs (``rst_n`` 3 cycles, ``s_axi_aresetn`` 1) and
+must fail, and a cover run shows an assertion of the core, AXI and a site's
+reset reached after power-up. It runs in CI in about two seconds.
+
+What the proof leaves out: that the registers and gates which the
+constraints give two cycles are the ones these properties serve rests on
+the constraints' own search (each synchronizer's reset pins, and each clock
+gate's fanout), read at every SDC read and not checked apart; that such a
+register is held at the next edge rests on the removal check at its reset
+pin, which sign-off makes.
 
 Clock trunks
 ------------
@@ -1057,14 +1087,11 @@ fanout are only counted here.
 Known weaknesses
 ----------------
 
-* The two-cycle rules for clear paths (into registers and clock gates of
-  the same reset, and from a site's reset into the core reset's registers)
-  rest on the argument written in the constraints and the specification's
-  Resets section. The constraints find the registers and gates that they
-  cover when they are read, but no bench assertion checks that the
-  registers at the end of such a path are held while it settles, and the
-  cross-level rule needs ``rst_n`` low for at least six core cycles, which
-  only the integration notes ask of the user.
+* The two-cycle rules for clear paths need ``rst_n`` low for at least six
+  core cycles and ``s_axi_aresetn`` for at least two AXI cycles, which only
+  the integration notes ask of the user; the reset proof assumes both. The
+  set of registers and gates that the rules cover comes from the
+  constraints' own search and is not checked apart (Reset proof).
 * The reset tree builder sizes its buffers by their level in the tree, not
   by their load. At the top, where a group of loads can span millimetres,
   the clock tree stage's repair and the ECO size the tree's repeaters, and

@@ -5,28 +5,10 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out=$root/build/reset_xcheck
-replaced=()
-while getopts "o:r:" option; do
-  case $option in
-    o) out=$OPTARG ;;
-    r) replaced+=("$(realpath "$OPTARG")") ;;
-    *) echo "usage: $0 [-o DIR] [-r RTL_FILE]..." >&2; exit 2 ;;
-  esac
-done
-out=$(realpath -m "$out")
+name="reset xcheck"
+usage="$0 [-o DIR] [-r RTL_FILE]..."
+source "$root/scripts/rtl_options.sh"
 mkdir -p "$out"
-
-# RTL, where -r puts a file in place of the one of the same name
-sources=()
-for file in "$root"/rtl/*.sv; do
-  for other in "${replaced[@]}"; do
-    if [ "$(basename "$other")" = "$(basename "$file")" ]; then
-      echo "reset xcheck: $(basename "$file") replaced by $other"
-      file=$other
-    fi
-  done
-  sources+=("$file")
-done
 
 # The kit's SRAM models, functional view, and its library for the clock gate cell
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -140,6 +140,7 @@ and the release table of [runs/runs.rst](runs/runs.rst).
 | Clock trunks | Metal4 or above, double width and spacing | trunk check passes on both levels (site 484 nets, top 16) | top-route-22, `scripts/check_trunks.tcl` |
 | Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 chains flush (14,196 flip-flops) | release 1.4, `scripts/scan_flush` |
 | Reset | no unknown control output after reset | four-state simulation passes | CI's run at fab9747, `scripts/reset_xcheck` |
+| Reset timing under the two-cycle clear-path rules | proven on the RTL | each synchronized reset stays asserted two cycles, and a site's reset asserts inside the core reset with an edge to spare: proved by k-induction; pins held a cycle short fail | `make check-reset-proof` (`scripts/reset_proof`), in CI |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | release 1.4 sign-off (coverage) |
 | Mutants | 85% of 30, 70% of 20 in control logic | site 26 of 30 (86.7%), 19 of 20 (95%); top 27 of 30 (90%), 16 of 20 (80%) | release 1.4 sign-off (mutants) |
 
@@ -182,10 +183,12 @@ Open (in the records; `signoff/pending` lists the sign-off misses):
   the router was not examined.
 - The setup slack in sign-off is +0.0037 ns at the site and +0.0135 ns at
   the top, with no margin for another extraction.
-- The two-cycle rules for clear paths rest on the argument written in the
-  constraints and the specification, with no bench assertion, and the
-  reset tree builder sizes its buffers by level, not load (verification
-  notes, Known weaknesses).
+- The two-cycle rules for clear paths rest on the reset proof for the
+  synchronizers' timing (`make check-reset-proof`), but the set of
+  registers and gates that they cover comes from the constraints' own
+  search and is not checked apart, and the reset tree builder sizes its
+  buffers by level, not load (verification notes, Reset proof and Known
+  weaknesses).
 - Hold buffers: 984 at the top of top-route-16 (release 1.2: 1,242). The
   release 1.3 record groups the paths that need them with each group's
   cause; the fixes (a clock for the AXI ports without the divider's lag,
@@ -205,13 +208,13 @@ site is stopped.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage under `signoff`; the site's own bench (`make bench-site`); site flow through placement with its checks; the floorplan check; `signoff --early` on both levels; the four-state reset simulation |
+| `make ci` | the test command: lock, design, bench, mutants and coverage under `signoff`; the site's own bench (`make bench-site`); site flow through placement with its checks; the floorplan check; `signoff --early` on both levels; the four-state reset simulation; the reset proof |
 | `make bench` | bench, mutants and coverage of `rtl/` and `tb/` only |
 | `make bench-site` | the site's bench at the partition's ports (Verilator) |
 | `make site-views`, `make top-views` | the flow of a level through routing, GDS and hand-off views (`TOP_ECO_REPAIR=0` leaves the top's ECO repair out) |
 | `make handoff` | the hand-off views of the site, with pin limits, and of the top |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on the site and the top, then our own checks on the top (hours) |
-| `make checks` | our own checks: scan flush, reset simulation, trunks, floorplan targets, electromigration, flat timing, site port budgets |
+| `make checks` | our own checks: scan flush, reset simulation, reset proof, trunks, floorplan targets, electromigration, flat timing, site port budgets |
 | `make drc-extra-top` | the top's drc alone with the kit's extra rules, from a copy of its configuration in `build/drc_extra/` (`DRC_EXTRA_BASE` names another configuration; over an hour) |
 | `make supply-report`, `make cell-census`, `make pin-table` | supply figures by layer and tap, routed cells by origin, the integration notes' pin table |
 | `make model` | the Murphi models (outside CI, about six minutes) |
@@ -221,7 +224,8 @@ site is stopped.
 
 Tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS
 counts as signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, OpenSTA
+Yosys with its built-in `read_slang`, SymbiYosys (`sby`) with Yices for the
+reset proof, Verilator, Icarus Verilog, OpenSTA
 (`sta`), KLayout, the IHP SG13G2 PDK at `$PDK_ROOT`, and Debian's `rumur` for
 the models. `build/` holds every
 result and is rebuilt by `make` from the committed files.
@@ -259,7 +263,7 @@ Where a lock is found, the item fails, because the lock now holds release
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `model/` | Murphi models of the line fetch |
 | `flow/` | synthesis settings, constraints by mode and our Tcl stages for each level (`flow/common` for the stages both share) |
-| `scripts/` | our own checks (floorplan, targets, trunks, scan flush, reset simulation, electromigration, flat timing) and reports (wire figures against extraction, cell census, supply report, pin table, site port budgets) |
+| `scripts/` | our own checks (floorplan, targets, trunks, scan flush, reset simulation, reset proof, electromigration, flat timing) and reports (wire figures against extraction, cell census, supply report, pin table, site port budgets) |
 | `eco/` | the RTL and bench patches of engineering change 1, merged into `rtl/` and `tb/` |
 | `release/` | release 1.2's build files as a patch on main's, and their checksums |
 | `designs/`, `signoff/` | sign-off configuration and the locked limits |
