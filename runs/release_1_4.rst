@@ -321,24 +321,48 @@ the slow corner, 0.000 ns over its budget at ``u_site1/line_response_tag[1]``.
 The four-state reset simulation ran in CI's run of fab9747 (passed).
 
 The top's worst current density moved from 0.678 to 0.833 of the limit, on
-the VDD rail of Metal1 at (4684.56, 419.58) um, at the south edge of the
-bank channel; which cells draw that current was not looked at.
+the VDD rail of Metal1 at (4684.56, 419.58) um, at the mouth of the passage
+between banks 1 and 2 on the channel's south edge. Read from the ECO's
+database by location, that stretch of rail feeds four ``buf_8`` clock
+drivers side by side: two passage buffers of the tree
+(``clock_crossing_buffer_1`` and ``clock_crossing_buffer_4``), the register
+tree's ``clkbuf_regs_1_`` and the repeater ``wire13941``, with bank 2's
+first read data registers next to them. Each switches every cycle at full
+strength between the same two rail vias, so the figure follows how the
+tree stage placed its buffers at that mouth.
+
+The 68 markers after detailed routing (37 metal spacing, 31 shorts, on
+Metal4 to TopMetal1) lie over the east half of bank 0's vector 0 macro
+(x 3,550 to 3,635 um, y 230 to 370 um). The fill queue's write data
+registers sit in the south band under banks 0 and 1 (x 3,198 to 3,971 um,
+y 18 to 98 um), next to the ``fill_data`` ports, while the macros' pins face
+the channel, so every write data net to a vector 0 macro crosses that
+macro's row. In the ECO's database 46 of the 64 ``A_DIN`` nets of bank 0's
+and of bank 1's vector 0 macro are driven from the south band (23 at
+bank 2, 15 at bank 3; none of the address or mask nets). Over the macro
+those nets have Metal4 between its supply pins, Metal5 between the macro
+grid's stripes and TopMetal1, and the router's last passes could not
+separate the densest bundle. A fill write stage in the channel, fed through
+the passages, would take them off the macro; it has not been tried.
 
 What is open
 ------------
 
 * The site's setup slack in sign-off is +0.0037 ns and the top's
   +0.0135 ns, which leaves no margin for another extraction.
-* The two-cycle rules for clear paths rest on the written argument, and the
-  reset tree builder sizes by level, not load (verification notes, Known
-  weaknesses).
+* The two-cycle rules for clear paths rest on the reset proof for the
+  synchronizers' timing (``make check-reset-proof``, added after the
+  release); the set of registers and gates they cover comes from the
+  constraints' own search, and the reset tree builder sizes by level, not
+  load (verification notes, Reset proof and Known weaknesses).
 * ``test=one_pass_nested`` meets the fault with one response three cycles
   late at latency 2, found by a sweep; a later timing change could move the
   case off the fault without a failure showing. ``test=stop_at_exit`` runs
   on site 0 at latency 5 only.
 * The site's ``fetch_in`` setup budget holds with nothing to spare.
-* The router's markers over bank 0's vector 0 macro, cleared by the ECO, had
-  a cause that was not examined further.
+* The router's markers over bank 0's vector 0 macro, cleared by the ECO,
+  come from the fill write data crossing the macro row; moving the write
+  stage into the channel has not been tried.
 * The release 1.2 tree (``make release-1-2-tree``, ``make bench-1-1``)
   runs in a checkout of a3efe42 only, since the repairs change ``rtl/``
   and ``tb/``; it is outside CI.

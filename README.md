@@ -134,7 +134,7 @@ and the release table of [runs/runs.rst](runs/runs.rst).
 | DRC and LVS | clean | 0 router markers after the ECO (68 after the top's detailed routing); drc clean and lvs clean on both levels (the top's drc without the kit's extra rules) | release 1.4 sign-off |
 | Antenna rules | no miss | met on both levels (17 diodes at the top's trunk gates) | release 1.4 sign-off (antenna) |
 | Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.130% VDD, 0.097% VSS; top 0.531% VDD, 0.489% VSS | release 1.4 sign-off |
-| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.563; top worst 0.833 (VDD Metal1 at (4684.56, 419.58) um) | top-route-22, `scripts/check_em.py` (own solve) |
+| Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.563; top worst 0.833 (VDD Metal1 at (4684.56, 419.58) um, under four `buf_8` clock drivers side by side) | top-route-22, `scripts/check_em.py` (own solve) |
 | Peak power | reported; at most release 1.2's | site 28.77 mW; top 175.30 mW with the four sites | release 1.4 sign-off |
 | Routed cells (goals) | site at most 15,000, top at most 15,500 | site 14,648, top 15,210 | release 1.4 sign-off (goals) |
 | Clock trunks | Metal4 or above, double width and spacing | trunk check passes on both levels (site 484 nets, top 16) | top-route-22, `scripts/check_trunks.tcl` |
@@ -178,9 +178,11 @@ Open (in the records; `signoff/pending` lists the sign-off misses):
   handoff` and its sign-off runs and checks one by one, with the top's ECO
   run again after a flow change, not as one `make signoff`.
 - The top's detailed routing left 68 markers over bank 0's vector 0 macro,
-  where fill data nets from the south band cross the macro to its
-  north-facing pins; the ECO's first round cleared them, but the cause in
-  the router was not examined.
+  which the ECO's first round cleared. The fill write data registers sit in
+  the south band beside the fill port, so 46 of the 64 write data nets of
+  bank 0's and bank 1's vector 0 macros cross the macro to its pins on the
+  channel side; a write stage in the channel has not been tried (release
+  1.4 record).
 - The setup slack in sign-off is +0.0037 ns at the site and +0.0135 ns at
   the top, with no margin for another extraction.
 - The two-cycle rules for clear paths rest on the reset proof for the
