@@ -308,6 +308,13 @@ Our own checks on both levels (``make -k`` in the clone)::
     flat_timing mode=shift corner=fast result=PASS setup_wns=16.303 ... hold_wns=0.006
     site_budgets: every judged group holds its budget
 
+The top's drc with the kit's extra rules (``make drc-extra-top``, the
+sites read as macros whose drc and lvs passed in the site's sign-off) ran
+on top-route-22's GDS after the release::
+
+    PASS  drc          3 of 3 items passed, 5683 s
+    deck pass ran 862 KLayout rules
+
 The site budget check first failed 15 groups, all in shift, by up to
 13.3 ns (``scan_out`` at the slow corner). With the clear arcs in, the
 site's shift figures at its outputs were clear paths from ``rst_n``, which

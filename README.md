@@ -131,7 +131,7 @@ and the release table of [runs/runs.rst](runs/runs.rst).
 | Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um (9.29 mm2), 58.0% | top-route-22 |
 | Channels between sites, floorplan targets | at most 80 um | every site and top target met (all read data registers within 50 um of their pins) | top-route-22, `scripts/check_targets.tcl` |
 | Global-route overflow | 0 | site 0 (24.19% usage), top 0 (19.46%) | site-route-19, top-route-22 |
-| DRC and LVS | clean | 0 router markers after the ECO (68 after the top's detailed routing); drc clean and lvs clean on both levels (the top's drc without the kit's extra rules) | release 1.4 sign-off |
+| DRC and LVS | clean | 0 router markers after the ECO (68 after the top's detailed routing); drc clean and lvs clean on both levels; the top's drc with the kit's extra rules clean too (862 rules, 5,683 s, sites read as checked macros) | release 1.4 sign-off; `make drc-extra-top` on top-route-22's GDS |
 | Antenna rules | no miss | met on both levels (17 diodes at the top's trunk gates) | release 1.4 sign-off (antenna) |
 | Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.130% VDD, 0.097% VSS; top 0.531% VDD, 0.489% VSS | release 1.4 sign-off |
 | Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.563; top worst 0.833 (VDD Metal1 at (4684.56, 419.58) um, under four `buf_8` clock drivers side by side) | top-route-22, `scripts/check_em.py` (own solve) |
