@@ -67,7 +67,7 @@ model:
 	$(MAKE) -C model
 
 # What CI runs on every landing
-ci: bench bench-site site-ci site-check early check-reset check-reset-proof
+ci: bench bench-site site-ci site-check early check-reset check-reset-proof release-1-2-tree
 
 # Hand-off views: GDS, LEF, Liberty a corner with the limits of the cells
 # behind its pins, netlist, SPEF, SDC
@@ -116,9 +116,9 @@ drc-extra-config:
 drc-extra-top: drc-extra-config
 	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(DRC_EXTRA_JOBS) --out build/signoff/$(DRC_EXTRA_NAME)_drc_extra
 
-# Release 1.2, rebuilt from main's files in a tree of its own. The change's
-# patches taken back out give release 1.1's RTL and bench, and
-# release/release_1_2.patch gives release 1.2's build files.
+# Release 1.2, rebuilt from main's files in a tree of its own.
+# release/release_1_2.patch gives release 1.2's build files and release
+# 1.1's RTL and bench, from which release 1.2's top was built.
 RELEASE_1_2_TREE = build/release_1_2/tree
 RELEASE_1_2_FILES = Makefile designs doc/specification.rst eco flow rtl runs/signoff.csv scripts signoff tb
 
@@ -131,8 +131,6 @@ release-1-2-tree:
 	mkdir -p $(RELEASE_1_2_TREE)/build
 	find $(RELEASE_1_2_TREE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	rsync -aR --exclude __pycache__ $(RELEASE_1_2_FILES) $(RELEASE_1_2_TREE)/
-	patch -d $(RELEASE_1_2_TREE) -R -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch < eco/rtl.patch
-	patch -d $(RELEASE_1_2_TREE) -R -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch < eco/tb.patch
 	patch -d $(RELEASE_1_2_TREE) -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch < release/release_1_2.patch
 	cd $(RELEASE_1_2_TREE) && find . -path ./build -prune -o -type f -print | LC_ALL=C sort | xargs sha256sum \
 	  | diff -u $(CURDIR)/release/release_1_2.sha256 - \

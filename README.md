@@ -171,8 +171,6 @@ Open (in the records; `signoff/pending` lists the sign-off misses):
 
 - The site's `fetch_in` group meets its setup budget with nothing to
   spare (0.000 ns at `u_site1/line_response_tag[1]`, slow corner).
-- Release 1.2's tree and release 1.1's bench in it run only in a checkout
-  of a3efe42, and are outside CI.
 - Release 1.3's `make signoff` from an empty build folder was never made.
   Release 1.4's layouts began in an empty folder, but through `make
   handoff` and its sign-off runs and checks one by one, with the top's ECO
@@ -210,7 +208,7 @@ site is stopped.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage under `signoff`; the site's own bench (`make bench-site`); site flow through placement with its checks; the floorplan check; `signoff --early` on both levels; the four-state reset simulation; the reset proof |
+| `make ci` | the test command: lock, design, bench, mutants and coverage under `signoff`; the site's own bench (`make bench-site`); site flow through placement with its checks; the floorplan check; `signoff --early` on both levels; the four-state reset simulation; the reset proof; release 1.2's tree against its checksums |
 | `make bench` | bench, mutants and coverage of `rtl/` and `tb/` only |
 | `make bench-site` | the site's bench at the partition's ports (Verilator) |
 | `make site-views`, `make top-views` | the flow of a level through routing, GDS and hand-off views (`TOP_ECO_REPAIR=0` leaves the top's ECO repair out) |
@@ -220,9 +218,9 @@ site is stopped.
 | `make drc-extra-top` | the top's drc alone with the kit's extra rules, from a copy of its configuration in `build/drc_extra/` (`DRC_EXTRA_BASE` names another configuration; over an hour) |
 | `make supply-report`, `make cell-census`, `make pin-table` | supply figures by layer and tap, routed cells by origin, the integration notes' pin table |
 | `make model` | the Murphi models (outside CI, about six minutes) |
-| `make release-1-2-tree`, `make release-1-2` | release 1.2's tree in `build/release_1_2/tree`, checked against its checksums, and its `make signoff` (over two hours); in a checkout of a3efe42 |
-| `make bench-1-1` | release 1.1's bench, coverage and mutants in that tree; in a checkout of a3efe42 |
-| `make release-patch` | release 1.2's patch and checksums written again; in a checkout of a3efe42 |
+| `make release-1-2-tree`, `make release-1-2` | release 1.2's tree in `build/release_1_2/tree`, checked against its checksums (in CI), and its `make signoff` (over two hours) |
+| `make bench-1-1` | release 1.1's bench, coverage and mutants in that tree |
+| `make release-patch` | release 1.2's patch and checksums written again, after any change to the sources or build files |
 
 Tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS
 counts as signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
@@ -234,19 +232,16 @@ result and is rebuilt by `make` from the committed files.
 
 ## Release 1.2 build
 
-Main builds release 1.3. Release 1.2 is rebuilt from main's committed files
+Main builds release 1.4. Release 1.2 is rebuilt from main's committed files
 in a tree of its own, `build/release_1_2/tree`, which holds release 1.1's
-RTL and bench (the patches of `eco/` applied in reverse) and release 1.2's
-build files (`release/release_1_2.patch`). `make release-1-2-tree` lays the
-tree and checks every file of it against release 1.2's checksums, and
-`make release-1-2` runs its `make signoff`: the site, release 1.1's top,
-the change, their sign-off and our own checks, and `make bench-1-1` runs
-release 1.1's bench in the tree ([Rebuilding release 1.2](release/README.rst)).
-The tree is built by reversing the engineering change's patches on main's
-sources, so it comes out right only while `rtl/` and `tb/` hold release
-1.3's sources. The repair release changes both, so these targets run in a
-checkout of commit a3efe42 (release 1.3's last), where the tree passes its
-checksums, and they are outside CI.
+RTL and bench and release 1.2's build files, both made from main's files by
+`release/release_1_2.patch`. `make release-1-2-tree` lays the tree and
+checks every file of it against release 1.2's checksums, and `make
+release-1-2` runs its `make signoff`: the site, release 1.1's top, the
+change, their sign-off and our own checks. `make bench-1-1` runs release
+1.1's bench in the tree ([Rebuilding release 1.2](release/README.rst)). CI
+lays the tree, so a change to main's sources or build files must come with
+a new patch (`make release-patch`).
 
 The build files are those of commit 7609a5f, which d50c882 changes only in
 documents. Its full build last ran in the release 1.2 run, `make signoff`
