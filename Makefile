@@ -4,7 +4,7 @@ JOBS ?= 8
 
 .PHONY: all ci bench bench-1-1 bench-site early early-site early-top model signoff signoff-site signoff-top handoff \
   release-patch release-1-2-tree release-1-2 \
-  checks check-scan check-reset check-reset-proof check-trunks check-targets check-em flat-timing check-site-budgets supply-report cell-census pin-table lint clean-signoff drc-extra-config drc-extra-top
+  checks check-scan check-reset check-reset-proof check-trunks check-targets check-em flat-timing check-site-budgets supply-report cell-census antenna-census pin-table lint clean-signoff drc-extra-config drc-extra-top
 
 all: site-place top-place
 
@@ -190,6 +190,12 @@ supply-report:
 cell-census: site-final top-final
 	env $(SITE_CHECK_ENV) SYNTH_STAT=$(CURDIR)/build/ravine_site/synth_stat.txt $(CHECK_OPENROAD) scripts/cell_census.tcl
 	env $(TOP_CHECK_ENV) SYNTH_STAT=$(CURDIR)/build/ravine_mlr/synth_stat.txt $(CHECK_OPENROAD) scripts/cell_census.tcl
+
+# The top's antenna diodes by origin after global route and after the ECO,
+# and the nets whose repair diodes outnumber their loads
+antenna-census: top-final
+	DB=build/ravine_mlr/5_1_grt.odb DIODE_CELL=sg13g2_antennanp $(CHECK_OPENROAD) scripts/antenna_census.tcl
+	DB=build/ravine_mlr/eco.odb DIODE_CELL=sg13g2_antennanp $(CHECK_OPENROAD) scripts/antenna_census.tcl
 
 # The integration notes' pin table
 pin-table: top-final
