@@ -8,7 +8,7 @@
     "top": "ravine_mlr_tb",
     "files": ["rtl/ravine_mlr*.sv", "tb/ravine_mlr_model_pkg.sv", "tb/ravine_mlr_tb.sv"],
     "instance": "dut.u_site0",
-    "plusargs": ["+test=workload", "+test=loops", "+test=exit,stop_in_pass,stop_at_exit", "+test=exit_refill", "+test=rejoin", "+test=reset_core", "+test=reset_axi", "+test=registers", "+test=faillog,log_read_drain", "+test=errors", "+test=fill", "+test=short_loops,one_pass_resident"]
+    "plusargs": ["+test=workload", "+test=loops", "+test=exit,stop_in_pass,stop_at_exit,stop_at_halt", "+test=exit_refill", "+test=rejoin", "+test=reset_core", "+test=reset_axi", "+test=registers", "+test=faillog,log_read_drain", "+test=errors,fifth_event,loop_long_span", "+test=fill,fill_order", "+test=short_loops,one_pass_resident"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ravine_mlr_model_pkg.sv",

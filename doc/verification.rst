@@ -127,16 +127,55 @@ Tests
        port, one round each, and STATUS, MATCH_COUNT and TIMEOUT_COUNT are
        read against the model. The count must be there for a STOP in that
        cycle and missing for one in the cycle before
+   * - ``test=irq_clear_race``
+     - site 0 alone at latency 4 runs 24 vectors and a HALT, started at the
+       first or the second vector, so that the HALT falls on the parity that
+       an aimed access needs. With the HALT at the drive port in cycle H,
+       SITE_STATE bit 0 falls at the end of cycle H+1, so IRQ_STATUS bit 0 is
+       set in H+1. A read of IRQ_STATUS and a write of 1 to it act one cycle
+       before, in and one cycle after H+1, one round each, with IRQ_ENABLE
+       bit 0 set. The reads must return 0, 0 and 1. After the writes the bit
+       must read 1, 1 and 0, and ``irq`` must follow it
+   * - ``test=stop_at_halt``
+     - site 0 at latency 5 runs 20 vectors and a HALT from 0x1C0 (HALT in
+       run cycle 20), or the last 19 and the HALT from 0x1C1 (run cycle 19).
+       A STOP lands in run cycle 18 or 20, so that it comes one cycle before,
+       in or one cycle after the cycle in which the HALT is at the drive
+       port. STATUS must read 0x08, 0x0C and 0x04, and CYCLE_COUNT 19, 21
+       and 20
+   * - ``test=fill_order``
+     - site 0 alone at latency 4 from line 1600 runs 12 lines, a LOOP_LONG of
+       20 lines three times and a HALT. Line 1622 (at the drive port in run
+       cycles 44, 84 and 124) is filled from run cycle 4, before the site can
+       ask for it, and line 1626 (run cycles 52, 92 and 132) from run cycle
+       54, after its read for pass 1 and before its read for pass 2. A read
+       of FILL_COUNT after each line shows the write done in time. Every pass
+       must issue the new line 1622, and line 1626 must be the old line in
+       pass 1 and the new one in passes 2 and 3
+   * - ``test=fifth_event``
+     - three MATCH_WAIT 0 loops that time out at once, with two NEXT vectors
+       between them at latency 2 and 3 (the specification's example) and
+       with three at latency 4 and 5. At latency 3 and 5 the third loop's
+       vector would make a fifth match-loop event, so the site must stop
+       there with a program error (STATUS 0x30, TIMEOUT_COUNT 2). At latency
+       2 and 4 it must run to its HALT (STATUS 0x24, TIMEOUT_COUNT 3)
+   * - ``test=loop_long_span``
+     - a LOOP_LONG that gives a span of 6 lines at vector 0 of its line, and
+       one that gives 2 lines at vector 1, each with its LOOP_END in the last
+       line of that span. The site must stop at the LOOP_LONG vector with a
+       program error (STATUS 0x10), and run a span of 7 lines to its HALT
 
 The tests ``counter_clear``, ``clear_collision`` and ``clear_after_reset``
 come with release 1.2 (see :doc:`specification`, Engineering change 1) and
 are not in release 1.1's bench. Sign-off allows a bench twelve runs, so
 ``designs/ravine_mlr.json`` runs them after ``test=registers`` in one run,
-``+test=registers,counter_clear,clear_collision,clear_after_reset`` (the
-bench runs a list of tests in turn). The last four tests run the same way,
-in ``+test=short_loops,one_pass_resident``, ``+test=faillog,log_read_drain``
-and ``+test=exit,stop_in_pass,stop_at_exit``. The other eight runs are those
-of release 1.1. A STOP written over AXI lands only in even run cycles, since
+``+test=registers,counter_clear,clear_collision,clear_after_reset,irq_clear_race``
+(the bench runs a list of tests in turn). The later tests run the same way,
+each behind the test nearest to it: ``+test=short_loops,one_pass_resident``,
+``+test=faillog,log_read_drain``,
+``+test=exit,stop_in_pass,stop_at_exit,stop_at_halt``,
+``+test=fill,fill_order`` and ``+test=errors,fifth_event,loop_long_span``.
+The other six runs are those of release 1.1. A STOP written over AXI lands only in even run cycles, since
 START and STOP take the same path from ``s_axi_aclk``, so the odd cycles of
 ``stop_in_pass`` are run in the site bench. ``stop_at_exit`` reaches the odd
 cycles with its second program, which has one more vector ahead of the loop.

@@ -235,6 +235,7 @@ package ravine_mlr_model_pkg;
     // Requests whose timing the ports do not show
     bit stop_pending;
     bit stop_optional;
+    int stop_aim;
     int stop_request_lo;
     int stop_request_hi;
     bit reset_pending;
@@ -249,6 +250,7 @@ package ravine_mlr_model_pkg;
     bit loop_long [2];
     int loop_span [2];
     int loop_back;
+    int event_mark [$];
     bit match_on;
     int match_begin;
     int match_end;
@@ -395,6 +397,7 @@ package ravine_mlr_model_pkg;
       release_due = 1'b0;
       release_optional = 1'b0;
       halt_next = 1'b0;
+      event_mark.delete();
       cmp_loop = -1;
       cmp_pass = -1;
       cmp_ok = 1'b1;
@@ -419,6 +422,7 @@ package ravine_mlr_model_pkg;
       active_to = 1000000000;
       stop_pending = 1'b0;
       stop_optional = 1'b0;
+      stop_aim = -1;
       reset_pending = 1'b0;
       pc = 0;
       match_id = 0;
@@ -655,6 +659,34 @@ package ravine_mlr_model_pkg;
       end
     endfunction
 
+    // Match-loop events that the vector at pc pushes: a begin with a loop's first pass,
+    // and an end with the vector that ends its last pass. A matching pass pushes its end
+    // with the first vector after the loop, and never makes a fifth.
+    function int events_pushed(int op, int n);
+      bit fresh;
+      case (op)
+        OP_MATCH:      return match_back == pc ? 0 : 1;
+        OP_MATCH_END:  return match_on && match_pass >= match_max ? 1 : 0;
+        OP_MATCH_WAIT: begin
+          fresh = !(match_on && match_begin == pc);
+          return int'(fresh) + int'(fresh ? n == 0 : match_pass >= match_max);
+        end
+        default:       return 0;
+      endcase
+    endfunction
+
+    // Events in flight in cycle x, each until the compare of the vector it marks
+    function int events_in_flight(int x);
+      int count;
+      while (event_mark.size() > 0 && event_mark[0] + run_latency < x - 8)
+        void'(event_mark.pop_front());
+      count = 0;
+      foreach (event_mark[i])
+        if (event_mark[i] + run_latency >= x)
+          count++;
+      return count;
+    endfunction
+
     // Decode and issue the vector at pc, or stop the site and return 0
     function bit issue_vector(int g);
       logic [63:0] v;
@@ -684,6 +716,14 @@ package ravine_mlr_model_pkg;
       end
       if (match_on && !(pc == match_begin && match_back == pc) && !(op == OP_NEXT || op == OP_MATCH_END)) begin
         program_fault(g, "operation inside a match loop");
+        return 0;
+      end
+      if (op == OP_LOOP_LONG && loop_back != pc && n < 6) begin
+        program_fault(g, "LOOP_LONG span under 7 lines");
+        return 0;
+      end
+      if (events_pushed(op, n) > 0 && events_in_flight(g - 2) + events_pushed(op, n) > 4) begin
+        program_fault(g, "fifth match-loop event in flight");
         return 0;
       end
 
@@ -745,6 +785,7 @@ package ravine_mlr_model_pkg;
           if (match_back == pc)
             match_back = -1;
           else begin
+            event_mark.push_back(g);
             match_on = 1'b1;
             match_begin = pc;
             match_end = -1;
@@ -773,6 +814,7 @@ package ravine_mlr_model_pkg;
         end
         OP_MATCH_WAIT: begin
           if (!(match_on && match_begin == pc)) begin
+            event_mark.push_back(g);
             match_on = 1'b1;
             match_begin = pc;
             match_end = pc;
@@ -822,6 +864,7 @@ package ravine_mlr_model_pkg;
 
     // A match decided in time for the vector after the last pass counts as a match
     function void leave_by_timeout(int g);
+      event_mark.push_back(g + 1);
       match_on = 1'b0;
       match_back = -1;
       pc = (pc + 1) & 4095;
@@ -890,6 +933,7 @@ package ravine_mlr_model_pkg;
       state = ST_RUNNING;
       run_start = g;
       run_latency = latency;
+      stop_aim = -1;
       pc = start_address;
       last_issue = 1000000000;
       active_from = g - START_DELAY + 1;
@@ -900,8 +944,12 @@ package ravine_mlr_model_pkg;
 
     function void run_cycle(int g, logic [15:0] seen_drive, logic [15:0] seen_enable, bit quiet,
                             logic [15:0] before_drive, logic [15:0] before_enable);
-      // End of the run after a halt
+      // End of the run after a halt. A STOP answered with the HALT at the drive port
+      // leaves the same quiet port as the halt alone, so the bench names the cycle it
+      // aimed the STOP at.
       if (halt_next) begin
+        if (stop_pending && stop_aim == g - 1)
+          stopped_by_stop = 1'b1;
         end_run(g);
         return;
       end
@@ -976,6 +1024,7 @@ package ravine_mlr_model_pkg;
 
       // Match exit decided by the compare side
       if (match_on && match_exit_at == g) begin
+        event_mark.push_back(g);
         match_on = 1'b0;
         match_back = -1;
         pc = (match_end + 1) & 4095;
@@ -1144,6 +1193,8 @@ package ravine_mlr_model_pkg;
     // Interrupt
     int irq_quiet_until;
     bit irq_write_pending;
+    int irq_clear_mask;
+    int irq_clear_cycle;
 
     // Top snapshots
     int s_cycle [SNAPSHOTS];
@@ -1188,6 +1239,8 @@ package ravine_mlr_model_pkg;
       release_clear_first = -1000000;
       release_clear_last = -1000000;
       release_last = -1000000;
+      irq_clear_mask = 0;
+      irq_clear_cycle = -1000000;
       enable_fuzzy_until = -1;
       for (int k = 0; k < 4; k++) begin
         waiting_flag[k] = 1'b0;
@@ -1354,6 +1407,11 @@ package ravine_mlr_model_pkg;
         end
       end
 
+      // A write of 1 clears its IRQ_STATUS bit in the write's cycle, and a fall in that
+      // cycle sets it again
+      if (g == irq_clear_cycle)
+        irq_status &= ~irq_clear_mask;
+
       // Flags of this cycle for the next one
       for (int k = 0; k < 4; k++) begin
         waiting_flag[k] = site[k].flag_waiting(g);
@@ -1511,7 +1569,8 @@ package ravine_mlr_model_pkg;
             return EXPECT_OKAY;
           end
           ADDR_IRQ_STATUS: begin
-            irq_status &= ~int'(data[3:0]);
+            irq_clear_mask = int'(data[3:0]);
+            irq_clear_cycle = taken + ACCESS_DELAY;
             irq_write_pending = 1'b1;
             return EXPECT_OKAY;
           end

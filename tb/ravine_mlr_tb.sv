@@ -881,6 +881,16 @@ module ravine_mlr_tb;
     return pins;
   endfunction
 
+  // Drive port of a vector with no masked pin, as {fmt_drive, fmt_enable}
+  function automatic logic [31:0] drive_word(logic [63:0] v);
+    logic [15:0] drive;
+    logic [15:0] enable;
+    drive = '0;
+    enable = '0;
+    apply_drive(v, drive, enable);
+    return {drive, enable};
+  endfunction
+
   // Lines of code from first_line on, plus two lines of halts behind it
   task automatic load_code(input int first_line);
     int lines;
@@ -3015,6 +3025,315 @@ module ravine_mlr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // A write of 1 to IRQ_STATUS, or a read of it, aimed one cycle before, in and
+  // after the cycle in which site 0's bit is set (test=irq_clear_race). With the
+  // HALT at the drive port in run cycle H, the site's active flag falls in H+1
+  // and SITE_STATE one edge later, so the bit is set in cycle H+1 (read 1 from
+  // H+2). An access acts only in even cycles, so the program is started one
+  // vector later where that moves the HALT onto the needed parity.
+
+  task automatic test_irq_clear_race();
+    localparam int LENGTH = 24;
+    int rounds [$];
+    int parity;
+    int halt;
+    int set_cycle;
+    int target;
+    int offset;
+    int sampled;
+    bit clear;
+    int response;
+    logic [31:0] value;
+    bit expected;
+    string when;
+
+    straight(LENGTH, 6400);
+    op(mix(6430), OP_HALT);
+    load_code(1800);
+    write_register(ADDR_IRQ_ENABLE, 'h1);
+
+    // Every run's first vector falls on the same phase of axi_clk
+    configure_site(0, 3600, 4);
+    start_sites('h1);
+    wait_stopped('h1);
+    parity = m.site[0].run_start % 2;
+
+    // Reads first, then clears, each at offsets -1, 0 and 1 from the set
+    for (int c = 0; c <= 1; c++)
+      for (int o = 0; o <= 2; o++)
+        rounds.push_back((c << 8) | o);
+
+    foreach (rounds[i]) begin
+      clear = rounds[i][8];
+      offset = (rounds[i] & 'hFF) - 1;
+      halt = (parity + LENGTH + 1 - offset) % 2 == 0 ? LENGTH : LENGTH - 1;
+      write_register(ADDR_IRQ_STATUS, 'hF);
+      read_expect(ADDR_IRQ_STATUS, 0);
+      configure_site(0, halt == LENGTH ? 3600 : 3601, 4);
+      start_sites('h1);
+      while (m.site[0].state != ST_RUNNING)
+        @(sample_point);
+      set_cycle = m.site[0].run_start + halt + 1;
+      target = set_cycle - offset;
+      wait_before_axi_cycle(target - 1 - ACCESS_DELAY);
+      if (clear)
+        axi_write(ADDR_IRQ_STATUS, 'h1, response);
+      else begin
+        axi_read(ADDR_IRQ_STATUS, response, value);
+        sampled = read_answered - ANSWER_DELAY;
+      end
+      wait_stopped('h1);
+      when = offset > 0 ? "one cycle before the set" : offset == 0 ? "in the cycle of the set" : "one cycle after the set";
+
+      // The aim, at the drive port and at the register
+      if (m.site[0].last_issue != set_cycle - 1)
+        fail($sformatf("irq_clear_race: HALT at the drive port in cycle %0d, expected %0d", m.site[0].last_issue, set_cycle - 1));
+      if (response != RESP_OKAY)
+        fail($sformatf("irq_clear_race: IRQ_STATUS access aimed at cycle %0d answered %0d", target, response));
+      if (clear && m.irq_clear_cycle != target)
+        fail($sformatf("irq_clear_race: IRQ_STATUS write acted in cycle %0d, aimed at %0d", m.irq_clear_cycle, target));
+      if (!clear && sampled != target)
+        fail($sformatf("irq_clear_race: IRQ_STATUS read sampled in cycle %0d, aimed at %0d", sampled, target));
+
+      // A read sees the bit from the cycle after the set. A clear removes a bit set
+      // before its cycle, and one set in its own cycle stays.
+      if (clear) begin
+        expected = offset >= 0;
+        read_register(ADDR_IRQ_STATUS, value);
+        if (value != 32'(expected))
+          fail($sformatf("irq_clear_race: IRQ_STATUS reads %0h after a clear %s, expected %0h", value, when, expected));
+        wait_cycles(12);
+        if (irq !== expected)
+          fail($sformatf("irq_clear_race: irq is %b after a clear %s, expected %b", irq, when, expected));
+      end
+      else begin
+        expected = offset < 0;
+        if (value != 32'(expected))
+          fail($sformatf("irq_clear_race: IRQ_STATUS read %s gave %0h, expected %0h", when, value, expected));
+      end
+      $display("irq_clear_race: %s %s in cycle %0d, IRQ_STATUS %0h", clear ? "clear" : "read", when, set_cycle, value);
+    end
+    write_register(ADDR_IRQ_STATUS, 'hF);
+    write_register(ADDR_IRQ_ENABLE, 'h0);
+    check_site(0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // A STOP that lands one cycle before, in and after the cycle in which a HALT
+  // is at the drive port (test=stop_at_halt). Site 0 runs 20 vectors and a HALT
+  // from vector 0x1C0, or the last 19 and the HALT from 0x1C1. A STOP lands
+  // only in even run cycles, so it meets the HALT of run cycle 20 in its own
+  // cycle and that of run cycle 19 in cycles 18 and 20.
+
+  task automatic test_stop_at_halt();
+    // A STOP written 10 cycles before an even run cycle is answered in it, as in stop_at_exit
+    localparam int STOP_LEAD = 10;
+    int halt [$];
+    int target [$];
+    int last [$];
+    int status [$];
+    int start;
+
+    straight(20, 6500);
+    op(mix(6530), OP_HALT);
+    load_code('hE0);
+
+    // Offsets -1, 0 and 1 of the STOP from the HALT. The rounds run from queues, so
+    // that Verilator does not unroll them.
+    halt = '{19, 20, 19};
+    target = '{18, 20, 20};
+    last = '{18, 20, 19};
+    status = '{'h08, 'h0C, 'h04};
+    foreach (halt[i]) begin
+      configure_site(0, halt[i] == 20 ? 'h1C0 : 'h1C1, 5);
+      start_sites('h1);
+      while (m.site[0].state != ST_RUNNING)
+        @(sample_point);
+      start = m.site[0].run_start;
+      m.site[0].stop_aim = start + target[i];
+      while (cycle < start + target[i] - STOP_LEAD)
+        @(drive_point);
+      write_register(site_address(0, CSR_CONTROL), 2);
+      wait_stopped('h1);
+      if (m.site[0].last_issue - start != last[i])
+        fail($sformatf("stop_at_halt: STOP aimed at run cycle %0d with the HALT in %0d, last vector in run cycle %0d, expected %0d",
+                       target[i], halt[i], m.site[0].last_issue - start, last[i]));
+      read_expect(site_address(0, CSR_STATUS), status[i]);
+      read_expect(site_address(0, CSR_CYCLE_COUNT), last[i] + 1);
+      check_site(0);
+      $display("stop_at_halt: STOP in run cycle %0d, HALT in %0d, STATUS %02h", target[i], halt[i], m.site_register(0, CSR_STATUS));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Fill writes on either side of site 0's reads of one line (test=fill_order).
+  // Site 0 runs alone from line 1600: 12 lead lines, a LOOP_LONG of 20 lines
+  // and three passes, and a HALT. A line is asked for only once it lies within
+  // 12 slots of the issue pointer's slot, the pointer runs two cycles ahead of
+  // the drive port, and a bank serves a request two cycles after it leaves the
+  // site at the earliest. Line 1622 (at the port in run cycle 44) is therefore
+  // read no earlier than run cycle 20. It is filled from run cycle 4, and
+  // FILL_COUNT must show the write by run cycle 18, so every pass issues the
+  // new line. Line 1626 (at the port in run cycles 52, 92 and 132) is read for
+  // pass 1 by run cycle 45 and for pass 2 no earlier than run cycle 68. It is
+  // filled from run cycle 54, and FILL_COUNT must show the write by run cycle
+  // 66, so pass 1 issues the old line and passes 2 and 3 the new one.
+
+  task automatic fill_order_line(input int start, input int take, input int line, input logic [127:0] data,
+                                 input int deadline, input int count);
+    int response;
+    logic [31:0] value;
+    while (cycle < start + take - 1)
+      @(sample_point);
+    fill_queue_line.push_back(line);
+    fill_queue_data.push_back(data);
+    while (fill_queue_line.size() > 0)
+      @(sample_point);
+    axi_read(ADDR_FILL_COUNT, response, value);
+    if (fill_take_cycle != start + take)
+      fail($sformatf("fill_order: line %0d taken in run cycle %0d, expected %0d", line, fill_take_cycle - start, take));
+    if (value != 32'(count) || read_answered - ANSWER_DELAY > start + deadline)
+      fail($sformatf("fill_order: FILL_COUNT %0d in run cycle %0d, expected %0d by run cycle %0d",
+                     value, read_answered - ANSWER_DELAY - start, count, deadline));
+  endtask
+
+  task automatic test_fill_order();
+    localparam int FIRST = 1600;
+    localparam int LINE_A = FIRST + 22;
+    localparam int LINE_B = FIRST + 26;
+    logic [127:0] new_a;
+    logic [127:0] new_b;
+    logic [31:0] seen [6];
+    logic [31:0] old_b;
+    logic [31:0] expected [6];
+    int watch [$];
+    int start;
+
+    straight(24, 6600);
+    op(mix(6630), OP_LOOP_LONG);
+    straight(38, 6640);
+    op(mix(6680), OP_LOOP_END, 2);
+    straight(5, 6690);
+    op(mix(6700), OP_HALT);
+    load_code(FIRST);
+    new_a = {make_vector(mix(6711), OP_NEXT, 0), make_vector(mix(6710), OP_NEXT, 0)};
+    new_b = {make_vector(mix(6721), OP_NEXT, 0), make_vector(mix(6720), OP_NEXT, 0)};
+    old_b = drive_word(pattern[LINE_B][63:0]);
+
+    // Vector 0 of line 1622 and of line 1626 in each pass, by run cycle
+    watch = '{44, 52, 84, 92, 124, 132};
+    foreach (watch[i])
+      expected[i] = i % 2 == 0 ? drive_word(new_a[63:0]) : i == 1 ? old_b : drive_word(new_b[63:0]);
+    if (old_b == expected[3] || drive_word(pattern[LINE_A][63:0]) == expected[0])
+      fail("fill_order: bench program, a new line drives like the old one");
+
+    write_expect_response(ADDR_FILL_COUNT, 'h0, RESP_OKAY);
+    configure_site(0, 2 * FIRST, 4);
+    start_sites('h1);
+    while (m.site[0].state != ST_RUNNING)
+      @(sample_point);
+    start = m.site[0].run_start;
+    fork
+      foreach (watch[i]) begin
+        while (cycle < start + watch[i])
+          @(sample_point);
+        seen[i] = {fmt_drive[0], fmt_enable[0]};
+      end
+      begin
+        fill_order_line(start, 4, LINE_A, new_a, 18, 1);
+        fill_order_line(start, 54, LINE_B, new_b, 66, 2);
+      end
+    join
+    wait_stopped('h1);
+    check_site(0);
+    foreach (watch[i])
+      if (seen[i] != expected[i])
+        fail($sformatf("fill_order: line %0d in pass %0d drove %08h, expected the %s line's %08h",
+                       i % 2 == 0 ? LINE_A : LINE_B, i / 2 + 1, seen[i], i == 1 ? "old" : "new", expected[i]));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Three MATCH_WAIT 0 loops that time out at once, two or three vectors apart
+  // (test=fifth_event). A loop's one vector pushes both its events, and the
+  // first loop's end marks the vector after it, so it is in flight until cycle
+  // d+1+L. The third loop's vector then makes a fifth event two cycles before
+  // its issue from latency 3 on with two NEXT vectors between the loops (the
+  // specification's example) and from latency 5 with three. The site must stop
+  // there with a program error, and run to its HALT at one cycle less.
+
+  task automatic test_fifth_event();
+    int between [$];
+    int latency [$];
+    int error [$];
+    int issued;
+
+    between = '{2, 3};
+    foreach (between[i]) begin
+      int k;
+      k = between[i];
+      straight(6, 6800 + 20 * k);
+      for (int w = 0; w < 3; w++) begin
+        op(set_pin(mix(6810 + 20 * k + w), 0, PIN_H), OP_MATCH_WAIT, 0);
+        if (w < 2)
+          straight(k, 6900 + 20 * k + 5 * w);
+      end
+      straight(6, 7000 + 20 * k);
+      op(mix(7010 + 20 * k), OP_HALT);
+      load_code(1000 + 20 * k);
+    end
+
+    between = '{2, 2, 3, 3};
+    latency = '{2, 3, 4, 5};
+    error = '{0, 1, 0, 1};
+    foreach (between[i]) begin
+      configure_site(0, 2 * (1000 + 20 * between[i]), latency[i]);
+      start_sites('h1);
+      wait_stopped('h1);
+      issued = error[i] ? 8 + 2 * between[i] : 16 + 2 * between[i];
+      read_expect(site_address(0, CSR_STATUS), error[i] ? 'h30 : 'h24);
+      read_expect(site_address(0, CSR_CYCLE_COUNT), issued);
+      read_expect(site_address(0, CSR_TIMEOUT_COUNT), error[i] ? 2 : 3);
+      check_site(0);
+      $display("fifth_event: %0d vectors between the loops at latency %0d, %0d vectors issued, STATUS %02h",
+               between[i], latency[i], m.site[0].cycles, m.site_register(0, CSR_STATUS));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // LOOP_LONG spans under 7 lines (test=loop_long_span): 6 lines from vector 0
+  // of a line, and 2 lines from vector 1, each with its LOOP_END in the last
+  // line of the span. The site must stop at the LOOP_LONG vector with a
+  // program error, and run a span of 7 lines to its HALT.
+
+  task automatic test_loop_long_span();
+    int span [$];
+    int lead [$];
+
+    span = '{6, 2, 7};
+    lead = '{6, 7, 6};
+    foreach (span[i]) begin
+      straight(lead[i], 7100 + 50 * i);
+      op(mix(7110 + 50 * i), OP_LOOP_LONG);
+      straight(2 * (lead[i] / 2 + span[i] - 1) - lead[i], 7120 + 50 * i);
+      op(mix(7140 + 50 * i), OP_LOOP_END, 1);
+      straight(4, 7150 + 50 * i);
+      op(mix(7160 + 50 * i), OP_HALT);
+      load_code(1100 + 20 * i);
+      configure_site(0, 2 * (1100 + 20 * i), 3);
+      start_sites('h1);
+      wait_stopped('h1);
+      if (span[i] < 7) begin
+        read_expect(site_address(0, CSR_STATUS), 'h10);
+        read_expect(site_address(0, CSR_CYCLE_COUNT), lead[i]);
+      end
+      else
+        read_expect(site_address(0, CSR_STATUS), 'h04);
+      check_site(0);
+      $display("loop_long_span: span of %0d lines from vector %0d, STATUS %02h", span[i], lead[i] % 2, m.site_register(0, CSR_STATUS));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Test selection
 
   task automatic run_test(input string name);
@@ -3038,6 +3357,11 @@ module ravine_mlr_tb;
       "log_read_drain": test_log_read_drain();
       "stop_in_pass": test_stop_in_pass();
       "stop_at_exit": test_stop_at_exit();
+      "irq_clear_race": test_irq_clear_race();
+      "stop_at_halt": test_stop_at_halt();
+      "fill_order": test_fill_order();
+      "fifth_event": test_fifth_event();
+      "loop_long_span": test_loop_long_span();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
