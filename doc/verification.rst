@@ -271,6 +271,30 @@ read aimed the same way returns the event of offset -1 and not that of
 offset 0, and the model places both the access and the event in the aimed
 cycles. The counter must then read 0, 1 and 1 for offsets -1, 0 and 1.
 
+``irq_clear_race`` aims its accesses the same way, at a bit that a HALT
+sets. The first vector of every run falls on the same phase of
+``s_axi_aclk``, so the test learns that phase from a first run and starts
+each round at the program's first or second vector, whichever puts the
+HALT on the cycle that an access can meet. It checks the cycle of the HALT
+at the drive port, the cycle in which the write acted (from the cycle that
+took it) and the cycle that the read sampled (from its answer).
+``stop_at_halt`` aims its STOP as ``stop_at_exit`` does. A STOP that lands
+with the HALT or after it leaves the drive port as the HALT alone would, so
+only the round with the STOP before the HALT shows at the port where the
+STOP landed, and the model is given the aimed cycle for the other two.
+
+``fill_order`` places its fills from the prefetch rules (see
+:doc:`specification`, The prefetch buffer and Fetch pipeline). A line is
+asked for only once it lies within 12 slots of the issue pointer's slot, the
+pointer runs two cycles ahead of the drive port, and a bank serves a request
+two cycles after it leaves the site at the earliest. Line 1622 is therefore
+read no earlier than run cycle 20, and line 1626 for pass 2 no earlier than
+run cycle 68. For pass 1, line 1626 has been read by run cycle 45, since its
+slot is written four cycles after the bank read and issued from the cycle
+after that. Each line is taken in the run cycle aimed at, and FILL_COUNT,
+read at once, must show it written by run cycle 18 and 66. Both bounds hold
+whether or not the 12 slots count the pointer's own.
+
 Results
 -------
 
@@ -324,6 +348,41 @@ loop-stack push, and two lost resets (``match_count``, ``pointer_vector``).
 The site's survivors are a skew queue index bit that is always even, two lost
 resets in the prefetch buffer (``outer_resume``, ``response_valid``), a
 sequencer exit-vector term and a high stall-count bit.
+
+The five tests that joined the runs last (``irq_clear_race``,
+``stop_at_halt``, ``fill_order``, ``fifth_event`` and ``loop_long_span``)
+pass on the RTL, and they fail on the damaged copies listed under Our own
+checks. ``make bench JOBS=4`` gives the same coverage and mutant scores with
+them as without, since both levels already reached every line and branch
+and the draw of mutants does not change. The runs take 4,840 cycles more
+(7% of the bench).
+
+.. list-table:: ``make bench JOBS=4`` before and after the five tests
+   :header-rows: 1
+
+   * - Figure
+     - Before (commit 233b69f)
+     - After
+   * - bench, twelve runs
+     - pass, 63,766 cycles
+     - pass, 68,606 cycles
+   * - ``+test=exit,...``, ``+test=registers,...``, ``+test=errors,...``, ``+test=fill,...``
+     - 6,611, 9,713, 3,979 and 2,783 cycles
+     - 7,531, 10,969, 6,179 and 3,247 cycles
+   * - lines, branches
+     - 100% (1133 of 1133), 100% (452 of 452)
+     - 100% (1133 of 1133), 100% (452 of 452)
+   * - mutants caught (all, control)
+     - 27 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+   * - run time of the command
+     - 31 min
+     - 38 min
+
+Both runs shared the machine with a layout run, and most of their time is
+the bench's build. In the command's own build of the bench the four longer
+runs take about 0.2 s more of simulation together, against about 3 s for
+all twelve.
 
 Coverage
 --------
@@ -459,6 +518,32 @@ input and failed there.
        in shift (-0.086 ns). A sign-off run folder that does not exist, and
        a site port that an added false path left without a path, each stop
        it with the file or port named.
+   * - top bench, ``test=irq_clear_race``
+     - a copy of the top registers in which a clear removes a bit that a
+       fall sets in the clear's own cycle: ``irq_clear_race: IRQ_STATUS
+       reads 0 after a clear in the cycle of the set, expected 1``, and
+       ``irq`` low with it
+   * - top bench, ``test=stop_at_halt``
+     - a copy of the site in which a STOP answered with the HALT at the
+       drive port sets no STOP flag: STATUS reads 0x04 against 0x0C
+       (``read 100c gave 00000004 (response 0), expected 0000000c``)
+   * - top bench, ``test=fill_order``
+     - a copy of the line arbiter that holds every fill write while a site
+       is active: ``fill_order: FILL_COUNT 0 in run cycle 11, expected 1 by
+       run cycle 18``, and the old line 1622 at the drive port in run cycle
+       44
+   * - top bench, ``test=fifth_event``
+     - a copy of the sequencer that lets five events be in flight: at
+       latency 3 the site issued the third loop's vector and ran to its
+       HALT, so STATUS read 0x24 against 0x30 (``read 100c gave 00000024
+       (response 0), expected 00000030``)
+   * - top bench, ``test=loop_long_span``
+     - a copy of the prefetch buffer's predecode that takes a span of 6
+       lines: the site ran the loop, and STATUS read 0x04 against 0x10
+       (``read 100c gave 00000004 (response 0), expected 00000010``)
+
+The damaged copies of the RTL were built in the build folder and run with
+the bench of the same commit, one damage at a time.
 
 Scan shift
 ----------
@@ -1137,11 +1222,36 @@ Known weaknesses
   global route's repair, which leaves the clear arcs out, can put weak
   ones back (top-route-22: a buf_1 and a buf_2 on a branch, 0.734 ns of
   setup miss until the ECO kept the arcs).
-* Not tested: STOP and HALT in the same cycle, the fifth match-loop event, a
-  LOOP_LONG span under 7 lines, counter saturation, an IRQ clear in the cycle
-  the bit is set, the exact ``fill_ready`` timing while sites are busy, and a
-  fill and a site read of one line landing in either order (only the case
-  where the site keeps its old copy is tested).
+* Counter saturation is not tested. The shortest counter that saturates,
+  a pin's PIN_FAILS at 65535, needs 65,536 failing compares of one pin,
+  about as many cycles as the twelve runs take together (68,606), and
+  gate-level simulation and mutants repeat every run. TIMEOUT_COUNT and
+  MATCH_COUNT need as many loops, each of two cycles or more, and
+  FAIL_COUNT needs 2^32 fails.
+* The exact cycle of ``fill_ready`` while sites are busy is not tested. A
+  fill line is written in the first cycle from t+2 on in which no site's
+  request head asks for its bank. The heads are not seen at the top's ports,
+  and the specification sets no bound on the fill's wait while sites fetch.
+  The bench checks in every run the rules that do not depend on the heads:
+  at most two lines in three cycles, never stuck low when idle, and the lags
+  around a core reset.
+* ``fifth_event`` reaches the limit only with MATCH_WAIT 0 loops, whose one
+  vector pushes both events. That the end event of a loop that times out is
+  pushed by the vector that ends its last pass is read from the
+  specification's example, which works out only that way. The specification
+  names no vector for a MATCH_END's end event or for a matching exit's, so
+  the model takes the first vector after a matching loop, and a loop of
+  several vectors at the limit is not tested.
+* In ``stop_at_halt`` only the round with the STOP before the HALT shows at
+  the drive port where the STOP landed. The other two rest on the STOP
+  landing where that round and ``stop_at_exit`` show that it lands.
+* ``fill_order`` places the site's reads from the prefetch rules, which the
+  ports do not show, so a read that moved within those bounds would go
+  unseen.
+* The model clears IRQ_STATUS five core cycles after the cycle that took
+  the write, as on an idle slave. A clear that waits behind another access
+  would be placed early, and a fall between the two cycles then judged
+  wrongly. No test makes one.
 * The model knows FILL_COUNT to the cycle only while every site is stopped.
   While sites run, the arbiter delays fill writes behind their requests, so a
   clear of FILL_COUNT in that case is judged only within the window that the
@@ -1153,9 +1263,10 @@ Known weaknesses
   tests catch faults there rests on patched copies run by hand: a clear that
   loads 0, the clear left out of the clock gate's enable, and release 1.1's
   RTL each fail them.
-* The twelve-run limit puts release 1.2's three tests behind
-  ``test=registers`` in one run, so a hang in one of them also stops the
-  tests after it.
+* The twelve-run limit puts release 1.2's three tests and
+  ``irq_clear_race`` behind ``test=registers`` in one run, and the later
+  tests behind the ones nearest to them, so a hang in one test also stops
+  the tests after it in its run.
 * A one-pass LOOP_LONG right after a match exit stalls for 1 to 4 cycles in
   ``test=short_loops``. The bench accepts a stall only at the vector after
   that loop and checks STALL_COUNT against the stalls it saw, but it sets no
