@@ -175,8 +175,9 @@ each behind the test nearest to it: ``+test=short_loops,one_pass_resident``,
 ``+test=faillog,log_read_drain``,
 ``+test=exit,stop_in_pass,stop_at_exit,stop_at_halt``,
 ``+test=fill,fill_order`` and ``+test=errors,fifth_event,loop_long_span``.
-The other six runs are those of release 1.1. A STOP written over AXI lands only in even run cycles, since
-START and STOP take the same path from ``s_axi_aclk``, so the odd cycles of
+The other six runs are those of release 1.1. A STOP written over AXI lands
+only in even run cycles, since START and STOP take the same path from
+``s_axi_aclk``, so the odd cycles of
 ``stop_in_pass`` are run in the site bench. ``stop_at_exit`` reaches the odd
 cycles with its second program, which has one more vector ahead of the loop.
 
@@ -362,7 +363,7 @@ and the draw of mutants does not change. The runs take 4,840 cycles more
 
    * - Figure
      - Before (commit 233b69f)
-     - After
+     - After (the bench of commit 92fd2a9)
    * - bench, twelve runs
      - pass, 63,766 cycles
      - pass, 68,606 cycles
