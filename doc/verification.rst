@@ -504,6 +504,9 @@ input and failed there.
    * - cell census (``scripts/cell_census.tcl``)
      - a copy of the site's ECO database with one stray buffer (reported as
        unclassified), and a synthesis statistics file with one stray line
+   * - antenna census (``scripts/antenna_census.tcl``)
+     - the top's placed database, which holds no diode yet: it stops naming
+       the diode cell and the design
    * - supply report (``scripts/supply_report.py``)
      - a copy of the site's sign-off run with the source list deleted from
        its solver script: it stops naming the missing list

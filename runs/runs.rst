@@ -603,6 +603,28 @@ hold is not repaired. Utilization is as the specification defines it.
      - 0 after the ECO (68 after routing)
      - 15,210
      - 58.0%
+   * - site-route-19 rebuilt
+     - clean clone of 233b69f, empty build folder, one ``make signoff JOBS=8``
+     - ravine_site
+     - detailed route, ECO, GDS, views, sign-off (SIGNOFF PASS)
+     - +0.0037 in sign-off
+     - 0
+     - +0.038
+     - 0 (24.19% usage)
+     - 0 (router and sign-off)
+     - 14,648
+     - 53.0%
+   * - top-route-22 rebuilt
+     - the same run
+     - ravine_mlr
+     - detailed route, ECO in 9 rounds, GDS, views, sign-off (SIGNOFF PASS)
+     - +0.0135 in sign-off (clear arcs in); -0.231 at the ECO's last measure
+     - 0
+     - +0.0059
+     - 0 (19.46% usage)
+     - 0 after the ECO (68 after routing)
+     - 15,210
+     - 58.0%
 
 Releases
 --------
@@ -734,3 +756,6 @@ Records
   timed through the clear arcs, the site's VSS feed list, the two layouts
   that stopped with the arcs in the flow, and site-route-16 and
   top-route-19 (not signed off, so not in the release table)
+* :doc:`rebuild_1_4`: release 1.4 rebuilt by one ``make signoff`` from an
+  empty build folder (both levels SIGNOFF PASS with release 1.4's figures, the site's and top's sign-off runs started by hand), the cause of the top's stacked antenna
+  diodes, release 1.2's tree at any commit, and the added tests' checks

@@ -11,6 +11,20 @@ the site partition (`ravine_site`) is hardened once and placed four times.
 
 ![Routed top of release 1.4 (top-route-22) with the supply grid hidden: site 0, site 1, the eight pattern banks around their channel, site 2, site 3, and the signal routes of the south band and the channel](runs/ravine_mlr_routed_1_4.png)
 
+**Since release 1.4** the top bench has five more tests (an IRQ clear in
+the cycle its bit is set, a STOP with a HALT, a fill before and between a
+site's reads of a line, the fifth match-loop event and short LOOP_LONG
+spans), release 1.2's tree is laid from main's files at any commit and
+checked in CI, and the cause of the top's stacked antenna diodes is known.
+The layouts and sign-off figures are release 1.4's. `make signoff JOBS=8`
+from an empty build folder at 233b69f rebuilt both levels through their
+views with every stage's figures equal to release 1.4's. Its sign-off runs,
+started by hand on the same configurations, gave SIGNOFF PASS on
+`ravine_site` (29 checks) and `ravine_mlr` (30 checks) with release 1.4's
+figures to the last digit, and our own scan flush, trunk, floorplan target, current density and flat
+timing checks passed on it (the site budget check had not finished). The run, the diodes and the
+tests' checks at bbf6025 are in [runs/rebuild_1_4.rst](runs/rebuild_1_4.rst).
+
 **Release 1.4 repairs four faults of the site and times reset assertion.
 Both levels are signed off, every one of our own checks passes, and it is
 the hand-off.** After a one-pass LOOP_LONG the site no longer issues the
@@ -141,8 +155,8 @@ and the release table of [runs/runs.rst](runs/runs.rst).
 | Scan chains | 8 a site, 8 at the top, one clock a chain | all 40 chains flush (14,196 flip-flops) | release 1.4, `scripts/scan_flush` |
 | Reset | no unknown control output after reset | four-state simulation passes | CI's run at fab9747, `scripts/reset_xcheck` |
 | Reset timing under the two-cycle clear-path rules | proven on the RTL | each synchronized reset stays asserted two cycles, and a site's reset asserts inside the core reset with an edge to spare: proved by k-induction; pins held a cycle short fail | `make check-reset-proof` (`scripts/reset_proof`), in CI |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | release 1.4 sign-off (coverage) |
-| Mutants | 85% of 30, 70% of 20 in control logic | site 26 of 30 (86.7%), 19 of 20 (95%); top 27 of 30 (90%), 16 of 20 (80%) | release 1.4 sign-off (mutants) |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | release 1.4 sign-off (coverage); the same with the added tests at bbf6025 (CI's run, and the site's function checks) |
+| Mutants | 85% of 30, 70% of 20 in control logic | site 26 of 30 (86.7%), 19 of 20 (95%); top 27 of 30 (90%), 16 of 20 (80%) | release 1.4 sign-off (mutants); the same with the added tests at bbf6025 (CI's run, and the site's function checks) |
 
 ## What is closed and what is open
 
@@ -166,15 +180,18 @@ passes on it.
 Release 1.4 closes the four site faults (each with its test), the
 timing of reset assertion in every SDC and its closure at both levels, the
 site bench, the VSS feed list and the site's shift hold at `scan_out[2]`.
+Since then the five tests close the items that the verification notes had
+listed as untested, except counter saturation and the exact `fill_ready`
+timing while sites fetch, and release 1.2's tree runs at any commit.
 
 Open (in the records; `signoff/pending` lists the sign-off misses):
 
 - The site's `fetch_in` group meets its setup budget with nothing to
   spare (0.000 ns at `u_site1/line_response_tag[1]`, slow corner).
-- Release 1.3's `make signoff` from an empty build folder was never made.
-  Release 1.4's layouts began in an empty folder, but through `make
-  handoff` and its sign-off runs and checks one by one, with the top's ECO
-  run again after a flow change, not as one `make signoff`.
+- No single `make signoff` has run to its end since release 1.2. The run
+  at 233b69f from an empty build folder built both levels, but its
+  sign-off runs and checks were started by hand to finish within the
+  session (rebuild record).
 - The top's detailed routing left 68 markers over bank 0's vector 0 macro,
   which the ECO's first round cleared. The fill write data registers sit in
   the south band beside the fill port, so 46 of the 64 write data nets of
@@ -194,9 +211,13 @@ Open (in the records; `signoff/pending` lists the sign-off misses):
   cause; the fixes (a clock for the AXI ports without the divider's lag,
   balancing the gated branches, an earlier clock for the fill input
   registers) were not made, and hold stays met with them.
-- The top's antenna repair puts up to 8 diodes on one net (a wire
-  repeater's net with 2 loads, top-route-16); the ECO splits such nets, but
-  why the repair stacks that many diodes was not examined.
+- The top's antenna repair stacks diodes: for each pin that breaks a
+  cumulative antenna ratio it adds one diode to every gate of the net, so
+  26 two-load nets of the rebuilt top's global route carry four where two
+  would do. Keeping one repair diode a gate and checking again has not been
+  tried. After the ECO the top has 675 repair diodes, and one ECO buffer
+  (`fanout14643`, a `buf_2`) drives only eight of them; these were found
+  by the census and not examined further (rebuild record).
 
 The verification notes list the known weaknesses, among them that the
 current density and the own solve's drop rest on a model of where cells
@@ -216,7 +237,7 @@ site is stopped.
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on the site and the top, then our own checks on the top (hours) |
 | `make checks` | our own checks: scan flush, reset simulation, reset proof, trunks, floorplan targets, electromigration, flat timing, site port budgets |
 | `make drc-extra-top` | the top's drc alone with the kit's extra rules, from a copy of its configuration in `build/drc_extra/` (`DRC_EXTRA_BASE` names another configuration; over an hour) |
-| `make supply-report`, `make cell-census`, `make pin-table` | supply figures by layer and tap, routed cells by origin, the integration notes' pin table |
+| `make supply-report`, `make cell-census`, `make antenna-census`, `make pin-table` | supply figures by layer and tap, routed cells by origin, the top's antenna diodes by origin and the nets whose repair diodes outnumber their loads, the integration notes' pin table |
 | `make model` | the Murphi models (outside CI, about six minutes) |
 | `make release-1-2-tree`, `make release-1-2` | release 1.2's tree in `build/release_1_2/tree`, checked against its checksums (in CI), and its `make signoff` (over two hours) |
 | `make bench-1-1` | release 1.1's bench, coverage and mutants in that tree |
@@ -260,7 +281,7 @@ Where a lock is found, the item fails, because the lock now holds release
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `model/` | Murphi models of the line fetch |
 | `flow/` | synthesis settings, constraints by mode and our Tcl stages for each level (`flow/common` for the stages both share) |
-| `scripts/` | our own checks (floorplan, targets, trunks, scan flush, reset simulation, reset proof, electromigration, flat timing) and reports (wire figures against extraction, cell census, supply report, pin table, site port budgets) |
+| `scripts/` | our own checks (floorplan, targets, trunks, scan flush, reset simulation, reset proof, electromigration, flat timing) and reports (wire figures against extraction, cell census, antenna census, supply report, pin table, site port budgets) |
 | `eco/` | the RTL and bench patches of engineering change 1, merged into `rtl/` and `tb/` |
 | `release/` | release 1.2's build files as a patch on main's, and their checksums |
 | `designs/`, `signoff/` | sign-off configuration and the locked limits |
