@@ -71,9 +71,10 @@ trunks and floorplan targets passed on both levels (``make -k check-scan
 check-trunks check-targets``). The current density check (worst 0.563 at the site,
 0.833 at the top) and flat timing (func slow setup +0.004 ns, fast hold
 +0.006 ns, every mode and corner passing) passed as well, with release
-1.4's figures (``make -k check-em flat-timing check-site-budgets``). The
-site budget check of that command was still running when this record was
-written, so its result is not recorded here. The reset simulation and the
+1.4's figures, and so did the site budget check, in which every judged
+group holds, the closest again ``fetch_in`` setup at the slow corner with
+0.000 ns to spare at ``u_site1/line_response_tag[1]`` (``make -k check-em
+flat-timing check-site-budgets``, 15 min). The reset simulation and the
 reset proof, which read only the RTL, passed in CI's run of bbf6025.
 
 
@@ -183,8 +184,8 @@ What is open
 ------------
 
 * No single ``make signoff`` has yet run to its end. In this run the site's
-  sign-off and the top's were started by hand, and of our own checks the site budget check had not finished when the
-  record was written.
+  sign-off and the top's were started by hand, and our own checks were
+  run by hand after them.
 * The rebuilt top's ECO database has 675 repair diodes, against 175 after
   global route, and 84 nets with more repair diodes than loads. Among
   them ``fanout14643``, a ``buf_2`` that the ECO added, now drives only
