@@ -4,7 +4,8 @@ JOBS ?= 8
 
 .PHONY: all ci bench bench-1-1 bench-site early early-site early-top model signoff signoff-site signoff-top handoff \
   release-patch release-1-2-tree release-1-2 \
-  checks check-scan check-reset check-reset-proof check-trunks check-targets check-em flat-timing check-site-budgets supply-report cell-census antenna-census pin-table lint clean-signoff drc-extra-config drc-extra-top
+  checks check-scan check-reset check-reset-proof check-trunks check-targets check-em flat-timing check-site-budgets supply-report cell-census antenna-census pin-table lint clean-signoff drc-extra-config drc-extra-top \
+  check-block-diodes check-tm2-spacing antenna-strict antenna-strict-site antenna-strict-top
 
 all: site-place top-place
 
@@ -152,7 +153,8 @@ SITE_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_site/views.tcl DB=$(CURDIR)/build/
 TOP_CHECK_ENV = VIEWS=$(CURDIR)/build/ravine_mlr/views.tcl DB=$(CURDIR)/build/ravine_mlr/eco.odb TREE_ROOTS=clock_logic_root
 CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
-checks: check-scan check-reset check-reset-proof check-trunks check-targets check-em flat-timing check-site-budgets
+checks: check-scan check-reset check-reset-proof check-trunks check-targets check-em flat-timing check-site-budgets \
+  check-block-diodes check-tm2-spacing antenna-strict
 
 check-scan: handoff
 	scripts/scan_flush/run.sh -o build/checks/scan_site build/ravine_site/views/ravine_site.v ravine_site
@@ -196,6 +198,24 @@ cell-census: site-final top-final
 antenna-census: top-final
 	DB=build/ravine_mlr/5_1_grt.odb DIODE_CELL=sg13g2_antennanp $(CHECK_OPENROAD) scripts/antenna_census.tcl
 	DB=build/ravine_mlr/eco.odb DIODE_CELL=sg13g2_antennanp $(CHECK_OPENROAD) scripts/antenna_census.tcl
+
+# An antenna diode beside every block input and every gate that a block
+# drives, on the routed databases
+check-block-diodes: site-final top-final
+	env $(SITE_CHECK_ENV) $(CHECK_OPENROAD) scripts/check_block_diodes.tcl
+	env $(TOP_CHECK_ENV) $(CHECK_OPENROAD) scripts/check_block_diodes.tcl
+
+# The kit's recommended TopMetal2 spacing beside wide lines, on the top's GDS
+check-tm2-spacing: top-final
+	scripts/check_tm2_spacing.sh build/ravine_mlr/final.gds ravine_mlr build/checks/tm2_spacing
+
+# Antenna ratios with the metal and gates inside the macros and sites, by a
+# stricter copy of the kit's deck (over half an hour at the top)
+antenna-strict: antenna-strict-site antenna-strict-top
+antenna-strict-site: site-final
+	scripts/antenna_strict.sh build/ravine_site/final.gds ravine_site build/checks/antenna_strict/ravine_site
+antenna-strict-top: top-final
+	scripts/antenna_strict.sh build/ravine_mlr/final.gds ravine_mlr build/checks/antenna_strict/ravine_mlr
 
 # The integration notes' pin table
 pin-table: top-final

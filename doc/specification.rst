@@ -913,8 +913,9 @@ Power grid
 ~~~~~~~~~~
 
 The top carries its supply on TopMetal2 straps across the whole die, in
-pairs of 20 um straps with VSS below VDD, 4 um apart, every 100 um. The
-northmost pair lies over the north end of the sites' TopMetal1 supply pins,
+pairs of 20 um straps with VSS below VDD, 5 um apart (the kit's recommended
+rule TM2.bR asks 5 um beside a line over 5 um wide along a run of more than
+50 um), every 100 um. The northmost pair lies over the north end of the sites' TopMetal1 supply pins,
 which it joins from above like every other pair, so that the taps feed the
 sites directly. TopMetal1 straps (5 um, 45.12 um apart, one of each net over
 every strip of rows) feed the Metal1 rails through via stacks, and 1 um
@@ -1481,6 +1482,22 @@ changed nets are repaired once more; setup repair in that pass may only size
 and add. Antenna repair follows, and its jumpers and diodes can put a far
 load back over its limit, which the ECO stage then sees.
 
+Before global routing, every input of a block, a site at the top or a
+memory macro at either level, gets an antenna diode beside its pin, just
+outside the block's halo or keep-out, and every gate that a site drives
+gets one beside it. The repair cannot see the whole antenna of a net that
+crosses a block's edge: the sites' abstracts carry no antenna areas, and a
+memory macro's own wire behind an input pin takes up to 41% of the limit,
+more than the repair's margin leaves. A diode beside the pin joins the net
+on the lowest metal that reaches the pin, whatever route the net gets, and
+the kit's rule counts a diode only from the metal that joins it. Nets
+driven by a tie cell get none: each of their pins lies within 40 um of the
+tie (Tie sharing), and the tie's output diffusion, over the 0.16 square um
+that the kit's rule asks of a diode, joins the net on Metal1. Nor do the
+gates that a memory macro drives: each macro's read data pins carry their
+driver's diffusion on the pins' own layer (0.988 square um on Metal2 by the
+macros' LEF), which protects the net from the metal that joins the pin.
+
 Detailed routing starts only from a global route without overflow. The
 clock trunk is routed first, in a session of its own on a copy of the
 database that holds no other signal net, with the router given Metal4 and
@@ -1534,9 +1551,17 @@ chain by one buffer a round on ``csr_address[1]`` until its rounds ran
 out. A fanout miss that the net's diodes alone make is split instead: the
 farther half of its cell loads from the driver goes behind an
 ``sg13g2_buf_4`` at their centre, so that each net stays under the limit
-with a diode of its own. A shift round repairs hold, which in shift reaches the
+with a diode of its own. A buffer that a round puts at a block's input pin,
+or at a gate that a site drives, leaves that pin's diode on the net ahead
+of it, where it serves no block. After its repairs each round moves such a
+diode onto the net of the nearest pin within 40 um that lacks one, and
+gives any other such pin a new diode, placed as before global routing.
+A shift round repairs hold, which in shift reaches the
 AXI domain from the reset pins with the divider's lag. Setup and hold are
-repaired only where they miss, and only new and resized cells move. While
+repaired only where they miss, and only new and resized cells move. Setup
+repair rebuilds each net that it changes from the global route that the
+database keeps, and stops (RSZ-0074) where that route reaches only some of
+the net's pins; such a net is held as it is and the repair runs again. While
 a round repairs, a changed net's parasitics come from placement (Steiner
 trees) and every other net's from the extraction: the global route guides
 that a routed database keeps need not reach every pin, and site-route-7's

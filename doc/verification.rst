@@ -507,6 +507,22 @@ input and failed there.
    * - antenna census (``scripts/antenna_census.tcl``)
      - the top's placed database, which holds no diode yet: it stops naming
        the diode cell and the design
+   * - block pin diodes (``scripts/check_block_diodes.tcl``)
+     - the site's database before global routing (``4_cts.odb``): all 114
+       judged pins without a diode; and the first routed site with these
+       diodes (site-route-20), whose ECO had put a buffer at two of the skew
+       macro's ``B_ADDR`` pins and left their diodes on the nets ahead of
+       the buffers: 2 pins without a diode
+   * - strict antenna deck (``scripts/antenna_strict.sh``)
+     - the site laid out by release 1.4's flow (9154919) on this machine:
+       one net with two gate areas at a cumulative Metal2 ratio of 228.6
+       against 200, reported on every layer from Metal2 up (12 items); and
+       a relative report path, which KLayout could not write: the missing
+       report stopped the script
+   * - TopMetal2 spacing (``scripts/check_tm2_spacing.sh``)
+     - its own test layout, in every run: a pair of 20 um lines 4 um apart
+       gives its two items, one each way, and a pair 5 um apart none. The
+       same deck runs in the top's sign-off as an own deck
    * - supply report (``scripts/supply_report.py``)
      - a copy of the site's sign-off run with the source list deleted from
        its solver script: it stops naming the missing list
@@ -1214,6 +1230,20 @@ fanout are only counted here.
 
 Known weaknesses
 ----------------
+
+* Sign-off's antenna check does not see the metal and gates inside the
+  macros and sites. The strict antenna deck (``make antenna-strict``), which
+  does, runs outside sign-off, as a copy of the kit's deck made at run time,
+  and takes over half an hour at the top. It fails on any item; the kit's
+  own deck lets a net with a diode pass up to a higher ratio.
+* Nets driven by a tie cell and the gates that a memory macro drives get no
+  diode of the flow's own. That they need none is read from the tie
+  sharing radius and from the macros' LEF (their read data pins' diffusion
+  on Metal2); the strict antenna deck on each level's GDS is what checks it.
+* Of the kit's recommended rules only TM2.bR is run (``own/tm2_wide_spacing``
+  in the top's sign-off).
+* A net on which setup repair stops with RSZ-0074 is held unchanged for
+  that round, so a setup miss through it waits for a later round or stays.
 
 * The two-cycle rules for clear paths need ``rst_n`` low for at least six
   core cycles and ``s_axi_aresetn`` for at least two AXI cycles, which only

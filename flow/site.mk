@@ -56,7 +56,7 @@ site-cts: site-place
 
 site-global-route: site-cts
 	@$(SITE_STAGE) --name global_route \
-	  --inputs $(SITE_BUILD)/4_cts.odb $(FLOW_COMMON)/global_route.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
+	  --inputs $(SITE_BUILD)/4_cts.odb $(FLOW_COMMON)/global_route.tcl $(FLOW_COMMON)/block_diodes.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
 	  --outputs $(SITE_BUILD)/5_1_grt.odb \
 	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/global_route.tcl
 
@@ -74,7 +74,7 @@ site-route: site-global-route
 site-eco: site-route
 	@$(SITE_STAGE) --name eco \
 	  --inputs $(SITE_BUILD)/final.odb $(SITE_BUILD)/final.def $(SITE_BUILD)/5_2_route.rpt \
-	    $(FLOW_COMMON)/eco.tcl $(FLOW_COMMON)/routing.tcl $(SITE_FLOW)/func.sdc $(SITE_FLOW)/shift.sdc $(SITE_TCL) \
+	    $(FLOW_COMMON)/eco.tcl $(FLOW_COMMON)/block_diodes.tcl $(FLOW_COMMON)/routing.tcl $(SITE_FLOW)/func.sdc $(SITE_FLOW)/shift.sdc $(SITE_TCL) \
 	  --outputs $(SITE_BUILD)/eco.odb $(SITE_BUILD)/eco.def $(SITE_BUILD)/5_3_eco.rpt \
 	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc SHIFT_SDC=$(SITE_FLOW)/shift.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/eco.tcl
 

@@ -91,7 +91,7 @@ top-cts: top-place
 
 top-global-route: top-cts
 	@$(TOP_STAGE) --name global_route \
-	  --inputs $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/global_route.tcl $(TOP_FLOW)/func.sdc \
+	  --inputs $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/global_route.tcl $(TOP_COMMON)/block_diodes.tcl $(TOP_FLOW)/func.sdc \
 	    $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) \
 	  --outputs $(TOP_BUILD)/5_1_grt.odb \
 	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SDC=$(TOP_FLOW)/func.sdc $(TOP_OPENROAD) $(TOP_COMMON)/global_route.tcl
@@ -122,7 +122,7 @@ TOP_ECO_REPAIR ?= 1
 top-eco: top-route
 	@$(TOP_STAGE) --name eco \
 	  --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/5_2_route.rpt $(TOP_BUILD)/views.tcl \
-	    $(TOP_COMMON)/eco.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) \
+	    $(TOP_COMMON)/eco.tcl $(TOP_COMMON)/block_diodes.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) \
 	  --outputs $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/5_3_eco.rpt \
 	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SDC=$(TOP_FLOW)/func.sdc SHIFT_SDC=$(TOP_FLOW)/shift.sdc ECO_REPAIR=$(TOP_ECO_REPAIR) \
 	    CLEAR_ARCS=1 $(TOP_OPENROAD) $(TOP_COMMON)/eco.tcl

@@ -24,6 +24,10 @@ gds = "build/ravine_mlr/final.gds"
 # area takes over an hour of the run.
 [decks]
 extra_rules = false
+# The kit's recommended TopMetal2 spacing beside wide lines (TM2.bR), which
+# the kit's deck runs only with its recommended rules: the top's supply
+# straps are the only TopMetal2 of either level
+own = ["scripts/tm2_wide_spacing.drc"]
 
 [[mode]]
 name = "func"

@@ -14,6 +14,7 @@
 
 source $::env(FLOW_COMMON)/flow.tcl
 source $::env(FLOW_COMMON)/routing.tcl
+source $::env(FLOW_COMMON)/block_diodes.tcl
 source $::env(LEVEL_SETTINGS)
 read_views $::env(VIEWS)
 set build $::env(LEVEL_BUILD)
@@ -195,16 +196,17 @@ proc round_file {round suffix} {
   return $build/5_3_eco_round$round$suffix
 }
 
-# Nets named in a router marker report
+# Nets named in a router marker report, as the report writes them: the
+# database keeps the escapes of a flattened bus bit (bank_data\[62\])
 proc marker_nets {drc_report} {
   set file [open $drc_report]
   set text [read $file]
   close $file
   set names {}
   foreach {line sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[regexp {^net:(.+)$} $source -> name]} {
-        lappend names [string map {\\[ [ \\] ]} $name]
+        lappend names $name
       }
     }
   }
@@ -222,6 +224,9 @@ proc reroute_marker_nets {round markers} {
     set ripped {}
     foreach name [marker_nets [round_file $round _drc.rpt]] {
       set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\[ [ \\] ]} $name]]
+      }
       if {$net eq "NULL"} {
         error "the marker report names net $name, which the database does not hold"
       }
@@ -325,6 +330,42 @@ proc place_changed {masters} {
   return $changed
 }
 
+# Setup repair that holds a net whose stored global route misses pins
+# repair_timing rebuilds the tree of a net that it changes from the global
+# route that the database keeps, and stops the session (RSZ-0074) where that
+# route reaches only some of the net's pins: in top-route-23's fifth round,
+# a core reset branch whose three loads a setup repair of round 3 had added
+# 560 um from the driver. Such a net is held (dont touch) and the repair
+# runs again, up to ten times; the nets are freed afterwards. Returns them.
+proc repair_setup_holding_unrouted {args} {
+  set block [ord::get_db_block]
+  set held {}
+  for {set attempt 0} {$attempt <= 10} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {repair_timing -setup {*}$args} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {!$failed} break
+    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $log -> name]} {
+      error $message
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $name in $held} {
+      error $message
+    }
+    stamp "setup repair stopped on net $name (RSZ-0074): held and repaired again"
+    $net setDoNotTouch 1
+    lappend held $name
+  }
+  if {$failed} {
+    error $message
+  }
+  foreach name $held {
+    [$block findNet $name] setDoNotTouch 0
+  }
+  return $held
+}
+
 # ----------------------------------------------------------------------------
 # One round
 # ----------------------------------------------------------------------------
@@ -333,6 +374,7 @@ proc eco_round {round mode start repair} {
   global min_routing_layer max_routing_layer clock_trunk_layers layer_adjustments
   global limit_margin eco_buffers eco_dont_use eco_load_distance
   global setup_margin hold_margin hold_buffer_percent fill_cells supply_nets block views hold_pin_buffer hold_pin_setup_room
+  global antenna_cell
 
   stamp "round $round ($mode) from [file tail $start]"
   open_stage $start $corners
@@ -410,6 +452,10 @@ proc eco_round {round mode start repair} {
   set changed {}
   set rerouted {}
   set markers 0
+  set block_diodes_added 0
+  set block_diodes_moved 0
+  set moved_diodes {}
+  set diode_left_nets {}
   if {$repair} {
     if {$mode eq "func"} {
       set within [expr {$repair == 1 ? $limit_margin / 100.0 : 0.0}]
@@ -531,8 +577,12 @@ proc eco_round {round mode start repair} {
       # only size and buffer, so that every net whose pins change belongs
       # to a changed cell and is routed again.
       if {min([slack_ns $slow_corner max], [slack_ns $fast_corner max]) < 0} {
-        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+        set held [repair_setup_holding_unrouted -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+          -skip_buffer_removal]
         lappend timing_repairs setup
+        foreach net $held {
+          lappend timing_repairs "net $net held (its stored global route misses some of its pins)"
+        }
       }
     }
     # Hold in either mode. In shift the reset synchronizers are bypassed and
@@ -570,7 +620,13 @@ proc eco_round {round mode start repair} {
         }
       }
     }
-    stamp "repaired: [dict size $targets] buffered drivers, [dict size $load_targets] buffered loads, [dict size $split_nets] split nets, [join $timing_repairs {, }]"
+    # A buffer put at a block's pin or at a gate that a site drives leaves
+    # the pin's diode on the net before it: that diode moves onto the pin's
+    # net, or the pin gets a new one.
+    lassign [add_block_diodes $antenna_cell] added_diodes moved_diodes diode_left_nets
+    set block_diodes_added [llength $added_diodes]
+    set block_diodes_moved [llength $moved_diodes]
+    stamp "repaired: [dict size $targets] buffered drivers, [dict size $load_targets] buffered loads, [dict size $split_nets] split nets, $block_diodes_added block pin diodes added and $block_diodes_moved moved, [join $timing_repairs {, }]"
 
     set changed [changed_cells $masters]
   }
@@ -597,11 +653,14 @@ proc eco_round {round mode start repair} {
     lassign $split loads diodes moved
     lappend lines [list "net split" "$name ($loads loads and $diodes antenna diodes, $moved loads moved behind a buffer)"]
   }
+  if {$block_diodes_added || $block_diodes_moved} {
+    lappend lines [list "block pin diodes" "$block_diodes_added added and $block_diodes_moved moved where a buffer took a block's pin from its diode"]
+  }
   dict for {name check} $skipped {
     lappend lines [list "left unbuffered" "$name ([string map {max_ ""} $check]), a clock net or one without a single driver"]
   }
 
-  if {[llength $changed]} {
+  if {[llength $changed] || [llength $moved_diodes]} {
     place_changed $masters
 
     # Wires of the changed nets
@@ -609,12 +668,17 @@ proc eco_round {round mode start repair} {
     # routed alone, and the router holds it fixed here too. A trunk net
     # whose pins the repair changed could only be routed with every other
     # net, so it stops the stage.
-    foreach inst $changed {
+    foreach inst [concat $changed $moved_diodes] {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $rerouted} {
           lappend rerouted $net
         }
+      }
+    }
+    foreach net $diode_left_nets {
+      if {$net ni $rerouted} {
+        lappend rerouted $net
       }
     }
     foreach net $rerouted {
@@ -658,8 +722,9 @@ proc eco_round {round mode start repair} {
 
   # The round's result, for the leading session
   set out [open [round_file $round .result] w]
-  puts $out [list set result [dict create mode $mode start $start changed [llength $changed] \
-    db [expr {[llength $changed] ? [round_file $round .odb] : $start}] \
+  set touched [expr {[llength $changed] + [llength $moved_diodes]}]
+  puts $out [list set result [dict create mode $mode start $start changed $touched \
+    db [expr {$touched ? [round_file $round .odb] : $start}] \
     markers $markers open_drivers $open_drivers misses $misses slacks $slacks lines $lines]]
   close $out
   stamp "round $round done"

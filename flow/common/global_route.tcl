@@ -12,47 +12,13 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 guard_macro_hold $macro_hold_uncertainty
 
-# Diodes at the sites' pins
-# The sites' abstracts carry no antenna areas, so the repair below can't
-# see the gates inside a site behind an input pin, nor count a site's
-# output as a driver. Every site input gets a diode beside its pin, and
-# every gate that a site drives gets one beside it.
-set diodes 0
-if {[info exists site_master]} {
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set diode_master [$db findMaster $antenna_cell]
-  proc add_diode {net x y} {
-    global block diode_master diodes
-    set inst [odb::dbInst_create $block $diode_master "site_diode_$diodes"]
-    [$inst findITerm A] connect $net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr diodes
-  }
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $site_master} continue
-    set below [expr {[[$inst getBBox] yMin] - ($site_keep_out_rows + 1) * $row_height}]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$iterm isInputSignal]} {
-        add_diode $net [[$iterm getBBox] xCenter] $below
-        continue
-      }
-      foreach sink [$net getITerms] {
-        set gate [$sink getInst]
-        if {![$sink isInputSignal] || [[$gate getMaster] isBlock]} continue
-        lassign [$gate getLocation] x y
-        add_diode $net $x $y
-      }
-    }
-  }
+# Diodes at the blocks' pins (block_diodes.tcl)
+source $::env(FLOW_COMMON)/block_diodes.tcl
+set diodes [llength [lindex [add_block_diodes $antenna_cell] 0]]
+if {$diodes > 0} {
   detailed_placement
   check_placement -verbose
   global_connect
-  puts "antennas: $diodes diodes at the sites' pins"
 }
 
 # Layers and capacity
@@ -139,7 +105,5 @@ write_stage_report $build/5_1_grt.rpt "$design global route" $slow_corner $fast_
 set out [open $build/5_1_grt.rpt a]
 puts $out [format "%-28s %s %%, overflow %d (%d horizontal, %d vertical)" "first global route usage" \
   $usage $overflow $horizontal_overflow $vertical_overflow]
-if {[info exists site_master]} {
-  puts $out [format "%-28s %d" "diodes at the sites' pins" $diodes]
-}
+puts $out [format "%-28s %d" "diodes at the blocks' pins" $diodes]
 close $out

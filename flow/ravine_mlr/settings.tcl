@@ -90,10 +90,12 @@ set tap_count 5
 set tap_width 30.0
 set tap_spacing 3.0
 set rail_width 0.44
-# TopMetal2 pairs, VSS below VDD, 20 um wide with 4 um between them. The
-# northmost pair ends this far below the top of the sites' supply pins.
+# TopMetal2 pairs, VSS below VDD, 20 um wide with 5 um between them: the
+# kit's recommended rule TM2.bR asks 5 um beside a line over 5 um wide along
+# a run of more than 50 um. The northmost pair ends this far below the top of
+# the sites' supply pins.
 set topmetal2_width 20.0
-set topmetal2_spacing 4.0
+set topmetal2_spacing 5.0
 set topmetal2_pitch 100.0
 set topmetal2_pin_inset 4.0
 # TopMetal1 feeds the rails. A pitch of 45.12 um puts a strap of each net
