@@ -625,6 +625,61 @@ hold is not repaired. Utilization is as the specification defines it.
      - 0 after the ECO (68 after routing)
      - 15,210
      - 58.0%
+   * - site-route-20
+     - work tree before 6b46fdf, empty build folder (block diodes, first form)
+     - ravine_site
+     - detailed route, ECO, GDS, views; no sign-off (2 pins left without a diode)
+     - +0.162
+     - 0
+     - +0.039
+     - 0 (24.57% usage)
+     - 0
+     - 14,851
+     - 53.1%
+   * - site-route-21
+     - the same, with the ECO's diodes
+     - ravine_site
+     - detailed route, ECO, GDS, views, sign-off (SIGNOFF PASS)
+     - +0.1595 in sign-off
+     - 0
+     - +0.0378
+     - 0 (24.57% usage)
+     - 0 (router and sign-off)
+     - 14,856
+     - 53.1%
+   * - top-route-23
+     - on site-route-21's views
+     - ravine_mlr
+     - detailed route; ECO stopped (marker net names, then RSZ-0074 in round 5)
+     - +0.063 at global route; -0.584 at round 5
+     - 0
+     - +0.003 at global route
+     - 0 (19.54% usage)
+     - 53 after routing, 0 from round 2
+     - 16,069 at round 5
+     - 58.0%
+   * - site-route-22
+     - flow of 6b46fdf, built from site-route-21's clock tree
+     - ravine_site
+     - detailed route, ECO, GDS, views, sign-off (SIGNOFF PASS, recorded)
+     - +0.0921 in sign-off
+     - 0
+     - +0.0372
+     - 0 (24.56% usage)
+     - 0 (router and sign-off)
+     - 14,770
+     - 53.0%
+   * - top-route-24
+     - flow of 6b46fdf, on site-route-22's views
+     - ravine_mlr
+     - detailed route, ECO in 12 rounds, stopped by its guard (4 fanout misses that diodes make)
+     - +0.050 at global route; -1.70 at the last func rounds (budget view)
+     - 0
+     - +0.030 at global route
+     - 0 (20.57% usage)
+     - 0 after routing and in every ECO round
+     - 16,304 at round 5
+     - 58.0%
 
 Releases
 --------
@@ -756,6 +811,10 @@ Records
   timed through the clear arcs, the site's VSS feed list, the two layouts
   that stopped with the arcs in the flow, and site-route-16 and
   top-route-19 (not signed off, so not in the release table)
+* :doc:`block_diodes`: antenna diodes beside every block input and every
+  gate that a site drives, the TopMetal2 pairs 5 um apart, the strict
+  antenna deck and the TopMetal2 spacing check; site-route-20 to 22 (22
+  signed off) and top-route-23 and 24, whose ECO did not end
 * :doc:`rebuild_1_4`: release 1.4 rebuilt by one ``make signoff`` from an
   empty build folder (both levels SIGNOFF PASS with release 1.4's figures, the site's and top's sign-off runs started by hand), the cause of the top's stacked antenna
   diodes, release 1.2's tree at any commit, and the added tests' checks

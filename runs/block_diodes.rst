@@ -1,0 +1,145 @@
+Antenna diodes at the blocks' pins and TopMetal2 spacing (site-route-20 to 22, top-route-23 and 24)
+===================================================================================================
+
+Release 1.4's layouts break two of the kit's rules that its sign-off does
+not judge. Measured on the GDS with the metal and gates inside the macros,
+four bank address nets at the top (up to a cumulative Metal2 ratio of 232
+against 200, at ``u_pattern_memory.g_bank[1].u_vector1.u_macro/A_ADDR[5]``)
+and one skew macro address net in the site
+(``u_skew.u_skew_ram.u_macro/A_ADDR[7]``, 229) are over the antenna limit.
+The top's TopMetal2 supply pairs, two 20 um straps 4 um apart, break the
+kit's recommended rule TM2.bR, which asks 5 um beside a line over 5 um wide
+along a run of more than 50 um, once a pair (14 markers). This record
+covers the changes for both and the layouts built with them. Every run was
+made on one machine from a build folder that began empty, at 8 threads.
+
+Causes
+------
+
+A memory macro's own wire behind an input pin counts towards the net's
+antenna, up to 41% of the limit (the LEF gives ``A_ADDR[5]`` of the bank
+macro 13.93 square um of Metal2 on a gate of 0.20 square um). The flow's
+antenna repair works to a margin (20% in the site, 40% at the top) and
+counts a diode wherever it joins the net, while the kit's rule counts a
+diode or a driver only from the metal that joins it. A net routed to a
+macro pin along Metal2 and up to a driver on a higher metal keeps its
+Metal2 piece, the macro's wire with the routed stub, unprotected. Before
+this change only the sites' pins had diodes of the flow's own.
+
+The TopMetal2 pairs were drawn 4 um apart, which the kit's main rule TM2.b
+(2 um) allows; TM2.bR is among the kit's recommended rules, which the
+sign-off drc does not run.
+
+Changes
+-------
+
+* ``flow/common/block_diodes.tcl``: before global routing, every input pin
+  of a block (a site at the top, a memory macro at either level) whose net
+  no tie cell drives gets an ``sg13g2_antennanp`` beside it, just outside
+  the block's halo or keep-out, and every gate that a site drives gets one
+  beside it. Memory macros' loads get none: every read data pin of the
+  three macros carries its driver's diffusion on Metal2, the pin's layer
+  (ANTENNADIFFAREA 0.988 square um). Tied pins get none: each lies within
+  40 um of its tie, whose output diffusion joins the net on Metal1.
+* The ECO calls the same procedure after each round's repairs: a buffer at
+  a block pin leaves the pin's diode on the net ahead of it, and that diode
+  now moves onto the pin's net (or the pin gets a new one).
+* ``flow/ravine_mlr/settings.tcl``: TopMetal2 pairs 5 um apart.
+* ``scripts/tm2_wide_spacing.drc`` runs in the top's sign-off as an own
+  deck (``own/tm2_wide_spacing``), and with a test layout in
+  ``scripts/check_tm2_spacing.sh``.
+* ``scripts/antenna_strict.sh`` writes the kit's antenna deck with the
+  three changes that make it count a diode or driver only from the metal
+  that joins it, runs it on a GDS and fails on any item;
+  ``scripts/check_block_diodes.tcl`` holds a database to the diode rule.
+* Two faults of the ECO that the new layouts reached: the router's marker
+  report names a bus bit with its escapes (``bank_data\[62\]``), which the
+  marker reroute looked up without them and stopped on; and setup repair
+  stops (RSZ-0074) on a net whose stored global route reaches only some of
+  its pins, which is now held as it is while the repair runs again.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it was
+     - Result
+   * - release 1.4's site, again
+     - the flow of 9154919 in a clone on this machine, through GDS
+     - strict antenna deck: one net, two gate areas, cumulative Metal2
+       ratio 228.6 against 200, reported on every layer from Metal2 up
+       (12 items); the check's bad input
+   * - site-route-20
+     - 194 diodes (114 macro inputs, 80 read data loads)
+     - the ECO put buffers at two of the skew macro's ``B_ADDR`` pins and
+       left their diodes ahead of them: 2 pins without a diode
+   * - site-route-21
+     - as site-route-20, with the ECO giving such pins a diode (2 added)
+     - SIGNOFF PASS ravine_site (29 checks, recorded): setup +0.1595 ns,
+       hold +0.0378 ns, 14,856 cells, 28.80 mW; strict antenna deck 0 items
+   * - top-route-23
+     - on site-route-21's views; 2,424 diodes (1,512 block inputs, 912
+       gates that blocks drive), 15,326 cells at global route (setup
+       +0.063 ns, hold +0.003 ns, overflow 0), 53 router markers after
+       1,513 s of detailed routing
+     - the ECO stopped twice: on the marker net name in round 1, and, with
+       that mended, on RSZ-0074 in round 5 (``reset_tree_core_8_net``).
+       16,069 cells at round 5, over the 15,500 cell goal, 518 of them
+       diodes at the bank macros' read data loads
+   * - site-route-22
+     - memory macros' loads left out: 112 diodes (114 pins); the ECO moved 2
+     - SIGNOFF PASS ravine_site (29 checks, recorded at 6b46fdf's flow):
+       setup +0.0921 ns, hold +0.0372 ns, 14,770 cells (goal 15,000),
+       28.80 mW (goal 29.04), IR 0.131% VDD, 0.098% VSS; 0 router markers;
+       strict antenna deck 0 items; block diode check passes (farthest
+       diode 23.4 um from its pin)
+   * - top-route-24
+     - on site-route-22's views; 1,884 diodes at global route, 14,941 cells
+       there (setup +0.050 ns, fast hold +0.030 ns, overflow 0, 20.57%
+       usage); 0 router markers after 1,602 s of detailed routing
+     - the ECO ran all twelve rounds and then stopped on its own guard: 4
+       new fanout misses (10 loads against 8), each a repeater whose net
+       holds one site input and 8 of the flow's block diodes. No ECO
+       database, so no GDS, views or sign-off. 16,304 cells at round 5
+       (goal 15,500), 1,219 hold buffers after round 1
+
+The top's ECO
+-------------
+
+Round 1 of top-route-24 measured 54 limit misses, setup -1.587 ns and
+fast hold -0.223 ns (TNS -26.0 ns), and its repair put 64 buffers beside
+drivers, 55 beside far loads, split 12 nets, and added 47 block diodes and
+moved 63. The shift rounds' hold repair then put ``dlygate`` cells on line
+response nets into the sites, which round 3 measured at up to 10.6 ns of
+slew and -6.145 ns of setup before repairing them. From round 5 on, setup
+stayed near -1.70 ns at ``u_site0/line_response_tag[2]`` (a site input
+judged against the site's budget view), which setup repair did not move.
+After round 12 the guard found four repeaters (``fanout16234``,
+``fanout16236``, ``fanout16237``, ``fanout16238``) each driving one site
+input pin and eight block diodes. The diodes count as loads in OpenSTA's
+fanout (sign-off's fanout check leaves diodes out); why eight came to lie
+on one net was not traced in this run. The move of a diode onto the net of
+the nearest pin that lacks one is the likely source, since it only takes
+diodes that serve no pin of their own net.
+
+Strict antenna deck on the top, ECO round 6
+-------------------------------------------
+
+Round 6's DEF of top-route-24 was streamed to GDS (``flow/common/gds.py``,
+with the site's GDS) and both new checks were run on it, since the ECO did
+not end. ``scripts/check_tm2_spacing.sh``: the test layout gave its two
+items and the top gave 0. ``scripts/antenna_strict.sh`` (4 threads, about
+25 minutes): 30 items on 5 gate areas of three nets, none at a block pin,
+each just over the limit::
+
+    u_fill_queue.write_data[56] flop, (3553.3, 38.4)    Metal3 cumulative 201.08
+    place9943 (buf_4) on line_response_data[391],
+      (7855.4, 221.3)                                   Metal4 cumulative 200.31
+    bank 0 vector 0 read_data[47] flop, (3599.4, 416.4) Metal4 cumulative 201.48
+
+Each is reported again on every layer above. The flow's own antenna check
+passes these nets, since its ratio comes from the LEF's figures for the
+cells and wires. No bank address net and no site pin net is among them.

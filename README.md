@@ -11,19 +11,33 @@ the site partition (`ravine_site`) is hardened once and placed four times.
 
 ![Routed top of release 1.4 (top-route-22) with the supply grid hidden: site 0, site 1, the eight pattern banks around their channel, site 2, site 3, and the signal routes of the south band and the channel](runs/ravine_mlr_routed_1_4.png)
 
-**Since release 1.4** the top bench has five more tests (an IRQ clear in
-the cycle its bit is set, a STOP with a HALT, a fill before and between a
-site's reads of a line, the fifth match-loop event and short LOOP_LONG
+**Open since release 1.4: antenna faults across block edges and the
+TopMetal2 pairs' spacing.** Measured on release 1.4's GDS with the metal and
+gates inside the macros, four bank address nets at the top and one skew
+macro address net in the site are over the antenna limit (up to 232 against
+200 on Metal2), and the top's TopMetal2 pairs break the kit's recommended
+rule TM2.bR; sign-off does not see either. The flow now puts a diode beside
+every block input and every gate that a site drives (before global routing,
+and again after each ECO round's repairs), draws the TopMetal2 pairs 5 um
+apart, and the top's sign-off runs TM2.bR as an own deck. The site is laid
+out again with it (site-route-22, flow of 6b46fdf): SIGNOFF PASS on
+`ravine_site` (29 checks, recorded; setup +0.0921 ns, hold +0.0372 ns,
+14,770 cells, 28.80 mW), and the strict antenna deck finds nothing on its
+GDS. The top with it (top-route-24) routed with no marker, but its ECO
+stopped after twelve rounds on four fanout misses that the diodes make, so
+it has no layout to sign off, and it came out at 16,304 cells against the
+15,500 goal. The signed-off top is still release 1.4's, with the faults
+below. The record is [runs/block_diodes.rst](runs/block_diodes.rst).
+
+**Also since release 1.4** the top bench has five more tests (an IRQ clear
+in the cycle its bit is set, a STOP with a HALT, a fill before and between
+a site's reads of a line, the fifth match-loop event and short LOOP_LONG
 spans), release 1.2's tree is laid from main's files at any commit and
 checked in CI, and the cause of the top's stacked antenna diodes is known.
-The layouts and sign-off figures are release 1.4's. `make signoff JOBS=8`
-from an empty build folder at 233b69f rebuilt both levels through their
-views with every stage's figures equal to release 1.4's. Its sign-off runs,
-started by hand on the same configurations, gave SIGNOFF PASS on
-`ravine_site` (29 checks) and `ravine_mlr` (30 checks) with release 1.4's
-figures to the last digit, and every one of our own checks passed on it.
-The run, the diodes and the
-tests' checks at bbf6025 are in [runs/rebuild_1_4.rst](runs/rebuild_1_4.rst).
+`make signoff JOBS=8` from an empty build folder at 233b69f rebuilt both
+levels of release 1.4 with every stage's figures equal to the release's,
+and their sign-off runs, started by hand, passed with the release's
+figures ([runs/rebuild_1_4.rst](runs/rebuild_1_4.rst)).
 
 **Release 1.4 repairs four faults of the site and times reset assertion.
 Both levels are signed off, every one of our own checks passes, and it is
@@ -145,8 +159,8 @@ and the release table of [runs/runs.rst](runs/runs.rst).
 | Top outline | about 9.33 x 1.00 mm | 9270.24 x 1001.70 um (9.29 mm2), 58.0% | top-route-22 |
 | Channels between sites, floorplan targets | at most 80 um | every site and top target met (all read data registers within 50 um of their pins) | top-route-22, `scripts/check_targets.tcl` |
 | Global-route overflow | 0 | site 0 (24.19% usage), top 0 (19.46%) | site-route-19, top-route-22 |
-| DRC and LVS | clean | 0 router markers after the ECO (68 after the top's detailed routing); drc clean and lvs clean on both levels; the top's drc with the kit's extra rules clean too (862 rules, 5,683 s, sites read as checked macros) | release 1.4 sign-off; `make drc-extra-top` on top-route-22's GDS |
-| Antenna rules | no miss | met on both levels (17 diodes at the top's trunk gates) | release 1.4 sign-off (antenna) |
+| DRC and LVS | clean | 0 router markers after the ECO (68 after the top's detailed routing); drc clean and lvs clean on both levels; the top's drc with the kit's extra rules clean too (862 rules, 5,683 s, sites read as checked macros). Not met: the kit's recommended TM2.bR, 14 places (Known issues) | release 1.4 sign-off; `make drc-extra-top` on top-route-22's GDS; TM2.bR as measured on release 1.4's GDS outside sign-off |
+| Antenna rules | no miss | sign-off's antenna check met on both levels (17 diodes at the top's trunk gates). Not met with the macros' own metal and gates counted: 4 bank address nets at the top (up to 232 on Metal2) and 1 skew address net in the site (229) (Known issues); site-route-22: 0 | release 1.4 sign-off (antenna); `scripts/antenna_strict.sh` on site-route-22 |
 | Static IR drop | 2% at 1.25 x peak (1.2% top, 0.4% site at 1.0 x) | site 0.130% VDD, 0.097% VSS; top 0.531% VDD, 0.489% VSS | release 1.4 sign-off |
 | Supply current density | 35% of DCCURRENTDENSITY at 1.25 x peak | site worst 0.563; top worst 0.833 (VDD Metal1 at (4684.56, 419.58) um, under four `buf_8` clock drivers side by side) | top-route-22, `scripts/check_em.py` (own solve) |
 | Peak power | reported; at most release 1.2's | site 28.77 mW; top 175.30 mW with the four sites | release 1.4 sign-off |
@@ -184,8 +198,23 @@ Since then the five tests close the items that the verification notes had
 listed as untested, except counter saturation and the exact `fill_ready`
 timing while sites fetch, and release 1.2's tree runs at any commit.
 
+Since release 1.4 the site is laid out again with diodes at its macros'
+inputs (site-route-22, SIGNOFF PASS), and the flow, the top's sign-off and
+three new checks (block pin diodes, TopMetal2 spacing, strict antenna deck,
+each seen to fail on a bad input) cover the faults listed under Known
+issues.
+
 Open (in the records; `signoff/pending` lists the sign-off misses):
 
+- The top with the block diodes and the TopMetal2 spacing has no
+  signed-off layout: top-route-24's ECO stopped after twelve rounds on four
+  repeaters that each drive one site input and eight block diodes (fanout
+  10 against 8 as OpenSTA counts them), and it came out at 16,304 cells,
+  over the 15,500 cell goal (1,884 block diodes and 1,219 hold buffers).
+  On its round 6 the strict antenna deck finds three nets just over the
+  limit (200.3 to 201.5 against 200) and TM2.bR none (block diodes record).
+- site-route-22 was signed off alone; the top that release 1.4 hands off
+  was built on site-route-19's views.
 - The site's `fetch_in` group meets its setup budget with nothing to
   spare (0.000 ns at `u_site1/line_response_tag[1]`, slow corner).
 - No single `make signoff` has run to its end since release 1.2. The run
@@ -199,7 +228,8 @@ Open (in the records; `signoff/pending` lists the sign-off misses):
   channel side; a write stage in the channel has not been tried (release
   1.4 record).
 - The setup slack in sign-off is +0.0037 ns at the site and +0.0135 ns at
-  the top, with no margin for another extraction.
+  the top of release 1.4 (+0.0921 ns in site-route-22), with little margin
+  for another extraction.
 - The two-cycle rules for clear paths rest on the reset proof for the
   synchronizers' timing (`make check-reset-proof`), but the set of
   registers and gates that they cover comes from the constraints' own
@@ -225,6 +255,25 @@ draw their current, that no mutant falls in engineering change 1's changed
 lines, and that the model knows FILL_COUNT to the cycle only while every
 site is stopped.
 
+### Known issues
+
+These break the kit's rules on release 1.4's layouts, the hand-off, though
+its sign-off does not show them:
+
+- `ravine_mlr:drc:rule/TM2.bR`: 14 places where the two straps of a
+  TopMetal2 pair stand 4 um apart, against 5 um beside a line over 5 um
+  wide. The flow now draws them 5 um apart; on top-route-24's ECO round 6
+  the check finds none, but that layout did not reach sign-off.
+- Antenna, `ravine_mlr`: `u_pattern_memory.g_bank[1].u_vector1.u_macro/A_ADDR[5]`
+  (232 on Metal2, against 200), `g_bank[3].u_vector1.u_macro/A_ADDR[6]`
+  (231), `g_bank[1].u_vector1.u_macro/A_ADDR[7]` (225) and
+  `g_bank[1].u_vector1.u_macro/A_ADDR[4]` (223). On top-route-24's ECO
+  round 6 the strict deck finds no block pin net over the limit, but three
+  other nets just over it (200.3 to 201.5, record).
+- Antenna, `ravine_site`: `u_skew.u_skew_ram.u_macro/A_ADDR[7]` (229 on
+  Metal2). Fixed in site-route-22 (strict deck: 0 items), which is signed
+  off but has no signed-off top above it yet.
+
 ## Use
 
 | Command | What it does |
@@ -235,7 +284,8 @@ site is stopped.
 | `make site-views`, `make top-views` | the flow of a level through routing, GDS and hand-off views (`TOP_ECO_REPAIR=0` leaves the top's ECO repair out) |
 | `make handoff` | the hand-off views of the site, with pin limits, and of the top |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on the site and the top, then our own checks on the top (hours) |
-| `make checks` | our own checks: scan flush, reset simulation, reset proof, trunks, floorplan targets, electromigration, flat timing, site port budgets |
+| `make checks` | our own checks: scan flush, reset simulation, reset proof, trunks, floorplan targets, electromigration, flat timing, site port budgets, block pin diodes, TopMetal2 spacing and the strict antenna deck |
+| `make check-block-diodes`, `make check-tm2-spacing`, `make antenna-strict` | a diode beside every block input and every gate that a site drives (both levels); the kit's recommended TopMetal2 spacing beside wide lines on the top's GDS, after its own test layout; the kit's antenna deck made stricter at run time, which counts a diode or driver only from the metal that joins it, on both levels' GDS (about five minutes for the site, over half an hour for the top) |
 | `make drc-extra-top` | the top's drc alone with the kit's extra rules, from a copy of its configuration in `build/drc_extra/` (`DRC_EXTRA_BASE` names another configuration; over an hour) |
 | `make supply-report`, `make cell-census`, `make antenna-census`, `make pin-table` | supply figures by layer and tap, routed cells by origin, the top's antenna diodes by origin and the nets whose repair diodes outnumber their loads, the integration notes' pin table |
 | `make model` | the Murphi models (outside CI, about six minutes) |
