@@ -102,7 +102,7 @@ Runs
        usage); 0 router markers after 1,602 s of detailed routing
      - the ECO ran all twelve rounds and then stopped on its own guard: 4
        new fanout misses (10 loads against 8), each a repeater whose net
-       holds one site input and 8 of the flow's block diodes. No ECO
+       holds one block input and 8 of the flow's block diodes. No ECO
        database, so no GDS, views or sign-off. 16,304 cells at round 5
        (goal 15,500), 1,219 hold buffers after round 1
 
@@ -118,12 +118,20 @@ slew and -6.145 ns of setup before repairing them. From round 5 on, setup
 stayed near -1.70 ns at ``u_site0/line_response_tag[2]`` (a site input
 judged against the site's budget view), which setup repair did not move.
 After round 12 the guard found four repeaters (``fanout16234``,
-``fanout16236``, ``fanout16237``, ``fanout16238``) each driving one site
-input pin and eight block diodes. The diodes count as loads in OpenSTA's
-fanout (sign-off's fanout check leaves diodes out); why eight came to lie
-on one net was not traced in this run. The move of a diode onto the net of
-the nearest pin that lacks one is the likely source, since it only takes
-diodes that serve no pin of their own net.
+``fanout16236``, ``fanout16237``, ``fanout16238``) each driving one block
+input pin and eight block diodes; the first drives bank 2's vector 0
+``A_DIN[3]`` (the other three pins were not read). The diodes count as loads in OpenSTA's
+fanout (sign-off's fanout check leaves diodes out). Read back through the
+round databases, the diodes were added to that pin's net one or two a
+round (``block_diode_1886`` in round 1, two more in round 3, two in round
+5, and so on), while the fanout repair moved the pin and its diodes behind
+a new repeater each time (``place10666``, then ``fanout15955``, then
+``fanout16234``). Each new diode was placed beside the pin and legalized
+with the ECO's reach of 1,000 sites, and landed beyond the 40 um at which
+the next round counts a diode as the pin's (in round 9 all eight lie 53.6
+to 71.5 um from ``A_DIN[3]``), so that round added another.
+The ECO does not yet stop adding diodes to a net that already has one
+farther away, nor move such a diode back.
 
 Strict antenna deck on the top, ECO round 6
 -------------------------------------------

@@ -208,8 +208,10 @@ Open (in the records; `signoff/pending` lists the sign-off misses):
 
 - The top with the block diodes and the TopMetal2 spacing has no
   signed-off layout: top-route-24's ECO stopped after twelve rounds on four
-  repeaters that each drive one site input and eight block diodes (fanout
-  10 against 8 as OpenSTA counts them), and it came out at 16,304 cells,
+  repeaters that each drive one block input and eight block diodes (fanout
+  10 against 8 as OpenSTA counts them; each round added a diode that the
+  legalizer then put over 40 um from the pin, where the next round did not
+  count it), and it came out at 16,304 cells,
   over the 15,500 cell goal (1,884 block diodes and 1,219 hold buffers).
   On its round 6 the strict antenna deck finds three nets just over the
   limit (200.3 to 201.5 against 200) and TM2.bR none (block diodes record).
