@@ -1097,6 +1097,18 @@ router avoided them. On top-route-12's placement this gave 11 such
 buffers, seven of them at the gap between banks 1 and 2, and on
 top-route-13's own placement 10.
 
+A branch can cross a row and come back through another passage. In
+top-route-24 a level-1 branch of the macro and gate tree ran from the
+channel to the south band and back, and the 306 sinks behind its second
+crossing (bank macros, the line crossbar's output gates and their
+registers) were clocked 0.8 ns after the channel's other registers at the
+fast corner, which cost about 350 hold cells. A crossing buffer whose
+branch already crossed the same row the other way is fed from the net
+ahead of that first crossing. Rerun on top-route-24's placement, this fed
+two of the six crossing buffers anew and left 482 hold buffers after the
+tree stage, against 638, and the slow corner's hold after global route
+repair at +0.012 ns, against -0.160 ns.
+
 The router holds the trunk while its antenna rounds run, so none of them
 can give a trunk gate a diode, and a diode beside the root covered only the
 root. In top-route-13 the alignment's first delay cell, which takes the
@@ -1497,6 +1509,23 @@ that the kit's rule asks of a diode, joins the net on Metal1. Nor do the
 gates that a memory macro drives: each macro's read data pins carry their
 driver's diffusion on the pins' own layer (0.988 square um on Metal2 by the
 macros' LEF), which protects the net from the metal that joins the pin.
+A diode goes on the free sites nearest its place within 40 um of the pin,
+and stays there through the legalization that follows, since a diode that
+the legalizer moves past 40 um no longer counts as the pin's. The pins that
+the stage's repair buffers took from their diodes get diodes again after
+the repair, and so do those of the shift hold repair.
+
+The antenna repair puts a diode beside every gate of a net for each pin of
+the net that breaks a cumulative ratio, so a net with two such pins gets
+two beside each gate, where one serves (a diode's 2.0 square um of
+diffusion lifts the cumulative limit far past any routed net's ratio). Of
+the diodes that one call of the repair adds, the one nearest each gate
+stays and the others are removed before they are routed. This holds in
+every stage that repairs antennas. The repair diodes are then numbered
+again from 1 without a gap: ``repair_antennas`` counts its new names on
+from the end of the unbroken run of ``ANTENNA_<n>`` and crashes on a name
+that is taken further on, which stopped top-route-25's first routing
+stage.
 
 Detailed routing starts only from a global route without overflow. The
 clock trunk is routed first, in a session of its own on a copy of the
@@ -1553,9 +1582,16 @@ farther half of its cell loads from the driver goes behind an
 ``sg13g2_buf_4`` at their centre, so that each net stays under the limit
 with a diode of its own. A buffer that a round puts at a block's input pin,
 or at a gate that a site drives, leaves that pin's diode on the net ahead
-of it, where it serves no block. After its repairs each round moves such a
-diode onto the net of the nearest pin within 40 um that lacks one, and
-gives any other such pin a new diode, placed as before global routing.
+of it, where it serves no block. After its repairs each round gives every
+pin that lacks a diode within 40 um one of these: a spare diode on the
+pin's own net, moved back beside the pin, then the nearest spare within
+40 um, then any other spare, and only then a new one. Spares that no pin
+takes are removed. A diode goes on a free site within reach as before
+global routing; where none is free, the nearest cell that serves no block,
+no clock and no tie makes way and moves to the free site nearest it within
+200 um, and its nets are routed again. Without this, top-route-24's ECO put
+each new diode where the legalizer found room, 54 to 72 um from bank 2's
+``A_DIN[3]``, and added another in the next round, eight in all.
 A shift round repairs hold, which in shift reaches the
 AXI domain from the reset pins with the divider's lag. Setup and hold are
 repaired only where they miss, and only new and resized cells move. Setup

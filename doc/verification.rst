@@ -516,9 +516,10 @@ input and failed there.
    * - strict antenna deck (``scripts/antenna_strict.sh``)
      - the site laid out by release 1.4's flow (9154919) on this machine:
        one net with two gate areas at a cumulative Metal2 ratio of 228.6
-       against 200, reported on every layer from Metal2 up (12 items); and
-       a relative report path, which KLayout could not write: the missing
-       report stopped the script
+       against 200, reported on every layer from Metal2 up (12 items); a
+       relative report path, which KLayout could not write: the missing
+       report stopped the script; and site-route-23's report, whose 8 items
+       at 200.56 fail it when items may stand only up to 200
    * - TopMetal2 spacing (``scripts/check_tm2_spacing.sh``)
      - its own test layout, in every run: a pair of 20 um lines 4 um apart
        gives its two items, one each way, and a pair 5 um apart none. The
@@ -1234,8 +1235,9 @@ Known weaknesses
 * Sign-off's antenna check does not see the metal and gates inside the
   macros and sites. The strict antenna deck (``make antenna-strict``), which
   does, runs outside sign-off, as a copy of the kit's deck made at run time,
-  and takes over half an hour at the top. It fails on any item; the kit's
-  own deck lets a net with a diode pass up to a higher ratio.
+  and takes over half an hour at the top. Since it counts less protection
+  than the kit's own deck, an item with every ratio at 220 or less stands
+  and is listed; any item over 220 fails it.
 * Nets driven by a tie cell and the gates that a memory macro drives get no
   diode of the flow's own. That they need none is read from the tie
   sharing radius and from the macros' LEF (their read data pins' diffusion

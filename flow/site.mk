@@ -63,7 +63,7 @@ site-global-route: site-cts
 # Detailed routing starts only from a global route without overflow
 site-route: site-global-route
 	@$(SITE_STAGE) --name route \
-	  --inputs $(SITE_BUILD)/5_1_grt.odb $(FLOW_COMMON)/route.tcl $(FLOW_COMMON)/routing.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
+	  --inputs $(SITE_BUILD)/5_1_grt.odb $(FLOW_COMMON)/route.tcl $(FLOW_COMMON)/routing.tcl $(FLOW_COMMON)/block_diodes.tcl $(SITE_FLOW)/func.sdc $(SITE_TCL) \
 	  --outputs $(SITE_BUILD)/final.odb $(SITE_BUILD)/final.def $(SITE_BUILD)/5_2_route.rpt \
 	  -- env $(SITE_ENV) SDC=$(SITE_FLOW)/func.sdc $(SITE_OPENROAD) $(FLOW_COMMON)/route.tcl
 

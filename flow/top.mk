@@ -99,7 +99,7 @@ top-global-route: top-cts
 # Hold in shift, on the shift constraints alone
 top-shift-hold: top-global-route
 	@$(TOP_STAGE) --name shift_hold \
-	  --inputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/shift_hold.tcl $(TOP_FLOW)/shift.sdc \
+	  --inputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/shift_hold.tcl $(TOP_COMMON)/block_diodes.tcl $(TOP_FLOW)/shift.sdc \
 	    $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) \
 	  --outputs $(TOP_BUILD)/5_1_shift_hold.odb $(TOP_BUILD)/5_1_shift.rpt \
 	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SHIFT_SDC=$(TOP_FLOW)/shift.sdc $(TOP_OPENROAD) $(TOP_COMMON)/shift_hold.tcl
@@ -107,7 +107,8 @@ top-shift-hold: top-global-route
 # Detailed routing starts only from a global route without overflow
 top-route: top-shift-hold
 	@$(TOP_STAGE) --name route \
-	  --inputs $(TOP_BUILD)/5_1_shift_hold.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/route.tcl $(TOP_COMMON)/routing.tcl $(TOP_FLOW)/func.sdc \
+	  --inputs $(TOP_BUILD)/5_1_shift_hold.odb $(TOP_BUILD)/views.tcl $(TOP_COMMON)/route.tcl $(TOP_COMMON)/routing.tcl $(TOP_COMMON)/block_diodes.tcl \
+	    $(TOP_FLOW)/func.sdc \
 	    $(TOP_TCL) $(TOP_SITE_LIBS) $(TOP_SITE_BUDGET_LIBS) \
 	  --outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/5_2_route.rpt \
 	  -- env $(TOP_ENV) $(TOP_BUDGET_ENV) SDC=$(TOP_FLOW)/func.sdc START_DB=$(TOP_BUILD)/5_1_shift_hold.odb \

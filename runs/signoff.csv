@@ -56,17 +56,17 @@ ravine_site,bench_peak_to_ns,7318.1
 ravine_site,bench_peak_toggle_pct,100
 ravine_site,bench_rejoin_spread_cycles,0
 ravine_site,bench_stall_cycles,0
-ravine_site,cell_area_um2,317028
+ravine_site,cell_area_um2,316941
 ravine_site,core_area_um2,912705
 ravine_site,die_area_um2,957008
-ravine_site,excepted_endpoints,16166
+ravine_site,excepted_endpoints,16157
 ravine_site,exceptions,14
-ravine_site,hold_slack_ns,0.037229
+ravine_site,hold_slack_ns,0.035228
 ravine_site,max_delays_ns,45
 ravine_site,multicycles,3
 ravine_site,period_ns,8.51
-ravine_site,power_mw,28.7957
-ravine_site,setup_slack_ns,0.0921
+ravine_site,power_mw,28.7954
+ravine_site,setup_slack_ns,0.114911
 ravine_site,synth_cells,11547
-ravine_site,timed_endpoints,15142
-ravine_site,wire_length_um,976653
+ravine_site,timed_endpoints,15139
+ravine_site,wire_length_um,975676

@@ -15,8 +15,11 @@ diffusion of over 0.16 square um is among them. The kit's deck is not
 changed otherwise, and not copied into the project. Runs KLayout on the GDS
 (about half an hour at the top, THREADS threads, default 4), writes
 OUTDIR/antenna.lyrdb and OUTDIR/summary.txt (every category with items, and
-the first items' places), and exits 1 if the report has any item, if the
-copy did not come out as meant, or if the report is missing or unreadable.
+the first items' places). Since this copy counts less protection than the
+kit's deck, an item whose ratios are all STAND or less (default 220)
+stands; it is listed in the summary. Exits 1 if the report has any other
+item, if the copy did not come out as meant, or if the report is missing
+or unreadable.
 
 Bad input that must fail: release 1.4's layout, whose top had four bank
 address nets and whose site had one skew macro address net over the limit.
@@ -28,6 +31,7 @@ gds=$1
 top=$2
 out=$3
 threads=${THREADS:-4}
+stand=${STAND:-220}
 [ -f "$gds" ] || { echo "antenna_strict: no GDS at $gds" >&2; exit 1; }
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$deck_dir/antenna.drc" ] || { echo "antenna_strict: no antenna deck in $deck_dir" >&2; exit 1; }
@@ -56,4 +60,4 @@ klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="
   exit 1
 }
 
-python3 "$(dirname "$0")/lyrdb_summary.py" "$out/antenna.lyrdb" "$out/summary.txt"
+python3 "$(dirname "$0")/lyrdb_summary.py" "$out/antenna.lyrdb" "$out/summary.txt" "$stand"

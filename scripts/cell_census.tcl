@@ -156,8 +156,8 @@ foreach inst [$block getInsts] {
   if {$type eq "CORE_ANTENNACELL"} {
     if {[regexp {^ANTENNA_\d+$} $name]} {
       count "antenna diodes" "repair_antennas" $inst
-    } elseif {[regexp {^site_diode_\d+$} $name]} {
-      count "antenna diodes" "at the sites' pins (global route)" $inst
+    } elseif {[regexp {^block_diode_\d+$} $name]} {
+      count "antenna diodes" "at the blocks' pins (global route, ECO)" $inst
     } elseif {$name eq "clock_trunk_root_diode"} {
       count "antenna diodes" "at the trunk root (clock tree)" $inst
     } elseif {[regexp {^clock_trunk_diode_\d+$} $name]} {

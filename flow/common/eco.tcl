@@ -378,6 +378,7 @@ proc eco_round {round mode start repair} {
 
   stamp "round $round ($mode) from [file tail $start]"
   open_stage $start $corners
+  renumber_repair_diodes
   set block [ord::get_db_block]
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -454,6 +455,7 @@ proc eco_round {round mode start repair} {
   set markers 0
   set block_diodes_added 0
   set block_diodes_moved 0
+  set block_diodes_removed 0
   set moved_diodes {}
   set diode_left_nets {}
   if {$repair} {
@@ -623,10 +625,16 @@ proc eco_round {round mode start repair} {
     # A buffer put at a block's pin or at a gate that a site drives leaves
     # the pin's diode on the net before it: that diode moves onto the pin's
     # net, or the pin gets a new one.
-    lassign [add_block_diodes $antenna_cell] added_diodes moved_diodes diode_left_nets
+    lassign [add_block_diodes $antenna_cell 1] added_diodes moved_diodes diode_left_nets removed_diodes made_way
     set block_diodes_added [llength $added_diodes]
     set block_diodes_moved [llength $moved_diodes]
-    stamp "repaired: [dict size $targets] buffered drivers, [dict size $load_targets] buffered loads, [dict size $split_nets] split nets, $block_diodes_added block pin diodes added and $block_diodes_moved moved, [join $timing_repairs {, }]"
+    set block_diodes_removed [llength $removed_diodes]
+    foreach name $removed_diodes {
+      dict unset masters $name
+    }
+    # Cells that made way for a diode are routed again with it
+    lappend moved_diodes {*}$made_way
+    stamp "repaired: [dict size $targets] buffered drivers, [dict size $load_targets] buffered loads, [dict size $split_nets] split nets, $block_diodes_added block pin diodes added, $block_diodes_moved moved and $block_diodes_removed removed, [join $timing_repairs {, }]"
 
     set changed [changed_cells $masters]
   }
@@ -653,15 +661,16 @@ proc eco_round {round mode start repair} {
     lassign $split loads diodes moved
     lappend lines [list "net split" "$name ($loads loads and $diodes antenna diodes, $moved loads moved behind a buffer)"]
   }
-  if {$block_diodes_added || $block_diodes_moved} {
-    lappend lines [list "block pin diodes" "$block_diodes_added added and $block_diodes_moved moved where a buffer took a block's pin from its diode"]
+  if {$block_diodes_added || $block_diodes_moved || $block_diodes_removed} {
+    lappend lines [list "block pin diodes" "$block_diodes_added added, $block_diodes_moved moved and $block_diodes_removed removed where a buffer took a block's pin from its diode"]
   }
   dict for {name check} $skipped {
     lappend lines [list "left unbuffered" "$name ([string map {max_ ""} $check]), a clock net or one without a single driver"]
   }
 
-  if {[llength $changed] || [llength $moved_diodes]} {
+  if {[llength $changed] || [llength $moved_diodes] || $block_diodes_removed} {
     place_changed $masters
+    release_block_diodes
 
     # Wires of the changed nets
     # The clock trunk keeps the wires of the routing stage, where it was
@@ -722,7 +731,7 @@ proc eco_round {round mode start repair} {
 
   # The round's result, for the leading session
   set out [open [round_file $round .result] w]
-  set touched [expr {[llength $changed] + [llength $moved_diodes]}]
+  set touched [expr {[llength $changed] + [llength $moved_diodes] + $block_diodes_removed}]
   puts $out [list set result [dict create mode $mode start $start changed $touched \
     db [expr {$touched ? [round_file $round .odb] : $start}] \
     markers $markers open_drivers $open_drivers misses $misses slacks $slacks lines $lines]]

@@ -17,6 +17,7 @@ source $::env(FLOW_COMMON)/block_diodes.tcl
 set diodes [llength [lindex [add_block_diodes $antenna_cell] 0]]
 if {$diodes > 0} {
   detailed_placement
+  release_block_diodes
   check_placement -verbose
   global_connect
 }
@@ -83,10 +84,17 @@ if {[info exists global_route_second_pass] && $global_route_second_pass} {
   global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair2.rpt
 }
 
+# Diodes for the block pins that a repair buffer took from theirs
+global_route -start_incremental
+add_block_diodes $antenna_cell
+detailed_placement -max_displacement {1000 400}
+release_block_diodes
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_diodes.rpt
+
 # Antennas
 # Diodes go in now, while the rows still have room, and the fill follows
 # them in the detailed routing stage.
-repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+repair_antennas_sparing $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect
 write_db $build/5_1_grt.odb

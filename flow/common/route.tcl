@@ -2,6 +2,7 @@
 
 source $::env(FLOW_COMMON)/flow.tcl
 source $::env(FLOW_COMMON)/routing.tcl
+source $::env(FLOW_COMMON)/block_diodes.tcl
 source $::env(LEVEL_SETTINGS)
 read_views $::env(VIEWS)
 set build $::env(LEVEL_BUILD)
@@ -10,6 +11,7 @@ set_thread_count $::env(THREADS)
 # A level whose hold was also repaired in shift starts from that database
 set start [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$build/5_1_grt.odb"}]
 open_stage $start $corners
+renumber_repair_diodes
 set ::flow_scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

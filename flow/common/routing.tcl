@@ -15,7 +15,7 @@ proc route_with_antennas {drc_report antenna_report} {
   detailed_route {*}$options
   for {set round 1} {[check_antennas] && $round <= $antenna_iterations} {incr round} {
     remove_fillers
-    repair_antennas $antenna_cell
+    repair_antennas_sparing $antenna_cell
     filler_placement $fill_cells
     global_connect
     detailed_route {*}$options

@@ -1,6 +1,7 @@
 # Hold repair of either level on its shift constraints, after global routing
 
 source $::env(FLOW_COMMON)/flow.tcl
+source $::env(FLOW_COMMON)/block_diodes.tcl
 source $::env(LEVEL_SETTINGS)
 read_views $::env(VIEWS)
 set build $::env(LEVEL_BUILD)
@@ -13,6 +14,7 @@ set_thread_count $::env(THREADS)
 # -0.446 ns hold, -0.227 ns removal at sign-off). OpenSTA holds one set of
 # constraints a session, so this session reads the shift ones only.
 open_stage $build/5_1_grt.odb $corners
+renumber_repair_diodes
 set ::clock_tree_built 1
 read_constraints $::env(SHIFT_SDC)
 estimate_parasitics -global_routing
@@ -21,10 +23,12 @@ write_stage_report $build/5_1_shift_before_repair.rpt "$design global route, shi
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+add_block_diodes $antenna_cell
 detailed_placement -max_displacement {1000 400}
+release_block_diodes
 global_route -end_incremental
 
-repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+repair_antennas_sparing $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect
 write_db $build/5_1_shift_hold.odb

@@ -203,6 +203,7 @@ proc tree_driver {net} {
   return $driver
 }
 set crossing_buffers 0
+set crossings [dict create]
 set macro_rows [macro_rows]
 foreach net [$block getNets] {
   set driver [tree_driver $net]
@@ -248,6 +249,7 @@ foreach net [$block getNets] {
     set mouth_y [expr {$driver_y < $south ? $north + [dbu $macro_halo_y] : $south - [dbu $macro_halo_y]}]
     set name clock_crossing_buffer_$crossing_buffers
     set output [clock_buffer $name $trunk_buffer [expr {$best / 1e3}] [expr {$mouth_y / 1e3}] $net]
+    dict set crossings $name [list $south $north [expr {$driver_y < $south}]]
     foreach iterm $behind {
       $iterm disconnect
       $iterm connect $output
@@ -257,9 +259,53 @@ foreach net [$block getNets] {
     incr crossing_buffers
   }
 }
+
+# Crossings back
+# A branch that a crossing takes behind a row can come back through
+# another passage, as on top-route-24: a level-1 branch went from the
+# channel to the south band and back, and its 306 registers, gates and
+# bank macros in the channel were clocked 0.8 ns after the channel's other
+# registers at the fast corner, which took about 350 hold cells. A crossing
+# back is fed from the net ahead of the first crossing instead.
+proc is_repeater {inst} {
+  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+proc crossing_upstream {net} {
+  for {set step 0} {$step < 50} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || ![is_repeater $driver]} {
+      return ""
+    }
+    if {[string match clock_crossing_buffer_* [$driver getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set crossings_back 0
+dict for {name crossing} $crossings {
+  lassign $crossing south north from_south
+  set inst [$block findInst $name]
+  set first [crossing_upstream [[$inst findITerm A] getNet]]
+  if {$first eq ""} continue
+  lassign [dict get $crossings [$first getName]] first_south first_north first_from_south
+  if {$first_south != $south || $first_from_south == $from_south} continue
+  set ahead [[$first findITerm A] getNet]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $ahead
+  puts "clock: $name, back across the row at y = [expr {$south / 1e3}] um, now fed ahead of [$first getName]"
+  incr crossings_back
+}
 detailed_placement
 estimate_parasitics -placement
-puts "clock: $crossing_buffers buffer(s) at the mouths of macro row passages"
+puts "clock: $crossing_buffers buffer(s) at the mouths of macro row passages, $crossings_back of them fed ahead of an earlier crossing"
 
 # Latency alignment
 # The sites' registers are clocked their own latency after their pins. The
@@ -267,10 +313,6 @@ puts "clock: $crossing_buffers buffer(s) at the mouths of macro row passages"
 # to the other's time by delay cells ahead of its trunk or tree, and the AXI
 # registers to the core's, so that the paths between them see no skew.
 # Times are slow-corner late arrivals.
-proc is_repeater {inst} {
-  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
-}
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
