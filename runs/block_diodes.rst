@@ -151,3 +151,114 @@ each just over the limit::
 Each is reported again on every layer above. The flow's own antenna check
 passes these nets, since its ratio comes from the LEF's figures for the
 cells and wires. No bank address net and no site pin net is among them.
+
+The second round of changes (88eb8d4)
+-------------------------------------
+
+Three causes were read from top-route-24's databases.
+
+* The diodes that stacked on ``A_DIN[3]``. With the ECO's fillers removed,
+  no free site lies within 35 um of the six bank pins nearest the gap
+  between banks 1 and 2, where the rows above the macros stop short of the
+  gap. New and moved diodes now go on the free sites nearest their place
+  within reach and stay locked while the rest is legalized, a spare diode
+  on the pin's own net is moved back before any other is taken, and spare
+  diodes that no pin takes are removed (95 of them in top-route-24's round
+  10). Where no site is free, the nearest cell that touches no block, clock
+  or tie makes way. Global route and shift hold repair now give diodes
+  again to the pins that their buffers took them from: on top-route-24's
+  global route database 17 pins had none.
+* Stacked repair diodes. Of the diodes that one ``repair_antennas`` call
+  adds, the one nearest each gate stays::
+
+    antennas: 130 repair diodes added, 48 of them removed as a second at their gate   (global route)
+    antennas: 169 repair diodes added, 71 of them removed as a second at their gate   (routing, round 1)
+
+* Hold cells behind the clock's macro row crossings. A level-1 branch of
+  the top's macro and gate tree ran from the channel through the gap
+  between banks 1 and 2 to the south band and back through the same gap.
+  The 306 sinks behind the second crossing (bank macros, the crossbar's
+  output gates and their registers) were clocked up to 0.8 ns after the
+  channel's registers at the fast corner, and 354 of round 10's 1,262 hold
+  cells fed sinks behind a crossing. A crossing back is now fed from the
+  net ahead of the first crossing. The tree and global route stages rerun
+  on top-route-24's placement with this change alone:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure
+       - top-route-24
+       - crossings back fed ahead
+     * - hold buffers after the tree stage
+       - 638
+       - 482
+     * - cells after the tree stage
+       - 12,477
+       - 12,332
+     * - cells at global route
+       - 14,869
+       - 14,626
+     * - setup, slow, at global route
+       - +0.178 ns
+       - +0.210 ns
+     * - hold, slow, at global route
+       - -0.160 ns
+       - +0.012 ns
+
+  (the first column is top-route-24's placement with the diode changes of
+  this round, to compare the tree change alone).
+
+The first routing stage of top-route-25 stopped in ``repair_antennas``
+(SIGSEGV in ``grt::RepairAntennas::setDiodeLoc``). The repair names its
+diodes ``ANTENNA_<n>`` from a counter that starts after the unbroken run
+of names from 1, and the diodes that global route had removed left gaps,
+so a new name was already taken. The diodes were then renumbered after
+each removal, and the next routing stage's second detailed route stayed at
+110 to 150 Metal1 shorts from its 11th iteration on (``bank_data[291]``
+against ``bank_data[41]`` and others): the detailed router keeps its cells
+between calls and matches them by name, so renamed diodes stood in the
+wrong places. The diodes are now renumbered once, at the start of each
+session that repairs antennas, before any detailed routing.
+
+site-route-23
+-------------
+
+The site with this flow (``make site-budgets``; built twice, at the two
+renumbering forms, with identical databases and views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - site-route-22
+     - site-route-23
+   * - block diodes, repair diodes removed
+     - 112, none
+     - 114, none (no net took two)
+   * - cells
+     - 14,770
+     - 14,759
+   * - setup, slow, in sign-off
+     - +0.0921 ns
+     - +0.1149 ns
+   * - hold, fast, in sign-off
+     - +0.0372 ns
+     - +0.0352 ns
+   * - power
+     - 28.80 mW
+     - 28.80 mW
+   * - IR drop, VDD
+     - 0.131%
+     - 0.131%
+   * - strict antenna deck
+     - 0 items
+     - 8 items at 200.56 (one gate of ``_16089_``, a ``nand3_1`` inside
+       the site, cumulative Metal4), which stand at 220
+   * - block diode check
+     - pass
+     - pass (farthest diode 23.38 um)
+
+``signoff run signoff/ravine_site.toml --record``::
+
+    SIGNOFF PASS ravine_site: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

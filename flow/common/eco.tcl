@@ -313,8 +313,8 @@ proc pin_distance_um {from to} {
 # Buffers at a block's pins can land on the block, so the legalizer gets
 # the reach that it has after global-route repair. Hold repair legalizes
 # with the default reach, so repair_design's repeaters are placed first.
-proc place_changed {masters} {
-  set changed [changed_cells $masters]
+proc place_changed {masters {free {}}} {
+  set changed [concat [changed_cells $masters] $free]
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
@@ -457,6 +457,7 @@ proc eco_round {round mode start repair} {
   set block_diodes_moved 0
   set block_diodes_removed 0
   set moved_diodes {}
+  set unplaced_diodes {}
   set diode_left_nets {}
   if {$repair} {
     if {$mode eq "func"} {
@@ -632,6 +633,10 @@ proc eco_round {round mode start repair} {
     foreach name $removed_diodes {
       dict unset masters $name
     }
+    # Moved diodes that found no free site within reach are legalized
+    set unplaced_diodes [lmap diode $moved_diodes {
+      expr {[$diode getPlacementStatus] eq "PLACED" ? $diode : [continue]}
+    }]
     # Cells that made way for a diode are routed again with it
     lappend moved_diodes {*}$made_way
     stamp "repaired: [dict size $targets] buffered drivers, [dict size $load_targets] buffered loads, [dict size $split_nets] split nets, $block_diodes_added block pin diodes added, $block_diodes_moved moved and $block_diodes_removed removed, [join $timing_repairs {, }]"
@@ -669,7 +674,7 @@ proc eco_round {round mode start repair} {
   }
 
   if {[llength $changed] || [llength $moved_diodes] || $block_diodes_removed} {
-    place_changed $masters
+    place_changed $masters $unplaced_diodes
     release_block_diodes
 
     # Wires of the changed nets
