@@ -378,14 +378,7 @@ proc eco_round {round mode start repair} {
 
   stamp "round $round ($mode) from [file tail $start]"
   open_stage $start $corners
-  renumber_repair_diodes
   set block [ord::get_db_block]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isFiller]} {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-  }
   set spefs [extract_corners $start [round_file $round _in]]
   stamp "extracted"
 
@@ -405,6 +398,14 @@ proc eco_round {round mode start repair} {
   global_route -start_incremental
   estimate_parasitics -placement
   read_corner_spefs $spefs
+
+  # The extraction names the repair diodes as the database does, so they
+  # are renumbered only once it is read
+  renumber_repair_diodes
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
 
   # Constraints as the report stage reads them
   # The scan enable stays held off in func. Left free, its net would count
