@@ -1244,6 +1244,12 @@ Known weaknesses
   on Metal2); the strict antenna deck on each level's GDS is what checks it.
 * Of the kit's recommended rules only TM2.bR is run (``own/tm2_wide_spacing``
   in the top's sign-off).
+* Where no site within 40 um of a block pin is free and no nearby cell can
+  make way, the pin's diode goes where the legalizer finds room. In
+  top-route-25 three bank data pins beside the gap between banks 1 and 2
+  kept their diodes 44 to 54 um away, so the block diode check fails
+  there, and the ECO moved those diodes back in every round until the
+  rounds ran out.
 * A net on which setup repair stops with RSZ-0074 is held unchanged for
   that round, so a setup miss through it waits for a later round or stays.
 

@@ -262,3 +262,82 @@ renumbering forms, with identical databases and views):
 ``signoff run signoff/ravine_site.toml --record``::
 
     SIGNOFF PASS ravine_site: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+top-route-25
+------------
+
+The top on site-route-23's views with the flow of 6dc6646. Earlier
+attempts stopped on four faults, each mended before the run went on from
+the last good stage: the repair's crash on a taken diode name and the 150
+Metal1 shorts after renaming (both above), three moved diodes that found
+no free site and were left off the site grid, locked, in the ECO's first
+round (DPL-0006), and 78 drivers with unannotated diode loads once the
+ECO renumbered the diodes before reading the extraction, which names them
+as the routed database does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-24
+     - top-route-25
+   * - cells at global route
+     - 14,941
+     - 14,540
+   * - cells after detailed routing
+     - 15,200
+     - 14,652
+   * - router markers after detailed routing
+     - 0
+     - 0
+   * - ECO rounds, first hold measure (fast, slow)
+     - 12 (stopped), -0.223 ns, -0.492 ns
+     - 12, +0.024 ns, -0.212 ns
+   * - cells after the ECO (goal 15,500)
+     - 16,304 at round 5
+     - 14,996
+   * - hold buffers
+     - 1,262 (round 10)
+     - 552
+   * - repair diodes
+     - 686 (round 10)
+     - 273
+   * - block diodes
+     - 2,034 (round 10)
+     - 1,912
+
+Our own checks on top-route-25 (``make -k``): trunks, floorplan targets,
+scan flush (both levels) and flat timing pass (func slow setup +0.117 ns,
+fast hold +0.033 ns, every mode and corner); TopMetal2 spacing finds no
+item. Two fail:
+
+* Block pin diodes: three bank data pins near the gap between banks 1 and
+  2 have their nearest diode 44.34 to 54.14 um away (bank 1 vector 0
+  ``A_DIN[62]`` and ``A_DIN[63]``, bank 2 vector 0 ``A_DIN[1]``). No free
+  site lies within reach there, and no nearby cell could make way (each
+  touches a bank), so the diodes went where the legalizer found room. The
+  ECO moved the same three diodes back in every round (its shift rounds
+  then changed only those), which ended with the rounds' limit.
+* Site budgets: ``fetch_in`` setup at the slow corner misses by 0.851 ns
+  at ``u_site0/line_response_tag[4]``; every other group holds. The ECO's
+  setup repair against the budget view ended at -0.966 ns there (it began
+  at -1.830 ns). Flat timing into the sites has +0.790 ns at the same
+  corner, so the miss is against the budget, not the layout's timing.
+
+``signoff run signoff/ravine_mlr.toml`` (``-j 8``, 28 min) fails on one
+item of its clocks check; every other check passes::
+
+    fail port_skew/func/slow_1p08V_125C/clk: 0.5196 ns (at most 0.5), u_fill_queue.input_valid$_DFF_PN0_/CLK at 4.239, mean 3.719; 1 of 141 port registers over
+    SIGNOFF FAIL ravine_mlr (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record
+
+It gave setup +0.1291 ns, hold +0.0329 ns, 14,996 cells, 175.65 mW with
+the four sites (goal 176.2 mW) and IR drops of 0.532% (VDD) and 0.487%
+(VSS). Its figures were not kept in ``runs/signoff.csv``, which holds
+release 1.4's top. The current density check passes (worst 0.812, VSS
+Metal1 at (4703.04, 415.80) um). The strict antenna deck (4 threads,
+about 20 minutes) gives 50 items on three gates, each reported on every
+layer from the first over 200, all standing at 220: a gate of the flip-flop
+``u_fill_queue.write_valid`` (202.69 on Metal5), the port buffer of
+``fmt3_compare_low[3]`` (201.09) and the site gate ``_16089_`` (200.56).
+No block pin net is among them. The port skew miss and the site budget
+miss have not been worked on.

@@ -680,6 +680,28 @@ hold is not repaired. Utilization is as the specification defines it.
      - 0 after routing and in every ECO round
      - 16,304 at round 5
      - 58.0%
+   * - site-route-23
+     - flow of 6dc6646 (built at 88eb8d4's flow and again at 6dc6646's, identical)
+     - ravine_site
+     - detailed route, ECO, GDS, views, sign-off (SIGNOFF PASS, recorded)
+     - +0.1149 in sign-off
+     - 0
+     - +0.0352
+     - 0 (24.55% usage)
+     - 0 (router and sign-off)
+     - 14,759
+     - 53.0%
+   * - top-route-25
+     - flow of 6dc6646, on site-route-23's views
+     - ravine_mlr
+     - detailed route, ECO in 12 rounds, GDS, views, sign-off (SIGNOFF FAIL: port skew 0.5196 ns at ``u_fill_queue.input_valid``)
+     - +0.043 at global route; +0.1291 in sign-off
+     - 0
+     - +0.0329
+     - 0 (19.54% usage)
+     - 0 after routing and in every ECO round
+     - 14,996
+     - 57.9%
 
 Releases
 --------
