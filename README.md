@@ -221,15 +221,16 @@ admits no row, so the misses below stand here and in the records):
   every other check that it ran passed). Our own site budget check fails
   on `fetch_in` setup (-0.851 ns at `u_site0/line_response_tag[4]`,
   slow corner), and the block diode check on three bank data pins beside
-  the gap between banks 1 and 2 (diodes 44.34 to 54.14 um away). Neither
-  has been worked on yet (block diodes record).
+  the gap between banks 1 and 2 (diodes 44.34 to 54.14 um away). None of
+  the three has been worked on yet (block diodes record).
 - The ECO moves those three diodes back beside their pins in every round
   and the legalizer puts them far again, so its shift rounds change only
   them until the rounds' limit.
 - site-route-23 was signed off alone; the top that release 1.4 hands off
   was built on site-route-19's views.
-- The site's `fetch_in` group meets its setup budget with nothing to
-  spare (0.000 ns at `u_site1/line_response_tag[1]`, slow corner).
+- In release 1.4 the site's `fetch_in` group meets its setup budget with
+  nothing to spare (0.000 ns at `u_site1/line_response_tag[1]`, slow
+  corner); in top-route-25 it misses (above).
 - No single `make signoff` has run to its end since release 1.2. The run
   at 233b69f from an empty build folder built both levels, but its
   sign-off runs and checks were started by hand to finish within the
